@@ -1,0 +1,25 @@
+module sync_2ff #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_1 <= RESET_VALUE;
+      stage_2 <= RESET_VALUE;
+    end else begin
+      stage_1 <= d;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign q = stage_2;
+
+endmodule
