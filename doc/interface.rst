@@ -288,8 +288,8 @@ LMS engine
 When CONTROL.LMS_ENABLE is 1, each dump of an active channel sets the channel's bit in LMS_PENDING.
 The engine takes pending channels one at a time, lowest channel number first, and for each one:
 
-1. reads RO_TAP ``tap_i[0..5]`` (words 28, 30, ..., 38) and the four WEIGHT words;
-2. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)``, where ``>>>`` is an arithmetic shift and
+1. reads RO_TAP ``tap_i[1..4]`` (words 30, 32, 34 and 36) and the four WEIGHT words;
+2. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 1 to 4, where ``>>>`` is an arithmetic shift and
    ``sat12`` limits to -2,048 to 2,047;
 3. forms the tap differences ``d1 = t[2] - t[1]``, ``d2 = t[3] - t[2]`` and ``d3 = t[4] - t[3]``;
 4. forms 16 regressors, the slope of the correlation at the centre of each segment, interpolated
@@ -310,7 +310,10 @@ The engine takes pending channels one at a time, lowest channel number first, an
 ``w[7]`` and ``w[8]`` weight the two segments next to the code transition, which alone set the
 discriminator's slope at the tracking point. Holding them keeps the loop gain that the host set,
 so the update can remove only the response to off-peak energy. Updated weights take effect at the
-channel's next slot. LMS_CYCLES holds the longest time from a dump to the end of its weight write.
+channel's next slot. LMS_CYCLES holds the longest time from a dump to the end of its weight write,
+and a channel whose write is skipped is not counted. TAP_SHIFT and STEP_SHIFT are read when the
+engine uses them, so a CONTROL write while a channel is in service may apply to part of its update.
+The host changes them only with LMS_ENABLE clear and LMS_PENDING zero.
 
 SPI
 ---
@@ -458,7 +461,9 @@ EPOCH change only at the CLK edge that raises ADC_CLK, so each holds for at leas
 
 EPOCH has its own sample counter, which counts from 0 to EPOCH_PERIOD - 1 and starts again. EPOCH
 is high for the sample period after the counter returns to 0. A new EPOCH_PERIOD takes effect when
-the counter next returns to 0.
+the counter next returns to 0. The counter starts at 0 after reset, so the first pulse comes one
+full period (25,575 samples at the reset value) after reset, and a period written before then
+takes effect only after that pulse.
 
 PPS is synchronized in two stages and its rising edge is detected. Let E be the first CLK edge at
 which PPS is high. At edge E + 2, PPS_COUNT and PPS_PHASE take the sample counter and the sample
@@ -477,7 +482,8 @@ and the host must load codes and channel regions again.
 
 While RST_N is low, ADC_CLK, MISO, IRQ and EPOCH are low, and SPI frames are ignored. After RST_N
 rises, the SPI side ignores every bit until it has seen CS_N high, so a frame that was cut by the
-reset is never decoded. CS_N high is the SPI side's own reset: it clears the bit counter and the
+reset is never decoded. CS_N must be high for at least 200 ns after RST_N rises before the first
+frame starts, because the CLK side needs that long to see it. CS_N high is the SPI side's own reset: it clears the bit counter and the
 frame state only, so a word that is already complete is still written.
 
 Fixed latencies
@@ -504,7 +510,9 @@ Where requests meet
    * - requests
      - outcome
    * - host and LMS engine on one lane's store bus
-     - the host goes first, word by word. A host word may pass between the words of a weight burst
+     - the host goes first, word by word. A host word may pass between the words of a weight burst.
+       The LMS engine keeps at most two requests outstanding at a lane, so a host word waits
+       behind at most two of its words
    * - store bus and the lane's own traffic
      - the lane holds the store for at most three cycles running, so a bus request waits at most three cycles
    * - weight burst and context load
@@ -516,7 +524,9 @@ Where requests meet
    * - host read of the readout copy and a dump
      - in order of arrival at the store, word by word. See the dump order above
    * - host access to the code memory and the code generator
-     - the code generator goes first, and the host access waits
+     - the code generator goes first, and the host access waits. The code generator reads one
+       word at most every 28 cycles in the data phase and four words in the context window, so
+       the wait is at most four cycles
    * - two dumps in the same cycle from different lanes
      - both set their DUMP_READY and LMS_PENDING bits
    * - ENABLE_NEXT or START_BLOCK written as the block starts
@@ -542,7 +552,7 @@ Lane port (hardened partition)
      - in
      - 64
      - sample word: sample ``4w + i`` of the block in bits ``[16i + 15 : 16i]``. With bc_block, bits
-       [31:0] give the number of the block's first sample
+       [31:0] give the number of the block's first sample, and bits [63:32] are not defined
    * - bc_valid
      - in
      - 1

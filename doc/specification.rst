@@ -1,0 +1,798 @@
+Kariba-COR specification
+========================
+
+Kariba-COR is the correlator of a two-band GNSS reference-station receiver. It takes 4-bit I and Q
+samples of L1/E1 and L5/E5a from the station's converter at 25.575 MSps, correlates them for 24
+channels in four identical lanes of six channels, adapts a shaped code replica in every channel
+with one LMS engine for all channels, and leaves the tracking loops to a host on SPI. It is built
+in IHP SG13G2 and runs from a 102.3 MHz clock (CLK, 9.775 ns) locked to the station's 10 MHz.
+
+The chip has two levels. The lane (``corr_lane``) is hardened once and placed four times, and the
+padded top (``kariba_chip``, with ``kariba_core`` inside the pad ring) holds everything else.
+Everything seen at the pins and in the registers, including the exact arithmetic, is given in
+*Kariba-COR interface*. This page explains how the design delivers it and derives its sizes and
+margins.
+
+Data flow
+---------
+
+Capture and sample buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ADC_CLK is CLK divided by four, driven out from a register in the core, so the converter delivers
+one 16-bit word (both bands) every fourth CLK cycle. The capture register takes ADC_D at the edge
+that ends sample phase 2, packs four samples into a 64-bit word and writes that word into the write
+bank of the sample buffer every 16 cycles. The buffer is two 256x64 SRAMs used as a ping-pong pair.
+A bank holds 256 words of four samples, which is one block of 1,024 samples:
+
+   1,024 samples x 4 cycles = 4,096 cycles = 40.04 us.
+
+When the last word of block ``b`` is written, the banks swap. Block ``b`` is then read from its
+bank while block ``b + 1`` fills the other one. Neither bank is read and written in the same block,
+so the single-port macros never see both at once.
+
+Block and slot schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer sequencer runs every lane in lockstep. A block is correlated in six slots, and slot
+``s`` serves channel ``s`` of every lane. A slot is a 96-cycle context window followed by 512 data
+cycles. In the data cycles the sequencer reads one word every other cycle and broadcasts it to
+all lanes, and each lane uses two samples per cycle::
+
+   256 words x 2 cycles = 512 cycles, 96 + 512 = 608 cycles a slot,
+   6 x 608 = 3,648 cycles a block, 4,096 - 3,648 = 448 cycles left.
+
+The 448 cycles cover the start offset after the bank swap, the broadcast pipeline and the last
+dump of the block. The schedule is fixed because samples and CLK come from the same synthesizer.
+The next block's first context window therefore follows slot 5 by 448 cycles in steady state and
+by more only at start-up, while the first block fills. The last read of block ``b`` must also
+happen before block ``b + 2`` starts to overwrite the bank, 4,096 cycles after the swap, which
+the same 448 cycles guarantee.
+
+BLOCK_CYCLES records the longest time from a block's last sample to the end of its correlation,
+and the workload run prints it as ``FIGURE block_cycles``. It must stay at or below 4,096.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Every sample of the channel's band passes four units in order. The ``lane_sequencer`` runs beside
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - 1
+     - ``carrier_nco``
+     - 32-bit phase accumulator stepped twice a cycle, 8-entry cosine and sine table, complex
+       wipe-off
+   * - 2
+     - ``code_gen``
+     - keeps a window of chips read from the code memory, gives the chip under each tap and the
+       nearest transition with its segment
+   * - 3
+     - ``tap_correlator``
+     - six complex accumulators at -1.25, -0.75, -0.25, +0.25, +0.75 and +1.25 chips
+   * - 4
+     - ``replica_disc``
+     - replica value from the 16 weights, signed by the transition, times the wiped sample into
+       the discriminator accumulators
+   * - -
+     - ``lane_sequencer``
+     - context load and write-back, code epoch, dump into the readout copy
+
+The code phase moves by less than one chip per sample (at most 0.4 chips for E5a), so the chip
+window moves at most two chips per cycle and ``code_gen`` needs a new 64-chip word at most once
+every 32 cycles. The rest of the code memory's cycles are free for host accesses, which wait for
+the code generator.
+
+Context window
+~~~~~~~~~~~~~~
+
+The channel's state lives in the lane's store between slots, in the layout that the interface
+gives. In each context window the lane must:
+
+- finish a dump that the previous channel started near the end of its slot (17 words, 25 to 41),
+- write back the previous channel's live state (17 words, 4 to 20),
+- load the next channel's configuration, state and weights (25 words, 0 to 24).
+
+That is 17 + 17 + 25 = 59 store cycles. The lane holds the store for at most three cycles running
+and a waiting bus request then takes one, so under steady bus traffic the lane keeps 72 of the 96
+cycles, 13 more than it needs. A locked weight burst can take four cycles in a row, but the bus
+traffic is light. Even two channels' full LMS traffic (28 accesses) and one host word in the same
+window leave the lane 67 cycles.
+
+The dump register set is single. A dump started in the last data cycles of a slot finishes in the
+following window, so the set is free before the next channel can reach its epoch in its first data
+cycle.
+
+Epoch and dump
+~~~~~~~~~~~~~~
+
+At the end of an integration the lane copies the tap and discriminator sums into the dump register
+set in the same cycle as the epoch sample and clears the live sums. It then writes the readout copy
+with RO_TIME first, raises ``ev_dump`` with the slot, and the top sets DUMP_READY and, with
+LMS_ENABLE, LMS_PENDING. With three of every four cycles the 17 words take about 23 cycles.
+Writing RO_TIME first lets the host find a dump that overlapped its burst read, as the interface
+explains.
+
+An integration spans at least 1,024 samples, so a channel dumps at most once per block and its
+readout copy is not overwritten for at least 4,096 cycles after a dump.
+
+LMS engine
+~~~~~~~~~~
+
+The engine takes pending channels lowest number first. For one channel it reads six RO_TAP words
+and four WEIGHT words over the lane's store bus, forms 16 regressors of 12 bits, accumulates the
+predicted response, updates 14 weights and writes the four WEIGHT words back as one locked burst.
+The exact rule is in the interface. We budget 96 cycles per channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles (budget)
+   * - 10 reads, four outstanding, up to 3 cycles of wait each
+     - 24
+   * - tap scaling, differences and regressors
+     - 6
+   * - 16 multiply-accumulates and the final saturation
+     - 20
+   * - 14 weight updates, one multiply a cycle
+     - 18
+   * - 4-word write burst with its waits
+     - 10
+   * - margin
+     - 18
+
+With every channel due in one block the engine needs 24 x 96 = 2,304 cycles, well inside the
+4,096 of a block (30 x 96 = 2,880 at five lanes). Dumps arrive at most one per lane per slot, and
+four take 384 cycles, less than a 608-cycle slot, so the queue empties within each slot. At most
+the dumps of two adjacent slots can wait together. A dump is therefore written back within about
+8 x 96 = 768 cycles, long before the channel's readout copy can change again. LMS_CYCLES holds the
+measured worst case, printed as ``FIGURE lms_cycles``, and it must stay at or below 4,096.
+
+Each product of an 8-bit weight and a 12-bit regressor is at most 2^18 in magnitude
+(-128 x -2,048), so sixteen of them stay within 2^22. A 24-bit sum cannot overflow, and the
+one-cycle loop is a plain 24-bit add. Saturating to 20 bits once, after the sixteenth product,
+keeps cancelling products exact. For example, weights of +100 in segments 0 to 7 and -100 in 8 to
+15 with every regressor at 1,000 give exactly 0.
+
+``w[7]`` and ``w[8]`` are never updated because they alone set the discriminator's slope at the
+tracking point. This keeps the host's loop gain, but only within the segment model. The
+regressors are interpolated from tap differences, so the direct path's slope also appears in the
+neighbouring segments, and the update can still reduce it there. This is listed as open in
+*Kariba-COR design review*, and the lms_limits run measures the slope after long adaptation.
+
+Host access
+~~~~~~~~~~~
+
+The SPI front end runs on SCLK and hands each complete word to the CLK domain through a toggle
+synchronizer with held data. The bridge decodes the address and either serves a global register
+or queues a request for the store-bus arbiter of the addressed lane. Each lane has one arbiter at
+the center, which mixes host and LMS requests. A host request goes ahead of the LMS engine word by
+word and may pass between the words of a weight burst. The arbiter keeps at most four requests
+outstanding at a lane. Read data returns to the bridge and crosses back to SCLK the same way.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper in ``rtl/common`` that ties off the BIST port, ties A_DLY high and
+registers nothing. Each read port feeds a register placed at the macro's pins. The only logic in
+between is the sample buffer's bank multiplexer ahead of S0, which the 3.85 ns left after a
+256x64 read allows (see the timing budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - sample buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - ping-pong banks, four samples a word
+   * - code memory
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 1 per lane
+     - six codes of 160 words, 64 chips a word
+   * - channel store
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1 per lane
+     - six channel regions of 42 words
+
+A code slot of 160 words holds 160 x 64 = 10,240 chips. The longest code (E5a, 10,230 chips) plus
+the five chips that the lane reads past the end needs 10,235, so every supported code fits. Six
+slots use 960 of the 1,024 words. The store holds six regions of 42 words, 252 of its 256.
+
+RST_N leaves every SRAM undefined. A reset that falls while an address or enable is changing can
+disturb a row, and timing analysis does not check that case, so we promise nothing about the
+contents and the host reloads codes and regions after every reset.
+
+The figures below are read from the kit's Liberty (slow corner, 1.08 V, 125 C) and LEF files. Read
+times are clock to A_DOUT at a 29 ps clock edge and 5 fF, with the full range of the table in
+brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - with 20 um halos (um2)
+     - slow read rise / fall (ns)
+   * - 1024x64
+     - 784.48 x 336.46
+     - 263,946
+     - 310,384
+     - 7.31 / 7.19 (7.17 to 7.58)
+   * - 256x64
+     - 784.48 x 118.78
+     - 93,181
+     - 130,911
+     - 5.18 / 5.07 (5.04 to 5.46)
+   * - 256x32
+     - 416.64 x 118.78
+     - 49,488
+     - 72,505
+     - 5.16 / 5.04 (5.02 to 5.44)
+
+The input pins need care too. At the slow corner and 62 ps edges, A_ADDR, A_DIN and A_BM need
+0.70 to 1.02 ns of hold (0.28 to 0.39 ns at the fast corner), more than a flop's clock to output.
+Expect one or two delay cells on every address and data pin, over a thousand cells across the
+ten macros, and count them in the synthesis record. A_MEN and A_WEN need up to 0.45 ns of setup,
+while A_ADDR setup is negative.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - CLK
+     - pad CLK
+     - 9.775 ns
+     - everything except the SPI front end
+   * - ADC_CLK
+     - divide-by-4 register on CLK, out on pad ADC_CLK
+     - 39.1 ns
+     - the converter only, no register inside
+   * - SCLK
+     - pad SCLK
+     - 40 ns, asynchronous
+     - SPI shift and frame logic
+
+The CLK root sits where the south channel meets the pad ring, next to the CLK pad in the middle of
+the south edge. The tree runs up the south channel to the center and out to the four lane clock
+pins at their port corners. Each lane brings its own tree, so the top balances its branches
+against each lane's insertion delay. Flops on both sides of every lane pin then see a small
+skew, which matters because these paths have little wire to absorb hold. The ADC_CLK divider sits
+in the west spine beside its pad. SCLK has a small local tree in the SPI front end beside the east
+pads.
+
+Clock gates use the ``clock_gate`` wrapper (sg13g2_slgcp_1), with the test enable on SCAN_EN.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserts
+     - clears
+     - minimum length
+   * - RST_N
+     - asynchronously, everywhere
+     - every flop of both domains, memories excepted
+     - 100 ns
+   * - CS_N high
+     - asynchronously, SCLK domain
+     - the bit counter and frame state only
+     - 200 ns between frames
+
+RST_N reaches the CLK domain through ``reset_sync`` and leaves reset on the second CLK edge after
+it rises. The SCLK side is cleared directly. Every flop clears at once, so the 100 ns only has to
+cover the pad, the flops' minimum pulse width and two CLK edges in the synchronizer, with margin.
+
+CS_N high is the SCLK domain's own reset. It cannot lose a complete word, because the toggles and
+held words are reset by RST_N only. The 200 ns gap is 20 CLK cycles, the length of the read path,
+so a word fetched for a frame that has ended is back before the next frame begins. The CLK domain
+has no reset of its own apart from RST_N.
+
+No port accepts a transfer while its logic is in reset. While RST_N is low, ADC_CLK, MISO, IRQ and
+EPOCH are low and SPI frames are ignored. After RST_N rises the SPI side ignores every bit until it
+has seen CS_N high, so a frame cut by the reset is never decoded. The top sends no store-bus
+request before the lanes leave reset, which happens on the same CLK edge as the top.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - method
+   * - SCLK to CLK, each word and the frame end
+     - toggle through ``sync_2ff``, held data
+   * - CLK to SCLK, read data
+     - toggle through ``sync_2ff``, held data
+   * - PPS
+     - ``sync_2ff`` and a rising-edge detector
+   * - RST_N release
+     - ``reset_sync``
+   * - ADC_D
+     - not a crossing, ADC_CLK is derived from CLK
+
+Held data is stable before its toggle changes and stays so until the receiving side has taken it,
+so each crossing is constrained by a maximum delay of one CLK period rather than cut.
+
+The ADC_D path is a multicycle path of 3 for setup and 2 for hold from ADC_CLK to CLK, because the
+capture register is a CLK register enabled by the sample phase, at the edge that ends phase 2. An
+assertion in the RTL checks that the capture enable fires in that phase only.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - TEST_MODE
+     - SCAN_EN
+     - CLK
+     - notes
+   * - ``func``
+     - 0
+     - 0
+     - 102.3 MHz
+     - SCAN_OUT held at 0
+   * - ``scan_shift``
+     - 1
+     - 1
+     - 25 MHz
+     - SCLK-domain flops on CLK, RST_N direct
+
+In scan shift a ``clock_mux`` puts the SCLK-domain registers on CLK, and CS_N no longer clears them.
+The CLK-domain reset comes straight from RST_N while TEST_MODE is 1, so a 0 shifting through the
+synchronizer cannot reset the chains.
+
+Partitions and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - planned cells
+     - synthesized cells
+   * - ``corr_lane``
+     - the five lane units, code memory, channel store, port registers, scan chain
+     - 6,400
+     - to be filled from the first synthesis
+   * - ``kariba_chip``
+     - capture, sample buffer and sequencer, broadcast stations, store-bus arbiters, LMS engine,
+       registers and IRQ, PPS and sample counter, SPI front end and bridge, resets, test control
+     - 8,000
+     - to be filled from the first synthesis
+
+``LANES`` is a parameter of ``kariba_core``, planned at 4 and allowed from 3 to 5 (18 to 30
+channels, 8 to 12 SRAMs). After the first synthesis it is set to the count that brings the total
+nearest 33,000 cells, and a tie keeps 4. With the top at 8,000 cells, 3 and 4 lanes are equally
+near when 7 x lane + 16,000 = 66,000, and 4 and 5 lanes when 9 x lane + 16,000 = 66,000. So 4 lanes
+holds for a lane between 5,556 and 7,142 cells, which is 13% under to 12% over the estimate. A
+larger lane gives 3, and a smaller one 5. The top's own count moves a little with ``LANES`` (one S1
+bank and one arbiter per lane), and the record in ``runs/`` gives the counts that decided.
+
+Every lane port is registered inside the lane, so the top sees a flop at each lane pin. The port
+list is in the interface.
+
+Floorplan
+---------
+
+Core and die
+~~~~~~~~~~~~
+
+The core is square and sized so that the scan-inserted cell area is 52% of the area that macros and
+their halos leave free, counted flat over both levels. The final size is fixed at RTL freeze. The
+first estimate takes 735,000 um2 for the planned 33,600 cells (about 21.9 um2 a cell)::
+
+   free area for cells: 735,000 / 0.52 = 1.413 mm2
+   SRAMs with halos: 2 x 130,911 + 4 x 310,384 + 4 x 72,505 = 1.793 mm2 (1.440 mm2 bare)
+   core: 1.413 + 1.793 = 3.207 mm2, about 1.79 mm on a side
+
+Around the core come the core ring, the pad cells (180 um deep), the 70 um bond pads and the 70 um
+seal-ring offset, about 0.36 mm a side, so the die is near 2.5 mm. Each side then has about
+1.86 mm between the corner cells, and the west side's 19 pads of 80 um take 1.52 mm of it.
+
+Four lanes
+~~~~~~~~~~
+
+The lanes fill the four quadrants, numbered as below, with their port corners brought to the center
+by mirroring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - quadrant
+     - orientation
+     - scan chain
+   * - 0
+     - north-west
+     - R0
+     - 0
+   * - 1
+     - north-east
+     - MY
+     - 1
+   * - 2
+     - south-west
+     - MX
+     - 2
+   * - 3
+     - south-east
+     - R180
+     - 3
+
+::
+
+                 north pads (test, scan)
+     +-------------------------+-+-------------------------+
+     |  code memory, pins down | |  code memory, pins down |
+     |                         | |                         |
+     |  lane 0 logic           | |           lane 1 logic  |
+     |  store          ports + | + ports          store    |
+     +-------------------------+ +-------------------------+
+   W | buffer 1     |   S1, arbiters, LMS   | registers,  | E
+     |== spine, S0 =|======================>| PPS, IRQ,   |
+     | buffer 0     |                       | SPI bridge  |
+     +-------------------------+ +-------------------------+
+     |  store          ports + | + ports          store    |
+     |  lane 2 logic           | |           lane 3 logic  |
+     |                         | |                         |
+     |  code memory, pins up   | |  code memory, pins up   |
+     +-------------------------+-+-------------------------+
+                 south pads (CLK, RST_N, PPS)
+
+Inside the north-west lane the code memory runs along the outer north edge with its pins facing the
+logic, and the store sits on the south side away from the port corner, pins also toward the logic.
+The code memory with its halos is 824.5 um wide, so a quadrant must be at least that wide.
+
+A horizontal channel runs from the west pads to the east pads. Its west part holds the two sample
+buffers, one above the other, with their pins facing a spine that carries the capture path, the
+bank multiplexer and S0. Two buffers with halos and the spine make the channel about 360 um tall.
+The center holds the S1 banks, the store-bus arbiters and the LMS engine among the four port
+corners, and the east part holds the registers, PPS and sample counter, IRQ and EPOCH, and the SPI
+bridge and front end. Two narrow channels (about 40 um) join the center to the middle of the south
+edge (CLK, RST_N, PPS, clock root) and of the north edge (test and scan pads, chain ends).
+
+With these widths a quadrant is about (1,791 - 40) / 2 = 875 um wide and (1,791 - 360) / 2 = 715
+um tall, 0.626 mm2. The lane's macros and halos take 0.383 mm2 of it and its 140,000 um2 of cells
+fill the rest to about 57%, while the channel's logic runs near 40%. The flat figure stays at 52%,
+but the lanes are where congestion will show first.
+
+Three and five lanes
+~~~~~~~~~~~~~~~~~~~~
+
+These two sketches are drawn at the size rule's boundaries and are checked on area only. Both are
+tight, and if the first synthesis picks either count the floorplan is derived again before RTL
+freeze.
+
+**Three lanes.** At a lane of 7,143 cells the design has about 644,000 um2 of cells and 1.410 mm2
+of macros with halos, so the core is about 1.63 mm. The fourth quadrant (south-west) takes the
+sample buffers and the top logic, next to the west and south pads. The lanes stay in the north-west
+(R0), north-east (MY) and south-east (R180) as lanes 0, 1 and 2, on chains 0, 1 and 2. Chain 3 has
+only its two top segments. The center channel shrinks to about 80 um for the buses. A quadrant is
+then about 814 um wide, which is less than the code memory with 20 um halos, so the lane's outer
+halo shrinks to 5 um and the two north lanes abut without a north channel. The north pad signals
+then run in the margin between core and pad ring. The lanes come to about 62% locally.
+
+**Five lanes.** At a lane of 5,556 cells the cells come to about 783,000 um2 and the macros with
+halos to 2.176 mm2, so the core is about 1.92 mm. Three lanes sit side by side north of the
+channel, each about 640 um wide with the code memory turned upright (376.5 by 824.5 um with
+halos) and the store upright beside it. South of the channel lanes 3 and 4 take the middle and
+east thirds, and the west third takes the sample buffers and the top logic. Each row is about
+930 um tall, the channel shrinks to about 60 um, and the lanes come to about 58% locally. Lanes
+0 to 4 join chains 0, 1, 2, 3 and 0.
+
+In both sketches the sample buffers leave the channel, because their 360 um stack does not fit
+between two rows of lanes at 52% flat.
+
+Power
+-----
+
+Signals use Metal1 to Metal5 and the grid uses Metal5, TopMetal1 and TopMetal2. Metal5 straps run
+across the SRAMs, whose supply pins stand upright on Metal4. TopMetal1 straps run upright and
+TopMetal2 straps across. The lane's grid ends on TopMetal1 pins. The top adds a core ring and
+TopMetal2 straps over the whole core, joined to the lanes' TopMetal1 pins.
+
+The static IR-drop limit of 3% per rail is split between the levels because their drops add. A lane
+may drop 1% (12 mV of 1.2 V) from its pins to its cells, and the top 2% (24 mV) from the pads to the
+lane pins and its own cells. Core supply pads are on the east and south edges only, so the
+north-west lane is the farthest from them and is where the top's share is checked hardest.
+
+A project script holds every grid segment and via to the DC current density in the technology LEF
+(for example 2 mA per um of width on Metal2 to Metal5, 15 on TopMetal1 and 16 on TopMetal2), using
+the currents of the IR-drop run.
+
+Pads
+----
+
+Each side is listed in pad order (west and east from south to north, north and south from west to
+east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - count
+   * - west
+     - ADC_D[0] to ADC_D[7], IOVSS, ADC_CLK, IOVDD, ADC_D[8] to ADC_D[15]
+     - 19
+   * - north
+     - SCAN_IN[0] to SCAN_IN[3], TEST_MODE, IOVDD, IOVSS, SCAN_EN, SCAN_OUT[0] to SCAN_OUT[3]
+     - 12
+   * - east
+     - VDD, VSS, MOSI, CS_N, SCLK, VSS, VDD, IOVSS, EPOCH, IRQ, MISO, IOVDD
+     - 12
+   * - south
+     - VDD, VSS, RST_N, IOVSS, CLK, IOVDD, PPS, VDD, VSS
+     - 9
+
+That is 36 signal pads and 16 supply pads: four core pairs (two on the east, two on the south) and
+four I/O pairs (one on each side). The 56-lead QFN has 14 leads a side, so ADC_D[15] and ADC_D[14]
+bond to the two westmost north leads and ADC_D[0] to ADC_D[2] to the three westmost south leads.
+The north side then uses all 14 leads, and the east and south each leave two open. *Pad ring and
+bonding* gives every pad its lead and the rules for wire length, angle and order, which the
+bonding check in ``scripts/bonding`` holds the placed chip to.
+
+Outputs use sg13g2_IOPadOut16mA, the strongest output cell in the kit. Into 10 pF at the slow
+corner it takes 4.3 to 4.4 ns with a 3.75 ns edge. Its Liberty limit (2.1 pF at slow) lies below any
+board load, so each output pad pin is listed as a macro pin in the sign-off configuration with that
+reason, held to the range of its tables, and timed with the real edge.
+
+Timing budgets
+--------------
+
+Every clock has 0.3 ns of setup and 50 ps of hold uncertainty and 5% OCV. Setup is checked at the
+slow corner (1.08 V, 125 C), hold at slow and fast. Every output drives 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode
+     - reference
+     - input or output delay (ns)
+   * - ADC_D
+     - func
+     - ADC_CLK at its pin
+     - input max 14.0, min 4.0
+   * - MOSI, CS_N
+     - func
+     - SCLK rising
+     - input max 30.0, min 5.0
+   * - MISO
+     - func
+     - launched on SCLK falling, taken on the next rising edge
+     - output max 8.0, min 0.0
+   * - IRQ, EPOCH
+     - func
+     - CLK at its pad
+     - output max -2.225, min 0.0
+   * - SCAN_IN, SCAN_OUT
+     - scan_shift
+     - CLK at 40 ns
+     - input and output max 30.0, min 0.0
+
+PPS and RST_N are asynchronous and get only a bounded delay. No multicycle or false path lies
+inside one clock without a proof or an assertion.
+
+In the estimates below we take 1.5 ns for a clock tree until the real one is built, and the pad
+figures from the kit's slow Liberty (0.13 ns into the core for a rising input, 4.3 ns for an
+output into 10 pF).
+
+SRAM reads
+~~~~~~~~~~
+
+A read leaves the macro's clock pin and must reach the register at its pins within the period,
+less uncertainty, 5% OCV on the read and the flop's setup (0.19 ns)::
+
+   code memory, typical entry   9.775 - 0.3 - 1.05 x 7.31 - 0.19 = 1.61 ns
+   code memory, worst entry     9.775 - 0.3 - 1.05 x 7.58 - 0.19 = 1.33 ns
+   sample buffer and store      9.775 - 0.3 - 1.05 x 5.18 - 0.19 = 3.85 ns
+
+What is left covers wire and clock skew, and for the sample buffer also the bank multiplexer.
+
+The code memory's output register therefore sits beside its pins and nothing else uses that
+cycle.
+
+Converter capture
+~~~~~~~~~~~~~~~~~
+
+ADC_CLK rises at the CLK edge that starts sample phase 0 (time 0), and the capture register takes
+ADC_D three edges later, at 3 x 9.775 = 29.325 ns. At the chip's pins the word is valid from 14 ns
+after ADC_CLK (1 ns out, 12 ns in the converter, 1 ns back) until 4 ns after the next ADC_CLK edge,
+that is 39.1 + 4 = 43.1 ns. Before pad and clock-tree delays this leaves
+
+   setup 29.325 - 14 = 15.3 ns, hold 43.1 - 29.325 = 13.8 ns.
+
+The ADC_CLK output path (tree, clock to output and 4.3 ns of pad) delays the converter's clock by
+about 6.4 ns, which comes off the setup side and leaves about 8 to 9 ns. The hold multicycle of 2
+checks against the edge that raises ADC_CLK rather than the one before it, one period stricter
+than needed, and still shows over 6 ns.
+
+SPI first read word
+~~~~~~~~~~~~~~~~~~~
+
+We count from the SCLK rising edge that takes the last address bit. At 25 MHz the 8 dummy bits
+take 320 ns, and the first read bit leaves on the falling edge 20 ns later, 340 ns after the last
+address bit. The shift register loads the word on the rising edge at 320 ns, and the return
+synchronizer needs two SCLK edges before that, so the CLK side must raise its return toggle by
+320 - 80 = 240 ns, which is 24 CLK cycles.
+
+The CLK-side path, forward synchronizer included, is about 11 registered cycles, at most 3 cycles
+of store wait and a cycle or two at the arbiter. We target 20, which leaves 4 cycles for
+synchronizer uncertainty. The spi run checks every first word against this.
+
+IRQ and EPOCH
+~~~~~~~~~~~~~
+
+Both outputs must be valid 12 ns after the CLK edge at its pad. Against the next edge that is an
+output delay of 9.775 - 12 = -2.225 ns. The path is the CLK pad (0.13 ns), the tree (1.5 ns), clock
+to output (0.45 ns), some wire and the output pad (4.3 ns), about 6.7 ns, so about 5 ns remain.
+Both change only in sample phase 0 and hold for four cycles.
+
+Scan pads
+~~~~~~~~~
+
+The scan pads keep the rules of a 50 MHz system-synchronous interface while shifting at 25 MHz.
+At 50 MHz the 20 ns period leaves 10 ns inside the chip each way, so at 40 ns the tester takes the
+other 30 ns (input and output delay 30.0). SCAN_OUT takes about 7 ns of its 10 ns, on the same
+path as IRQ with one AND gate more.
+
+Broadcast latency
+~~~~~~~~~~~~~~~~~
+
+The latency is counted from the CLK edge at which the sequencer's read-address register launches
+the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - read address launched
+     - sequencer, spine
+   * - 1
+     - SRAM takes the address
+     - sample buffer
+   * - 2
+     - S0, the read bank's word through the bank multiplexer
+     - spine, at the macro pins
+   * - 3
+     - S1, one bank per lane
+     - center, beside each port corner
+   * - 4
+     - lane input register
+     - lane port corner
+   * - 5
+     - correlator first stage
+     - lane
+
+Every lane has the same stations, so every lane sees a word in the same cycle, 5 cycles after its
+address launched. The requirement allows 6, so one more station can be added if routed timing
+needs it. The routed-netlist lane-latency simulation shows the final number.
+
+Bus plan
+--------
+
+The SRAM strips block Metal1 to Metal4, so the three long buses follow the channels and cross no
+SRAM. Slack and transition come from the routed, extracted database of the signed-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - route
+     - layers
+     - stations
+     - repeaters
+     - worst slack
+     - worst transition
+   * - sample broadcast, 64 bits with valid, slot and strobes
+     - S0 in the spine, east along the channel to the four S1 banks at the center (about 0.9 mm)
+     - Metal3 and Metal5 along the channel, Metal2 and Metal4 for the drops to S1
+     - S0, S1, lane input
+     - buffers along the run, placed by the flow
+     - pending
+     - pending
+   * - store buses, four of 32 bits each way with request and address
+     - arbiter at the center to each lane's port corner (under 0.2 mm)
+     - Metal2 to Metal4
+     - arbiter output register, lane port registers
+     - none expected
+     - pending
+     - pending
+   * - readout path, address and data each way
+     - arbiters at the center, east along the channel to the SPI bridge by the east pads (about
+       0.9 mm)
+     - Metal3 and Metal5
+     - arbiter registers, bridge registers
+     - buffers along the run, placed by the flow
+     - pending
+     - pending
+
+Scan
+----
+
+There are four chains. Chain ``k`` runs from SCAN_IN[k] through a top segment, then through the
+chain of each lane ``i`` with ``i mod 4 = k``, then through a second top segment that ends near the
+north pads. SCAN_OUT[k] is the chain end ANDed with TEST_MODE, so the outputs stay at 0 in
+functional mode. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned.
+Chain lengths are to be filled from scan insertion.
+
+Test plan
+---------
+
+The testbench (``tb/kariba_tb.sv``) checks the chip against a reference model written from the
+interface. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - workload
+     - 24 channels in real time, started at a host-given block (one at chip 512 of a 1,023-chip
+       code), against the model. Prints BLOCK_CYCLES and LMS_CYCLES and gives the activity for
+       power
+   * - code
+     - codes of 128 to 10,230 chips in every slot, with the five padding chips
+   * - resets
+     - RST_N alone and with CS_N, at 100 ns, in mid-traffic and in each cycle of a crossing, then
+       an access in the first cycle after, with the memories filled with random data after every
+       reset and reloaded
+   * - spi
+     - every first read word against the SCLK load edge, CS_N rising 5 ns after the last edge,
+       frames of one to three words, aborted reads, resets released mid-frame
+   * - pps_epoch
+     - PPS latency and phase, EPOCH across a period reload with a short period
+   * - collisions
+     - every row of "Where requests meet" in the interface, including a dump at every word of a
+       readout burst and host writes to owned words of an active channel
+   * - slot_edges
+     - epochs on the last samples of one slot and the first of the next
+   * - lms_limits
+     - saturated weights and full-scale taps, cancelling products (the +100/-100 case), the
+       slope after long adaptation with and without multipath
+   * - limits
+     - the limits of every register field and address range
+
+Outside the testbench: the scan shift simulation through every chain, the routed-netlist
+lane-latency simulation, the bonding check, and chip sign-off with 10 pF on every output.
+
+Figures still to come
+---------------------
+
+The figures on this page come from arithmetic and from the kit's files. None of them comes from
+a synthesis or layout run yet. The cell counts, the chosen ``LANES``, the core size at RTL freeze,
+the chain lengths, BLOCK_CYCLES and LMS_CYCLES, the bus plan's slack and transition, and the IR
+drop are to be filled from the first synthesis and the routed runs, as recorded in ``runs/``. The
+SRAM figures come from the kit's slow-corner Liberty and LEF. The pad and clock-tree delays in the
+budgets are estimates until the first routed run.
