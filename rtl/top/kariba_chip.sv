@@ -104,7 +104,7 @@ module kariba_chip (
   sg13g2_and2_1 u_scan_out_gate_3 (.A (scan_out[3]), .B (test_mode), .X (scan_out_gated[3]));
 
   kariba_core #(
-    .LANES (4)
+    .LANES (3)
   ) u_core (
     .clk       (clk),
     .rst_n     (rst_n),

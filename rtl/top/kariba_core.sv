@@ -2,7 +2,7 @@
 // arbiters, LMS engine, registers and the SPI target. Scan chains are stitched by the flow, so the
 // scan ports are tied here.
 module kariba_core #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

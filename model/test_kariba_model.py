@@ -1,0 +1,137 @@
+"""Self-checks of the reference model: python3 model/test_kariba_model.py"""
+
+import random
+import unittest
+
+import kariba_model as km
+
+
+def response_without_guard_bits(weights, x):
+    total = 0
+    for w, value in zip(weights, x):
+        total = km.saturate(total + w * value, 20)
+    return total
+
+
+class LmsTest(unittest.TestCase):
+
+    def test_cancelling_weights(self):
+        # Taps on a straight line give d1 = d2 = d3 = -1000, so every regressor is 1000
+        taps = [0, 1500, 500, -500 & km.MASK32, -1500 & km.MASK32, 0]
+        x = km.lms_regressors(taps, 0)
+        self.assertEqual(x, [1000] * 16)
+        weights = [100] * 8 + [-100] * 8
+        self.assertEqual(km.lms_response(weights, x), 0)
+        self.assertEqual(km.lms_update(taps, weights, 0, 12), weights)
+
+        # A 20-bit sum that saturates on every step stops at 524,287 and ends far from 0
+        self.assertEqual(response_without_guard_bits(weights, x), 524287 - 800000)
+
+    def test_saturated_weights(self):
+        taps = [0, 0x80000000, 0x7FFFFFFF, 0x7FFFFFFF, 0x80000000, 0]
+        x = km.lms_regressors(taps, 0)
+        self.assertEqual((min(x), max(x)), (-2048, 2047))
+        weights = [-128] * 8 + [127] * 8
+        y = km.lms_response(weights, x)
+        self.assertIn(y, (-524288, 524287))
+        updated = km.lms_update(taps, weights, 0, 0)
+        self.assertEqual(updated[7], weights[7])
+        self.assertEqual(updated[8], weights[8])
+        self.assertTrue(all(value in (-128, 127) for value in updated))
+
+    def test_rounding(self):
+        self.assertEqual(km.rounded_shift(5, 1), 3)
+        self.assertEqual(km.rounded_shift(-5, 1), -2)
+        self.assertEqual(km.rounded_shift(-6, 2), -1)
+        self.assertEqual(km.rounded_shift(-7, 0), -7)
+
+    def test_held_weights(self):
+        generator = random.Random(7)
+        weights = [generator.randint(-128, 127) for _ in range(16)]
+        for _ in range(200):
+            taps = [generator.getrandbits(32) for _ in range(6)]
+            weights_new = km.lms_update(taps, weights, generator.randint(0, 20),
+                                        generator.randint(0, 24))
+            self.assertEqual(weights_new[7:9], weights[7:9])
+            self.assertTrue(all(-128 <= w <= 127 for w in weights_new))
+            weights = weights_new
+
+
+class SignalTest(unittest.TestCase):
+
+    def test_sample_and_wipe_off(self):
+        word = km.pack_sample(7, -8, -1, 3)
+        self.assertEqual(km.unpack_sample(word, 0), (7, -8))
+        self.assertEqual(km.unpack_sample(word, 1), (-1, 3))
+        self.assertEqual(km.wipe_off(7, -8, 0), (14 - 8, -16 - 7))
+        self.assertEqual(km.wipe_off(-8, -8, 0x80000000), (24, 8))
+
+    def test_tap_indices(self):
+        self.assertEqual(km.tap_chip_indices(10, 0), (8, 9, 9, 10, 10, 11))
+        self.assertEqual(km.tap_chip_indices(10, 0x40000000), (9, 9, 10, 10, 11, 11))
+        self.assertEqual(km.tap_chip_indices(10, 0xC0000000), (9, 10, 10, 11, 11, 12))
+
+    def test_replica_segments(self):
+        code = [0, 1] * 64
+        weights = list(range(16))
+        # just before the boundary at m + 1 the segment is 7, just after it is 8
+        self.assertEqual(km.replica(code, 4, 0xFFFFFFFF, weights), -7)
+        self.assertEqual(km.replica(code, 5, 0x00000000, weights), -8)
+        self.assertEqual(km.replica([0] * 128, 5, 0, weights), 0)
+
+    def test_epoch_and_dump(self):
+        code = [random.Random(3).getrandbits(1) for _ in range(128)]
+        channel = km.make_channel(0, 0x80000000, 128, 0, 0, 0, 0, 0x80000000, 127, 0,
+                                  [0] * 16)
+        samples = [km.pack_sample(1, 0, 0, 0)] * 8
+        state, dumps = km.correlate_block(channel, samples, code, first_sample=2048)
+        self.assertEqual(len(dumps), 1)
+        self.assertEqual(dumps[0].sample, 0)
+        self.assertEqual(dumps[0].words[0], 2049)
+        self.assertEqual(state.words[km.CODE_STATE], 3 | 0 << 16)
+        self.assertEqual(state.words[km.CODE_FRAC], 0x80000000)
+
+    def test_code_memory_image(self):
+        code = [random.Random(5).getrandbits(1) for _ in range(1023)]
+        words = km.code_memory_words(code)
+        self.assertEqual(len(words), 17)
+        self.assertEqual(km.code_from_memory(words, 0, 1023), code)
+        for j in range(5):
+            self.assertEqual((words[(1023 + j) // 64] >> ((1023 + j) % 64)) & 1, code[j])
+
+
+class ChipTest(unittest.TestCase):
+
+    def test_host_write_to_active_channel(self):
+        chip = km.ChipModel(lambda k: 0)
+        channel = km.make_channel(1, 0x10000000, 128, 0, 0, 0, 0, 0, 0, 0, [0] * 16)
+        chip.load_code(0, 0, [0] * 128)
+        chip.load_channel(0, channel)
+        chip.start(1, 0)
+        chip.run_block(0)
+        self.assertEqual(chip.registers[km.ACTIVE], 1)
+        before = chip.host_read(km.store_address(0, km.CARR_PHASE))
+        chip.host_write(km.store_address(0, km.CARR_PHASE), before ^ 1)
+        chip.host_write(km.store_address(0, km.CARR_RATE), 5)
+        self.assertEqual(chip.host_read(km.store_address(0, km.CARR_PHASE)), before)
+        self.assertEqual(chip.host_read(km.store_address(0, km.CARR_RATE)), 5)
+
+    def test_sample_clock(self):
+        clock = km.SampleClock()
+        clock.period_register = 3
+        clock.epoch_period = 3
+        rises = []
+        for edge in range(200):
+            pps = 1 if 101 <= edge < 120 else 0
+            clock.step(pps)
+            if clock.phase == 0 and clock.epoch:
+                rises.append(edge)
+            if edge == 102:
+                expected = (clock.sample_count, clock.phase)
+        self.assertEqual([b - a for a, b in zip(rises, rises[1:])], [12] * (len(rises) - 1))
+        self.assertEqual((clock.pps_count, clock.pps_phase), expected)
+        self.assertEqual(clock.pps_event, 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,1272 @@
+// Top-level testbench of Kariba-COR, checked against the reference model's vectors
+//
+// Runs (+test=NAME):
+//   workload     24 channels on both bands with LMS for ten blocks, IRQ service and readouts,
+//                final store against the model, FIGURE block_cycles and lms_cycles
+//   code         code load and readback in several lanes and slots with L = 10,230, host code
+//                traffic while channels run, and the L = 10,230 channel at 256 epochs per dump
+//   resets       RST_N mid-frame and mid-correlation at 100 ns, release at bit positions of a
+//                write and a read, reset in every CLK cycle of a word transfer, access in the
+//                first cycle after reset, RST_N with CS_N together at random times
+//   spi          one-, two- and three-word frames with CS_N 5 ns after the last edge, aborted
+//                frames, unknown commands, unmapped and read-only addresses, register resets
+//   pps_epoch    PPS_COUNT and PPS_PHASE, STATUS, IRQ_MASK, DUMP_MASK and IRQ, EPOCH periods
+//                and reloads down to a period of 2
+//   collisions   first read words at every offset of a block, dropped writes to lane-owned
+//                words, readout bursts overlapping dumps
+//   slot_edges   dumps on the last samples of a slot and the first samples of the next
+//   lms_limits   saturated weights with full-scale taps, cancelling weights, w[7] and w[8] held
+//   limits       smallest and largest settings of the channel words
+module kariba_tb;
+
+  // Global registers
+  localparam logic [15:0] ID           = 16'h00;
+  localparam logic [15:0] CONTROL      = 16'h01;
+  localparam logic [15:0] STATUS       = 16'h02;
+  localparam logic [15:0] IRQ_MASK     = 16'h03;
+  localparam logic [15:0] DUMP_READY   = 16'h04;
+  localparam logic [15:0] DUMP_MASK    = 16'h05;
+  localparam logic [15:0] ACTIVE       = 16'h06;
+  localparam logic [15:0] ENABLE_NEXT  = 16'h07;
+  localparam logic [15:0] START_BLOCK  = 16'h08;
+  localparam logic [15:0] BLOCK_COUNT  = 16'h09;
+  localparam logic [15:0] SAMPLE_COUNT = 16'h0A;
+  localparam logic [15:0] PPS_COUNT    = 16'h0B;
+  localparam logic [15:0] PPS_PHASE    = 16'h0C;
+  localparam logic [15:0] EPOCH_PERIOD = 16'h0D;
+  localparam logic [15:0] BLOCK_CYCLES = 16'h0E;
+  localparam logic [15:0] LMS_CYCLES   = 16'h0F;
+  localparam logic [15:0] LMS_PENDING  = 16'h10;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B43_0104;
+  localparam int EPOCH_PERIOD_RESET = 25575;
+
+  // Store words of a region
+  localparam int REGION_WORDS = 42;
+  localparam int WEIGHT = 21;
+  localparam int RO_TIME = 25;
+  localparam int READOUT_WORDS = 17;
+
+  // Vector records, as model/gen_vectors.py writes them
+  localparam int IMAGE_WORDS = 8192;
+  localparam logic [7:0] REC_WRITE = 8'h01;
+  localparam logic [7:0] REC_EXPECT = 8'h02;
+  localparam logic [7:0] REC_DUMP = 8'h03;
+  localparam logic [7:0] REC_PARAM = 8'h04;
+  localparam logic [7:0] REC_END = 8'hFF;
+
+  localparam int SETUP = 1;
+  localparam int FINAL = 2;
+  localparam int RUN_WRITES = 3;
+  localparam int RUN_READS = 4;
+  localparam int CODE_FINAL = 5;
+
+  localparam int P_START = 1;
+  localparam int P_STOP = 2;
+  localparam int P_CONTROL = 3;
+  localparam int P_ENABLE = 4;
+  localparam int P_DUMP_MASK = 5;
+  localparam int P_WATCH = 6;
+  localparam int P_FIRST_START = 7;
+
+  localparam real RESET_NS = 100.0;
+  localparam real CS_AFTER_RESET_NS = 200.0;
+  localparam real WATCHDOG_NS = 12_000_000.0;
+
+  // Pins
+  logic        clk;
+  logic        rst_n;
+  logic        pps;
+  logic        test_mode;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  wire         adc_clk;
+  wire  [15:0] adc_d;
+  wire         sclk;
+  wire         cs_n;
+  wire         mosi;
+  wire         miso;
+  wire         irq;
+  wire         epoch;
+  wire  [3:0]  scan_out;
+
+  kariba_chip dut (
+    .CLK       (clk),
+    .RST_N     (rst_n),
+    .ADC_CLK   (adc_clk),
+    .ADC_D     (adc_d),
+    .PPS       (pps),
+    .SCLK      (sclk),
+    .CS_N      (cs_n),
+    .MOSI      (mosi),
+    .MISO      (miso),
+    .IRQ       (irq),
+    .EPOCH     (epoch),
+    .TEST_MODE (test_mode),
+    .SCAN_EN   (scan_en),
+    .SCAN_IN   (scan_in),
+    .SCAN_OUT  (scan_out)
+  );
+
+  spi_host spi (
+    .sclk (sclk),
+    .cs_n (cs_n),
+    .mosi (mosi),
+    .miso (miso)
+  );
+
+  adc_source converter (
+    .rst_n   (rst_n),
+    .adc_clk (adc_clk),
+    .adc_d   (adc_d)
+  );
+
+  // Run settings
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  int     errors;
+  int     checks;
+  logic [31:0] image [0:IMAGE_WORDS-1];
+
+  // Pin tracker state
+  real     last_posedge_ns;
+  real     reset_low_ns;
+  bit      reset_seen;
+  int      edges_since_release;
+  int      phase;
+  longint  samples;
+  longint  edge_count;
+  logic    adc_previous;
+  logic    irq_previous;
+  logic    epoch_previous;
+  logic    pps_previous;
+  int      epoch_high_edges;
+  longint  epoch_last_rise;
+  longint  epoch_first_rise_sample;
+  int      epoch_intervals [$];
+  int      pps_edges;
+  longint  pps_expected_count;
+  int      pps_expected_phase;
+  int      raise_errors;
+
+  // Clock and settings
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    pps = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    errors = 0;
+    checks = 0;
+    last_posedge_ns = 0.0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.775;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      last_posedge_ns = $realtime;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog at %0.0f ns in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  // Reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %0.0f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void pass(input string message);
+    checks++;
+    $display("check %s: ok", message);
+  endfunction
+
+  function automatic void expect_value(input string what, input logic [31:0] got,
+                                       input logic [31:0] expected);
+    if (got !== expected)
+      fail($sformatf("%s: got 0x%08x, expected 0x%08x", what, got, expected));
+    else
+      pass($sformatf("%s = 0x%08x", what, got));
+  endfunction
+
+  // Pin tracker, one step per CLK edge
+  //
+  // It numbers the sample phase from the edge that raises ADC_CLK and counts samples at the edge
+  // that ends phase 2, as the chip does, and checks the pins that need no SPI access.
+
+  initial begin
+    reset_seen = 1'b0;
+    reset_low_ns = 0.0;
+    edges_since_release = 0;
+    phase = -1;
+    samples = 0;
+    edge_count = 0;
+    adc_previous = 1'b0;
+    irq_previous = 1'b0;
+    epoch_previous = 1'b0;
+    pps_previous = 1'b0;
+    epoch_high_edges = 0;
+    epoch_last_rise = -1;
+    epoch_first_rise_sample = -1;
+    pps_edges = -1;
+    pps_expected_count = 0;
+    pps_expected_phase = 0;
+    raise_errors = 0;
+  end
+
+  always @(negedge rst_n)
+    reset_low_ns = $realtime;
+
+  always @(posedge clk) begin
+    logic pps_at_edge;
+    pps_at_edge = pps;
+    #1.0;
+    track_edge(pps_at_edge);
+  end
+
+  task automatic track_edge(input logic pps_at_edge);
+    logic raise;
+    edge_count++;
+
+    // while in reset
+    if (!rst_n) begin
+      if ($realtime - reset_low_ns > 5.0) begin
+        reset_seen = 1'b1;
+        if (adc_clk !== 1'b0 || miso !== 1'b0 || irq !== 1'b0 || epoch !== 1'b0)
+          fail($sformatf("outputs during reset: ADC_CLK %b MISO %b IRQ %b EPOCH %b",
+                         adc_clk, miso, irq, epoch));
+      end
+      edges_since_release = 0;
+      phase = -1;
+      samples = 0;
+      adc_previous = 1'b0;
+      irq_previous = 1'b0;
+      epoch_previous = 1'b0;
+      epoch_high_edges = 0;
+      epoch_last_rise = -1;
+      epoch_first_rise_sample = -1;
+      epoch_intervals.delete();
+      pps_edges = -1;
+      pps_previous = pps_at_edge;
+      return;
+    end
+    if (!reset_seen)
+      return;
+
+    // ADC_CLK: first rise on the third edge after release, then two high and two low
+    edges_since_release++;
+    raise = adc_clk && !adc_previous;
+    if (edges_since_release <= 2 && adc_clk !== 1'b0) begin
+      fail($sformatf("ADC_CLK high on edge %0d after reset", edges_since_release));
+      raise_errors++;
+    end
+    if (edges_since_release == 3 && adc_clk !== 1'b1) begin
+      fail("ADC_CLK not raised on the third edge after reset");
+      raise_errors++;
+    end
+    if (raise) begin
+      if (phase != -1 && phase != 3)
+        fail($sformatf("ADC_CLK rose after phase %0d", phase));
+      phase = 0;
+    end else if (phase >= 0) begin
+      phase++;
+      if (phase > 3 || adc_clk !== (phase == 1)) begin
+        fail($sformatf("ADC_CLK is %b in sample phase %0d", adc_clk, phase));
+        phase = phase & 3;
+      end
+    end
+    if (phase == 3)
+      samples++;
+
+    // IRQ and EPOCH move only on the edge that raises ADC_CLK
+    if (phase == -1 && (irq !== 1'b0 || epoch !== 1'b0))
+      fail("IRQ or EPOCH high before the first ADC_CLK edge");
+    if (irq !== irq_previous && !raise)
+      fail($sformatf("IRQ changed in sample phase %0d", phase));
+    if (epoch !== epoch_previous && !raise)
+      fail($sformatf("EPOCH changed in sample phase %0d", phase));
+
+    // EPOCH: one sample period high, intervals in samples
+    if (epoch === 1'b1) begin
+      epoch_high_edges++;
+      if (!epoch_previous) begin
+        if (epoch_last_rise >= 0)
+          epoch_intervals.push_back(int'((edge_count - epoch_last_rise) / 4));
+        else
+          epoch_first_rise_sample = samples;
+        epoch_last_rise = edge_count;
+      end
+    end else begin
+      if (epoch_previous && epoch_high_edges != 4)
+        fail($sformatf("EPOCH high for %0d cycles", epoch_high_edges));
+      epoch_high_edges = 0;
+    end
+
+    // PPS: E is the first edge that sees PPS high, the latch takes the state after E + 1
+    if (pps_at_edge && !pps_previous)
+      pps_edges = 0;
+    else if (pps_edges == 0) begin
+      pps_expected_count = samples;
+      pps_expected_phase = phase;
+      pps_edges = 1;
+    end
+    pps_previous = pps_at_edge;
+
+    adc_previous = adc_clk;
+    irq_previous = irq;
+    epoch_previous = epoch;
+  endtask
+
+  // Waits
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sample(input longint target);
+    while (samples < target)
+      @(posedge clk);
+  endtask
+
+  // Resets release at least 0.5 ns away from a CLK edge so that the edge count after release is exact
+  task automatic release_reset();
+    real since;
+    since = $realtime - last_posedge_ns;
+    if (since < 0.5 || since > period_ns - 0.5)
+      #1.0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    release_reset();
+  endtask
+
+  // SPI access
+
+  task automatic spi_errors(input string what);
+    if (spi.miso_errors != 0) begin
+      fail($sformatf("MISO not low outside read data in %s (%0d bits)", what, spi.miso_errors));
+      spi.miso_errors = 0;
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    spi.words[0] = value;
+    spi.write(address, 1);
+    spi_errors($sformatf("write 0x%04x", address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    spi.read(address, 1);
+    value = spi.words[0];
+    spi_errors($sformatf("read 0x%04x", address));
+  endtask
+
+  task automatic expect_register(input string what, input logic [15:0] address,
+                                 input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    expect_value(what, value & mask, expected & mask);
+  endtask
+
+  // A counter read must fall between the tracked values at the start and the end of its frame
+  task automatic expect_counter(input string what, input logic [15:0] address, input int shift);
+    logic [31:0] value;
+    longint low;
+    longint high;
+    low = samples >> shift;
+    reg_read(address, value);
+    high = samples >> shift;
+    if (value < low || value > high)
+      fail($sformatf("%s: got %0d, expected %0d to %0d", what, value, low, high));
+    else
+      pass($sformatf("%s = %0d within %0d to %0d", what, value, low, high));
+  endtask
+
+  // Vector image
+
+  task automatic load_image(input string name);
+    for (int k = 0; k < IMAGE_WORDS; k++)
+      image[k] = {REC_END, 24'h0};
+    $readmemh({"tb/vectors/", name, ".hex"}, image);
+    if (image[0][31:24] == REC_END)
+      fail($sformatf("vector file tb/vectors/%s.hex is missing or empty", name));
+  endtask
+
+  function automatic int next_record(input int index);
+    return index + 2 + int'(image[index][15:0]);
+  endfunction
+
+  function automatic logic [31:0] param(input int number);
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index))
+      if (image[index][31:24] == REC_PARAM && image[index][23:16] == number)
+        return image[index + 1];
+    $display("BENCH FAIL parameter %0d missing from the vectors", number);
+    errors++;
+    return '0;
+  endfunction
+
+  function automatic int find_dump(input int channel, input logic [31:0] ro_time);
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index))
+      if (image[index][31:24] == REC_DUMP && image[index + 1] == channel
+          && image[index + 2] == ro_time)
+        return index + 2;
+    return -1;
+  endfunction
+
+  function automatic int find_write(input logic [31:0] address);
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index))
+      if (image[index][31:24] == REC_WRITE && image[index + 1] == address)
+        return index + 2;
+    return -1;
+  endfunction
+
+  task automatic apply_writes(input int section);
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index)) begin
+      if (image[index][31:24] == REC_WRITE && image[index][23:16] == section) begin
+        for (int k = 0; k < int'(image[index][15:0]); k++)
+          spi.words[k] = image[index + 2 + k];
+        spi.write(image[index + 1][15:0], int'(image[index][15:0]));
+        spi_errors("burst write");
+      end
+    end
+  endtask
+
+  task automatic check_expects(input int section, input string label);
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index)) begin
+      if (image[index][31:24] == REC_EXPECT && image[index][23:16] == section) begin
+        int count;
+        int wrong;
+        logic [15:0] address;
+        count = int'(image[index][15:0]);
+        address = image[index + 1][15:0];
+        wrong = 0;
+        spi.read(address, count);
+        spi_errors("burst read");
+        for (int k = 0; k < count; k++) begin
+          if (spi.words[k] !== image[index + 2 + k]) begin
+            if (wrong < 4)
+              fail($sformatf("%s word 0x%04x: got 0x%08x, expected 0x%08x", label,
+                             address + k, spi.words[k], image[index + 2 + k]));
+            wrong++;
+          end
+        end
+        if (wrong == 0)
+          pass($sformatf("%s 0x%04x, %0d words", label, address, count));
+        else
+          fail($sformatf("%s 0x%04x: %0d of %0d words wrong", label, address, wrong, count));
+      end
+    end
+  endtask
+
+  // Channel regions and readouts
+
+  function automatic logic [15:0] store_address(input int channel, input int word);
+    return 16'(32'h1000 * (channel / 6 + 1) + REGION_WORDS * (channel % 6) + word);
+  endfunction
+
+  // A readout burst from RO_TIME, then RO_TIME again. Returns 1 for a burst that held one
+  // integration, 0 for one that a dump overlapped, which must then show the old readout on a
+  // prefix of the words and the new one on the rest.
+  task automatic read_readout(input int channel, output bit whole);
+    logic [31:0] burst [0:READOUT_WORDS-1];
+    logic [31:0] again;
+    int old_index;
+    int new_index;
+    int split;
+    spi.read(store_address(channel, RO_TIME), READOUT_WORDS);
+    for (int k = 0; k < READOUT_WORDS; k++)
+      burst[k] = spi.words[k];
+    reg_read(store_address(channel, RO_TIME), again);
+    spi_errors("readout");
+    old_index = find_dump(channel, burst[0]);
+    whole = (again == burst[0]);
+    if (old_index < 0) begin
+      fail($sformatf("readout of channel %0d: RO_TIME %0d is no dump of the model", channel,
+                     burst[0]));
+      return;
+    end
+    if (whole) begin
+      for (int k = 0; k < READOUT_WORDS; k++)
+        if (burst[k] !== image[old_index + k]) begin
+          fail($sformatf("readout of channel %0d at %0d, word %0d: got 0x%08x, expected 0x%08x",
+                         channel, burst[0], RO_TIME + k, burst[k], image[old_index + k]));
+          return;
+        end
+      pass($sformatf("readout of channel %0d at sample %0d", channel, burst[0]));
+      return;
+    end
+    new_index = find_dump(channel, again);
+    if (new_index < 0) begin
+      fail($sformatf("readout of channel %0d: RO_TIME %0d after the burst is no dump", channel,
+                     again));
+      return;
+    end
+    split = 1;
+    while (split < READOUT_WORDS && burst[split] === image[old_index + split])
+      split++;
+    for (int k = split; k < READOUT_WORDS; k++)
+      if (burst[k] !== image[new_index + k]) begin
+        fail($sformatf("overlapped readout of channel %0d, word %0d: got 0x%08x, old 0x%08x, new 0x%08x",
+                       channel, RO_TIME + k, burst[k], image[old_index + k], image[new_index + k]));
+        return;
+      end
+    pass($sformatf("readout of channel %0d overlapped by the dump at %0d, detected by RO_TIME, new from word %0d",
+                   channel, again, RO_TIME + split));
+  endtask
+
+  // Scenario steps
+
+  task automatic start_scenario(input bit wait_active);
+    logic [31:0] start;
+    logic [31:0] enable;
+    logic [31:0] value;
+    apply_writes(SETUP);
+    start = param(P_START);
+    enable = param(P_ENABLE);
+    reg_write(CONTROL, param(P_CONTROL));
+    reg_write(ENABLE_NEXT, enable);
+    if (samples + 200 >= 1024 * longint'(start))
+      fail($sformatf("setup ended at sample %0d, after the start of block %0d", samples, start));
+    reg_write(START_BLOCK, start);
+    expect_register("START_BLOCK armed", START_BLOCK, 32'h8000_FFFF, 32'h8000_0000 | start);
+    expect_register("CONTROL", CONTROL, 32'h001F_1F01, param(P_CONTROL));
+    if (wait_active) begin
+      wait_sample(1024 * (longint'(start) + 1) + 16);
+      wait_cycles(200);
+      expect_register("ACTIVE after the start block", ACTIVE, 32'h00FF_FFFF, enable);
+      expect_register("START_BLOCK disarmed", START_BLOCK, 32'h8000_FFFF, start);
+    end
+  endtask
+
+  task automatic stop_scenario();
+    logic [31:0] stop;
+    logic [31:0] value;
+    int polls;
+    stop = param(P_STOP);
+    wait_sample(1024 * (longint'(stop) - 2));
+    reg_write(ENABLE_NEXT, 32'h0);
+    if (samples + 200 >= 1024 * longint'(stop))
+      fail($sformatf("stop written at sample %0d, after the start of block %0d", samples, stop));
+    reg_write(START_BLOCK, stop);
+    wait_sample(1024 * (longint'(stop) + 1) + 16);
+    wait_cycles(200);
+    expect_register("ACTIVE after the stop block", ACTIVE, 32'h00FF_FFFF, 32'h0);
+    polls = 0;
+    do begin
+      reg_read(LMS_PENDING, value);
+      polls++;
+    end while ((value & 32'h00FF_FFFF) != 0 && polls < 40);
+    expect_value("LMS_PENDING after the stop", value & 32'h00FF_FFFF, 32'h0);
+    reg_write(CONTROL, 32'h0);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] stop;
+    int whole_readouts;
+    int overlapped;
+    bit whole;
+    load_image("workload");
+    stop = param(P_STOP);
+    mask = param(P_DUMP_MASK);
+    reg_write(DUMP_MASK, mask);
+    start_scenario(1'b1);
+
+    // IRQ service: clear the masked DUMP_READY bits and read one readout each time
+    whole_readouts = 0;
+    overlapped = 0;
+    while (samples < 1024 * (longint'(stop) - 2)) begin
+      if (irq === 1'b1) begin
+        logic [31:0] ready;
+        reg_read(DUMP_READY, ready);
+        ready &= mask;
+        if (ready == 0)
+          fail("IRQ high with no masked DUMP_READY bit");
+        else begin
+          int channel;
+          reg_write(DUMP_READY, ready);
+          channel = 0;
+          while (!ready[channel])
+            channel++;
+          read_readout(channel, whole);
+          if (whole)
+            whole_readouts++;
+          else
+            overlapped++;
+        end
+      end else
+        wait_cycles(8);
+    end
+    if (whole_readouts < 4)
+      fail($sformatf("only %0d readouts during the workload", whole_readouts));
+    else
+      pass($sformatf("%0d readouts during the workload, %0d overlapped", whole_readouts, overlapped));
+
+    stop_scenario();
+    reg_read(BLOCK_CYCLES, value);
+    $display("FIGURE block_cycles %0d", value);
+    if (value == 0 || value > 4096)
+      fail($sformatf("BLOCK_CYCLES %0d outside 1 to 4,096", value));
+    else
+      pass($sformatf("BLOCK_CYCLES %0d within 4,096", value));
+    reg_read(LMS_CYCLES, value);
+    $display("FIGURE lms_cycles %0d", value);
+    if (value == 0 || value > 4096)
+      fail($sformatf("LMS_CYCLES %0d outside 1 to 4,096", value));
+    else
+      pass($sformatf("LMS_CYCLES %0d within 4,096", value));
+    expect_register("DUMP_READY of the unmasked channels", DUMP_READY, ~mask & 32'h00FF_FFFF,
+                    32'h00FF_FFFF);
+    check_expects(FINAL, "workload store");
+  endtask
+
+  task automatic run_code();
+    load_image("code");
+    start_scenario(1'b1);
+    // code memory traffic against the running code generators
+    apply_writes(RUN_WRITES);
+    check_expects(RUN_READS, "code read while running");
+    stop_scenario();
+    check_expects(CODE_FINAL, "code readback");
+    check_expects(FINAL, "code channels store");
+  endtask
+
+  // Register values after RST_N that the resets run checks
+  task automatic expect_reset_registers(input string when);
+    expect_register({"CONTROL ", when}, CONTROL, 32'hFFFF_FFFF, 32'h0);
+    expect_register({"IRQ_MASK ", when}, IRQ_MASK, 32'hFFFF_FFFF, 32'h0);
+    expect_register({"DUMP_MASK ", when}, DUMP_MASK, 32'hFFFF_FFFF, 32'h0);
+    expect_register({"ENABLE_NEXT ", when}, ENABLE_NEXT, 32'hFFFF_FFFF, 32'h0);
+    expect_register({"START_BLOCK ", when}, START_BLOCK, 32'hFFFF_FFFF, 32'h0);
+    expect_register({"EPOCH_PERIOD ", when}, EPOCH_PERIOD, 32'hFFFF_FFFF, EPOCH_PERIOD_RESET);
+  endtask
+
+  // A write to DUMP_MASK whose data bits also hold a complete write frame to DUMP_MASK from
+  // bit `embed` on, so a front end that decodes any part of the frame leaves DUMP_MASK set
+  task automatic build_poisoned_frame(input logic [7:0] command, input int bits, input int embed);
+    logic [55:0] inner;
+    inner = {8'h02, 16'h0005, 32'h00FF_FFFF};
+    for (int k = 0; k < bits; k++)
+      spi.stream[k] = 1'b1;
+    for (int k = 0; k < 8; k++)
+      spi.stream[k] = command[7 - k];
+    for (int k = 0; k < 16; k++)
+      spi.stream[8 + k] = k >= 13 ? (k == 13 || k == 15) : 1'b0;
+    if (embed >= 24)
+      for (int k = 0; k < 56 && embed + k < bits; k++)
+        spi.stream[embed + k] = inner[55 - k];
+  endtask
+
+  task automatic run_resets();
+    int write_positions [7] = '{3, 17, 30, 40, 57, 70, 100};
+    int read_positions [6] = '{5, 20, 31, 33, 45, 60};
+    logic [31:0] value;
+    real bit_ns;
+    bit_ns = 40.0;
+    load_image("resets");
+
+    // First access after RST_N ends, at the 200 ns of CS_N high that the SPI side needs
+    fork
+      reset_pulse(RESET_NS);
+      begin
+        #(RESET_NS + 1.0 + CS_AFTER_RESET_NS);
+        spi.words[0] = 32'h0012_3456;
+        spi.write(DUMP_MASK, 1);
+      end
+    join
+    spi_errors("first write after reset");
+    expect_register("DUMP_MASK written right after reset", DUMP_MASK, 32'hFFFF_FFFF, 32'h0012_3456);
+    expect_register("ID right after reset", ID, 32'hFFFF_FFFF, ID_VALUE);
+    if (raise_errors == 0)
+      pass("ADC_CLK first rises on the third CLK edge after every release so far");
+
+    // RST_N released at several bit positions of a burst write
+    foreach (write_positions[i]) begin
+      int position;
+      position = write_positions[i];
+      build_poisoned_frame(8'h02, 24 + 4 * 32, position);
+      fork
+        spi.send_stream(24 + 4 * 32, 0, 1'b0);
+        begin
+          #(20.0 + bit_ns * position - 10.0 - RESET_NS);
+          reset_pulse(RESET_NS);
+        end
+      join
+      spi_errors($sformatf("write frame with reset released at bit %0d", position));
+      expect_register($sformatf("DUMP_MASK after release at write bit %0d", position), DUMP_MASK,
+                      32'hFFFF_FFFF, 32'h0);
+    end
+
+    // RST_N released at several bit positions of a read; MISO stays low to the frame end
+    foreach (read_positions[i]) begin
+      int position;
+      position = read_positions[i];
+      build_poisoned_frame(8'h03, 32 + 3 * 32, position);
+      for (int k = 8; k < 24; k++)
+        spi.stream[k] = 1'b0;
+      fork
+        spi.send_stream(32 + 3 * 32, position > 2 ? position - 2 : 0, 1'b0);
+        begin
+          #(20.0 + bit_ns * position - 10.0 - RESET_NS);
+          reset_pulse(RESET_NS);
+        end
+      join
+      spi_errors($sformatf("read frame with reset released at bit %0d", position));
+      expect_register($sformatf("DUMP_MASK after release at read bit %0d", position), DUMP_MASK,
+                      32'hFFFF_FFFF, 32'h0);
+    end
+
+    // RST_N in each CLK cycle of a word's transfer to the CLK side, written and read
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      spi.words[0] = 32'h00A5_A5A5;
+      fork
+        spi.write(ENABLE_NEXT, 1);
+        begin
+          #(20.0 + bit_ns * 55 + cycle * period_ns);
+          reset_pulse(RESET_NS);
+        end
+      join
+      #(CS_AFTER_RESET_NS);
+      spi_errors("write cut by reset");
+      expect_register($sformatf("ENABLE_NEXT after reset %0d cycles behind its write", cycle),
+                      ENABLE_NEXT, 32'hFFFF_FFFF, 32'h0);
+      for (int k = 0; k < 32 + 32; k++)
+        spi.stream[k] = k < 8 ? (k >= 6) : 1'b0;
+      fork
+        spi.send_stream(64, 26 + int'(cycle * period_ns / bit_ns), 1'b0);
+        begin
+          #(20.0 + bit_ns * 23 + cycle * period_ns);
+          reset_pulse(RESET_NS);
+        end
+      join
+      #(CS_AFTER_RESET_NS);
+      spi_errors($sformatf("read cut by reset %0d cycles behind its address", cycle));
+      reg_write(DUMP_MASK, 32'h0000_0100 << (cycle % 16));
+      expect_register($sformatf("DUMP_MASK round trip after reset in cycle %0d", cycle), DUMP_MASK,
+                      32'hFFFF_FFFF, 32'h0000_0100 << (cycle % 16));
+    end
+
+    // RST_N and CS_N together from a random point of a burst write
+    for (int trial = 0; trial < 3; trial++) begin
+      build_poisoned_frame(8'h02, 24 + 4 * 32, 200);
+      spi.send_stream(24 + $urandom_range(0, 100), 0, 1'b1);
+      #($urandom_range(0, 39) * 1.0);
+      spi.abort();
+      rst_n = 1'b0;
+      #(RESET_NS);
+      release_reset();
+      spi.frame_end();
+      spi_errors("frame cut by both resets");
+      expect_reset_registers($sformatf("after both resets, trial %0d", trial));
+    end
+
+    // RST_N alone mid-frame and mid-correlation, then reload and compare with the model
+    reset_pulse(RESET_NS);
+    start_scenario(1'b1);
+    for (int k = 0; k < 160; k++)
+      spi.words[k] = 32'hC0DE_0000 + k;
+    fork
+      spi.write(16'h3800, 160);
+      begin
+        #(20.0 + bit_ns * 1000.0);
+        reset_pulse(RESET_NS);
+      end
+    join
+    spi_errors("burst write cut by reset");
+    expect_reset_registers("after reset mid-correlation");
+    expect_register("ACTIVE after reset mid-correlation", ACTIVE, 32'hFFFF_FFFF, 32'h0);
+    expect_register("DUMP_READY after reset mid-correlation", DUMP_READY, 32'hFFFF_FFFF, 32'h0);
+    expect_counter("SAMPLE_COUNT after reset", SAMPLE_COUNT, 0);
+    start_scenario(1'b1);
+    stop_scenario();
+    check_expects(FINAL, "store after reset and reload");
+    if (raise_errors == 0)
+      pass("ADC_CLK first rises on the third CLK edge after every release");
+  endtask
+
+  task automatic run_spi();
+    logic [7:0] commands [6] = '{8'h00, 8'h01, 8'h04, 8'h0B, 8'h83, 8'hFF};
+    logic [15:0] unmapped [8] = '{16'h0011, 16'h00FF, 16'h0100, 16'h0FFF, 16'h1100, 16'h17FF,
+                                  16'h5000, 16'hFFFF};
+    logic [15:0] read_only [7] = '{ID, ACTIVE, PPS_COUNT, PPS_PHASE, BLOCK_CYCLES, LMS_CYCLES,
+                                   LMS_PENDING};
+    logic [31:0] value;
+    logic [31:0] pattern [0:15];
+
+    // register values after reset, read in one burst
+    spi.read(ID, 17);
+    spi_errors("register burst");
+    expect_value("ID", spi.words[0], ID_VALUE);
+    for (int k = 1; k <= 16; k++)
+      if (k != 9 && k != 10 && k != 13)
+        expect_value($sformatf("register 0x%02x after reset", k), spi.words[k], 32'h0);
+    expect_value("EPOCH_PERIOD after reset", spi.words[13], EPOCH_PERIOD_RESET);
+    expect_counter("SAMPLE_COUNT", SAMPLE_COUNT, 0);
+    expect_counter("BLOCK_COUNT", BLOCK_COUNT, 10);
+
+    // frames of one, two and three words with CS_N 5 ns after the last rising edge
+    for (int k = 0; k < 16; k++) begin
+      pattern[k] = 32'h1111_0000 * (k + 1) + k;
+      spi.words[k] = pattern[k];
+    end
+    spi.write(16'h1000 + 200, 16);
+    spi.fast_end = 1'b1;
+    spi.words[0] = 32'hAAAA_0001;
+    spi.write(16'h1000 + 201, 1);
+    pattern[1] = 32'hAAAA_0001;
+    spi.words[0] = 32'hBBBB_0001;
+    spi.words[1] = 32'hBBBB_0002;
+    spi.write(16'h1000 + 204, 2);
+    pattern[4] = 32'hBBBB_0001;
+    pattern[5] = 32'hBBBB_0002;
+    spi.words[0] = 32'hCCCC_0001;
+    spi.words[1] = 32'hCCCC_0002;
+    spi.words[2] = 32'hCCCC_0003;
+    spi.write(16'h1000 + 208, 3);
+    pattern[8] = 32'hCCCC_0001;
+    pattern[9] = 32'hCCCC_0002;
+    pattern[10] = 32'hCCCC_0003;
+    for (int count = 1; count <= 3; count++) begin
+      spi.read(16'h1000 + 200 + 4 * count, count);
+      for (int k = 0; k < count; k++)
+        expect_value($sformatf("%0d-word read with early CS_N, word %0d", count, k), spi.words[k],
+                     pattern[4 * count + k]);
+    end
+    spi.words[0] = 32'h0000_00F0;
+    spi.write(DUMP_MASK, 1);
+    spi.read(DUMP_MASK, 1);
+    expect_value("register write then read, early CS_N", spi.words[0], 32'h0000_00F0);
+    spi.fast_end = 1'b0;
+    spi_errors("early CS_N frames");
+    spi.read(16'h1000 + 200, 16);
+    for (int k = 0; k < 16; k++)
+      expect_value($sformatf("store word %0d after the short frames", 200 + k), spi.words[k],
+                   pattern[k]);
+
+    // aborted read, then a new frame
+    for (int k = 0; k < 42; k++)
+      spi.stream[k] = k < 8 ? (k >= 6) : 1'b0;
+    for (int k = 0; k < 16; k++)
+      spi.stream[8 + k] = 16'(16'h1000 + 203) >> (15 - k);
+    spi.send_stream(42, 32, 1'b0);
+    spi.read(16'h1000 + 210, 1);
+    expect_value("first word after an aborted read", spi.words[0], pattern[10]);
+
+    // aborted write: the unfinished word is dropped
+    for (int k = 0; k < 44; k++)
+      spi.stream[k] = k < 8 ? (k == 6) : 1'b1;
+    for (int k = 0; k < 16; k++)
+      spi.stream[8 + k] = 16'(16'h1000 + 212) >> (15 - k);
+    spi.send_stream(44, 0, 1'b0);
+    spi.read(16'h1000 + 212, 1);
+    expect_value("word of an aborted write", spi.words[0], pattern[12]);
+
+    // CS_N high mid-frame: complete words stand, the cut one is dropped
+    for (int k = 0; k < 24 + 2 * 32 + 20; k++)
+      spi.stream[k] = 1'b0;
+    for (int k = 0; k < 8; k++)
+      spi.stream[k] = k == 6;
+    for (int k = 0; k < 16; k++)
+      spi.stream[8 + k] = 16'(16'h1000 + 213) >> (15 - k);
+    for (int k = 0; k < 64; k++)
+      spi.stream[24 + k] = k % 3 == 0;
+    for (int k = 0; k < 20; k++)
+      spi.stream[88 + k] = 1'b1;
+    spi.send_stream(24 + 64 + 20, 0, 1'b0);
+    spi.read(16'h1000 + 213, 3);
+    expect_value("first word of a cut frame", spi.words[0], 32'h9249_2492);
+    expect_value("second word of a cut frame", spi.words[1], 32'h4924_9249);
+    expect_value("cut word of a cut frame", spi.words[2], pattern[15]);
+    spi_errors("aborted frames");
+
+    // unknown commands are ignored to the end of the frame
+    foreach (commands[i]) begin
+      logic [7:0] command;
+      command = commands[i];
+      for (int k = 0; k < 24 + 64; k++)
+        spi.stream[k] = k < 8 ? command[7 - k] : (k >= 24 ? 1'b1 : 1'b0);
+      for (int k = 0; k < 16; k++)
+        spi.stream[8 + k] = 16'(16'h1000 + 200) >> (15 - k);
+      spi.send_stream(24 + 64, 0, 1'b0);
+      spi_errors($sformatf("command 0x%02x", command));
+      spi.read(16'h1000 + 200, 2);
+      if (spi.words[0] !== pattern[0] || spi.words[1] !== pattern[1])
+        fail($sformatf("command 0x%02x changed the store", command));
+      else
+        pass($sformatf("command 0x%02x ignored, MISO low", command));
+    end
+
+    // unmapped addresses: writes dropped without aliasing, reads return 0
+    spi.read(16'h1000, 1);
+    value = spi.words[0];
+    foreach (unmapped[i]) begin
+      logic [15:0] address;
+      address = unmapped[i];
+      reg_write(address, 32'hDEAD_BEEF);
+      expect_register($sformatf("unmapped 0x%04x", address), address, 32'hFFFF_FFFF, 32'h0);
+    end
+    expect_register("store word 0 of lane 0 after unmapped writes", 16'h1000, 32'hFFFF_FFFF, value);
+    spi.read(16'h0F, 4);
+    expect_value("burst from LMS_CYCLES into unmapped, word 2", spi.words[2], 32'h0);
+    expect_value("burst from LMS_CYCLES into unmapped, word 3", spi.words[3], 32'h0);
+
+    // read-only registers keep their values
+    foreach (read_only[i]) begin
+      logic [15:0] address;
+      address = read_only[i];
+      reg_write(address, 32'hFFFF_FFFF);
+      expect_register($sformatf("read-only register 0x%02x after a write", address), address,
+                      32'hFFFF_FFFF, address == ID ? ID_VALUE : 32'h0);
+    end
+    reg_write(SAMPLE_COUNT, 32'h8000_0000);
+    reg_write(BLOCK_COUNT, 32'h8000_0000);
+    expect_counter("SAMPLE_COUNT after a write", SAMPLE_COUNT, 0);
+    expect_counter("BLOCK_COUNT after a write", BLOCK_COUNT, 10);
+
+    // read-write registers and W1C bits
+    reg_write(CONTROL, 32'hFFFF_FFFF);
+    expect_register("CONTROL fields", CONTROL, 32'h001F_1F01, 32'h001F_1F01);
+    reg_write(CONTROL, 32'h0);
+    reg_write(IRQ_MASK, 32'h1);
+    expect_register("IRQ_MASK", IRQ_MASK, 32'h1, 32'h1);
+    reg_write(IRQ_MASK, 32'h0);
+    reg_write(DUMP_MASK, 32'h00A5_5A5A);
+    expect_register("DUMP_MASK", DUMP_MASK, 32'h00FF_FFFF, 32'h00A5_5A5A);
+    reg_write(DUMP_MASK, 32'h0);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(DUMP_READY, 32'hFFFF_FFFF);
+    expect_register("STATUS after writing ones", STATUS, 32'h1, 32'h0);
+    expect_register("DUMP_READY after writing ones", DUMP_READY, 32'h00FF_FFFF, 32'h0);
+    reg_write(EPOCH_PERIOD, 32'd1234);
+    expect_register("EPOCH_PERIOD", EPOCH_PERIOD, 32'hFFFF_FFFF, 32'd1234);
+    reg_write(ENABLE_NEXT, 32'h00C3_3C5A);
+    expect_register("ENABLE_NEXT", ENABLE_NEXT, 32'h00FF_FFFF, 32'h00C3_3C5A);
+    reg_write(ENABLE_NEXT, 32'h0);
+    reg_write(START_BLOCK, 32'h7FFF_F00D);
+    expect_register("START_BLOCK written", START_BLOCK, 32'h8000_FFFF, 32'h8000_F00D);
+
+    // an armed START_BLOCK clears ARMED when its block starts
+    value = 32'(samples / 1024 + 2);
+    reg_write(START_BLOCK, value);
+    wait_sample(1024 * (longint'(value) + 1) + 16);
+    wait_cycles(200);
+    expect_register("START_BLOCK disarmed at its block", START_BLOCK, 32'h8000_FFFF, value);
+    expect_register("ACTIVE from an empty ENABLE_NEXT", ACTIVE, 32'h00FF_FFFF, 32'h0);
+
+    // the unused store words 252 to 255 and both halves of a code word
+    for (int k = 0; k < 4; k++)
+      spi.words[k] = 32'h5EED_0000 + k;
+    spi.write(16'h4000 + 252, 4);
+    spi.read(16'h4000 + 252, 4);
+    for (int k = 0; k < 4; k++)
+      expect_value($sformatf("lane 3 store word %0d", 252 + k), spi.words[k], 32'h5EED_0000 + k);
+    for (int k = 0; k < 4; k++)
+      spi.words[k] = 32'hC0DE_0000 + 32'h1111 * k;
+    spi.write(16'h2800 + 2047 - 3, 4);
+    spi.read(16'h2800 + 2047 - 3, 4);
+    for (int k = 0; k < 4; k++)
+      expect_value($sformatf("lane 1 code host word %0d", 2044 + k), spi.words[k],
+                   32'hC0DE_0000 + 32'h1111 * k);
+    spi_errors("spi run");
+  endtask
+
+  task automatic run_pps_epoch();
+    logic [31:0] value;
+    logic [31:0] stop;
+    int first;
+    bit whole;
+    load_image("pps_epoch");
+    stop = param(P_STOP);
+    reg_write(EPOCH_PERIOD, 32'd40);
+    start_scenario(1'b0);
+
+    // PPS in each sample phase, driven between CLK edges
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_cycles(13 + trial + $urandom_range(0, 3));
+      #(1.5 + (period_ns - 3.0) * $urandom_range(0, 100) / 100.0);
+      pps_edges = -1;
+      pps = 1'b1;
+      while (pps_edges != 1)
+        @(posedge clk);
+      #(120.0);
+      pps = 1'b0;
+      wait_cycles(4);
+      expect_register($sformatf("PPS_COUNT, trial %0d", trial), PPS_COUNT, 32'hFFFF_FFFF,
+                      32'(pps_expected_count));
+      expect_register($sformatf("PPS_PHASE, trial %0d", trial), PPS_PHASE, 32'h3,
+                      32'(pps_expected_phase));
+      expect_register("STATUS.PPS_EVENT", STATUS, 32'h1, 32'h1);
+      if (irq !== 1'b0)
+        fail("IRQ high with IRQ_MASK clear");
+      reg_write(STATUS, 32'h1);
+      expect_register("STATUS.PPS_EVENT cleared", STATUS, 32'h1, 32'h0);
+    end
+
+    // IRQ from PPS_EVENT through IRQ_MASK
+    reg_write(IRQ_MASK, 32'h1);
+    wait_cycles(8);
+    expect_value("IRQ with IRQ_MASK set and no event", 32'(irq), 32'h0);
+    #(3.3);
+    pps = 1'b1;
+    wait_cycles(12);
+    expect_value("IRQ after a PPS edge with IRQ_MASK set", 32'(irq), 32'h1);
+    pps = 1'b0;
+    reg_write(IRQ_MASK, 32'h0);
+    wait_cycles(8);
+    expect_value("IRQ after IRQ_MASK cleared", 32'(irq), 32'h0);
+    reg_write(IRQ_MASK, 32'h1);
+    wait_cycles(8);
+    expect_value("IRQ after IRQ_MASK set again", 32'(irq), 32'h1);
+    reg_write(STATUS, 32'h1);
+    wait_cycles(8);
+    expect_value("IRQ after STATUS cleared", 32'(irq), 32'h0);
+    reg_write(IRQ_MASK, 32'h0);
+
+    // IRQ from DUMP_READY through DUMP_MASK
+    reg_write(DUMP_MASK, param(P_DUMP_MASK));
+    wait_sample(1024 * (longint'(param(P_START)) + 1));
+    while (irq !== 1'b1 && samples < 1024 * (longint'(param(P_START)) + 3))
+      wait_cycles(4);
+    expect_value("IRQ after a masked dump", 32'(irq), 32'h1);
+    expect_register("DUMP_READY after the dump", DUMP_READY, 32'h00FF_FFFF, param(P_DUMP_MASK));
+    read_readout(8, whole);
+    reg_write(DUMP_READY, param(P_DUMP_MASK));
+    wait_cycles(8);
+    expect_value("IRQ after DUMP_READY cleared", 32'(irq), 32'h0);
+    reg_write(DUMP_MASK, 32'h0);
+    stop_scenario();
+    check_expects(FINAL, "pps_epoch store");
+
+    // EPOCH: the reset period runs out first, then 40 takes over
+    wait_epochs(3, 4 * (EPOCH_PERIOD_RESET + 200));
+    if (epoch_first_rise_sample == EPOCH_PERIOD_RESET || epoch_first_rise_sample == EPOCH_PERIOD_RESET + 1)
+      pass($sformatf("first EPOCH after %0d samples", epoch_first_rise_sample));
+    else
+      fail($sformatf("first EPOCH after %0d samples, expected the reset period %0d",
+                     epoch_first_rise_sample, EPOCH_PERIOD_RESET));
+    foreach (epoch_intervals[k])
+      expect_value($sformatf("EPOCH interval %0d at period 40", k), epoch_intervals[k], 40);
+
+    // a new period takes effect at the next return to 0, written mid-interval
+    change_epoch_period(40, 100, 1'b1);
+    change_epoch_period(100, 3, 1'b1);
+    change_epoch_period(3, 2, 1'b0);
+    change_epoch_period(2, 5, 1'b0);
+    expect_register("EPOCH_PERIOD", EPOCH_PERIOD, 32'hFFFF_FFFF, 32'd5);
+  endtask
+
+  task automatic wait_epochs(input int count, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (epoch_intervals.size() < count && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (epoch_intervals.size() < count)
+      fail($sformatf("only %0d EPOCH intervals in %0d cycles", epoch_intervals.size(), limit_cycles));
+  endtask
+
+  // With exact set, the write lands inside an interval of the old period, which must finish
+  // and be followed only by the new one. Short periods only allow old intervals then new ones.
+  task automatic change_epoch_period(input int old_period, input int new_period, input bit exact);
+    int seen;
+    int count_old;
+    int count_new;
+    epoch_intervals.delete();
+    wait_epochs(1, 8 * old_period + 16);
+    epoch_intervals.delete();
+    wait_epochs(1, 4 * old_period + 16);
+    reg_write(EPOCH_PERIOD, new_period);
+    seen = epoch_intervals.size();
+    wait_epochs(seen + 4, 16 * (old_period + new_period) + 400);
+    count_old = 0;
+    count_new = 0;
+    foreach (epoch_intervals[k]) begin
+      if (epoch_intervals[k] == old_period && count_new == 0)
+        count_old++;
+      else if (epoch_intervals[k] == new_period)
+        count_new++;
+      else
+        fail($sformatf("EPOCH interval %0d after the change from %0d to %0d", epoch_intervals[k],
+                       old_period, new_period));
+    end
+    if (exact && count_old != seen + 1)
+      fail($sformatf("EPOCH period %0d took effect after %0d old intervals, expected %0d",
+                     new_period, count_old, seen + 1));
+    else
+      pass($sformatf("EPOCH period %0d to %0d: %0d old intervals, then %0d new", old_period,
+                     new_period, count_old, count_new));
+  endtask
+
+  task automatic run_collisions();
+    logic [31:0] stop;
+    logic [31:0] value;
+    int watch;
+    int reads;
+    int wrong;
+    int whole_readouts;
+    int overlapped;
+    int stable_address [$];
+    logic [31:0] stable_value [$];
+    bit whole;
+    load_image("collisions");
+    stop = param(P_STOP);
+    watch = int'(param(P_WATCH));
+
+    // words that never change during the run: host words and code memory
+    for (int index = 0; image[index][31:24] != REC_END; index = next_record(index))
+      if (image[index][31:24] == REC_WRITE && image[index][23:16] == SETUP) begin
+        int count;
+        count = image[index + 1][11] ? int'(image[index][15:0]) : 4;
+        for (int k = 0; k < count; k++) begin
+          stable_address.push_back(int'(image[index + 1]) + k);
+          stable_value.push_back(image[index + 2 + k]);
+        end
+      end
+    start_scenario(1'b1);
+
+    // first read words at drifting offsets through dumps, context windows and LMS bursts
+    reads = 0;
+    wrong = 0;
+    while (samples < 1024 * (longint'(param(P_START)) + 4)) begin
+      int pick;
+      pick = (reads * 37 + 11) % stable_address.size();
+      #($urandom_range(0, 97) * 1.0);
+      reg_read(16'(stable_address[pick]), value);
+      if (value !== stable_value[pick]) begin
+        if (wrong < 8)
+          fail($sformatf("first read word at 0x%04x, sample %0d: got 0x%08x, expected 0x%08x",
+                         stable_address[pick], samples, value, stable_value[pick]));
+        wrong++;
+      end
+      reads++;
+    end
+    if (wrong == 0)
+      pass($sformatf("%0d first read words during the run", reads));
+
+    // lane-owned words of active channels are dropped, spare bits of host words stand
+    apply_writes(RUN_WRITES);
+
+    // back-to-back readout bursts of a channel that dumps every block
+    whole_readouts = 0;
+    overlapped = 0;
+    while (samples < 1024 * (longint'(stop) - 2)) begin
+      read_readout(watch, whole);
+      if (whole)
+        whole_readouts++;
+      else
+        overlapped++;
+    end
+    if (overlapped == 0)
+      fail($sformatf("no readout burst overlapped a dump in %0d bursts", whole_readouts));
+    else
+      pass($sformatf("%0d readout bursts, %0d overlapped by a dump", whole_readouts + overlapped,
+                     overlapped));
+    stop_scenario();
+    check_expects(FINAL, "collisions store");
+  endtask
+
+  task automatic run_slot_edges();
+    load_image("slot_edges");
+    start_scenario(1'b1);
+    stop_scenario();
+    expect_register("DUMP_READY of the edge channels", DUMP_READY, 32'h00FF_FFFF, param(P_ENABLE));
+    check_expects(FINAL, "slot_edges store");
+  endtask
+
+  task automatic run_lms_limits();
+    logic [31:0] enable;
+    load_image("lms_limits");
+    enable = param(P_ENABLE);
+    start_scenario(1'b1);
+    stop_scenario();
+    check_expects(FINAL, "lms_limits store");
+
+    // w[7] is byte 3 of WEIGHT word 1, w[8] byte 0 of WEIGHT word 2
+    for (int channel = 0; channel < 24; channel++) begin
+      if (enable[channel]) begin
+        int index;
+        index = find_write(32'(store_address(channel, 0)));
+        spi.read(store_address(channel, WEIGHT + 1), 2);
+        if (index < 0)
+          fail($sformatf("no setup of channel %0d in the vectors", channel));
+        else if (spi.words[0][31:24] !== image[index + WEIGHT + 1][31:24]
+                 || spi.words[1][7:0] !== image[index + WEIGHT + 2][7:0])
+          fail($sformatf("channel %0d: w[7], w[8] moved to %0d, %0d", channel,
+                         $signed(spi.words[0][31:24]), $signed(spi.words[1][7:0])));
+        else
+          pass($sformatf("channel %0d: w[7], w[8] held at %0d, %0d after three updates", channel,
+                         $signed(spi.words[0][31:24]), $signed(spi.words[1][7:0])));
+      end
+    end
+  endtask
+
+  task automatic run_limits();
+    load_image("limits");
+    start_scenario(1'b1);
+    stop_scenario();
+    expect_register("LMS_CYCLES with the engine off", LMS_CYCLES, 32'hFFFF_FFFF, 32'h0);
+    check_expects(FINAL, "limits store");
+  endtask
+
+  // Main
+
+  initial begin
+    #0;
+    if (test_name == "lms_limits")
+      converter.load("tb/vectors/samples_lms.hex");
+    else
+      converter.load("tb/vectors/samples_noise.hex");
+    #(200.0);
+    release_reset();
+    wait_cycles(4);
+    $display("test %s, seed %0d, CLK period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "code": run_code();
+      "resets": run_resets();
+      "spi": run_spi();
+      "pps_epoch": run_pps_epoch();
+      "collisions": run_collisions();
+      "slot_edges": run_slot_edges();
+      "lms_limits": run_lms_limits();
+      "limits": run_limits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(16);
+    spi_errors("end of run");
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %0d checks", errors, checks);
+    $finish;
+  end
+
+endmodule
