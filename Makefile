@@ -1,0 +1,174 @@
+# Kariba-COR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+BUILD := $(CURDIR)/build
+export TMPDIR := /tmp
+
+# One flow run per level: flow/LEVEL/config.mk, with every stage database in build/LEVEL/
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD)/$(1) \
+  RESULTS_DIR=$(BUILD)/$(1) \
+  LOG_DIR=$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD)/$(1)/objects
+endef
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# A project script in an openroad session with the flow's variables, logged to LOG_DIR/NAME.log
+lane_run = $(call orfs,corr_lane) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: help
+help:
+	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract lane-views lane-image"
+	@echo "lane-checks check-cases chip-synth ci signoff clean-lane"
+
+# Lane
+LANE := $(BUILD)/corr_lane
+LANE_SDC := constraints/corr_lane.sdc
+LANE_SCAN_SDC := constraints/corr_lane_scan.sdc
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane
+lane-synth:
+	$(call orfs,corr_lane) synth
+	scripts/cell_count.sh $(LANE)/reports/synth_stat.txt | tee $(LANE)/reports/cell_count.txt
+
+# The flow copies the SDC only at synthesis: a later edit is copied in here, so that the stages
+# that read it run again.
+lane-floorplan: lane-synth
+	cmp -s $(LANE_SDC) $(LANE)/1_2_yosys.sdc || cp $(LANE_SDC) $(LANE)/1_2_yosys.sdc
+	$(call orfs,corr_lane) floorplan
+	$(MAKE) --no-print-directory lane-abstract
+
+lane-place: lane-floorplan
+	$(call orfs,corr_lane) place
+	$(MAKE) --no-print-directory lane-abstract
+	$(MAKE) --no-print-directory lane-checks
+
+lane-cts:
+	$(call orfs,corr_lane) cts
+
+lane-route:
+	$(call orfs,corr_lane) route
+
+lane:
+	$(call orfs,corr_lane) finish
+
+# Placed lane: flow checks in each mode, floorplan and scan targets, slow-corner timing as the flow
+# reads it (test pins free) and as sign-off reads it (test pins held)
+LANE_PLACED := $(LANE)/3_place.odb
+LANE_FLOORPLAN := $(LANE)/2_floorplan.odb
+
+.PHONY: lane-checks
+lane-checks:
+	for sdc in $(LANE_SDC) $(LANE_SCAN_SDC); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  PLACED_ODB=$(LANE_PLACED) CHECK_SDC=$(CURDIR)/$$sdc \
+	    $(call lane_run,scripts/check_placed.tcl,check_placed_$$mode); \
+	done
+	PLACED_ODB=$(LANE_PLACED) FLOORPLAN_ODB=$(LANE_FLOORPLAN) TARGETS=$(CURDIR)/flow/corr_lane/targets.tcl \
+	  $(call lane_run,scripts/check_floorplan.tcl,check_floorplan)
+	PLACED_ODB=$(LANE_PLACED) SDC_FILES=$(CURDIR)/$(LANE_SDC) REPORT=$(LANE)/reports/place_timing.rpt \
+	  $(call lane_run,flow/common/report_timing.tcl,place_timing)
+	HOLD_TEST_PINS=1 PLACED_ODB=$(LANE_PLACED) SDC_FILES=$(CURDIR)/$(LANE_SDC) \
+	  REPORT=$(LANE)/reports/place_timing_func.rpt \
+	  $(call lane_run,flow/common/report_timing.tcl,place_timing_func)
+
+# One check script on the placed lane, for scripts/check_cases.sh: CHECK_SCRIPT, CHECK_LOG and
+# the script's own variables come from the environment
+.PHONY: lane-check-script
+lane-check-script:
+	PLACED_ODB=$${PLACED_ODB:-$(LANE_PLACED)} FLOORPLAN_ODB=$(LANE_FLOORPLAN) \
+	  $(call lane_run,$(CHECK_SCRIPT),$(CHECK_LOG))
+
+# Picture of the placed lane for runs/: flops colored by unit, the flow's buffers in black
+LANE_UNITS := u_carrier_nco u_code_gen u_tap_correlator u_replica_disc u_sequencer u_store_port
+
+.PHONY: lane-image
+lane-image:
+	PLACED_ODB=$(LANE_PLACED) BOXES=$(LANE)/reports/placed_boxes.txt PICTURE_UNITS="$(LANE_UNITS)" \
+	  $(call lane_run,flow/common/place_picture.tcl,place_picture)
+	$${PYTHON_EXE:-python3} flow/common/save_image.py $(LANE)/reports/placed_boxes.txt runs/corr_lane_placed.png
+
+# Lane views for the top: abstract LEF and Liberty at each corner, from the stage database written
+# last. One corner a session, because with several corners loaded every view gets the slow delays.
+lane_stages = $(wildcard $(LANE)/6_final.odb $(LANE)/3_place.odb $(LANE)/2_floorplan.odb)
+lane_newest = $(if $(lane_stages),$(firstword $(shell ls -t $(lane_stages))))
+
+.PHONY: lane-abstract lane-views
+lane-abstract:
+	test -n "$(lane_newest)"
+	for corner in slow typ fast; do \
+	  LEVEL_ODB=$(lane_newest) CORNER=$$corner VIEWS_DIR=$(LANE)/views \
+	    $(call lane_run,flow/corr_lane/write_views.tcl,views_$$corner); \
+	done
+
+lane-views: lane
+	$(MAKE) --no-print-directory lane-abstract
+
+.PHONY: clean-lane
+clean-lane:
+	rm -rf $(LANE)
+
+# Chip
+include flow/kariba_chip/chip.mk
+
+# The project's own checks must fail on the bad inputs kept in tests/cases
+.PHONY: check-cases
+check-cases:
+	scripts/check_cases.sh $(LANE)/3_place.odb
+
+# Continuous integration: what .ci/run calls
+# Every step runs even after a failure, so that one landing shows all that is broken. The lane is
+# placed before the chip is synthesized, because the chip reads the lane's abstract views.
+CI := $(BUILD)/ci
+CI_STEPS := ci-lock ci-lane-function ci-chip-function lane-place check-cases ci-lane-early \
+            chip-synth ci-chip-early
+SIGNOFF_RUN := signoff run -j $(NUM_CORES)
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci ci-lock ci-lane-function ci-chip-function ci-lane-early ci-chip-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result after $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lock:
+	signoff lock
+
+ci-lane-function:
+	$(SIGNOFF_RUN) signoff/corr_lane.toml --only $(CI_FUNCTION) --out $(CI)/lane_function
+
+ci-chip-function:
+	$(SIGNOFF_RUN) signoff/kariba_chip.toml --only $(CI_FUNCTION) --out $(CI)/chip_function
+
+ci-lane-early:
+	$(SIGNOFF_RUN) signoff/corr_lane.toml --early $(LANE)/3_place.odb --out $(CI)/lane_early
+
+ci-chip-early:
+	$(SIGNOFF_RUN) signoff/kariba_chip.toml --early $(BUILD)/kariba_chip/1_2_yosys.v --out $(CI)/chip_early
+
+# Sign-off: every level from a clean build to GDS, then the command at each level
+.PHONY: signoff
+signoff:
+	rm -rf $(LANE) $(BUILD)/kariba_chip
+	$(MAKE) --no-print-directory lane lane-views
+	$(MAKE) --no-print-directory lane-checks
+	signoff run signoff/corr_lane.toml --out $(BUILD)/signoff_lane
+	$(MAKE) --no-print-directory chip
+	signoff run signoff/kariba_chip.toml --out $(BUILD)/signoff_chip

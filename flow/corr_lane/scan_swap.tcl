@@ -1,0 +1,3 @@
+# Scan flops go in before the power grid, so that its global connections reach them
+source $::env(COMMON_FLOW)/scan.tcl
+scan::swap_flops
