@@ -29,7 +29,7 @@ lane_run = $(call orfs,corr_lane) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STE
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract lane-views lane-image"
+	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract lane-views lane-image lane-route-image"
 	@echo "lane-checks check-cases chip-synth ci signoff clean-lane"
 
 # Lane
@@ -54,14 +54,32 @@ lane-place: lane-floorplan
 	$(MAKE) --no-print-directory lane-abstract
 	$(MAKE) --no-print-directory lane-checks
 
-lane-cts:
+lane-cts: lane-place
 	$(call orfs,corr_lane) cts
 
-lane-route:
+lane-route: lane-cts
 	$(call orfs,corr_lane) route
 
-lane:
+# Routed lane: database, GDS with the SRAMs merged, netlist, and the parasitics of each corner
+LANE_ROUTED := $(LANE)/6_final.odb
+LANE_CORNERS := slow typ fast
+
+lane: lane-route
 	$(call orfs,corr_lane) finish
+	for corner in $(LANE_CORNERS); do \
+	  ROUTED_ODB=$(LANE_ROUTED) CORNER=$$corner \
+	    $(call lane_run,flow/corr_lane/extract.tcl,extract_$$corner); \
+	done
+	for corner in slow fast; do \
+	  HOLD_TEST_PINS=1 CORNER=$$corner PLACED_ODB=$(LANE_ROUTED) SDC_FILES=$(CURDIR)/$(LANE_SDC) \
+	    REPORT=$(LANE)/reports/route_timing_$$corner.rpt \
+	    $(call lane_run,flow/common/report_timing.tcl,route_timing_$$corner); \
+	done
+
+# Picture of the routed lane for runs/
+.PHONY: lane-route-image
+lane-route-image:
+	$${PYTHON_EXE:-python3} flow/common/route_picture.py $(LANE)/6_final.gds runs/corr_lane_routed.png
 
 # Placed lane: flow checks in each mode, floorplan and scan targets, slow-corner timing as the flow
 # reads it (test pins free) and as sign-off reads it (test pins held)
@@ -130,9 +148,12 @@ check-cases:
 # Continuous integration: what .ci/run calls
 # Every step runs even after a failure, so that one landing shows all that is broken. The lane is
 # placed before the chip is synthesized, because the chip reads the lane's abstract views.
+# The chip's early run takes its floorplan database rather than the synthesized netlist, because
+# the flow swaps in the scan flops at the floorplan. On the netlist there are no scan pins at all,
+# and the exceptions that only the scan pins meet would count as matching nothing.
 CI := $(BUILD)/ci
 CI_STEPS := ci-lock ci-lane-function ci-chip-function lane-place check-cases ci-lane-early \
-            chip-synth ci-chip-early
+            chip-floorplan ci-chip-early
 SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 CI_FUNCTION := lock,design,bench,mutants
 
@@ -161,7 +182,7 @@ ci-lane-early:
 	$(SIGNOFF_RUN) signoff/corr_lane.toml --early $(LANE)/3_place.odb --out $(CI)/lane_early
 
 ci-chip-early:
-	$(SIGNOFF_RUN) signoff/kariba_chip.toml --early $(BUILD)/kariba_chip/1_2_yosys.v --out $(CI)/chip_early
+	$(SIGNOFF_RUN) signoff/kariba_chip.toml --early $(BUILD)/kariba_chip/2_floorplan.odb --out $(CI)/chip_early
 
 # Sign-off: every level from a clean build to GDS, then the command at each level
 .PHONY: signoff

@@ -1,0 +1,101 @@
+# Four chains through the top's scan flops and the lanes' own chains
+# Chain k runs from SCAN_IN[k] through a top segment, then through lane k's chain, then through
+# a second top segment to the gate ahead of SCAN_OUT[k]. Chain 3 has no lane. The top's flops
+# are ordered by location and cut into eight segments of about equal length.
+source $::env(COMMON_FLOW)/scan.tcl
+
+set block [ord::get_db_block]
+set chains 4
+
+proc pin_net {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 930 "Scan: no instance $inst_name"
+  }
+  set pin [$inst findITerm $pin_name]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${inst_name}_$pin_name"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# Move an input pin off its tie cell onto a chain net, and drop the tie once it drives nothing
+proc attach {pin net} {
+  set old [$pin getNet]
+  if {$old ne "NULL"} {
+    $pin disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $pin connect $net
+}
+
+set enable_net [pin_net pad_SCAN_EN p2c]
+
+# Order and segments
+# A synchronizer's first stage stays right ahead of its second, so no segment ends on it.
+set groups [scan::groups [scan::all_flops]]
+set successor {}
+foreach group $groups {
+  foreach this [lrange $group 0 end-1] next [lrange $group 1 end] {
+    dict set successor $this $next
+  }
+}
+set order [scan::order $groups [expr {40 * [$block getDbUnitsPerMicron]}]]
+set segments {}
+set start 0
+for {set index 1} {$index <= 2 * $chains} {incr index} {
+  set cut [expr {$index == 2 * $chains ? [llength $order] : ($index * [llength $order]) / (2 * $chains)}]
+  while {$cut < [llength $order] && [dict exists $successor [lindex $order [expr {$cut - 1}]]]
+         && [dict get $successor [lindex $order [expr {$cut - 1}]]] eq [lindex $order $cut]} {
+    incr cut
+  }
+  lappend segments [lrange $order $start [expr {$cut - 1}]]
+  set start $cut
+}
+
+# Lanes by name, in chain order
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "corr_lane"} {
+    lappend lanes $inst
+  }
+}
+set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [pin_net pad_SCAN_IN_$chain p2c]
+  set length 0
+  foreach segment [lrange $segments [expr {2 * $chain}] [expr {2 * $chain + 1}]] lane [list [lindex $lanes $chain] {}] {
+    foreach flop $segment {
+      [$flop findITerm SCE] connect $enable_net
+      attach [$flop findITerm SCD] $net
+      set q_pin [$flop findITerm Q]
+      if {[$q_pin getNet] eq "NULL"} {
+        $q_pin connect [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      }
+      set net [$q_pin getNet]
+      incr length
+    }
+    if {$lane ne ""} {
+      attach [$lane findITerm scan_in] $net
+      set net [pin_net [$lane getName] scan_out]
+      utl::report "Scan: chain $chain passes [$lane getName]"
+    }
+  }
+  attach [[$block findInst u_scan_out_gate_$chain] findITerm A] $net
+  utl::report "Scan: chain $chain from SCAN_IN\[$chain\] to SCAN_OUT\[$chain\] through $length top flops"
+}
