@@ -1,8 +1,8 @@
 Kariba-COR design review
 ========================
 
-The plan was reviewed twice, each time by reviewers who had only the requirements and the plan.
-Every finding below comes with a case that fails on the plan as it then stood. The plan and
+The plan went through two reviews, each working only from the requirements and the plan. Every
+finding below comes with a case that fails on the plan as it then stood. The plan and
 the specification were changed as the table says, and the last column names the testbench run
 (``tb/kariba_tb.sv``) or the flow step that shows the fix holds.
 
@@ -27,7 +27,7 @@ First review
      - The lane holds the store for at most three cycles running, dump writes included. At the
        top a host access goes ahead of the LMS engine word by word. The specification counts the
        path against the SCLK edge that loads the word and targets 20 cycles.
-     - spi, collisions
+     - collisions
    * - 2
      - CS_N rising 5 ns after the last edge of a one-word write clears the held word and its
        toggle before the CLK side has read them. The write is lost or stores 0, a frame with an
@@ -93,7 +93,7 @@ First review
        every 168 s.
      - minor
      - EPOCH has its own counter, which restarts at the period.
-     - pps_epoch
+     - pps_epoch (periods of 2 to 25,575 samples; no run reaches the sample counter's wrap)
    * - 10
      - In scan shift a 0 passing through the reset synchronizer asserts the CLK-domain reset and
        clears the chains in mid-shift.
@@ -108,7 +108,7 @@ First review
        station. The specification states the final number.
      - routed-netlist lane-latency simulation
 
-The reviewers found these parts sound: the block arithmetic and slot schedule, bank ownership at
+The first review found no fault in the block arithmetic and slot schedule, bank ownership at
 the swap, the SRAM read times from the slow Liberty, code and store capacity, LMS throughput at 4
 and 5 lanes, the ADC_D capture window, the SPI, IRQ, EPOCH and scan budgets, the macro area and
 core size, the die and pad ring, the split of the IR-drop limit, and the routing tracks in the
@@ -171,6 +171,7 @@ Second review
        and a host that keeps its codes across the reset correlates against a damaged code.
      - serious
      - Fixed in the specification. RST_N leaves every SRAM undefined, and the host loads codes
-       and channel regions again. The testbench fills the memories with random data and reloads
-       after every reset.
+       and channel regions again. The testbench reloads both after every reset. It drives the
+       pins only, so it cannot fill the memories with random data, and a row disturbed by the
+       reset is not modelled.
      - resets

@@ -69,7 +69,7 @@ Power-up and reset
    on the next edge.
 4. Keep CS_N high for at least 200 ns before the first frame. After a reset the SPI side ignores
    everything until it has seen CS_N high.
-5. Read ID (address 0x00). It returns 0x4B430104 for four lanes.
+5. Read ID (address 0x00). It returns 0x4B430103, the low byte giving the three lanes.
 6. Load the codes and the channel regions. The SRAMs have no defined contents after any reset,
    including a reset of a running chip, so both are loaded again every time.
 

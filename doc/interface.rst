@@ -1,12 +1,13 @@
 Kariba-COR interface
 ====================
 
-Kariba-COR correlates the samples of a two-band converter in 24 channels (four lanes of six) and
+Kariba-COR correlates the samples of a two-band converter in 18 channels (three lanes of six) and
 leaves the tracking loops to a host on SPI. This page gives everything that can be seen at the
 pins and in the registers, exactly enough to write a model or a testbench from. Numbers are
 decimal unless written in hex (``0x``). Bit ranges are inclusive, bit 0 is the least significant,
-and every signed quantity is two's complement. ``LANES`` is 4 in this design, and channel
-``c = 6 * lane + slot`` numbers the channels 0 to 23.
+and every signed quantity is two's complement. ``LANES`` is 3 in this design, and channel
+``c = 6 * lane + slot`` numbers the channels 0 to 17. The channel masks below are 24 bits wide,
+enough for five lanes, and bits 18 to 23 read as 0 and ignore writes.
 
 Pins
 ----
@@ -367,7 +368,7 @@ Every register resets to the value given, on RST_N. W1C bits clear where a 1 is 
    * - 0x00
      - ID
      - RO
-     - 0x4B430104
+     - 0x4B430103
      - [31:16] 0x4B43, [15:8] version 1, [7:0] LANES
    * - 0x01
      - CONTROL
@@ -438,7 +439,8 @@ Every register resets to the value given, on RST_N. W1C bits clear where a 1 is 
      - BLOCK_CYCLES
      - RO
      - 0
-     - longest time in cycles from a block's last sample to the end of its correlation
+     - longest time in cycles from a block's last sample to the end of its correlation, over
+       every block since reset, whether or not a channel is active
    * - 0x0F
      - LMS_CYCLES
      - RO
@@ -461,9 +463,9 @@ EPOCH change only at the CLK edge that raises ADC_CLK, so each holds for at leas
 
 EPOCH has its own sample counter, which counts from 0 to EPOCH_PERIOD - 1 and starts again. EPOCH
 is high for the sample period after the counter returns to 0. A new EPOCH_PERIOD takes effect when
-the counter next returns to 0. The counter starts at 0 after reset, so the first pulse comes one
-full period (25,575 samples at the reset value) after reset, and a period written before then
-takes effect only after that pulse.
+the counter next returns to 0. The counter starts at 0 after reset, and sample 0 is the
+first sample after reset, so the first pulse comes one full period later, with sample 25,575 at
+the reset value. A period written before then takes effect only after that pulse.
 
 PPS is synchronized in two stages and its rising edge is detected. Let E be the first CLK edge at
 which PPS is high. At edge E + 2, PPS_COUNT and PPS_PHASE take the sample counter and the sample

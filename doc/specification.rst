@@ -2,12 +2,12 @@ Kariba-COR specification
 ========================
 
 Kariba-COR is the correlator of a two-band GNSS reference-station receiver. It takes 4-bit I and Q
-samples of L1/E1 and L5/E5a from the station's converter at 25.575 MSps, correlates them for 24
-channels in four identical lanes of six channels, adapts a shaped code replica in every channel
+samples of L1/E1 and L5/E5a from the station's converter at 25.575 MSps, correlates them for 18
+channels in three identical lanes of six channels, adapts a shaped code replica in every channel
 with one LMS engine for all channels, and leaves the tracking loops to a host on SPI. It is built
 in IHP SG13G2 and runs from a 102.3 MHz clock (CLK, 9.775 ns) locked to the station's 10 MHz.
 
-The chip has two levels. The lane (``corr_lane``) is hardened once and placed four times, and the
+The chip has two levels. The lane (``corr_lane``) is hardened once and placed three times, and the
 padded top (``kariba_chip``, with ``kariba_core`` inside the pad ring) holds everything else.
 Everything seen at the pins and in the registers, including the exact arithmetic, is given in
 *Kariba-COR interface*. This page explains how the design delivers it and derives its sizes and
@@ -147,9 +147,9 @@ The exact rule is in the interface. We budget 96 cycles per channel:
    * - margin
      - 18
 
-With every channel due in one block the engine needs 24 x 96 = 2,304 cycles, well inside the
-4,096 of a block (30 x 96 = 2,880 at five lanes). Dumps arrive at most one per lane per slot, and
-four take 384 cycles, less than a 608-cycle slot, so the queue empties within each slot. At most
+With every channel due in one block the engine needs 18 x 96 = 1,728 cycles at three lanes, well
+inside the 4,096 of a block (30 x 96 = 2,880 at five lanes). Dumps arrive at most one per lane per slot, and
+three take 288 cycles (five take 480), less than a 608-cycle slot, so the queue empties within each slot. At most
 the dumps of two adjacent slots can wait together. A dump is therefore written back within about
 8 x 96 = 768 cycles, long before the channel's readout copy can change again. LMS_CYCLES holds the
 measured worst case, printed as ``FIGURE lms_cycles``, and it must stay at or below 4,096.
@@ -380,12 +380,12 @@ Partitions and sizes
    * - ``corr_lane``
      - the five lane units, code memory, channel store, port registers, scan chain
      - 6,400
-     - to be filled from the first synthesis
+     - 14,875
    * - ``kariba_chip``
      - capture, sample buffer and sequencer, broadcast stations, store-bus arbiters, LMS engine,
        registers and IRQ, PPS and sample counter, SPI front end and bridge, resets, test control
      - 8,000
-     - to be filled from the first synthesis
+     - 9,154
 
 ``LANES`` is a parameter of ``kariba_core``, planned at 4 and allowed from 3 to 5 (18 to 30
 channels, 8 to 12 SRAMs). After the first synthesis it is set to the count that brings the total
@@ -394,6 +394,11 @@ near when 7 x lane + 16,000 = 66,000, and 4 and 5 lanes when 9 x lane + 16,000 =
 holds for a lane between 5,556 and 7,142 cells, which is 13% under to 12% over the estimate. A
 larger lane gives 3, and a smaller one 5. The top's own count moves a little with ``LANES`` (one S1
 bank and one arbiter per lane), and the record in ``runs/`` gives the counts that decided.
+
+The first synthesis gave 14,875 logic cells for the lane and 9,154 for the top (buffers, ties,
+pads and SRAMs left out). Three lanes come to 53,779 cells and four to about 68,900, so ``LANES``
+is 3: 18 channels, eight SRAMs and the three-lane floorplan below. The counts and the arithmetic
+are in ``runs/first_synthesis.rst``.
 
 Every lane port is registered inside the lane, so the top sees a flop at each lane pin. The port
 list is in the interface.
@@ -404,23 +409,31 @@ Floorplan
 Core and die
 ~~~~~~~~~~~~
 
-The core is square and sized so that the scan-inserted cell area is 52% of the area that macros and
-their halos leave free, counted flat over both levels. The final size is fixed at RTL freeze. The
-first estimate takes 735,000 um2 for the planned 33,600 cells (about 21.9 um2 a cell)::
+The core is square. The plan sizes it so that the scan-inserted cell area is 52% of the area that
+macros and their halos leave free, counted flat over both levels, and fixes it at RTL freeze. With
+``LANES`` at 3 the lanes set the size instead. A lane's own floorplan is 941.76 x 941.22 um (its
+code memory with halos is 824.5 um wide and its cells fill about 55% of what its macros leave
+free), and three lanes fill three quadrants with a channel of about 143 um between each pair for
+their port pins::
 
-   free area for cells: 735,000 / 0.52 = 1.413 mm2
-   SRAMs with halos: 2 x 130,911 + 4 x 310,384 + 4 x 72,505 = 1.793 mm2 (1.440 mm2 bare)
-   core: 1.413 + 1.793 = 3.207 mm2, about 1.79 mm on a side
+   side = 2 x 941.76 + 142.56 = 2 x 941.22 + 143.64 = 2,026.08 um  (4.105 mm2)
+   die  = 2,026.08 + 2 x 355.2 = 2,736.48 um                         (7.488 mm2)
 
-Around the core come the core ring, the pad cells (180 um deep), the 70 um bond pads and the 70 um
-seal-ring offset, about 0.36 mm a side, so the die is near 2.5 mm. Each side then has about
-1.86 mm between the corner cells, and the west side's 19 pads of 80 um take 1.52 mm of it.
+The side is a whole number of 30.24 um, the common multiple of the 0.48 um site and the 3.78 um
+row, so both channels stay on the placement grid. The 355.2 um margin holds the core ring (35 um),
+the pad cells (180 um), the 70 um bond pads and the 70 um seal-ring offset. Each side then has
+about 2.1 mm between the corner cells, and the west side's 19 pads take 110 um each.
 
-Four lanes
-~~~~~~~~~~
+Counted flat, with each lane's cell area from its floorplan (282,780 um2), the cells fill about 39%
+of the area that the SRAMs and their halos leave free. A core at 52% would be about 1.8 mm on a
+side, which cannot hold three lanes of this size and a channel, so the 52% target is not met by
+this floorplan. It is recorded as an open item until the outline is fixed at RTL freeze.
 
-The lanes fill the four quadrants, numbered as below, with their port corners brought to the center
-by mirroring.
+Lanes and channels
+~~~~~~~~~~~~~~~~~~
+
+The lanes take three quadrants, with their port corners brought to the center by mirroring. The
+south-west quadrant has no lane and takes the sample buffers and the top logic.
 
 .. list-table::
    :header-rows: 1
@@ -438,77 +451,58 @@ by mirroring.
      - MY
      - 1
    * - 2
-     - south-west
-     - MX
-     - 2
-   * - 3
      - south-east
      - R180
-     - 3
+     - 2
+
+Chain 3 has no lane and runs through its two top segments only.
 
 ::
 
-                 north pads (test, scan)
-     +-------------------------+-+-------------------------+
+                    north pads (test, scan)
+     +-------------------------+ +-------------------------+
      |  code memory, pins down | |  code memory, pins down |
-     |                         | |                         |
-     |  lane 0 logic           | |           lane 1 logic  |
-     |  store          ports + | + ports          store    |
-     +-------------------------+ +-------------------------+
-   W | buffer 1     |   S1, arbiters, LMS   | registers,  | E
-     |== spine, S0 =|======================>| PPS, IRQ,   |
-     | buffer 0     |                       | SPI bridge  |
-     +-------------------------+ +-------------------------+
-     |  store          ports + | + ports          store    |
-     |  lane 2 logic           | |           lane 3 logic  |
-     |                         | |                         |
-     |  code memory, pins up   | |  code memory, pins up   |
+     |  lane 0 logic           |S|           lane 1 logic  |
+     |  store          ports + |O| + ports          store  |
      +-------------------------+-+-------------------------+
-                 south pads (CLK, RST_N, PPS)
+   W |== buffer 1, spine, S0 ==> crossing   registers, PPS,| E
+     |   buffer 0           | c |  EPOCH, SPI bridge       |
+     |                      | e +-------------------------+
+     |   free rows          | n | + ports          store  |
+     |                      | t |           lane 2 logic  |
+     |                      | r |  code memory, pins up   |
+     +----------------------+ e +-------------------------+
+                    south pads (CLK, RST_N, PPS)
 
 Inside the north-west lane the code memory runs along the outer north edge with its pins facing the
 logic, and the store sits on the south side away from the port corner, pins also toward the logic.
-The code memory with its halos is 824.5 um wide, so a quadrant must be at least that wide.
 
-A horizontal channel runs from the west pads to the east pads. Its west part holds the two sample
-buffers, one above the other, with their pins facing a spine that carries the capture path, the
-bank multiplexer and S0. Two buffers with halos and the spine make the channel about 360 um tall.
-The center holds the S1 banks, the store-bus arbiters and the LMS engine among the four port
-corners, and the east part holds the registers, PPS and sample counter, IRQ and EPOCH, and the SPI
-bridge and front end. Two narrow channels (about 40 um) join the center to the middle of the south
-edge (CLK, RST_N, PPS, clock root) and of the north edge (test and scan pads, chain ends).
+The two sample buffers stand against the west core edge under lane 0, the upper one in R0 and the
+lower in MX, so that both pin rows face an 80 um spine between them. Fences keep the units where
+the data flow wants them:
 
-With these widths a quadrant is about (1,791 - 40) / 2 = 875 um wide and (1,791 - 360) / 2 = 715
-um tall, 0.626 mm2. The lane's macros and halos take 0.383 mm2 of it and its 140,000 um2 of cells
-fill the rest to about 57%, while the channel's logic runs near 40%. The flat figure stays at 52%,
-but the lanes are where congestion will show first.
+.. list-table::
+   :header-rows: 1
 
-Three and five lanes
-~~~~~~~~~~~~~~~~~~~~
+   * - fence
+     - units
+     - place
+   * - ``spine``
+     - capture, buffer spine and S0, buffer sequencer
+     - between the buffers, 784 x 76 um
+   * - ``centre``
+     - LMS engine, store-bus arbiters, S1 banks
+     - 285 x 944 um, from the channel crossing south along lane 2's west edge
+   * - ``east``
+     - registers, PPS and sample counter, EPOCH, SPI front end and bridge
+     - 650 um of the horizontal channel by the east pads
+   * - ``north``
+     - the four SCAN_OUT gates
+     - north end of the vertical channel between lanes 0 and 1
 
-These two sketches are drawn at the size rule's boundaries and are checked on area only. Both are
-tight, and if the first synthesis picks either count the floorplan is derived again before RTL
-freeze.
-
-**Three lanes.** At a lane of 7,143 cells the design has about 644,000 um2 of cells and 1.410 mm2
-of macros with halos, so the core is about 1.63 mm. The fourth quadrant (south-west) takes the
-sample buffers and the top logic, next to the west and south pads. The lanes stay in the north-west
-(R0), north-east (MY) and south-east (R180) as lanes 0, 1 and 2, on chains 0, 1 and 2. Chain 3 has
-only its two top segments. The center channel shrinks to about 80 um for the buses. A quadrant is
-then about 814 um wide, which is less than the code memory with 20 um halos, so the lane's outer
-halo shrinks to 5 um and the two north lanes abut without a north channel. The north pad signals
-then run in the margin between core and pad ring. The lanes come to about 62% locally.
-
-**Five lanes.** At a lane of 5,556 cells the cells come to about 783,000 um2 and the macros with
-halos to 2.176 mm2, so the core is about 1.92 mm. Three lanes sit side by side north of the
-channel, each about 640 um wide with the code memory turned upright (376.5 by 824.5 um with
-halos) and the store upright beside it. South of the channel lanes 3 and 4 take the middle and
-east thirds, and the west third takes the sample buffers and the top logic. Each row is about
-930 um tall, the channel shrinks to about 60 um, and the lanes come to about 58% locally. Lanes
-0 to 4 join chains 0, 1, 2, 3 and 0.
-
-In both sketches the sample buffers leave the channel, because their 360 um stack does not fit
-between two rows of lanes at 52% flat.
+The broadcast leaves the spine eastwards to the crossing, where the S1 banks sit within reach of
+all three port corners. The store buses are short runs from the centre strip to the port corners,
+and the readout path runs east along the channel to the SPI bridge.
 
 Power
 -----
@@ -759,7 +753,7 @@ interface. Its runs are:
    * - run
      - what it shows
    * - workload
-     - 24 channels in real time, started at a host-given block (one at chip 512 of a 1,023-chip
+     - every channel (18) in real time, started at a host-given block (one at chip 512 of a 1,023-chip
        code), against the model. Prints BLOCK_CYCLES and LMS_CYCLES and gives the activity for
        power
    * - code
@@ -790,9 +784,9 @@ lane-latency simulation, the bonding check, and chip sign-off with 10 pF on ever
 Figures still to come
 ---------------------
 
-The figures on this page come from arithmetic and from the kit's files. None of them comes from
-a synthesis or layout run yet. The cell counts, the chosen ``LANES``, the core size at RTL freeze,
-the chain lengths, BLOCK_CYCLES and LMS_CYCLES, the bus plan's slack and transition, and the IR
-drop are to be filled from the first synthesis and the routed runs, as recorded in ``runs/``. The
-SRAM figures come from the kit's slow-corner Liberty and LEF. The pad and clock-tree delays in the
-budgets are estimates until the first routed run.
+The cell counts, ``LANES`` and the three-lane floorplan come from the first synthesis and the
+placed runs recorded in ``runs/``. BLOCK_CYCLES and LMS_CYCLES come from the testbench's workload
+run (``tb/README.rst``). The core size at RTL freeze, the chain lengths, the bus plan's slack and
+transition, and the IR drop come from the routed runs, which have not been made at chip level yet.
+The SRAM figures come from the kit's slow-corner Liberty and LEF, and the pad and clock-tree delays
+in the budgets are estimates until the first routed run.

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the testbench vectors in tb/vectors from the reference model: python3 model/gen_vectors.py"""
+"""Writes the testbench vectors in tb/vectors from the reference model: python3 model/gen_vectors.py
+
+The sample tables are shared. Every scenario is written once for each lane count that the chip can
+report in ID[7:0], into tb/vectors/lanesN/, and the testbench picks the set that matches the chip.
+"""
 
 import math
 import os
@@ -27,6 +31,8 @@ FINAL = 2
 RUN_WRITES = 3
 RUN_READS = 4
 CODE_FINAL = 5
+RESTART_WRITES = 6
+BEFORE_RESTART = 7
 
 # Parameters
 P_START = 1
@@ -35,7 +41,9 @@ P_CONTROL = 3
 P_ENABLE = 4
 P_DUMP_MASK = 5
 P_WATCH = 6
-P_FIRST_START = 7
+P_RESTART = 8
+P_RESTART_ENABLE = 9
+P_RESTART_STOP = 10
 
 # Host timing, for the start block estimate
 SCLK_NS = 40.0
@@ -114,10 +122,12 @@ def lms_table():
 # Scenario image
 
 class Scenario:
-    def __init__(self, name, table):
+    def __init__(self, name, table, lanes):
         self.name = name
         self.table = table
-        self.chip = km.ChipModel(lambda k: table[k % TABLE_SAMPLES])
+        self.lanes = lanes
+        self.channels = km.SLOTS * lanes
+        self.chip = km.ChipModel(lambda k: table[k % TABLE_SAMPLES], lanes)
         self.records = []
         self.setup_ns = 2000.0
         self.codes = {}
@@ -176,7 +186,9 @@ class Scenario:
             lines.extend(f"{value:08x}" for value in values)
         lines.append(f"{END << 24:08x}")
         lines.append("00000000")
-        with open(os.path.join(OUTPUT, f"{self.name}.hex"), "w") as handle:
+        folder = os.path.join(OUTPUT, f"lanes{self.lanes}")
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, f"{self.name}.hex"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         return len(lines) - 1
 
@@ -231,20 +243,22 @@ def stop_channels(scenario, stop):
     scenario.chip.start(0, stop)
 
 
-def expect_regions(scenario, channels, first_word=km.CARR_PHASE):
+def expect_regions(scenario, channels, first_word=km.CARR_PHASE, section=FINAL):
     for channel in channels:
-        scenario.expect(km.store_address(channel, first_word), km.REGION_WORDS - first_word)
+        scenario.expect(km.store_address(channel, first_word), km.REGION_WORDS - first_word,
+                        section)
 
 
 # Runs
 
-def build_workload(table):
-    """All 24 channels on both bands, dumping every block or two, with the LMS engine on."""
-    scenario = Scenario("workload", table)
+def build_workload(table, lanes):
+    """Every channel on both bands, dumping every block or two, with the LMS engine on."""
+    scenario = Scenario("workload", table, lanes)
     generator = random.Random(1)
-    lengths = [[128, 700, 1023], [128, 300, 900], [255, 511, 1000], [160, 640, 1023]]
+    lengths = [[128, 700, 1023], [128, 300, 900], [255, 511, 1000], [160, 640, 1023],
+               [200, 450, 777]]
     codes = {}
-    for lane in range(km.LANES):
+    for lane in range(lanes):
         for slot, length in enumerate(lengths[lane]):
             if (lane, slot) == (0, 0):
                 code = SIGNAL_L1
@@ -256,7 +270,7 @@ def build_workload(table):
             scenario.load_code(lane, slot, code)
 
     # the start block is known once the load is, so size it from the frames first
-    scenario.setup_ns += km.CHANNELS * ((24 + 32 * 25) * SCLK_NS + FRAME_OVERHEAD_NS)
+    scenario.setup_ns += scenario.channels * ((24 + 32 * 25) * SCLK_NS + FRAME_OVERHEAD_NS)
     scenario.setup_ns += 4 * (56 * SCLK_NS + FRAME_OVERHEAD_NS)
     start = scenario.start_block()
     stop = start + 10
@@ -264,7 +278,7 @@ def build_workload(table):
     last_sample = km.BLOCK_SAMPLES * stop - 1
     quiet_first = km.BLOCK_SAMPLES * (stop - 1) - first_sample
 
-    for channel in range(km.CHANNELS):
+    for channel in range(scenario.channels):
         lane, slot = divmod(channel, km.SLOTS)
         code_slot = slot % 3
         length = lengths[lane][code_slot]
@@ -302,27 +316,32 @@ def build_workload(table):
                                 generator.getrandbits(32), frac, index, epoch_count, weights)
         scenario.load_channel(channel, state, km.RO_TIME)
 
-    watch = (1 << 0) | (1 << 7) | (1 << 14) | (1 << 21)
-    start_channels(scenario, (1 << km.CHANNELS) - 1, start, control(1, 3, 19), watch)
+    # one watched channel per lane, each in its own slot
+    watched = [7 * lane for lane in range(lanes)]
+    watch = sum(1 << channel for channel in watched)
+    start_channels(scenario, (1 << scenario.channels) - 1, start, control(1, 3, 19), watch)
     scenario.run(0, start - 1)
     scenario.run(start, stop - 1)
     stop_channels(scenario, stop)
     scenario.run(stop, stop)
     scenario.chip.host_write(km.CONTROL, 0)
-    expect_regions(scenario, range(km.CHANNELS))
-    scenario.record_dumps([0, 7, 14, 21])
+    expect_regions(scenario, range(scenario.channels))
+    scenario.record_dumps(watched)
     return scenario
 
 
-def build_code(table):
+def build_code(table, lanes):
     """Code memory load and readback, with host code traffic while four channels run."""
-    scenario = Scenario("code", table)
+    scenario = Scenario("code", table, lanes)
     generator = random.Random(2)
+    last = lanes - 1
     long_code = random_code(km.MAX_CODE_LENGTH, 2000)
     scenario.load_code(2, 5, long_code)
     scenario.load_code(0, 0, random_code(128, 2001))
     scenario.load_code(1, 3, random_code(2000, 2002))
-    scenario.load_code(3, 2, random_code(777, 2003))
+    scenario.load_code(last, 2, random_code(777, 2003))
+    for lane in range(3, last):
+        scenario.load_code(lane, 4, random_code(300, 2010 + lane))
 
     channels = {
         # L = 10,230 at nearly one chip per sample, 256 epochs per dump, crossing the code end
@@ -333,8 +352,8 @@ def build_code(table):
                 band=0, carr_rate=0x01234567, phase=40 << 32),
         8: dict(code_slot=3, length=2000, code_rate=0x55555555, integration=0, epoch_count=0,
                 band=1, carr_rate=0xFEDCBA98, phase=1500 << 32),
-        22: dict(code_slot=2, length=777, code_rate=0x80000000, integration=1, epoch_count=0,
-                 band=0, carr_rate=0x00100000, phase=600 << 32),
+        km.SLOTS * last + 4: dict(code_slot=2, length=777, code_rate=0x80000000, integration=1,
+                                  epoch_count=0, band=0, carr_rate=0x00100000, phase=600 << 32),
     }
     for channel, item in channels.items():
         frac, index = phase_words(item["phase"])
@@ -352,7 +371,7 @@ def build_code(table):
     scenario.load_code(0, 4, random_code(600, 2004), RUN_WRITES)
     scenario.load_code(2, 1, random_code(128, 2005), RUN_WRITES)
     scenario.load_code(1, 5, random_code(1500, 2006), RUN_WRITES)
-    for lane, slot in ((0, 0), (1, 3), (3, 2)):
+    for lane, slot in ((0, 0), (1, 3), (last, 2)):
         scenario.expect_code(lane, slot, RUN_READS)
     scenario.expect(km.code_address(2, 2 * km.CODE_SLOT_WORDS * 5), 64, RUN_READS)
     run_words = sum(len(values) for kind, section, _, values in scenario.records
@@ -368,29 +387,30 @@ def build_code(table):
     return scenario
 
 
-def build_resets(table):
-    """One channel that is reloaded and run after the last reset of the resets run."""
-    scenario = Scenario("resets", table)
+def build_resets(table, lanes):
+    """The last channel, reloaded and run after the last reset of the resets run."""
+    scenario = Scenario("resets", table, lanes)
     generator = random.Random(3)
-    scenario.load_code(3, 0, random_code(128, 3000))
+    channel = scenario.channels - 1
+    scenario.load_code(lanes - 1, 0, random_code(128, 3000))
     state = km.make_channel(0x11111111, 0x1F000000, 128, 0, 1, 0, 0x2000, 0x40000000, 17, 0,
                             default_weights(generator))
-    scenario.load_channel(23, state)
-    # the reload follows the register checks after each reset, hence the wider margin
-    start = scenario.start_block(3)
-    start_channels(scenario, 1 << 23, start, control(0, 0, 0))
-    scenario.param(P_FIRST_START, start)
+    scenario.load_channel(channel, state)
+    # The second load follows a reset in the middle of a 160-word burst, whose frame runs on for
+    # about 170 us, and the register checks, hence the wide margin.
+    start = scenario.start_block(8)
+    start_channels(scenario, 1 << channel, start, control(0, 0, 0))
     stop = start + 3
     scenario.run(0, stop - 1)
     stop_channels(scenario, stop)
     scenario.run(stop, stop)
-    expect_regions(scenario, [23])
+    expect_regions(scenario, [channel])
     return scenario
 
 
-def build_pps_epoch(table):
+def build_pps_epoch(table, lanes):
     """One channel that dumps about once a block, for DUMP_READY and IRQ."""
-    scenario = Scenario("pps_epoch", table)
+    scenario = Scenario("pps_epoch", table, lanes)
     generator = random.Random(5)
     scenario.load_code(1, 0, random_code(128, 5000))
     state = km.make_channel(0x00ABCDEF, 0x1E000000, 128, 0, 0, 0, 0, 0, 3, 0,
@@ -407,19 +427,28 @@ def build_pps_epoch(table):
     return scenario
 
 
-def build_collisions(table):
-    """Twelve channels dumping every block with the LMS engine on, for host traffic at every offset."""
-    scenario = Scenario("collisions", table)
+def build_collisions(table, lanes):
+    """Three channels a lane dumping every block with the LMS engine on, for host traffic at every offset."""
+    scenario = Scenario("collisions", table, lanes)
     generator = random.Random(6)
-    lengths = [128, 160, 200, 255]
-    for lane in range(km.LANES):
+    lengths = [128, 160, 200, 255, 144]
+    for lane in range(lanes):
         scenario.load_code(lane, 0, random_code(lengths[lane], 6000 + lane))
 
-    channels = [km.SLOTS * lane + slot for lane in range(km.LANES) for slot in range(3)]
+    # Three active channels a lane, which together use every slot. The others stay inactive with
+    # every word written, and no lane or LMS write may reach them.
+    active_slots = [(0, 1, 2), (3, 4, 5), (1, 2, 3), (0, 4, 5), (2, 3, 4)]
+    channels = [km.SLOTS * lane + slot for lane in range(lanes) for slot in active_slots[lane]]
     watch = 13
+    idle = [channel for channel in range(scenario.channels) if channel not in channels]
+    filler = random.Random(60)
+    for channel in idle:
+        scenario.write(km.store_address(channel, 0),
+                       [filler.getrandbits(32) for _ in range(km.REGION_WORDS)])
+
     scenario.setup_ns += len(channels) * ((24 + 32 * 42) * SCLK_NS + FRAME_OVERHEAD_NS)
     start = scenario.start_block()
-    stop = start + 12
+    stop = start + 18
     first_sample = km.BLOCK_SAMPLES * start
     quiet_first = km.BLOCK_SAMPLES * (stop - 1) - first_sample
     for channel in channels:
@@ -449,16 +478,19 @@ def build_collisions(table):
     scenario.run(0, start)
 
     # lane-owned words of active channels: the writes are dropped
-    for lane in range(km.LANES):
-        channel = km.SLOTS * lane + lane % 3
+    for lane in range(lanes):
+        channel = km.SLOTS * lane + active_slots[lane][lane % 3]
         for word in (km.CARR_PHASE, km.TAP + 6, km.WEIGHT, km.RO_TIME + 8):
             values = [generator.getrandbits(32) for _ in range(3)]
             scenario.write(km.store_address(channel, word), values, RUN_WRITES)
-    # spare bits of CODE_CFG and INT_CFG stand next to the lane's write-back
+    # Spare bits of CODE_CFG and INT_CFG stand next to the lane's write-back, and the same burst
+    # runs on into CARR_PHASE and CODE_FRAC, whose words are dropped.
     for channel in channels:
         address = km.store_address(channel, km.CODE_CFG)
         old = [scenario.chip.host_read(address + k) for k in range(2)]
-        scenario.write(address, [old[0] | 0x5A000000, old[1] | 0xAB000000], RUN_WRITES)
+        values = [old[0] | 0x5A000000, old[1] | 0xAB000000]
+        values += [generator.getrandbits(32) for _ in range(2)]
+        scenario.write(address, values, RUN_WRITES)
 
     scenario.run(start + 1, stop - 1)
     stop_channels(scenario, stop)
@@ -473,22 +505,38 @@ def build_collisions(table):
             scenario.expect(km.store_address(channel, km.RO_TIME), km.READOUT_WORDS)
         else:
             scenario.expect(address, km.REGION_WORDS)
-    scenario.record_dumps([watch])
+    for channel in idle:
+        scenario.expect(km.store_address(channel, 0), km.REGION_WORDS)
+    scenario.record_dumps(channels)
     return scenario
 
 
-def build_slot_edges(table):
+def build_slot_edges(table, lanes):
     """Epochs on the last samples of one slot and the first samples of the next, on every lane."""
-    scenario = Scenario("slot_edges", table)
+    scenario = Scenario("slot_edges", table, lanes)
     generator = random.Random(7)
-    for lane in range(km.LANES):
+    for lane in range(lanes):
         scenario.load_code(lane, 0, random_code(256, 7000 + lane))
-    placements = {
-        2: 1023, 3: 0,                 # lane 0: slot 2 into slot 3
-        6: 1022, 7: 1,                 # lane 1: slot 0 into slot 1
-        16: 1023, 17: 3,               # lane 2: slot 4 into slot 5
-        23: 1023, 18: 0,               # lane 3: slot 5 into slot 0 of the next block
-    }
+    # (slot, last sample) pairs. The slot 5 pair dumps into slot 0 of the next block, and with
+    # three lanes it shares lane 0, whose other pair uses slots 2 and 3.
+    pairs = [
+        [((2, 1023), (3, 0)), ((5, 1023), (0, 0))],
+        [((0, 1022), (1, 1))],
+        [((4, 1023), (5, 3))],
+        [((5, 1023), (0, 0))],
+        [((1, 1023), (2, 2)), ((3, 1021), (4, 0))],
+    ]
+    if lanes > 3:
+        pairs[0] = pairs[0][:1]
+    placements = {}
+    for lane in range(lanes):
+        for pair in pairs[lane]:
+            for slot, sample in pair:
+                placements[km.SLOTS * lane + slot] = sample
+    # slot 3 of lanes 1 and 2 dumps on the same sample, so both dumps come in the same cycle
+    for lane in (1, 2):
+        assert km.SLOTS * lane + 3 not in placements
+        placements[km.SLOTS * lane + 3] = 512
     code_rate = 0x40000000
     for channel, sample in placements.items():
         phase = (256 << 32) - (sample + 1) * code_rate + code_rate // 2
@@ -512,25 +560,29 @@ def build_slot_edges(table):
     return scenario
 
 
-def build_lms_limits(table):
+def build_lms_limits(table, lanes):
     """Saturated weights with full-scale taps, and cancelling weights with large regressors."""
-    scenario = Scenario("lms_limits", table)
-    for lane in range(km.LANES):
+    scenario = Scenario("lms_limits", table, lanes)
+    for lane in range(lanes):
         scenario.load_code(lane, 0, LMS_CODE)
     positive = [100] * 8 + [-100] * 8
-    weights = {
-        0: [127] * 16,
-        6: [-128] * 16,
-        12: [127] * 8 + [-128] * 8,
-        18: [-128] * 8 + [127] * 8,
-        1: positive,
-        7: [-value for value in positive],
-        13: [0] * 7 + [100, 100] + [0] * 7,
-        19: positive,
-    }
+    cases = [
+        [127] * 16,
+        [-128] * 16,
+        [127] * 8 + [-128] * 8,
+        [-128] * 8 + [127] * 8,
+        positive,
+        [-value for value in positive],
+        [0] * 7 + [100, 100] + [0] * 7,
+        positive,
+    ]
+    # slots 0 and 1 of every lane first, then slot 2, so that every band and lane is used
+    order = [km.SLOTS * lane + slot for slot in range(3) for lane in range(lanes)]
+    order = sorted(order[:8], key=lambda channel: (channel % km.SLOTS, channel))
+    weights = dict(zip(order, cases))
     for channel, values in weights.items():
         # f alternates 0x20000000 and 0xA0000000, chip m = k / 2, four epochs in the first block
-        band = channel % km.SLOTS
+        band = channel % 2
         state = km.make_channel(0, 0x80000000, 128, 0, band, 7, 0, 0x20000000, 0, 4, values)
         scenario.load_channel(channel, state)
     start = scenario.start_block()
@@ -548,14 +600,15 @@ def build_lms_limits(table):
     return scenario
 
 
-def build_limits(table):
+def build_limits(table, lanes):
     """Smallest and largest settings, with the LMS engine off."""
-    scenario = Scenario("limits", table)
+    scenario = Scenario("limits", table, lanes)
     generator = random.Random(9)
+    last = lanes - 1
     scenario.load_code(0, 0, random_code(128, 9000))
     scenario.load_code(0, 1, random_code(1024, 9001))
     scenario.load_code(1, 2, random_code(200, 9002))
-    scenario.load_code(3, 3, random_code(128, 9003))
+    scenario.load_code(last, 3, random_code(128, 9003))
     extremes = [127, -128] * 8
     channels = {
         # L = 128, one epoch per dump, 1,024 samples per integration exactly
@@ -571,9 +624,10 @@ def build_limits(table):
         11: dict(code_slot=2, length=200, code_rate=1, integration=0, epoch_count=0, band=0,
                  carr_rate=0x80000000, phase=(5 << 32) | 0x7FFFFFFF, weights=None),
         # chip index at the code end with taps reaching two chips past it
-        21: dict(code_slot=3, length=128, code_rate=0xFFFFFFFF, integration=255,
-                 epoch_count=248, band=1, carr_rate=0xFFFFFFFF, phase=(127 << 32) | 0xFFFFFFFF,
-                 weights=[-128] * 16),
+        km.SLOTS * last + 3: dict(code_slot=3, length=128, code_rate=0xFFFFFFFF,
+                                  integration=255, epoch_count=248, band=1,
+                                  carr_rate=0xFFFFFFFF, phase=(127 << 32) | 0xFFFFFFFF,
+                                  weights=[-128] * 16),
     }
     for channel, item in channels.items():
         frac, index = phase_words(item["phase"])
@@ -589,8 +643,38 @@ def build_limits(table):
     scenario.run(0, stop - 1)
     stop_channels(scenario, stop)
     scenario.run(stop, stop)
-    expect_regions(scenario, channels)
     assert any(dump.channel == 8 for dump in scenario.chip.dumps)
+
+    # Restart after the stop: channel 0 with a new state, and channel 8 on another code and
+    # length, so that a lane that kept any of the old context shows it.
+    reused = [0, 8]
+    expect_regions(scenario, reused, section=BEFORE_RESTART)
+    restart_ns = 2 * (24 + 8 + 38 * 32) * SCLK_NS
+    scenario.load_code(1, 4, random_code(300, 9004), RESTART_WRITES)
+    states = {
+        0: km.make_channel(0x0BADCAFE, 0x28000000, 128, 0, 1, 1, 0x13572468, 0x12345678, 77, 1,
+                           default_weights(generator)),
+        8: km.make_channel(0x00012345, 0x40000000, 300, 4, 0, 0, 0x76543210, 0xFEDCBA98, 250, 0,
+                           default_weights(generator)),
+    }
+    for channel, state in states.items():
+        scenario.write(km.store_address(channel, 0), state.words, RESTART_WRITES)
+    restart_ns += sum((24 + 32 * len(values)) * SCLK_NS + FRAME_OVERHEAD_NS
+                      for kind, section, _, values in scenario.records
+                      if kind == WRITE and section == RESTART_WRITES)
+    restart = stop + 2 + math.ceil(restart_ns / BLOCK_NS)
+    restart_stop = restart + 3
+    restart_enable = sum(1 << channel for channel in reused)
+    scenario.param(P_RESTART, restart)
+    scenario.param(P_RESTART_ENABLE, restart_enable)
+    scenario.param(P_RESTART_STOP, restart_stop)
+    scenario.run(stop + 1, restart - 1)
+    scenario.chip.start(restart_enable, restart)
+    scenario.run(restart, restart_stop - 1)
+    scenario.chip.start(0, restart_stop)
+    scenario.run(restart_stop, restart_stop)
+    assert sum(dump.block >= restart for dump in scenario.chip.dumps) >= 2
+    expect_regions(scenario, channels)
     return scenario
 
 
@@ -611,10 +695,11 @@ def main():
     save_table("samples_lms", lms)
     builders = [build_workload, build_code, build_resets, build_pps_epoch, build_collisions,
                 build_slot_edges, build_limits]
-    scenarios = [builder(noise) for builder in builders] + [build_lms_limits(lms)]
-    for scenario in scenarios:
-        lines = scenario.save()
-        print(f"{summary(scenario)}, {lines} words", file=sys.stderr)
+    for lanes in km.LANE_COUNTS:
+        scenarios = [builder(noise, lanes) for builder in builders] + [build_lms_limits(lms, lanes)]
+        for scenario in scenarios:
+            lines = scenario.save()
+            print(f"lanes {lanes}, {summary(scenario)}, {lines} words", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -10,9 +10,9 @@ from dataclasses import dataclass, field
 
 MASK32 = 0xFFFFFFFF
 
-LANES = 4
+# The chip reports its lane count in ID[7:0], from 3 to 5
+LANE_COUNTS = (3, 4, 5)
 SLOTS = 6
-CHANNELS = LANES * SLOTS
 BLOCK_SAMPLES = 1024
 REGION_WORDS = 42
 STORE_WORDS = 256
@@ -60,35 +60,37 @@ BLOCK_CYCLES = 0x0E
 LMS_CYCLES = 0x0F
 LMS_PENDING = 0x10
 
-ID_VALUE = 0x4B430100 | LANES
+ID_BASE = 0x4B430100
 EPOCH_PERIOD_RESET = 25575
 ARMED = 1 << 31
 
-# Bits that the specification defines in each register, for comparisons
-REGISTER_MASKS = {
-    ID: MASK32,
-    CONTROL: 0x001F1F01,
-    STATUS: 0x00000001,
-    IRQ_MASK: 0x00000001,
-    DUMP_READY: 0x00FFFFFF,
-    DUMP_MASK: 0x00FFFFFF,
-    ACTIVE: 0x00FFFFFF,
-    ENABLE_NEXT: 0x00FFFFFF,
-    START_BLOCK: 0x8000FFFF,
-    BLOCK_COUNT: MASK32,
-    SAMPLE_COUNT: MASK32,
-    PPS_COUNT: MASK32,
-    PPS_PHASE: 0x00000003,
-    EPOCH_PERIOD: MASK32,
-    BLOCK_CYCLES: MASK32,
-    LMS_CYCLES: MASK32,
-    LMS_PENDING: 0x00FFFFFF,
-}
 
-REGISTER_RESET = {
-    ID: ID_VALUE,
-    EPOCH_PERIOD: EPOCH_PERIOD_RESET,
-}
+def id_value(lanes):
+    return ID_BASE | lanes
+
+
+def register_masks(lanes):
+    """Bits that the specification defines in each register, with one channel bit per channel."""
+    channels = (1 << (SLOTS * lanes)) - 1
+    return {
+        ID: MASK32,
+        CONTROL: 0x001F1F01,
+        STATUS: 0x00000001,
+        IRQ_MASK: 0x00000001,
+        DUMP_READY: channels,
+        DUMP_MASK: channels,
+        ACTIVE: channels,
+        ENABLE_NEXT: channels,
+        START_BLOCK: 0x8000FFFF,
+        BLOCK_COUNT: MASK32,
+        SAMPLE_COUNT: MASK32,
+        PPS_COUNT: MASK32,
+        PPS_PHASE: 0x00000003,
+        EPOCH_PERIOD: MASK32,
+        BLOCK_CYCLES: MASK32,
+        LMS_CYCLES: MASK32,
+        LMS_PENDING: channels,
+    }
 
 READ_ONLY = (ID, ACTIVE, BLOCK_COUNT, SAMPLE_COUNT, PPS_COUNT, PPS_PHASE, BLOCK_CYCLES,
              LMS_CYCLES, LMS_PENDING)
@@ -407,11 +409,17 @@ class ChipModel:
     LMS engine on that block's dumps so the new weights are in place for the next block.
     """
 
-    def __init__(self, samples):
+    def __init__(self, samples, lanes):
+        assert lanes in LANE_COUNTS
         self.samples = samples
-        self.store = [[None] * STORE_WORDS for _ in range(LANES)]
-        self.code = [[None] * CODE_MEMORY_WORDS for _ in range(LANES)]
-        self.registers = {address: REGISTER_RESET.get(address, 0) for address in REGISTER_MASKS}
+        self.lanes = lanes
+        self.channels = SLOTS * lanes
+        self.masks = register_masks(lanes)
+        self.store = [[None] * STORE_WORDS for _ in range(lanes)]
+        self.code = [[None] * CODE_MEMORY_WORDS for _ in range(lanes)]
+        self.registers = {address: 0 for address in self.masks}
+        self.registers[ID] = id_value(lanes)
+        self.registers[EPOCH_PERIOD] = EPOCH_PERIOD_RESET
         self.dumps = []
         self.hazards = []
         self.block = 0
@@ -427,7 +435,7 @@ class ChipModel:
             return
         lane = (address >> 12) - 1
         offset = address & 0xFFF
-        if not 0 <= lane < LANES:
+        if not 0 <= lane < self.lanes:
             return
         if offset < STORE_WORDS:
             slot, word = divmod(offset, REGION_WORDS)
@@ -455,14 +463,14 @@ class ChipModel:
         elif address == START_BLOCK:
             self.registers[START_BLOCK] = (value & 0xFFFF) | ARMED
         else:
-            self.registers[address] = value & REGISTER_MASKS[address]
+            self.registers[address] = value & self.masks[address]
 
     def host_read(self, address):
         if address < 0x100:
             return self.registers.get(address, 0)
         lane = (address >> 12) - 1
         offset = address & 0xFFF
-        if not 0 <= lane < LANES:
+        if not 0 <= lane < self.lanes:
             return 0
         if offset < STORE_WORDS:
             return self.store[lane][offset]
@@ -505,7 +513,7 @@ class ChipModel:
 
         block_dumps = []
         for slot in range(SLOTS):
-            for lane in range(LANES):
+            for lane in range(self.lanes):
                 channel = SLOTS * lane + slot
                 if not self.active(channel):
                     continue
@@ -557,8 +565,9 @@ class SampleClock:
     """CLK-edge model of the sample phase, sample counter, EPOCH and the PPS latch.
 
     step(pps) is one CLK rising edge after the CLK side has left reset, with pps the level
-    that the edge samples. The first step raises ADC_CLK. EPOCH rises when the epoch counter
-    returns to 0, so the first pulse comes one full period after reset.
+    that the edge samples. The first step raises ADC_CLK. Both counters count at the edge that
+    ends phase 2, and EPOCH rises at the next raising edge after the epoch counter returns to 0,
+    so the first pulse comes with sample EPOCH_PERIOD.
     """
 
     def __init__(self):
@@ -567,6 +576,7 @@ class SampleClock:
         self.epoch_period = EPOCH_PERIOD_RESET
         self.period_register = EPOCH_PERIOD_RESET
         self.epoch_count = 0
+        self.epoch_wrapped = False
         self.epoch = 0
         self.pps_count = 0
         self.pps_phase = 0
@@ -582,15 +592,16 @@ class SampleClock:
     def step(self, pps=0):
         if self.phase == 2:
             self.sample_count = (self.sample_count + 1) & MASK32
-        self.phase = (self.phase + 1) & 3
-        if self.phase == 0:
             if self.epoch_count == self.epoch_period - 1:
                 self.epoch_count = 0
                 self.epoch_period = self.period_register
-                self.epoch = 1
+                self.epoch_wrapped = True
             else:
                 self.epoch_count += 1
-                self.epoch = 0
+        self.phase = (self.phase + 1) & 3
+        if self.phase == 0:
+            self.epoch = 1 if self.epoch_wrapped else 0
+            self.epoch_wrapped = False
 
         # E is the edge that first samples PPS high
         if pps and not self.previous_pps:

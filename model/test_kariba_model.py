@@ -103,7 +103,7 @@ class SignalTest(unittest.TestCase):
 class ChipTest(unittest.TestCase):
 
     def test_host_write_to_active_channel(self):
-        chip = km.ChipModel(lambda k: 0)
+        chip = km.ChipModel(lambda k: 0, 3)
         channel = km.make_channel(1, 0x10000000, 128, 0, 0, 0, 0, 0, 0, 0, [0] * 16)
         chip.load_code(0, 0, [0] * 128)
         chip.load_channel(0, channel)
@@ -115,6 +115,18 @@ class ChipTest(unittest.TestCase):
         chip.host_write(km.store_address(0, km.CARR_RATE), 5)
         self.assertEqual(chip.host_read(km.store_address(0, km.CARR_PHASE)), before)
         self.assertEqual(chip.host_read(km.store_address(0, km.CARR_RATE)), 5)
+
+    def test_lane_count(self):
+        chip = km.ChipModel(lambda k: 0, 3)
+        self.assertEqual(chip.host_read(km.ID), 0x4B430103)
+        chip.host_write(km.ENABLE_NEXT, km.MASK32)
+        chip.host_write(km.DUMP_MASK, km.MASK32)
+        self.assertEqual(chip.host_read(km.ENABLE_NEXT), 0x3FFFF)
+        self.assertEqual(chip.host_read(km.DUMP_MASK), 0x3FFFF)
+        chip.host_write(km.lane_base(3) + 252, 5)
+        self.assertEqual(chip.host_read(km.lane_base(3) + 252), 0)
+        chip.host_write(km.lane_base(2) + 252, 5)
+        self.assertEqual(chip.host_read(km.lane_base(2) + 252), 5)
 
     def test_sample_clock(self):
         clock = km.SampleClock()
@@ -131,6 +143,12 @@ class ChipTest(unittest.TestCase):
         self.assertEqual([b - a for a, b in zip(rises, rises[1:])], [12] * (len(rises) - 1))
         self.assertEqual((clock.pps_count, clock.pps_phase), expected)
         self.assertEqual(clock.pps_event, 1)
+
+    def test_first_epoch(self):
+        clock = km.SampleClock()
+        while not (clock.phase == 0 and clock.epoch):
+            clock.step()
+        self.assertEqual(clock.sample_count, km.EPOCH_PERIOD_RESET)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,13 @@ set -euo pipefail
 stat=$1
 test -s "$stat" || { echo "cell_count: $stat is missing or empty"; exit 1; }
 
-awk '
+# A hierarchical synthesis lists every module and then the totals, so only the totals are read
+hierarchical=0
+grep -q "^=== design hierarchy ===" "$stat" && hierarchical=1
+
+awk -v hierarchical=$hierarchical '
+  /^=== design hierarchy ===/ { totals = 1 }
+  hierarchical && !totals { next }
   $2 ~ /^[0-9.eE+]+$/ && $3 ~ /^(sg13g2_|RM_IHPSG13_)/ {
     count = $1; area = $2; cell = $3
     if (cell ~ /^RM_IHPSG13_/) { macros += count; macro_area += area; next }

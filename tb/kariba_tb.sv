@@ -1,22 +1,4 @@
-// Top-level testbench of Kariba-COR, checked against the reference model's vectors
-//
-// Runs (+test=NAME):
-//   workload     24 channels on both bands with LMS for ten blocks, IRQ service and readouts,
-//                final store against the model, FIGURE block_cycles and lms_cycles
-//   code         code load and readback in several lanes and slots with L = 10,230, host code
-//                traffic while channels run, and the L = 10,230 channel at 256 epochs per dump
-//   resets       RST_N mid-frame and mid-correlation at 100 ns, release at bit positions of a
-//                write and a read, reset in every CLK cycle of a word transfer, access in the
-//                first cycle after reset, RST_N with CS_N together at random times
-//   spi          one-, two- and three-word frames with CS_N 5 ns after the last edge, aborted
-//                frames, unknown commands, unmapped and read-only addresses, register resets
-//   pps_epoch    PPS_COUNT and PPS_PHASE, STATUS, IRQ_MASK, DUMP_MASK and IRQ, EPOCH periods
-//                and reloads down to a period of 2
-//   collisions   first read words at every offset of a block, dropped writes to lane-owned
-//                words, readout bursts overlapping dumps
-//   slot_edges   dumps on the last samples of a slot and the first samples of the next
-//   lms_limits   saturated weights with full-scale taps, cancelling weights, w[7] and w[8] held
-//   limits       smallest and largest settings of the channel words
+// Top-level testbench of Kariba-COR, checked against the reference model's vectors (tb/README.rst)
 module kariba_tb;
 
   // Global registers
@@ -38,7 +20,8 @@ module kariba_tb;
   localparam logic [15:0] LMS_CYCLES   = 16'h0F;
   localparam logic [15:0] LMS_PENDING  = 16'h10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B43_0104;
+  localparam logic [23:0] ID_BASE = 24'h4B_4301;
+  localparam logic [31:0] CHANNEL_FIELD = 32'h00FF_FFFF;
   localparam int EPOCH_PERIOD_RESET = 25575;
 
   // Store words of a region
@@ -60,6 +43,8 @@ module kariba_tb;
   localparam int RUN_WRITES = 3;
   localparam int RUN_READS = 4;
   localparam int CODE_FINAL = 5;
+  localparam int RESTART_WRITES = 6;
+  localparam int BEFORE_RESTART = 7;
 
   localparam int P_START = 1;
   localparam int P_STOP = 2;
@@ -67,7 +52,9 @@ module kariba_tb;
   localparam int P_ENABLE = 4;
   localparam int P_DUMP_MASK = 5;
   localparam int P_WATCH = 6;
-  localparam int P_FIRST_START = 7;
+  localparam int P_RESTART = 8;
+  localparam int P_RESTART_ENABLE = 9;
+  localparam int P_RESTART_STOP = 10;
 
   localparam real RESET_NS = 100.0;
   localparam real CS_AFTER_RESET_NS = 200.0;
@@ -129,6 +116,12 @@ module kariba_tb;
   int     checks;
   logic [31:0] image [0:IMAGE_WORDS-1];
 
+  // Chip size, from ID[7:0] at the start of the run
+  int          lanes;
+  int          channels;
+  logic [31:0] channel_mask;
+  logic [31:0] id_value;
+
   // Pin tracker state
   real     last_posedge_ns;
   real     reset_low_ns;
@@ -137,6 +130,8 @@ module kariba_tb;
   int      phase;
   longint  samples;
   longint  edge_count;
+  longint  block_end_edge;
+  longint  block_end_number;
   logic    adc_previous;
   logic    irq_previous;
   logic    epoch_previous;
@@ -153,7 +148,7 @@ module kariba_tb;
   // Clock and settings
   initial begin
     clk = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     pps = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -215,6 +210,8 @@ module kariba_tb;
     phase = -1;
     samples = 0;
     edge_count = 0;
+    block_end_edge = 0;
+    block_end_number = -1;
     adc_previous = 1'b0;
     irq_previous = 1'b0;
     epoch_previous = 1'b0;
@@ -231,19 +228,22 @@ module kariba_tb;
   always @(negedge rst_n)
     reset_low_ns = $realtime;
 
+  // PPS and RST_N are taken as the edge sees them, the outputs 1 ns later
   always @(posedge clk) begin
     logic pps_at_edge;
+    logic reset_at_edge;
     pps_at_edge = pps;
+    reset_at_edge = rst_n;
     #1.0;
-    track_edge(pps_at_edge);
+    track_edge(pps_at_edge, reset_at_edge);
   end
 
-  task automatic track_edge(input logic pps_at_edge);
+  task automatic track_edge(input logic pps_at_edge, input logic reset_at_edge);
     logic raise;
     edge_count++;
 
-    // while in reset
-    if (!rst_n) begin
+    // while in reset, or when it asserted since the edge
+    if (!reset_at_edge || !rst_n) begin
       if ($realtime - reset_low_ns > 5.0) begin
         reset_seen = 1'b1;
         if (adc_clk !== 1'b0 || miso !== 1'b0 || irq !== 1'b0 || epoch !== 1'b0)
@@ -289,8 +289,17 @@ module kariba_tb;
         phase = phase & 3;
       end
     end
-    if (phase == 3)
+    if (phase == 3) begin
       samples++;
+      if (samples % 1024 == 0) begin
+        block_end_edge = edge_count;
+        block_end_number = samples / 1024 - 1;
+      end
+    end
+
+    // scan outputs stay low in functional mode
+    if (scan_out !== 4'h0)
+      fail($sformatf("SCAN_OUT is %b with TEST_MODE low", scan_out));
 
     // IRQ and EPOCH move only on the edge that raises ADC_CLK
     if (phase == -1 && (irq !== 1'b0 || epoch !== 1'b0))
@@ -404,9 +413,9 @@ module kariba_tb;
   task automatic load_image(input string name);
     for (int k = 0; k < IMAGE_WORDS; k++)
       image[k] = {REC_END, 24'h0};
-    $readmemh({"tb/vectors/", name, ".hex"}, image);
+    $readmemh($sformatf("tb/vectors/lanes%0d/%s.hex", lanes, name), image);
     if (image[0][31:24] == REC_END)
-      fail($sformatf("vector file tb/vectors/%s.hex is missing or empty", name));
+      fail($sformatf("vector file tb/vectors/lanes%0d/%s.hex is missing or empty", lanes, name));
   endtask
 
   function automatic int next_record(input int index);
@@ -555,16 +564,18 @@ module kariba_tb;
     if (wait_active) begin
       wait_sample(1024 * (longint'(start) + 1) + 16);
       wait_cycles(200);
-      expect_register("ACTIVE after the start block", ACTIVE, 32'h00FF_FFFF, enable);
+      expect_register("ACTIVE after the start block", ACTIVE, CHANNEL_FIELD, enable);
       expect_register("START_BLOCK disarmed", START_BLOCK, 32'h8000_FFFF, start);
     end
   endtask
 
   task automatic stop_scenario();
-    logic [31:0] stop;
+    stop_at(param(P_STOP));
+  endtask
+
+  task automatic stop_at(input logic [31:0] stop);
     logic [31:0] value;
     int polls;
-    stop = param(P_STOP);
     wait_sample(1024 * (longint'(stop) - 2));
     reg_write(ENABLE_NEXT, 32'h0);
     if (samples + 200 >= 1024 * longint'(stop))
@@ -572,13 +583,13 @@ module kariba_tb;
     reg_write(START_BLOCK, stop);
     wait_sample(1024 * (longint'(stop) + 1) + 16);
     wait_cycles(200);
-    expect_register("ACTIVE after the stop block", ACTIVE, 32'h00FF_FFFF, 32'h0);
+    expect_register("ACTIVE after the stop block", ACTIVE, CHANNEL_FIELD, 32'h0);
     polls = 0;
     do begin
       reg_read(LMS_PENDING, value);
       polls++;
-    end while ((value & 32'h00FF_FFFF) != 0 && polls < 40);
-    expect_value("LMS_PENDING after the stop", value & 32'h00FF_FFFF, 32'h0);
+    end while ((value & CHANNEL_FIELD) != 0 && polls < 40);
+    expect_value("LMS_PENDING after the stop", value & CHANNEL_FIELD, 32'h0);
     reg_write(CONTROL, 32'h0);
   endtask
 
@@ -640,8 +651,8 @@ module kariba_tb;
       fail($sformatf("LMS_CYCLES %0d outside 1 to 4,096", value));
     else
       pass($sformatf("LMS_CYCLES %0d within 4,096", value));
-    expect_register("DUMP_READY of the unmasked channels", DUMP_READY, ~mask & 32'h00FF_FFFF,
-                    32'h00FF_FFFF);
+    expect_register("DUMP_READY of the unmasked channels", DUMP_READY, ~mask & CHANNEL_FIELD,
+                    channel_mask);
     check_expects(FINAL, "workload store");
   endtask
 
@@ -700,8 +711,9 @@ module kariba_tb;
       end
     join
     spi_errors("first write after reset");
-    expect_register("DUMP_MASK written right after reset", DUMP_MASK, 32'hFFFF_FFFF, 32'h0012_3456);
-    expect_register("ID right after reset", ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_register("DUMP_MASK written right after reset", DUMP_MASK, CHANNEL_FIELD,
+                    32'h0012_3456 & channel_mask);
+    expect_register("ID right after reset", ID, 32'hFFFF_FFFF, id_value);
     if (raise_errors == 0)
       pass("ADC_CLK first rises on the third CLK edge after every release so far");
 
@@ -766,9 +778,9 @@ module kariba_tb;
       join
       #(CS_AFTER_RESET_NS);
       spi_errors($sformatf("read cut by reset %0d cycles behind its address", cycle));
-      reg_write(DUMP_MASK, 32'h0000_0100 << (cycle % 16));
+      reg_write(DUMP_MASK, 32'h1 << (cycle % channels));
       expect_register($sformatf("DUMP_MASK round trip after reset in cycle %0d", cycle), DUMP_MASK,
-                      32'hFFFF_FFFF, 32'h0000_0100 << (cycle % 16));
+                      32'hFFFF_FFFF, 32'h1 << (cycle % channels));
     end
 
     // RST_N and CS_N together from a random point of a burst write
@@ -787,6 +799,7 @@ module kariba_tb;
 
     // RST_N alone mid-frame and mid-correlation, then reload and compare with the model
     reset_pulse(RESET_NS);
+    #(CS_AFTER_RESET_NS);
     start_scenario(1'b1);
     for (int k = 0; k < 160; k++)
       spi.words[k] = 32'hC0DE_0000 + k;
@@ -811,23 +824,47 @@ module kariba_tb;
 
   task automatic run_spi();
     logic [7:0] commands [6] = '{8'h00, 8'h01, 8'h04, 8'h0B, 8'h83, 8'hFF};
-    logic [15:0] unmapped [8] = '{16'h0011, 16'h00FF, 16'h0100, 16'h0FFF, 16'h1100, 16'h17FF,
-                                  16'h5000, 16'hFFFF};
+    logic [15:0] unmapped [10] = '{16'h0011, 16'h00FF, 16'h0100, 16'h0FFF, 16'h1100, 16'h17FF,
+                                   16'h0000, 16'h0000, 16'h6000, 16'hFFFF};
     logic [15:0] read_only [7] = '{ID, ACTIVE, PPS_COUNT, PPS_PHASE, BLOCK_CYCLES, LMS_CYCLES,
                                    LMS_PENDING};
     logic [31:0] value;
+    logic [31:0] previous;
     logic [31:0] pattern [0:15];
+    // the first store word and the last code word past the last lane
+    unmapped[6] = 16'(32'h1000 * (lanes + 1));
+    unmapped[7] = 16'(32'h1000 * (lanes + 1) + 32'hFFF);
 
     // register values after reset, read in one burst
     spi.read(ID, 17);
     spi_errors("register burst");
-    expect_value("ID", spi.words[0], ID_VALUE);
+    expect_value("ID", spi.words[0], id_value);
     for (int k = 1; k <= 16; k++)
       if (k != 9 && k != 10 && k != 13)
         expect_value($sformatf("register 0x%02x after reset", k), spi.words[k], 32'h0);
     expect_value("EPOCH_PERIOD after reset", spi.words[13], EPOCH_PERIOD_RESET);
     expect_counter("SAMPLE_COUNT", SAMPLE_COUNT, 0);
     expect_counter("BLOCK_COUNT", BLOCK_COUNT, 10);
+
+    // the same burst over written registers
+    reg_write(CONTROL, 32'h0015_0A01);
+    reg_write(IRQ_MASK, 32'h1);
+    reg_write(DUMP_MASK, 32'h00F2_A5A5);
+    reg_write(ENABLE_NEXT, 32'h00C1_5A5A);
+    reg_write(EPOCH_PERIOD, 32'd777);
+    spi.read(ID, 17);
+    spi_errors("register burst after writes");
+    expect_value("ID in a burst", spi.words[0], id_value);
+    expect_value("CONTROL in a burst", spi.words[1], 32'h0015_0A01);
+    expect_value("IRQ_MASK in a burst", spi.words[3], 32'h1);
+    expect_value("DUMP_MASK in a burst", spi.words[5] & CHANNEL_FIELD, 32'h00F2_A5A5 & channel_mask);
+    expect_value("ENABLE_NEXT in a burst", spi.words[7] & CHANNEL_FIELD,
+                 32'h00C1_5A5A & channel_mask);
+    expect_value("EPOCH_PERIOD in a burst", spi.words[13], 32'd777);
+    reg_write(CONTROL, 32'h0);
+    reg_write(IRQ_MASK, 32'h0);
+    reg_write(DUMP_MASK, 32'h0);
+    reg_write(ENABLE_NEXT, 32'h0);
 
     // frames of one, two and three words with CS_N 5 ns after the last rising edge
     for (int k = 0; k < 16; k++) begin
@@ -873,7 +910,8 @@ module kariba_tb;
       spi.stream[k] = k < 8 ? (k >= 6) : 1'b0;
     for (int k = 0; k < 16; k++)
       spi.stream[8 + k] = 16'(16'h1000 + 203) >> (15 - k);
-    spi.send_stream(42, 32, 1'b0);
+    spi.send_stream(42, 0, 1'b0, 32);
+    spi_errors("aborted read");
     spi.read(16'h1000 + 210, 1);
     expect_value("first word after an aborted read", spi.words[0], pattern[10]);
 
@@ -883,6 +921,7 @@ module kariba_tb;
     for (int k = 0; k < 16; k++)
       spi.stream[8 + k] = 16'(16'h1000 + 212) >> (15 - k);
     spi.send_stream(44, 0, 1'b0);
+    spi_errors("aborted write");
     spi.read(16'h1000 + 212, 1);
     expect_value("word of an aborted write", spi.words[0], pattern[12]);
 
@@ -935,13 +974,22 @@ module kariba_tb;
     expect_value("burst from LMS_CYCLES into unmapped, word 2", spi.words[2], 32'h0);
     expect_value("burst from LMS_CYCLES into unmapped, word 3", spi.words[3], 32'h0);
 
+    // BLOCK_CYCLES counts every block, with or without active channels
+    reg_read(BLOCK_CYCLES, value);
+    if (value == 0 || value > 4096)
+      fail($sformatf("BLOCK_CYCLES %0d with no channel active, outside 1 to 4,096", value));
+    else
+      pass($sformatf("BLOCK_CYCLES %0d with no channel active", value));
+
     // read-only registers keep their values
     foreach (read_only[i]) begin
       logic [15:0] address;
       address = read_only[i];
+      reg_read(address, previous);
       reg_write(address, 32'hFFFF_FFFF);
       expect_register($sformatf("read-only register 0x%02x after a write", address), address,
-                      32'hFFFF_FFFF, address == ID ? ID_VALUE : 32'h0);
+                      32'hFFFF_FFFF,
+                      address == ID ? id_value : address == BLOCK_CYCLES ? previous : 32'h0);
     end
     reg_write(SAMPLE_COUNT, 32'h8000_0000);
     reg_write(BLOCK_COUNT, 32'h8000_0000);
@@ -956,16 +1004,16 @@ module kariba_tb;
     expect_register("IRQ_MASK", IRQ_MASK, 32'h1, 32'h1);
     reg_write(IRQ_MASK, 32'h0);
     reg_write(DUMP_MASK, 32'h00A5_5A5A);
-    expect_register("DUMP_MASK", DUMP_MASK, 32'h00FF_FFFF, 32'h00A5_5A5A);
+    expect_register("DUMP_MASK", DUMP_MASK, CHANNEL_FIELD, 32'h00A5_5A5A & channel_mask);
     reg_write(DUMP_MASK, 32'h0);
     reg_write(STATUS, 32'hFFFF_FFFF);
     reg_write(DUMP_READY, 32'hFFFF_FFFF);
     expect_register("STATUS after writing ones", STATUS, 32'h1, 32'h0);
-    expect_register("DUMP_READY after writing ones", DUMP_READY, 32'h00FF_FFFF, 32'h0);
+    expect_register("DUMP_READY after writing ones", DUMP_READY, CHANNEL_FIELD, 32'h0);
     reg_write(EPOCH_PERIOD, 32'd1234);
     expect_register("EPOCH_PERIOD", EPOCH_PERIOD, 32'hFFFF_FFFF, 32'd1234);
     reg_write(ENABLE_NEXT, 32'h00C3_3C5A);
-    expect_register("ENABLE_NEXT", ENABLE_NEXT, 32'h00FF_FFFF, 32'h00C3_3C5A);
+    expect_register("ENABLE_NEXT", ENABLE_NEXT, CHANNEL_FIELD, 32'h00C3_3C5A & channel_mask);
     reg_write(ENABLE_NEXT, 32'h0);
     reg_write(START_BLOCK, 32'h7FFF_F00D);
     expect_register("START_BLOCK written", START_BLOCK, 32'h8000_FFFF, 32'h8000_F00D);
@@ -976,15 +1024,16 @@ module kariba_tb;
     wait_sample(1024 * (longint'(value) + 1) + 16);
     wait_cycles(200);
     expect_register("START_BLOCK disarmed at its block", START_BLOCK, 32'h8000_FFFF, value);
-    expect_register("ACTIVE from an empty ENABLE_NEXT", ACTIVE, 32'h00FF_FFFF, 32'h0);
+    expect_register("ACTIVE from an empty ENABLE_NEXT", ACTIVE, CHANNEL_FIELD, 32'h0);
 
-    // the unused store words 252 to 255 and both halves of a code word
+    // the unused store words 252 to 255 of the last lane and both halves of a code word
     for (int k = 0; k < 4; k++)
       spi.words[k] = 32'h5EED_0000 + k;
-    spi.write(16'h4000 + 252, 4);
-    spi.read(16'h4000 + 252, 4);
+    spi.write(16'(32'h1000 * lanes + 252), 4);
+    spi.read(16'(32'h1000 * lanes + 252), 4);
     for (int k = 0; k < 4; k++)
-      expect_value($sformatf("lane 3 store word %0d", 252 + k), spi.words[k], 32'h5EED_0000 + k);
+      expect_value($sformatf("lane %0d store word %0d", lanes - 1, 252 + k), spi.words[k],
+                   32'h5EED_0000 + k);
     for (int k = 0; k < 4; k++)
       spi.words[k] = 32'hC0DE_0000 + 32'h1111 * k;
     spi.write(16'h2800 + 2047 - 3, 4);
@@ -1053,7 +1102,7 @@ module kariba_tb;
     while (irq !== 1'b1 && samples < 1024 * (longint'(param(P_START)) + 3))
       wait_cycles(4);
     expect_value("IRQ after a masked dump", 32'(irq), 32'h1);
-    expect_register("DUMP_READY after the dump", DUMP_READY, 32'h00FF_FFFF, param(P_DUMP_MASK));
+    expect_register("DUMP_READY after the dump", DUMP_READY, CHANNEL_FIELD, param(P_DUMP_MASK));
     read_readout(8, whole);
     reg_write(DUMP_READY, param(P_DUMP_MASK));
     wait_cycles(8);
@@ -1123,12 +1172,28 @@ module kariba_tb;
                      new_period, count_old, count_new));
   endtask
 
+  // The CLK edge at which the sample of a dump enters the correlator, as the slot schedule of
+  // the interface specification places it: slot s starts 608 s cycles after the edge that takes
+  // the block's last sample, and the lane takes two samples a cycle after the 96-cycle window.
+  function automatic longint dump_edge(input int channel, input logic [31:0] ro_time);
+    longint sample;
+    longint block;
+    sample = longint'(ro_time) - 1;
+    block = sample / 1024;
+    return block_end_edge + 4096 * (block - block_end_number) + 608 * (channel % 6) + 96
+           + (sample % 1024) / 2;
+  endfunction
+
   task automatic run_collisions();
     logic [31:0] stop;
     logic [31:0] value;
     int watch;
     int reads;
     int wrong;
+    int ready_delay;
+    int aimed_dump;
+    int aimed_lms;
+    int aimed_window;
     int whole_readouts;
     int overlapped;
     int stable_address [$];
@@ -1150,10 +1215,125 @@ module kariba_tb;
       end
     start_scenario(1'b1);
 
-    // first read words at drifting offsets through dumps, context windows and LMS bursts
+    // Dump timing: IRQ from the watched channel gives the cycles from the sample of a dump, as
+    // the slot schedule places it, to DUMP_READY.
+    reg_write(DUMP_MASK, 32'h1 << watch);
+    reg_write(DUMP_READY, channel_mask);
+    wait_cycles(8);
+    while (irq !== 1'b0)
+      @(posedge clk);
+    while (irq !== 1'b1 && samples < 1024 * (longint'(param(P_START)) + 4))
+      @(posedge clk);
+    ready_delay = -1;
+    for (int index = 0; image[index][31:24] != REC_END; index = next_record(index))
+      if (image[index][31:24] == REC_DUMP && image[index + 1] == watch
+          && (image[index + 2] - 1) / 1024 == block_end_number)
+        ready_delay = int'(edge_count - dump_edge(watch, image[index + 2]));
+    reg_write(DUMP_MASK, 32'h0);
+    reg_write(DUMP_READY, channel_mask);
+    if (ready_delay < 0 || ready_delay > 200) begin
+      fail($sformatf("no dump of channel %0d matches the IRQ at sample %0d", watch, samples));
+      ready_delay = 40;
+    end else
+      pass($sformatf("DUMP_READY of channel %0d %0d cycles after its dump sample", watch,
+                     ready_delay));
+
+    // First read words aimed at the dump writes of every channel and at the LMS traffic that
+    // follows them, on the same lane. The offsets sweep the 34 cycles before DUMP_READY and the
+    // 242 cycles after it, counted at the store bus, which the request reaches about 100 cycles
+    // after CS_N falls.
     reads = 0;
     wrong = 0;
-    while (samples < 1024 * (longint'(param(P_START)) + 4)) begin
+    aimed_dump = 0;
+    aimed_lms = 0;
+    for (int index = 0; image[index][31:24] != REC_END; index = next_record(index)) begin
+      int channel;
+      int lane;
+      int offset;
+      int pick;
+      longint target;
+      if (image[index][31:24] != REC_DUMP)
+        continue;
+      channel = int'(image[index + 1]);
+      if ((image[index + 2] - 1) / 1024 >= param(P_START) + 6)
+        break;
+      if (reads % 2 == 0)
+        offset = ready_delay - 34 + 3 * (aimed_dump % 12);
+      else
+        offset = ready_delay + 22 * (aimed_lms % 12);
+      target = dump_edge(channel, image[index + 2]) + offset - 100;
+      if (target < edge_count + 4)
+        continue;
+      while (edge_count < target)
+        @(posedge clk);
+      #($urandom_range(0, 9) * 1.0);
+      lane = channel / 6;
+      pick = -1;
+      for (int k = 0; k < stable_address.size(); k++) begin
+        int candidate;
+        candidate = (k + reads * 5) % stable_address.size();
+        if (stable_address[candidate] / 32'h1000 == lane + 1 && stable_address[candidate] % 32'h1000 < 256)
+          pick = candidate;
+      end
+      reg_read(16'(stable_address[pick]), value);
+      if (value !== stable_value[pick]) begin
+        if (wrong < 8)
+          fail($sformatf("first read word at 0x%04x, %0d cycles from the dump of channel %0d: got 0x%08x, expected 0x%08x",
+                         stable_address[pick], offset, channel, value, stable_value[pick]));
+        wrong++;
+      end
+      if (reads % 2 == 0)
+        aimed_dump++;
+      else
+        aimed_lms++;
+      reads++;
+    end
+    if (aimed_dump < 12 || aimed_lms < 12)
+      fail($sformatf("only %0d reads aimed at dump writes and %0d at LMS traffic", aimed_dump,
+                     aimed_lms));
+    else if (wrong == 0)
+      pass($sformatf("%0d first read words aimed at dump writes, %0d at LMS traffic", aimed_dump,
+                     aimed_lms));
+
+    // First read words aimed at the context windows of the lanes, which load and write back
+    // a channel's context in the first 96 cycles of every slot
+    aimed_window = 0;
+    for (int slot = 6 * (block_end_number + 1); aimed_window < 12; slot++) begin
+      int lane;
+      int offset;
+      int pick;
+      longint target;
+      lane = aimed_window % lanes;
+      offset = 8 * aimed_window;
+      target = block_end_edge + 4096 * (slot / 6 - block_end_number) + 608 * (slot % 6) + offset
+               - 100;
+      if (target < edge_count + 4)
+        continue;
+      while (edge_count < target)
+        @(posedge clk);
+      #($urandom_range(0, 9) * 1.0);
+      pick = -1;
+      for (int k = 0; k < stable_address.size(); k++) begin
+        int candidate;
+        candidate = (k + reads * 5) % stable_address.size();
+        if (stable_address[candidate] / 32'h1000 == lane + 1 && stable_address[candidate] % 32'h1000 < 256)
+          pick = candidate;
+      end
+      reg_read(16'(stable_address[pick]), value);
+      if (value !== stable_value[pick]) begin
+        if (wrong < 8)
+          fail($sformatf("first read word at 0x%04x, %0d cycles into slot %0d: got 0x%08x, expected 0x%08x",
+                         stable_address[pick], offset, slot % 6, value, stable_value[pick]));
+        wrong++;
+      end
+      aimed_window++;
+      reads++;
+    end
+    if (wrong == 0)
+      pass($sformatf("%0d first read words aimed at context windows", aimed_window));
+
+    // code memory and store words at drifting offsets through the rest of the block
+    while (samples < 1024 * (longint'(param(P_START)) + 11)) begin
       int pick;
       pick = (reads * 37 + 11) % stable_address.size();
       #($urandom_range(0, 97) * 1.0);
@@ -1195,7 +1375,7 @@ module kariba_tb;
     load_image("slot_edges");
     start_scenario(1'b1);
     stop_scenario();
-    expect_register("DUMP_READY of the edge channels", DUMP_READY, 32'h00FF_FFFF, param(P_ENABLE));
+    expect_register("DUMP_READY of the edge channels", DUMP_READY, CHANNEL_FIELD, param(P_ENABLE));
     check_expects(FINAL, "slot_edges store");
   endtask
 
@@ -1208,7 +1388,7 @@ module kariba_tb;
     check_expects(FINAL, "lms_limits store");
 
     // w[7] is byte 3 of WEIGHT word 1, w[8] byte 0 of WEIGHT word 2
-    for (int channel = 0; channel < 24; channel++) begin
+    for (int channel = 0; channel < channels; channel++) begin
       if (enable[channel]) begin
         int index;
         index = find_write(32'(store_address(channel, 0)));
@@ -1227,9 +1407,26 @@ module kariba_tb;
   endtask
 
   task automatic run_limits();
+    logic [31:0] restart;
+    logic [31:0] enable;
     load_image("limits");
     start_scenario(1'b1);
     stop_scenario();
+
+    // two stopped channels rewritten and started again, one of them on another code
+    check_expects(BEFORE_RESTART, "limits store before the restart");
+    apply_writes(RESTART_WRITES);
+    restart = param(P_RESTART);
+    enable = param(P_RESTART_ENABLE);
+    reg_write(ENABLE_NEXT, enable);
+    if (samples + 200 >= 1024 * longint'(restart))
+      fail($sformatf("restart written at sample %0d, after the start of block %0d", samples,
+                     restart));
+    reg_write(START_BLOCK, restart);
+    wait_sample(1024 * (longint'(restart) + 1) + 16);
+    wait_cycles(200);
+    expect_register("ACTIVE after the restart block", ACTIVE, CHANNEL_FIELD, enable);
+    stop_at(param(P_RESTART_STOP));
     expect_register("LMS_CYCLES with the engine off", LMS_CYCLES, 32'hFFFF_FFFF, 32'h0);
     check_expects(FINAL, "limits store");
   endtask
@@ -1242,10 +1439,26 @@ module kariba_tb;
       converter.load("tb/vectors/samples_lms.hex");
     else
       converter.load("tb/vectors/samples_noise.hex");
-    #(200.0);
+    // Power-up: RST_N is high for a few cycles first, so that the reset synchronizer's output
+    // falls and every register on a gated clock sees its reset edge, even from a zero start.
+    #(50.0);
+    rst_n = 1'b0;
+    #(2.0 * RESET_NS);
     release_reset();
-    wait_cycles(4);
-    $display("test %s, seed %0d, CLK period %0.3f ns", test_name, seed, period_ns);
+    #(CS_AFTER_RESET_NS);
+
+    // The lane count selects the vector set, and every channel that the chip has is used.
+    reg_read(ID, id_value);
+    lanes = int'(id_value[7:0]);
+    channels = 6 * lanes;
+    channel_mask = 32'((64'd1 << channels) - 1);
+    $display("test %s, seed %0d, CLK period %0.3f ns, ID 0x%08x, %0d lanes", test_name, seed,
+             period_ns, id_value, lanes);
+    if (id_value[31:8] !== ID_BASE || lanes < 3 || lanes > 5) begin
+      fail($sformatf("ID 0x%08x is no Kariba-COR of 3 to 5 lanes", id_value));
+      $display("BENCH FAIL no vector set for this chip");
+      $finish;
+    end
 
     case (test_name)
       "workload": run_workload();

@@ -89,12 +89,14 @@ module spi_host (
     frame_end();
   endtask
 
-  // Any bit pattern, with MISO checked low from bit quiet_from on; CS_N stays low when keep_open
-  task automatic send_stream(input int bits, input int quiet_from, input bit keep_open);
+  // Any bit pattern, with MISO checked low from bit quiet_from up to quiet_to; CS_N stays low
+  // when keep_open
+  task automatic send_stream(input int bits, input int quiet_from, input bit keep_open,
+                             input int quiet_to = 4096);
     logic [31:0] unused;
     frame_begin();
     for (int k = 0; k < bits; k++)
-      shift({31'h0, stream[k]}, 1, k >= quiet_from, k == bits - 1, unused);
+      shift({31'h0, stream[k]}, 1, k >= quiet_from && k < quiet_to, k == bits - 1, unused);
     if (!keep_open)
       frame_end();
   endtask

@@ -175,6 +175,15 @@ module lane_store_port (
     end
   end
 
+  // A locked burst holds off the lane's own traffic for at most 12 cycles, which the context
+  // window's spare store cycles cover
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(lock_active && $past(lock_active, 1) && $past(lock_active, 2)
+                     && $past(lock_active, 3) && $past(lock_active, 4) && $past(lock_active, 5)
+                     && $past(lock_active, 6) && $past(lock_active, 7) && $past(lock_active, 8)
+                     && $past(lock_active, 9) && $past(lock_active, 10) && $past(lock_active, 11)
+                     && $past(lock_active, 12)));
+
   // The lane never holds the store for more than three cycles running
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(lane_grant && $past(lane_grant) && $past(lane_grant, 2) && $past(lane_grant, 3)));

@@ -32,10 +32,22 @@ module buffer_sequencer (
   logic [21:0] finished_block;
 
   // Block start
-  // The block count has already moved on to the block being written next.
-  assign block_start    = block_done && !running;
-  assign finished_block = block_count - 22'd1;
-  assign start_number   = finished_block[15:0];
+  // The block count has already moved on to the block being written next. It moves two cycles
+  // before block_done, so the number of the finished block is taken from a register, which keeps
+  // the decrement off the long path to the register file's start compare.
+  assign block_start  = block_done && !running;
+  assign start_number = finished_block[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished_block <= '1;
+    end else begin
+      finished_block <= block_count - 22'd1;
+    end
+  end
+
+  finished_settled : assert property (@(posedge clk) disable iff (!rst_n)
+    block_done |-> finished_block == block_count - 22'd1);
 
   // Slot schedule
   always_ff @(posedge clk or negedge rst_n) begin

@@ -9,8 +9,10 @@ module epoch_generator (
 );
 
   // Counts down from the period to 1, which stands for the count from 0 to period - 1. The period
-  // is read only at the reload, so a new one takes effect when the count returns to 0.
-  localparam logic [31:0] EPOCH_RESET = 32'd25575;
+  // is read only at the reload, so a new one takes effect when the count returns to 0. The first
+  // ADC_CLK edge after reset starts sample 0 and leaves the count at 0, so the count starts one
+  // above the reset period and the first pulse comes with sample 25,575.
+  localparam logic [31:0] EPOCH_START = 32'd25576;
 
   logic [31:0] remaining;
   logic        reload;
@@ -29,7 +31,7 @@ module epoch_generator (
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining <= EPOCH_RESET;
+      remaining <= EPOCH_START;
       epoch     <= 1'b0;
     end else begin
       remaining <= reload ? epoch_period : remaining - 32'd1;

@@ -1,9 +1,11 @@
 // Store-bus arbiter of one lane. The host goes ahead of the LMS engine word by word, at most four
 // requests are outstanding at the lane (st_req to st_accept) and at most two of them are the
-// engine's, so a host read never queues behind more than two engine words. Host writes to
-// lane-owned words of an active channel are dropped here. An engine write to an inactive channel is
-// sent as a read with the same lock, so the lane still sees the burst end, and its data is thrown
-// away. Reads come back in order and go to their requester by a small tag queue.
+// engine's, so a host read never queues behind more than two engine words. A host word that passes
+// between the words of a weight burst carries st_lock, so the lane keeps its own traffic out until
+// the burst's last word. Host writes to lane-owned words of an active channel are dropped here. An
+// engine write to an inactive channel is sent as a read with the same lock, so the lane still sees
+// the burst end, and its data is thrown away. Reads come back in order and go to their requester by
+// a small tag queue.
 module store_arbiter (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,6 +53,7 @@ module store_arbiter (
   logic       lms_issue;
   logic       issue;
   logic       issue_clk;
+  logic       burst_open;
   logic       room;
   logic       read_room;
 
@@ -108,7 +111,7 @@ module store_arbiter (
   always_ff @(posedge issue_clk) begin
     if (host_issue) begin
       st_write <= host_write;
-      st_lock  <= 1'b0;
+      st_lock  <= burst_open;
       st_addr  <= host_address;
       st_wdata <= host_data;
     end else begin
@@ -124,6 +127,15 @@ module store_arbiter (
       st_req <= 1'b0;
     end else begin
       st_req <= issue;
+    end
+  end
+
+  // Open from the first locked engine word to the burst's last word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_open <= 1'b0;
+    end else if (lms_issue && !host_issue) begin
+      burst_open <= lms_lock;
     end
   end
 

@@ -119,7 +119,9 @@ module corr_lane_tb;
     $fclose(file);
   endtask
 
-  // Bus requests go through one driver, with at most four outstanding
+  // Bus requests go through one driver paced like the top's arbiter: at most four outstanding,
+  // host words first, at most two engine words outstanding, and a host word that passes between
+  // the words of a weight burst carries the lock
   typedef struct {
     logic        write;
     logic        lock;
@@ -132,10 +134,15 @@ module corr_lane_tb;
   localparam int KIND_CHECK = 1;
   localparam int KIND_DUMP  = 2;
   localparam int KIND_STATE = 3;
+  localparam int KIND_DROP  = 4;
 
   request_t    request_queue [$];
+  request_t    engine_queue [$];
   request_t    read_queue [$];
+  logic        issued_engine [$];
   int          outstanding = 0;
+  int          engine_outstanding = 0;
+  logic        burst_open = 1'b0;
   int          max_outstanding = 0;
   int          errors = 0;
   int          checked_reads = 0;
@@ -148,22 +155,47 @@ module corr_lane_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       automatic int accepted = st_accept ? 1 : 0;
+      automatic int engine_accepted = 0;
       automatic int issued = 0;
+      automatic int engine_issued = 0;
+      automatic logic from_engine = 1'b0;
+      automatic request_t request;
+      if (st_accept) begin
+        if (issued_engine.size() == 0) begin
+          $display("FAIL st_accept with no request outstanding at cycle %0d", cycle);
+          errors++;
+        end else if (issued_engine.pop_front()) begin
+          engine_accepted = 1;
+        end
+      end
       st_req <= 1'b0;
       st_lock <= 1'b0;
-      if (request_queue.size() != 0 && outstanding - accepted < 4) begin
-        automatic request_t request = request_queue.pop_front();
+      if (outstanding - accepted < 4) begin
+        if (request_queue.size() != 0) begin
+          request = request_queue.pop_front();
+          request.lock = burst_open;
+          issued = 1;
+        end else if (engine_queue.size() != 0 && engine_outstanding < 2) begin
+          request = engine_queue.pop_front();
+          burst_open <= request.lock;
+          issued = 1;
+          engine_issued = 1;
+          from_engine = 1'b1;
+        end
+      end
+      if (issued != 0) begin
         st_req   <= 1'b1;
         st_write <= request.write;
         st_lock  <= request.lock;
         st_addr  <= request.addr;
         st_wdata <= request.data;
-        issued = 1;
+        issued_engine.push_back(from_engine);
         if (!request.write) begin
           read_queue.push_back(request);
         end
       end
       outstanding <= outstanding + issued - accepted;
+      engine_outstanding <= engine_outstanding + engine_issued - engine_accepted;
       if (outstanding + issued - accepted > max_outstanding) begin
         max_outstanding <= outstanding + issued - accepted;
       end
@@ -178,6 +210,27 @@ module corr_lane_tb;
     request.data  = data;
     request.kind  = kind;
     request_queue.push_back(request);
+  endtask
+
+  // Engine words of one channel: its taps and weights, then the locked weight burst
+  task automatic engine_burst(logic [11:0] weight_addr, logic [31:0] data [4]);
+    request_t request;
+    for (int k = 0; k < 8; k++) begin
+      request.write = 1'b0;
+      request.lock  = 1'b0;
+      request.addr  = (k < 4) ? weight_addr + 12'(9 + 2 * k) : weight_addr + 12'(k - 4);
+      request.data  = '0;
+      request.kind  = KIND_DROP;
+      engine_queue.push_back(request);
+    end
+    for (int w = 0; w < 4; w++) begin
+      request.write = 1'b1;
+      request.lock  = w != 3;
+      request.addr  = weight_addr + 12'(w);
+      request.data  = data[w];
+      request.kind  = KIND_WRITE;
+      engine_queue.push_back(request);
+    end
   endtask
 
   // Read returns
@@ -214,6 +267,8 @@ module corr_lane_tb;
               $fwrite(out_file, "\n");
               dump_fill = 0;
             end
+          end
+          KIND_DROP: begin
           end
           default: begin
             state_words[state_fill] = st_rdata;
@@ -296,9 +351,7 @@ module corr_lane_tb;
     bc_block  <= 1'b0;
     for (int k = 0; k < burst_count; k++) begin
       if (burst_block[k] == block && burst_slot[k] == slot) begin
-        for (int w = 0; w < 4; w++) begin
-          bus(1'b1, w != 3, burst_addr[k] + 12'(w), burst_data[k][w], KIND_WRITE);
-        end
+        engine_burst(burst_addr[k], burst_data[k]);
       end
     end
     repeat (95) @(posedge clk);
@@ -357,7 +410,7 @@ module corr_lane_tb;
         end
       end
     end
-    wait (request_queue.size() == 0 && outstanding == 0 && read_queue.size() == 0);
+    wait (request_queue.size() == 0 && engine_queue.size() == 0 && outstanding == 0 && read_queue.size() == 0);
     repeat (10) @(posedge clk);
 
     $fwrite(out_file, "FIGURE dump_events %0d\n", dump_events);

@@ -1,6 +1,7 @@
-# lms_engine unit checks: make -C tests/lms [sim wrong model synth sta]
+# lms_engine unit checks: make -C tests/lms [LANES=n] [sim wrong model synth sta]
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/lms_rtl
+LANES ?= 3
+BUILD := $(ROOT)/build/lms_rtl/lanes_$(LANES)
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL := $(ROOT)/rtl/top/lms_engine.sv $(ROOT)/rtl/top/lms_datapath.sv $(ROOT)/rtl/common/clock_gate.sv
 SEED ?= 1
@@ -13,15 +14,15 @@ $(BUILD):
 	mkdir -p $@
 
 $(BUILD)/cases.hex: lms_golden.py | $(BUILD)
-	python3 lms_golden.py --seed $(SEED) --output $@
+	python3 lms_golden.py --seed $(SEED) --lanes $(LANES) --output $@
 
 $(BUILD)/cases_wrong.hex: lms_golden.py | $(BUILD)
-	python3 lms_golden.py --seed $(SEED) --corrupt --output $@
+	python3 lms_golden.py --seed $(SEED) --lanes $(LANES) --corrupt --output $@
 
 # Icarus with the PDK cell models. Verilator 5.046 is not used here because it clocks the
 # dump stamp registers behind the sg13g2_slgcp_1 model after cycle_count has moved on.
 $(BUILD)/lms_engine_tb.vvp: lms_engine_tb.sv $(RTL) | $(BUILD)
-	iverilog -g2012 -o $@ -s lms_engine_tb lms_engine_tb.sv $(RTL) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v 2>&1 \
+	iverilog -g2012 -P lms_engine_tb.LANES=$(LANES) -o $@ -s lms_engine_tb lms_engine_tb.sv $(RTL) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v 2>&1 \
 	  | { grep -v "sorry: ifnone with an edge-sensitive path" || true; }
 	test -s $@
 
@@ -36,11 +37,11 @@ wrong: $(BUILD)/lms_engine_tb.vvp $(BUILD)/cases_wrong.hex
 
 model: | $(BUILD)
 	test -f $(ROOT)/model/kariba_model.py
-	python3 lms_golden.py --seed $(SEED) --output $(BUILD)/cases_model.hex --model $(ROOT)/model/kariba_model.py
+	python3 lms_golden.py --seed $(SEED) --lanes $(LANES) --output $(BUILD)/cases_model.hex --model $(ROOT)/model/kariba_model.py
 
 synth: | $(BUILD)
 	mkdir -p $(BUILD)/synth
-	cd $(ROOT) && LMS_SYNTH_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c tests/lms/lms_synth.tcl
+	cd $(ROOT) && LMS_LANES=$(LANES) LMS_SYNTH_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c tests/lms/lms_synth.tcl
 	grep -E "cells$$|Chip area" $(BUILD)/synth/stat.txt
 
 sta: synth

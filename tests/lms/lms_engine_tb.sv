@@ -1,9 +1,10 @@
 // Unit testbench of lms_engine against the cases of lms_golden.py
 `timescale 1ns / 1ps
 
-module lms_engine_tb;
+module lms_engine_tb #(
+  parameter int LANES = 3
+);
 
-  localparam int LANES = 4;
   localparam int CHANNELS = 6 * LANES;
   localparam int STORE_WORDS = 256;
   localparam int CASE_WORDS = 1 << 19;

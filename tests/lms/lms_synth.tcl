@@ -1,9 +1,9 @@
-# Quick synthesis of lms_engine alone to the slow corner, with the chip flow's adder and ABC choices
+# Quick synthesis of lms_engine alone (LMS_LANES lanes) to the slow corner, with the chip flow's adder and ABC choices
 set liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set output $::env(LMS_SYNTH_DIR)
 
 yosys read_liberty -lib $liberty
-yosys read_slang rtl/top/lms_engine.sv rtl/top/lms_datapath.sv rtl/common/clock_gate.sv --top lms_engine
+yosys read_slang rtl/top/lms_engine.sv rtl/top/lms_datapath.sv rtl/common/clock_gate.sv --top lms_engine -G LANES=$::env(LMS_LANES)
 yosys hierarchy -check -top lms_engine
 
 yosys synth -top lms_engine -flatten -booth -run :fine

@@ -141,21 +141,29 @@ module smoke_tb;
   end
 
   // Broadcast: every lane sees each word in the same cycle
-  logic [63:0] lane_data [4];
-  logic [3:0]  lane_valid;
-  logic [3:0]  lane_window;
-  logic [3:0]  lane_block;
+  localparam int LANES = 3;
 
-  assign lane_data[0] = dut.u_core.gen_lane[0].bc_data;
-  assign lane_data[1] = dut.u_core.gen_lane[1].bc_data;
-  assign lane_data[2] = dut.u_core.gen_lane[2].bc_data;
-  assign lane_data[3] = dut.u_core.gen_lane[3].bc_data;
-  assign lane_valid   = {dut.u_core.gen_lane[3].bc_valid, dut.u_core.gen_lane[2].bc_valid,
-                         dut.u_core.gen_lane[1].bc_valid, dut.u_core.gen_lane[0].bc_valid};
-  assign lane_window  = {dut.u_core.gen_lane[3].bc_window, dut.u_core.gen_lane[2].bc_window,
-                         dut.u_core.gen_lane[1].bc_window, dut.u_core.gen_lane[0].bc_window};
-  assign lane_block   = {dut.u_core.gen_lane[3].bc_block, dut.u_core.gen_lane[2].bc_block,
-                         dut.u_core.gen_lane[1].bc_block, dut.u_core.gen_lane[0].bc_block};
+  logic [63:0]      lane_data [LANES];
+  logic [LANES-1:0] lane_valid;
+  logic [LANES-1:0] lane_window;
+  logic [LANES-1:0] lane_block;
+  logic             data_agree;
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_probe
+    assign lane_data[i]   = dut.u_core.gen_lane[i].bc_data;
+    assign lane_valid[i]  = dut.u_core.gen_lane[i].bc_valid;
+    assign lane_window[i] = dut.u_core.gen_lane[i].bc_window;
+    assign lane_block[i]  = dut.u_core.gen_lane[i].bc_block;
+  end
+
+  always_comb begin
+    data_agree = 1'b1;
+    for (int i = 1; i < LANES; i++) begin
+      if (lane_data[i] !== lane_data[0]) begin
+        data_agree = 1'b0;
+      end
+    end
+  end
 
   int cycle = 0;
   int window_cycle = -1;
@@ -165,16 +173,15 @@ module smoke_tb;
 
   always @(posedge CLK) begin
     cycle++;
-    if (lane_valid != 4'b0000 && lane_valid != 4'b1111) begin
+    if (lane_valid != '0 && lane_valid != '1) begin
       $display("FAIL lanes disagree on bc_valid: %b", lane_valid);
       errors++;
     end
-    if (lane_window != 4'b0000 && lane_window != 4'b1111) begin
+    if (lane_window != '0 && lane_window != '1) begin
       $display("FAIL lanes disagree on bc_window: %b", lane_window);
       errors++;
     end
-    if (lane_valid[0] && (lane_data[1] !== lane_data[0] || lane_data[2] !== lane_data[0]
-                          || lane_data[3] !== lane_data[0])) begin
+    if (lane_valid[0] && !data_agree) begin
       $display("FAIL lanes disagree on bc_data");
       errors++;
     end
@@ -191,16 +198,67 @@ module smoke_tb;
     end
   end
 
+  // Weight bursts at the lane pins. Once a locked request is sent, every request up to the
+  // burst's last word (word 24 of a region, unlocked) must carry the lock, host words included.
+  int lock_runs [LANES];
+  int longest_lock = 0;
+  int bursts_seen = 0;
+  int host_words_in_bursts = 0;
+
+  for (genvar i = 0; i < LANES; i++) begin : gen_lock_watch
+    logic        burst_open = 1'b0;
+    logic        request;
+    logic        lock;
+    logic [11:0] address;
+    logic        lane_locked;
+
+    assign request     = dut.u_core.gen_lane[i].st_req;
+    assign lock        = dut.u_core.gen_lane[i].st_lock;
+    assign address     = dut.u_core.gen_lane[i].st_addr;
+    assign lane_locked = dut.u_core.gen_lane[i].u_lane.u_store_port.lock_active;
+
+    always @(posedge CLK) begin
+      if (request && burst_open && !lock) begin
+        if (address[11] || (address[7:0] % 8'd42) != 8'd24) begin
+          $display("FAIL lane %0d: unlocked request 0x%03x inside a weight burst", i, address);
+          errors++;
+        end
+        bursts_seen++;
+      end
+      if (request && burst_open && lock && (address[11] || (address[7:0] % 8'd42) < 8'd21
+                                            || (address[7:0] % 8'd42) > 8'd24)) begin
+        host_words_in_bursts++;
+      end
+      if (request) begin
+        burst_open <= lock;
+      end
+      lock_runs[i] = lane_locked ? lock_runs[i] + 1 : 0;
+      if (lock_runs[i] > longest_lock) begin
+        longest_lock = lock_runs[i];
+      end
+    end
+  end
+
   // EPOCH and IRQ hold for whole sample periods
   int epoch_high = 0;
   int epoch_pulses = 0;
   int epoch_rise = 0;
   int epoch_interval = 0;
+  int first_epoch_samples = -1;
+  int adc_first_rise = -1;
+  logic adc_previous = 1'b0;
 
   always @(posedge CLK) begin
+    if (ADC_CLK && !adc_previous && adc_first_rise < 0) begin
+      adc_first_rise = cycle;
+    end
+    adc_previous = ADC_CLK;
     if (EPOCH && epoch_high == 0) begin
       epoch_interval = cycle - epoch_rise;
       epoch_rise = cycle;
+      if (first_epoch_samples < 0) begin
+        first_epoch_samples = (cycle - adc_first_rise) / 4;
+      end
     end
     if (EPOCH) begin
       epoch_high++;
@@ -226,7 +284,7 @@ module smoke_tb;
 
     // Registers
     spi_read(16'h0000, 1, words);
-    check("ID", words[0], 32'h4B430104);
+    check("ID", words[0], {24'h4B4301, 8'(LANES)});
 
     one = new[1];
     one[0] = 32'h001F_1F01;
@@ -252,11 +310,17 @@ module smoke_tb;
     words[0] = 32'h1111_0001;
     words[1] = 32'h2222_0002;
     words[2] = 32'h3333_0003;
-    spi_write(16'h4000, words);
-    spi_read(16'h4000, 3, words);
-    check("lane 3 burst word 0", words[0], 32'h1111_0001);
-    check("lane 3 burst word 1", words[1], 32'h2222_0002);
-    check("lane 3 burst word 2", words[2], 32'h3333_0003);
+    spi_write(16'h3000, words);
+    spi_read(16'h3000, 3, words);
+    check("lane 2 burst word 0", words[0], 32'h1111_0001);
+    check("lane 2 burst word 1", words[1], 32'h2222_0002);
+    check("lane 2 burst word 2", words[2], 32'h3333_0003);
+
+    // Beyond the last lane the space is unmapped
+    one[0] = 32'h1234_5678;
+    spi_write(16'h4000, one);
+    spi_read(16'h4000, 1, words);
+    check("store space above the last lane", words[0], 32'd0);
 
     one[0] = 32'h0BAD_C0DE;
     spi_write(16'h1805, one);
@@ -321,8 +385,9 @@ module smoke_tb;
     check("lane word of active channel 1 kept", words[0] == 32'h5555_AAAA ? 32'h1 : 32'h0, 32'h0);
     spi_read(16'h1005, 1, words);
     check("lane word of active channel 0 kept", words[0] == 32'h5555_AAAA ? 32'h1 : 32'h0, 32'h0);
-    // The first EPOCH comes after the reset period of 25,575 samples, then every 1,000
+    // The first EPOCH rises with sample 25,575 of the reset period, then every 1,000 samples
     wait (epoch_pulses >= 2);
+    check("first EPOCH, samples after the first ADC_CLK edge", 32'(first_epoch_samples), 32'd25575);
     check("EPOCH interval, cycles", 32'(epoch_interval), 32'd4000);
 
     spi_read(16'h0004, 1, words);
@@ -333,6 +398,58 @@ module smoke_tb;
     $display("LMS_PENDING 0x%08x", words[0]);
     spi_read(16'h000E, 1, words);
     check("BLOCK_CYCLES", words[0], 32'd3651);
+
+    // Weight bursts with host reads of the same lane passing between their words
+    one[0] = 32'h0;
+    spi_write(16'h0007, one);
+    spi_read(16'h0009, 1, words);
+    one[0] = words[0] + 32'd1;
+    spi_write(16'h0008, one);
+    wait (dut.u_core.u_sequencer.read_block == 22'(one[0]));
+    #1000.0;
+    spi_read(16'h0006, 1, words);
+    check("ACTIVE after stop", words[0], 32'h0);
+
+    // Six channels of lane 0 on code slot 0 (L = 128, half a chip per sample, four epochs per dump)
+    words = new[25];
+    for (int slot = 0; slot < 6; slot++) begin
+      foreach (words[k]) begin
+        words[k] = 32'd0;
+      end
+      words[0] = 32'h0123_4567 * (slot + 1);
+      words[1] = 32'h8000_0000;
+      words[2] = 32'd128;
+      words[3] = 32'd3;
+      words[6] = 32'(20 * slot);
+      for (int k = 21; k < 25; k++) begin
+        words[k] = 32'h0302_0100 * (k - 20) + 32'(slot);
+      end
+      spi_write(16'(16'h1000 + 42 * slot), words);
+    end
+
+    one[0] = 32'h3F;
+    spi_write(16'h0007, one);
+    spi_read(16'h0009, 1, words);
+    one[0] = words[0] + 32'd1;
+    spi_write(16'h0008, one);
+    wait (dut.u_core.u_sequencer.read_block == 22'(one[0]));
+
+    repeat (40) begin
+      spi_read(16'h10FC, 4, words);
+    end
+    spi_read(16'h0006, 1, words);
+    check("ACTIVE during bursts", words[0], 32'h3F);
+    spi_read(16'h000F, 1, words);
+    $display("LMS_CYCLES %0d, %0d weight bursts, %0d host words inside them, longest lock %0d cycles",
+             words[0], bursts_seen, host_words_in_bursts, longest_lock);
+    if (bursts_seen == 0 || host_words_in_bursts == 0) begin
+      $display("FAIL no host word passed between the words of a weight burst");
+      errors++;
+    end
+    if (longest_lock > 12) begin
+      $display("FAIL lock held for %0d cycles, over 12", longest_lock);
+      errors++;
+    end
 
     // Reset in the middle of a write frame: the rest of the frame is dropped
     begin
@@ -375,7 +492,7 @@ module smoke_tb;
   end
 
   initial begin
-    #2000000.0;
+    #8000000.0;
     $display("FAIL smoke_tb timed out");
     $finish;
   end
