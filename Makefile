@@ -140,6 +140,10 @@ clean-lane:
 # Chip
 include flow/kariba_chip/chip.mk
 
+# Simulation checks (scan shift, four-state reset) and the checks of the finished layout
+include tests/tests.mk
+include scripts/checks.mk
+
 # The project's own checks must fail on the bad inputs kept in tests/cases
 .PHONY: check-cases
 check-cases:

@@ -1,4 +1,4 @@
-# Setup and hold of a placed level or one with its clock tree at one corner, with the first mode's constraints
+# Setup and hold of a placed, clocked or routed level at one corner, with the first mode's constraints
 
 read_db $::env(PLACED_ODB)
 
@@ -15,13 +15,21 @@ if {[info exists ::env(HOLD_TEST_PINS)]} {
 set ::clock_tree_built [regexp {^[456]_} [file tail $::env(PLACED_ODB)]]
 set sdc [lindex $::env(SDC_FILES) 0]
 read_sdc $sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed level has its corner's extraction beside the database
+set spef [file rootname $::env(PLACED_ODB)]_$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted parasitics"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 set report [open $::env(REPORT) w]
 set reading [expr {[info exists ::env(LANE_TEST_PINS_FREE)] ? "test pins free" : "test pins held"}]
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
-puts $report "[file tail $::env(PLACED_ODB)], corner $corner, [file tail $sdc] with $reading, $clocks, placement parasitics"
+puts $report "[file tail $::env(PLACED_ODB)], corner $corner, [file tail $sdc] with $reading, $clocks, $parasitics"
 puts $report [format "setup WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "setup TNS %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $report [format "hold WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

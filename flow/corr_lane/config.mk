@@ -68,7 +68,8 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export PRE_CTS_TCL = $(LANE_FLOW)/sram_clocks_off.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/clock_tree.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
 
@@ -76,6 +77,7 @@ export HOLD_SLACK_MARGIN = 0.08
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/port_diodes.tcl
 
 # Finishing
 # Decap cells break rule M1.b next to some cells, so the rows are filled with plain filler.

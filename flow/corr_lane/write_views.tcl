@@ -32,9 +32,9 @@ set ::clock_tree_built [regexp {^[456]_} [file tail $::env(LEVEL_ODB)]]
 read_sdc $::env(LEVEL_SDC)
 
 # Parasitics
-# Before placement the cells have no locations, so the floorplan's views carry cell delays and
-# pin loads only.
-set spef [file rootname $::env(LEVEL_ODB)].spef
+# A routed lane has its corner's extraction. Before placement the cells have no locations, so the
+# floorplan's views carry cell delays and pin loads only.
+set spef [file rootname $::env(LEVEL_ODB)]_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {![regexp {^[12]_} [file tail $::env(LEVEL_ODB)]]} {
@@ -44,8 +44,13 @@ if {[file exists $spef]} {
 
 # The top's tree allows for the latency that the views give, so the source latency stays out
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $views/corr_lane_$corner.lib
+# The top may be reading the views, so each is written beside its old copy and renamed over it
+set liberty $views/corr_lane_$corner.lib
+write_timing_model -scene $corner -library_name corr_lane -cell_name corr_lane $liberty.partial
+file rename -force $liberty.partial $liberty
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/corr_lane.lef
+  set abstract $views/corr_lane.lef
+  write_abstract_lef -bloat_occupied_layers $abstract.partial
+  file rename -force $abstract.partial $abstract
 }
 utl::report "Views of [file tail $::env(LEVEL_ODB)] at $corner written to $views"

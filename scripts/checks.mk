@@ -1,0 +1,1 @@
+# Checks of the placed and routed levels, included by the Makefile

@@ -1,0 +1,1 @@
+# Simulation checks of the project, included by the Makefile
