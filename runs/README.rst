@@ -1,0 +1,124 @@
+Runs
+====
+
+Every run that decided something, at the slow corner (1.08 V, 125 C) with 5% OCV, 0.3 ns setup
+and 50 ps hold uncertainty. Placed figures use placement parasitics and ideal clocks, so they are
+estimates. WNS is func mode, with the lane's test pins held as sign-off reads them. Area is the
+standard-cell area of the level after the stage, without SRAMs and pads. A dash means that the
+stage did not produce the figure. Each record below gives the tool's lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - lane synthesis
+     - f623832
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 245,990
+   * - chip synthesis, LANES = 3
+     - f623832
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 166,616
+   * - lane placement 1
+     - cc3c3b4
+     - detailed placement
+     - +0.611
+     - 0
+     - -0.598
+     - 0
+     - -
+     - 299,530
+   * - lane placement 2
+     - cc3c3b4
+     - detailed placement
+     - +0.688
+     - 0
+     - -0.615
+     - 0
+     - -
+     - 298,520
+   * - chip placement 1 to 6
+     - 1bedea6
+     - detailed placement
+     - +0.285 to -7.512
+     - to -502.9
+     - -0.530 to -0.655
+     - -
+     - -
+     - -
+   * - chip placement 7
+     - 1bedea6
+     - detailed placement
+     - +0.164
+     - 0
+     - -0.560
+     - -
+     - -
+     - 214,096
+   * - lane placement 3 (empty build folder)
+     - 7fdb422
+     - detailed placement
+     - +0.688
+     - 0
+     - -0.615
+     - -
+     - -
+     - 298,520
+   * - chip placement 8
+     - 7fdb422
+     - detailed placement
+     - -5.617
+     - -203.5
+     - -0.562
+     - -
+     - -
+     - 232,710
+   * - chip placement 9, centre fence to the south edge
+     - 7fdb422 and a floorplan edit
+     - detailed placement
+     - -6.938
+     - -308.6
+     - -0.562
+     - -
+     - -
+     - -
+
+The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
+``corr_lane_place.rst`` and chip placements 1 to 7 in ``kariba_chip_place.rst``.
+
+Chip placements 8 and 9
+-----------------------
+
+Placement 8 repeated placement 7's settings on the RTL of 7fdb422 (the buffer sequencer's
+registered start number and the store arbiter's burst lock, a few dozen cells) and lost 5.8 ns in
+the LMS engine::
+
+   setup CLK  -5.617 ns  u_core.u_lms/u_datapath.second_pass -> u_core.u_lms/u_datapath.product[31]/D
+
+The legalizer moved engine cells by up to 563 um (average 84 um). Placement 9 let the centre fence
+run to the core's south edge, which brought its fill from 58% to about 50%, and came out worse.
+Comparing the global and the detailed placement of run 9 shows the cause. The global placer
+spreads the engine over y = 500 to 1,200 um of the strip at about 60% local density, and the
+legalizer then packs the rows at the two ends of the fence to 95 to 98% and leaves the rows
+between them nearly empty (3,713 engine cells moved by more than 150 um, legalized wire length
+107% above the global placement's). The small RTL change only tipped a placement that was already
+fragile, so the fix belongs in the floorplan and the legalization of the fenced units, not in the
+RTL.
