@@ -1,0 +1,76 @@
+# Kariba-COR
+
+Kariba-COR is the correlator chip of a two-band GNSS reference-station receiver, in IHP SG13G2 at
+102.3 MHz. It takes 4-bit I and Q samples of L1/E1 and L5/E5a from the station's converter at
+25.575 MSps, correlates them in three identical lanes of six channels (18 channels), adapts a
+shaped code replica in every channel with one LMS engine, and leaves the tracking loops to a host
+on SPI. The chip has two levels: the lane `corr_lane`, hardened once and placed three times, and
+the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the shared logic.
+
+<img src="runs/kariba_chip_placed.png" width="360" alt="kariba_chip after placement">
+
+*kariba_chip after placement (chip placement 7): lanes north-west, north-east and south-east,
+sample buffers against the west edge, the LMS engine in the vertical channel.*
+
+**Status: not signed off.** Both levels are placed. Clock trees, routing, GDS and the sign-off
+runs are the open work. The figures below come from commit f03f00a and the runs that
+`runs/README.rst` lists.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) | first synthesis |
+| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | bench workload |
+| LMS update after a dump | within one block | 244 cycles (FIGURE lms_cycles) | bench workload |
+| cell count | about 33,000 | 53,779 logic cells (3 x 14,875 + 9,154) | first synthesis |
+| setup, slow corner with OCV, lane | WNS >= 0 | +0.688 ns placed (estimate) | lane placement 3 |
+| setup, slow corner with OCV, chip | WNS >= 0 | -5.617 ns placed (estimate), open | chip placement 8 |
+| hold, slow and fast | WNS >= 0 | -0.615 ns (lane), -0.562 ns (chip) before the clock tree | placements |
+| output pads at 10 pF | timed at 10 pF | 3.749 ns edge at every output pad, within its tables | chip placement 8 |
+| core at 52% utilization | 52% flat | about 39% flat, open | chip placement 7 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, lane global route without overflow | lane placement 2 |
+| static IR drop | 3% per rail | not run | - |
+| seal ring, fill, DRC, LVS | clean | not run | - |
+| bus plan, lane latency | from the signed-off database | placed estimates only | chip placement 7 |
+
+Placed figures use placement parasitics and ideal clocks. Every miss and every check not yet run
+stands in `signoff/pending` or in the open list below.
+
+## What is closed and what is open
+
+Closed:
+
+- Specification, interface, integration notes and design-review table in `doc/`.
+- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`).
+- Top-level testbench, nine runs that pass on the RTL in about 23 s (`tb/`), and unit benches of
+  the lane, the LMS engine and the top (`tests/`).
+- Both levels through placement on the designed floorplan, with scan flops and chains.
+- CI (`make ci`): function, bench and mutants at both levels, the lane flow through placement with
+  the floorplan and scan checks, and the early sign-off runs. A run from a clean clone with an
+  empty HOME took 13 min 20 s and passed.
+
+Open:
+
+- Chip placement: the LMS engine's fence is legalized badly (chip placement 8 and 9), so the
+  chip's placed WNS is -5.6 ns at this commit.
+- Lane cell count 14,875 logic cells against the specification's lane limit of 12,800.
+- 52% core utilization: the three-lane floorplan reaches about 39% flat.
+- Clock trees, routing, GDS, seal ring and fill, sign-off runs at both levels, IR drop, bus-plan
+  figures and the routed lane-latency simulation.
+- Scan shift simulation, four-state reset simulation, flat timing and the other own checks of the
+  layout.
+- Mutants that survive the bench (four at the lane, six at the chip in the CI run).
+
+## Building and testing
+
+Tools: OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O libraries, and the
+`signoff` command, which is the project's sign-off. `build/` holds every result.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: what `.ci/run` runs after installing its packages |
+| `tb/run.sh` | the top-level bench on the RTL |
+| `make lane-place`, `make chip-place` | each level through placement, with its checks |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level |
