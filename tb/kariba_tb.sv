@@ -1041,6 +1041,24 @@ module kariba_tb;
     for (int k = 0; k < 4; k++)
       expect_value($sformatf("lane 1 code host word %0d", 2044 + k), spi.words[k],
                    32'hC0DE_0000 + 32'h1111 * k);
+
+    // one half of a code word written alone, high half first, in every lane. The halves differ
+    // in every bit, so a write that reaches any bit of the other half shows.
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [15:0] word_address;
+      logic [31:0] high_value;
+      word_address = 16'(32'h1000 * (lane + 1) + 32'h800 + 2 * lane + 100);
+      high_value = 32'hA5C3_3C5A ^ 32'(lane);
+      spi.words[0] = high_value;
+      spi.write(word_address + 16'd1, 1);
+      spi.words[0] = ~high_value;
+      spi.write(word_address, 1);
+      spi.read(word_address, 2);
+      expect_value($sformatf("lane %0d code host word %0d, written alone", lane, word_address[10:0]),
+                   spi.words[0], ~high_value);
+      expect_value($sformatf("lane %0d code host word %0d, kept", lane, word_address[10:0] + 1),
+                   spi.words[1], high_value);
+    end
     spi_errors("spi run");
   endtask
 

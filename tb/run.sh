@@ -1,17 +1,18 @@
 #!/bin/sh
 # Builds kariba_tb on the RTL with Verilator and runs it: tb/run.sh [TEST ...] (default: every run)
-# NO_BUILD=1 reuses the last build. Runs go four at a time, each from the project root.
+# NO_BUILD=1 reuses the last build. Runs go JOBS (default 4) at a time, each from the project root.
 set -e
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=${OUT:-$ROOT/build/bench/sim}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$LIB/sg13g2_sram/verilog
+JOBS=${JOBS:-4}
 TESTS=${*:-"workload code resets spi pps_epoch collisions slot_edges lms_limits limits"}
 mkdir -p "$OUT"
 
 # Build, with the kit's cell and memory models and the flags that sign-off uses
 if [ -z "$NO_BUILD" ]; then
-  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+  verilator --binary --timing --assert -j "$JOBS" --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     -Wno-UNOPTFLAT -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
@@ -33,7 +34,7 @@ fi
 cd "$ROOT"
 for test in $TESTS; do
   echo "$test"
-done | xargs -P 4 -I NAME sh -c \
+done | xargs -P "$JOBS" -I NAME sh -c \
   "'$OUT/obj/kariba_tb' +verilator+seed+1 +test=NAME +period_ns=9.775 > '$OUT/NAME.log' 2>&1 || true"
 
 # Verdicts: the last line before Verilator's own report, and the run's wall time

@@ -1,1 +1,41 @@
 # Simulation checks of the project, included by the Makefile
+
+# Four-state reset simulation, on the RTL and on netlists
+# RESET_NETLIST names the chip and lane netlists, the placed ones that scan-sim writes until the
+# routed ones exist.
+RESET_NETLIST ?= $(BUILD)/scan_sim/kariba_chip.v $(BUILD)/scan_sim/corr_lane.v
+
+.PHONY: reset-sim reset-sim-netlist reset-sim-cases
+reset-sim:
+	tests/reset/run.sh
+
+reset-sim-netlist:
+	NETLIST="$(RESET_NETLIST)" tests/reset/run.sh
+
+# A register without its reset must leave EPOCH unknown
+reset-sim-cases:
+	mkdir -p $(BUILD)/reset_sim
+	if CASE=tests/cases/epoch_reset_removed.sed tests/reset/run.sh > $(BUILD)/reset_sim/case.log 2>&1; then \
+	  echo "FAIL epoch_reset_removed: the reset simulation passed"; exit 1; \
+	fi
+	grep -m 1 "^RESET FAIL .*EPOCH=x" $(BUILD)/reset_sim/case.log
+
+# Scan shift through every chain of the placed chip
+.PHONY: scan-sim scan-sim-cases
+scan-sim:
+	tests/scan/run.sh
+
+# A cut chain must fail the chain trace, and an ungated scan output the simulation
+scan-sim-cases:
+	mkdir -p $(BUILD)/scan_sim
+	if CASE=tests/cases/kariba_chip_chain_cut.tcl tests/scan/run.sh > $(BUILD)/scan_sim/case_cut.log 2>&1; then \
+	  echo "FAIL kariba_chip_chain_cut: the scan simulation passed"; exit 1; \
+	fi
+	grep -m 1 "^SCAN FAIL chain .*chain sinks" $(BUILD)/scan_sim/case_cut.log
+	if CASE=tests/cases/kariba_chip_scan_out_ungated.tcl tests/scan/run.sh > $(BUILD)/scan_sim/case_ungated.log 2>&1; then \
+	  echo "FAIL kariba_chip_scan_out_ungated: the scan simulation passed"; exit 1; \
+	fi
+	grep -m 1 "^SCAN FAIL chain 2 .*with TEST_MODE low" $(BUILD)/scan_sim/case_ungated.log
+
+.PHONY: sim-checks
+sim-checks: reset-sim scan-sim reset-sim-netlist reset-sim-cases scan-sim-cases
