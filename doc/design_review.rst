@@ -99,7 +99,7 @@ First review
        clears the chains in mid-shift.
      - minor
      - While TEST_MODE is 1 the internal reset comes straight from RST_N.
-     - scan shift simulation
+     - scan shift simulation (``make scan-sim``)
    * - 11
      - Counted from the launch of the read address, the plan's 4 broadcast cycles are really 5,
        and the two spare stations it offered would make 7, over the limit of 6.

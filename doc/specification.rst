@@ -739,7 +739,32 @@ There are four chains. Chain ``k`` runs from SCAN_IN[k] through a top segment, t
 chain of each lane ``i`` with ``i mod 4 = k``, then through a second top segment that ends near the
 north pads. SCAN_OUT[k] is the chain end ANDed with TEST_MODE, so the outputs stay at 0 in
 functional mode. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned.
-Chain lengths are to be filled from scan insertion.
+With three lanes chain 3 has no lane and holds top flops only. The chain lengths come from the
+placed databases, through which ``make scan-sim`` shifts a pattern at 25 MHz. The SPI front end's
+MISO shift register (32 flops) shifts on the falling edge of CLK in scan shift. It sits inside
+chain 0, so chain 0 needs one shift cycle fewer than it has flops, and the tester must use the
+shift-cycle figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - shift cycles
+   * - 0 (481 top flops and lane 0)
+     - 2,829
+     - 2,828
+   * - 1 (482 top flops and lane 1)
+     - 2,830
+     - 2,830
+   * - 2 (481 top flops and lane 2)
+     - 2,829
+     - 2,829
+   * - 3 (482 top flops)
+     - 482
+     - 482
+
+Each lane contributes 2,348 flops.
 
 Test plan
 ---------
@@ -778,8 +803,10 @@ interface. Its runs are:
    * - limits
      - the limits of every register field and address range
 
-Outside the testbench: the scan shift simulation through every chain, the routed-netlist
-lane-latency simulation, the bonding check, and chip sign-off with 10 pF on every output.
+Outside the testbench come the scan shift simulation through every chain (``make scan-sim``),
+the four-state reset simulation on the RTL and the netlists (``make reset-sim`` and
+``make reset-sim-netlist``), the routed-netlist lane-latency simulation, the bonding check, and
+chip sign-off with 10 pF on every output.
 
 Figures still to come
 ---------------------
