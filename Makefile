@@ -29,8 +29,9 @@ lane_run = $(call orfs,corr_lane) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STE
 
 .PHONY: help
 help:
-	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane lane-abstract lane-views lane-image lane-route-image"
-	@echo "lane-checks check-cases chip-synth ci signoff clean-lane"
+	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane lane-abstract lane-views lane-image lane-route-image"
+	@echo "lane-checks check-cases chip-synth chip-place ci signoff clean-lane"
+	@echo "reset-sim reset-sim-netlist scan-sim sim-checks layout-checks check-layout-cases"
 
 # Lane
 LANE := $(BUILD)/corr_lane
@@ -60,11 +61,23 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(call orfs,corr_lane) route
 
+# Routed-lane ECO: slew repair against the slow-corner extraction of the routed database. Its
+# result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the final
+# database, netlist and GDS from it.
+.PHONY: lane-eco
+lane-eco: lane-route
+	$(MAKE) --no-print-directory $(LANE)/6_1_fill.odb
+
+$(LANE)/6_1_fill.odb: $(LANE)/5_route.odb
+	ROUTED_ODB=$< CORNER=slow $(call lane_run,flow/corr_lane/extract.tcl,eco_extract_slow)
+	ROUTED_ODB=$< ECO_SPEF=$(LANE)/5_route_slow.spef ECO_ODB=$@ \
+	  $(call lane_run,flow/corr_lane/eco.tcl,6_eco)
+
 # Routed lane: database, GDS with the SRAMs merged, netlist, and the parasitics of each corner
 LANE_ROUTED := $(LANE)/6_final.odb
 LANE_CORNERS := slow typ fast
 
-lane: lane-route
+lane: lane-eco
 	$(call orfs,corr_lane) finish
 	for corner in $(LANE_CORNERS); do \
 	  ROUTED_ODB=$(LANE_ROUTED) CORNER=$$corner \
@@ -156,8 +169,8 @@ check-cases:
 # the flow swaps in the scan flops at the floorplan. On the netlist there are no scan pins at all,
 # and the exceptions that only the scan pins meet would count as matching nothing.
 CI := $(BUILD)/ci
-CI_STEPS := ci-lock ci-lane-function ci-chip-function lane-place check-cases ci-lane-early \
-            chip-floorplan ci-chip-early
+CI_STEPS := ci-lock ci-lane-function ci-chip-function reset-sim reset-sim-cases lane-place \
+            check-cases ci-lane-early chip-floorplan ci-chip-early
 SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 CI_FUNCTION := lock,design,bench,mutants
 
