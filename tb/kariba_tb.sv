@@ -1459,9 +1459,12 @@ module kariba_tb;
       converter.load("tb/vectors/samples_noise.hex");
     // Power-up: RST_N is high for a few cycles first, so that the reset synchronizer's output
     // falls and every register on a gated clock sees its reset edge, even from a zero start.
+    // The design's assertions hold only once a reset has acted, so they are off until then.
+    $assertoff;
     #(50.0);
     rst_n = 1'b0;
     #(2.0 * RESET_NS);
+    $asserton;
     release_reset();
     #(CS_AFTER_RESET_NS);
 

@@ -15,12 +15,16 @@ module spi_host (
   int          miso_errors;
   bit          fast_end;
 
+  // Power-up with every pin low, then CS_N high. The frame logic's clear is a level in the
+  // chip, but in simulation the flops see it only on its edge, so CS_N must rise once.
   initial begin
     sclk = 1'b0;
-    cs_n = 1'b1;
+    cs_n = 1'b0;
     mosi = 1'b0;
     miso_errors = 0;
     fast_end = 1'b0;
+    #10.0;
+    cs_n = 1'b1;
   end
 
   // MOSI changes on the falling edge, so it has 20 ns of setup and hold on each rising edge.

@@ -87,7 +87,7 @@ module buffer_sequencer (
   assign launch_window = running && !data_phase && (count == 9'd0);
   assign launch_block  = launch_window && (launch_slot == 3'd0);
 
-  no_overrun : assert property (@(posedge clk) block_done |-> !running);
+  no_overrun : assert property (@(posedge clk) disable iff (!rst_n) block_done |-> !running);
 
   // Block cycles
   // The count starts at the broadcast latency, so at the launch of the last word it already holds

@@ -50,7 +50,7 @@ module buffer_spine (
   assign bank_address_0 = write_bank ? read_address : write_address;
   assign bank_address_1 = write_bank ? write_address : read_address;
 
-  bank_conflict : assert property (@(posedge clk)
+  bank_conflict : assert property (@(posedge clk) disable iff (!rst_n)
     write_enable && read_enable |-> write_bank != read_bank);
 
   // Stage 1, beside the SRAM access

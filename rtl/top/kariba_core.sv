@@ -352,7 +352,7 @@ module kariba_core #(
     end
   end
 
-  lms_one_return : assert property (@(posedge clk)
+  lms_one_return : assert property (@(posedge clk) disable iff (!core_rst_n)
     $onehot0(lane_lms_read_valid) && $onehot0(lane_lms_write_done));
 
   // Lanes

@@ -63,7 +63,7 @@ module sample_capture (
     end
   end
 
-  capture_phase : assert property (@(posedge clk)
+  capture_phase : assert property (@(posedge clk) disable iff (!rst_n)
     capture |-> !adc_clk && $past(adc_clk, 1) && $past(adc_clk, 2) && !$past(adc_clk, 3));
 
   // Word packing

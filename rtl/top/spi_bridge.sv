@@ -268,6 +268,6 @@ module spi_bridge #(
     end
   end
 
-  one_lane : assert property (@(posedge clk) $onehot0(host_valid));
+  one_lane : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(host_valid));
 
 endmodule

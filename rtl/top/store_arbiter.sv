@@ -95,7 +95,7 @@ module store_arbiter (
                      && (lms_count != 2'(LMS_LIMIT));
   assign lms_issue = lms_valid && lms_ready;
 
-  lms_own_words : assert property (@(posedge clk) lms_issue && lms_write |-> !lms_host_word);
+  lms_own_words : assert property (@(posedge clk) disable iff (!rst_n) lms_issue && lms_write |-> !lms_host_word);
 
   assign issue     = host_issue || lms_issue;
   assign read_push = host_issue ? !host_write : (lms_issue && !(lms_write && lms_live));
@@ -191,9 +191,9 @@ module store_arbiter (
     end
   end
 
-  accept_expected : assert property (@(posedge clk)
+  accept_expected : assert property (@(posedge clk) disable iff (!rst_n)
     st_accept |-> accept_count != 3'd0);
-  read_expected : assert property (@(posedge clk)
+  read_expected : assert property (@(posedge clk) disable iff (!rst_n)
     st_rvalid |-> read_count != 3'd0);
 
   // Returns
