@@ -63,3 +63,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the chain after global placement; the RTL ties scan_out low"
+
+# Unread port
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top gates scan_out with TEST_MODE; the lane pin is kept so that every lane has the planned port list"
