@@ -516,6 +516,8 @@ The static IR-drop limit of 3% per rail is split between the levels because thei
 may drop 1% (12 mV of 1.2 V) from its pins to its cells, and the top 2% (24 mV) from the pads to the
 lane pins and its own cells. Core supply pads are on the east and south edges only, so the
 north-west lane is the farthest from them and is where the top's share is checked hardest.
+The routed lane drops 0.91 mV (0.08%) at the workload's 11.3 mW, in its second sign-off run
+(``runs/corr_lane_route.rst``).
 
 A project script holds every grid segment and via to the DC current density in the technology LEF
 (for example 2 mA per um of width on Metal2 to Metal5, 15 on TopMetal1 and 16 on TopMetal2), using

@@ -100,9 +100,19 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
      - -
      - -
+   * - lane route with the ECO
+     - eecd715
+     - routed, sign-off PASS (third run, after 098c327)
+     - +0.361
+     - 0
+     - +0.305 (fast +0.080)
+     - 0
+     - 0
+     - 336,874
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
-``corr_lane_place.rst`` and chip placements 1 to 7 in ``kariba_chip_place.rst``.
+``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
+route and sign-off in ``corr_lane_route.rst``.
 
 Chip placements 8 and 9
 -----------------------

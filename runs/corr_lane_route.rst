@@ -165,6 +165,22 @@ with 0.266 ns of skew, 0.131 ns of port skew and 67 ps of clock slew at the typi
      - ``runs/signoff.csv`` has no corr_lane row yet. It is recorded with ``--record`` once
        nothing else is open.
 
+Sign-off, third run
+-------------------
+
+The gate-level runs failed because of the testbench, not the lane. Before any reset the design's
+assertions fired on random state, and the SPI frame logic never saw an edge of its clear, because
+CS_N was high from time 0. Commit 098c327 keeps the assertions off until the first reset and
+raises CS_N once at power-up. ``signoff run signoff/corr_lane.toml --only gatesim`` then passed
+18 of 18 runs, and the full run with ``--record`` (16 minutes on four threads) ended::
+
+   PASS  gatesim      18 of 18 items passed, 818 s
+   PASS  mutants      2 of 2 items passed, 964 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS corr_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The figures of the second run stand, and ``runs/signoff.csv`` holds the recorded ones.
+
 Not checked
 -----------
 
