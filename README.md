@@ -12,8 +12,8 @@ the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the share
 *kariba_chip after placement (chip placement 7): lanes north-west, north-east and south-east,
 sample buffers against the west edge, the LMS engine in the vertical channel.*
 
-**Status: not signed off.** Both levels are placed. Clock trees, routing, GDS and the sign-off
-runs are the open work. The figures below come from commit f03f00a and the runs that
+**Status: not signed off.** The lane `corr_lane` is routed to GDS and gives SIGNOFF PASS. The
+chip `kariba_chip` is placed, and its clock tree, routing, GDS and sign-off run are the open work. The figures below come from commit f03f00a and the runs that
 `runs/README.rst` lists.
 
 ## Targets and results
@@ -24,14 +24,16 @@ runs are the open work. The figures below come from commit f03f00a and the runs 
 | block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | bench workload |
 | LMS update after a dump | within one block | 244 cycles (FIGURE lms_cycles) | bench workload |
 | cell count | about 33,000 | 53,779 logic cells (3 x 14,875 + 9,154) | first synthesis |
-| setup, slow corner with OCV, lane | WNS >= 0 | +0.688 ns placed (estimate) | lane placement 3 |
+| setup, slow corner with OCV, lane | WNS >= 0 | +0.361 ns routed and extracted | lane sign-off |
 | setup, slow corner with OCV, chip | WNS >= 0 | -5.617 ns placed (estimate), open | chip placement 8 |
-| hold, slow and fast | WNS >= 0 | -0.615 ns (lane), -0.562 ns (chip) before the clock tree | placements |
+| hold, slow and fast, lane | WNS >= 0 | +0.305 ns slow, +0.080 ns fast, routed | lane sign-off |
+| hold, slow and fast, chip | WNS >= 0 | -0.562 ns before the clock tree | chip placement 8 |
 | output pads at 10 pF | timed at 10 pF | 3.749 ns edge at every output pad, within its tables | chip placement 8 |
 | core at 52% utilization | 52% flat | about 39% flat, open | chip placement 7 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, lane global route without overflow | lane placement 2 |
-| static IR drop | 3% per rail | not run | - |
-| seal ring, fill, DRC, LVS | clean | not run | - |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip not run | lane sign-off |
+| DRC, LVS | clean | lane clean, chip not run | lane sign-off |
+| seal ring and fill | in place | chip not run | - |
 | bus plan, lane latency | from the signed-off database | placed estimates only | chip placement 7 |
 
 Placed figures use placement parasitics and ideal clocks. Every miss and every check not yet run
@@ -46,6 +48,9 @@ Closed:
 - Top-level testbench, nine runs that pass on the RTL in about 23 s (`tb/`), and unit benches of
   the lane, the LMS engine and the top (`tests/`).
 - Both levels through placement on the designed floorplan, with scan flops and chains.
+- The lane routed to GDS with its views, signed off with `signoff run signoff/corr_lane.toml`
+  (SIGNOFF PASS, 28 checks, `runs/corr_lane_route.rst`).
+- Scan shift simulation through all four chains and the four-state reset simulation.
 - CI (`make ci`): function, bench and mutants at both levels, the lane flow through placement with
   the floorplan and scan checks, and the early sign-off runs. A run from a clean clone with an
   empty HOME took 13 min 20 s and passed.
@@ -56,11 +61,11 @@ Open:
   chip's placed WNS is -5.6 ns at this commit.
 - Lane cell count 14,875 logic cells against the specification's lane limit of 12,800.
 - 52% core utilization: the three-lane floorplan reaches about 39% flat.
-- Clock trees, routing, GDS, seal ring and fill, sign-off runs at both levels, IR drop, bus-plan
+- The chip's clock tree, routing, GDS, seal ring and fill, sign-off run and IR drop, the bus-plan
   figures and the routed lane-latency simulation.
-- Scan shift simulation, four-state reset simulation, flat timing and the other own checks of the
-  layout.
-- Mutants that survive the bench (four at the lane, six at the chip in the CI run).
+- Flat timing, port-register skew and the bus-plan table need the routed chip (`make layout-checks`).
+- Mutants that survive the bench: three at the lane and six at the chip, each with its reason in
+  `tb/README.rst`.
 
 ## Building and testing
 
