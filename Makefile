@@ -31,7 +31,7 @@ lane_run = $(call orfs,corr_lane) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STE
 help:
 	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane lane-abstract lane-views lane-image lane-route-image"
 	@echo "lane-checks check-cases chip-synth chip-place ci signoff clean-lane"
-	@echo "reset-sim reset-sim-netlist scan-sim sim-checks layout-checks check-layout-cases"
+	@echo "reset-sim reset-sim-netlist scan-sim sim-checks latency-sim layout-checks check-layout-cases"
 
 # Lane
 LANE := $(BUILD)/corr_lane
@@ -155,6 +155,7 @@ include flow/kariba_chip/chip.mk
 
 # Simulation checks (scan shift, four-state reset) and the checks of the finished layout
 include tests/tests.mk
+include tests/latency/latency.mk
 include scripts/checks.mk
 
 # The project's own checks must fail on the bad inputs kept in tests/cases

@@ -693,7 +693,38 @@ the read.
 
 Every lane has the same stations, so every lane sees a word in the same cycle, 5 cycles after its
 address launched. The requirement allows 6, so one more station can be added if routed timing
-needs it. The routed-netlist lane-latency simulation shows the final number.
+needs it.
+
+The lane-latency simulation (``make latency-sim``) checks this on the chip's netlist, with each
+lane instance resolved to the lane's own netlist. Its testbench drives only the pins. It resets
+the chip, reads ID, writes channel 0 of every lane and starts it, and the converter model then
+puts the word 0xE1E19696_3C3C5A5A at word 0 of the block after the first active one. A channel
+must be active, because the lane loads its band select only for an active channel. The launch is
+taken from the sequencer's read-address register, with the read bank's pins presenting that
+address, and the arrival from the first stage of each lane's carrier NCO. The run passes when
+every lane takes the word in the same cycle, exactly 5 cycles after its launch, in all six slots.
+Registers get 0.1 ns from clock to output, the SRAM model keeps its 1 ns, and every other delay is
+zero, so that the clock tree cannot race the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip database
+     - lanes 0, 1, 2 after the launch
+     - result
+   * - placed (3_place)
+     - 5, 5, 5 cycles
+     - pass
+   * - with the clock tree (4_cts)
+     - 5, 5, 5 cycles
+     - pass
+   * - 4_cts with one more register on lane 1 (``make latency-sim-bad``)
+     - 5, 6, 5 cycles
+     - fails, as it must
+
+The lane is the routed one in every row, so the number stays at 5. The chip's routed run is still
+to come. An option with OpenSTA's cell delays (``LATENCY_SDF=1``) does not work yet: with it the
+chip does not answer the first SPI reads, which has not been diagnosed.
 
 Bus plan
 --------
