@@ -41,11 +41,13 @@ cells fill about 39% of the area that the SRAMs and their 20 um halos leave free
    * - lanes
      - quadrants north-west, north-east, south-east, orientations R0, MY, R180
    * - sample buffers (RM_IHPSG13_1P_256x64_c2_bm_bist)
-     - against the west core edge under lane 0, upper R0 and lower MX, an 80 um spine between
+     - against the west core edge under lane 0, upper R0 and lower MX, a 160 um spine between
+       (80 um up to run 10)
    * - fence ``spine``
-     - capture, buffer spine, sequencer, 784 x 76 um between the buffers, 45% full
+     - capture, buffer spine, sequencer, 784 x 156 um between the buffers, 23% full (run 11)
    * - fence ``centre``
-     - LMS engine, arbiters, S1 banks, 285 x 944 um from the crossing southwards, 52% full
+     - LMS engine, arbiters, S1 banks, 285 x 1,085 um from the crossing to the core's south
+       edge, 45% full (run 11)
    * - fence ``east``
      - registers, PPS, EPOCH, SPI front end and bridge, 650 x 124 um by the east pads, 55% full
    * - fence ``north``
@@ -136,6 +138,59 @@ run.
      - 0
      - -0.560
      - +1.652
+   * - 8
+     - RTL update
+     - -5.617
+     - not kept
+     - not kept
+     - not kept
+   * - 9
+     - centre fence down to the core's south edge
+     - -6.938
+     - -308.6
+     - -0.562
+     - +1.713
+   * - 10
+     - fences released before legalization
+     - +0.066
+     - 0
+     - -0.562
+     - +1.700
+   * - 11
+     - routed lane views, one pin a port, spine 160 um
+     - +0.097
+     - 0
+     - -0.584
+     - +1.632
+
+Runs 8 to 11
+------------
+
+After an RTL update the LMS datapath missed by 5.6 ns, and lengthening the centre fence to the
+core's south edge (run 9) made it worse, -6.938 ns on the 20 x 12 multiplier into
+``u_datapath.product``. The path has the same cells and depth as on the global placement, where
+it met the period with 0.72 ns to spare, so the loss came from legalization. The detailed placer
+legalizes fence members with its group packer, which drove the centre's cells to the two ends of
+the fence and left bands in the middle empty::
+
+   average displacement      107.4 u
+   max displacement          560.4 u
+   original HPWL          960423.6 u
+   legalized HPWL        1984684.9 u
+
+The fences have done their work once global placement has put each unit in its box, so
+``flow/kariba_chip/release_fences.tcl`` now removes the groups and regions before legalization
+and keeps each box on the block for the report. Legalization then moves cells by 4.9 um on
+average and lengthens the wiring by 3%, and the placed design meets the period (run 10). The
+repair cells no longer need to join a fence, so ``fence_members.tcl`` is gone.
+
+Run 11 takes the lane's routed views and two changes from the routing runs
+(``kariba_chip_route.rst``): each signal port now has a single pin on its bond pad, and the spine
+between the sample buffers is 160 um instead of 80 um, so that its wiring fits between the
+buffers. It places 12,619 cells of 216,335 um2 (19.5% of the free core) and meets the period
+with 0.097 ns to spare on the LMS engine's request address. The fences are 23% (spine), 45%
+(centre) and 55% (east) full. Hold before the tree is -0.584 ns, again on the buffers' A_DIN
+pins, and scan_shift has 1.632 ns of setup slack.
 
 Results of run 7
 ----------------

@@ -10,7 +10,7 @@ sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 [files]
 synth = "build/kariba_chip/1_2_yosys.v"
 odb = "build/kariba_chip/6_final.odb"
-gds = "build/kariba_chip/6_final.gds"
+gds = "build/kariba_chip/6_final_filled.gds"   # with seal ring and fill
 
 [[mode]]
 name = "func"
@@ -52,6 +52,16 @@ input_ns = [0.0, 30.0]
 name = ["ADC_CLK", "MISO", "IRQ", "EPOCH"]
 modes = ["scan_shift"]
 output_ns = [0.0, 30.0]
+
+# Supply pads
+# The core grid meets the pad ring's supply rails on the east and west edges only: on the north
+# and south edges the pads' TopMetal1 blockage keeps the ring's straps off their rails. The east
+# pads are therefore the sources, each at the end of the nearest strap into the pad row. The south
+# pads feed the same rails through the pad ring, which the analysis does not model, so leaving
+# them out gives the larger drop.
+[power]
+sources.VDD = [["TopMetal2", 2446.0, 463.5], ["TopMetal2", 2446.0, 1507.5]]
+sources.VSS = [["TopMetal2", 2426.0, 591.65], ["TopMetal2", 2426.0, 1287.65]]
 
 # Hardened lane, placed three times (north-west R0, north-east MY, south-east R180)
 [[macro]]

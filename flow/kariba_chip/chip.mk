@@ -6,7 +6,8 @@ CHIP_SCAN_SDC := constraints/kariba_chip_scan.sdc
 CHIP_RTL_HASH := $(CHIP)/rtl.sha1
 
 .PHONY: chip-synth chip-floorplan chip-place chip-checks chip-bonding chip-image chip-early chip \
-  check-bonding-cases
+  check-bonding-cases chip-cts chip-grt chip-route chip-final chip-clean-cts chip-extract chip-report \
+  chip-routed-report chip-gds chip-signoff chip-route-image
 
 # Synthesis
 # The flow's own dependencies miss an RTL edit that keeps a file's time, so the RTL's content is
@@ -29,8 +30,81 @@ chip-place: chip-floorplan
 	$(MAKE) --no-print-directory chip-image
 	$(MAKE) --no-print-directory chip-checks
 
-chip:
+# Clock tree, routing and finishing
+# Note that the flow's synthesis step depends on the lane's LEF, so new lane views start the chip
+# over from synthesis.
+chip-cts: chip-place
+	$(call orfs,kariba_chip) cts
+	$(MAKE) --no-print-directory $(CHIP)/4_2_scan_repair.odb
+
+# The scan-mode repair takes the tree's database and hands its own to global routing.
+$(CHIP)/4_2_scan_repair.odb: $(CHIP)/4_1_cts.odb
+	$(call orfs,kariba_chip) run RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/scan_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_2_scan_repair
+	cp $@ $(CHIP)/4_cts.odb
+
+chip-grt: chip-cts
+	$(call orfs,kariba_chip) grt
+
+chip-route: chip-grt
+	$(call orfs,kariba_chip) route
+
+chip-final: chip-route
 	$(call orfs,kariba_chip) finish
+
+chip-clean-cts:
+	rm -f $(CHIP)/4_* $(CHIP)/5_* $(CHIP)/6_*
+
+# Parasitics at each corner, then timing of the routed chip in both modes at slow and fast
+CHIP_ROUTED := $(CHIP)/6_final.odb
+CHIP_CORNERS := slow typ fast
+chip-extract:
+	for corner in $(CHIP_CORNERS); do \
+	  ROUTED_ODB=$(CHIP_ROUTED) CORNER=$$corner \
+	    $(call orfs,kariba_chip) run RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl \
+	    RUN_LOG_NAME_STEM=extract_$$corner; \
+	done
+
+chip-report:
+	for corner in slow fast; do \
+	  for mode in func scan_shift; do \
+	    sdc=$(CHIP_SDC); [ $$mode = func ] || sdc=$(CHIP_SCAN_SDC); \
+	    STAGE=$(STAGE) SDC=$(CURDIR)/$$sdc MODE=$$mode CORNER=$$corner \
+	      REPORT=$(CHIP)/reports/$(STAGE)_$${mode}_$$corner.rpt \
+	      $(call orfs,kariba_chip) run RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/report_stage.tcl \
+	      RUN_LOG_NAME_STEM=report_$(STAGE)_$${mode}_$$corner; \
+	    grep -h "^setup WNS" $(CHIP)/reports/$(STAGE)_$${mode}_$$corner.rpt; \
+	  done; \
+	done
+
+chip-routed-report: chip-extract
+	$(MAKE) --no-print-directory chip-report STAGE=6_final
+
+# Seal ring and fill go into the final GDS alone, in its top cell. The seal ring takes the outer
+# 70 um of the die (die side from config.mk).
+CHIP_SIGNOFF_GDS := $(CHIP)/6_final_filled.gds
+CHIP_DIE_SIDE := 2736.48
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+chip_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
+
+chip-gds:
+	$(chip_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd input=$(CHIP)/6_final.gds -rd output=$(CHIP)/6_final_sealed.gds \
+	  -rd width=$(CHIP_DIE_SIDE) -rd height=$(CHIP_DIE_SIDE) 2>&1 | tee $(CHIP)/logs/6_sealring.log
+	$(chip_klayout) -r flow/kariba_chip/fill.py -rd output=$(CHIP_SIGNOFF_GDS).partial \
+	  -rd threads=$(NUM_CORES) $(CHIP)/6_final_sealed.gds 2>&1 | tee $(CHIP)/logs/6_fill.log
+	mv $(CHIP_SIGNOFF_GDS).partial $(CHIP_SIGNOFF_GDS)
+
+# The finishing steps work on the routed database as it stands, so that a later lane view does
+# not start the chip over from synthesis.
+chip: chip-final
+	$(MAKE) --no-print-directory chip-gds chip-routed-report
+
+chip-signoff:
+	signoff run signoff/kariba_chip.toml --out $(BUILD)/signoff_chip -j 4
+
+chip-route-image:
+	$${PYTHON_EXE:-python3} flow/common/route_picture.py $(CHIP_SIGNOFF_GDS) runs/kariba_chip_routed.png
 
 # Placed chip: slow-corner timing in both modes, output pads, unit places and bonding
 CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -26,7 +26,14 @@ export CHIP_TEST_PINS_FREE = 1
 LANE_VIEWS ?= $(PROJECT_ROOT)/build/corr_lane/views
 BUFFER = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/corr_lane.lef $(SRAM_DIR)/lef/$(BUFFER).lef
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/corr_lane/6_final.gds $(SRAM_DIR)/gds/$(BUFFER).gds
+LANE_GDS = $(PROJECT_ROOT)/build/corr_lane/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(LANE_GDS)) $(SRAM_DIR)/gds/$(BUFFER).gds
+# Until the lane is routed its cell stays empty in the chip's GDS, and sign-off's decks fail.
+# The platform sets this list after this file is read, hence the override, which repeats the
+# platform's own SRAM bit-cell pattern.
+ifeq ($(wildcard $(LANE_GDS)),)
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|corr_lane
+endif
 export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/corr_lane_slow.lib $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/corr_lane_fast.lib $(SRAM_DIR)/lib/$(BUFFER)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(LANE_VIEWS)/corr_lane_typ.lib $(SRAM_DIR)/lib/$(BUFFER)_typ_1p20V_25C.lib
@@ -86,7 +93,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # The placement optimizer moves some cells across fence edges (DPL-0008), so it stays off.
 export ENABLE_DPO = 0
-export PRE_DETAIL_PLACE_TCL = $(CHIP_FLOW)/fence_members.tcl
+export PRE_DETAIL_PLACE_TCL = $(CHIP_FLOW)/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_repair.tcl
 # Repair aims at 60% of the kit's 2.5 ns slew limit, so long wires get repeaters before timing
 # repair has to find them.
@@ -95,10 +102,27 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too.
+# The kit's fanout limit of 8 binds the tree too. The tree builder balances the top's registers
+# against the clock tree path that the lane's Liberty gives at its clk pin.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHIP_FLOW)/post_cts.tcl
+export CHIP_SDC = $(PROJECT_ROOT)/constraints/kariba_chip.sdc
+export CHIP_SCAN_SDC = $(PROJECT_ROOT)/constraints/kariba_chip_scan.sdc
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/lane_diodes.tcl
+# The flow's repair on the global routes put two long-wire repeaters over a lane, beyond the
+# legalizer's reach of any row (DPL-0036), so the chip repairs timing alone at this stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/grt_repair.tcl
+# Antenna repair on the global routes inserts jumpers, after which repair_timing stops with
+# EST-0104 (inconsistent parasitics state). Antennas are repaired after detailed routing instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Finishing
+# Decap cells break rule M1.b next to some cells, so the rows are filled with plain filler.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -66,8 +66,11 @@ utl::report [format "Floorplan: lanes %.2f x %.2f um, channels %.2f and %.2f um"
 # Both buffers have every signal pin on their bottom edge. They are stacked against the west
 # core edge right under lane 0, the upper one in R0 and the lower one in MX, so that both pin
 # rows face the spine between them. The spine's east end is then close to the centre.
+# The buffers block every routing layer across their width, so all of the spine's wiring (both
+# read and write words, the sequencer and the sample counter) has to fit between them and leave
+# through the east end. At 80 um global routing overflowed by about 9,800 tracks there.
 set halo 10.0
-set spine 80.0
+set spine 160.0
 set buffers [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[llength $buffers] != 2} {
   utl::error FLW 922 "Floorplan: expected 2 sample buffers, found [llength $buffers]"
@@ -121,10 +124,11 @@ proc fence {name patterns x0 y0 x1 y1} {
 fence spine {u_core?u_capture/* u_core?u_spine/* u_core?u_sequencer/*} \
   $core_west [expr {$spine_south + 2.0}] $spine_east [expr {$spine_north - 2.0}]
 
-# The centre strip runs south from the channel crossing along lane 2's west edge, past the
-# buffers' east end, and is long enough for the LMS engine and its repair cells at about 55%.
+# The centre strip runs south from the channel crossing along lane 2's west edge to the core's
+# south edge. At 800 um it was 58% full after repair and the legalizer moved engine cells by up
+# to 560 um, so it takes the whole height, about 50% full.
 set centre_west [expr {$spine_east + $halo + 5.0}]
-set centre_south [expr {$channel_south - 800.0}]
+set centre_south $core_south
 fence centre {u_core?u_lms/* u_core?gen_lane*u_arbiter/* u_core?gen_lane*u_station/*} \
   $centre_west $centre_south $channel_east $channel_north
 

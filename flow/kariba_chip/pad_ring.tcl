@@ -80,19 +80,14 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # Bond pads
-# Every pad gets one, and each signal port's pin is put on its pad's bond pad side.
+# Every pad gets one. place_bondpad also puts each signal port's pin on its bond pad, so the port
+# has exactly one pin, as the router needs.
 set pads {}
-set terminals {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     lappend pads [$inst getName]
-    set pin [$inst findITerm pad]
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-      lappend terminals [$inst getName]/pad
-    }
   }
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] $pads
-place_io_terminals $terminals
 
 remove_io_rows

@@ -28,15 +28,23 @@ say [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" [sta::worst_slack
 
 # Area
 # Utilization is the top's standard cells over the core that lanes, buffers and their halos
-# leave free, and each fence's cells over its own box.
+# leave free. Each fence's fill is the area of the cells whose centre lies in its box, which the
+# block keeps as a property after the fences are released for legalization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set halo 10.0
+set fences {}
+foreach property [odb::dbProperty_getProperties $block] {
+  set name [$property getName]
+  if {[string match fence_* $name]} {
+    dict set fences [string range $name 6 end] [[odb::dbStringProperty_find $block $name] getValue]
+  }
+}
+set fence_area [dict map {name box} $fences {expr 0.0}]
 set cell_count 0
 set cell_area 0.0
-set fence_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -49,20 +57,21 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
-  if {[$inst getGroup] ne "NULL"} {
-    set name [[$inst getGroup] getName]
-    if {![dict exists $fence_area $name]} {
-      dict set fence_area $name 0.0
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict for {name fence} $fences {
+    lassign $fence x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      dict set fence_area $name [expr {[dict get $fence_area $name] + $area}]
     }
-    dict set fence_area $name [expr {[dict get $fence_area $name] + $area}]
   }
 }
 say [format "cells %d, cell area %.0f um2, free core %.0f um2, utilization %.1f%%" \
   $cell_count $cell_area $free [expr {100.0 * $cell_area / $free}]]
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set box_area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-  set name [$region getName]
+dict for {name fence} $fences {
+  lassign $fence x0 y0 x1 y1
+  set box_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
   say [format "fence %-7s %8.0f um2 of %8.0f um2, %.1f%%" $name [dict get $fence_area $name] \
     $box_area [expr {100.0 * [dict get $fence_area $name] / $box_area}]]
 }

@@ -1,0 +1,45 @@
+# Antenna diodes on the lane outputs
+# The lane's abstract has no antenna areas, so the router sees no diffusion behind a lane output
+# and the kit's deck only credits the lane's driver once the upper metal that reaches the pin is
+# drawn. Every top gate that a lane output drives gets an sg13g2_antennanp beside it. The lane
+# protects the gates behind its own inputs itself.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "corr_lane"} {
+    continue
+  }
+  foreach lane_pin [$lane getITerms] {
+    if {![$lane_pin isOutputSignal]} {
+      continue
+    }
+    set net [$lane_pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set gate [$pin getInst]
+      if {![$pin isInputSignal] || [[$gate getMaster] isBlock]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master lane_diode_$count]
+      lassign [$gate getLocation] x y
+      $diode setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement
+utl::report "Lane diodes: $count placed beside the gates that lane outputs drive"
+
+
+# Layer capacity
+# At the flow's 30% reserve global routing ended 3 tracks over, and at 25% still 4, each a single
+# track in a gcell where the crossing's buses meet the lane 1 and lane 2 port edges. The reserve
+# is 20% here.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
