@@ -478,7 +478,9 @@ Inside the north-west lane the code memory runs along the outer north edge with 
 logic, and the store sits on the south side away from the port corner, pins also toward the logic.
 
 The two sample buffers stand against the west core edge under lane 0, the upper one in R0 and the
-lower in MX, so that both pin rows face an 80 um spine between them. Fences keep the units where
+lower in MX, so that both pin rows face a 160 um spine between them. The buffers block every
+routing layer across their width, so all of the spine's wiring runs between them and leaves at
+its east end. With an 80 um spine global routing overflowed there. Fences keep the units where
 the data flow wants them:
 
 .. list-table::
@@ -489,16 +491,20 @@ the data flow wants them:
      - place
    * - ``spine``
      - capture, buffer spine and S0, buffer sequencer
-     - between the buffers, 784 x 76 um
+     - between the buffers, 784 x 156 um
    * - ``centre``
      - LMS engine, store-bus arbiters, S1 banks
-     - 285 x 944 um, from the channel crossing south along lane 2's west edge
+     - 285 x 1,085 um, from the channel crossing south along lane 2's west edge to the core's
+       south edge
    * - ``east``
      - registers, PPS and sample counter, EPOCH, SPI front end and bridge
      - 650 um of the horizontal channel by the east pads
    * - ``north``
      - the four SCAN_OUT gates
      - north end of the vertical channel between lanes 0 and 1
+
+The fences hold the units during global placement only and are released before legalization,
+because the detailed placer's group legalization packs a fence's cells against its ends.
 
 The broadcast leaves the spine eastwards to the crossing, where the S1 banks sit within reach of
 all three port corners. The store buses are short runs from the centre strip to the port corners,
@@ -516,6 +522,9 @@ The static IR-drop limit of 3% per rail is split between the levels because thei
 may drop 1% (12 mV of 1.2 V) from its pins to its cells, and the top 2% (24 mV) from the pads to the
 lane pins and its own cells. Core supply pads are on the east and south edges only, so the
 north-west lane is the farthest from them and is where the top's share is checked hardest.
+The core ring meets the pad ring's supply rails on the east edge only, because the TopMetal1
+blockage of the north and south pads keeps the ring's straps off their rails. The IR-drop check
+therefore takes the east supply pads alone as its sources.
 The routed lane drops 0.91 mV (0.08%) at the workload's 11.3 mW, in its second sign-off run
 (``runs/corr_lane_route.rst``).
 
@@ -798,6 +807,9 @@ shift-cycle figure.
      - 482
 
 Each lane contributes 2,348 flops.
+
+The chains' links into the SPI front end exist only in scan shift, where the front end runs on
+CLK, so they are timed in scan_shift alone and get a hold repair of their own in that mode.
 
 Test plan
 ---------

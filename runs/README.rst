@@ -100,6 +100,33 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
      - -
      - -
+   * - chip placement 10, fences released before legalization
+     - ffaa714
+     - detailed placement
+     - +0.066
+     - 0
+     - -0.562
+     - -
+     - -
+     - -
+   * - chip placement 11, routed lane views, 160 um spine
+     - ffaa714
+     - detailed placement
+     - +0.097
+     - 0
+     - -0.584
+     - -
+     - -
+     - -
+   * - chip clock tree and global route
+     - ffaa714
+     - global route
+     - +0.07
+     - 0
+     - -0.585 (fast, repair stopped)
+     - 0
+     - -
+     - -
    * - lane route with the ECO
      - eecd715
      - routed, sign-off PASS (third run, after 098c327)
@@ -112,7 +139,8 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
-route and sign-off in ``corr_lane_route.rst``.
+route and sign-off in ``corr_lane_route.rst``, chip placements 8 to 11 in ``kariba_chip_place.rst``
+and the chip's clock tree and routing in ``kariba_chip_route.rst``.
 
 Chip placements 8 and 9
 -----------------------
