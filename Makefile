@@ -204,10 +204,18 @@ ci-chip-early:
 
 # Sign-off: every level from a clean build to GDS, then the command at each level
 .PHONY: signoff
+# The project's own checks follow the command at each level, and every one runs even after a
+# failure, so that one run lists all that is open.
+SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist latency-sim \
+                  layout-checks check-layout-cases
 signoff:
 	rm -rf $(LANE) $(BUILD)/kariba_chip
 	$(MAKE) --no-print-directory lane lane-views
-	$(MAKE) --no-print-directory lane-checks
-	signoff run signoff/corr_lane.toml --out $(BUILD)/signoff_lane
-	$(MAKE) --no-print-directory chip
-	signoff run signoff/kariba_chip.toml --out $(BUILD)/signoff_chip
+	status=0; \
+	signoff run signoff/corr_lane.toml --out $(BUILD)/signoff_lane || status=1; \
+	$(MAKE) --no-print-directory chip || status=1; \
+	signoff run signoff/kariba_chip.toml --out $(BUILD)/signoff_chip || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
+	done; \
+	exit $$status
