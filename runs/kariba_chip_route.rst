@@ -102,6 +102,16 @@ example wider channels at the port corners or the lanes' port pins spread along 
 This record was closed while that run was still going, so the routed database, its extraction,
 the GDS with seal ring and fill, and the sign-off run are not part of it.
 
+That run ended with its session before it finished, and no routed database was written. It was
+started again from the global route (``5_1_grt.odb``) on eight threads. The second run met every
+rule in about 14 minutes, found the antenna faults again, and after the diodes went in was back
+at 119 to 138 violations (137 shorts and 16 spacing faults, at the lane 2 and lane 1 broadcast
+pins around (1,439, 1,297)), falling by a few each round::
+
+   srcs: net:u_core.gen_lane\[2\].bc_data\[39\] net:u_core.lms_read_data\[26\]
+   srcs: net:u_core.gen_lane\[2\].bc_data\[45\] net:u_core.tap_shift\[4\]
+
+
 Power grid
 ----------
 

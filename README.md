@@ -27,7 +27,7 @@ chip `kariba_chip` is placed, and its clock tree, routing, GDS and sign-off run 
 | setup, slow corner with OCV, lane | WNS >= 0 | +0.361 ns routed and extracted | lane sign-off |
 | setup, slow corner with OCV, chip | WNS >= 0 | +0.097 ns placed, +0.07 ns at global route (estimates) | chip placement 11, chip global route |
 | hold, slow and fast, lane | WNS >= 0 | +0.305 ns slow, +0.080 ns fast, routed | lane sign-off |
-| hold, slow and fast, chip | WNS >= 0 | -0.585 ns fast at global route, open (LMS weight clock gate) | chip global route |
+| hold, slow and fast, chip | WNS >= 0 | -0.77 ns fast at global route (-0.585 ns where repair was stopped), open | chip global route |
 | output pads at 10 pF | timed at 10 pF | 3.749 ns edge at every output pad, within its tables | chip placement 11 |
 | core at 52% utilization | 52% flat | 44.3% flat (routed lane, placed chip), open | make layout-checks |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, lane global route without overflow | lane placement 2 |
