@@ -111,6 +111,11 @@ pins around (1,439, 1,297)), falling by a few each round::
    srcs: net:u_core.gen_lane\[2\].bc_data\[39\] net:u_core.lms_read_data\[26\]
    srcs: net:u_core.gen_lane\[2\].bc_data\[45\] net:u_core.tap_shift\[4\]
 
+It reached 0 again after about 45 more rounds at 01:20. A second antenna check then found 15
+nets and inserted 35 diodes, which reopened 1,768 violations, and the route was still converging
+(265 at 01:29). Each antenna round costs about an hour at this crossing, which is a further reason
+to give the port corners more room before the next full run.
+
 
 Power grid
 ----------
