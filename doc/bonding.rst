@@ -18,11 +18,11 @@ take 19 x 80 = 1,520 um, and each of the 18 gaps needs at least a 1 um I/O fille
 kit's supply pads break its rules where they abut another pad. That needs a row of 1,538 um and a
 die of 1,538 + 2 x 320 = 2,178 um.
 
-The core is larger than that. It is square, 2,026.08 um on a side, because the three lanes
-fill three of its quadrants with a channel of about 143 um between them, and it needs 35 um on
+The core is larger than that. It is square, 2,086.56 um on a side, because the three lanes
+fill three of its quadrants with a channel of about 203 um between them, and it needs 35 um on
 each side for the core ring (a 5 um offset and two 10 um rings 5 um apart) and its clearance to
-the pads. The die is therefore 2,026.08 + 2 x 355.2 = 2,736.48 um square and each row is
-2,096.48 um long, so the ring is core-limited with room to spare on every edge.
+the pads. The die is therefore 2,086.56 + 2 x 355.2 = 2,796.96 um square and each row is
+2,156.96 um long, so the ring is core-limited with room to spare on every edge.
 
 Each side spreads its pads at an even pitch on a whole micron, centred on the row, which leaves
 the fillers between every pair of pads:
@@ -30,10 +30,10 @@ the fillers between every pair of pads:
 =====  ====  =========  ============
 side   pads  pitch      bond pad gap
 =====  ====  =========  ============
-west   19    110 um     40 um
-north  12    174 um     104 um
-east   12    174 um     104 um
-south  9     232 um     162 um
+west   19    113 um     43 um
+north  12    179 um     109 um
+east   12    179 um     109 um
+south  9     239 um     169 um
 =====  ====  =========  ============
 
 Package and rules

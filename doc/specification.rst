@@ -413,16 +413,21 @@ The core is square. The plan sizes it so that the scan-inserted cell area is 52%
 macros and their halos leave free, counted flat over both levels, and fixes it at RTL freeze. With
 ``LANES`` at 3 the lanes set the size instead. A lane's own floorplan is 941.76 x 941.22 um (its
 code memory with halos is 824.5 um wide and its cells fill about 55% of what its macros leave
-free), and three lanes fill three quadrants with a channel of about 143 um between each pair for
-their port pins::
+free), and three lanes fill three quadrants with a channel of about 203 um between each pair for
+their port pins and the buses that meet them::
 
-   side = 2 x 941.76 + 142.56 = 2 x 941.22 + 143.64 = 2,026.08 um  (4.105 mm2)
-   die  = 2,026.08 + 2 x 355.2 = 2,736.48 um                         (7.488 mm2)
+   side = 2 x 941.76 + 203.04 = 2 x 941.22 + 204.12 = 2,086.56 um  (4.354 mm2)
+   die  = 2,086.56 + 2 x 355.2 = 2,796.96 um                         (7.823 mm2)
+
+Channels of 143 um (a 2,026.08 um core) were tried first. All three lanes' ports and the buses
+meet at the channels' crossing, and once antenna repair had placed its diodes there, global
+routing sent nets from lane 2's arbiter to the host side round lane 2 (setup -2.73 ns at global
+route).
 
 The side is a whole number of 30.24 um, the common multiple of the 0.48 um site and the 3.78 um
 row, so both channels stay on the placement grid. The 355.2 um margin holds the core ring (35 um),
 the pad cells (180 um), the 70 um bond pads and the 70 um seal-ring offset. Each side then has
-about 2.1 mm between the corner cells, and the west side's 19 pads take 110 um each.
+about 2.16 mm between the corner cells, and the west side's 19 pads take 113 um each.
 
 Counted flat, with each lane's cell area from its floorplan (282,780 um2), the cells fill about 39%
 of the area that the SRAMs and their halos leave free. A core at 52% would be about 1.8 mm on a
@@ -783,9 +788,11 @@ north pads. SCAN_OUT[k] is the chain end ANDed with TEST_MODE, so the outputs st
 functional mode. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned.
 With three lanes chain 3 has no lane and holds top flops only. The chain lengths come from the
 placed databases, through which ``make scan-sim`` shifts a pattern at 25 MHz. The SPI front end's
-MISO shift register (32 flops) shifts on the falling edge of CLK in scan shift. It sits inside
-chain 0, so chain 0 needs one shift cycle fewer than it has flops, and the tester must use the
-shift-cycle figure.
+MISO shift register (32 flops) shifts on the falling edge of CLK in scan shift. Its flops stand
+together in chain 0, behind a lockup latch (``scan_lockup_0``, open while CLK is low) where the
+rising-edge flop ahead of them feeds the first, so that chain 0 too shifts one bit a cycle. The
+falling-edge flops hand their bit on to a rising-edge flop half a cycle later, which needs no
+lockup.
 
 .. list-table::
    :header-rows: 1
@@ -793,9 +800,9 @@ shift-cycle figure.
    * - chain
      - flops
      - shift cycles
-   * - 0 (481 top flops and lane 0)
+   * - 0 (481 top flops, one lockup latch and lane 0)
      - 2,829
-     - 2,828
+     - 2,829
    * - 1 (482 top flops and lane 1)
      - 2,830
      - 2,830

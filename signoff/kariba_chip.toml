@@ -122,6 +122,12 @@ scheme = "qualified"
 from = ["u_core*u_spi_bridge*reply_data"]
 reason = "the read word is held in the bridge from its reply toggle until the next message"
 
+# The scan chains' lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch in scan chain 0 where a rising-edge flop feeds the SPI front end's falling-edge MISO flops; it holds the bit through the clock's high phase so that the chain shifts one bit a cycle (flow/kariba_chip/scan_stitch.tcl, make scan-sim)"
+
 # Scan chains are stitched by the flow
 [[inserted]]
 hold = { SCAN_EN = 0, TEST_MODE = 0 }

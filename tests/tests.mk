@@ -25,7 +25,8 @@ reset-sim-cases:
 scan-sim:
 	tests/scan/run.sh
 
-# A cut chain must fail the chain trace, and an ungated scan output the simulation
+# A cut chain and a bypassed lockup latch must fail the chain trace, and an ungated scan output
+# the simulation
 scan-sim-cases:
 	mkdir -p $(BUILD)/scan_sim
 	if CASE=tests/cases/kariba_chip_chain_cut.tcl tests/scan/run.sh > $(BUILD)/scan_sim/case_cut.log 2>&1; then \
@@ -36,6 +37,10 @@ scan-sim-cases:
 	  echo "FAIL kariba_chip_scan_out_ungated: the scan simulation passed"; exit 1; \
 	fi
 	grep -m 1 "^SCAN FAIL chain 2 .*with TEST_MODE low" $(BUILD)/scan_sim/case_ungated.log
+	if CASE=tests/cases/kariba_chip_lockup_bypassed.tcl tests/scan/run.sh > $(BUILD)/scan_sim/case_lockup.log 2>&1; then \
+	  echo "FAIL kariba_chip_lockup_bypassed: the scan simulation passed"; exit 1; \
+	fi
+	grep -m 1 "^SCAN FAIL chain 0: rising-edge .* without a lockup latch" $(BUILD)/scan_sim/case_lockup.log
 
 .PHONY: sim-checks
 sim-checks: reset-sim scan-sim reset-sim-netlist reset-sim-cases scan-sim-cases

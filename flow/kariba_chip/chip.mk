@@ -83,7 +83,7 @@ chip-routed-report: chip-extract
 # Seal ring and fill go into the final GDS alone, in its top cell. The seal ring takes the outer
 # 70 um of the die (die side from config.mk).
 CHIP_SIGNOFF_GDS := $(CHIP)/6_final_filled.gds
-CHIP_DIE_SIDE := 2736.48
+CHIP_DIE_SIDE := 2796.96
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 chip_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
 

@@ -66,8 +66,8 @@ export SYNTH_KEEP_MODULES = $(foreach unit,$(CORE_UNITS),$(word 1,$(subst :, ,$(
 
 # Floorplan
 # Die and core are derived at the top of floorplan.tcl.
-export DIE_AREA = 0 0 2736.48 2736.48
-export CORE_AREA = 355.2 355.32 2381.28 2381.4
+export DIE_AREA = 0 0 2796.96 2796.96
+export CORE_AREA = 355.2 355.32 2441.76 2441.88
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
@@ -104,8 +104,16 @@ export HOLD_SLACK_MARGIN = 0.05
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too. The tree builder balances the top's registers
 # against the clock tree path that the lane's Liberty gives at its clk pin.
+# The lanes, the sample buffers and the clock gates are the builder's macro sinks. By default it
+# clustered them in fours across up to 1,884 um, so that one leaf buffer drove the LMS weight
+# gate, the tap gate and the host side's gates over 1,500 um of wire; the weight gate then took
+# 1.13 ns at the fast corner and its registers missed hold by 0.59 ns. Macro clusters now span
+# 150 um at most. CTS_ARGS replaces the flow's own arguments, so they are repeated here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHIP_FLOW)/post_cts.tcl
 export CHIP_SDC = $(PROJECT_ROOT)/constraints/kariba_chip.sdc
@@ -120,7 +128,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/lane_diodes.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/grt_repair.tcl
 # Antenna repair on the global routes inserts jumpers, after which repair_timing stops with
-# EST-0104 (inconsistent parasitics state). Antennas are repaired after detailed routing instead.
+# EST-0104 (inconsistent parasitics state), so the flow's own round, which comes before the
+# hook, is off, and grt_repair.tcl repairs antennas after timing. Repaired after detailed routing
+# alone, each round's diodes reopened the channel crossing for about an hour.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Finishing

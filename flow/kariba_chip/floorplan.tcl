@@ -2,13 +2,17 @@
 #
 # Core size. The lanes fill three quadrants of a square core and meet at its centre, with a
 # channel between each pair for their port pins (lane die 941.76 x 941.22 um):
-#   side = 2 x 941.76 + 142.56 = 2 x 941.22 + 143.64 = 2,026.08 um
+#   side = 2 x 941.76 + 203.04 = 2 x 941.22 + 204.12 = 2,086.56 um
 # The side is a whole number of 30.24 um, the common multiple of the 0.48 um site and the
-# 3.78 um row, so both channels stay on the placement grid (297 sites wide, 38 rows tall). The
+# 3.78 um row, so both channels stay on the placement grid (423 sites wide, 54 rows tall). The
 # horizontal channel then has room for the host units by the east pads and the buses to lanes 1
-# and 2. The south-west quadrant is free of lanes and takes the sample buffers and the top logic. The die
-# adds 355 um a side for the core ring, the pads, the bond pads and the seal ring (see the
-# bonding table), 2,736.48 um square.
+# and 2. The south-west quadrant is free of lanes and takes the sample buffers and the top logic.
+# The die adds 355 um a side for the core ring, the pads, the bond pads and the seal ring (see
+# the bonding table), 2,796.96 um square.
+# With channels of 143 um, all three lanes' ports and the buses met at the crossing in a space
+# that global routing filled once antenna repair had placed its diodes: nets between lane 2's
+# arbiter and the host side then went round lane 2 through the core ring's margin (3 mm, setup
+# -2.73 ns). The channels are 203 um since.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -14,3 +14,16 @@ global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Antennas on the global routes
+# Repaired here, after timing, so that no timing repair follows the jumpers (EST-0104), and so
+# that detailed routing lays the diodes in its first passes. After detailed routing alone, each
+# round's diodes reopened the channel crossing at lane 2's port corner for about an hour. A
+# margin of 30% on the ratios leaves room for the detailed routes being longer than the global
+# ones, so that the check after detailed routing finds as little as possible.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min

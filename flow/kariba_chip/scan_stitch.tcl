@@ -55,6 +55,30 @@ foreach group $groups {
   }
 }
 set order [scan::order $groups [expr {40 * [$block getDbUnitsPerMicron]}]]
+# Falling-edge flops
+# The SPI front end's MISO register shifts on the falling edge: its clock pins hang on an
+# inverter. Its flops are taken out of the order and put back together where the first of them
+# stood, so that the chain changes from the rising to the falling edge once. A lockup latch
+# (below) goes where it does.
+proc on_falling_edge {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+}
+set falling {}
+set rising {}
+foreach flop $order {
+  if {[on_falling_edge $flop]} {
+    lappend falling $flop
+  } else {
+    lappend rising $flop
+  }
+}
+if {[llength $falling]} {
+  set first [lsearch -exact $order [lindex $falling 0]]
+  set order [concat [lrange $rising 0 [expr {$first - 1}]] $falling [lrange $rising $first end]]
+}
+utl::report "Scan: [llength $falling] falling-edge flops kept together"
+
 set segments {}
 set start 0
 for {set index 1} {$index <= 2 * $chains} {incr index} {
@@ -76,11 +100,51 @@ foreach inst [$block getInsts] {
 }
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
 
+# Lockup latch
+# Where a rising-edge flop (or a lane, whose chain shifts on the rising edge) feeds a
+# falling-edge flop, the falling-edge flop would take the new bit half a cycle later, in the
+# same cycle, and the chain would shift one cycle short. A latch that is open while the rising
+# element's clock is low holds the old bit through the high phase. Its reset is tied inactive.
+# The flow sources this file inside a procedure, so what the procedure below shares is global.
+set ::lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set ::tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set ::lockups 0
+proc lockup {net clock_net flop} {
+  global lockup_master tie_master lockups
+  set block [ord::get_db_block]
+  set name scan_lockup_$lockups
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_reset_b]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE_N] connect $clock_net
+  set q_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $q_net
+  set group [$flop getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+    $group addInst $tie
+  }
+  utl::report "Scan: lockup latch $name ahead of [$flop getName]"
+  incr lockups
+  return $q_net
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [pin_net pad_SCAN_IN_$chain p2c]
   set length 0
+  set previous_clock ""
+  set previous_falling 0
   foreach segment [lrange $segments [expr {2 * $chain}] [expr {2 * $chain + 1}]] lane [list [lindex $lanes $chain] {}] {
     foreach flop $segment {
+      set falling [on_falling_edge $flop]
+      if {$falling && !$previous_falling && $previous_clock ne ""} {
+        set net [lockup $net $previous_clock $flop]
+      }
+      set previous_clock [[$flop findITerm CLK] getNet]
+      set previous_falling $falling
       [$flop findITerm SCE] connect $enable_net
       attach [$flop findITerm SCD] $net
       set q_pin [$flop findITerm Q]
@@ -91,11 +155,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr length
     }
     if {$lane ne ""} {
+      if {$previous_falling} {
+        utl::error FLW 931 "Scan: a falling-edge flop feeds [$lane getName], which needs a lockup of its own"
+      }
       attach [$lane findITerm scan_in] $net
       set net [pin_net [$lane getName] scan_out]
+      set previous_clock [[$lane findITerm clk] getNet]
+      set previous_falling 0
       utl::report "Scan: chain $chain passes [$lane getName]"
     }
   }
   attach [[$block findInst u_scan_out_gate_$chain] findITerm A] $net
   utl::report "Scan: chain $chain from SCAN_IN\[$chain\] to SCAN_OUT\[$chain\] through $length top flops"
 }
+utl::report "Scan: $::lockups lockup latches"

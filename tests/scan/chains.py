@@ -5,6 +5,7 @@ import sys
 
 CHAINS = 4
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+LOCKUP = re.compile(r"sg13g2_dllrq")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"sg13g2_inv_")
 OUTPUTS = ("X", "Y", "Q", "GCLK", "p2c")
@@ -108,6 +109,16 @@ class Netlist:
                 break
         return inverted
 
+    # The edge at which a chain element takes its bit: a flop at its clock's edge, a lockup
+    # latch (open while GATE_N is low) when it opens, at the falling edge of an upright clock
+    def takes_on_falling_edge(self, name):
+        if LOCKUP.match(self.master(name)):
+            return self.on_falling_edge(name, "GATE_N") ^ 1
+        return self.on_falling_edge(name)
+
+    def is_lockup(self, name):
+        return bool(LOCKUP.match(self.master(name)))
+
     def scan_flops(self):
         return {name for name, (master, _) in self.cells.items() if SCAN_FLOP.match(master)}
 
@@ -119,7 +130,8 @@ def walk(netlist, net, enable_net, end, errors, label, port=None):
     inverted = 0
 
     def is_sink(name, master, pin):
-        return (SCAN_FLOP.match(master) and pin == "SCD") or end(name, master, pin)
+        return ((SCAN_FLOP.match(master) and pin == "SCD") or (LOCKUP.match(master) and pin == "D")
+                or end(name, master, pin))
 
     while True:
         sinks = netlist.sinks(net, is_sink, port)
@@ -134,7 +146,7 @@ def walk(netlist, net, enable_net, end, errors, label, port=None):
         if name in flops:
             errors.append("%s: loops back to %s" % (label, name))
             return flops, inverted, None
-        if netlist.source(netlist.pin(name, "SCE")) != enable_net:
+        if SCAN_FLOP.match(netlist.master(name)) and netlist.source(netlist.pin(name, "SCE")) != enable_net:
             errors.append("%s: %s has its scan enable on %s" % (label, name, netlist.pin(name, "SCE")))
         flops.append(name)
         net = netlist.pin(name, "Q")
@@ -178,24 +190,35 @@ def main():
             return (name == gate and pin == "A") or (master == "corr_lane" and pin == "scan_in")
 
         net = chip.pin("pad_SCAN_IN_%d" % chain, "p2c")
-        edges = []
+        # (name, takes on the falling edge, is a lockup latch) for each element in chain order
+        elements = []
         inverted = 0
         lanes = []
         while True:
             flops, parity, sink = walk(chip, net, enable, end, errors, label)
             chained.update(flops)
-            edges += [chip.on_falling_edge(flop) for flop in flops]
+            elements += [(flop, chip.takes_on_falling_edge(flop), chip.is_lockup(flop)) for flop in flops]
             inverted ^= parity
             if sink is None or sink == gate:
                 break
             lanes.append(sink)
             lane_falling = chip.on_falling_edge(sink, "clk")
-            edges += [edge ^ lane_falling for edge in lane_edges]
+            elements += [(sink + "/" + flop, edge ^ lane_falling, False)
+                         for flop, edge in zip(lane_flops, lane_edges)]
             inverted ^= lane_inverted
             net = chip.pin(sink, "scan_out")
+        # A rising-edge flop that feeds a falling-edge one straight would hand it its new bit in
+        # the same cycle: that link needs a lockup latch between them.
+        for (before, before_falling, _), (after, after_falling, after_lockup) in zip(elements, elements[1:]):
+            if not before_falling and after_falling and not after_lockup:
+                errors.append("%s: rising-edge %s feeds falling-edge %s without a lockup latch" % (
+                    label, before, after))
+        edges = [falling for _, falling, _ in elements]
+        lockups = sum(1 for _, _, is_lockup in elements if is_lockup)
         cycles = shift_cycles(edges)
-        print("chain %d: %d flops, %d on the falling edge, %d shift cycles, %s, %s" % (
-            chain, len(edges), sum(edges), cycles, "inverted" if inverted else "not inverted",
+        print("chain %d: %d flops, %d lockup latches, %d on the falling edge, %d shift cycles, %s, %s" % (
+            chain, len(edges) - lockups, lockups, sum(edges) - lockups, cycles,
+            "inverted" if inverted else "not inverted",
             "through " + " ".join(lanes) if lanes else "no lane"))
         plusargs.append("+length%d=%d +inverted%d=%d" % (chain, cycles, chain, inverted))
 
