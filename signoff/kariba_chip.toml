@@ -1,7 +1,7 @@
 # Kariba-COR chip, the padded top level with three hardened lanes
 include = "signoff/kariba_chip.limits.toml"
 design = "designs/kariba_chip.json"
-patience = 4                       # about 59,000 cells flat, eight SRAMs and a 2.7 mm die
+patience = 4                       # about 59,000 cells flat, eight SRAMs and a 2.8 mm die
 
 [vars]
 lane = "build/corr_lane"
@@ -60,8 +60,8 @@ output_ns = [0.0, 30.0]
 # pads feed the same rails through the pad ring, which the analysis does not model, so leaving
 # them out gives the larger drop.
 [power]
-sources.VDD = [["TopMetal2", 2446.0, 463.5], ["TopMetal2", 2446.0, 1507.5]]
-sources.VSS = [["TopMetal2", 2426.0, 591.65], ["TopMetal2", 2426.0, 1287.65]]
+sources.VDD = [["TopMetal2", 2506.0, 466.5], ["TopMetal2", 2506.0, 1540.5]]
+sources.VSS = [["TopMetal2", 2486.0, 599.65], ["TopMetal2", 2486.0, 1315.65]]
 
 # Hardened lane, placed three times (north-west R0, north-east MY, south-east R180)
 [[macro]]
@@ -94,6 +94,13 @@ reason = "IOPadOut16mA is the kit's strongest output cell, and its capacitance l
 scheme = "synchroniser"
 from = ["PPS"]
 reason = "the pulse per second is an outside pin, asynchronous to CLK; u_pps takes it through sync_2ff"
+
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+to = ["u_core*u_spi_frontend*"]
+modes = ["func"]
+reason = "the SPI front end runs on SCLK, which only toggles while the host clocks a frame, so no synchronizer can bring the reset into its domain; RST_N (like CS_N high) clears its registers directly while SCLK is still, and the CLK side reads them only through the message toggle's sync_2ff"
 
 [[crossing]]
 scheme = "reset"
@@ -130,7 +137,7 @@ reason = "lockup latch in scan chain 0 where a rising-edge flop feeds the SPI fr
 
 # Scan chains are stitched by the flow
 [[inserted]]
-hold = { SCAN_EN = 0, TEST_MODE = 0 }
+hold = { SCAN_EN = 0, TEST_MODE = 0, "corr_lane/scan_in" = 0 }
 ports = ["SCAN_IN*", "SCAN_OUT*"]
 stage = "layout"
-reason = "the top's scan flops and chain wiring are added by the flow after synthesis; the RTL ties its scan outputs low"
+reason = "the top's scan flops and chain wiring are added by the flow after synthesis; the RTL ties its scan outputs low and the lanes' scan inputs, which the chain drives in the layout and each lane ignores with its scan enable low"

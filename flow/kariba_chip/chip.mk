@@ -6,7 +6,7 @@ CHIP_SCAN_SDC := constraints/kariba_chip_scan.sdc
 CHIP_RTL_HASH := $(CHIP)/rtl.sha1
 
 .PHONY: chip-synth chip-floorplan chip-place chip-checks chip-bonding chip-image chip-early chip \
-  check-bonding-cases chip-cts chip-grt chip-route chip-final chip-clean-cts chip-extract chip-report \
+  check-bonding-cases chip-cts chip-grt chip-route chip-eco chip-final chip-clean-cts chip-extract chip-report \
   chip-routed-report chip-gds chip-signoff chip-route-image
 
 # Synthesis
@@ -49,7 +49,33 @@ chip-grt: chip-cts
 chip-route: chip-grt
 	$(call orfs,kariba_chip) route
 
-chip-final: chip-route
+# Routed-chip ECO in two sessions (flow/kariba_chip/eco.tcl): clock fanout, slew and capacitance
+# with the functional constraints against the extraction of the routed database, then scan-shift
+# hold with the scan constraints alone against the extraction of the first session's result. Its
+# result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the final
+# database, netlist and GDS from it.
+.PHONY: chip-eco
+chip-eco: chip-route
+	$(MAKE) --no-print-directory $(CHIP)/6_1_fill.odb
+
+chip_extract_both = for corner in slow fast; do \
+	  ROUTED_ODB=$(1) CORNER=$$corner $(call orfs,kariba_chip) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=$(2)_$$corner; \
+	done
+
+$(CHIP)/6_0_eco.odb: $(CHIP)/5_route.odb
+	$(call chip_extract_both,$<,eco_extract)
+	ECO_MODE=func ROUTED_ODB=$< ECO_SPEF=$(CHIP)/5_route_slow.spef \
+	  ECO_SPEF_FAST=$(CHIP)/5_route_fast.spef ECO_ODB=$@ $(call orfs,kariba_chip) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(CHIP)/6_1_fill.odb: $(CHIP)/6_0_eco.odb
+	$(call chip_extract_both,$<,eco_scan_extract)
+	ECO_MODE=scan ROUTED_ODB=$< ECO_SPEF=$(CHIP)/6_0_eco_slow.spef \
+	  ECO_SPEF_FAST=$(CHIP)/6_0_eco_fast.spef ECO_ODB=$@ $(call orfs,kariba_chip) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_scan
+
+chip-final: chip-eco
 	$(call orfs,kariba_chip) finish
 
 chip-clean-cts:

@@ -51,6 +51,10 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9775
 export REMOVE_ABC_BUFFERS = 1
+# State machines keep the RTL's encoding, so that the netlist's state registers have the RTL's
+# names and meaning: recoded, the LMS engine's and the SPI bridge's states gained bits that the
+# proof against the RTL could not pair.
+export SYNTH_ARGS = -nofsm
 export SYNTH_HIERARCHICAL = 0
 
 # The floorplan fences these units, so they keep their hierarchy and every cell its unit's

@@ -90,4 +90,40 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] $pads
 
+# Port pins on Metal5
+# place_bondpad draws each port's pin on the bond pad's top layer, TopMetal2. The bond pad is a
+# stack from Metal2 to TopMetal2, so a signal port's pin goes on its Metal5 instead, the top
+# layer that the specification gives signals; the bond pad itself is unchanged. Supply ports keep
+# theirs. All pins are read first, since a destroyed pin's handle may be reused.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $boxes]} {
+      lappend signal_pins [list $bterm $bpin $boxes [$bpin getPlacementStatus]]
+    }
+  }
+}
+foreach item $signal_pins {
+  odb::dbBPin_destroy [lindex $item 1]
+}
+foreach item $signal_pins {
+  lassign $item bterm - boxes status
+  set pin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    odb::dbBox_create $pin $metal5 {*}$box
+  }
+  $pin setPlacementStatus $status
+}
+utl::report "Pad ring: [llength $signal_pins] signal port pins on the bond pads' Metal5"
+
 remove_io_rows

@@ -85,7 +85,9 @@ module lms_datapath (
   logic               weight_overflow;
   logic signed [7:0]  weight_new;
 
-  logic [7:0] weight [16];
+  // A packed array, so that every synthesis names its flops alike: as an unpacked array, one
+  // flow kept it as a memory and mapped it to flops named by the flattened word.
+  logic [15:0][7:0] weight;
   logic       shift_one;
   logic       shift_four;
   logic [7:0] weight_tail;
