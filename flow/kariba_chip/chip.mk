@@ -49,31 +49,33 @@ chip-grt: chip-cts
 chip-route: chip-grt
 	$(call orfs,kariba_chip) route
 
-# Routed-chip ECO in two sessions (flow/kariba_chip/eco.tcl): clock fanout, slew and capacitance
-# with the functional constraints against the extraction of the routed database, then scan-shift
-# hold with the scan constraints alone against the extraction of the first session's result. Its
-# result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the final
-# database, netlist and GDS from it.
+# Routed-chip ECO in three sessions (flow/kariba_chip/eco.tcl), each against the extraction of
+# the database before it: decoupling cells in the empty rows, then clock fanout, slew and
+# capacitance with the functional constraints, then scan-shift hold with the scan constraints
+# alone. Its result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the
+# final database, netlist and GDS from it.
 .PHONY: chip-eco
 chip-eco: chip-route
 	$(MAKE) --no-print-directory $(CHIP)/6_1_fill.odb
 
-chip_extract_both = for corner in slow fast; do \
+# $(1) database, $(2) ECO_MODE, $(3) result
+chip_eco_session = \
+	for corner in slow fast; do \
 	  ROUTED_ODB=$(1) CORNER=$$corner $(call orfs,kariba_chip) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=$(2)_$$corner; \
-	done
+	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_$(2)_extract_$$corner; \
+	done; \
+	ECO_MODE=$(2) ROUTED_ODB=$(1) ECO_SPEF=$(basename $(1))_slow.spef \
+	  ECO_SPEF_FAST=$(basename $(1))_fast.spef ECO_ODB=$(3) $(call orfs,kariba_chip) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(2)
 
-$(CHIP)/6_0_eco.odb: $(CHIP)/5_route.odb
-	$(call chip_extract_both,$<,eco_extract)
-	ECO_MODE=func ROUTED_ODB=$< ECO_SPEF=$(CHIP)/5_route_slow.spef \
-	  ECO_SPEF_FAST=$(CHIP)/5_route_fast.spef ECO_ODB=$@ $(call orfs,kariba_chip) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(CHIP)/6_0_decap.odb: $(CHIP)/5_route.odb
+	$(call chip_eco_session,$<,decap,$@)
+
+$(CHIP)/6_0_eco.odb: $(CHIP)/6_0_decap.odb
+	$(call chip_eco_session,$<,func,$@)
 
 $(CHIP)/6_1_fill.odb: $(CHIP)/6_0_eco.odb
-	$(call chip_extract_both,$<,eco_scan_extract)
-	ECO_MODE=scan ROUTED_ODB=$< ECO_SPEF=$(CHIP)/6_0_eco_slow.spef \
-	  ECO_SPEF_FAST=$(CHIP)/6_0_eco_fast.spef ECO_ODB=$@ $(call orfs,kariba_chip) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_scan
+	$(call chip_eco_session,$<,scan,$@)
 
 chip-final: chip-eco
 	$(call orfs,kariba_chip) finish

@@ -138,5 +138,7 @@ export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Finishing
-# Decap cells break rule M1.b next to some cells, so the rows are filled with plain filler.
+# Decap cells placed as filler after routing broke rule M1.b next to some cells, so the flow's
+# own fill stage uses plain filler. The ECO (eco.tcl) replaces it with decoupling cells and
+# routes again over them.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,27 +1,31 @@
-# ECO on the routed chip, in two sessions: ECO_MODE=func repairs clock fanout, slew and
-# capacitance with the functional constraints; ECO_MODE=scan then repairs hold with the scan
-# constraints alone, on the first session's database and its fresh extraction.
-# The first routed chip met setup and hold at every corner but broke three electrical limits that
-# sign-off reads from Liberty:
-# * five clock-tree roots drive 16 leaf buffers each (the gated trees of the stations, 64
-#   registers each), where the kit allows 8;
-# * the TEST_MODE pad's output reaches 1.28 ns of transition at the slow corner, against 1.2, once
-#   global routing's antenna repair had put 28 diodes on that net;
-# * three sample-counter flops drive over 300 fF.
-# After a repair of those alone, one scan link (a flop's output straight into the next flop's scan
-# input, from the SPI bridge into the front end) missed hold in scan shift by 0.012 to 0.063 ns.
-# Its clocks meet only in scan shift, where the test clock mux puts the front end on CLK; with the
-# functional constraints it runs from CLK to SCLK, whose hold is cut. OpenSTA cannot unload
-# constraints, and a session that read both sets (scan after func, or func after scan) left the
-# link unrepaired and broke the electrical limits again, hence the second session.
-# Each session fills the rows' empty sites with decoupling cells, which also bring the chip's
-# Activ and GatPoly to the kit's density (filler cells hold neither).
-# Only the new and resized cells move, and only the nets that they touch, or that the new cells'
-# shapes disturb, are routed again.
+# ECO on the routed chip, in three sessions, each on the last one's database and its fresh
+# extraction:
+#   ECO_MODE=decap  the rows' empty sites take decoupling cells, and the router runs over them;
+#   ECO_MODE=func   clock fanout, slew and capacitance, with the functional constraints;
+#   ECO_MODE=scan   scan-shift hold, with the scan constraints alone.
+# The first routed chip met setup and hold at every corner but broke electrical limits that
+# sign-off reads from Liberty: five clock-tree roots drove 16 leaf buffers each (the stations'
+# gated trees), where the kit allows 8; the TEST_MODE pad's output reached 1.28 ns of transition
+# at the slow corner, against 1.2, once antenna repair had put diodes on that net; three outputs
+# drove over 300 fF.
+# Decoupling cells bring the chip's Activ and GatPoly to the kit's density, which filler cells
+# cannot (they hold neither, and the fill rules keep fill 1 um from the rows' NWell). Their Metal1
+# adds to the capacitance of every wire above them: on one trial the repair before them left 56
+# slew and 12 capacitance misses after them (wire3086 at 563 fF), so they come first.
+# After a repair of the electrical limits, one scan link (a flop's output straight into the next
+# flop's scan input, from the SPI bridge into the front end) missed hold in scan shift by 0.012 to
+# 0.063 ns. Its clocks meet only in scan shift, where the test clock mux puts the front end on
+# CLK; with the functional constraints it runs from CLK to SCLK, whose hold is cut. OpenSTA cannot
+# unload constraints, and a session that read both sets left the link unrepaired, hence a
+# session of its own.
+# Only the new and resized cells move (each session takes the decoupling cells out first and puts
+# them back at the end), and only the nets that they touch, or that the new cells' shapes
+# disturb, are routed again.
 
 set mode $::env(ECO_MODE)
 set twins 0
 set twin_nets {}
+set moved_insts {}
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -47,7 +51,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-if {$mode eq "scan"} {
+if {$mode eq "decap"} {
+  read_sdc $::env(CHIP_SDC)
+} elseif {$mode eq "scan"} {
   read_sdc $::env(CHIP_SCAN_SDC)
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 } else {
@@ -122,14 +128,100 @@ if {$mode eq "scan"} {
   }
   global_connect
 
+  # Tie cells beside their pins
+  # A tie cell that the placer left far from its only load drives a long constant wire, whose
+  # transition broke the sample buffers' limit on their BIST pins (0.53 ns against 0.48 typical).
+  set moved_ties 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    lassign [$inst getLocation] x y
+    # The pin's own box, so that a tie for a macro pin lands by the pin
+    set box [$load getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($px - $x) + abs($py - $y) > 50 * [$block getDbUnitsPerMicron]} {
+      $inst setLocation $px $py
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend twin_nets $net
+        }
+      }
+      lappend moved_insts $inst
+      incr moved_ties
+    }
+  }
+  utl::report "ECO: $moved_ties tie cells moved beside their pins"
+
+  # Input pads that fan out
+  # The resizer does not buffer a net that a pad drives, and TEST_MODE's reaches the scan
+  # outputs' gates by the north pads, the SPI front end and the lanes with antenna diodes on it.
+  # Each such net gets a strong buffer at the core's edge nearest its pad.
+  set core [$block getCoreArea]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn"} {
+      continue
+    }
+    set output [$inst findITerm p2c]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= 2} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master [$inst getName]_buffer]
+    set buffered [odb::dbNet_create $block [$net getName]_buffered]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set box [$output getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend twin_nets $net $buffered
+    utl::report "ECO: [$net getName] from [$inst getName] now buffered, [llength $loads] loads"
+  }
+  global_connect
+
   # Slew and capacitance
   # Nets that the repair creates carry no parasitics until they are routed (EST-0027), and antenna
-  # repair may add diodes to them, so it aims 30% inside the limits, and a fresh extraction checks
+  # repair may add diodes to them, so it aims 20% inside the limits, and a fresh extraction checks
   # the result at the end.
-  repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint -verbose
+  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 }
 
-set changed {}
+set changed $moved_insts
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -170,30 +262,31 @@ foreach net $nets {
 utl::report "ECO: $twins clock buffer twins, [llength $changed] cells added or resized,\
   [llength $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Antennas on the new wires
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+if {$mode ne "decap"} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  incr rounds
+
+  # Antennas on the new wires
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
 }
 
-# Decoupling cells in every gap of four sites or more, once the diodes have their sites, and a
-# further pass of the router over the shapes that they disturb (placed as filler after routing
-# with nothing to follow, they broke rule M1.b beside some cells)
-filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4}
+# Decoupling cells in the empty sites, once the diodes have theirs, with filler cells for what
+# is left of each gap, and a further pass of the router over the shapes that they disturb (placed
+# as filler after routing with nothing to follow, they broke rule M1.b beside some cells). The
+# filler placer stops (DPL-0002) on a gap that the decoupling cells alone cannot fill.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set decaps 0
 foreach inst [$block getInsts] {
-  incr decaps [string match DECAP_* [$inst getName]]
+  incr decaps [string match sg13g2_decap_* [[$inst getMaster] getName]]
 }
 utl::report "ECO: $decaps decoupling cells"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
-
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
