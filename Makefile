@@ -173,7 +173,8 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-lock ci-lane-function ci-chip-function reset-sim reset-sim-cases lane-place \
             check-cases ci-lane-early chip-floorplan ci-chip-early
 SIGNOFF_RUN := signoff run -j $(NUM_CORES)
-CI_FUNCTION := lock,design,bench,mutants
+# Function at each level: the bench on the RTL, its line and branch coverage, and the mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-lock ci-lane-function ci-chip-function ci-lane-early ci-chip-early
 ci:

@@ -800,18 +800,18 @@ lockup.
    * - chain
      - flops
      - shift cycles
-   * - 0 (481 top flops, one lockup latch and lane 0)
+   * - 0 (480 top flops, one lockup latch and lane 0)
+     - 2,828
+     - 2,828
+   * - 1 (481 top flops and lane 1)
      - 2,829
      - 2,829
-   * - 1 (482 top flops and lane 1)
-     - 2,830
-     - 2,830
-   * - 2 (481 top flops and lane 2)
-     - 2,829
-     - 2,829
-   * - 3 (482 top flops)
-     - 482
-     - 482
+   * - 2 (480 top flops and lane 2)
+     - 2,828
+     - 2,828
+   * - 3 (481 top flops)
+     - 481
+     - 481
 
 Each lane contributes 2,348 flops.
 

@@ -78,12 +78,16 @@ flat-timing: flat-netlists
 	done; \
 	exit $$status
 
-# Grid electromigration of each level from the static currents at the typical corner. The lane
-# runs first, because each lane instance at the chip draws the lane's own total. The current
-# files can be replaced by the IR-drop check's own (ir/NET.current.csv of a sign-off run).
+# Grid electromigration of each level from the static currents of the sign-off run's IR-drop
+# check (ir/NET.current.csv, the workload's power) where that run exists, otherwise from this
+# script's own vector-less estimate at the typical corner and 20% activity. The lane runs first,
+# because each lane instance at the chip draws the lane's own total in the estimate.
 CHECK_GRID := $(CHECKS)/grid
-LANE_CURRENTS ?= $(CHECK_GRID)/corr_lane.VDD.current.csv $(CHECK_GRID)/corr_lane.VSS.current.csv
-CHIP_CURRENTS ?= $(CHECK_GRID)/kariba_chip.VDD.current.csv $(CHECK_GRID)/kariba_chip.VSS.current.csv
+LANE_IR := $(BUILD)/signoff_lane/ir
+CHIP_IR := $(BUILD)/signoff_chip/ir
+ir_or_estimate = $(if $(wildcard $(1)/VDD.current.csv $(1)/VSS.current.csv),$(1)/VDD.current.csv $(1)/VSS.current.csv,$(CHECK_GRID)/$(2).VDD.current.csv $(CHECK_GRID)/$(2).VSS.current.csv)
+LANE_CURRENTS ?= $(call ir_or_estimate,$(LANE_IR),corr_lane)
+CHIP_CURRENTS ?= $(call ir_or_estimate,$(CHIP_IR),kariba_chip)
 CHECK_TECH_LEF := $(CHIP_PLATFORM)/lef/sg13g2_tech.lef
 GRID_LANE_LIBS = $(CHIP_PLATFORM)/lib/$(CHECK_STDCELL_typ).lib \
   $(foreach sram,$(filter-out RM_IHPSG13_1P_256x64%,$(CHECK_SRAMS)),$(CHIP_SRAM)/lib/$(sram)_$(CHECK_SRAM_typ).lib)

@@ -112,6 +112,10 @@ chip-routed-report: chip-extract
 # 70 um of the die (die side from config.mk).
 CHIP_SIGNOFF_GDS := $(CHIP)/6_final_filled.gds
 CHIP_DIE_SIDE := 2796.96
+# The core as config.mk gives it, for the fill of the front-end layers
+CORE_AREA_UM := 355.2 355.32 2441.76 2441.88
+space := $(subst ,, )
+comma := ,
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 chip_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
 
@@ -119,9 +123,10 @@ chip-gds:
 	$(chip_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  -rd input=$(CHIP)/6_final.gds -rd output=$(CHIP)/6_final_sealed.gds \
 	  -rd width=$(CHIP_DIE_SIDE) -rd height=$(CHIP_DIE_SIDE) 2>&1 | tee $(CHIP)/logs/6_sealring.log
-	$(chip_klayout) -r flow/kariba_chip/fill.py -rd output=$(CHIP_SIGNOFF_GDS).partial \
-	  -rd threads=$(NUM_CORES) $(CHIP)/6_final_sealed.gds 2>&1 | tee $(CHIP)/logs/6_fill.log
-	mv $(CHIP_SIGNOFF_GDS).partial $(CHIP_SIGNOFF_GDS)
+	$(chip_klayout) -r flow/kariba_chip/fill.py -rd output=$(CHIP)/6_final_filling.gds \
+	  -rd threads=$(NUM_CORES) -rd core=$(subst $(space),$(comma),$(CORE_AREA_UM)) \
+	  $(CHIP)/6_final_sealed.gds 2>&1 | tee $(CHIP)/logs/6_fill.log
+	mv $(CHIP)/6_final_filling.gds $(CHIP_SIGNOFF_GDS)
 
 # The finishing steps work on the routed database as it stands, so that a later lane view does
 # not start the chip over from synthesis.

@@ -1,11 +1,25 @@
 # Fill for the sealed chip GDS, with the kit's own fill rules
 # The kit's fill macros run flat over the whole die, which takes far too long at this size. Their
 # rule text is read from the PDK at run time and run hierarchically on several threads.
-# klayout -n sg13g2 -zz -r fill.py -rd output=OUT.gds -rd threads=N [-rd areas=A,B] IN.gds
-# The areas are the kit's fill macros by name: Metal, TopMetal and ActGatP. The chip takes Metal
-# and TopMetal alone. Its Activ and GatPoly come from the decoupling cells in its rows, and the
-# kit's Activ and GatPoly fill, which keeps 1 um from any NWell and so stays out of the rows,
-# ran single-threaded for over half an hour on the chip without ending.
+# klayout -n sg13g2 -zz -r fill.py -rd output=OUT.gds -rd threads=N -rd core=X0,Y0,X1,Y1
+#   [-rd areas=A,B] IN.gds
+# The areas are the kit's fill macros by name (Metal, TopMetal, ActGatP) and FEOL, this script's
+# own Activ and GatPoly fill. The chip takes Metal, TopMetal and FEOL. The kit's Activ and GatPoly
+# fill keeps 1 um from any NWell, so it stays out of the rows, and it ran single-threaded for over
+# half an hour on the chip without ending.
+#
+# FEOL fill
+# With the decoupling cells in the rows the chip reads Activ 34.2% and GatPoly 13.9% (own density
+# read of the final GDS), against the kit's 35% and 15% (AFil.g, GFil.g). The room outside every
+# cell is free of front-end layers: the core ring's band between the core and the pad cells, the
+# gaps between the bond pads, and the macros' halos. Every cell instance but the seal ring, and
+# the seal ring's own shapes, are kept out with a margin of 1.6 um, more than any of the fill
+# spacing rules (AFil.c 1.1, AFil.d 1.0, GFil.d 1.1, GFil.e 1.1) with room for a cell's NWell
+# to overhang its outline. Activ fill goes in the core (the halos), the core ring's band and the
+# outer half of the strip between the seal ring and the bond pads, GatPoly fill between and
+# beside the bond pads, 1.6 um apart, in the kit's own patterns: Activ squares of 3.4 um at a
+# 5 um pitch, GatPoly bars of 5 x 1.4 um at 10 x 2.5 um. On the chip of f4bacd8 this added
+# 128,513 um2 of Activ and 149,793 um2 of GatPoly, for about 35.9% and 15.8%.
 import html
 import os
 import pathlib
@@ -19,9 +33,78 @@ macros = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/te
 try:
     selected = areas.split(",")
 except NameError:
-    selected = ["Metal", "TopMetal"]
+    selected = ["Metal", "TopMetal", "FEOL"]
+
+
+def feol_fill(layout, top):
+    started = time.time()
+    um = 1.0 / layout.dbu
+    die = top.bbox()
+    core_box = pya.Box(*[round(float(v) * um) for v in core.split(",")])
+    margin = round(1.6 * um)
+
+    keep_out = pya.Region()
+    seal = pya.Region()
+    for inst in top.each_inst():
+        box = inst.bbox()
+        if box.width() > die.width() // 2:
+            # Drawn layers only: its boundary layer (39/4) covers the whole die
+            for layer in layout.layer_indices():
+                if layout.get_info(layer).datatype == 0:
+                    seal.insert(pya.RecursiveShapeIterator(layout, layout.cell(inst.cell_index), layer))
+            continue
+        keep_out.insert(box)
+    # The top's own front-end shapes and fill blockages, if any (its boundary and its wires are
+    # left out: neither bars front-end fill)
+    feol = {(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (44, 0),
+            (46, 0), (1, 23), (5, 23)}
+    for layer in layout.layer_indices():
+        info = layout.get_info(layer)
+        if (info.layer, info.datatype) in feol:
+            keep_out.insert(top.shapes(layer))
+    seal.merge()
+    # Inside the seal ring: the largest piece of the die that the ring leaves
+    inside = (pya.Region(die) - seal).merged()
+    inside = max(inside.each(), key=lambda polygon: polygon.area())
+    allowed = (pya.Region(inside) - keep_out.merged().sized(margin) - seal.sized(margin)).merged()
+
+    core_and_ring = pya.Region(core_box.enlarged(round(36 * um), round(36 * um)))
+    # The outer half of the strip between the seal ring (34 um inside the die edge) and the bond
+    # pads (70 um inside)
+    outer_strip = pya.Region(die) - pya.Region(die.enlarged(round(-52 * um), round(-52 * um)))
+    activ_zone = allowed & (core_and_ring + outer_strip)
+    poly_zone = allowed - activ_zone.sized(margin)
+
+    def pattern(name, layer, datatype, shape, step):
+        cell = layout.create_cell(name)
+        cell.shapes(layout.layer(layer, datatype)).insert(shape)
+        return cell
+
+    activ_cell = pattern("FEOL_FILL_ACTIV", 1, 22, pya.Box(round(0.8 * um), round(0.8 * um),
+                         round(4.2 * um), round(4.2 * um)), 5.0)
+    poly_cell = pattern("FEOL_FILL_GATPOLY", 5, 22, pya.Box(round(2.5 * um), round(0.55 * um),
+                        round(7.5 * um), round(1.95 * um)), 10.0)
+    for cell, zone, width, height in ((activ_cell, activ_zone, 5.0, 5.0),
+                                      (poly_cell, poly_zone, 10.0, 2.5)):
+        footprint = pya.Box(0, 0, round(width * um), round(height * um))
+        top.fill_region(zone, cell.cell_index(), footprint,
+                        pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
+                        None, None, pya.Vector(), None)
+    added = {}
+    for name, layer in (("Activ", (1, 22)), ("GatPoly", (5, 22))):
+        region = pya.Region(top.begin_shapes_rec(layout.layer(*layer)))
+        added[name] = region.area() / um / um
+    print("fill FEOL: %.0f um2 of Activ, %.0f um2 of GatPoly, %.0f s" % (
+        added["Activ"], added["GatPoly"], time.time() - started), flush=True)
+
+
+# The front-end fill goes first: it keeps out of every instance, and the metal fill adds its own
+if "FEOL" in selected:
+    feol_fill(pya.CellView.active().layout(), pya.CellView.active().layout().top_cell())
 
 for area in selected:
+    if area == "FEOL":
+        continue
     started = time.time()
     source = (macros / f"sg13g2_filler_{area}.lym").read_text()
     rules = html.unescape(re.search(r"<text>(.*)</text>", source, re.S).group(1))
