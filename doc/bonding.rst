@@ -135,8 +135,8 @@ prints every wire with its length and angle, and ends with ``BONDING PASS`` or `
 (exit status 1). It also fails on a pad that is bonded twice or not at all, and on a table line it
 cannot read. ``make chip-bonding`` runs it on the placed chip.
 
-On the placed chip (2,736.48 um die) the longest wire is ADC_D[2] at 2,686 um, and the largest
-angle is ADC_D[3] at 46.6 degrees. ``tests/cases/bonding_crossed.rst`` keeps a table with
+On the placed chip (2,796.96 um die, commit a4685e7) the longest wire is ADC_D[2] at 2,653 um,
+and the largest angle is ADC_D[3] at 46.8 degrees. ``tests/cases/bonding_crossed.rst`` keeps a table with
 ADC_D[15] on the westmost north lead, and the check must fail on it because the ADC_D[14] and
 ADC_D[15] wires cross. ``make check-bonding-cases`` runs every such table and fails if the
 check passes any of them.

@@ -429,10 +429,20 @@ row, so both channels stay on the placement grid. The 355.2 um margin holds the 
 the pad cells (180 um), the 70 um bond pads and the 70 um seal-ring offset. Each side then has
 about 2.16 mm between the corner cells, and the west side's 19 pads take 113 um each.
 
-Counted flat, with each lane's cell area from its floorplan (282,780 um2), the cells fill about 39%
-of the area that the SRAMs and their halos leave free. A core at 52% would be about 1.8 mm on a
-side, which cannot hold three lanes of this size and a channel, so the 52% target is not met by
-this floorplan. It is recorded as an open item until the outline is fixed at RTL freeze.
+Counted flat on the routed databases (``make flat-utilization`` on the chip routed by the flow of
+f4bacd8: 245,140 um2 of top cells and 335,965 um2 in each lane, decoupling and filler cells left
+out), the cells fill 41.6% of the area that the SRAMs and their halos leave free. A core at 52%
+would be 1,937 um on a side, which cannot hold three lanes of 941.76 um and the channels between
+them, so the 52% target is not met by this floorplan and stands as an open item.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that records the chip's first whole sign-off run (its run is in
+``runs/kariba_chip_route2.rst``), and the outline above is fixed with it: core 2,086.56 um
+square, die 2,796.96 um square. A later change goes as an ECO: a script on the frozen database,
+with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and a sign-off
+configuration of its own with the same limits and a ``[frozen]`` table.
 
 Lanes and channels
 ~~~~~~~~~~~~~~~~~~
@@ -744,7 +754,10 @@ Bus plan
 --------
 
 The SRAM strips block Metal1 to Metal4, so the three long buses follow the channels and cross no
-SRAM. Slack and transition come from the routed, extracted database of the signed-off run.
+SRAM. Slack and transition come from the routed, extracted chip at the slow corner (``make
+bus-plan`` on the chip routed by the flow of f4bacd8; the full table with each bus's wire per
+layer is written to ``build/checks/bus_plan.rst``). The repeaters are the flow's buffers on each
+run.
 
 .. list-table::
    :header-rows: 1
@@ -760,24 +773,24 @@ SRAM. Slack and transition come from the routed, extracted database of the signe
      - S0 in the spine, east along the channel to the four S1 banks at the center (about 0.9 mm)
      - Metal3 and Metal5 along the channel, Metal2 and Metal4 for the drops to S1
      - S0, S1, lane input
-     - buffers along the run, placed by the flow
-     - pending
-     - pending
+     - 6 from S0 to S1, 5 to 12 from S1 to each lane
+     - S0 to S1 +6.450 ns, S1 to the lanes +7.820 ns
+     - S0 to S1 1.421 ns, S1 to the lanes 0.791 ns
    * - store buses, four of 32 bits each way with request and address
      - arbiter at the center to each lane's port corner (under 0.2 mm)
      - Metal2 to Metal4
      - arbiter output register, lane port registers
-     - none expected
-     - pending
-     - pending
+     - 2 on each bus to a lane, none on the way back
+     - to the lanes +7.868 ns, from the lanes +5.699 ns
+     - 0.701 ns to the lanes, 0.356 ns back
    * - readout path, address and data each way
      - arbiters at the center, east along the channel to the SPI bridge by the east pads (about
        0.9 mm)
      - Metal3 and Metal5
      - arbiter registers, bridge registers
-     - buffers along the run, placed by the flow
-     - pending
-     - pending
+     - 8
+     - +4.444 ns
+     - 1.168 ns
 
 Scan
 ----

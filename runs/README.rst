@@ -136,11 +136,48 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 336,874
+   * - chip global route, 143 um channels, antennas on the global routes
+     - be9b986 (trial)
+     - global route
+     - -2.73 (detours round lane 2)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - chip run 12, 203 um channels, macro clusters of 150 um
+     - be9b986
+     - routed, before ECO
+     - +0.281 (sign-off)
+     - 0
+     - +0.005 (sign-off)
+     - 0
+     - 0
+     - -
+   * - chip run 13, rows cut at halos, Metal5 ports, -nofsm
+     - a4685e7
+     - routed, two-session ECO
+     - +0.092 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0
+     - -
+   * - chip run 13 with the three-session ECO
+     - f4bacd8 (GDS ae2e6ff)
+     - GDS with seal ring and fill, whole sign-off run
+     - +0.047 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 247,400
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
 route and sign-off in ``corr_lane_route.rst``, chip placements 8 to 11 in ``kariba_chip_place.rst``
-and the chip's clock tree and routing in ``kariba_chip_route.rst``.
+and the chip's clock tree and routing in ``kariba_chip_route.rst``, then its routing, ECO and
+first whole sign-off run in ``kariba_chip_route2.rst``.
 
 Chip placements 8 and 9
 -----------------------

@@ -98,6 +98,28 @@ def feol_fill(layout, top):
         added["Activ"], added["GatPoly"], time.time() - started), flush=True)
 
 
+# Metal fill distances
+# The kit's Metal fill keeps 1.5 um (Metal1, Metal2) and 2.0 um (Metal3 to Metal5) from drawn
+# metal, which its rules allow down to 0.42 um (MnFil.b). Inside the lanes, whose routing leaves
+# few gaps that wide, it added about 3% of Metal2, and windows of 800 um that hold lane area
+# stayed under the 25% that MnFil.h asks for (sign-off drc: 9 windows on Metal2, 6 on Metal3 and
+# Metal4, 8 on Metal5; 19.6% of Metal2 and fill at worst, own read). At 0.5 um on every metal the
+# worst windows read 25.5% (Metal2) and 26.7% (Metal3), but the empty south-west quadrant then
+# took Metal4 and Metal5 over the 60% global limit (60.8%, 65.8%); at 0.8 um Metal5 read 58.7%.
+# So each metal gets its own: the rule's minimum where the lanes' windows are short, more room
+# where the global limit binds.
+METAL_DISTANCES = {"m1": 1.5, "m2": 0.42, "m3": 0.45, "m4": 0.8, "m5": 1.2}
+
+
+def metal_distances(rules):
+    def distance(match):
+        return f"{match.group(1)}{METAL_DISTANCES[match.group(2)]}"
+    changed, count = re.subn(r"('distance_(m[1-5])' => )[0-9.]+", distance, rules)
+    if count != 5:
+        raise SystemExit(f"fill: found {count} of the Metal fill's five distances")
+    return changed
+
+
 # The front-end fill goes first: it keeps out of every instance, and the metal fill adds its own
 if "FEOL" in selected:
     feol_fill(pya.CellView.active().layout(), pya.CellView.active().layout().top_cell())
@@ -108,6 +130,8 @@ for area in selected:
     started = time.time()
     source = (macros / f"sg13g2_filler_{area}.lym").read_text()
     rules = html.unescape(re.search(r"<text>(.*)</text>", source, re.S).group(1))
+    if area == "Metal":
+        rules = metal_distances(rules)
     macro = pya.Macro()
     macro.interpreter = pya.Macro.DSLInterpreter
     macro.dsl_interpreter = "drc-dsl"

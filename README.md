@@ -7,14 +7,20 @@ shaped code replica in every channel with one LMS engine, and leaves the trackin
 on SPI. The chip has two levels: the lane `corr_lane`, hardened once and placed three times, and
 the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the shared logic.
 
-<img src="runs/kariba_chip_placed.png" width="360" alt="kariba_chip after placement">
+<img src="runs/kariba_chip_routed.png" width="360" alt="kariba_chip routed">
 
-*kariba_chip after placement (chip placement 7): lanes north-west, north-east and south-east,
-sample buffers against the west edge, the LMS engine in the vertical channel.*
+*kariba_chip routed, with seal ring and fill (the chip of the flow of f4bacd8): lanes
+north-west, north-east and south-east with 203 um channels between them, sample buffers against
+the west edge, the LMS engine and the stations in the vertical channel, the host side in the
+east channel.*
 
-**Status: not signed off.** The lane `corr_lane` is routed to GDS and gives SIGNOFF PASS. The
-chip `kariba_chip` is placed, and its clock tree, routing, GDS and sign-off run are the open work. The figures below come from commit ffaa714 and the runs that
-`runs/README.rst` lists.
+**Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS, also when rebuilt from a
+clean clone. The chip `kariba_chip` is routed to a GDS with seal ring and fill, and its whole
+`signoff run` ends SIGNOFF FAIL with 27 checks passed: drc failed on the metal density of
+the 800 um windows over the lanes (fixed in the fill since, see below), levels on a lane run
+older than the RTL, and constrained is open on its listed tool fault. The figures below come from the chip of the flow of f4bacd8 (GDS
+of ae2e6ff) and the runs that `runs/README.rst` lists; this README is at the commit that records
+them.
 
 ## Targets and results
 
@@ -23,54 +29,75 @@ chip `kariba_chip` is placed, and its clock tree, routing, GDS and sign-off run 
 | channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) | first synthesis |
 | block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | bench workload |
 | LMS update after a dump | within one block | 244 cycles (FIGURE lms_cycles) | bench workload |
-| cell count | about 33,000 | 53,779 logic cells (3 x 14,875 + 9,154) | first synthesis |
-| setup, slow corner with OCV, lane | WNS >= 0 | +0.361 ns routed and extracted | lane sign-off |
-| setup, slow corner with OCV, chip | WNS >= 0 | +0.097 ns placed, +0.07 ns at global route (estimates) | chip placement 11, chip global route |
-| hold, slow and fast, lane | WNS >= 0 | +0.305 ns slow, +0.080 ns fast, routed | lane sign-off |
-| hold, slow and fast, chip | WNS >= 0 | -0.77 ns fast at global route (-0.585 ns where repair was stopped), open | chip global route |
-| output pads at 10 pF | timed at 10 pF | 3.749 ns edge at every output pad, within its tables | chip placement 11 |
-| core at 52% utilization | 52% flat | 44.3% flat (routed lane, placed chip), open | make layout-checks |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, lane global route without overflow | lane placement 2 |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip not run | lane sign-off |
-| DRC, LVS | clean | lane clean, chip not run | lane sign-off |
-| seal ring and fill | in place | chip not run | - |
-| bus plan | from the signed-off database | placed estimates only | chip placement 11 |
-| lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane, clock-tree netlist | make latency-sim |
+| cell count | about 33,000 | 54,180 logic cells (3 x 14,875 + 9,555) | chip synthesis of a4685e7 |
+| setup, slow corner with OCV | WNS >= 0 | lane +0.361 ns, chip +0.047 ns, flat +0.047 ns | lane and chip sign-off, make flat-timing |
+| hold, every corner | WNS >= 0 | lane +0.080 ns, chip +0.051 ns, flat +0.030 ns | lane and chip sign-off, make flat-timing |
+| slew, capacitance, fanout | Liberty's limits | met at both levels (output pads at 10 pF listed) | sign-off electrical |
+| output pads at 10 pF | timed at 10 pF | within their delay tables at every output pad | chip sign-off |
+| core at 52% utilization | 52% flat | 41.6% flat (routed lane and chip), open | make flat-utilization |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, ports on the bond pads' Metal5 | sign-off routing |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip 0.67% VDD and 0.53% VSS from the east supply pads | sign-off ir |
+| power | - | lane 11.3 mW, chip 47.6 mW on the bench's workload | sign-off power |
+| DRC, LVS | clean | lane clean; chip LVS clean, DRC clean but for the metal density of 29 windows (first run, fill fixed since) | sign-off drc, lvs |
+| seal ring and fill | in place | seal ring, Metal and TopMetal fill, own Activ and GatPoly fill, decoupling cells | make chip-gds |
+| port-register skew | 0.3 ns (project bound) | 1.24 to 1.33 ns at the lane pins, open | make flat-timing |
+| bus plan | from the routed database | every bus met, tightest +4.444 ns (readout) | make bus-plan |
+| lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist | make latency-sim |
 
-Placed figures use placement parasitics and ideal clocks. Every miss and every check not yet run
-stands in `signoff/pending` or in the open list below.
+Every miss and every check not yet run stands in `signoff/pending` or in the open list below.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, integration notes and design-review table in `doc/`.
-- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`).
-- Top-level testbench, nine runs that pass on the RTL in about 23 s (`tb/`), and unit benches of
-  the lane, the LMS engine and the top (`tests/`).
-- Both levels through placement on the designed floorplan, with scan flops and chains.
-- The lane routed to GDS with its views, signed off with `signoff run signoff/corr_lane.toml`
-  (SIGNOFF PASS, 28 checks, `runs/corr_lane_route.rst`).
-- Scan shift simulation through all four chains and the four-state reset simulation.
-- CI (`make ci`): function, bench and mutants at both levels, the lane flow through placement with
-  the floorplan and scan checks, and the early sign-off runs. A run from a clean clone with an
-  empty HOME at ffaa714 took 14 min 12 s and passed.
+- Specification, interface, bonding table, integration notes and design-review table in `doc/`.
+- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`). The RTL is frozen
+  at this landing, with the outline of the specification (core 2,086.56 um, die 2,796.96 um).
+- Top-level testbench, nine runs that pass on the RTL (`tb/`), and unit benches of the lane, the
+  LMS engine and the top (`tests/`).
+- The lane routed to GDS with its views and signed off (SIGNOFF PASS, 28 checks), from this
+  checkout (`runs/corr_lane_route.rst`) and again from a clean clone at f4bacd8.
+- The chip routed to GDS with seal ring and fill, after a scripted three-session ECO (decoupling
+  cells, electrical repair, scan-shift hold), with its sign-off run recorded in `runs/signoff.csv`
+  (`runs/kariba_chip_route2.rst`).
+- Scan: four chains stitched by location, a lockup latch where chain 0 meets the falling-edge
+  MISO flops, and every chain shifted through in simulation (`make scan-sim`).
+- The project's own checks, each seen to fail once on a bad input: four-state reset simulation,
+  scan shift simulation, flat timing, port-register skew, flat utilization, grid
+  electromigration, bus plan, bonding table, lane latency.
+- CI (`make ci`): function, bench, coverage and mutants at both levels, the four-state reset
+  simulation, the lane flow through placement with its floorplan and scan checks, and the early
+  sign-off runs.
 
 Open:
 
-- Chip routing: the detailed route converges slowly at lane 2's port corner, and the hold repair
-  at global route stopped at -0.585 ns on the LMS weight register's clock gate.
-- Scan chain 0 holds the 32 falling-edge MISO flops in its middle with no lockup, so it shifts in
-  one cycle fewer than its length.
-- The core ring reaches the supply pads on the east edge only.
-- Lane cell count 14,875 logic cells against the specification's lane limit of 12,800.
-- 52% core utilization: the three-lane floorplan reaches about 39% flat.
-- The chip's clock tree, routing, GDS, seal ring and fill, sign-off run and IR drop, the bus-plan
-  figures and the lane-latency simulation on the routed chip.
-- Flat timing, port-register skew and the bus-plan table need the routed chip (`make layout-checks`).
+- Chip DRC: the first whole run failed MnFil.h, the minimum metal coverage of 800 um windows,
+  in 29 windows that hold lane area (Metal2 to Metal5, 19.6% at worst against 25%). The Metal
+  fill now keeps 0.42 to 1.5 um from drawn metal instead of 1.5 to 2.0 um; on that GDS the kit's
+  density deck, run alone, reports no marker (Activ 36.46%, GatPoly 15.82%, Metal2 50.40%), but
+  the whole sign-off run on it has not been made yet.
+- Chip levels: the lane's whole run that the chip's run found predates the packed weight
+  register in `rtl/top/lms_datapath.sv` (a top-level file that the lane's design lists); the
+  lane has passed again since (`signoff run signoff/corr_lane.toml`), and the chip's run has
+  not been repeated on it.
+- The CS_N crossing stays open in `signoff/pending` with a reason that starts with `tool:`:
+  the timer counts the 30 ns SCLK input delay on the bounded path to CS_N's own synchronizer.
+- Port-register skew at the lane pins: 1.24 to 1.33 ns (slow) against the project's 0.3 ns, as
+  the tree hangs the lane clk pins at the depth of the top's registers and the lane adds 1.50 ns
+  inside. Timing meets it; the fix is a lane branch from near the root and a new route.
+- 52% core utilization: 41.6% flat on the routed levels. The three lanes of 941.76 um and the
+  203 um channels fix the core at 2,086.56 um; 52% would need about 1,937 um.
+- Lane cell count 14,875 logic cells against the specification's lane limit of 12,800; the chip
+  has 54,180 logic cells for about 33,000 planned.
+- The core ring reaches the supply pads on the east edge only, which the IR-drop run models by
+  taking the east pads alone as sources.
+- Grid electromigration passes on the sign-off run's currents (45.6% at worst), but the
+  script's own vector-less estimate at 20% activity (120.9 mW) reads 122% on one VSS Metal1 rail
+  at (2,107.7, 1,323.0) um in the host fence.
+- The `make signoff` record: a run from a clean clone is under way (the lane passed with SIGNOFF
+  PASS from scratch at f4bacd8); its chip part and its record in `runs/` are not done.
 - Mutants that survive the bench: three at the lane and six at the chip, each with its reason in
-  `tb/README.rst`.
-
+  `tb/README.rst`. The slope test after long LMS adaptation (design review S2) is not written.
 ## Building and testing
 
 Tools: OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
