@@ -164,8 +164,8 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - -
    * - chip run 13 with the three-session ECO
-     - f4bacd8 (GDS ae2e6ff)
-     - GDS with seal ring and fill, whole sign-off run
+     - f4bacd8 (GDS 363b44c)
+     - GDS with seal ring and fill, sign-off OPEN (29 passed, CS_N tool row open)
      - +0.047 (sign-off)
      - 0
      - +0.051 (sign-off)

@@ -125,7 +125,7 @@ TopMetal fill follows (208 s and 22 s on six threads).
 Final chip
 ----------
 
-The chip of the flow of f4bacd8, with the GDS of ae2e6ff (the fill script changed after the
+The chip of the flow of f4bacd8, with the GDS of 363b44c (the fill script changed after the
 database):
 
 .. list-table::
@@ -196,9 +196,16 @@ placement, macros, grid, routing, antenna, power (47.6 mW), ir (0.67% VDD, 0.53%
   not counted either (in the chip's own GDS every one of those 595 places holds at least the
   rule's area, by an own read).
 * levels: the lane's whole run that it found predated the packed weight register, since the
-  lane's design lists the top's RTL too. The lane passed again since; the chip's run has not
-  been repeated.
+  lane's design lists the top's RTL too. The lane passed again (SIGNOFF PASS, 29 checks).
 * constrained: the CS_N row of ``signoff/pending``.
+
+The second whole run, with ``--record`` on the GDS of 363b44c (eight threads, 29 minutes), ended::
+
+   SIGNOFF OPEN kariba_chip (not signed off): 29 passed; open: constrained; not applicable: frozen, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 1586 s
+   PASS  lvs          25 of 25 items passed, 743 s
+
+with the same figures as the first (setup +0.047 ns, hold +0.051 ns, 47.6 mW).
 
 Open
 ----

@@ -14,13 +14,12 @@ north-west, north-east and south-east with 203 um channels between them, sample 
 the west edge, the LMS engine and the stations in the vertical channel, the host side in the
 east channel.*
 
-**Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS, also when rebuilt from a
-clean clone. The chip `kariba_chip` is routed to a GDS with seal ring and fill, and its whole
-`signoff run` ends SIGNOFF FAIL with 27 checks passed: drc failed on the metal density of
-the 800 um windows over the lanes (fixed in the fill since, see below), levels on a lane run
-older than the RTL, and constrained is open on its listed tool fault. The figures below come from the chip of the flow of f4bacd8 (GDS
-of ae2e6ff) and the runs that `runs/README.rst` lists; this README is at the commit that records
-them.
+**Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS (29 checks), also when
+rebuilt from a clean clone. The chip `kariba_chip` is routed to a GDS with seal ring and fill,
+and its whole `signoff run` gives SIGNOFF OPEN: 29 checks pass, and the one left open,
+constrained, is the CS_N crossing that `signoff/pending` lists as a tool fault. The figures below
+come from the chip of the flow of f4bacd8 with the GDS of 363b44c, and the runs that
+`runs/README.rst` lists; this README is at the commit that records them.
 
 ## Targets and results
 
@@ -38,7 +37,7 @@ them.
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, ports on the bond pads' Metal5 | sign-off routing |
 | static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip 0.67% VDD and 0.53% VSS from the east supply pads | sign-off ir |
 | power | - | lane 11.3 mW, chip 47.6 mW on the bench's workload | sign-off power |
-| DRC, LVS | clean | lane clean; chip LVS clean, DRC clean but for the metal density of 29 windows (first run, fill fixed since) | sign-off drc, lvs |
+| DRC, LVS | clean | clean at both levels, density rules included at the chip | chip sign-off of 363b44c |
 | seal ring and fill | in place | seal ring, Metal and TopMetal fill, own Activ and GatPoly fill, decoupling cells | make chip-gds |
 | port-register skew | 0.3 ns (project bound) | 1.24 to 1.33 ns at the lane pins, open | make flat-timing |
 | bus plan | from the routed database | every bus met, tightest +4.444 ns (readout) | make bus-plan |
@@ -58,8 +57,8 @@ Closed:
 - The lane routed to GDS with its views and signed off (SIGNOFF PASS, 28 checks), from this
   checkout (`runs/corr_lane_route.rst`) and again from a clean clone at f4bacd8.
 - The chip routed to GDS with seal ring and fill, after a scripted three-session ECO (decoupling
-  cells, electrical repair, scan-shift hold), with its sign-off run recorded in `runs/signoff.csv`
-  (`runs/kariba_chip_route2.rst`).
+  cells, electrical repair, scan-shift hold), with its sign-off run (SIGNOFF OPEN, 29 passed)
+  recorded in `runs/signoff.csv` (`runs/kariba_chip_route2.rst`).
 - Scan: four chains stitched by location, a lockup latch where chain 0 meets the falling-edge
   MISO flops, and every chain shifted through in simulation (`make scan-sim`).
 - The project's own checks, each seen to fail once on a bad input: four-state reset simulation,
@@ -71,15 +70,6 @@ Closed:
 
 Open:
 
-- Chip DRC: the first whole run failed MnFil.h, the minimum metal coverage of 800 um windows,
-  in 29 windows that hold lane area (Metal2 to Metal5, 19.6% at worst against 25%). The Metal
-  fill now keeps 0.42 to 1.5 um from drawn metal instead of 1.5 to 2.0 um; on that GDS the kit's
-  density deck, run alone, reports no marker (Activ 36.46%, GatPoly 15.82%, Metal2 50.40%), but
-  the whole sign-off run on it has not been made yet.
-- Chip levels: the lane's whole run that the chip's run found predates the packed weight
-  register in `rtl/top/lms_datapath.sv` (a top-level file that the lane's design lists); the
-  lane has passed again since (`signoff run signoff/corr_lane.toml`), and the chip's run has
-  not been repeated on it.
 - The CS_N crossing stays open in `signoff/pending` with a reason that starts with `tool:`:
   the timer counts the 30 ns SCLK input delay on the bounded path to CS_N's own synchronizer.
 - Port-register skew at the lane pins: 1.24 to 1.33 ns (slow) against the project's 0.3 ns, as
@@ -94,10 +84,14 @@ Open:
 - Grid electromigration passes on the sign-off run's currents (45.6% at worst), but the
   script's own vector-less estimate at 20% activity (120.9 mW) reads 122% on one VSS Metal1 rail
   at (2,107.7, 1,323.0) um in the host fence.
-- The `make signoff` record: a run from a clean clone is under way (the lane passed with SIGNOFF
-  PASS from scratch at f4bacd8); its chip part and its record in `runs/` are not done.
+- The `make signoff` record: a run from a clean clone at f4bacd8 rebuilt the lane (SIGNOFF PASS)
+  and the chip through its three ECO sessions with the same counts as this checkout (91,555
+  decoupling cells, 9 hold cells), and was stopped in the chip's fill to free the machine, so
+  `runs/` has no complete record of it.
+- CI with coverage added has not been run from a clean clone since.
 - Mutants that survive the bench: three at the lane and six at the chip, each with its reason in
   `tb/README.rst`. The slope test after long LMS adaptation (design review S2) is not written.
+
 ## Building and testing
 
 Tools: OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog,
