@@ -66,7 +66,8 @@ Closed:
   electromigration, bus plan, bonding table, lane latency.
 - CI (`make ci`): function, bench, coverage and mutants at both levels, the four-state reset
   simulation, the lane flow through placement with its floorplan and scan checks, and the early
-  sign-off runs.
+  sign-off runs. `.ci/run` from a clean clone with an empty HOME passed all 10 steps at 0e8552f
+  (about 13 minutes).
 
 Open:
 
@@ -88,7 +89,6 @@ Open:
   and the chip through its three ECO sessions with the same counts as this checkout (91,555
   decoupling cells, 9 hold cells), and was stopped in the chip's fill to free the machine, so
   `runs/` has no complete record of it.
-- CI with coverage added has not been run from a clean clone since.
 - Mutants that survive the bench: three at the lane and six at the chip, each with its reason in
   `tb/README.rst`. The slope test after long LMS adaptation (design review S2) is not written.
 
