@@ -147,7 +147,18 @@ Second review
        that alone set the slope at the tracking point, are never updated. Still open and listed:
        the slope is held only within the segment model, and the interpolated regressors spread
        the direct path's slope over the neighbouring segments, which the update can still reduce.
-     - lms_limits
+       See the next row.
+     - lms_limits (``w[7]`` and ``w[8]`` held)
+   * - S2, open
+     - On L5/E5a a transition takes 0.4 chip, so segments 7 and 8 carry only 31% of the slope.
+       After long adaptation with a code error alternating between +1/16 and -1/16 chip, at the
+       fastest STEP_SHIFT that the signal allows, the slope at the tracking point falls to 0.347
+       of the slope that the host set without multipath and to 0.119 with a reflection of half
+       amplitude 0.25 chip late. The bound is 0.5. On L1/E1 the slope stays at 0.983 and 0.868.
+     - serious
+     - None yet, because the RTL is frozen. The bound and the test conditions are derived in
+       *Kariba-COR specification* (LMS engine, slope at the tracking point).
+     - lms_slope (fails, listed), ``python3 model/lms_slope.py`` (fails, listed)
    * - S3
      - Weights of +100 in segments 0 to 7 and -100 in 8 to 15, with every regressor at 1,000,
        have a true response of 0. A sum that saturates in the loop clips at 524,287 on the sixth

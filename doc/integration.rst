@@ -169,7 +169,10 @@ leave far more room, and the host can lower TAP_SHIFT to suit its own signal lev
 
 ``w[7]`` and ``w[8]`` are never changed by the engine. They set the discriminator's slope at the
 tracking point, and therefore the gain of the host's code loop, so the host chooses them when it
-writes the region. The other 14 weights can start at 0 or at a shape adapted earlier. LMS_PENDING
+writes the region. On L5/E5a this holds only in part. There the adapted neighbours can take away
+most of the slope, down to 0.35 of it at the fastest stable STEP_SHIFT in the reference model's
+test, so a host on that band should watch its loop gain. Two steps slower kept 0.68 or more. The
+other 14 weights can start at 0 or at a shape adapted earlier. LMS_PENDING
 shows the channels waiting, and LMS_CYCLES and BLOCK_CYCLES record the worst times seen. Both stay
 at or below 4,096 in normal operation.
 

@@ -308,9 +308,11 @@ The engine takes pending channels one at a time, lowest channel number first, an
    to -128 to 127;
 7. writes the four WEIGHT words back as one burst, unless the channel has become inactive.
 
-``w[7]`` and ``w[8]`` weight the two segments next to the code transition, which alone set the
-discriminator's slope at the tracking point. Holding them keeps the loop gain that the host set,
-so the update can remove only the response to off-peak energy. Updated weights take effect at the
+``w[7]`` and ``w[8]`` weight the two segments next to the code transition. Where a chip
+transition is shorter than a segment, as on L1/E1, they alone set the discriminator's slope at the
+tracking point, so holding them keeps the loop gain that the host set. On L5/E5a a transition
+spans about six segments, and the update can still reduce the slope through the other weights
+(*Kariba-COR design review*, finding S2). Updated weights take effect at the
 channel's next slot. LMS_CYCLES holds the longest time from a dump to the end of its weight write,
 and a channel whose write is skipped is not counted. TAP_SHIFT and STEP_SHIFT are read when the
 engine uses them, so a CONTROL write while a channel is in service may apply to part of its update.

@@ -160,11 +160,88 @@ one-cycle loop is a plain 24-bit add. Saturating to 20 bits once, after the sixt
 keeps cancelling products exact. For example, weights of +100 in segments 0 to 7 and -100 in 8 to
 15 with every regressor at 1,000 give exactly 0.
 
-``w[7]`` and ``w[8]`` are never updated because they alone set the discriminator's slope at the
-tracking point. This keeps the host's loop gain, but only within the segment model. The
-regressors are interpolated from tap differences, so the direct path's slope also appears in the
-neighbouring segments, and the update can still reduce it there. This is listed as open in
-*Kariba-COR design review*, and the lms_limits run measures the slope after long adaptation.
+Slope at the tracking point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``w[7]`` and ``w[8]`` are never updated because, in the segment model, they alone set the
+discriminator's slope at the tracking point. With sharp chips and a code error within one segment
+of zero, a change of the error flips only samples in segment 7 or 8, so the slope is
+
+   S = 2 A w n / r per chip,
+
+where ``A`` is the wiped amplitude, ``w`` the weight of segments 7 and 8, ``n`` the number of code
+transitions in the integration and ``r`` the code rate in chips per sample.
+
+Real transitions are not sharp. The front end can pass no more than the 25.575 MHz of the complex
+sample rate, so a transition takes at least one sample period (39.1 ns). On L1/E1 at 1.023 Mcps
+that is 0.04 chip, well inside a segment of 1/16 chip. On L5/E5a at 10.23 Mcps it is 0.4 chip, so
+the slope is spread over about six segments and segments 7 and 8 carry only 0.125 / 0.4 = 31% of
+it. The rest is weighted by ``w[4]`` to ``w[6]`` and ``w[9]`` to ``w[11]``, which the update can
+move. It does move them, because the regressors are interpolated from tap differences and a code
+error changes all of them, most of all beside the transition. With the error alternating between
+``+e`` and ``-e``, the update drives the slope term of its predicted response toward zero through
+the 14 free weights, which turn negative around the transition.
+
+We measure against the slope that the host sets, ``S_set``: its ``w[7]`` and ``w[8]`` with the
+other 14 weights at 0, on the same signal. After adaptation the slope must stay at or above
+``S_set / 2``, a loss of at most 6 dB of loop gain. The interface leaves the code loop to the host
+and states no gain margin, so we hold the chip to the margin that a code loop is normally designed
+with. For example, the L5 direct case below has ``A = 14``, ``w = 64``, 210 transitions in the 411
+chips of one block and ``r = 411/1024``. The segment model gives S = 937,600 per chip, and 31% of
+that is about 293,000 with one-sample transitions. The model measures ``S_set`` = 304,640, so the
+bound is 152,320 per chip.
+
+The test signals are noise-free, on a 137-chip code, with a code error of 1/16 chip (one segment)
+whose sign alternates at every dump. The host weights are ``w[7] = w[8] = 64`` with the others at
+0. TAP_SHIFT is the smallest that keeps the prompt taps within 12 bits, and STEP_SHIFT the smallest
+for which 2^STEP_SHIFT exceeds the squared norm of the regressors. That is half the step at which
+the update diverges, the fastest that a host would use. The multipath cases add a reflection of
+half the direct amplitude, 0.25 chip late, and their direct path has an amplitude of 10 so that
+both cases of a band take the same STEP_SHIFT. The slope is the difference of the discriminator
+readouts at ``+e`` and ``-e`` divided by ``2e``, each with the weights in force at its dump.
+L5/E5a runs at 411/1024 chips a sample (the true 0.4 does not repeat in a block), and L1/E1 at
+0.04 chips a sample with one epoch of about 3,425 samples per dump.
+
+.. list-table:: Slope after 20,000 updates (``python3 model/lms_slope.py``), magnitudes per chip
+   :header-rows: 1
+
+   * - case
+     - TAP_SHIFT, STEP_SHIFT
+     - weights settle after
+     - S_set
+     - S after adaptation
+     - S / S_set
+   * - L5/E5a direct
+     - 3, 23
+     - 63 updates
+     - 304,640
+     - 105,808
+     - 0.347, below the bound
+   * - L5/E5a multipath
+     - 3, 23
+     - 68 updates
+     - 233,472
+     - 27,728
+     - 0.119, below the bound
+   * - L1/E1 direct
+     - 5, 22
+     - 44 updates
+     - 3,010,560
+     - 2,960,160
+     - 0.983
+   * - L1/E1 multipath
+     - 5, 22
+     - 51 updates
+     - 2,150,400
+     - 1,867,040
+     - 0.868
+
+The weights stop after about 65 updates, once every correction rounds to 0, and from then on they
+repeat every two updates. A slower step stops them earlier and leaves more of the slope. One
+STEP_SHIFT more leaves 0.576 (direct) and 0.315 (multipath) on L5/E5a, and two more leave 0.975 and
+0.684, but whether the update then still removes the multipath response was not measured. The
+held weights therefore keep the loop gain on L1/E1 and lose most of it on L5/E5a at the step that
+the signal allows. This stays open in *Kariba-COR design review* (finding S2).
 
 Host access
 ~~~~~~~~~~~
@@ -863,15 +940,18 @@ interface. Its runs are:
    * - slot_edges
      - epochs on the last samples of one slot and the first of the next
    * - lms_limits
-     - saturated weights and full-scale taps, cancelling products (the +100/-100 case), the
-       slope after long adaptation with and without multipath
+     - saturated weights and full-scale taps, cancelling products (the +100/-100 case)
+   * - lms_slope
+     - the L5/E5a slope cases over 250 updates with every weight write against the model, and
+       the slope after them against the bound (open, fails)
    * - limits
      - the limits of every register field and address range
 
 Outside the testbench come the scan shift simulation through every chain (``make scan-sim``),
 the four-state reset simulation on the RTL and the netlists (``make reset-sim`` and
-``make reset-sim-netlist``), the routed-netlist lane-latency simulation, the bonding check, and
-chip sign-off with 10 pF on every output.
+``make reset-sim-netlist``), the routed-netlist lane-latency simulation, the bonding check, the
+slope study of the reference model over 20,000 updates (``python3 model/lms_slope.py``), and chip
+sign-off with 10 pF on every output.
 
 Figures still to come
 ---------------------

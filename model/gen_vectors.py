@@ -11,6 +11,7 @@ import random
 import sys
 
 import kariba_model as km
+import lms_slope
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 OUTPUT = os.path.join(HERE, "..", "tb", "vectors")
@@ -33,6 +34,9 @@ RUN_READS = 4
 CODE_FINAL = 5
 RESTART_WRITES = 6
 BEFORE_RESTART = 7
+BLOCK_CHECKS = 8
+DISC_PLUS = 9
+DISC_MINUS = 10
 
 # Parameters
 P_START = 1
@@ -44,6 +48,14 @@ P_WATCH = 6
 P_RESTART = 8
 P_RESTART_ENABLE = 9
 P_RESTART_STOP = 10
+P_CHECK_BLOCK = 11
+P_LMS_OFF = 12
+P_SLOPE_CHANNEL = 13
+P_SET_DIFFERENCE = 14
+
+# Weight updates in the lms_slope run: the slope study's weights stop after 68, and 250 keeps the
+# run inside the testbench's 12 ms watchdog.
+SLOPE_UPDATES = 250
 
 # Host timing, for the start block estimate
 SCLK_NS = 40.0
@@ -116,6 +128,25 @@ def lms_table():
             assert -8 <= q <= 7 and km.wipe_off(i, q, 0)[0] == wi
             values += [i, q]
         table.append(km.pack_sample(*values))
+    return table
+
+
+def slope_table():
+    """The two L5 slope cases, code error +e in the first 1,024 samples and -e in the second.
+
+    Band 0 carries the direct case and band 1 the multipath case. The code phase at sample k is
+    k 411/1024 chips, which repeats every 1,024 samples on the 137-chip code, so the channels of
+    the lms_slope run see the same two integrations in turn.
+    """
+    direct, multipath = lms_slope.BENCH_CASES
+    halves = []
+    for sign in (1, -1):
+        error = sign * lms_slope.CODE_ERROR
+        halves.append(list(zip(lms_slope.wiped_values(direct, error, km.BLOCK_SAMPLES),
+                               lms_slope.wiped_values(multipath, error, km.BLOCK_SAMPLES))))
+    table = []
+    for first, second in halves[0] + halves[1]:
+        table.append(km.pack_sample(*lms_slope.sample_pair(first), *lms_slope.sample_pair(second)))
     return table
 
 
@@ -600,6 +631,59 @@ def build_lms_limits(table, lanes):
     return scenario
 
 
+def build_lms_slope(table, lanes, updates=SLOPE_UPDATES):
+    """The L5 slope cases adapted over `updates` updates, with the weights compared after every one."""
+    scenario = Scenario("lms_slope", table, lanes)
+    band = lms_slope.L5
+    _, _, tap_shift, step_shift = lms_slope.band_setup(band, lms_slope.BENCH_CASES)
+    channels = {}
+    for lane, case in enumerate(lms_slope.BENCH_CASES):
+        channel = km.SLOTS * lane
+        scenario.load_code(lane, 0, lms_slope.SLOPE_CODE)
+        scenario.load_channel(channel, lms_slope.channel(band, case.weights, lane_band=lane))
+        channels[channel] = case
+
+    # Dump k comes from block start + k and has the code error +e for even k. The weights after
+    # k updates are read during block start + k, once the engine has written them, and the
+    # readouts of dumps `updates` and `updates` + 1 give the slope.
+    start = scenario.start_block()
+    start += start % 2
+    last = start + updates + 2
+    stop = last + 2
+    enable = sum(1 << channel for channel in channels)
+    start_channels(scenario, enable, start, control(1, tap_shift, step_shift))
+    scenario.run(0, start - 1)
+    for block in range(start + 1, last + 1):
+        scenario.run(block - 1, block - 1)
+        scenario.param(P_CHECK_BLOCK, block)
+        # The engine goes off after its last update, so no weight write can meet the stop
+        if block == last:
+            scenario.chip.host_write(km.CONTROL, 0)
+            scenario.param(P_LMS_OFF, block)
+        section = {last - 1: DISC_PLUS, last: DISC_MINUS}.get(block)
+        for channel in channels:
+            if section:
+                scenario.expect(km.store_address(channel, km.RO_DISC), 1, section)
+            scenario.expect(km.store_address(channel, km.WEIGHT), 4, BLOCK_CHECKS)
+    stop_channels(scenario, stop)
+    scenario.run(last, stop)
+    expect_regions(scenario, channels)
+
+    # The same slopes from the slope study, and the slope that the host set
+    results = lms_slope.run_band(band, list(channels.values()), updates)
+    for (channel, case), result in zip(channels.items(), results):
+        plus, minus = [dump.words[-2] for dump in scenario.chip.dumps
+                       if dump.channel == channel and dump.block in (last - 2, last - 1)]
+        difference = km.signed(plus, 32) - km.signed(minus, 32)
+        assert difference == round(result.slope * 2 * lms_slope.CODE_ERROR), case.name
+        signal = [lms_slope.samples(case, sign * lms_slope.CODE_ERROR) for sign in (1, -1)]
+        set_difference = (lms_slope.readout(band, signal[0], case.weights)[1]
+                          - lms_slope.readout(band, signal[1], case.weights)[1])
+        scenario.param(P_SLOPE_CHANNEL, channel)
+        scenario.param(P_SET_DIFFERENCE, set_difference & km.MASK32)
+    return scenario
+
+
 def build_limits(table, lanes):
     """Smallest and largest settings, with the LMS engine off."""
     scenario = Scenario("limits", table, lanes)
@@ -691,12 +775,15 @@ def main():
     os.makedirs(OUTPUT, exist_ok=True)
     noise = noise_table()
     lms = lms_table()
+    slope = slope_table()
     save_table("samples_noise", noise)
     save_table("samples_lms", lms)
+    save_table("samples_slope", slope)
     builders = [build_workload, build_code, build_resets, build_pps_epoch, build_collisions,
                 build_slot_edges, build_limits]
     for lanes in km.LANE_COUNTS:
-        scenarios = [builder(noise, lanes) for builder in builders] + [build_lms_limits(lms, lanes)]
+        scenarios = [builder(noise, lanes) for builder in builders]
+        scenarios += [build_lms_limits(lms, lanes), build_lms_slope(slope, lanes)]
         for scenario in scenarios:
             lines = scenario.save()
             print(f"lanes {lanes}, {summary(scenario)}, {lines} words", file=sys.stderr)

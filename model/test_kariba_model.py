@@ -4,6 +4,7 @@ import random
 import unittest
 
 import kariba_model as km
+import lms_slope
 
 
 def response_without_guard_bits(weights, x):
@@ -55,6 +56,32 @@ class LmsTest(unittest.TestCase):
             self.assertEqual(weights_new[7:9], weights[7:9])
             self.assertTrue(all(-128 <= w <= 127 for w in weights_new))
             weights = weights_new
+
+
+class SlopeTest(unittest.TestCase):
+
+    def test_segment_model(self):
+        # With sharp transitions only segments 7 and 8 lie within +-e of the boundary, so the
+        # other 14 weights leave the slope exactly as the host set it.
+        band = lms_slope.Band("sharp", 0.0, lms_slope.L5.code_rate, lms_slope.L5.integration)
+        case = lms_slope.Case("sharp", band, lms_slope.DIRECT, 14)
+        signal = [lms_slope.samples(case, sign * lms_slope.CODE_ERROR) for sign in (1, -1)]
+        generator = random.Random(9)
+        weights = [generator.randint(-128, 127) for _ in range(16)]
+        weights[7:9] = case.weights[7:9]
+        held = lms_slope.slope(case, signal, case.weights, case.weights)
+        self.assertLess(held, 0)
+        self.assertEqual(lms_slope.slope(case, signal, weights, weights), held)
+
+    def test_regressors_follow_the_code_error(self):
+        # The +e and -e taps differ only through the slope term, which is largest beside the
+        # transition, so the update sees the direct path's slope in every segment.
+        case = lms_slope.BENCH_CASES[0]
+        _, taps, tap_shift, _ = lms_slope.band_setup(case.band, [case])
+        plus, minus = (km.lms_regressors(pair, tap_shift) for pair in taps[case])
+        change = [a - b for a, b in zip(plus, minus)]
+        self.assertTrue(all(value > 0 for value in change))
+        self.assertEqual(max(change), max(change[7], change[8]))
 
 
 class SignalTest(unittest.TestCase):

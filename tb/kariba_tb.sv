@@ -28,6 +28,7 @@ module kariba_tb;
   localparam int REGION_WORDS = 42;
   localparam int WEIGHT = 21;
   localparam int RO_TIME = 25;
+  localparam int RO_DISC = 40;
   localparam int READOUT_WORDS = 17;
 
   // Vector records, as model/gen_vectors.py writes them
@@ -45,6 +46,9 @@ module kariba_tb;
   localparam int CODE_FINAL = 5;
   localparam int RESTART_WRITES = 6;
   localparam int BEFORE_RESTART = 7;
+  localparam int BLOCK_CHECKS = 8;
+  localparam int DISC_PLUS = 9;
+  localparam int DISC_MINUS = 10;
 
   localparam int P_START = 1;
   localparam int P_STOP = 2;
@@ -55,6 +59,15 @@ module kariba_tb;
   localparam int P_RESTART = 8;
   localparam int P_RESTART_ENABLE = 9;
   localparam int P_RESTART_STOP = 10;
+  localparam int P_CHECK_BLOCK = 11;
+  localparam int P_LMS_OFF = 12;
+  localparam int P_SLOPE_CHANNEL = 13;
+  localparam int P_SET_DIFFERENCE = 14;
+
+  // Lowest discriminator slope after adaptation, as a fraction of the slope that the host set
+  localparam real SLOPE_BOUND = 0.5;
+  // Slot 0 dumps and its weight writes are over by about sample 250 of the next block
+  localparam int CHECK_SAMPLE = 320;
 
   localparam real RESET_NS = 100.0;
   localparam real CS_AFTER_RESET_NS = 200.0;
@@ -1424,6 +1437,100 @@ module kariba_tb;
     end
   endtask
 
+  // One record of the lms_slope run's reads, compared word by word
+  task automatic expect_record(input int index, input string label, output logic [31:0] first);
+    int count;
+    int wrong;
+    logic [15:0] address;
+    count = int'(image[index][15:0]);
+    address = image[index + 1][15:0];
+    wrong = 0;
+    spi.read(address, count);
+    spi_errors(label);
+    first = spi.words[0];
+    for (int k = 0; k < count; k++)
+      if (spi.words[k] !== image[index + 2 + k]) begin
+        fail($sformatf("%s word 0x%04x: got 0x%08x, expected 0x%08x", label, address + k,
+                       spi.words[k], image[index + 2 + k]));
+        wrong++;
+      end
+    if (wrong == 0)
+      checks++;
+  endtask
+
+  task automatic run_lms_slope();
+    real bound;
+    longint block;
+    int weight_checks;
+    int weight_errors;
+    int errors_before;
+    int slope_channel;
+    logic [31:0] value;
+    logic [31:0] disc_plus [int];
+    logic [31:0] disc_minus [int];
+    if (!$value$plusargs("slope_bound=%f", bound))
+      bound = SLOPE_BOUND;
+    load_image("lms_slope");
+    start_scenario(1'b1);
+
+    // The weights after every update, the discriminator at +e and -e after the last ones
+    weight_checks = 0;
+    weight_errors = 0;
+    slope_channel = -1;
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index)) begin
+      logic [7:0] kind;
+      int section;
+      int channel;
+      kind = image[index][31:24];
+      section = int'(image[index][23:16]);
+      channel = 6 * (int'(image[index + 1][15:12]) - 1) + int'(image[index + 1][11:0]) / REGION_WORDS;
+      if (kind == REC_PARAM && section == P_CHECK_BLOCK) begin
+        block = longint'(image[index + 1]);
+        wait_sample(1024 * block + CHECK_SAMPLE);
+      end else if (kind == REC_PARAM && section == P_LMS_OFF) begin
+        reg_read(LMS_PENDING, value);
+        expect_value("LMS_PENDING before the engine is switched off", value & CHANNEL_FIELD, 32'h0);
+        reg_write(CONTROL, 32'h0);
+      end else if (kind == REC_EXPECT && section == BLOCK_CHECKS) begin
+        errors_before = errors;
+        expect_record(index, $sformatf("weights of channel %0d in block %0d", channel, block), value);
+        weight_checks++;
+        weight_errors += errors - errors_before;
+      end else if (kind == REC_EXPECT && section == DISC_PLUS) begin
+        expect_record(index, $sformatf("RO_DISC of channel %0d at +e", channel), value);
+        disc_plus[channel] = value;
+      end else if (kind == REC_EXPECT && section == DISC_MINUS) begin
+        expect_record(index, $sformatf("RO_DISC of channel %0d at -e", channel), value);
+        disc_minus[channel] = value;
+      end else if (kind == REC_PARAM && section == P_SLOPE_CHANNEL) begin
+        slope_channel = int'(image[index + 1]);
+      end else if (kind == REC_PARAM && section == P_SET_DIFFERENCE) begin
+        longint difference;
+        real ratio;
+        if (!disc_plus.exists(slope_channel) || !disc_minus.exists(slope_channel)) begin
+          fail($sformatf("no discriminator readouts of channel %0d", slope_channel));
+          continue;
+        end
+        difference = longint'($signed(disc_plus[slope_channel]))
+                     - longint'($signed(disc_minus[slope_channel]));
+        ratio = real'(difference) / real'($signed(image[index + 1]));
+        if (ratio < bound)
+          fail($sformatf("channel %0d: slope %0.3f of the set slope after adaptation, bound %0.3f",
+                         slope_channel, ratio, bound));
+        else
+          pass($sformatf("channel %0d: slope %0.3f of the set slope after adaptation, bound %0.3f",
+                         slope_channel, ratio, bound));
+      end
+    end
+    if (weight_errors == 0)
+      pass($sformatf("%0d weight reads, one per channel after every update, equal to the model",
+                     weight_checks));
+
+    stop_scenario();
+    check_expects(FINAL, "lms_slope store");
+  endtask
+
   task automatic run_limits();
     logic [31:0] restart;
     logic [31:0] enable;
@@ -1455,6 +1562,8 @@ module kariba_tb;
     #0;
     if (test_name == "lms_limits")
       converter.load("tb/vectors/samples_lms.hex");
+    else if (test_name == "lms_slope")
+      converter.load("tb/vectors/samples_slope.hex");
     else
       converter.load("tb/vectors/samples_noise.hex");
     // Power-up: RST_N is high for a few cycles first, so that the reset synchronizer's output
@@ -1490,6 +1599,7 @@ module kariba_tb;
       "collisions": run_collisions();
       "slot_edges": run_slot_edges();
       "lms_limits": run_lms_limits();
+      "lms_slope": run_lms_slope();
       "limits": run_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -7,7 +7,7 @@ OUT=${OUT:-$ROOT/build/bench/sim}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$LIB/sg13g2_sram/verilog
 JOBS=${JOBS:-4}
-TESTS=${*:-"workload code resets spi pps_epoch collisions slot_edges lms_limits limits"}
+TESTS=${*:-"workload code resets spi pps_epoch collisions slot_edges lms_limits limits lms_slope"}
 mkdir -p "$OUT"
 
 # Build, with the kit's cell and memory models and the flags that sign-off uses
