@@ -219,6 +219,36 @@ if {$mode eq "decap"} {
   # repair may add diodes to them, so it aims 20% inside the limits, and a fresh extraction checks
   # the result at the end.
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+
+  # Drivers left over their capacitance limit
+  # repair_design passed over one buffer at 314 fF against 300 (fanout2024, 500 um of wire into
+  # the LMS engine) on the chip of the lane clock branch, so each such driver goes one size up.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]
+        || [string match pad_* $pin_name]} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set stronger ""
+    foreach candidate [lsort -integer [lmap lib_cell [get_lib_cells ${family}_*] {
+        regsub {.*_} [get_name $lib_cell] ""}]] {
+      if {[string is integer -strict $candidate] && $candidate > $size} {
+        set stronger ${family}_$candidate
+        break
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_full_name $cell] $stronger
+      utl::report "ECO: [get_full_name $cell] from $master to $stronger for $pin_name"
+    }
+  }
 }
 
 set changed $moved_insts
