@@ -172,12 +172,32 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 247,400
+   * - chip run 14, lane clock branch
+     - 0f49b09
+     - GDS with seal ring and fill, sign-off FAIL (electrical, fanout2024/X 320 fF)
+     - +0.162 (flow report)
+     - 0
+     - +0.024 (flow report)
+     - 0
+     - 0
+     - -
+   * - chip run 14 with the ECO's capacitance step
+     - 7c78885
+     - GDS with seal ring and fill, sign-off OPEN (CS_N tool row open)
+     - +0.169 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 247,134
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
 route and sign-off in ``corr_lane_route.rst``, chip placements 8 to 11 in ``kariba_chip_place.rst``
 and the chip's clock tree and routing in ``kariba_chip_route.rst``, then its routing, ECO and
-first whole sign-off run in ``kariba_chip_route2.rst``.
+first whole sign-off run in ``kariba_chip_route2.rst``, and the lane clock branch (chip run 14) in
+``kariba_chip_lane_clock.rst``. ``make_signoff.rst`` records a whole ``make signoff`` from a clean
+clone.
 
 Chip placements 8 and 9
 -----------------------

@@ -15,17 +15,17 @@ corr_lane,timed_endpoints,10042
 corr_lane,wire_length_um,1.02008e+06
 kariba_chip,bench_block_cycles,3651
 kariba_chip,bench_lms_cycles,244
-kariba_chip,cell_area_um2,247404
+kariba_chip,cell_area_um2,247134
 kariba_chip,core_area_um2,4.35373e+06
 kariba_chip,die_area_um2,7.82299e+06
-kariba_chip,excepted_endpoints,2196
+kariba_chip,excepted_endpoints,2198
 kariba_chip,exceptions,19
-kariba_chip,hold_slack_ns,0.051062
+kariba_chip,hold_slack_ns,0.054469
 kariba_chip,max_delays_ns,9.775
 kariba_chip,multicycles,8
 kariba_chip,period_ns,9.775
-kariba_chip,power_mw,47.6406
-kariba_chip,setup_slack_ns,0.046586
+kariba_chip,power_mw,47.779
+kariba_chip,setup_slack_ns,0.168859
 kariba_chip,synth_cells,10186
-kariba_chip,timed_endpoints,10329
-kariba_chip,wire_length_um,999041
+kariba_chip,timed_endpoints,10330
+kariba_chip,wire_length_um,990098
