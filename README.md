@@ -93,8 +93,9 @@ Open:
 - The core ring reaches the supply pads on the east edge only, which the IR-drop run models by
   taking the east pads alone as sources.
 - Grid electromigration passes on the sign-off run's currents (45.6% at worst), but the
-  script's own vector-less estimate at 20% activity (120.9 mW, chip of f4bacd8) read 122% on one
-  VSS Metal1 rail at (2,107.7, 1,323.0) um in the host fence.
+  script's own vector-less estimate at 20% activity (121.0 mW, chip of 7c78885) reads 121% on
+  one VSS Metal1 rail at (2,107.7, 1,323.0) um in the host fence, as it did on the chip of
+  f4bacd8.
 - `make signoff` has not been run from a clean clone since the lane clock branch (7c78885). The
   chip was rebuilt in this checkout from the clock tree on.
 - Design review S2: the slope at the tracking point after long LMS adaptation falls below half
