@@ -74,8 +74,8 @@ Closed:
   electromigration, bus plan, bonding table, lane latency.
 - CI (`make ci`): function, bench, coverage and mutants at both levels, the four-state reset
   simulation, the lane flow through placement with its floorplan and scan checks, and the early
-  sign-off runs. `.ci/run` from a clean clone with an empty HOME passed all 10 steps at 0e8552f
-  (about 13 minutes).
+  sign-off runs. `.ci/run` from a clean clone with an empty HOME passed all 10 steps at 7cb5ca9
+  (about 16 minutes).
 
 Open:
 
