@@ -507,7 +507,7 @@ the pad cells (180 um), the 70 um bond pads and the 70 um seal-ring offset. Each
 about 2.16 mm between the corner cells, and the west side's 19 pads take 113 um each.
 
 Counted flat on the routed databases (``make flat-utilization`` on the chip routed by the flow of
-f4bacd8: 245,140 um2 of top cells and 335,965 um2 in each lane, decoupling and filler cells left
+7c78885: 245,256 um2 of top cells and 335,965 um2 in each lane, decoupling and filler cells left
 out), the cells fill 41.6% of the area that the SRAMs and their halos leave free. A core at 52%
 would be 1,937 um on a side, which cannot hold three lanes of 941.76 um and the channels between
 them, so the 52% target is not met by this floorplan and stands as an open item.
@@ -832,7 +832,7 @@ Bus plan
 
 The SRAM strips block Metal1 to Metal4, so the three long buses follow the channels and cross no
 SRAM. Slack and transition come from the routed, extracted chip at the slow corner (``make
-bus-plan`` on the chip routed by the flow of f4bacd8; the full table with each bus's wire per
+bus-plan`` on the chip routed by the flow of 7c78885; the full table with each bus's wire per
 layer is written to ``build/checks/bus_plan.rst``). The repeaters are the flow's buffers on each
 run.
 
@@ -850,24 +850,24 @@ run.
      - S0 in the spine, east along the channel to the four S1 banks at the center (about 0.9 mm)
      - Metal3 and Metal5 along the channel, Metal2 and Metal4 for the drops to S1
      - S0, S1, lane input
-     - 6 from S0 to S1, 5 to 12 from S1 to each lane
-     - S0 to S1 +6.450 ns, S1 to the lanes +7.820 ns
-     - S0 to S1 1.421 ns, S1 to the lanes 0.791 ns
+     - 4 from S0 to S1, none from S1 to the lanes
+     - S0 to S1 +6.054 ns, S1 to the lanes +7.022 ns
+     - S0 to S1 1.364 ns, S1 to the lanes 0.733 ns
    * - store buses, four of 32 bits each way with request and address
      - arbiter at the center to each lane's port corner (under 0.2 mm)
      - Metal2 to Metal4
      - arbiter output register, lane port registers
-     - 2 on each bus to a lane, none on the way back
-     - to the lanes +7.868 ns, from the lanes +5.699 ns
-     - 0.701 ns to the lanes, 0.356 ns back
+     - none
+     - to the lanes +7.187 ns, from the lanes +6.805 ns
+     - 0.886 ns to the lanes, 0.372 ns back
    * - readout path, address and data each way
      - arbiters at the center, east along the channel to the SPI bridge by the east pads (about
        0.9 mm)
      - Metal3 and Metal5
      - arbiter registers, bridge registers
      - 8
-     - +4.444 ns
-     - 1.168 ns
+     - +4.016 ns
+     - 1.301 ns
 
 Scan
 ----
