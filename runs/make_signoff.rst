@@ -50,3 +50,18 @@ This run predates the lane clock branch (``kariba_chip_lane_clock.rst``) and the
 capacitance step. Those two changes were rebuilt in the checkout from the clock tree on, not from
 a clean clone. ``--record`` was not given to the clone's sign-off runs, so their figures are
 quoted here and not in ``signoff.csv``.
+
+Second run, after the lane clock branch
+---------------------------------------
+
+``make signoff`` was run again in a fresh clone of 7cb5ca9 with ``NUM_CORES=10``, from 11:57 to
+13:46 UTC (109 minutes). The lane gave SIGNOFF PASS (28 passed) and the chip SIGNOFF OPEN
+(29 passed, the CS_N tool row). Scan, reset, latency, bonding, flat timing, grid EM, bus plan
+and the bad cases passed, and ``layout-checks`` failed on flat utilization (41.6%) and on
+port-register skew at the slow corner, as ``signoff/pending`` lists. The figures equal the
+checkout's build of the same flow::
+
+   kariba_chip  setup_slack_ns=0.16886 hold_slack_ns=0.054469 power_mw=47.779 synth_cells=10186
+   flat func slow: setup WNS 0.169 ns, TNS 0.000 ns, hold WNS 0.170 ns
+   flat func fast: setup WNS 5.979 ns, TNS 0.000 ns, hold WNS 0.054 ns
+   bus readout to SPI bridge      slack   4.016 ns, transition 1.301 ns, 8 repeaters

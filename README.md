@@ -18,7 +18,8 @@ east channel.*
 rebuilt from a clean clone. The chip `kariba_chip` is routed to a GDS with seal ring and fill,
 and its whole `signoff run` gives SIGNOFF OPEN: 29 checks pass, and the one left open,
 constrained, is the CS_N crossing that `signoff/pending` lists as a tool fault. A whole
-`make signoff` from a clean clone of c6f102f repeated both verdicts (`runs/make_signoff.rst`).
+`make signoff` from clean clones of c6f102f and of 7cb5ca9 (lane clock branch) repeated both
+verdicts and every figure (`runs/make_signoff.rst`).
 The chip's figures below come from the flow of 7c78885 (lane clock branch and the ECO's
 capacitance step, `runs/kariba_chip_lane_clock.rst`), rebuilt in this checkout from the clock
 tree on, and the runs that `runs/README.rst` lists; this README is at the commit that records
@@ -96,8 +97,6 @@ Open:
   script's own vector-less estimate at 20% activity (121.0 mW, chip of 7c78885) reads 121% on
   one VSS Metal1 rail at (2,107.7, 1,323.0) um in the host fence, as it did on the chip of
   f4bacd8.
-- `make signoff` has not been run from a clean clone since the lane clock branch (7c78885). The
-  chip was rebuilt in this checkout from the clock tree on.
 - Design review S2: the slope at the tracking point after long LMS adaptation falls below half
   of the host's on L5/E5a at the fastest STEP_SHIFT (0.347 direct, 0.119 with multipath; L1/E1
   keeps 0.983 and 0.868). The model study (`python3 model/lms_slope.py`) and the bench run
