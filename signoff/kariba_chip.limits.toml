@@ -107,3 +107,10 @@ max = 4096
 [[goal]]
 figure = "bench_lms_cycles"
 max = 4096
+
+# Outline at RTL freeze: the scan-inserted cells (1,253,151 um2 flat over both levels) fill 52% of
+# a square core of about 1,937 um once the SRAMs and halos are taken out, and the pad ring adds
+# 355.2 um on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 7010000
