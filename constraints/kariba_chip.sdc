@@ -64,17 +64,15 @@ set_output_delay -clock CLK -max -2.225 [get_ports {IRQ EPOCH}]
 set_output_delay -clock CLK -min 0.0 [get_ports {IRQ EPOCH}]
 
 # SPI words between SCLK and CLK
-# Every word, the frame end and the read data cross by a toggle through sync_2ff, with the data
-# held from before the toggle until the other side has taken it. Each path is bounded to one
-# CLK period and has no hold relation between the clocks.
+# Every word and the read data cross by a toggle through sync_2ff, with the data held from
+# before the toggle until the other side has taken it. The frame end crosses as frame_open, an
+# SCLK register that CS_N high clears. Its fall comes through the clear, which the timer does not
+# follow, but it leaves by the same cell and wire as the clocked rise that this bound holds.
+# Each path is bounded to one CLK period and has no hold relation between the clocks.
 set_max_delay 9.775 -ignore_clock_latency -from [get_clocks SCLK] -to [get_clocks CLK]
 set_max_delay 9.775 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCLK]
 set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCLK]
-# CS_N also reaches the CLK side, through its own sync_2ff. Its SCLK budget (30 ns) means
-# nothing there and alone exceeds the one-period bound, so that path is cut. The placement
-# report measures the pad-to-synchronizer wire against one CLK period instead.
-set_false_path -from [get_ports CS_N] -to [get_clocks CLK]
 
 # Asynchronous inputs
 # PPS enters through sync_2ff and RST_N releases through reset_sync and clears the SCLK side

@@ -289,7 +289,8 @@ LMS engine
 When CONTROL.LMS_ENABLE is 1, each dump of an active channel sets the channel's bit in LMS_PENDING.
 The engine takes pending channels one at a time, lowest channel number first, and for each one:
 
-1. reads RO_TAP ``tap_i[1..4]`` (words 30, 32, 34 and 36) and the four WEIGHT words;
+1. reads RO_TAP ``tap_i[1..4]`` (words 30, 32, 34 and 36), the four WEIGHT words and CODE_RATE
+   (word 1);
 2. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 1 to 4, where ``>>>`` is an arithmetic shift and
    ``sat12`` limits to -2,048 to 2,047;
 3. forms the tap differences ``d1 = t[2] - t[1]``, ``d2 = t[3] - t[2]`` and ``d3 = t[4] - t[3]``;
@@ -302,19 +303,28 @@ The engine takes pending channels one at a time, lowest channel number first, an
 5. accumulates the predicted response ``y = sat20(sum of w[j] * x[j] for j = 0 to 15)``, where the
    sum is kept in 24 bits, which cannot overflow, and ``sat20`` limits it once at the end to
    -524,288 to 524,287;
-6. updates every weight except ``w[7]`` and ``w[8]``:
-   ``w[j] = sat8(w[j] - rnd(y * x[j], STEP_SHIFT))``, with
+6. forms the update regressors ``v[j]``. If CODE_RATE is 2^29 or more (at least 1/8 chip a
+   sample), they are the regressors less their part along the slope direction
+   ``u = (0, 0, 0, 0, 1, 2, 2, 0, 0, 2, 2, 1, 0, 0, 0, 0)``:
+
+   - ``P = sum of u[j] * x[j] for j = 0 to 15`` and ``p = rnd(57 * P, 10)``;
+   - ``v[j] = sat12(x[j] - u[j] * p)``.
+
+   Below 2^29, ``v[j] = x[j]``;
+7. updates every weight except ``w[7]`` and ``w[8]``:
+   ``w[j] = sat8(w[j] - rnd(y * v[j], STEP_SHIFT))``, with
    ``rnd(p, s) = (p + 2^(s-1)) >>> s`` for ``s > 0`` and ``rnd(p, 0) = p``, and ``sat8`` limiting
    to -128 to 127;
-7. writes the four WEIGHT words back as one burst, unless the channel has become inactive.
+8. writes the four WEIGHT words back as one burst, unless the channel has become inactive.
 
 ``w[7]`` and ``w[8]`` weight the two segments next to the code transition. Where a chip
 transition is shorter than a segment, as on L1/E1, they alone set the discriminator's slope at the
 tracking point, so holding them keeps the loop gain that the host set. On L5/E5a a transition
-spans about six segments, and the update can still reduce the slope through the other weights
-(*Kariba-COR design review*, finding S2). Updated weights take effect at the
-channel's next slot. LMS_CYCLES holds the longest time from a dump to the end of its weight write,
-and a channel whose write is skipped is not counted. TAP_SHIFT and STEP_SHIFT are read when the
+spreads the slope over segments 4 to 11, and step 6 takes out of every correction its part along
+that spread, to within rounding. Updated weights take effect at the channel's next slot. The
+engine reads CODE_RATE after the dump, so a host write to CODE_RATE that reaches the store before
+that read decides whether the update is projected. LMS_CYCLES holds the longest time from a dump
+to the end of its weight write, and a channel whose write is skipped is not counted. TAP_SHIFT and STEP_SHIFT are read when the
 engine uses them, so a CONTROL write while a channel is in service may apply to part of its update.
 The host changes them only with LMS_ENABLE clear and LMS_PENDING zero.
 
@@ -484,11 +494,18 @@ The CLK side leaves reset on the second CLK edge after RST_N rises, and the firs
 edge follows on the next edge. The store and the code memories hold no defined value after a reset,
 and the host must load codes and channel regions again.
 
-While RST_N is low, ADC_CLK, MISO, IRQ and EPOCH are low, and SPI frames are ignored. After RST_N
-rises, the SPI side ignores every bit until it has seen CS_N high, so a frame that was cut by the
-reset is never decoded. CS_N must be high for at least 200 ns after RST_N rises before the first
-frame starts, because the CLK side needs that long to see it. CS_N high is the SPI side's own reset: it clears the bit counter and the
-frame state only, so a word that is already complete is still written.
+While RST_N is low, ADC_CLK, MISO, IRQ and EPOCH are low, and SPI frames are ignored. For the
+reset rules a frame is open from its first SCLK rising edge with CS_N low until CS_N rises, and
+RST_N does not close it. After RST_N rises, the chip drops every word and returns 0 for every read
+until it has seen no frame open. A frame that had an SCLK rising edge before RST_N rose, because
+the reset cut it or it started during the reset, is dropped to its end, so it is never decoded.
+CS_N must be high for at least 200 ns after RST_N rises before the first frame starts, because the
+chip needs up to 60 ns of that time to see that no frame is open. If the host breaks this rule
+with a frame whose CS_N fell before RST_N rose and whose first SCLK rising edge comes after it, the
+frame is decoded from its first bit and either executed or dropped as a whole. At power-up the chip
+knows whether a frame is open only once CS_N has been high. CS_N high is the SPI side's own reset:
+it clears the bit counter and the frame state only, so a word that is already complete is still
+written.
 
 Fixed latencies
 ---------------

@@ -101,8 +101,9 @@ gives. In each context window the lane must:
 That is 17 + 17 + 25 = 59 store cycles. The lane holds the store for at most three cycles running
 and a waiting bus request then takes one, so under steady bus traffic the lane keeps 72 of the 96
 cycles, 13 more than it needs. A locked weight burst can take four cycles in a row, but the bus
-traffic is light. Even two channels' full LMS traffic (28 accesses) and one host word in the same
-window leave the lane 67 cycles.
+traffic is light. Even two channels' full LMS traffic (30 accesses: nine reads and four writes,
+then nine reads and four writes with two waits) and one host word in the same window leave the
+lane 65 cycles.
 
 The dump register set is single. A dump started in the last data cycles of a slot finishes in the
 following window, so the set is free before the next channel can reach its epoch in its first data
@@ -124,28 +125,36 @@ readout copy is not overwritten for at least 4,096 cycles after a dump.
 LMS engine
 ~~~~~~~~~~
 
-The engine takes pending channels lowest number first. For one channel it reads six RO_TAP words
-and four WEIGHT words over the lane's store bus, forms 16 regressors of 12 bits, accumulates the
-predicted response, updates 14 weights and writes the four WEIGHT words back as one locked burst.
-The exact rule is in the interface. We budget 96 cycles per channel:
+The engine takes pending channels lowest number first. For one channel it reads four RO_TAP
+words, the four WEIGHT words and CODE_RATE over the lane's store bus, forms 16 regressors of 12
+bits, accumulates the predicted response, updates 14 weights and writes the four WEIGHT words back
+as one locked burst. On a fast code the update first takes the slope direction out of the
+regressors, as the next section derives. The exact rule is in the interface. We budget 96 cycles
+per channel:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles (budget)
-   * - 10 reads, four outstanding, up to 3 cycles of wait each
-     - 24
+   * - 11 reads, four outstanding, up to 3 cycles of wait each
+     - 27
    * - tap scaling, differences and regressors
      - 6
-   * - 16 multiply-accumulates and the final saturation
+   * - 16 multiply-accumulates, the slope sum and the final saturation
      - 20
-   * - 14 weight updates, one multiply a cycle
+   * - 14 projected weight updates, one multiply a cycle
      - 18
    * - 4-word write burst with its waits
      - 10
    * - margin
-     - 18
+     - 15
+
+The projection costs no cycle of its own. The slope sum is added up from the first pass's
+regressors as they are generated, it is scaled while the response saturates, and the second pass
+subtracts its share from each regressor before the regressor register. The multiplier, the
+one-cycle multiply-accumulate loop and the 37-step compute schedule stay as they were, and only
+the CODE_RATE read is new.
 
 With every channel due in one block the engine needs 18 x 96 = 1,728 cycles at three lanes, well
 inside the 4,096 of a block (30 x 96 = 2,880 at five lanes). Dumps arrive at most one per lane per slot, and
@@ -177,10 +186,55 @@ sample rate, so a transition takes at least one sample period (39.1 ns). On L1/E
 that is 0.04 chip, well inside a segment of 1/16 chip. On L5/E5a at 10.23 Mcps it is 0.4 chip, so
 the slope is spread over about six segments and segments 7 and 8 carry only 0.125 / 0.4 = 31% of
 it. The rest is weighted by ``w[4]`` to ``w[6]`` and ``w[9]`` to ``w[11]``, which the update can
-move. It does move them, because the regressors are interpolated from tap differences and a code
-error changes all of them, most of all beside the transition. With the error alternating between
-``+e`` and ``-e``, the update drives the slope term of its predicted response toward zero through
-the 14 free weights, which turn negative around the transition.
+move. The regressors are interpolated from tap differences, and a code error changes all of them,
+most of all beside the transition. With the error alternating between ``+e`` and ``-e``, an
+update without projection drives the slope term of its predicted response toward zero through the
+14 free weights, which turn negative around the transition. In the test below that left 0.347
+(direct) and 0.119 (multipath) of the slope on L5/E5a.
+
+Projection on fast codes
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+We therefore remove from every correction its part along the direct path's slope direction, so
+that whatever the update chases, it cannot turn the slope down through the free weights. At 0.4
+chip a sample the ramp of a transition runs from -0.2 to +0.2 chip around the boundary. It covers
+segments 5, 6, 9 and 10 completely, as it does 7 and 8, and 0.0125 of the 0.0625 chip of segments 4
+and 11. Over the free weights we take the direction
+
+   u = (0, 0, 0, 0, 1, 2, 2, 0, 0, 2, 2, 1, 0, 0, 0, 0),
+
+which counts the covered segments 2 and the part-covered ones 1, so that every entry is a shift.
+The part-covered segments get half rather than a fifth of a covered segment's weight, a coarse
+match that the results below show to be enough. The squared norm of ``u`` is 18, and 1/18 is
+taken as 57/1024, which is 0.2% high (57 = 64 - 8 + 1), so the projection needs only shifts and
+adds. The update uses
+
+   P = sum of u[j] x[j],  p = rnd(57 P, 10),  v[j] = sat12(x[j] - u[j] p),
+
+and the correction of ``w[j]`` is ``rnd(y v[j], STEP_SHIFT)``. The response ``y`` is still formed
+from the unprojected ``x``, so the update still nulls the predicted response to energy off the
+peak. Each correction then has no part along ``u`` apart from the rounding of ``p`` and of the
+corrections themselves. The corrections therefore leave ``sum of u[j] w[j]``, and with it the slope
+in segments 4 to 11, where the host set it, except for what the rounding lets through.
+
+For example, the L5/E5a direct case at ``+e`` below has the regressors
+
+   x = (-840, -698, -556, -414, -272, -130, 12, 154, 270, 358, 446, 534, 623, 711, 799, 887).
+
+``P`` is -272 - 260 + 24 + 716 + 892 + 534 = 1,634, and ``p = (57 x 1,634 + 512) >>> 10 = 91``.
+Segments 4 to 6 and 9 to 11 get ``v`` = -363, -312, -170, 176, 264 and 443, and the other segments
+keep ``x``. ``sum of u[j] v[j]`` is -4 instead of 1,634, so the correction moves the slope
+direction by 0.2% of what it would have.
+
+On L1/E1 the slope direction lies in segments 7 and 8, which are held anyway, so the L1/E1 vector
+is zero and the update is the one without projection. Projecting there as well would only take a
+degree of freedom away from the multipath nulling. The spread of the slope depends on the chips per
+sample rather than on the band bit, so the engine reads CODE_RATE and projects when it is 2^29 or
+more (1/8 chip a sample, a transition over two segments). L1/E1 runs at 0.04 and L5/E5a at 0.4
+chip a sample, far on either side.
+
+Test and results
+^^^^^^^^^^^^^^^^
 
 We measure against the slope that the host sets, ``S_set``: its ``w[7]`` and ``w[8]`` with the
 other 14 weights at 0, on the same signal. After adaptation the slope must stay at or above
@@ -213,16 +267,16 @@ L5/E5a runs at 411/1024 chips a sample (the true 0.4 does not repeat in a block)
      - S / S_set
    * - L5/E5a direct
      - 3, 23
-     - 63 updates
+     - 386 updates
      - 304,640
-     - 105,808
-     - 0.347, below the bound
+     - 349,160
+     - 1.146
    * - L5/E5a multipath
      - 3, 23
-     - 68 updates
+     - 375 updates
      - 233,472
-     - 27,728
-     - 0.119, below the bound
+     - 225,440
+     - 0.966
    * - L1/E1 direct
      - 5, 22
      - 44 updates
@@ -236,12 +290,49 @@ L5/E5a runs at 411/1024 chips a sample (the true 0.4 does not repeat in a block)
      - 1,867,040
      - 0.868
 
-The weights stop after about 65 updates, once every correction rounds to 0, and from then on they
-repeat every two updates. A slower step stops them earlier and leaves more of the slope. One
-STEP_SHIFT more leaves 0.576 (direct) and 0.315 (multipath) on L5/E5a, and two more leave 0.975 and
-0.684, but whether the update then still removes the multipath response was not measured. The
-held weights therefore keep the loop gain on L1/E1 and lose most of it on L5/E5a at the step that
-the signal allows. This stays open in *Kariba-COR design review* (finding S2).
+The L1/E1 rows are the same as without projection. On L5/E5a the weights stop after about 380
+updates and from then on repeat every two updates. The rounding of the corrections still moves
+``sum of u[j] w[j]``, from 0 to 93 (direct) and 240 (multipath, with ``w[10]`` at 127), and here it
+raised the direct slope above the set value. The bound is a lower one only, and a loop gain 1.2
+dB high is harmless. One or two STEP_SHIFT more leave between 0.73 and 1.32 of the set slope on
+L5/E5a (``--slower``).
+
+The testbench's lms_slope run (``tb/run.sh lms_slope``) puts the two L5/E5a cases through the
+RTL. It reads the weights after every one of 250 updates and compares them with the model, and it
+takes the slope from the readouts after updates 250 and 251, before the weights settle. There the
+model and the RTL give 0.959 (direct) and 0.713 (multipath) of the set slope.
+
+The response to the reflection is the mean of the ``+e`` and ``-e`` readouts, and divided by the
+slope it is the code error at which the host's loop settles. The same run prints it:
+
+.. list-table:: Code bias at the tracking point, in chips (``python3 model/lms_slope.py``)
+   :header-rows: 1
+
+   * - case
+     - host weights
+     - after adaptation
+   * - L5/E5a direct
+     - +0.0045
+     - -0.0185
+   * - L5/E5a multipath, 0.25 chip
+     - +0.0929
+     - +0.0942
+   * - L5/E5a multipath, 0.125 chip (``--delay 0.125``)
+     - +0.0452
+     - +0.0185
+   * - L5/E5a multipath, 0.375 chip (``--delay 0.375``)
+     - +0.1051
+     - +0.0490
+   * - L1/E1 multipath, 0.25 chip
+     - +0.0312
+     - +0.0106
+
+The update halves the bias of a reflection 0.125 or 0.375 chip late on L5/E5a and takes two
+thirds of it off on L1/E1. A reflection 0.25 chip late on L5/E5a is the exception, and its bias
+stays at 0.094 chip. Half a tap spacing late, it steepens both outer tap differences alike, as a
+stronger direct path would, and moves ``d2`` as a code error does. An update that must keep the
+slope cannot tell that apart from a code error. The adaptation also leaves a bias of 0.0185 chip
+(about 0.5 m) on the direct L5/E5a signal.
 
 Host access
 ~~~~~~~~~~~
@@ -371,11 +462,11 @@ Resets
      - minimum length
    * - RST_N
      - asynchronously, everywhere
-     - every flop of both domains, memories excepted
+     - every flop of both domains but ``frame_open``, memories excepted
      - 100 ns
    * - CS_N high
      - asynchronously, SCLK domain
-     - the bit counter and frame state only
+     - the bit counter and frame state only, ``frame_open`` included
      - 200 ns between frames
 
 RST_N reaches the CLK domain through ``reset_sync`` and leaves reset on the second CLK edge after
@@ -387,10 +478,26 @@ held words are reset by RST_N only. The 200 ns gap is 20 CLK cycles, the length 
 so a word fetched for a frame that has ended is back before the next frame begins. The CLK domain
 has no reset of its own apart from RST_N.
 
+``frame_open`` in the SPI front end marks a frame in progress. It is set at every SCLK rising edge
+while CS_N is low and cleared by CS_N high alone, so it is the one flop that RST_N leaves as it is
+in functional mode. At power-up it is unknown until CS_N has been high once. In scan shift RST_N
+clears it like the rest of the SCLK side, and CS_N no longer does. The flag stays low for as long
+as CS_N is high, and the bridge needs it low on two of its samples, under three CLK periods
+(29.3 ns), so it sets no tighter limit than the 200 ns between frames.
+
 No port accepts a transfer while its logic is in reset. While RST_N is low, ADC_CLK, MISO, IRQ and
-EPOCH are low and SPI frames are ignored. After RST_N rises the SPI side ignores every bit until it
-has seen CS_N high, so a frame cut by the reset is never decoded. The top sends no store-bus
-request before the lanes leave reset, which happens on the same CLK edge as the top.
+EPOCH are low and SPI frames are ignored. After a reset the bridge drops every word, and answers
+reads with 0, until it has seen ``frame_open`` low on two CLK cycles running. A frame that had an
+SCLK rising edge before RST_N rose, because the reset cut it or it started during the reset, keeps
+the flag high to its end and is never decoded. A frame whose CS_N fell before RST_N rose but whose
+first SCLK edge comes later is counted from its first bit, and it is taken or dropped as a whole,
+depending on whether the bridge saw the flag low before that edge. The host avoids this case by
+keeping CS_N high for 200 ns after RST_N rises. The bridge needs at most six CLK periods
+(58.65 ns) of it: two edges in ``reset_sync``, three until the flag's synchronizer and its delayed
+copy both hold samples taken after the reset (their reset values are ignored, because the flag
+keeps its value through RST_N), and one to set its enable. The flag itself falls within a few nanoseconds of CS_N
+rising, long before the synchronizer's first sample. The top sends no store-bus request before
+the lanes leave reset, which happens on the same CLK edge as the top.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -400,8 +507,10 @@ Clock-domain crossings
 
    * - crossing
      - method
-   * - SCLK to CLK, each word and the frame end
+   * - SCLK to CLK, each word
      - toggle through ``sync_2ff``, held data
+   * - SCLK to CLK, frame end
+     - ``frame_open`` through ``sync_2ff``, counted on its second low cycle
    * - CLK to SCLK, read data
      - toggle through ``sync_2ff``, held data
    * - PPS
@@ -413,6 +522,15 @@ Clock-domain crossings
 
 Held data is stable before its toggle changes and stays so until the receiving side has taken it,
 so each crossing is constrained by a maximum delay of one CLK period rather than cut.
+
+The CLK side takes nothing from the CS_N pin, which is timed against SCLK alone (its input budget
+and the recovery and removal checks of the flops it clears). The frame end leaves the SCLK side as
+the register ``frame_open``, under the same one-period bound as the toggles. The flag falls through
+its asynchronous clear, which the timer does not follow, but that fall takes the same cell and wire
+as the clocked rise that the bound holds. The last word's toggle changes at least 5 ns before CS_N
+rises, the SPI hold time, and can still resolve one CLK cycle later than the flag. The bridge
+therefore counts a frame as closed only on the flag's second low cycle, so every word of the frame
+reaches it ahead of the frame end.
 
 The ADC_D path is a multicycle path of 3 for setup and 2 for hold from ADC_CLK to CLK, because the
 capture register is a CLK register enabled by the sample phase, at the edge that ends phase 2. An
@@ -452,30 +570,36 @@ Partitions and sizes
 
    * - level
      - contents
-     - planned cells
-     - synthesized cells
+     - estimated cells
    * - ``corr_lane``
      - the five lane units, code memory, channel store, port registers, scan chain
-     - 6,400
      - 14,875
    * - ``kariba_chip``
      - capture, sample buffer and sequencer, broadcast stations, store-bus arbiters, LMS engine,
        registers and IRQ, PPS and sample counter, SPI front end and bridge, resets, test control
-     - 8,000
      - 9,154
 
-``LANES`` is a parameter of ``kariba_core``, planned at 4 and allowed from 3 to 5 (18 to 30
-channels, 8 to 12 SRAMs). After the first synthesis it is set to the count that brings the total
-nearest 33,000 cells, and a tie keeps 4. With the top at 8,000 cells, 3 and 4 lanes are equally
-near when 7 x lane + 16,000 = 66,000, and 4 and 5 lanes when 9 x lane + 16,000 = 66,000. So 4 lanes
-holds for a lane between 5,556 and 7,142 cells, which is 13% under to 12% over the estimate. A
-larger lane gives 3, and a smaller one 5. The top's own count moves a little with ``LANES`` (one S1
-bank and one arbiter per lane), and the record in ``runs/`` gives the counts that decided.
+The estimate is the count of logic cells from the first synthesis of the full RTL (buffers, ties,
+pads and SRAMs left out), and the counts and their arithmetic are in ``runs/first_synthesis.rst``.
+Before any RTL existed the plan had put the lane at 6,400 cells and the top at 8,000.
 
-The first synthesis gave 14,875 logic cells for the lane and 9,154 for the top (buffers, ties,
-pads and SRAMs left out). Three lanes come to 53,779 cells and four to about 68,900, so ``LANES``
-is 3: 18 channels, eight SRAMs and the three-lane floorplan below. The counts and the arithmetic
-are in ``runs/first_synthesis.rst``.
+``LANES`` is a parameter of ``kariba_core``, allowed from 3 to 5 (18 to 30 channels, 8 to 12
+SRAMs). It is set to the count that brings the total nearest 33,000 cells. The top grows by one S1
+bank and one arbiter per lane, a few hundred cells, which does not change the choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - total logic cells
+   * - 3
+     - 3 x 14,875 + 9,154 = 53,779
+   * - 4
+     - about 4 x 14,875 + 9,400 = 68,900
+   * - 5
+     - about 5 x 14,875 + 9,600 = 84,000
+
+So ``LANES`` is 3: 18 channels, eight SRAMs and the three-lane floorplan below.
 
 Every lane port is registered inside the lane, so the top sees a flop at each lane pin. The port
 list is in the interface.
@@ -943,7 +1067,7 @@ interface. Its runs are:
      - saturated weights and full-scale taps, cancelling products (the +100/-100 case)
    * - lms_slope
      - the L5/E5a slope cases over 250 updates with every weight write against the model, and
-       the slope after them against the bound (open, fails)
+       the slope after them against the bound
    * - limits
      - the limits of every register field and address range
 

@@ -387,15 +387,32 @@ def lms_response(weights, x):
     return saturate(total, 20)
 
 
-def lms_update(taps_i, weights, tap_shift, step_shift):
-    """New weights after one update from the six readout taps tap_i[0..5]."""
+# Slope projection on fast codes, with 57/1024 for 1/18
+LMS_DIRECTION = (0, 0, 0, 0, 1, 2, 2, 0, 0, 2, 2, 1, 0, 0, 0, 0)
+LMS_PROJECTION_SCALE = 57
+LMS_PROJECTION_SHIFT = 10
+LMS_FAST_CODE_RATE = 1 << 29
+
+
+def lms_projected(x, code_rate):
+    """Update regressors: x itself for a slow code, else x less its part along LMS_DIRECTION."""
+    if code_rate < LMS_FAST_CODE_RATE:
+        return list(x)
+    total = sum(u * value for u, value in zip(LMS_DIRECTION, x))
+    p = rounded_shift(LMS_PROJECTION_SCALE * total, LMS_PROJECTION_SHIFT)
+    return [saturate(value - u * p, 12) for u, value in zip(LMS_DIRECTION, x)]
+
+
+def lms_update(taps_i, weights, tap_shift, step_shift, code_rate=0):
+    """New weights after one update from the six readout taps tap_i[0..5] and CODE_RATE."""
     x = lms_regressors(taps_i, tap_shift)
     y = lms_response(weights, x)
+    x_update = lms_projected(x, code_rate)
     updated = list(weights)
     for j in range(16):
         if j in (7, 8):
             continue
-        updated[j] = saturate(weights[j] - rounded_shift(y * x[j], step_shift), 8)
+        updated[j] = saturate(weights[j] - rounded_shift(y * x_update[j], step_shift), 8)
     return updated
 
 
@@ -550,7 +567,8 @@ class ChipModel:
                 base = REGION_WORDS * slot
                 taps_i = [self.store[lane][base + RO_TAP + 2 * t] for t in range(6)]
                 weights = unpack_weights(self.store[lane][base + WEIGHT:base + WEIGHT + 4])
-                updated = lms_update(taps_i, weights, tap_shift, step_shift)
+                code_rate = self.store[lane][base + CODE_RATE]
+                updated = lms_update(taps_i, weights, tap_shift, step_shift, code_rate)
                 self.store[lane][base + WEIGHT:base + WEIGHT + 4] = pack_weights(updated)
         return block_dumps
 

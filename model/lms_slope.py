@@ -5,7 +5,7 @@ import argparse
 import math
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import kariba_model as km
 
@@ -147,7 +147,7 @@ def step_shift(taps, tap_shift):
     return norm.bit_length()
 
 
-def adapt(taps, weights, tap_shift, shift, updates):
+def adapt(taps, weights, tap_shift, shift, updates, code_rate):
     """Updates with taps[0] and taps[1] in turn.
 
     Returns the final weights and the last update whose weights differ from those two updates
@@ -157,7 +157,7 @@ def adapt(taps, weights, tap_shift, shift, updates):
     weights = list(weights)
     last_change = 0
     for n in range(updates):
-        updated = km.lms_update(taps[n % 2], weights, tap_shift, shift)
+        updated = km.lms_update(taps[n % 2], weights, tap_shift, shift, code_rate)
         if updated != previous:
             last_change = n + 1
         previous, weights = weights, updated
@@ -173,10 +173,20 @@ class Result:
     weights: list
     set_slope: float
     slope: float
+    set_offset: float
+    offset: float
 
     @property
     def ratio(self):
         return self.slope / self.set_slope
+
+    @property
+    def set_bias(self):
+        return self.set_offset / self.set_slope
+
+    @property
+    def bias(self):
+        return self.offset / self.slope
 
 
 def slope(case, signal, plus_weights, minus_weights):
@@ -184,6 +194,17 @@ def slope(case, signal, plus_weights, minus_weights):
     plus = readout(case.band, signal[0], plus_weights)[1]
     minus = readout(case.band, signal[1], minus_weights)[1]
     return (plus - minus) / (2 * CODE_ERROR)
+
+
+def offset(case, signal, plus_weights, minus_weights):
+    """Mean of the discriminator over +e and -e, its response at the tracking point.
+
+    Without multipath it is close to 0. The multipath response divided by the slope is the code
+    error at which the host's loop would settle, in chips.
+    """
+    plus = readout(case.band, signal[0], plus_weights)[1]
+    minus = readout(case.band, signal[1], minus_weights)[1]
+    return (plus + minus) / 2
 
 
 def band_setup(band, cases):
@@ -207,16 +228,20 @@ def run_band(band, cases, updates, corrupt=False, slower=0):
     shift += slower
     results = []
     for case in cases:
-        weights, last_change = adapt(taps[case], case.weights, taps_shift, shift, updates)
-        after = km.lms_update(taps[case][0], weights, taps_shift, shift)
+        weights, last_change = adapt(taps[case], case.weights, taps_shift, shift, updates,
+                                     band.code_rate)
+        after = km.lms_update(taps[case][0], weights, taps_shift, shift, band.code_rate)
         # A corrupted weight set keeps a quarter of the held gain, so the check must fail.
         if corrupt:
             for values in (weights, after):
                 values[7] //= 4
                 values[8] //= 4
-        set_slope = slope(case, signals[case], case.weights, case.weights)
-        results.append(Result(case, taps_shift, shift, last_change, weights, set_slope,
-                              slope(case, signals[case], weights, after)))
+        signal = signals[case]
+        results.append(Result(case, taps_shift, shift, last_change, weights,
+                              slope(case, signal, case.weights, case.weights),
+                              slope(case, signal, weights, after),
+                              offset(case, signal, case.weights, case.weights),
+                              offset(case, signal, weights, after)))
     return results
 
 
@@ -229,12 +254,16 @@ def main():
                         help="cut w[7] and w[8] to a quarter after adaptation")
     parser.add_argument("--slower", type=int, default=0,
                         help="added to the STEP_SHIFT of every band")
+    parser.add_argument("--delay", type=float, default=MULTIPATH[1][1],
+                        help="delay of the reflection in chips")
     args = parser.parse_args()
 
+    paths = (DIRECT[0], (MULTIPATH[1][0], args.delay))
+    cases = [replace(case, paths=paths) if case.paths == MULTIPATH else case for case in CASES]
     results = []
     for band in (L5, L1):
-        cases = [case for case in CASES if case.band == band]
-        results += run_band(band, cases, args.updates, args.corrupt, args.slower)
+        band_cases = [case for case in cases if case.band == band]
+        results += run_band(band, band_cases, args.updates, args.corrupt, args.slower)
 
     misses = 0
     print(f"{args.updates} updates, code error +-{CODE_ERROR} chip, bound {args.bound} of the set slope")
@@ -245,6 +274,8 @@ def main():
               f"STEP_SHIFT {result.step_shift}  last change at update {result.last_change}  "
               f"set slope {result.set_slope:.0f}  slope {result.slope:.0f}  "
               f"ratio {result.ratio:.3f}  {verdict}")
+        print(f"{'':13s} offset {result.set_offset:.0f} set, {result.offset:.0f} adapted, "
+              f"code bias {result.set_bias:+.4f} chip set, {result.bias:+.4f} chip adapted")
         print(f"{'':13s} weights {result.weights}")
         if result.last_change > args.updates - 1000:
             print(f"{'':13s} weights still moving in the last 1,000 updates")

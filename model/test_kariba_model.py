@@ -52,10 +52,46 @@ class LmsTest(unittest.TestCase):
         for _ in range(200):
             taps = [generator.getrandbits(32) for _ in range(6)]
             weights_new = km.lms_update(taps, weights, generator.randint(0, 20),
-                                        generator.randint(0, 24))
+                                        generator.randint(0, 24), generator.getrandbits(32))
             self.assertEqual(weights_new[7:9], weights[7:9])
             self.assertTrue(all(-128 <= w <= 127 for w in weights_new))
             weights = weights_new
+
+
+    def test_projection_example(self):
+        # The L5/E5a direct case at +e, as the specification works it through
+        x = [-840, -698, -556, -414, -272, -130, 12, 154, 270, 358, 446, 534, 623, 711, 799, 887]
+        projected = km.lms_projected(x, 411 << 22)
+        self.assertEqual(projected[4:12], [-363, -312, -170, 154, 270, 176, 264, 443])
+        self.assertEqual(projected[:4] + projected[12:], x[:4] + x[12:])
+        self.assertEqual(sum(u * value for u, value in zip(km.LMS_DIRECTION, projected)), -4)
+
+    def test_projection_by_code_rate(self):
+        generator = random.Random(11)
+        for _ in range(500):
+            x = [generator.randint(-1000, 1000) for _ in range(16)]
+            slow = generator.randrange(km.LMS_FAST_CODE_RATE)
+            self.assertEqual(km.lms_projected(x, slow), x)
+            fast = generator.randrange(km.LMS_FAST_CODE_RATE, 1 << 32)
+            projected = km.lms_projected(x, fast)
+            # 57/1024 is 1/18 less 0.2%, so the part left along the direction is the rounding
+            # of p plus 0.2% of the sum
+            total = sum(u * value for u, value in zip(km.LMS_DIRECTION, x))
+            left = sum(u * value for u, value in zip(km.LMS_DIRECTION, projected))
+            self.assertLessEqual(abs(left), 9 + abs(total) // 500 + 1)
+
+    def test_slow_code_update_unchanged(self):
+        # Below 1/8 chip a sample the update is the one without projection
+        generator = random.Random(12)
+        for _ in range(100):
+            taps = [generator.getrandbits(32) for _ in range(6)]
+            weights = [generator.randint(-128, 127) for _ in range(16)]
+            x = km.lms_regressors(taps, 3)
+            y = km.lms_response(weights, x)
+            expected = [w if j in (7, 8) else km.saturate(w - km.rounded_shift(y * x[j], 16), 8)
+                        for j, w in enumerate(weights)]
+            self.assertEqual(km.lms_update(taps, weights, 3, 16, km.LMS_FAST_CODE_RATE - 1),
+                             expected)
 
 
 class SlopeTest(unittest.TestCase):
@@ -72,6 +108,11 @@ class SlopeTest(unittest.TestCase):
         held = lms_slope.slope(case, signal, case.weights, case.weights)
         self.assertLess(held, 0)
         self.assertEqual(lms_slope.slope(case, signal, weights, weights), held)
+
+    def test_slope_held_on_l5(self):
+        # 400 updates take the L5/E5a weights close to where they settle
+        for result in lms_slope.run_band(lms_slope.L5, lms_slope.BENCH_CASES, 400):
+            self.assertGreaterEqual(result.ratio, lms_slope.SLOPE_BOUND, result.case.name)
 
     def test_regressors_follow_the_code_error(self):
         # The +e and -e taps differ only through the slope term, which is largest beside the

@@ -228,6 +228,7 @@ module kariba_core #(
   );
 
   // SPI
+  logic        frame_open;
   logic        message_toggle;
   logic        message_write;
   logic [15:0] message_address;
@@ -253,6 +254,7 @@ module kariba_core #(
     .cs_n            (cs_n),
     .mosi            (mosi),
     .miso            (miso),
+    .frame_open      (frame_open),
     .message_toggle  (message_toggle),
     .message_write   (message_write),
     .message_address (message_address),
@@ -267,7 +269,7 @@ module kariba_core #(
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
-    .cs_n                (cs_n),
+    .frame_open          (frame_open),
     .message_toggle      (message_toggle),
     .message_write       (message_write),
     .message_address     (message_address),

@@ -2,7 +2,9 @@
 // 12-bit terms as they arrive and the weights are shifted in four at a time. After the last word
 // we run the regressor generator twice over its 16 values through one 20x12 multiplier: the first
 // pass multiplies each regressor by its weight into the predicted response, the second by the
-// saturated response, and the updated weights shift back into the weight register in order.
+// saturated response, and the updated weights shift back into the weight register in order. For a
+// fast code the first pass also sums the regressors along the slope direction, and the second pass
+// takes that part out of each regressor before it reaches the multiplier.
 module lms_datapath (
   input  logic        clk,
   input  logic        scan_en,
@@ -11,6 +13,7 @@ module lms_datapath (
   input  logic [31:0] read_data,
   input  logic        tap_load,
   input  logic        weight_load,
+  input  logic        rate_load,
   input  logic        weight_store,
   input  logic        compute_start,
   input  logic        computing,
@@ -19,12 +22,13 @@ module lms_datapath (
 );
 
   // Schedule, counted in cycles from the first regressor:
-  //   0 to 15   regressors for the predicted response
+  //   0 to 15   regressors for the predicted response and the slope sum
   //   1 to 16   weight register rotates under the multiplier
   //   2 to 17   products accumulate
   //   18        response saturates to 20 bits
   //   18 to 33  regressors again for the update
   //   21 to 36  updated weights shift in
+  localparam logic [5:0] SUM_LAST = 6'd15;
   localparam logic [5:0] ROTATE_FIRST = 6'd1;
   localparam logic [5:0] ROTATE_LAST = 6'd16;
   localparam logic [5:0] ACCUMULATE_FIRST = 6'd2;
@@ -66,6 +70,17 @@ module lms_datapath (
   logic               slope_overflow;
   logic signed [11:0] regressor_next;
   logic signed [11:0] regressor;
+
+  logic               fast_code;
+  logic [1:0]         direction;
+  logic signed [15:0] direction_part;
+  logic signed [15:0] direction_sum;
+  logic signed [22:0] projection_scaled;
+  logic signed [11:0] projection;
+  logic signed [12:0] projection_part;
+  logic signed [13:0] projected_slope;
+  logic               projected_overflow;
+  logic signed [11:0] projected_next;
 
   logic               second_pass;
   logic signed [19:0] multiplicand;
@@ -175,6 +190,44 @@ module lms_datapath (
   assign slope_overflow = negated_slope[14:11] != {4{negated_slope[14]}};
   assign regressor_next = slope_overflow ? {negated_slope[14], {11{!negated_slope[14]}}} : negated_slope[11:0];
 
+  // Slope projection
+  // CODE_RATE[31:29] set means at least 1/8 chip a sample, a transition wider than two segments.
+  always_ff @(posedge clk) begin
+    if (rate_load) begin
+      fast_code <= read_data[31:29] != 3'd0;
+    end
+  end
+
+  always_comb begin
+    case (regressor_index)
+      4'd4, 4'd11: direction = 2'd1;
+      4'd5, 4'd6, 4'd9, 4'd10: direction = 2'd2;
+      default: direction = 2'd0;
+    endcase
+  end
+
+  assign direction_part = (direction == 2'd2) ? (16'(regressor_next) <<< 1) : (direction == 2'd1) ? 16'(regressor_next) : '0;
+
+  always_ff @(posedge datapath_clk) begin
+    if (compute_start) begin
+      direction_sum <= '0;
+    end else if ((step <= SUM_LAST) && fast_code) begin
+      direction_sum <= direction_sum + direction_part;
+    end
+  end
+
+  // 57/1024 stands in for 1/18, the inverse of the direction's squared norm.
+  assign projection_scaled = (23'(direction_sum) <<< 6) - (23'(direction_sum) <<< 3) + 23'(direction_sum) + 23'sd512;
+
+  always_ff @(posedge datapath_clk) begin
+    projection <= projection_scaled[21:10];
+  end
+
+  assign projection_part = (direction == 2'd2) ? (13'(projection) <<< 1) : (direction == 2'd1) ? 13'(projection) : '0;
+  assign projected_slope = 14'(regressor_next) - 14'(projection_part);
+  assign projected_overflow = projected_slope[13:11] != {3{projected_slope[13]}};
+  assign projected_next = projected_overflow ? {projected_slope[13], {11{!projected_slope[13]}}} : projected_slope[11:0];
+
   // The pass select is a register of its own because it steers the multiplier input.
   always_ff @(posedge datapath_clk) begin
     if (compute_start) begin
@@ -189,6 +242,8 @@ module lms_datapath (
   always_ff @(posedge datapath_clk) begin
     if (second_pass && ((regressor_index == 4'd7) || (regressor_index == 4'd8))) begin
       regressor <= '0;
+    end else if (second_pass) begin
+      regressor <= projected_next;
     end else begin
       regressor <= regressor_next;
     end

@@ -1,8 +1,8 @@
 // Shared LMS engine. A dump of an active channel with LMS enabled sets the channel's pending bit
 // and time stamp. When idle, the engine takes the lowest pending channel, reads its four inner
-// readout taps and four weight words over the lane's store bus, lets the datapath form the
-// predicted response and the new weights, and writes the weights back as one locked burst if the
-// channel is still active. The fourth write_done ends the channel and updates the worst time.
+// readout taps, four weight words and CODE_RATE over the lane's store bus, lets the datapath form
+// the predicted response and the new weights, and writes the weights back as one locked burst if
+// the channel is still active. The fourth write_done ends the channel and updates the worst time.
 module lms_engine #(
   parameter int LANES = 4
 ) (
@@ -68,10 +68,11 @@ module lms_engine #(
   logic [7:0] region_base;
   logic [5:0] word_offset;
 
-  logic [2:0] return_count;
+  logic [3:0] return_count;
   logic [1:0] done_count;
   logic       tap_load;
   logic       weight_load;
+  logic       rate_load;
   logic       weight_store;
   logic       compute_start;
   logic       compute_done;
@@ -144,8 +145,9 @@ module lms_engine #(
   end
 
   // Sequence
-  assign tap_load = read_valid && !return_count[2];
-  assign weight_load = read_valid && return_count[2];
+  assign tap_load = read_valid && (return_count[3:2] == 2'd0);
+  assign weight_load = read_valid && (return_count[3:2] == 2'd1);
+  assign rate_load = read_valid && return_count[3];
   assign accept = request_valid && request_ready;
   assign weight_store = accept && request_write;
   assign finish = (state == WRITE) && write_done && (done_count == 2'd3);
@@ -187,7 +189,7 @@ module lms_engine #(
     if (!rst_n) begin
       compute_start <= 1'b0;
     end else begin
-      compute_start <= (state == READ) && read_valid && (return_count == 3'd7);
+      compute_start <= (state == READ) && read_valid && (return_count == 4'd8);
     end
   end
 
@@ -212,7 +214,8 @@ module lms_engine #(
   end
 
   // Store requests
-  // Requests 0 to 7 read taps 1 to 4 and the weight words, requests 8 to 11 write the weights.
+  // Requests 0 to 8 read taps 1 to 4, the weight words and CODE_RATE, requests 9 to 12 write
+  // the weights.
   assign next_count = start ? 4'd0 : request_count + 1'b1;
   assign base_slot = start ? pick_slot : slot;
 
@@ -226,9 +229,10 @@ module lms_engine #(
       4'd5: word_offset = 6'd22;
       4'd6: word_offset = 6'd23;
       4'd7: word_offset = 6'd24;
-      4'd8: word_offset = 6'd21;
-      4'd9: word_offset = 6'd22;
-      4'd10: word_offset = 6'd23;
+      4'd8: word_offset = 6'd1;
+      4'd9: word_offset = 6'd21;
+      4'd10: word_offset = 6'd22;
+      4'd11: word_offset = 6'd23;
       default: word_offset = 6'd24;
     endcase
   end
@@ -258,7 +262,7 @@ module lms_engine #(
       request_lane <= pick_lane;
       slot <= pick_slot;
     end else if (accept) begin
-      request_valid <= (request_count != 4'd7) && (request_count != 4'd11);
+      request_valid <= (request_count != 4'd8) && (request_count != 4'd12);
       request_count <= next_count;
       request_address <= region_base + 8'(word_offset);
     end else if ((state == COMPUTE) && compute_done && channel_active) begin
@@ -266,8 +270,8 @@ module lms_engine #(
     end
   end
 
-  assign request_write = request_count[3];
-  assign request_lock = request_count[3] && (request_count[1:0] != 2'd3);
+  assign request_write = request_count > 4'd8;
+  assign request_lock = request_write && (request_count != 4'd12);
 
   // Worst dump-to-write time
   assign elapsed = cycle_count - service_time;
@@ -290,6 +294,7 @@ module lms_engine #(
     .read_data     (read_data),
     .tap_load      (tap_load),
     .weight_load   (weight_load),
+    .rate_load     (rate_load),
     .weight_store  (weight_store),
     .compute_start (compute_start),
     .computing     (state == COMPUTE),

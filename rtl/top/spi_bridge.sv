@@ -1,15 +1,15 @@
 // CLK side of the SPI bridge. Each message from the SCLK side (a write word, or a read of one word)
 // is taken when its toggle arrives, decoded to the global registers or a lane's store bus, and
 // answered by flipping the reply toggle, with the word for a read. After a reset every message is
-// dropped, and reads answer 0, until CS_N has been seen high on two cycles running, which is later
-// than any message of a frame that the reset cut.
+// dropped, and reads answer 0, until the SCLK side's frame_open has been seen low on two cycles
+// running, which is later than any message of a frame that the reset cut.
 module spi_bridge #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  cs_n,
+  input  logic                  frame_open,
 
   input  logic                  message_toggle,
   input  logic                  message_write,
@@ -46,8 +46,9 @@ module spi_bridge #(
 
   logic        toggle_level;
   logic        toggle_seen;
-  logic        cs_high;
-  logic        cs_high_delayed;
+  logic        frame_level;
+  logic        frame_level_delayed;
+  logic [2:0]  settle;
   logic        enabled;
 
   logic        take;
@@ -79,23 +80,28 @@ module spi_bridge #(
     .q     (toggle_level)
   );
 
-  sync_2ff u_cs_sync (
+  sync_2ff u_frame_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (cs_n),
-    .q     (cs_high)
+    .d     (frame_open),
+    .q     (frame_level)
   );
 
   // Enable after reset
-  // A toggle can resolve one cycle later than a CS_N edge 5 ns behind it, so CS_N high counts only
-  // on its second cycle. A message seen in that same cycle is still dropped.
+  // frame_open keeps its value through RST_N, so the synchronizer's reset value (a closed frame)
+  // means nothing: a closed frame counts only once both it and its delayed copy hold real
+  // samples, three edges after reset. A toggle can resolve one cycle later than the fall of
+  // frame_open 5 ns behind it, so a closed frame also counts only on its second cycle, and a
+  // message seen in that same cycle is still dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cs_high_delayed <= 1'b0;
-      enabled         <= 1'b0;
+      settle              <= '0;
+      frame_level_delayed <= 1'b0;
+      enabled             <= 1'b0;
     end else begin
-      cs_high_delayed <= cs_high;
-      if (cs_high && cs_high_delayed) begin
+      settle              <= {settle[1:0], 1'b1};
+      frame_level_delayed <= frame_level;
+      if (settle[2] && !frame_level && !frame_level_delayed) begin
         enabled <= 1'b1;
       end
     end

@@ -1,8 +1,9 @@
 // SPI target on SCLK, mode 0. The frame state (bit counter, command, address counter) is cleared by
 // CS_N high, while the message registers and toggles that carry each word to the CLK side and the
 // reply synchronizer are cleared by RST_N only, so a word completed just before CS_N rises is still
-// delivered. A read asks for word a after the last address bit and for word a + 1 whenever word a
-// starts to shift out, which leaves the CLK side a whole word time for every word after the first.
+// delivered. frame_open tells the CLK side that a frame has started and CS_N has not yet risen.
+// A read asks for word a after the last address bit and for word a + 1 whenever word a starts to
+// shift out, which leaves the CLK side a whole word time for every word after the first.
 module spi_frontend (
   input  logic        spi_clk,
   input  logic        rst_n,
@@ -11,6 +12,7 @@ module spi_frontend (
   input  logic        cs_n,
   input  logic        mosi,
   output logic        miso,
+  output logic        frame_open,
 
   output logic        message_toggle,
   output logic        message_write,
@@ -30,6 +32,7 @@ module spi_frontend (
   localparam logic [5:0] WORD_START  = 6'd24;
 
   logic        frame_rst_n;
+  logic        open_rst_n;
   logic [5:0]  bit_count;
   logic        command_write;
   logic        command_read;
@@ -48,6 +51,19 @@ module spi_frontend (
   // Frame reset
   // CS_N stops clearing the frame logic in test mode, so that scan shift controls it.
   assign frame_rst_n = test_mode ? rst_n : (rst_n && !cs_n);
+
+  // Open frame
+  // RST_N does not clear this flag in functional mode. A frame cut by a reset then still reads as
+  // open on the CLK side, which drops its words until CS_N rises.
+  assign open_rst_n = test_mode ? rst_n : !cs_n;
+
+  always_ff @(posedge spi_clk or negedge open_rst_n) begin
+    if (!open_rst_n) begin
+      frame_open <= 1'b0;
+    end else begin
+      frame_open <= 1'b1;
+    end
+  end
 
   // Shift in
   assign command_in = {shift[6:0], mosi};
