@@ -49,16 +49,88 @@ Board connections
 
 The package is a 56-lead QFN. The west edge has more pads than leads, so ADC_D[15] and ADC_D[14]
 come out on the two westmost north leads and ADC_D[0] to ADC_D[2] on the three westmost south
-leads. *Pad ring and bonding* gives the lead of every pad.
+leads. *Pad ring and bonding* gives the lead of every pad. ``make handoff`` checks the routed chip's
+pad order, side by side, against that table and fails on any lead whose pad or signal differs.
+
+Clocks, converter and outputs
+-----------------------------
+
+CLK must be 102.3 MHz (9.775 ns), from the synthesizer that is locked to the station's 10 MHz,
+because the sample rate and the block schedule are derived from it. ADC_CLK is CLK divided by four
+(25.575 MHz), driven from a core register through an output pad, so the converter's clock and the
+capture register stay synchronous. SCLK runs at up to 25 MHz and has no phase relation to CLK.
 
 The converter must present its word within 12 ns of ADC_CLK reaching it and hold it for 2 ns
 after the next rising edge. With 1 ns of flight each way the chip sees the word valid from 14 ns
-after ADC_CLK leaves its pin. Keep the clock and data traces short and matched to stay within
-the 1 ns. Every output is timed into 10 pF.
+after ADC_CLK leaves its pin, and it holds it 4 ns past the next edge. Keep the clock and data
+traces short and matched to stay within the 1 ns.
 
 The SPI host must set up MOSI and CS_N 10 ns before SCLK rises and hold them 5 ns after. MISO
-changes on the falling edge and is valid within 12 ns, so at 25 MHz the host samples it on the
-next rising edge with 8 ns left for the board and its own setup.
+changes on the falling edge, and the host samples it on the next rising edge.
+
+Every output pad is sg13g2_IOPadOut16mA, the kit's strongest output cell, and every output is
+timed into 10 pF. At the slow corner it takes 4.3 to 4.4 ns into that load with a 3.75 ns edge. Its
+Liberty capacitance limit (2.1 pF slow, 6.5 pF fast) lies below any board load, so the pads are
+timed within their delay tables instead. A board load above 10 pF is not covered.
+
+The table gives the worst slack of each group of pins in the routed chip, as ``make handoff``
+reported it on the chip of 7c78885 (``6_final.odb``, sha256 bafb6b0a5a34a04d, the database of the
+last whole sign-off run). A positive slack is margin that the board may use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - mode
+     - budget (ns)
+     - setup slack slow / fast (ns)
+     - hold slack slow / fast (ns)
+     - seen at the pins (slow corner)
+   * - ADC_D[15:0]
+     - func
+     - input 14.0 max, 4.0 min after ADC_CLK at its pin
+     - +4.060 / +10.548
+     - +11.953 / +7.255
+     - a word may arrive up to 18.0 ns after ADC_CLK
+   * - MOSI, CS_N
+     - func
+     - input 30.0 max, 5.0 min after SCLK rises
+     - +3.417 / +7.202
+     - +5.615 / +5.167
+     -
+   * - MISO
+     - func
+     - output 8.0 max, 0.0 min before the next SCLK rise
+     - +3.908 / +8.437
+     - +26.454 / +22.477
+     - valid 8.1 ns after SCLK falls
+   * - IRQ, EPOCH
+     - func
+     - output -2.225 max, 0.0 min against CLK at its pad
+     - +3.511 / +8.209
+     - +6.798 / +2.634
+     - valid 8.5 ns after CLK
+   * - PPS, RST_N
+     - func
+     - one CLK period to the synchronizer
+     - +4.272 / +7.624
+     - no hold relation
+     -
+   * - SCAN_IN[3:0]
+     - scan_shift
+     - input 30.0 max, 0.0 min against CLK at 40 ns
+     - +7.194 / +8.818
+     - +0.599 / +0.086
+     -
+   * - SCAN_OUT[3:0]
+     - scan_shift
+     - output 30.0 max, 0.0 min
+     - +0.365 / +5.860
+     - +6.915 / +2.692
+     -
+
+The hold slack on SCAN_IN at the fast corner is small (86 ps on SCAN_IN[1]), so the tester must not
+change SCAN_IN before the CLK edge at its pin.
 
 Power-up and reset
 ------------------
@@ -188,30 +260,109 @@ lengths are given by the scan insertion report.
 A scan session leaves every register and memory in an unknown state. Afterwards take TEST_MODE to 0,
 apply RST_N and load everything again.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-The Makefile builds the views below from the signed-off database into ``build/``. None of them is
-committed.
+``make handoff`` writes the views and reports below into ``build/handoff/`` from the routed
+databases of both levels (``6_final.odb``) and the sign-off runs that judged them, and
+``build/handoff/MANIFEST.rst`` lists every file with its source database, the database's hash and
+the commit. The manifest also fails when a sign-off run read another database than the one
+handed over. None of these files is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-   * - GDS
-     - the whole die with pad ring, seal ring and fill
+     - levels
+     - corners or modes
+     - kind
+   * - GDS with seal ring, fill and pad ring
+     - chip
+     - -
+     - exact, a copy of the sign-off GDS
    * - LEF
-     - abstract of the die, with pad positions and blockages
+     - chip, lane
+     - -
+     - abstract: pins, blockages and the outline
    * - Liberty
-     - timing model of the chip's pins at the sign-off corners
-   * - netlist
-     - final Verilog netlist of the chip, scan included
+     - chip, lane
+     - slow, typ, fast, func mode
+     - abstract timing model written from the routed database and its extraction
+   * - Verilog netlist, with and without supply pins
+     - chip, lane
+     - -
+     - exact, without filler, decoupling, tap and bond pad cells
    * - SPEF
-     - parasitics extracted from the routed chip
+     - chip, lane
+     - slow, typ, fast
+     - typ extracted, slow and fast estimated (see below)
    * - SDC
-     - constraints of the ``func`` and ``scan_shift`` modes
+     - chip, lane
+     - func and scan_shift at each corner
+     - sign-off's effective constraints, port budgets included
 
-The hand-over also carries the pinout and bonding table, the timing and IR-drop reports, and the
-bus plan from *Kariba-COR specification*, all from the same run. Until that run gives a clean
-sign-off, the README says which figures are still open.
+The reports are timing per mode and corner (summary, worst path of each group, and every port's
+budget and slack), the static IR drop per rail with a map, grid electromigration, the bonding and
+pad-order check, the bus plan of *Kariba-COR specification* with its picture, and the lane-latency
+simulation. The corners are the kit's slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast
+(1.32 V, -40 C).
+
+On the chip of 7c78885 these came out as follows (``make handoff`` pointed at copies of its
+databases and sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - timing, func
+     - setup +0.169 ns slow, hold +0.054 ns fast, equal to sign-off at every corner
+   * - timing, scan_shift
+     - setup +0.365 ns slow, hold +0.054 ns fast, equal to sign-off at every corner
+   * - static IR drop
+     - chip 8.04 mV (0.67%) on VDD and 6.42 mV on VSS against 24 mV, lane 0.91 mV against 12 mV
+   * - grid electromigration
+     - passed at both levels on the sign-off run's currents
+   * - bonding and pad order
+     - all 52 bonded leads in the routed pad order with matching signals, every wire within the rules
+   * - bus plan
+     - every bus met at slow and fast, tightest setup +2.779 ns (SPI bridge to the arbiters)
+   * - lane latency
+     - 5 cycles in every lane and slot, LATENCY PASS
+
+Estimates
+~~~~~~~~~
+
+The kit's extraction rules are nominal only. The slow and fast SPEF therefore scale every
+capacitance of the nominal extraction by 1.12 and 0.88, and sign-off extracts the same way, so
+corner timing rests on that spread rather than on corner rules. The lane's Liberty is an abstract
+of its ports, so chip-level timing across a lane pin uses the lane's own extracted delays only
+through that model (the flat timing check in ``make layout-checks`` covers the same paths with
+both netlists). The chip's own Liberty covers the func mode only, and the scan pins have no arcs
+in it.
+
+Every SRAM has Liberty at the three corners, so no timing figure rests on a typical-only view. The
+SRAMs are abstracts in place and route (LEF) and in timing (Liberty), and their Verilog models are
+behavioural. The SRAMs' fast view is at -55 C, while the standard and I/O cells' is at -40 C.
+The static IR drop uses sign-off's power of the testbench's workload, and the grid
+electromigration uses the currents of the same run. Both are DC figures.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The lane-latency simulation is zero-delay on the routed netlists: registers get 0.1 ns from clock
+to output, the SRAM model keeps its 1 ns, and every other delay is zero. Static timing covers the
+delays. We tried the delays that OpenSTA writes (SDF) at the slow corner with Icarus Verilog 13,
+and it did not take them. Icarus reads no escaped instance name in an SDF, so the testbench's
+script rewrites the names and drops the wire delays first. Icarus then still rejected the header's
+voltage triples, the empty delay block left in the top cell and the SRAMs' bus-bit IOPATH entries
+(``A_DOUT[0]``, 128 in the chip's file), and gave up on each file after those errors. It ignores
+timing checks (1,974 in the chip's file), and it does not support the ``ifnone`` edge-sensitive
+paths of the standard-cell models. With the delays that it did annotate, the first SPI read
+(BLOCK_COUNT) returned unknown bits. The fast corner's SDF has the same entries. Verilator 5.046
+ignores ``$sdf_annotate`` altogether.
+
+Also not run: dynamic IR drop, crosstalk and noise analysis, and any check of the package or the
+board. In the scan_shift mode MISO has no timed path. The chip's last sign-off gives SIGNOFF OPEN
+with the CS_N crossing listed as a tool fault, so the hand-off is not from a signed-off run until
+that item is closed.
