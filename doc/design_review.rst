@@ -1,7 +1,8 @@
 Kariba-COR design review
 ========================
 
-The plan went through two reviews, each working only from the requirements and the plan. Every
+The plan went through four reviews, each working only from the requirements and the plan, or for
+the last two from the change under review. Every
 finding below comes with a case that fails on the plan as it then stood. The plan and
 the specification were changed as the table says, and the last column names the testbench run
 (``tb/kariba_tb.sv``) or the flow step that shows the fix holds.
@@ -156,9 +157,11 @@ Second review
        of the slope that the host set without multipath and to 0.119 with a reflection of half
        amplitude 0.25 chip late. The bound is 0.5. On L1/E1 the slope stays at 0.983 and 0.868.
      - serious
-     - None yet, because the RTL is frozen. The bound and the test conditions are derived in
-       *Kariba-COR specification* (LMS engine, slope at the tracking point).
-     - lms_slope (fails, listed), ``python3 model/lms_slope.py`` (fails, listed)
+     - Fixed for these cases. For CODE_RATE of 2^29 and up the update regressors lose their part
+       along a fixed slope direction (*Kariba-COR specification*, slope at the tracking point),
+       which leaves 1.146 and 0.966 of the set slope. The third review found cases that still
+       fail.
+     - lms_slope, ``python3 model/lms_slope.py``, ``make lms-unit``
    * - S3
      - Weights of +100 in segments 0 to 7 and -100 in 8 to 15, with every regressor at 1,000,
        have a true response of 0. A sum that saturates in the loop clips at 524,287 on the sixth
@@ -186,3 +189,130 @@ Second review
        pins only, so it cannot fill the memories with random data, and a row disturbed by the
        reset is not modelled.
      - resets
+
+Third review: slope projection
+------------------------------
+
+The slope projection of the LMS update was worked through the cases of S2 and beyond by a
+reviewer who had no part in it, with the reference model. The rows below are open unless they
+say otherwise. The review found the worked example, the slope and bound figures, the arithmetic
+widths, and the unchanged rule below 2^29 as the specification gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - L5/E5a, reflection of half amplitude 0.25 chip late, TAP_SHIFT 3, STEP_SHIFT 25. With the
+       code error drawn at every dump (1/32 chip rms) and tap noise of 5% of the prompt tap, the
+       slope falls to 0.482 of the set slope after 10,000 updates and 0.400 after 200,000, still
+       falling. The loss is in segments 12 to 14, which the direction does not cover. The
+       alternating-error test misses it because its weights lock into a two-update cycle.
+     - serious
+     - Open. A random-error case with noise over at least 200,000 updates belongs in the slope
+       study, and a leak of the free weights toward the host's values may bound the loss (not
+       run).
+     - not covered in the repository (review model runs only)
+   * - P2
+     - The update does not null the discriminator's response to off-peak energy on L5/E5a. With
+       half amplitude 0.25 chip late the bias goes from 0.093 to 0.230 chip at STEP_SHIFT 24,
+       and over 32 reflections it grows in 14 to 28 of them depending on the step. The rule before
+       the projection does the same (0.093 to 0.313). The update nulls the predicted response,
+       built from regressors interpolated from tap differences 0.5 chip apart, which does not
+       follow the discriminator segment by segment.
+     - serious
+     - Open. The requirement to null off-peak energy is not met on L5/E5a, and meeting it needs
+       regressors that follow the discriminator, which changes the architecture.
+     - bias printed by ``python3 model/lms_slope.py``, not checked
+   * - P3
+     - The slope can rise to 2.07 times the set slope (+6.3 dB), for example with a reflection of
+       half amplitude 1/16 chip late at STEP_SHIFT 23, with two to four weights at their limit.
+       The specification bounds the slope from below only.
+     - serious
+     - Open. An upper bound of twice the set slope belongs in the specification and in lms_slope,
+       with these cases listed as misses.
+     - not covered in the repository (review model runs only)
+   * - P4
+     - Between 1/8 and 0.3 chip a sample the direction does not match the slope's spread. At 0.3
+       chip a sample the slope reverses (-0.192), and at exactly 2^29 it keeps 0.469 where the
+       earlier rule kept 0.914. No signal of either band runs at these rates.
+     - minor
+     - Open. The specification must say that the projection holds near 0.4 chip a sample only.
+     - not covered
+   * - P5
+     - The engine's cycle budget counts 11 reads, but it makes 9 (four taps, four WEIGHT words,
+       CODE_RATE).
+     - minor
+     - The budget is conservative; the table is to be corrected.
+     - workload (FIGURE lms_cycles 258)
+
+Fourth review: chip floorplan at the fixed outline
+--------------------------------------------------
+
+The floorplan for the 1,935.36 um core was worked through by a reviewer who had no part in it,
+on a placed trial and its global route, before the chip's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The store buses and dump events of lanes 0 and 1 left both lanes on their facing edges, 89
+       pins each on Metal3. With the north pads' scan and test nets, 217 nets had to pass the
+       south end of the 51.84 um channel, which has 216 upright tracks on Metal2 and Metal4 and
+       about 176 clear of the grid's via stacks. Global route sent 91 of them round lane 0
+       (4.3 to 6.9 mm) and still overflowed.
+     - serious
+     - Fixed. The lane's 37 read-side pins (st_rdata, st_rvalid, ev_*) moved to its south edge,
+       which faces the top's square for lane 0 and the 52.92 um channel for lanes 1 and 2, so 118
+       nets pass the upright channel. The lane was routed again with the new pins.
+     - chip global route, no overflow
+   * - F2
+     - Because of F1, 8 of the 64 broadcast bits reached the S1 banks in the east channel round
+       lane 2 (5.7 mm), with a 9.75 ns transition.
+     - serious
+     - Fixed with F1.
+     - bus plan of the routed chip
+   * - F3
+     - Clock-tree synthesis stopped in lane_clock.tcl on a variable that a procedure read from
+       the file's top level, which the flow sources inside a procedure.
+     - serious
+     - Fixed. The shared variables carry the :: prefix.
+     - chip clock-tree stage
+   * - F4
+     - The dump registers behind ev_dump and ev_channel were placed 0.8 to 1.1 mm from the lanes,
+       and the reset synchronizer's last stage joined lane 0's port-register tree, so every port
+       tree spanned about 1.2 mm.
+     - minor
+     - Fixed. The dump registers share the crossing's fence with the arbiters, and the reset
+       synchronizer is left out of the port-register trees.
+     - port-skew check
+   * - F5
+     - The scan stitch put the ADC_CLK divider's register right ahead of lane 2's link flop in the
+       east channel, which adds about 1.2 mm of wire to the forwarded clock's register.
+     - minor
+     - None. The register drives its pad through the pad's own buffer, and the forwarded clock's
+       timing is held by sign-off with the extra load.
+     - chip sign-off, ADC_CLK port timing
+   * - F6
+     - The S1 banks of lanes 1 and 2 shared the same eight channel rows, and global route
+       overflowed by one on nine gcells there.
+     - minor
+     - Fixed. Lane 1's bank takes the upper four rows and lane 2's the lower four.
+     - chip global route, no overflow
+   * - F7
+     - The specification still gave the 2,086.56 um core, the east-only supply pads and the old
+       fences.
+     - minor
+     - Fixed. The floorplan, power and freeze sections give the new outline.
+     - the specification

@@ -440,13 +440,18 @@ Clocks
      - 40 ns, asynchronous
      - SPI shift and frame logic
 
-The CLK root sits where the south channel meets the pad ring, next to the CLK pad in the middle of
-the south edge. The tree runs up the south channel to the center and out to the four lane clock
-pins at their port corners. Each lane brings its own tree, so the top balances its branches
-against each lane's insertion delay. Flops on both sides of every lane pin then see a small
-skew, which matters because these paths have little wire to absorb hold. The ADC_CLK divider sits
-in the west spine beside its pad. SCLK has a small local tree in the SPI front end beside the east
-pads.
+The CLK pad sits in the middle of the south edge, where the upright gap between the top's square
+and lane 2 meets the pad ring. Two sg13g2_buf_16 carry its clock north to the crossing
+(``lane_clock.tcl``). From there each lane's clk pin has a buffer of its own beside the pin, and
+the tree that the builder makes for the top hangs behind four sg13g2_buf_8 of delay. The top's
+registers on the far side of each lane pin hang on a tree of their own that leaves the trunk
+beside the lane buffers, so that they are clocked with the lane's port registers, which the
+lane's view puts 1.54 ns (slow) and 0.72 ns (fast) behind its clk pin. Most of them sit behind a
+clock gate, so every register of such a group is the same number of stages from the trunk: a
+gated register keeps its gate, whose branch is built again as leaves of at most eight, and the
+ungated ones get a gate of their own with its enable tied high. The gates are then delayed to the
+latest one, and the chain ahead of the group to the lane, on placement parasitics. The ADC_CLK
+divider sits in the spine beside its pad. SCLK has a small local tree in the SPI front end.
 
 Clock gates use the ``clock_gate`` wrapper (sg13g2_slgcp_1), with the test enable on SCAN_EN.
 
@@ -610,46 +615,45 @@ Floorplan
 Core and die
 ~~~~~~~~~~~~
 
-The core is square. The plan sizes it so that the scan-inserted cell area is 52% of the area that
-macros and their halos leave free, counted flat over both levels, and fixes it at RTL freeze. With
-``LANES`` at 3 the lanes set the size instead. A lane's own floorplan is 941.76 x 941.22 um (its
-code memory with halos is 824.5 um wide and its cells fill about 55% of what its macros leave
-free), and three lanes fill three quadrants with a channel of about 203 um between each pair for
-their port pins and the buses that meet them::
+The core is square. It is sized so that the scan-inserted cell area is 52% of the area that
+macros and their halos leave free, counted flat over both levels, and it is fixed at RTL freeze.
+At freeze the routed cells came to 1,253,151 um2 (three lanes of 335,965 um2 and the top's
+245,256 um2, decoupling and filler cells left out), and the eight SRAMs with their 20 um halos
+take about 1,336,000 um2. At 52% that is a core of about 1,937 um, rounded down to the grid::
 
-   side = 2 x 941.76 + 203.04 = 2 x 941.22 + 204.12 = 2,086.56 um  (4.354 mm2)
-   die  = 2,086.56 + 2 x 355.2 = 2,796.96 um                         (7.823 mm2)
-
-Channels of 143 um (a 2,026.08 um core) were tried first. All three lanes' ports and the buses
-meet at the channels' crossing, and once antenna repair had placed its diodes there, global
-routing sent nets from lane 2's arbiter to the host side round lane 2 (setup -2.73 ns at global
-route).
+   side = 64 x 30.24 = 1,935.36 um                (3.746 mm2)
+   die  = 1,935.36 + 2 x 355.2 = 2,645.76 um      (7.000 mm2)
 
 The side is a whole number of 30.24 um, the common multiple of the 0.48 um site and the 3.78 um
-row, so both channels stay on the placement grid. The 355.2 um margin holds the core ring (35 um),
-the pad cells (180 um), the 70 um bond pads and the 70 um seal-ring offset. Each side then has
-about 2.16 mm between the corner cells, and the west side's 19 pads take 113 um each.
+row, so the channels stay on the placement grid. The 355.2 um margin holds the core ring (35 um),
+the pad cells (180 um), the 70 um bond pads and the 70 um seal-ring offset. Each side has about
+2.0 mm between the corner cells, and the west side's 19 pads take 105 um each.
 
-Counted flat on the routed databases (``make flat-utilization`` on the chip routed by the flow of
-7c78885: 245,256 um2 of top cells and 335,965 um2 in each lane, decoupling and filler cells left
-out), the cells fill 41.6% of the area that the SRAMs and their halos leave free. A core at 52%
-would be 1,937 um on a side, which cannot hold three lanes of 941.76 um and the channels between
-them, so the 52% target is not met by this floorplan and stands as an open item.
+The lanes are 941.76 x 941.22 um, so three of them leave two narrow channels::
+
+   1,935.36 - 2 x 941.76 = 51.84 um   (upright, between lanes 0 and 1)
+   1,935.36 - 2 x 941.22 = 52.92 um   (across, between lanes 1 and 2)
+
+The flat utilization that each run reaches is reported by ``make flat-utilization``, which also
+holds the core to this outline.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that records the chip's first whole sign-off run (its run is in
-``runs/kariba_chip_route2.rst``), and the outline above is fixed with it: core 2,086.56 um
-square, die 2,796.96 um square. A later change goes as an ECO: a script on the frozen database,
-with any RTL or test change as a patch in ``eco/`` that make applies to a copy, and a sign-off
-configuration of its own with the same limits and a ``[frozen]`` table.
+The RTL was frozen at the chip's first whole sign-off run (``runs/kariba_chip_route2.rst``), and
+the outline above is fixed from that run's figures. Closure changes the RTL in place after freeze
+where a report, a review or a failing test calls for it, and each such change is recorded with its
+reason in ``runs/``. Flow changes are ordinary closure work. Only a change that is asked for as an
+ECO goes as one: a script on the frozen database, with any RTL or test change as a patch in
+``eco/`` that make applies to a copy, and a sign-off configuration of its own with the same limits
+and a ``[frozen]`` table.
 
 Lanes and channels
 ~~~~~~~~~~~~~~~~~~
 
 The lanes take three quadrants, with their port corners brought to the center by mirroring. The
-south-west quadrant has no lane and takes the sample buffers and the top logic.
+south-west quadrant has no lane and holds every top unit. Its north-east corner is the crossing
+where the three port corners meet.
 
 .. list-table::
    :header-rows: 1
@@ -675,29 +679,38 @@ Chain 3 has no lane and runs through its two top segments only.
 
 ::
 
-                    north pads (test, scan)
-     +-------------------------+ +-------------------------+
-     |  code memory, pins down | |  code memory, pins down |
-     |  lane 0 logic           |S|           lane 1 logic  |
-     |  store          ports + |O| + ports          store  |
-     +-------------------------+-+-------------------------+
-   W |== buffer 1, spine, S0 ==> crossing   registers, PPS,| E
-     |   buffer 0           | c |  EPOCH, SPI bridge       |
-     |                      | e +-------------------------+
-     |   free rows          | n | + ports          store  |
-     |                      | t |           lane 2 logic  |
-     |                      | r |  code memory, pins up   |
-     +----------------------+ e +-------------------------+
-                    south pads (CLK, RST_N, PPS)
+                         north pads (test, scan)
+     +---------------------------+ +---------------------------+
+     |  code memory, pins down   |S|   code memory, pins down  |
+     |  lane 0                   |O|                   lane 1  |
+     |  store         st, scan + | | + st, scan        store   |
+     |              bc, st_rdata | | bc, st_rdata              |
+     +---------------------------+ +---------------------------+
+   W | buffer 1  ======== S0 ==> crossing  S1 lane 1 / S1 lane 2 | E
+     | spine, capture     | arbiters, +---------------------------+
+     | buffer 0           | S1 lane 0 | + st, scan               |
+     |                    |           |   bc, st_rdata    lane 2 |
+     |   LMS engine       |           |                          |
+     |   host: registers, SPI, PPS,   |   code memory, pins up   |
+     |   EPOCH                        |                          |
+     +--------------------------------+---------------------------+
+                      south pads (CLK, RST_N, PPS)
 
 Inside the north-west lane the code memory runs along the outer north edge with its pins facing the
 logic, and the store sits on the south side away from the port corner, pins also toward the logic.
+The lane's ports leave at its port corner on two edges. The south edge carries the broadcast and
+the read side of the store bus (``st_rdata``, ``st_rvalid``) with the dump events, and the east
+edge carries the request side of the store bus and the scan pins. The facing east edges of lanes 0
+and 1 then put 104 nets and the north pads' 14 test and scan nets through the 51.84 um channel,
+within its 216 upright tracks on Metal2 and Metal4. With the read side on the east edge too, 217
+nets did not fit (*Kariba-COR design review*, fourth review, F1).
 
-The two sample buffers stand against the west core edge under lane 0, the upper one in R0 and the
-lower in MX, so that both pin rows face a 160 um spine between them. The buffers block every
-routing layer across their width, so all of the spine's wiring runs between them and leaves at
-its east end. With an 80 um spine global routing overflowed there. Fences keep the units where
-the data flow wants them:
+The two sample buffers stand against the west core edge at the top of the south-west square, the
+upper one in R0 20 um under lane 0 and the lower in MX, so that both pin rows face a 160 um spine
+between them and the spine's east end is close to the crossing. The buffers block every routing
+layer across their width, so all of the spine's wiring runs between them and leaves at its east
+end. With an 80 um spine global routing overflowed there. Fences keep the units where the data
+flow wants them:
 
 .. list-table::
    :header-rows: 1
@@ -706,25 +719,33 @@ the data flow wants them:
      - units
      - place
    * - ``spine``
-     - capture, buffer spine and S0, buffer sequencer
+     - capture, buffer spine and S0, buffer sequencer, the buffers' tie cells
      - between the buffers, 784 x 156 um
+   * - ``crossing``
+     - S1 bank of lane 0, the three store-bus arbiters, the dump registers
+     - the pocket east of the buffers under lane 0's port corner, 189 x 418 um
+   * - ``station_1``, ``station_2``
+     - S1 banks of lanes 1 and 2
+     - the four upper and the four lower rows of the east channel beside those lanes' broadcast
+       pins, 690 um long
    * - ``centre``
-     - LMS engine, store-bus arbiters, S1 banks
-     - 285 x 1,085 um, from the channel crossing south along lane 2's west edge to the core's
-       south edge
-   * - ``east``
+     - LMS engine
+     - 690 x 320 um under the buffers and the pocket
+   * - ``host``
      - registers, PPS and sample counter, EPOCH, SPI front end and bridge
-     - 650 um of the horizontal channel by the east pads
+     - 430 x 210 um along the south edge, beside the CLK and RST_N pads
    * - ``north``
      - the four SCAN_OUT gates
-     - north end of the vertical channel between lanes 0 and 1
+     - north end of the upright channel between lanes 0 and 1
 
 The fences hold the units during global placement only and are released before legalization,
 because the detailed placer's group legalization packs a fence's cells against its ends.
 
-The broadcast leaves the spine eastwards to the crossing, where the S1 banks sit within reach of
-all three port corners. The store buses are short runs from the centre strip to the port corners,
-and the readout path runs east along the channel to the SPI bridge.
+The broadcast leaves the spine eastwards to the crossing. Lane 0's S1 bank sits under lane 0's
+broadcast pins, and one copy of the broadcast enters the east channel, where the S1 banks of
+lanes 1 and 2 sit between the two lanes' facing broadcast pins. The store buses are short runs
+from the arbiters in the pocket to the port corners, and the readout path runs from the arbiters
+to the SPI bridge in the host fence and on to the east pads through the east channel.
 
 Power
 -----
@@ -732,17 +753,24 @@ Power
 Signals use Metal1 to Metal5 and the grid uses Metal5, TopMetal1 and TopMetal2. Metal5 straps run
 across the SRAMs, whose supply pins stand upright on Metal4. TopMetal1 straps run upright and
 TopMetal2 straps across. The lane's grid ends on TopMetal1 pins. The top adds a core ring and
-TopMetal2 straps over the whole core, joined to the lanes' TopMetal1 pins.
+TopMetal2 straps over the whole core, joined to the lanes' TopMetal1 pins. In the top's rows each
+net's TopMetal1 straps stand 37.8 um apart, so a Metal1 rail carries the current of at most
+18.9 um of row on either side of a via stack. At 75.6 um the densest host rows drew 121% of
+Metal1's DC limit in the vector-less estimate at 20% activity.
+
+Each of the eight core supply pads has its own strap to the core ring (``supply_pads.tcl``). A
+VDD pad's rail pin is on TopMetal2 and a VSS pad's on TopMetal1, the only layers that the pads
+leave open on their core side. On the east edge the ring's sides are TopMetal1, and a TopMetal2
+strap crosses both; a VSS strap starts on TopMetal1 at the pin and turns to TopMetal2 just outside
+the pad. On the south edge the ring's sides are TopMetal2: the VDD strap runs straight onto the
+outer VDD ring, and the VSS strap runs on TopMetal1 under it to the inner VSS ring. Each strap
+keeps 3 um from the other net's shapes and joins its ring through its own TopVia2 array. The
+IR-drop check takes the eight pads as its sources, each on its strap over the pad's pin.
 
 The static IR-drop limit of 3% per rail is split between the levels because their drops add. A lane
 may drop 1% (12 mV of 1.2 V) from its pins to its cells, and the top 2% (24 mV) from the pads to the
 lane pins and its own cells. Core supply pads are on the east and south edges only, so the
 north-west lane is the farthest from them and is where the top's share is checked hardest.
-The core ring meets the pad ring's supply rails on the east edge only, because the TopMetal1
-blockage of the north and south pads keeps the ring's straps off their rails. The IR-drop check
-therefore takes the east supply pads alone as its sources.
-The routed lane drops 0.91 mV (0.08%) at the workload's 11.3 mW, in its second sign-off run
-(``runs/corr_lane_route.rst``).
 
 A project script holds every grid segment and via to the DC current density in the technology LEF
 (for example 2 mA per um of width on Metal2 to Metal5, 15 on TopMetal1 and 16 on TopMetal2), using

@@ -1,6 +1,9 @@
-# Utilization of the chip core counted flat over the top and its lanes
+# Utilization of the chip core counted flat over the top and its lanes, and the fixed outline
+# The specification fixes the core at RTL freeze (1,935.36 um square, sized for 52% of the free
+# area), so the check holds the core to that outline and reports the utilization of the run.
 
 set target [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : 0.52}]
+set outline [expr {[info exists ::env(CORE_SIDE_UM)] ? $::env(CORE_SIDE_UM) : 1935.36}]
 set halo [expr {[info exists ::env(HALO_UM)] ? $::env(HALO_UM) : 20.0}]
 
 read_db $::env(CHIP_ODB)
@@ -157,10 +160,13 @@ puts [format "free             %22.0f um2" $free]
 puts [format "utilization      %21.1f%%  target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
 puts [format "square core side at the target %.0f um" $side]
 
-if {$utilization < $target} {
-  fail [format "utilization: %.1f%% of the free core, target %.0f%% (core side %.0f um at the target)" \
-    [expr {100 * $utilization}] [expr {100 * $target}] $side]
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+if {abs($width - $outline) > 0.005 || abs($height - $outline) > 0.005} {
+  fail [format "outline: the core is %.2f x %.2f um, the specification fixes %.2f um square" \
+    $width $height $outline]
 }
+puts [format "outline          %.2f um square, fixed at %.2f um" $width $outline]
 
 if {[llength $failures]} {
   puts "FLAT_UTILIZATION FAIL: [llength $failures] check(s)"

@@ -1,7 +1,7 @@
 # Kariba-COR chip, the padded top level with three hardened lanes
 include = "signoff/kariba_chip.limits.toml"
 design = "designs/kariba_chip.json"
-patience = 4                       # about 59,000 cells flat, eight SRAMs and a 2.8 mm die
+patience = 4                       # about 59,000 cells flat, eight SRAMs and a 2.6 mm die
 
 [vars]
 lane = "build/corr_lane"
@@ -54,14 +54,14 @@ modes = ["scan_shift"]
 output_ns = [0.0, 30.0]
 
 # Supply pads
-# The core grid meets the pad ring's supply rails on the east and west edges only: on the north
-# and south edges the pads' TopMetal1 blockage keeps the ring's straps off their rails. The east
-# pads are therefore the sources, each at the end of the nearest strap into the pad row. The south
-# pads feed the same rails through the pad ring, which the analysis does not model, so leaving
-# them out gives the larger drop.
+# Each core supply pad has its own strap from its rail pin to the core ring
+# (flow/kariba_chip/supply_pads.tcl): TopMetal2 for the VDD pads, TopMetal1 for the VSS pads. The
+# sources are the eight pads, each on its strap over the pad's own pin.
 [power]
-sources.VDD = [["TopMetal2", 2506.0, 466.5], ["TopMetal2", 2506.0, 1540.5]]
-sources.VSS = [["TopMetal2", 2486.0, 599.65], ["TopMetal2", 2486.0, 1315.65]]
+sources.VDD = [["TopMetal2", 2356.0, 404.0], ["TopMetal2", 2356.0, 1406.0],
+               ["TopMetal2", 435.0, 289.0], ["TopMetal2", 1989.0, 289.0]]
+sources.VSS = [["TopMetal1", 2336.0, 587.5], ["TopMetal1", 2336.0, 1261.7],
+               ["TopMetal1", 633.4, 309.0], ["TopMetal1", 2211.0, 309.0]]
 
 # Hardened lane, placed three times (north-west R0, north-east MY, south-east R180)
 [[macro]]
@@ -100,7 +100,7 @@ scheme = "other"
 from = ["RST_N"]
 to = ["u_core*u_spi_frontend*"]
 modes = ["func"]
-reason = "the SPI front end runs on SCLK, which only toggles while the host clocks a frame, so no synchronizer can bring the reset into its domain; RST_N (like CS_N high) clears its registers directly while SCLK is still, and the CLK side reads them only through the message toggle's sync_2ff"
+reason = "the SPI front end runs on SCLK, which only toggles while the host clocks a frame, so no synchronizer can bring the reset into its domain; RST_N clears its registers directly while SCLK is still (all but frame_open, which CS_N high alone clears), and the CLK side reads them only through the sync_2ff of the message toggle and of frame_open"
 
 [[crossing]]
 scheme = "reset"
@@ -116,8 +116,8 @@ reason = "in scan shift the CLK domain's reset comes straight from RST_N, which 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core*u_spi_frontend*message_toggle", "u_core*u_spi_bridge*reply_toggle", "CS_N"]
-reason = "each SPI word crosses by a toggle, SCLK to CLK and back, into sync_2ff; CS_N reaches the CLK side through its own sync_2ff"
+from = ["u_core*u_spi_frontend*message_toggle", "u_core*u_spi_bridge*reply_toggle", "u_core*u_spi_frontend*frame_open"]
+reason = "each SPI word crosses by a toggle, SCLK to CLK and back, into sync_2ff; the frame end crosses as the SCLK register frame_open, set by SCLK while CS_N is low and cleared by CS_N high, into its own sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

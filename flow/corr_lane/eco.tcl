@@ -32,6 +32,35 @@ foreach inst [$block getInsts] {
 # 20% inside the limits, and a fresh extraction checks the result at the end.
 remove_fillers
 global_route -start_incremental
+
+# An SRAM input near its transition limit (0.60 ns on the code memory's data inputs) gets a
+# buffer of its own at the pin. repair_design left two of them at 0.93 ns, because the write data
+# fans out to both halves of the word, across the macro's pin row.
+# The list is taken at three quarters of the limit, because the antenna diodes that the reroute
+# may add come on top: one data input went from 0.62 to 0.83 ns that way.
+set_max_transition 0.45 [current_design]
+sta::with_output_to_variable violators { report_check_types -max_slew -violators -format end }
+set_max_transition 10.0 [current_design]
+set sram_loads {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend sram_loads $pin
+    }
+  }
+}
+set micron [$block getDbUnitsPerMicron]
+set index 0
+foreach pin $sram_loads {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_sram_load_$index -net_name eco_sram_load_net_$index
+  incr index
+}
+utl::report "ECO: [llength $sram_loads] SRAM inputs near their transition limit buffered at the pin"
+
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 
 set changed {}

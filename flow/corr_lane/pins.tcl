@@ -1,8 +1,10 @@
 # Lane ports at the corner that faces the core centre
-# In the drawn north-west copy that is the south-east corner. The broadcast arrives from the
-# sample buffers along the horizontal channel below the lane, so it enters on the south edge.
-# The store bus and dump events go to the arbiters and LMS engine at the centre, and the scan
-# chain to the north channel, so those enter on the east edge.
+# In the drawn north-west copy that is the south-east corner. The broadcast enters on the south
+# edge, with the read side of the store bus and the dump events. The rest of the store bus and
+# the scan pins enter on the east edge. At the chip, the east edges of lanes 0 and 1 face each
+# other across a 51.84 um channel whose upright tracks (216 on Metal2 and Metal4) cannot carry
+# two lanes' whole store buses, so the 37 read-side pins moved to the south edge, which faces
+# the top's square for lane 0 and the 52.92 um channel across for lanes 1 and 2.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -27,11 +29,11 @@ proc lane_ports {block patterns} {
 }
 
 # Each edge keeps 10 um clear of the corner itself and spreads its pins over 160 um.
-set south_ports [lane_ports $block {clk rst_n bc_*}]
+set south_ports [lane_ports $block {clk rst_n bc_* st_rdata* st_rvalid ev_*}]
 set_io_pin_constraint -pin_names $south_ports \
   -region bottom:[expr {$die_east - 170}]-[expr {$die_east - 10}]
 
-set east_ports [lane_ports $block {st_* ev_* scan_* test_mode}]
+set east_ports [lane_ports $block {st_req st_write st_lock st_addr* st_wdata* st_accept scan_* test_mode}]
 set_io_pin_constraint -pin_names $east_ports \
   -region right:[expr {$die_south + 10}]-[expr {$die_south + 170}]
 

@@ -19,8 +19,8 @@ set read_register_reach_um 60
 
 # Port patterns, die edge, corner they crowd into and how far along the edge, pin layer
 set pins {
-  {clk rst_n bc_*} {south east 180 Metal2}
-  {st_* ev_* scan_* test_mode} {east south 180 Metal3}
+  {clk rst_n bc_* st_rdata* st_rvalid ev_*} {south east 180 Metal2}
+  {st_req st_write st_lock st_addr* st_wdata* st_accept scan_* test_mode} {east south 180 Metal3}
 }
 
 # Chains: input, output and enable ports

@@ -111,9 +111,9 @@ chip-routed-report: chip-extract
 # Seal ring and fill go into the final GDS alone, in its top cell. The seal ring takes the outer
 # 70 um of the die (die side from config.mk).
 CHIP_SIGNOFF_GDS := $(CHIP)/6_final_filled.gds
-CHIP_DIE_SIDE := 2796.96
+CHIP_DIE_SIDE := 2645.76
 # The core as config.mk gives it, for the fill of the front-end layers
-CORE_AREA_UM := 355.2 355.32 2441.76 2441.88
+CORE_AREA_UM := 355.2 355.32 2290.56 2290.68
 space := $(subst ,, )
 comma := ,
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

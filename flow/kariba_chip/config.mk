@@ -70,16 +70,17 @@ export SYNTH_KEEP_MODULES = $(foreach unit,$(CORE_UNITS),$(word 1,$(subst :, ,$(
 
 # Floorplan
 # Die and core are derived at the top of floorplan.tcl.
-export DIE_AREA = 0 0 2796.96 2796.96
-export CORE_AREA = 355.2 355.32 2441.76 2441.88
+export DIE_AREA = 0 0 2645.76 2645.76
+export CORE_AREA = 355.2 355.32 2290.56 2290.68
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
-export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(COMMON_FLOW)/cut_rows.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CHIP_FLOW)/supply_pads.tcl
 export DONT_BUFFER_PORTS = 1
 
 # Placement
@@ -126,7 +127,7 @@ export CHIP_SCAN_SDC = $(PROJECT_ROOT)/constraints/kariba_chip_scan.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/lane_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/pre_global_route.tcl
 # The flow's repair on the global routes put two long-wire repeaters over a lane, beyond the
 # legalizer's reach of any row (DPL-0036), so the chip repairs timing alone at this stage.
 export SKIP_INCREMENTAL_REPAIR = 1

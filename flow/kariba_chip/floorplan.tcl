@@ -1,18 +1,16 @@
-# Chip floorplan: three lanes, sample buffers and unit fences
+# Chip floorplan: three lanes, the top logic in the fourth quadrant, unit fences
 #
-# Core size. The lanes fill three quadrants of a square core and meet at its centre, with a
-# channel between each pair for their port pins (lane die 941.76 x 941.22 um):
-#   side = 2 x 941.76 + 203.04 = 2 x 941.22 + 204.12 = 2,086.56 um
-# The side is a whole number of 30.24 um, the common multiple of the 0.48 um site and the
-# 3.78 um row, so both channels stay on the placement grid (423 sites wide, 54 rows tall). The
-# horizontal channel then has room for the host units by the east pads and the buses to lanes 1
-# and 2. The south-west quadrant is free of lanes and takes the sample buffers and the top logic.
-# The die adds 355 um a side for the core ring, the pads, the bond pads and the seal ring (see
-# the bonding table), 2,796.96 um square.
-# With channels of 143 um, all three lanes' ports and the buses met at the crossing in a space
-# that global routing filled once antenna repair had placed its diodes: nets between lane 2's
-# arbiter and the host side then went round lane 2 through the core ring's margin (3 mm, setup
-# -2.73 ns). The channels are 203 um since.
+# Core size. The specification fixes a square core of 1,935.36 um (64 x 30.24 um, on the 0.48 um
+# site and 3.78 um row grid), where the scan-inserted cells fill 52% of the area that the SRAMs
+# and their halos leave free. Three lanes of 941.76 x 941.22 um take three quadrants and leave a
+# channel between each pair:
+#   1,935.36 - 2 x 941.76 = 51.84 um (upright, between lanes 0 and 1)
+#   1,935.36 - 2 x 941.22 = 52.92 um (across, between lanes 1 and 2)
+# The channels carry only the lane pins' runs to the crossing, the north pads' test and scan nets
+# and the east pads' SPI, IRQ and EPOCH nets. Every top unit sits in the south-west square of
+# 993.6 x 994.14 um, whose north-east corner is the crossing where the three port corners meet.
+# The die adds 355.2 um a side for the core ring, the pads, the bond pads and the seal ring (see
+# the bonding table), 2,645.76 um square.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +57,7 @@ set channel_west [expr {$core_west + $lane_width}]
 set channel_east [expr {$core_east - $lane_width}]
 set channel_south [expr {$core_south + $lane_height}]
 set channel_north [expr {$core_north - $lane_height}]
-if {$channel_east - $channel_west < 100.0 || $channel_north - $channel_south < 100.0} {
+if {$channel_east - $channel_west < 40.0 || $channel_north - $channel_south < 40.0} {
   utl::error FLW 921 "Floorplan: channels of [expr {$channel_east - $channel_west}] and\
     [expr {$channel_north - $channel_south}] um are too narrow for the lane ports"
 }
@@ -68,8 +66,9 @@ utl::report [format "Floorplan: lanes %.2f x %.2f um, channels %.2f and %.2f um"
 
 # Sample buffers
 # Both buffers have every signal pin on their bottom edge. They are stacked against the west
-# core edge right under lane 0, the upper one in R0 and the lower one in MX, so that both pin
-# rows face the spine between them. The spine's east end is then close to the centre.
+# core edge at the top of the south-west square, the upper one in R0 and the lower one in MX, so
+# that both pin rows face the spine between them and the spine's east end is near the crossing.
+# The upper buffer keeps 20 um from lane 0, where lane 0's broadcast pins turn east.
 # The buffers block every routing layer across their width, so all of the spine's wiring (both
 # read and write words, the sequencer and the sample counter) has to fit between them and leave
 # through the east end. At 80 um global routing overflowed by about 9,800 tracks there.
@@ -80,7 +79,7 @@ if {[llength $buffers] != 2} {
   utl::error FLW 922 "Floorplan: expected 2 sample buffers, found [llength $buffers]"
 }
 lassign [size_of [lindex $buffers 0]] buffer_width buffer_height
-set spine_north [expr {$channel_north - $halo - $buffer_height}]
+set spine_north [expr {$channel_north - 2.0 * $halo - $buffer_height}]
 set spine_south [expr {$spine_north - $spine}]
 set spine_east [expr {$core_west + $buffer_width}]
 foreach {buffer y orientation} [list \
@@ -88,16 +87,19 @@ foreach {buffer y orientation} [list \
     [lindex $buffers 0] [expr {$spine_south - $buffer_height}] MX] {
   place_macro -macro_name [$buffer getName] -location [list $core_west $y] -orientation $orientation
 }
+set buffers_south [expr {$spine_south - $buffer_height - $halo}]
 
 foreach macro [concat $lanes $buffers] {
   $macro setPlacementStatus FIRM
 }
 
 # Fences
-# The placer would spread the units over the free quadrant by wire length alone. Fences hold
-# the spine units between the buffers, S1, the store-bus arbiters and the LMS engine beside
-# the three port corners, and the host side in the channel by the east pads. They are
-# exclusive because the detailed placer keeps every other cell out of any region anyway.
+# The placer would spread the units over the south-west square by wire length alone. Fences hold
+# the spine units between the buffers, the S1 banks and the store-bus arbiters in the pocket
+# beside the buffers at the crossing, the LMS engine below them, and the host side along the
+# south edge near the CLK and RST_N pads. Each box leaves the fence's cells at about half of its
+# area (45 to 60% after placement repair). They are exclusive because the detailed placer keeps
+# every other cell out of any region anyway.
 proc fence {name patterns x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -125,22 +127,36 @@ proc fence {name patterns x0 y0 x1 y1} {
     [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
-fence spine {u_core?u_capture/* u_core?u_spine/* u_core?u_sequencer/*} \
+# The tie cells on the buffers' test pins go with the spine. Left out, the exclusive fence kept
+# them off the spine, and they landed under the lower buffer, whose pins face the other way.
+fence spine {u_core?u_capture/* u_core?u_spine/* u_core?u_sequencer/* u_core?u_buffer_?.u_macro_*} \
   $core_west [expr {$spine_south + 2.0}] $spine_east [expr {$spine_north - 2.0}]
 
-# The centre strip runs south from the channel crossing along lane 2's west edge to the core's
-# south edge. At 800 um it was 58% full after repair and the legalizer moved engine cells by up
-# to 560 um, so it takes the whole height, about 50% full.
-set centre_west [expr {$spine_east + $halo + 5.0}]
-set centre_south $core_south
-fence centre {u_core?u_lms/* u_core?gen_lane*u_arbiter/* u_core?gen_lane*u_station/*} \
-  $centre_west $centre_south $channel_east $channel_north
+# Lane 1's and lane 2's broadcast pins face each other across the east channel, so their S1
+# banks sit in the channel's rows beside them, lane 1's in the upper half and lane 2's in the
+# lower, and one broadcast enters the channel instead of two. With both banks in the crossing,
+# the 150 wires overflowed the channel's mouth. Lane 0's bank, the three arbiters and the dump
+# registers stay in the pocket under lane 0's port corner.
+set square_east [expr {$channel_east - $halo}]
+fence crossing {u_core?gen_lane*0*.u_station/* u_core?gen_lane*u_arbiter/* u_core?dump_*} \
+  [expr {$spine_east + $halo}] $buffers_south $square_east [expr {$channel_north - $halo}]
+set channel_middle [expr {($channel_south + $channel_north) / 2.0}]
+fence station_1 {u_core?gen_lane*1*.u_station/*} \
+  [expr {$channel_east + $halo}] $channel_middle [expr {$channel_east + 700.0}] \
+  [expr {$channel_north - $halo}]
+fence station_2 {u_core?gen_lane*2*.u_station/*} \
+  [expr {$channel_east + $halo}] [expr {$channel_south + $halo}] [expr {$channel_east + 700.0}] \
+  $channel_middle
 
-set east_length 650.0
-fence east {u_core?u_registers/* u_core?u_pps/* u_core?u_epoch/* u_core?u_spi_frontend/*
+set engine_north [expr {$buffers_south - 5.0}]
+set engine_south [expr {$engine_north - 320.0}]
+fence centre {u_core?u_lms/*} \
+  [expr {$square_east - 690.0}] $engine_south $square_east $engine_north
+
+fence host {u_core?u_registers/* u_core?u_pps/* u_core?u_epoch/* u_core?u_spi_frontend/*
   u_core?u_spi_bridge/*} \
-  [expr {$core_east - $east_length}] [expr {$channel_south + $halo}] \
-  $core_east [expr {$channel_north - $halo}]
+  [expr {$square_east - 430.0}] [expr {$core_south + 20.0}] $square_east \
+  [expr {$core_south + 230.0}]
 
 # The gates ahead of SCAN_OUT sit at the north end of the channel between lanes 0 and 1, the
 # nearest rows to the north pads, so that each drives the shortest run to its pad.

@@ -1,6 +1,6 @@
 # Lane clock branch and top-tree delay, on the built tree (sourced by post_cts.tcl)
 #
-# The lane's views give its clk pin a clock tree path of 1.50 ns at the slow corner (0.68 fast):
+# The lane's views give its clk pin a clock tree path of 1.54 ns at the slow corner (0.72 fast):
 # the lane's port registers are clocked that long after its pin. The tree builder hung the lane
 # pins at about the depth of the top's own registers, so that the lanes' port registers came
 # 1.24 to 1.33 ns after the top registers across their pins (routed chip of flow f4bacd8, make
@@ -139,23 +139,372 @@ foreach lane $lanes {
     on the $side side"
 }
 
-# Leaf buffers left without a load
-set idle {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    lappend idle $inst
+# Port register groups
+# The top's registers on the far side of each lane pin hang on a tree of their own below that
+# lane's buffer, so that they are clocked with the lane's port registers rather than with the
+# top's tree. Most of them sit behind a clock gate (the S1 bank's data gate, the arbiter's read
+# gate), so every register in the group is the same number of stages from the lane's buffer:
+#   chain, root, middle, gate, gate buffer, leaf, register
+# A gated register keeps its own gate, whose branch is built again as leaves of at most eight.
+# The ungated ones get a gate of their own with its enable tied high, the same cell with the same
+# load, so the two kinds arrive together. The lane's view puts its port registers 1.54 ns (slow)
+# and 0.72 ns (fast) behind its clk pin, and the chain of sg13g2_buf_8 ahead of the root brings
+# the group to about that latency. The registers are the ones that the timer finds at the far end
+# of each lane pin's worst path, which is the pairing that the port-skew check reads.
+set port_chain_stages 2
+set ::port_buffer sg13g2_buf_8
+set ::port_gate sg13g2_slgcp_1
+
+# The far register of every lane pin, as {flop gate}, gate empty when ungated
+proc port_group_flops {lane} {
+  set flops {}
+  set sta_lane [get_cells [$lane getName]]
+  foreach pin [get_pins -of_objects $sta_lane] {
+    if {[get_property $pin direction] ni {input output}} {
+      continue
+    }
+    set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set far [expr {[get_property $pin direction] eq "input" ? [get_property $path startpoint] : [get_property $path endpoint]}]
+    if {[catch {get_cells -of_objects $far} far_cell] || [llength $far_cell] != 1 ||
+        [get_full_name $far_cell] eq [get_full_name $sta_lane]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $far_cell]
+    if {[string match *reset_sync* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+
+    # Up through the tree's buffers to a clock gate, if there is one
+    set gate ""
+    set net [$clock getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_slgcp_* $master]} {
+        set gate [$driver getInst]
+        break
+      }
+      if {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set flops $inst $gate
+  }
+  return $flops
+}
+
+# Loads below a gate's output, through the tree's buffers, which are destroyed on the way
+proc gate_loads {gate} {
+  set loads {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $gate} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [string match clkbuf_* [$inst getName]]} {
+        set out_net [[$inst findITerm X] getNet]
+        $iterm disconnect
+        if {$out_net ne "NULL"} {
+          lappend nets $out_net
+        }
+        lappend ::port_dead_buffers $inst
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Split pins or buffers (items of {object x y}) into clusters of at most eight, by halving
+# along the longer side of their box
+proc port_clusters {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [port_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
+    [port_clusters [lrange $sorted $half end]]]
+}
+
+proc port_centre {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+proc pin_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $iterm $x $y]
+}
+
+# Hang items on a net, taking each off its old one
+proc port_connect {net items} {
+  foreach item $items {
+    set load [lindex $item 0]
+    if {[$load getNet] ne "NULL"} {
+      $load disconnect
+    }
+    $load connect $net
   }
 }
-foreach inst $idle {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
+
+# One tree level: a buffer per cluster, driving the cluster's items
+proc port_level {prefix items} {
+  set drivers {}
+  set index 0
+  foreach cluster [port_clusters $items] {
+    lassign [port_centre $cluster] x y
+    set net [lane_clock_net clknet_${prefix}_$index]
+    set buffer [lane_clock_buffer clkbuf_${prefix}_$index $::port_buffer $x $y]
+    [$buffer findITerm X] connect $net
+    port_connect $net $cluster
+    lappend drivers [pin_item [$buffer findITerm A]]
+    incr index
   }
-  set net [$output getNet]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    utl::report "lane clock: [$inst getName] drives nothing now, removed"
-    odb::dbInst_destroy $inst
+  return $drivers
+}
+
+# A gate drives one sg13g2_buf_16 beside it, which drives the gate's leaves: a sg13g2_slgcp_1
+# driving eight leaves alone left a 0.9 ns transition.
+proc port_gate_drive {gate prefix leaves} {
+  lassign [$gate getLocation] x y
+  set net [lane_clock_net clknet_${prefix}_drive]
+  set buffer [lane_clock_buffer clkbuf_${prefix}_drive sg13g2_buf_16 $x $y]
+  [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  [$buffer findITerm X] connect $net
+  port_connect $net $leaves
+}
+
+# A gate with its enable tied high, driving one cluster of leaves
+proc port_dummy_gate {name x y} {
+  set block [ord::get_db_block]
+  set gate [lane_clock_buffer $name $::port_gate $x $y]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+  $tie setLocation [expr {int($x)}] [expr {int($y)}]
+  $tie setPlacementStatus PLACED
+  set tie_net [odb::dbNet_create $block ${name}_enable]
+  [$tie findITerm L_HI] connect $tie_net
+  [$gate findITerm GATE] connect $tie_net
+  [$gate findITerm SCE] connect $tie_net
+  return $gate
+}
+
+set claimed {}
+set ::port_dead_buffers {}
+set ::port_gates {}
+set ::port_lanes {}
+foreach lane $lanes {
+  set index [regsub -all {[^0-9]} [lindex [split [$lane getName] .] 1] ""]
+  dict set ::port_lanes $index $lane
+  set gates {}
+  set ungated {}
+  dict for {flop gate} [port_group_flops $lane] {
+    set key [expr {$gate eq "" ? $flop : $gate}]
+    if {[dict exists $claimed $key]} {
+      continue
+    }
+    dict set claimed $key 1
+    if {$gate eq ""} {
+      lappend ungated [pin_item [$flop findITerm CLK]]
+    } else {
+      lappend gates $gate
+    }
+  }
+  if {![llength $gates] && ![llength $ungated]} {
+    utl::error FLW 907 "lane clock: no port register found for [$lane getName]"
+  }
+
+  # Gate level: each real gate's branch rebuilt as leaves, and dummy gates over the ungated leaves
+  set gate_items {}
+  set gate_index 0
+  set registers 0
+  foreach gate $gates {
+    set loads [lmap iterm [gate_loads $gate] {pin_item $iterm}]
+    incr registers [llength $loads]
+    set leaves [port_level port_${index}_gate_${gate_index}_leaf $loads]
+    set level 0
+    while {[llength $leaves] > 8} {
+      set leaves [port_level port_${index}_gate_${gate_index}_up_$level $leaves]
+      incr level
+    }
+    port_gate_drive $gate port_${index}_gate_${gate_index} $leaves
+    lappend gate_items [pin_item [$gate findITerm CLK]]
+    dict lappend ::port_gates $index $gate
+    incr gate_index
+  }
+  incr registers [llength $ungated]
+  set leaves [port_level port_${index}_free_leaf $ungated]
+  set dummy_index 0
+  foreach cluster [port_clusters $leaves] {
+    lassign [port_centre $cluster] x y
+    set gate [port_dummy_gate clkgate_port_${index}_$dummy_index $x $y]
+    [$gate findITerm GCLK] connect [lane_clock_net clknet_port_${index}_free_$dummy_index]
+    port_gate_drive $gate port_${index}_free_$dummy_index $cluster
+    lappend gate_items [pin_item [$gate findITerm CLK]]
+    dict lappend ::port_gates $index $gate
+    incr dummy_index
+  }
+
+  set middles [port_level port_${index}_middle $gate_items]
+  set roots [port_level port_${index}_root $middles]
+  if {[llength $roots] != 1} {
+    utl::error FLW 908 "lane clock: the port group of [$lane getName] needs more than 64 gates"
+  }
+
+  # Chain from the trunk to the root, spread along the way. It leaves the trunk beside the lane
+  # buffers, so that the lane's clk pin keeps its own short wire.
+  lassign [lindex $roots 0] root_input root_x root_y
+  lassign [[$block findInst clkbuf_trunk_1] getLocation] start_x start_y
+  set net_in $trunk_1
+  for {set stage 0} {$stage < $port_chain_stages} {incr stage} {
+    set fraction [expr {double($stage) / $port_chain_stages}]
+    set net_out [lane_clock_net clknet_port_${index}_delay_$stage]
+    lane_clock_stage clkbuf_port_${index}_delay_$stage $::port_buffer \
+      [expr {$start_x + $fraction * ($root_x - $start_x)}] [expr {$start_y + $fraction * ($root_y - $start_y)}] \
+      $net_in $net_out
+    set net_in $net_out
+  }
+  $root_input connect $net_in
+  utl::report "lane clock: port group of [$lane getName]: $registers registers, [llength $gates]\
+    gates and $dummy_index tied gates, [llength $middles] middle buffers, $port_chain_stages chain stages"
+}
+
+# Buffers of the rebuilt gate branches
+foreach inst [lsort -unique $::port_dead_buffers] {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
+  }
+}
+
+# Balance on placement parasitics
+# The gates' branches differ in load and wire, so each gate is delayed to the latest one by
+# buffers ahead of its clock pin, and the chain then gets stages until the group reaches the
+# lane's port registers (the lane's clk pin and its 1.54 ns clock tree path at the slow corner).
+# One sg13g2_buf_8 stage is about 0.11 ns there.
+set port_stage_ns 0.11
+set lane_tree_ns 1.54
+
+# n buffers ahead of a pin, placed on it
+proc port_delay_ahead {iterm count prefix} {
+  set net [$iterm getNet]
+  lassign [pin_item $iterm] - x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set out [lane_clock_net clknet_${prefix}_$stage]
+    lane_clock_stage clkbuf_${prefix}_$stage $::port_buffer $x $y $net $out
+    set net $out
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Mean arrival at the registers below a gate, through its buffers
+proc gate_arrival {gate} {
+  set arrivals {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set out [[$sink getInst] findITerm X]
+      if {$out ne "NULL" && [string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} {
+        lappend nets [$out getNet]
+      } else {
+        lappend arrivals [get_property [sta_pin $sink] arrival_max_rise]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+dict for {index gates} $::port_gates {
+  set arrivals {}
+  foreach gate $gates {
+    lappend arrivals [gate_arrival $gate]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added {}
+  foreach gate $gates arrival $arrivals {
+    set count [expr {round(($latest - $arrival) / $port_stage_ns)}]
+    if {$count > 0} {
+      port_delay_ahead [$gate findITerm CLK] $count port_${index}_skew_[llength $added]
+    }
+    lappend added $count
+  }
+  set lane [dict get $::port_lanes $index]
+  set target [expr {[get_property [sta_pin [$lane findITerm clk]] arrival_max_rise] + $lane_tree_ns}]
+  set count [expr {round(($target - $latest) / $port_stage_ns)}]
+  if {$count > 0} {
+    set root_input [[$block findInst clkbuf_port_${index}_delay_0] findITerm A]
+    port_delay_ahead $root_input $count port_${index}_lead
+  }
+  utl::report [format "lane clock: port group %s: gates from %.3f to %.3f ns, delayed by %s stages,\
+    lane target %.3f ns, %d more chain stages" $index [tcl::mathfunc::min {*}$arrivals] $latest \
+    [join $added /] $target [expr {max($count, 0)}]]
+}
+
+# Tree buffers left without a load, down to the root
+set removed 1
+while {$removed} {
+  set removed 0
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend idle $inst
+    }
+  }
+  foreach inst $idle {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      utl::report "lane clock: [$inst getName] drives nothing now, removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
   }
 }
 

@@ -37,9 +37,3 @@ detailed_placement
 check_placement
 utl::report "Lane diodes: $count placed beside the gates that lane outputs drive"
 
-
-# Layer capacity
-# At the flow's 30% reserve global routing ended 3 tracks over, and at 25% still 4, each a single
-# track in a gcell where the crossing's buses meet the lane 1 and lane 2 port edges. The reserve
-# is 20% here.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2

@@ -15,13 +15,17 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Core grid
-# The ring is fed from the supply pads' own rails. TopMetal2 runs across the whole core, lanes
-# included, and TopMetal1 runs upright wherever no lane occupies it.
+# The ring is joined to each core supply pad by supply_pads.tcl after the grid is built.
+# TopMetal2 runs across the whole core, lanes included, and TopMetal1 runs upright wherever no
+# lane occupies it.
 define_pdn_grid -name {core} -voltage_domains {CORE}
 add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
-  -core_offsets {5.0} -connect_to_pads
+  -core_offsets {5.0}
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
-add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {75.6} -offset {13.6} \
+# The TopMetal1 straps of each net stand 37.8 um apart, so a Metal1 rail carries the current of
+# at most 18.9 um of row on each side of a via stack. At 75.6 um the densest rows of the host
+# side drew 121% of Metal1's DC limit in the vector-less estimate at 20% activity.
+add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {37.8} -offset {13.6} \
   -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal2} -width {6.0} -pitch {75.6} -offset {13.6} \
   -extend_to_core_ring

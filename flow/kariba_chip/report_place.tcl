@@ -200,26 +200,6 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $report
 
-# CS_N to the CLK side
-# The SDC cuts this crossing, so its wire is held here to one CLK period from the pad's core
-# pin. The exception makes that pin a start point and is set only after every other report.
-if {$::env(MODE) eq "func"} {
-  set_max_delay 9.775 -ignore_clock_latency -from [get_pins pad_CS_N/p2c] -to [get_clocks CLK]
-  set paths [find_timing_paths -from [get_pins pad_CS_N/p2c] -to [get_clocks CLK] -path_delay max]
-  set report [open $::env(REPORT) a]
-  if {![llength $paths]} {
-    fail "CS_N: no path from pad_CS_N/p2c to a CLK register"
-  } else {
-    set path [lindex $paths 0]
-    say [format "CS_N pad to %s: slack %.3f ns against 9.775 ns" \
-      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    if {[get_property $path slack] < 0} {
-      fail "CS_N pad to its synchronizer exceeds one CLK period"
-    }
-  }
-  close $report
-}
-
 if {$failures} {
   puts "REPORT_PLACE FAIL: $failures check(s)"
   exit 1

@@ -100,6 +100,44 @@ foreach inst [$block getInsts] {
 }
 set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
 
+# Links at the lanes
+# The top flop ahead of lane k's scan_in and the one after its scan_out are two of lane k's S1
+# flops on the ungated clock. They then hang on the lane's port register tree (lane_clock.tcl),
+# and the scan links keep the skew of the lane's other port pins. Left to the location order, a
+# link landed on an LMS weight register behind its clock gate, 0.5 ns later than the lane.
+set clock_root [[[$block findInst pad_CLK] findITerm p2c] getNet]
+foreach lane $lanes chain {0 1 2} {
+  set index [regsub -all {[^0-9]} [lindex [split [$lane getName] .] 1] ""]
+  set links {}
+  foreach flop $order {
+    if {[regexp "gen_lane\\\\?\\\[${index}\\\\?\\\]\\.u_station/" [$flop getName]] &&
+        [[$flop findITerm CLK] getNet] eq $clock_root && ![dict exists $successor $flop]} {
+      lappend links $flop
+      if {[llength $links] == 2} {
+        break
+      }
+    }
+  }
+  if {[llength $links] != 2} {
+    utl::error FLW 932 "Scan: lane $index has no two S1 flops on the ungated clock for its links"
+  }
+  foreach segment_index {0 1} {
+    set position [expr {2 * $chain + $segment_index}]
+    set segment [lindex $segments $position]
+    set flop [lindex $links $segment_index]
+    foreach other_index [lsearch -all -exact [lmap item $segments {expr {[lsearch -exact $item $flop] >= 0}}] 1] {
+      lset segments $other_index [lsearch -all -inline -not -exact [lindex $segments $other_index] $flop]
+    }
+    set segment [lindex $segments $position]
+    if {$segment_index == 0} {
+      lset segments $position [concat $segment [list $flop]]
+    } else {
+      lset segments $position [concat [list $flop] $segment]
+    }
+  }
+  utl::report "Scan: lane $index links through [[lindex $links 0] getName] and [[lindex $links 1] getName]"
+}
+
 # Lockup latch
 # Where a rising-edge flop (or a lane, whose chain shifts on the rising edge) feeds a
 # falling-edge flop, the falling-edge flop would take the new bit half a cycle later, in the
