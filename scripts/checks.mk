@@ -38,7 +38,7 @@ layout-checks:
 	done; \
 	exit $$status
 
-# Flat utilization against the 52% target
+# Flat utilization at the fixed outline
 flat-utilization:
 	mkdir -p $(CHECKS)
 	CHIP_ODB=$(CHECK_CHIP_ODB) LANE_ODB=$(CHECK_LANE_ODB) \
@@ -112,15 +112,26 @@ grid-em:
 	  openroad -python -no_splash -threads 2 scripts/grid_em.py 2>&1 | grep -v "^\[" || status=1; \
 	exit $$status
 
-# Bus plan of the chip, as a table for the specification
-BUS_LIBS = $(call kit_libs,slow,RM_IHPSG13_1P_256x64_c2_bm_bist) $(LANE)/views/corr_lane_slow.lib
+# Bus plan of the chip at slow and fast, as the table that the specification includes and a
+# picture of the routes. Both are committed, and each names the database and commit.
+BUS_LANE_VIEWS = $(dir $(CHECK_LANE_ODB))views
+BUS_SLOW_LIBS = $(call kit_libs,slow,RM_IHPSG13_1P_256x64_c2_bm_bist) $(BUS_LANE_VIEWS)/corr_lane_slow.lib
+BUS_FAST_LIBS = $(call kit_libs,fast,RM_IHPSG13_1P_256x64_c2_bm_bist) $(BUS_LANE_VIEWS)/corr_lane_fast.lib
+BUS_PLAN_TABLE ?= doc/bus_plan_table.rst
+BUS_PLAN_PICTURE ?= doc/bus_plan.png
+BUS_PLAN_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+bus_plan_env = ODB=$(CHECK_CHIP_ODB) LANE_ODB=$(CHECK_LANE_ODB) SDC=$(CHIP_SDC) \
+  SLOW_SPEF=$(call stage_spef,$(CHECK_CHIP_ODB),slow) FAST_SPEF=$(call stage_spef,$(CHECK_CHIP_ODB),fast) \
+  SLOW_LIBS="$(BUS_SLOW_LIBS)" FAST_LIBS="$(BUS_FAST_LIBS)" FENCE_ODB=$(CHECK_FENCE_ODB) \
+  PLATFORM_DIR=$(CHIP_PLATFORM) COMMIT="$(BUS_PLAN_COMMIT)" \
+  SOURCE="$$(basename $(CHECK_CHIP_ODB)), sha256 $$(sha256sum $(CHECK_CHIP_ODB) | cut -c1-16)"
 
 bus-plan:
 	mkdir -p $(CHECKS)
-	ODB=$(CHECK_CHIP_ODB) SPEF=$(call stage_spef,$(CHECK_CHIP_ODB),slow) SDC=$(CHIP_SDC) \
-	  LIBS="$(BUS_LIBS)" FENCE_ODB=$(CHECK_FENCE_ODB) PLATFORM_DIR=$(CHIP_PLATFORM) \
-	  TABLE=$(CHECKS)/bus_plan.rst \
+	$(bus_plan_env) TABLE=$(BUS_PLAN_TABLE) SHAPES=$(CHECKS)/bus_plan_shapes.tsv \
 	  $(CHECK_OPENROAD) scripts/bus_plan.tcl 2>&1 | tee $(CHECKS)/bus_plan.log | grep "^bus \|FAIL\|PASS"
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} scripts/bus_plan_picture.py \
+	  $(CHECKS)/bus_plan_shapes.tsv $(BUS_PLAN_PICTURE) 1100
 
 # Each check must fail on its bad input in tests/cases, with the line that the input is meant to
 # cause. The flat timing and skew cases run the func session at the slow corner only.
@@ -143,6 +154,9 @@ check-layout-cases: flat-netlists
 	expect_failure lane_moved '^FAIL sram .*not inside the chip core' \
 	  CHIP_ODB=$(CHECK_CHIP_ODB) LANE_ODB=$(CHECK_LANE_ODB) MUTATION=$(CASES)/kariba_chip_lane_moved.tcl \
 	  $(CHECK_OPENROAD) scripts/flat_utilization.tcl; \
+	expect_failure outline_old '^FAIL outline: the core is' \
+	  CHIP_ODB=$(CHECK_CHIP_ODB) LANE_ODB=$(CHECK_LANE_ODB) CORE_SIDE_UM=2086.56 \
+	  $(CHECK_OPENROAD) scripts/flat_utilization.tcl; \
 	flat="CORNER=slow MODE=func SDC=$(CHIP_SDC) CHIP_NETLIST=$(CHECK_CHIP_NETLIST) \
 	  CHIP_SPEF=$(call stage_spef,$(CHECK_CHIP_ODB),slow) LANE_SPEF=$(call stage_spef,$(CHECK_LANE_ODB),slow)"; \
 	expect_failure lane_stub '^FAIL lanes: .*stub' \
@@ -160,10 +174,8 @@ check-layout-cases: flat-netlists
 	  ODB=$(CHECK_LANE_ODB) CURRENTS=$(CASES)/corr_lane_overload.VDD.current.csv \
 	  TECH_LEF=$(CHECK_TECH_LEF) REPORT=$(CASE_LOGS)/grid_overload.rpt \
 	  openroad -python -no_splash -threads 2 scripts/grid_em.py; \
-	expect_failure bus_no_margin '^FAIL bus broadcast S0 to S1: slack' \
-	  ODB=$(CHECK_CHIP_ODB) SPEF=$(call stage_spef,$(CHECK_CHIP_ODB),slow) SDC=$(CHIP_SDC) \
-	  LIBS="$(BUS_LIBS)" FENCE_ODB=$(CHECK_FENCE_ODB) PLATFORM_DIR=$(CHIP_PLATFORM) \
-	  MUTATION=$(CASES)/kariba_chip_bus_no_margin.tcl TABLE=$(CASE_LOGS)/bus_no_margin.rst \
-	  $(CHECK_OPENROAD) scripts/bus_plan.tcl; \
+	expect_failure bus_no_margin '^FAIL bus broadcast S0 to S1: setup slack .* at slow' \
+	  $(bus_plan_env) MUTATION=$(CASES)/kariba_chip_bus_no_margin.tcl TABLE=$(CASE_LOGS)/bus_no_margin.rst \
+	  SHAPES=$(CASE_LOGS)/bus_no_margin_shapes.tsv $(CHECK_OPENROAD) scripts/bus_plan.tcl; \
 	if [ $$failed -gt 0 ]; then echo "check-layout-cases: $$failed cases did not fail as expected"; exit 1; fi; \
 	echo "check-layout-cases: every case failed as expected"
