@@ -209,7 +209,7 @@ ci-chip-early:
 # The project's own checks follow the command at each level, and every one runs even after a
 # failure, so that one run lists all that is open.
 SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist latency-sim \
-                  bench-slope mutant-proofs layout-checks check-layout-cases
+                  bench-slope bench-cases lms-unit mutant-proofs layout-checks check-layout-cases
 signoff:
 	rm -rf $(LANE) $(BUILD)/kariba_chip
 	$(MAKE) --no-print-directory lane lane-views

@@ -40,6 +40,7 @@
       "+test=code",
       "+test=resets",
       "+test=spi",
+      "+test=cs_n",
       "+test=pps_epoch",
       "+test=collisions",
       "+test=slot_edges",

@@ -1075,6 +1075,267 @@ module kariba_tb;
     spi_errors("spi run");
   endtask
 
+  // CS_N against SCLK, CLK and RST_N
+
+  // A write frame of count words from spi.words, put into spi.stream with its length in bits
+  task automatic build_write_stream(input logic [15:0] address, input int count, output int bits);
+    for (int k = 0; k < 8; k++)
+      spi.stream[k] = k == 6;
+    for (int k = 0; k < 16; k++)
+      spi.stream[8 + k] = address[15 - k];
+    for (int w = 0; w < count; w++)
+      for (int k = 0; k < 32; k++)
+        spi.stream[24 + 32 * w + k] = spi.words[w][31 - k];
+    bits = 24 + 32 * count;
+  endtask
+
+  task automatic expect_words(input string what, input logic [15:0] address,
+                              input logic [31:0] first, input logic [31:0] second);
+    spi.read(address, 2);
+    spi_errors(what);
+    if (spi.words[0] !== first || spi.words[1] !== second)
+      fail($sformatf("%s: got 0x%08x 0x%08x, expected 0x%08x 0x%08x", what, spi.words[0],
+                     spi.words[1], first, second));
+    else
+      pass($sformatf("%s", what));
+  endtask
+
+  // A write and a read of DUMP_MASK after a reset, with the reset's values around it
+  task automatic expect_link(input string when, input logic [31:0] value);
+    expect_register({"DUMP_MASK reset value ", when}, DUMP_MASK, 32'hFFFF_FFFF, 32'h0);
+    reg_write(DUMP_MASK, value & channel_mask);
+    expect_register({"DUMP_MASK written ", when}, DUMP_MASK, 32'hFFFF_FFFF, value & channel_mask);
+  endtask
+
+  task automatic run_cs_n();
+    logic [15:0] base;
+    logic [31:0] value;
+    logic [31:0] old_first;
+    logic [31:0] old_second;
+    logic [31:0] readback;
+    int bits;
+    int cut_bits [5] = '{1, 8, 16, 24, 31};
+    base = 16'h1000 + 16'd200;
+
+    // CS_N pulses with SCLK still change nothing
+    reg_write(DUMP_MASK, 32'h0001_2345 & channel_mask);
+    for (int k = 0; k < 6; k++) begin
+      spi.frame_begin();
+      #(50.0 + 30.0 * k);
+      spi.frame_end();
+    end
+    spi_errors("empty frames");
+    expect_register("DUMP_MASK after empty frames", DUMP_MASK, 32'hFFFF_FFFF,
+                    32'h0001_2345 & channel_mask);
+
+    // CS_N rising with SCLK still after the last word, after a pause between words, and
+    // between the address and the first word
+    spi.words[0] = 32'h5A00_0001;
+    spi.words[1] = 32'h5A00_0002;
+    build_write_stream(base, 2, bits);
+    spi.send_stream(bits, 0, 1'b1);
+    #(1000.0);
+    spi.frame_end();
+    expect_words("two words, CS_N high 1 us after the last edge", base, 32'h5A00_0001, 32'h5A00_0002);
+    spi.words[0] = 32'h5A00_0003;
+    spi.words[1] = 32'h5A00_0004;
+    build_write_stream(base, 1, bits);
+    spi.send_stream(bits, 0, 1'b1);
+    #(1500.0);
+    for (int k = 0; k < 32; k++)
+      spi.stream[k] = spi.words[1][31 - k];
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] unused;
+      spi.shift({31'h0, spi.stream[k]}, 1, 1'b1, 1'b0, unused);
+    end
+    spi.frame_end();
+    expect_words("two words with SCLK still 1.5 us between them", base, 32'h5A00_0003,
+                 32'h5A00_0004);
+    build_write_stream(DUMP_MASK, 0, bits);
+    spi.send_stream(bits, 0, 1'b1);
+    #(700.0);
+    spi.frame_end();
+    spi_errors("frame ended after its address");
+    expect_register("DUMP_MASK after a frame that ended after its address", DUMP_MASK,
+                    32'hFFFF_FFFF, 32'h0001_2345 & channel_mask);
+
+    // CS_N rising in mid-word, where the earlier word stands and the cut one is dropped
+    foreach (cut_bits[i]) begin
+      old_first = 32'h6B00_0000 + 32'(2 * i);
+      old_second = 32'h6B00_0001 + 32'(2 * i);
+      spi.words[0] = old_first;
+      spi.words[1] = old_second;
+      spi.write(base, 2);
+      spi.words[0] = ~old_first;
+      spi.words[1] = ~old_second;
+      build_write_stream(base, 2, bits);
+      spi.send_stream(24 + 32 + cut_bits[i], 0, 1'b0);
+      expect_words($sformatf("CS_N high after bit %0d of the second word", cut_bits[i]), base,
+                   ~old_first, old_second);
+    end
+    spi.words[0] = 32'h0;
+    build_write_stream(DUMP_MASK, 1, bits);
+    spi.send_stream(4, 0, 1'b0);
+    spi.send_stream(12, 0, 1'b0);
+    spi.send_stream(24 + 31, 0, 1'b0);
+    spi_errors("cut command, address and word");
+    expect_register("DUMP_MASK after frames cut in the command, address and word", DUMP_MASK,
+                    32'hFFFF_FFFF, 32'h0001_2345 & channel_mask);
+
+    // CS_N rising 5 to 54 ns after the last edge, over the CLK cycles of the handoff, each
+    // frame read back by the next one
+    spi.fast_end = 1'b1;
+    for (int step = 0; step < 40; step++) begin
+      logic [15:0] address;
+      spi.end_ns = 5.0 + 1.25 * step;
+      #($urandom_range(0, 97) * 0.1);
+      address = step % 2 == 0 ? DUMP_MASK : base + 16'(step % 7);
+      value = (32'hC500_0000 + 32'(step) * 32'h0001_0203) & (step % 2 == 0 ? channel_mask : '1);
+      reg_write(address, value);
+      spi.fast_end = 1'b0;
+      reg_read(address, readback);
+      spi.fast_end = 1'b1;
+      if (readback !== value)
+        fail($sformatf("word with CS_N high %0.2f ns after its last edge: got 0x%08x, expected 0x%08x",
+                       spi.end_ns, readback, value));
+      else
+        checks++;
+    end
+    pass("40 single-word writes with CS_N high 5 to 53.75 ns after the last edge, read back");
+    for (int step = 0; step < 12; step++) begin
+      spi.end_ns = 5.0 + 4.1 * step;
+      #($urandom_range(0, 97) * 0.1);
+      spi.words[0] = 32'h7700_0000 + 32'(step);
+      spi.words[1] = 32'h7701_0000 + 32'(step);
+      spi.write(base, 2);
+      spi.fast_end = 1'b0;
+      expect_words($sformatf("two words, CS_N high %0.2f ns after the last edge", spi.end_ns),
+                   base, 32'h7700_0000 + 32'(step), 32'h7701_0000 + 32'(step));
+      spi.fast_end = 1'b1;
+    end
+    spi.fast_end = 1'b0;
+    spi.end_ns = 5.0;
+
+    // A frame that starts during RST_N and runs on after it is dropped to its end. From the
+    // first edge after the release on, it holds a whole write of DUMP_MASK.
+    for (int start = 0; start < 4; start++) begin
+      logic [55:0] inner;
+      int first;
+      inner = {8'h02, 16'h0005, 32'h00FF_FFFF};
+      first = start < 2 ? 2 : 1;
+      for (int k = 0; k < 24 + 4 * 32; k++)
+        spi.stream[k] = k >= first && k < first + 56 ? inner[55 - (k - first)] : 1'b1;
+      fork
+        begin
+          rst_n = 1'b0;
+          #(RESET_NS);
+          release_reset();
+        end
+        begin
+          #(10.0 + 20.0 * start);
+          spi.send_stream(24 + 4 * 32, 0, 1'b0);
+        end
+      join
+      spi_errors("frame started during reset");
+      expect_link($sformatf("after a frame that started %0.0f ns into reset", 10.0 + 20.0 * start),
+                  32'h0000_1111 << start);
+    end
+
+    // A frame that the reset cut, with SCLK still for 100 to 400 ns after RST_N ends and then a
+    // whole write of DUMP_MASK, is dropped to its end
+    for (int pause = 0; pause < 3; pause++) begin
+      logic [55:0] inner;
+      logic [31:0] unused;
+      inner = {8'h02, 16'h0005, 32'h00FF_FFFF};
+      build_poisoned_frame(8'h02, 24 + 4 * 32, 200);
+      spi.send_stream(30 + pause, 0, 1'b1);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      release_reset();
+      #(100.0 + 150.0 * pause);
+      for (int k = 0; k < 56; k++)
+        spi.shift({31'h0, inner[55 - k]}, 1, 1'b1, 1'b0, unused);
+      spi.frame_end();
+      spi_errors("frame cut by reset, resumed after a pause");
+      expect_link($sformatf("after a cut frame resumed %0.0f ns after the reset", 100.0 + 150.0 * pause),
+                  32'h0000_0303 << pause);
+    end
+
+    // RST_N ending with CS_N high, the first frame 200 ns later at several CLK phases
+    for (int phase = 0; phase < 9; phase++) begin
+      #(phase * 1.1);
+      reset_pulse(RESET_NS);
+      #(CS_AFTER_RESET_NS);
+      expect_link($sformatf("200 ns after a reset with CS_N high, phase %0d", phase),
+                  32'h0002_0000 >> phase);
+    end
+
+    // CS_N rising 0 to 66 ns after RST_N ends, in a frame that the reset cut
+    for (int step = 0; step < 21; step++) begin
+      build_poisoned_frame(8'h02, 24 + 4 * 32, 24);
+      spi.send_stream(40 + step, 0, 1'b1);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      release_reset();
+      #(step * 3.3);
+      spi.abort();
+      #(CS_AFTER_RESET_NS);
+      spi_errors("frame cut by reset");
+      expect_link($sformatf("with CS_N high %0.1f ns after the reset", step * 3.3),
+                  32'h0000_0101 << (step % 10));
+    end
+
+    // RST_N falling while CS_N is high, 0 to 14 CLK cycles after a write ends
+    for (int cycle = 0; cycle < 15; cycle++) begin
+      spi.words[0] = 32'h0003_FFFF & channel_mask;
+      spi.fast_end = 1'b1;
+      fork
+        spi.write(DUMP_MASK, 1);
+        begin
+          #(20.0 + 40.0 * 55 + 5.0 + cycle * period_ns);
+          reset_pulse(RESET_NS);
+        end
+      join
+      spi.fast_end = 1'b0;
+      #(CS_AFTER_RESET_NS);
+      spi_errors("reset behind a write");
+      expect_link($sformatf("after a reset %0d cycles behind a write", cycle), 32'h0000_0C0C);
+    end
+
+    // A frame whose CS_N fell during RST_N and whose first edge comes after it is taken or
+    // dropped as a whole
+    for (int step = 0; step < 14; step++) begin
+      logic [31:0] enable;
+      enable = (32'h0000_0F0F << (step % 8)) & channel_mask;
+      spi.words[0] = enable;
+      spi.words[1] = 32'h0000_7FF0 + 32'(step);
+      build_write_stream(ENABLE_NEXT, 2, bits);
+      rst_n = 1'b0;
+      #(RESET_NS / 2.0);
+      spi.frame_begin();
+      #(RESET_NS / 2.0);
+      release_reset();
+      #(step * 6.0);
+      spi.send_stream(bits, 0, 1'b0);
+      spi_errors("frame across the reset's end");
+      spi.read(ENABLE_NEXT, 2);
+      spi.words[0] &= CHANNEL_FIELD;
+      spi.words[1] &= 32'h8000_FFFF;
+      if (spi.words[0] === enable && spi.words[1] === (32'h8000_7FF0 + 32'(step)))
+        pass($sformatf("frame with its first edge %0.0f ns after the reset taken whole",
+                       20.0 + step * 6.0));
+      else if (spi.words[0] === 32'h0 && spi.words[1] === 32'h0)
+        pass($sformatf("frame with its first edge %0.0f ns after the reset dropped whole",
+                       20.0 + step * 6.0));
+      else
+        fail($sformatf("frame with its first edge %0.0f ns after the reset: ENABLE_NEXT 0x%08x, START_BLOCK 0x%08x, neither taken nor dropped whole",
+                       20.0 + step * 6.0, spi.words[0], spi.words[1]));
+    end
+    reset_pulse(RESET_NS);
+    #(CS_AFTER_RESET_NS);
+    expect_reset_registers("after the CS_N cases");
+  endtask
+
   task automatic run_pps_epoch();
     logic [31:0] value;
     logic [31:0] stop;
@@ -1601,6 +1862,7 @@ module kariba_tb;
       "lms_limits": run_lms_limits();
       "lms_slope": run_lms_slope();
       "limits": run_limits();
+      "cs_n": run_cs_n();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,14 +1,30 @@
 #!/bin/sh
 # Builds kariba_tb on the RTL with Verilator and runs it: tb/run.sh [TEST ...] (default: every run)
 # NO_BUILD=1 reuses the last build. Runs go JOBS (default 4) at a time, each from the project root.
+# CASE=tests/cases/NAME.sed edits a copy of the RTL first, and the runs are then expected to fail.
 set -e
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=${OUT:-$ROOT/build/bench/sim}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$LIB/sg13g2_sram/verilog
 JOBS=${JOBS:-4}
-TESTS=${*:-"workload code resets spi pps_epoch collisions slot_edges lms_limits limits lms_slope"}
+TESTS=${*:-"workload code resets spi cs_n pps_epoch collisions slot_edges lms_limits limits lms_slope"}
 mkdir -p "$OUT"
+
+# Design sources, or an edited copy of them
+RTL=$ROOT/rtl
+if [ -n "$CASE" ]; then
+  RTL=$OUT/rtl
+  rm -rf "$RTL"
+  cp -r "$ROOT/rtl" "$RTL"
+  for file in "$RTL"/*/*.sv; do
+    sed -i -f "$CASE" "$file"
+  done
+  if diff -r "$ROOT/rtl" "$RTL" > /dev/null; then
+    echo "FAIL $CASE changed nothing"
+    exit 1
+  fi
+fi
 
 # Build, with the kit's cell and memory models and the flags that sign-off uses
 if [ -z "$NO_BUILD" ]; then
@@ -25,7 +41,7 @@ if [ -z "$NO_BUILD" ]; then
     "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-    "$ROOT"/rtl/common/*.sv "$ROOT"/rtl/lane/*.sv "$ROOT"/rtl/top/*.sv \
+    "$RTL"/common/*.sv "$RTL"/lane/*.sv "$RTL"/top/*.sv \
     "$ROOT/tb/spi_host.sv" "$ROOT/tb/adc_source.sv" "$ROOT/tb/kariba_tb.sv" \
     > "$OUT/build.log" 2>&1 || { grep -m 20 "%Error" "$OUT/build.log"; echo "FAIL build"; exit 1; }
 fi

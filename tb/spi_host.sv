@@ -14,6 +14,7 @@ module spi_host (
   logic        stream [0:4095];
   int          miso_errors;
   bit          fast_end;
+  real         end_ns;
 
   // Power-up with every pin low, then CS_N high. The frame logic's clear is a level in the
   // chip, but in simulation the flops see it only on its edge, so CS_N must rise once.
@@ -23,12 +24,14 @@ module spi_host (
     mosi = 1'b0;
     miso_errors = 0;
     fast_end = 1'b0;
+    end_ns = 5.0;
     #10.0;
     cs_n = 1'b1;
   end
 
   // MOSI changes on the falling edge, so it has 20 ns of setup and hold on each rising edge.
-  // With fast_end set, CS_N rises 5 ns after the last rising edge, the shortest hold allowed.
+  // With fast_end set, CS_N rises end_ns after the last rising edge (5 ns, the shortest hold
+  // allowed, unless set otherwise), before or after SCLK falls.
   task automatic shift(input logic [31:0] value, input int bits, input bit quiet, input bit last,
                        output logic [31:0] captured);
     captured = '0;
@@ -39,11 +42,16 @@ module spi_host (
       captured = {captured[30:0], miso};
       if (quiet && miso !== 1'b0)
         miso_errors++;
-      if (last && k == 0 && fast_end) begin
-        #5.0;
+      if (last && k == 0 && fast_end && end_ns < HALF_NS) begin
+        #(end_ns);
         cs_n = 1'b1;
-        #(HALF_NS - 5.0);
+        #(HALF_NS - end_ns);
         sclk = 1'b0;
+      end else if (last && k == 0 && fast_end) begin
+        #(HALF_NS);
+        sclk = 1'b0;
+        #(end_ns - HALF_NS);
+        cs_n = 1'b1;
       end else begin
         #(HALF_NS);
         sclk = 1'b0;

@@ -42,5 +42,32 @@ scan-sim-cases:
 	fi
 	grep -m 1 "^SCAN FAIL chain 0: rising-edge .* without a lockup latch" $(BUILD)/scan_sim/case_lockup.log
 
+# The lms_slope run of the testbench, which the sign-off bench list leaves out for its length
+.PHONY: bench-slope
+bench-slope:
+	JOBS=2 OUT=$(BUILD)/bench_slope tb/run.sh lms_slope
+
+# lms_engine unit testbench at each lane count. Its corrupted cases and the engine without the
+# slope projection must both fail.
+LMS_OUT ?= $(BUILD)/lms_rtl
+.PHONY: lms-unit
+lms-unit:
+	for lanes in 3 4 5; do \
+	  $(MAKE) -C tests/lms LANES=$$lanes OUT=$(LMS_OUT) sim wrong unprojected model || exit 1; \
+	done
+
+# An SPI front end whose frame flag RST_N clears must fail the cs_n run at a frame that the reset
+# cut and that resumes after it
+.PHONY: bench-cases
+bench-cases:
+	mkdir -p $(BUILD)/bench_cases
+	if CASE=tests/cases/frame_open_reset.sed JOBS=2 OUT=$(BUILD)/bench_cases tb/run.sh cs_n \
+	    > $(BUILD)/bench_cases/frame_open_reset.log 2>&1; then \
+	  echo "FAIL frame_open_reset: the cs_n run passed"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL .*DUMP_MASK reset value after a cut frame resumed" $(BUILD)/bench_cases/cs_n.log
+
+include tests/mutants/mutants.mk
+
 .PHONY: sim-checks
 sim-checks: reset-sim scan-sim reset-sim-netlist reset-sim-cases scan-sim-cases

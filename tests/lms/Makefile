@@ -1,14 +1,15 @@
-# lms_engine unit checks: make -C tests/lms [LANES=n] [sim wrong model synth sta]
+# lms_engine unit checks: make -C tests/lms [LANES=n] [OUT=dir] [sim wrong unprojected model synth sta]
 ROOT := $(abspath ../..)
 LANES ?= 3
-BUILD := $(ROOT)/build/lms_rtl/lanes_$(LANES)
+OUT ?= $(ROOT)/build/lms_rtl
+BUILD := $(OUT)/lanes_$(LANES)
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RTL := $(ROOT)/rtl/top/lms_engine.sv $(ROOT)/rtl/top/lms_datapath.sv $(ROOT)/rtl/common/clock_gate.sv
 SEED ?= 1
 
-.PHONY: all sim wrong model synth sta clean
+.PHONY: all sim wrong unprojected model synth sta clean
 
-all: sim wrong model
+all: sim wrong unprojected model
 
 $(BUILD):
 	mkdir -p $@
@@ -34,6 +35,23 @@ sim: $(BUILD)/lms_engine_tb.vvp $(BUILD)/cases.hex
 wrong: $(BUILD)/lms_engine_tb.vvp $(BUILD)/cases_wrong.hex
 	vvp -n $< +cases=$(BUILD)/cases_wrong.hex > $(BUILD)/wrong.log 2>&1; status=$$?; grep -m 3 ERROR $(BUILD)/wrong.log; \
 	  test $$status -ne 0 && grep -q "^TEST FAILED" $(BUILD)/wrong.log
+
+# The datapath with its second pass fed the unprojected regressor must fail the good cases
+UNPROJECTED := $(BUILD)/unprojected
+$(UNPROJECTED)/lms_engine_tb.vvp: lms_engine_tb.sv lms_projection_removed.sed $(RTL) | $(BUILD)
+	mkdir -p $(UNPROJECTED)
+	sed -f lms_projection_removed.sed $(ROOT)/rtl/top/lms_datapath.sv > $(UNPROJECTED)/lms_datapath.sv
+	if cmp -s $(ROOT)/rtl/top/lms_datapath.sv $(UNPROJECTED)/lms_datapath.sv; then \
+	  echo "lms_projection_removed.sed no longer changes lms_datapath.sv"; exit 1; \
+	fi
+	iverilog -g2012 -P lms_engine_tb.LANES=$(LANES) -o $@ -s lms_engine_tb lms_engine_tb.sv \
+	  $(filter-out %/lms_datapath.sv,$(RTL)) $(UNPROJECTED)/lms_datapath.sv $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v 2>&1 \
+	  | { grep -v "sorry: ifnone with an edge-sensitive path" || true; }
+	test -s $@
+
+unprojected: $(UNPROJECTED)/lms_engine_tb.vvp $(BUILD)/cases.hex
+	vvp -n $< +cases=$(BUILD)/cases.hex > $(UNPROJECTED)/sim.log 2>&1; status=$$?; grep -m 3 ERROR $(UNPROJECTED)/sim.log; \
+	  test $$status -ne 0 && grep -q "^TEST FAILED" $(UNPROJECTED)/sim.log
 
 model: | $(BUILD)
 	test -f $(ROOT)/model/kariba_model.py

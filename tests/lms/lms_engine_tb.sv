@@ -12,6 +12,8 @@ module lms_engine_tb #(
   localparam int BUDGET = 96;
   localparam int QUIET_CYCLES = 120;
   localparam int SCENARIO_LIMIT = 6000;
+  localparam int READS = 9;
+  localparam logic [41:0] READ_WORDS = (42'd1 << 1) | (42'hF << 21) | (42'h55 << 30);
 
   localparam int ARBITER_RANDOM = 0;
   localparam int ARBITER_NOMINAL = 1;
@@ -90,6 +92,7 @@ module lms_engine_tb #(
   int service_reads = 0;
   int service_writes = 0;
   int service_done = 0;
+  logic [41:0] service_words = '0;
   logic service_open = 1'b0;
   int order [64];
   int order_count = 0;
@@ -206,6 +209,7 @@ module lms_engine_tb #(
         service_reads = 0;
         service_writes = 0;
         service_done = 0;
+        service_words = '0;
         order[order_count % 64] = channel;
         order_count++;
       end
@@ -230,14 +234,18 @@ module lms_engine_tb #(
           fail($sformatf("request for channel %0d during the service of %0d", channel, service_channel));
         end
         if (!request_write) begin
-          if (!((offset >= 21 && offset <= 24) || (offset >= 28 && offset <= 39))) begin
+          // CODE_RATE, the four WEIGHT words and tap_i[1..4], each once and in any order
+          if (!READ_WORDS[offset]) begin
             fail($sformatf("read of word %0d", offset));
+          end else if (service_words[offset]) begin
+            fail($sformatf("second read of word %0d", offset));
           end
+          service_words[offset] = 1'b1;
           if (service_writes != 0) begin
             fail("read after the weight burst began");
           end
           service_reads++;
-          if (service_reads == 8) begin
+          if (service_reads == READS) begin
             service_open = 1'b0;
           end
           due = now + ((arbiter_mode == ARBITER_NOMINAL) ? 8 : (arbiter_mode == ARBITER_SLOW) ? 10 : latency(3, 10));
@@ -254,7 +262,7 @@ module lms_engine_tb #(
           if (request_lock != (service_writes < 3)) begin
             fail($sformatf("lock %0d on write %0d", request_lock, service_writes));
           end
-          if (service_reads != 8) begin
+          if (service_reads != READS) begin
             fail("write before every read was taken");
           end
           if (service_writes == 0 && !active[channel]) begin
@@ -287,7 +295,7 @@ module lms_engine_tb #(
           service_channel = -1;
         end
       end
-      if (service_channel >= 0 && !service_open && service_reads == 8 && service_writes == 0 && !request_valid && !active[service_channel]) begin
+      if (service_channel >= 0 && !service_open && service_reads == READS && service_writes == 0 && !request_valid && !active[service_channel]) begin
         // The engine drops the burst of a stopped channel; the service ends with its compute.
         service_channel = -1;
       end

@@ -11,8 +11,13 @@ SLOTS = 6
 CHANNELS = LANES * SLOTS
 REGION_WORDS = 42
 STORE_WORDS = 256
+CODE_RATE = 1
 RO_TAP = 28
 WEIGHT = 21
+
+# Slope direction of the projection on fast codes, and 57/1024 standing in for 1/18
+DIRECTION = (0, 0, 0, 0, 1, 2, 2, 0, 0, 2, 2, 1, 0, 0, 0, 0)
+FAST_CODE_RATE = 1 << 29
 
 # Arbiter behaviour in the testbench
 ARBITER_RANDOM = 0
@@ -59,16 +64,30 @@ def regressors(tap_words, tap_shift):
     return x
 
 
-def update(tap_words, weights, tap_shift, step_shift):
-    """New weights and the predicted response."""
+def slope_sum(x):
+    return sum(u * value for u, value in zip(DIRECTION, x))
+
+
+def projected(x, code_rate, projection=None):
+    """Update regressors v[j] and the projection p, which is None on a slow code."""
+    if code_rate < FAST_CODE_RATE:
+        return list(x), None
+    if projection is None:
+        projection = round_shift(57 * slope_sum(x), 10)
+    return [limit(value - u * projection, 12) for u, value in zip(DIRECTION, x)], projection
+
+
+def update(tap_words, weights, tap_shift, step_shift, code_rate, projection=None):
+    """New weights and the predicted response. projection overrides p, for the rounding cases."""
     x = regressors(tap_words, tap_shift)
     total = sum(w * value for w, value in zip(weights, x))
     assert -(1 << 23) <= total < (1 << 23)
     y = limit(total, 20)
+    v, _ = projected(x, code_rate, projection)
     new = list(weights)
     for j in range(16):
         if j not in (7, 8):
-            new[j] = limit(weights[j] - round_shift(y * x[j], step_shift), 8)
+            new[j] = limit(weights[j] - round_shift(y * v[j], step_shift), 8)
     return new, y
 
 
@@ -114,6 +133,14 @@ class Scenario:
         words, base = self.region(channel)
         words[base + WEIGHT:base + WEIGHT + 4] = pack_weights(weights)
 
+    def set_code_rate(self, channel, code_rate):
+        words, base = self.region(channel)
+        words[base + CODE_RATE] = code_rate
+
+    def code_rate_of(self, channel):
+        words, base = self.region(channel)
+        return words[base + CODE_RATE]
+
     def taps_of(self, channel):
         words, base = self.region(channel)
         return [words[base + RO_TAP + 2 * k] for k in range(6)]
@@ -156,7 +183,8 @@ class Scenario:
         for channel, written in self.served():
             if not written:
                 continue
-            new, _ = golden(self.taps_of(channel), self.weights_of(channel), self.tap_shift, self.step_shift)
+            new, _ = golden(self.taps_of(channel), self.weights_of(channel), self.tap_shift, self.step_shift,
+                            self.code_rate_of(channel))
             lane, slot = divmod(channel, SLOTS)
             base = REGION_WORDS * slot + WEIGHT
             store[lane][base:base + 4] = pack_weights(new)
@@ -358,27 +386,121 @@ def build_scenarios(seed):
             s.step_shift = fitted_step(s, rng)
         if len(s.dumps) == 1:
             s.check_budget = s.arbiter != ARBITER_SLOW
+
+    # Code rates on either side of 2^29, with the same taps and weights
+    taps = find_taps(rng, lambda x: abs(slope_sum(x)) > 4000)
+    weights = random_weights(rng)
+    results = []
+    for code_rate in (FAST_CODE_RATE - 1, FAST_CODE_RATE):
+        s = new(f"code rate {code_rate:#010x}")
+        s.arbiter = ARBITER_NOMINAL
+        s.check_budget = True
+        channel = CHANNELS - 4 if code_rate < FAST_CODE_RATE else 3
+        s.set_taps(channel, taps)
+        s.set_weights(channel, weights)
+        s.set_code_rate(channel, code_rate)
+        s.dump(2, channel)
+        if not results:
+            step_shift = fitted_step(s, rng)
+        s.step_shift = step_shift
+        results.append(update(taps, weights, 0, step_shift, code_rate)[0])
+    assert results[0] != results[1], "the code rates around 2^29 give the same weights"
+
+    # Two channels a lane, each with its own code rate
+    s = new("code rates of neighbouring channels")
+    s.tap_shift = 2
+    s.step_shift = 12
+    rates = (0, FAST_CODE_RATE - 1, FAST_CODE_RATE, 1 << 31, 0xFFFFFFFF, 0xE0000000)
+    for index, code_rate in enumerate(rates):
+        channel = 3 * index
+        s.set_taps(channel, random_taps(rng, 2))
+        s.set_weights(channel, random_weights(rng))
+        s.set_code_rate(channel, code_rate)
+        s.dump(index, channel)
+
+    # Largest slope sums, with every regressor along the direction at a limit, and the largest
+    # projected regressor, whose slope sum is near zero. Note that no tap values take a projected
+    # regressor beyond 1,791, so the sat12 after the projection cannot be reached from the taps.
+    for tap_shift in (0, 8):
+        s = new(f"largest projected regressors, tap shift {tap_shift}")
+        s.tap_shift = tap_shift
+        s.step_shift = 16
+        for channel, levels in ((1, (-2048, -1857, 2047, 2047)), (8, (2047, 1856, -2048, -2048)),
+                                (CHANNELS - 1, (2047, -2048, -2047, 2042))):
+            full_scale = {2047: (1 << 31) - 1, -2048: -(1 << 31)} if tap_shift else {}
+            words = [full_scale.get(level, level << tap_shift) for level in (0,) + levels + (0,)]
+            s.set_taps(channel, words)
+            s.set_weights(channel, random_weights(rng))
+            s.set_code_rate(channel, FAST_CODE_RATE + rng.getrandbits(29))
+            s.dump(0, channel)
+            x = regressors(words, tap_shift)
+            assert abs(slope_sum(x)) >= 20470 or channel == CHANNELS - 1, s.name
+
+    # Slope sums whose 57 P lands on a half, which rounds up for either sign (28.5 to 29, -28.5 to -28)
+    for target in (512, -512):
+        s = new(f"projection at a half, P {target}")
+        s.check_budget = True
+        channel = rng.randrange(CHANNELS)
+        taps = find_taps(rng, lambda x: slope_sum(x) == target)
+        weights = random_weights(rng)
+        s.set_taps(channel, taps)
+        s.set_weights(channel, weights)
+        s.set_code_rate(channel, FAST_CODE_RATE + rng.getrandbits(29))
+        s.dump(1, channel)
+        s.step_shift = half_step(taps, weights, s.code_rate_of(channel), target)
     return scenarios
+
+
+def find_taps(rng, wanted):
+    """Readout taps at TAP_SHIFT 0 whose regressors satisfy wanted."""
+    for _ in range(1000000):
+        taps = [0] + [rng.randint(-700, 700) for _ in range(4)] + [0]
+        if wanted(regressors(taps, 0)):
+            return taps
+    raise RuntimeError("no taps found")
+
+
+def half_step(taps, weights, code_rate, slope):
+    """The largest STEP_SHIFT at which rounding p down at the half changes an unsaturated weight."""
+    down = (57 * slope) >> 10
+    assert round_shift(57 * slope, 10) == down + 1
+    for step_shift in range(31, -1, -1):
+        new, _ = update(taps, weights, 0, step_shift, code_rate)
+        wrong, _ = update(taps, weights, 0, step_shift, code_rate, down)
+        if any(a != b and -128 < a < 127 and -128 < b < 127 for a, b in zip(new, wrong)):
+            return step_shift
+    raise RuntimeError("no step shift tells the two roundings apart")
 
 
 def fitted_step(scenario, rng):
     """A step shift that brings the largest correction of the first channel to a few units."""
     channel = scenario.dumps[0][1]
     x = regressors(scenario.taps_of(channel), scenario.tap_shift)
-    _, y = update(scenario.taps_of(channel), scenario.weights_of(channel), scenario.tap_shift, 0)
-    largest = max(abs(y * value) for value in x)
+    v, _ = projected(x, scenario.code_rate_of(channel))
+    _, y = update(scenario.taps_of(channel), scenario.weights_of(channel), scenario.tap_shift, 0,
+                  scenario.code_rate_of(channel))
+    largest = max(abs(y * value) for value in v)
     return min(31, max(0, largest.bit_length() - rng.randint(2, 7)))
 
 
 def coverage(scenarios):
     """Counts of updated weights by outcome, to show the cases reach every branch."""
-    counts = {"moved": 0, "saturated": 0, "unchanged": 0, "response saturated": 0, "updates": 0}
+    counts = {"moved": 0, "saturated": 0, "unchanged": 0, "response saturated": 0, "updates": 0,
+              "projected": 0, "projection at a half": 0, "largest projected regressor": 0}
     for scenario in scenarios:
         for channel, written in scenario.served():
             old = scenario.weights_of(channel)
-            new, y = update(scenario.taps_of(channel), old, scenario.tap_shift, scenario.step_shift)
+            code_rate = scenario.code_rate_of(channel)
+            new, y = update(scenario.taps_of(channel), old, scenario.tap_shift, scenario.step_shift, code_rate)
             counts["updates"] += 1
             counts["response saturated"] += abs(y) in (524287, 524288)
+            x = regressors(scenario.taps_of(channel), scenario.tap_shift)
+            v, projection = projected(x, code_rate)
+            if projection is not None:
+                counts["projected"] += 1
+                counts["projection at a half"] += (57 * slope_sum(x)) % 1024 == 512
+                largest = max(abs(value) for value, u in zip(v, DIRECTION) if u)
+                counts["largest projected regressor"] = max(counts["largest projected regressor"], largest)
             for j in range(16):
                 if j in (7, 8):
                     continue
@@ -406,8 +528,9 @@ def compare_with_model(scenarios, path):
         for channel, _ in scenario.served():
             taps = scenario.taps_of(channel)
             weights = scenario.weights_of(channel)
-            ours, _ = update(taps, weights, scenario.tap_shift, scenario.step_shift)
-            theirs = model.lms_update(taps, weights, scenario.tap_shift, scenario.step_shift)
+            code_rate = scenario.code_rate_of(channel)
+            ours, _ = update(taps, weights, scenario.tap_shift, scenario.step_shift, code_rate)
+            theirs = model.lms_update(taps, weights, scenario.tap_shift, scenario.step_shift, code_rate)
             cases += 1
             if list(theirs) != ours:
                 mismatches += 1
@@ -427,11 +550,18 @@ def main():
     args = parser.parse_args()
     set_lanes(args.lanes)
 
+    # Worked example of the specification, section Projection on fast codes
+    example = [-840, -698, -556, -414, -272, -130, 12, 154, 270, 358, 446, 534, 623, 711, 799, 887]
+    v, projection = projected(example, FAST_CODE_RATE)
+    assert (slope_sum(example), projection) == (1634, 91)
+    assert [v[j] for j in (4, 5, 6, 9, 10, 11)] == [-363, -312, -170, 176, 264, 443]
+    assert slope_sum(v) == -4
+
     scenarios = build_scenarios(args.seed)
     golden = update
     if args.corrupt:
-        def golden(taps, weights, tap_shift, step_shift):
-            new, y = update(taps, weights, tap_shift, step_shift)
+        def golden(taps, weights, tap_shift, step_shift, code_rate):
+            new, y = update(taps, weights, tap_shift, step_shift, code_rate)
             new[0] = to_signed(new[0] ^ 1, 8)
             return new, y
 

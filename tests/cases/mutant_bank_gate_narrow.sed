@@ -1,0 +1,1 @@
+s/\.enable      (valid_s2 || bank_load),/.enable      (bank_load),/

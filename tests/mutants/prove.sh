@@ -1,0 +1,113 @@
+#!/bin/sh
+# Equivalence proof of one mutant: tests/mutants/prove.sh NAME [DIR]
+# DIR (default tests/mutants) holds NAME.sed, the mutation, and NAME.conf, the proof settings.
+set -e
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+NAME=$1
+DIR=${2:-$ROOT/tests/mutants}
+OUT=${OUT:-$ROOT/build/mutant_proofs}/$NAME
+MODELS=$ROOT/tests/mutants/cells.v
+[ -f "$DIR/$NAME.sed" ] && [ -f "$DIR/$NAME.conf" ] || { echo "PROOF FAIL $NAME: no $DIR/$NAME.sed or .conf"; exit 1; }
+
+# Settings: TOP, CLOCKS (exact or cycle), DIFFER, SPLIT, STEPS, SECONDS_LIMIT, SOLVER, HELPERS,
+# CODE_MEMORY (1 for the code memory's read register model)
+TOP=
+CODE_MEMORY=0
+CLOCKS=exact
+DIFFER=
+SPLIT=0
+SOLVER=equiv
+HELPERS=
+STEPS=${STEPS:-2}
+SECONDS_LIMIT=${SECONDS_LIMIT:-900}
+. "$DIR/$NAME.conf"
+[ -n "$TOP" ] || { echo "PROOF FAIL $NAME: no TOP in $NAME.conf"; exit 1; }
+
+# Original and mutated copies of the RTL
+rm -rf "$OUT"
+mkdir -p "$OUT/gold" "$OUT/gate"
+cp "$ROOT"/rtl/*/*.sv "$OUT/gold/"
+cp "$ROOT"/rtl/*/*.sv "$OUT/gate/"
+for file in "$OUT"/gate/*.sv; do
+  sed -i -f "$DIR/$NAME.sed" "$file"
+done
+if diff -r "$OUT/gold" "$OUT/gate" > "$OUT/mutation.diff"; then
+  echo "PROOF FAIL $NAME: $NAME.sed changed nothing"
+  exit 1
+fi
+printf '%s\n' $DIFFER > "$OUT/differ.txt"
+
+# Helper invariants and assumptions go into both copies after the comparison above, and are
+# proven with the rest
+ASSERTIONS=--ignore-assertions
+if [ -n "$HELPERS" ]; then
+  for file in $(grep -l "^module $TOP " "$OUT"/gold/*.sv "$OUT"/gate/*.sv); do
+    sed -i -f "$ROOT/$HELPERS" "$file"
+  done
+  ASSERTIONS=
+fi
+
+# One step per CLK edge leaves clock gating out, so in that model no clock gate or clock may be
+# among the signals that differ: the proof must show them equal.
+if [ "$CLOCKS" = cycle ] && grep -q "GATE$\|GCLK$\|gated_clk$\|enable_latched$\|clk$" "$OUT/differ.txt"; then
+  echo "PROOF FAIL $NAME: a clock or clock gate among the signals that may differ in the cycle model"
+  exit 1
+fi
+
+# Each side read, flattened, and its SRAMs turned inside out. The RTL's assertions are left out
+# unless helpers turn some of them into assumptions.
+read_side() {
+  cat <<YOSYS
+read_verilog -sv $MODELS
+$([ "$CODE_MEMORY" = 1 ] && echo "read_verilog -sv -overwrite $ROOT/tests/mutants/sram_models.v")
+read_slang --top $TOP $ASSERTIONS --compat vcs $(ls "$OUT/$1"/*.sv | tr '\n' ' ')
+hierarchy -top $TOP
+proc
+memory
+flatten
+delete t:sg13g2_IOPad*V*
+expose -evert t:RM_IHPSG13_* t:sram_array_*
+rename $TOP $1
+YOSYS
+  [ "$SPLIT" = 1 ] && echo "splitnets"
+  echo "design -stash $1"
+}
+
+{
+  read_side gold
+  read_side gate
+  echo "design -copy-from gold -as gold gold"
+  echo "design -copy-from gate -as gate gate"
+  # exact: every clock, gated clock and latch as a signal. cycle: one step per CLK edge.
+  if [ "$CLOCKS" = exact ]; then
+    echo "clk2fflogic"
+  else
+    echo "async2sync"
+  fi
+  if [ "$SOLVER" = sat ]; then
+    echo "equiv_make -make_assert -blacklist $OUT/differ.txt gold gate equiv"
+    echo "hierarchy -top equiv"
+    echo "sat -verify -prove-asserts -set-assumes -tempinduct -set-init-zero -seq 1 -maxsteps $STEPS equiv"
+  else
+    echo "equiv_make -blacklist $OUT/differ.txt gold gate equiv"
+    echo "hierarchy -top equiv"
+    echo "equiv_simple -seq $STEPS"
+    echo "equiv_induct -seq $STEPS"
+    echo "equiv_status -assert"
+  fi
+} > "$OUT/proof.ys"
+
+# Every signal of the same name must be equal in every step, apart from those in DIFFER, and
+# that must follow by induction. An undecided proof or a time-out fails.
+if timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/proof.log" "$OUT/proof.ys" > /dev/null 2>&1 \
+   && grep -q "Equivalence successfully proven\|Induction step proven: SUCCESS" "$OUT/proof.log"; then
+  proven=$(sed -n 's/.*Of those cells \([0-9]*\) are proven.*/\1/p' "$OUT/proof.log" | tail -n 1)
+  proven=${proven:-$(grep "^Import proof for assert" "$OUT/proof.log" | sort -u | wc -l)}
+  seconds=$(sed -n 's/.*time: \([0-9.]*\)s.*/\1/p' "$OUT/proof.log" | tail -n 1)
+  echo "PROOF PASS $NAME: $proven pairs or assertions proven in $seconds s"
+else
+  reason=$(grep -m 1 "ERROR" "$OUT/proof.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s")
+  echo "PROOF FAIL $NAME: $reason"
+  grep "Unproven \$equiv" "$OUT/proof.log" 2>/dev/null | head -n 5
+  exit 1
+fi
