@@ -242,13 +242,14 @@ widths, and the unchanged rule below 2^29 as the specification gives them.
        chip a sample the slope reverses (-0.192), and at exactly 2^29 it keeps 0.469 where the
        earlier rule kept 0.914. No signal of either band runs at these rates.
      - minor
-     - Open. The specification must say that the projection holds near 0.4 chip a sample only.
+     - The specification now says that the projection holds near 0.4 chip a sample only, and that
+       LMS_ENABLE is not supported between 1/8 and 0.3 chip a sample.
      - not covered
    * - P5
      - The engine's cycle budget counts 11 reads, but it makes 9 (four taps, four WEIGHT words,
        CODE_RATE).
      - minor
-     - The budget is conservative; the table is to be corrected.
+     - Fixed. The table counts 9 reads (24 cycles) and 18 of margin.
      - workload (FIGURE lms_cycles 258)
 
 Fourth review: chip floorplan at the fixed outline

@@ -137,8 +137,8 @@ per channel:
 
    * - step
      - cycles (budget)
-   * - 11 reads, four outstanding, up to 3 cycles of wait each
-     - 27
+   * - 9 reads, four outstanding, up to 3 cycles of wait each
+     - 24
    * - tap scaling, differences and regressors
      - 6
    * - 16 multiply-accumulates, the slope sum and the final saturation
@@ -148,7 +148,7 @@ per channel:
    * - 4-word write burst with its waits
      - 10
    * - margin
-     - 15
+     - 18
 
 The projection costs no cycle of its own. The slope sum is added up from the first pass's
 regressors as they are generated, it is scaled while the response saturates, and the second pass
@@ -333,6 +333,11 @@ stays at 0.094 chip. Half a tap spacing late, it steepens both outer tap differe
 stronger direct path would, and moves ``d2`` as a code error does. An update that must keep the
 slope cannot tell that apart from a code error. The adaptation also leaves a bias of 0.0185 chip
 (about 0.5 m) on the direct L5/E5a signal.
+
+The slope direction is fixed for a transition of about 0.4 chip, which is what L5/E5a gives at
+25.575 MSps. Between 1/8 and 0.3 chip a sample it does not fit the spread of the slope: at 0.3 the
+slope reverses and at 2^29 exactly it keeps 0.469 of the set slope. No signal of either band runs
+at those rates, and LMS_ENABLE is not supported there.
 
 Host access
 ~~~~~~~~~~~
@@ -764,7 +769,9 @@ leave open on their core side. On the east edge the ring's sides are TopMetal1, 
 strap crosses both; a VSS strap starts on TopMetal1 at the pin and turns to TopMetal2 just outside
 the pad. On the south edge the ring's sides are TopMetal2: the VDD strap runs straight onto the
 outer VDD ring, and the VSS strap runs on TopMetal1 under it to the inner VSS ring. Each strap
-keeps 3 um from the other net's shapes and joins its ring through its own TopVia2 array. The
+keeps 3 um from the other net's shapes, is laid as strips of at most 28 um with 3 um slits
+between them (the kit's slit rule starts at 30 um), and joins its ring through TopVia2 arrays of
+its own. The
 IR-drop check takes the eight pads as its sources, each on its strap over the pad's pin.
 
 The static IR-drop limit of 3% per rail is split between the levels because their drops add. A lane
@@ -982,44 +989,18 @@ chip does not answer the first SPI reads, which has not been diagnosed.
 Bus plan
 --------
 
-The SRAM strips block Metal1 to Metal4, so the three long buses follow the channels and cross no
-SRAM. Slack and transition come from the routed, extracted chip at the slow corner (``make
-bus-plan`` on the chip routed by the flow of 7c78885; the full table with each bus's wire per
-layer is written to ``build/checks/bus_plan.rst``). The repeaters are the flow's buffers on each
-run.
+The SRAM strips block Metal1 to Metal4, so the long buses follow the spine, the crossing pocket
+and the east channel, and cross no SRAM. The sample broadcast runs from S0 at the spine's east
+end to lane 0's S1 bank in the pocket and, as one copy, into the east channel to the S1 banks of
+lanes 1 and 2. The store buses are short runs from the arbiters in the pocket to the port
+corners, and the readout path runs from the arbiters to the SPI bridge in the host fence and on
+to MISO through the east channel. The table below is written by ``make bus-plan`` from the routed,
+extracted chip, and the picture shows each bus's routes over the chip.
 
-.. list-table::
-   :header-rows: 1
+.. include:: bus_plan_table.rst
 
-   * - bus
-     - route
-     - layers
-     - stations
-     - repeaters
-     - worst slack
-     - worst transition
-   * - sample broadcast, 64 bits with valid, slot and strobes
-     - S0 in the spine, east along the channel to the four S1 banks at the center (about 0.9 mm)
-     - Metal3 and Metal5 along the channel, Metal2 and Metal4 for the drops to S1
-     - S0, S1, lane input
-     - 4 from S0 to S1, none from S1 to the lanes
-     - S0 to S1 +6.054 ns, S1 to the lanes +7.022 ns
-     - S0 to S1 1.364 ns, S1 to the lanes 0.733 ns
-   * - store buses, four of 32 bits each way with request and address
-     - arbiter at the center to each lane's port corner (under 0.2 mm)
-     - Metal2 to Metal4
-     - arbiter output register, lane port registers
-     - none
-     - to the lanes +7.187 ns, from the lanes +6.805 ns
-     - 0.886 ns to the lanes, 0.372 ns back
-   * - readout path, address and data each way
-     - arbiters at the center, east along the channel to the SPI bridge by the east pads (about
-       0.9 mm)
-     - Metal3 and Metal5
-     - arbiter registers, bridge registers
-     - 8
-     - +4.016 ns
-     - 1.301 ns
+.. image:: bus_plan.png
+   :width: 100%
 
 Scan
 ----

@@ -56,11 +56,11 @@ output_ns = [0.0, 30.0]
 # Supply pads
 # Each core supply pad has its own strap from its rail pin to the core ring
 # (flow/kariba_chip/supply_pads.tcl): TopMetal2 for the VDD pads, TopMetal1 for the VSS pads. The
-# sources are the eight pads, each on its strap over the pad's own pin.
+# sources are the eight pads, each on a strip of its strap over the pad's own pin.
 [power]
 sources.VDD = [["TopMetal2", 2356.0, 404.0], ["TopMetal2", 2356.0, 1406.0],
                ["TopMetal2", 435.0, 289.0], ["TopMetal2", 1989.0, 289.0]]
-sources.VSS = [["TopMetal1", 2336.0, 587.5], ["TopMetal1", 2336.0, 1261.7],
+sources.VSS = [["TopMetal1", 2336.0, 575.0], ["TopMetal1", 2336.0, 1252.0],
                ["TopMetal1", 633.4, 309.0], ["TopMetal1", 2211.0, 309.0]]
 
 # Hardened lane, placed three times (north-west R0, north-east MY, south-east R180)

@@ -1,8 +1,9 @@
-# ECO on the routed chip, in three sessions, each on the last one's database and its fresh
+# ECO on the routed chip, in four sessions, each on the last one's database and its fresh
 # extraction:
-#   ECO_MODE=decap  the rows' empty sites take decoupling cells, and the router runs over them;
-#   ECO_MODE=func   clock fanout, slew and capacitance, with the functional constraints;
-#   ECO_MODE=scan   scan-shift hold, with the scan constraints alone.
+#   ECO_MODE=decap   the rows' empty sites take decoupling cells, and the router runs over them;
+#   ECO_MODE=func    clock fanout, slew and capacitance, with the functional constraints;
+#   ECO_MODE=timing  functional setup and hold;
+#   ECO_MODE=scan    scan-shift hold, with the scan constraints alone.
 # The first routed chip met setup and hold at every corner but broke electrical limits that
 # sign-off reads from Liberty: five clock-tree roots drove 16 leaf buffers each (the stations'
 # gated trees), where the kit allows 8; the TEST_MODE pad's output reached 1.28 ns of transition
@@ -21,6 +22,38 @@
 # Only the new and resized cells move (each session takes the decoupling cells out first and puts
 # them back at the end), and only the nets that they touch, or that the new cells' shapes
 # disturb, are routed again.
+
+# Drivers left over their capacitance limit
+# repair_design passed over one buffer at 314 fF against 300 (fanout2024, 500 um of wire into
+# the LMS engine) on the chip of the lane clock branch, so each such driver goes one size up.
+proc upsize_over_capacitance {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]
+        || [string match pad_* $pin_name]} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      continue
+    }
+    set stronger ""
+    foreach candidate [lsort -integer [lmap lib_cell [get_lib_cells ${family}_*] {
+        regsub {.*_} [get_name $lib_cell] ""}]] {
+      if {[string is integer -strict $candidate] && $candidate > $size} {
+        set stronger ${family}_$candidate
+        break
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_full_name $cell] $stronger
+      utl::report "ECO: [get_full_name $cell] from $master to $stronger for $pin_name"
+    }
+  }
+}
 
 set mode $::env(ECO_MODE)
 set twins 0
@@ -56,6 +89,18 @@ if {$mode eq "decap"} {
 } elseif {$mode eq "scan"} {
   read_sdc $::env(CHIP_SCAN_SDC)
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+} elseif {$mode eq "timing"} {
+  # Functional setup and hold on the routed parasitics. On the chip at the fixed outline the
+  # repair at global route left +0.06 ns, and the routed wires took the arbiters' chains of
+  # sg13g2_buf_1 into the LMS engine to -0.23 ns; hold missed by up to 0.17 ns at the fast
+  # corner. Cells may change size here, and the legalizer moves only them.
+  read_sdc $::env(CHIP_SDC)
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+
+  # The func session's capacitance step again, on this session's parasitics: two of the host
+  # registers' outputs came to 648 fF against 600 only once routed.
+  upsize_over_capacitance
 } else {
   read_sdc $::env(CHIP_SDC)
   utl::report "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
@@ -220,35 +265,7 @@ if {$mode eq "decap"} {
   # the result at the end.
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
 
-  # Drivers left over their capacitance limit
-  # repair_design passed over one buffer at 314 fF against 300 (fanout2024, 500 um of wire into
-  # the LMS engine) on the chip of the lane clock branch, so each such driver goes one size up.
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
-  set violators [sta::redirect_string_end]
-  foreach line [split $violators "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]
-        || [string match pad_* $pin_name]} {
-      continue
-    }
-    set cell [get_cells -of_objects [get_pins $pin_name]]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
-      continue
-    }
-    set stronger ""
-    foreach candidate [lsort -integer [lmap lib_cell [get_lib_cells ${family}_*] {
-        regsub {.*_} [get_name $lib_cell] ""}]] {
-      if {[string is integer -strict $candidate] && $candidate > $size} {
-        set stronger ${family}_$candidate
-        break
-      }
-    }
-    if {$stronger ne ""} {
-      replace_cell [get_full_name $cell] $stronger
-      utl::report "ECO: [get_full_name $cell] from $master to $stronger for $pin_name"
-    }
-  }
+  upsize_over_capacitance
 }
 
 set changed $moved_insts

@@ -296,40 +296,50 @@ foreach inst [$block getInsts] {
     utl::error FLW 932 "supply pads: no free span for [$inst getName]"
   }
   lassign $span s0 s1
-  set straps {}
-  foreach piece $pieces {
-    lassign $piece layer from to
-    set lo [expr {min($from, $to)}]
-    set hi [expr {max($from, $to)}]
-    if {$axis eq "y"} {
-      lappend straps [add_strap $net $layer $lo $s0 $hi $s1]
-    } else {
-      lappend straps [add_strap $net $layer $s0 $lo $s1 $hi]
-    }
-  }
 
-  # Vias to the ring side and between the two pieces
+  # Slits: TopMetal1 and TopMetal2 wider than 30 um need them (Slt.c), so the strap is laid as
+  # parallel strips of at most 28 um with 3 um between them, each with its own vias.
+  set slit [expr {round(3.0 * $dbu)}]
+  set strips [expr {int(ceil(($s1 - $s0 + $slit) / double(round(28.0 * $dbu) + $slit)))}]
+  set strip_width [expr {(($s1 - $s0) - ($strips - 1) * $slit) / $strips}]
   set cuts 0
   set ring [list $ring_layer [$own xMin] [$own yMin] [$own xMax] [$own yMax]]
-  foreach strap $straps {
-    if {[lindex $strap 0] ne $ring_layer} {
-      set box [overlap $strap $ring]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set t0 [expr {$s0 + $strip * ($strip_width + $slit)}]
+    set t1 [expr {$t0 + $strip_width}]
+    set straps {}
+    foreach piece $pieces {
+      lassign $piece layer from to
+      set lo [expr {min($from, $to)}]
+      set hi [expr {max($from, $to)}]
+      if {$axis eq "y"} {
+        lappend straps [add_strap $net $layer $lo $t0 $hi $t1]
+      } else {
+        lappend straps [add_strap $net $layer $t0 $lo $t1 $hi]
+      }
+    }
+
+    # Vias to the ring side and between the two pieces
+    foreach strap $straps {
+      if {[lindex $strap 0] ne $ring_layer} {
+        set box [overlap $strap $ring]
+        if {$box eq ""} {
+          utl::error FLW 936 "supply pads: the strap of [$inst getName] misses its ring side"
+        }
+        incr cuts [add_via $net {*}$box]
+      }
+    }
+    if {[llength $straps] == 2} {
+      set box [overlap {*}$straps]
       if {$box eq ""} {
-        utl::error FLW 936 "supply pads: the strap of [$inst getName] misses its ring side"
+        utl::error FLW 937 "supply pads: the two pieces of [$inst getName] do not meet"
       }
       incr cuts [add_via $net {*}$box]
     }
   }
-  if {[llength $straps] == 2} {
-    set box [overlap {*}$straps]
-    if {$box eq ""} {
-      utl::error FLW 937 "supply pads: the two pieces of [$inst getName] do not meet"
-    }
-    incr cuts [add_via $net {*}$box]
-  }
   incr connected
-  utl::report [format "supply pads: %s (%s) joined to its ring on the %s edge by %d piece(s), %.1f um wide, %d cuts" \
-    [$inst getName] [$net getName] $side [llength $pieces] [expr {($s1 - $s0) / double($dbu)}] $cuts]
+  utl::report [format "supply pads: %s (%s) joined to its ring on the %s edge by %d piece(s), %d strips over %.1f um, %d cuts" \
+    [$inst getName] [$net getName] $side [llength $pieces] $strips [expr {($s1 - $s0) / double($dbu)}] $cuts]
 }
 if {$connected != 8} {
   utl::error FLW 933 "supply pads: $connected core supply pads joined, expected 8"
