@@ -18,11 +18,11 @@ take 19 x 80 = 1,520 um, and each of the 18 gaps needs at least a 1 um I/O fille
 kit's supply pads break its rules where they abut another pad. That needs a row of 1,538 um and a
 die of 1,538 + 2 x 320 = 2,178 um.
 
-The core is larger than that. It is square, 2,086.56 um on a side, because the three lanes
-fill three of its quadrants with a channel of about 203 um between them, and it needs 35 um on
-each side for the core ring (a 5 um offset and two 10 um rings 5 um apart) and its clearance to
-the pads. The die is therefore 2,086.56 + 2 x 355.2 = 2,796.96 um square and each row is
-2,156.96 um long, so the ring is core-limited with room to spare on every edge.
+The core sets a larger die than that. It is square, 1,935.36 um on a side, the outline that the
+specification fixes at RTL freeze, and it needs 35 um on each side for the core ring (a 5 um offset
+and two 10 um rings 5 um apart) and its clearance to the pads. The die is therefore 1,935.36 + 2 x
+355.2 = 2,645.76 um square and each row is 2,005.76 um long, which still leaves room for the west
+edge's 1,538 um.
 
 Each side spreads its pads at an even pitch on a whole micron, centred on the row, which leaves
 the fillers between every pair of pads:
@@ -30,10 +30,10 @@ the fillers between every pair of pads:
 =====  ====  =========  ============
 side   pads  pitch      bond pad gap
 =====  ====  =========  ============
-west   19    113 um     43 um
-north  12    179 um     109 um
-east   12    179 um     109 um
-south  9     239 um     169 um
+west   19    105 um     35 um
+north  12    167 um     97 um
+east   12    167 um     97 um
+south  9     222 um     152 um
 =====  ====  =========  ============
 
 Package and rules
@@ -135,8 +135,8 @@ prints every wire with its length and angle, and ends with ``BONDING PASS`` or `
 (exit status 1). It also fails on a pad that is bonded twice or not at all, and on a table line it
 cannot read. ``make chip-bonding`` runs it on the placed chip.
 
-On the placed chip (2,796.96 um die, commit a4685e7) the longest wire is ADC_D[2] at 2,653 um,
-and the largest angle is ADC_D[3] at 46.8 degrees. ``tests/cases/bonding_crossed.rst`` keeps a table with
+On the placed chip (2,645.76 um die, flow of cabe51d) the longest wire is ADC_D[2] at 2,739 um,
+and the largest angle is ADC_D[3] at 46.3 degrees. ``tests/cases/bonding_crossed.rst`` keeps a table with
 ADC_D[15] on the westmost north lead, and the check must fail on it because the ADC_D[14] and
 ADC_D[15] wires cross. ``make check-bonding-cases`` runs every such table and fails if the
 check passes any of them.

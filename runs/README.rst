@@ -190,6 +190,33 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 247,134
+   * - chip trials 1 to 6 at the fixed outline
+     - 484da37
+     - global route
+     - +0.06 (global route, trial 6)
+     - 0
+     - -
+     - 15, 42, -, 0, 4, 0
+     - -
+     - -
+   * - lane with its read side on the south edge
+     - 484da37
+     - GDS, sign-off PASS
+     - +0.419 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 343,320
+   * - chip at the fixed outline with the timing session
+     - cabe51d
+     - GDS with seal ring and fill, sign-off FAIL (drc, electrical, slack)
+     - +0.077 (sign-off)
+     - 0
+     - -0.047 (sign-off, scan shift)
+     - 0
+     - density rules only
+     - 253,900
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -197,7 +224,9 @@ route and sign-off in ``corr_lane_route.rst``, chip placements 8 to 11 in ``kari
 and the chip's clock tree and routing in ``kariba_chip_route.rst``, then its routing, ECO and
 first whole sign-off run in ``kariba_chip_route2.rst``, and the lane clock branch (chip run 14) in
 ``kariba_chip_lane_clock.rst``. ``make_signoff.rst`` records a whole ``make signoff`` from a clean
-clone.
+clone. The chip at the fixed outline, the lane's new pins and the third port-skew attempt are in
+``kariba_chip_outline.rst``, and the growth of both levels from synthesis to routing in
+``area_growth.rst``.
 
 Chip placements 8 and 9
 -----------------------

@@ -85,3 +85,75 @@ other, and the chain was then lengthened to the lane's port registers (the lane'
 1.54 ns). A first version let the gates drive their leaves directly, which left a 0.9 ns
 transition on the weak sg13g2_slgcp_1, and a run started while the lane's views were written
 from its placed database balanced against the wrong clock tree path. Both were run again.
+
+Routing, ECO and sign-off
+-------------------------
+
+Detailed routing of trial 6 ended with no violation. The first pass of the ECO (decoupling
+cells, electrical repair, scan-shift hold) left, on the flow's extraction of the routed chip::
+
+   func slow        setup WNS -0.232 ns, TNS -0.712 ns
+   u_core.gen_lane[1].u_arbiter/lms_read_valid -> u_core.u_lms/u_datapath.tap_4[2]/D
+     fanout2482, fanout2481, fanout2016, fanout2015, fanout2014 (sg13g2_buf_1, 0.6 to 0.8 ns each)
+   func fast        hold WNS -0.165 ns
+   scan_shift fast  hold WNS -0.047 ns
+
+The repair at global route had left +0.06 ns, and the routed wires from the arbiters in the pocket
+to the LMS engine below them took that back through chains of the smallest buffer. A fourth ECO
+session now repairs functional setup and hold on the routed parasitics, between the electrical
+and the scan-shift sessions. Sign-off's DRC of that database also failed the slit rule on the
+supply straps (up to 80 um wide, Slt.c at 30 um), so ``supply_pads.tcl`` lays them as strips of
+at most 28 um, and ``redraw_supply_pads.tcl`` laid them again on the routed database of this
+run (signals use Metal1 to Metal5 only, so nothing was routed again). A clean run of the flow
+draws the strips at the floorplan instead.
+
+.. list-table:: Routed chip, flow's extraction (``make chip-routed-report``)
+   :header-rows: 1
+
+   * - mode and corner
+     - before the timing session
+     - after
+   * - func slow, setup
+     - -0.232 ns
+     - +0.077 ns
+   * - func fast, hold
+     - -0.165 ns
+     - +0.051 ns
+   * - scan_shift fast, hold
+     - -0.047 ns
+     - -0.047 ns
+
+Sign-off of the final database (``signoff run signoff/kariba_chip.toml --record``) and the
+project's checks (``make layout-checks check-layout-cases chip-bonding scan-sim reset-sim-netlist
+latency-sim lane-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - flat utilization
+     - 53.4% of the free core (1,279,397 of 2,397,807 um2), core 1,935.36 um square, passes
+   * - port-register skew, 492 pairs
+     - -0.272 to +0.245 ns slow, -0.225 to +0.220 ns fast, passes
+   * - static IR drop, eight supply pads
+     - 0.63% VDD, 1.07% VSS (worst 7.6 and 12.8 mV)
+   * - constrained and crossings
+     - pass; the CS_N crossing is gone with the RTL change
+   * - LVS, routing, antenna, mutants, gate-level simulation
+     - pass
+   * - bus plan
+     - every bus met, tightest setup +2.772 ns (readout to the MISO pad)
+   * - scan shift, reset and lane-latency simulations on the routed netlists
+     - pass
+   * - drc
+     - fails GFil.g (GatPoly 13.9% of the die, 15% needed) and M2Fil.h (two windows at 24.7% and
+       23.8%, 25% needed)
+   * - electrical
+     - fails capacitance on three host-register outputs, up to 650.1 fF against 600
+   * - slack
+     - fails one scan-shift hold path from SCAN_IN[1], -0.047 ns at the fast corner
+   * - grid electromigration
+     - one VSS Metal1 rail at the crossing at 203% of its limit on the workload's currents
+
+Not run on this flow: ``make signoff`` from a clean clone, and the hand-off and release runs.

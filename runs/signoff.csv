@@ -14,18 +14,18 @@ corr_lane,synth_cells,16292
 corr_lane,timed_endpoints,10042
 corr_lane,wire_length_um,1.02008e+06
 kariba_chip,bench_block_cycles,3651
-kariba_chip,bench_lms_cycles,244
-kariba_chip,cell_area_um2,247134
-kariba_chip,core_area_um2,4.35373e+06
-kariba_chip,die_area_um2,7.82299e+06
-kariba_chip,excepted_endpoints,2198
-kariba_chip,exceptions,19
-kariba_chip,hold_slack_ns,0.054469
+kariba_chip,bench_lms_cycles,258
+kariba_chip,cell_area_um2,253920
+kariba_chip,core_area_um2,3.74562e+06
+kariba_chip,die_area_um2,7.00005e+06
+kariba_chip,excepted_endpoints,2213
+kariba_chip,exceptions,18
+kariba_chip,hold_slack_ns,-0.046927
 kariba_chip,max_delays_ns,9.775
 kariba_chip,multicycles,8
 kariba_chip,period_ns,9.775
-kariba_chip,power_mw,47.779
-kariba_chip,setup_slack_ns,0.168859
-kariba_chip,synth_cells,10186
-kariba_chip,timed_endpoints,10330
-kariba_chip,wire_length_um,990098
+kariba_chip,power_mw,50.0676
+kariba_chip,setup_slack_ns,0.07717
+kariba_chip,synth_cells,10718
+kariba_chip,timed_endpoints,10474
+kariba_chip,wire_length_um,1.00008e+06

@@ -181,7 +181,7 @@ proc add_via {net x0 y0 x1 y1} {
     $via setViaParams $params
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 20 * 10}] [expr {($y0 + $y1) / 20 * 10}] STRIPE
   return [expr {$columns * $rows}]
 }
 
@@ -301,11 +301,13 @@ foreach inst [$block getInsts] {
   # parallel strips of at most 28 um with 3 um between them, each with its own vias.
   set slit [expr {round(3.0 * $dbu)}]
   set strips [expr {int(ceil(($s1 - $s0 + $slit) / double(round(28.0 * $dbu) + $slit)))}]
-  set strip_width [expr {(($s1 - $s0) - ($strips - 1) * $slit) / $strips}]
+  # Widths stay on a 10 nm grid, so that the strips' edges and the via arrays' centres keep to
+  # the kit's 5 nm drawing grid.
+  set strip_width [expr {((($s1 - $s0) - ($strips - 1) * $slit) / $strips) / 10 * 10}]
   set cuts 0
   set ring [list $ring_layer [$own xMin] [$own yMin] [$own xMax] [$own yMax]]
   for {set strip 0} {$strip < $strips} {incr strip} {
-    set t0 [expr {$s0 + $strip * ($strip_width + $slit)}]
+    set t0 [expr {($s0 + 9) / 10 * 10 + $strip * ($strip_width + $slit)}]
     set t1 [expr {$t0 + $strip_width}]
     set straps {}
     foreach piece $pieces {

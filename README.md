@@ -9,21 +9,19 @@ the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the share
 
 <img src="runs/kariba_chip_routed.png" width="360" alt="kariba_chip routed">
 
-*kariba_chip routed, with seal ring and fill (the chip of the flow of 7c78885): lanes
-north-west, north-east and south-east with 203 um channels between them, sample buffers against
-the west edge, the LMS engine and the stations in the vertical channel, the host side in the
-east channel.*
+*kariba_chip routed, with seal ring and fill (flow of cabe51d): a 2,645.76 um die at the
+specification's outline, lanes north-west, north-east and south-east with 52 um channels between
+them, and every top unit in the south-west square beside the crossing.*
 
-**Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS (29 checks), also when
-rebuilt from a clean clone. The chip `kariba_chip` is routed to a GDS with seal ring and fill,
-and its whole `signoff run` gives SIGNOFF OPEN: 29 checks pass, and the one left open,
-constrained, is the CS_N crossing that `signoff/pending` lists as a tool fault. A whole
-`make signoff` from clean clones of c6f102f and of 7cb5ca9 (lane clock branch) repeated both
-verdicts and every figure (`runs/make_signoff.rst`).
-The chip's figures below come from the flow of 7c78885 (lane clock branch and the ECO's
-capacitance step, `runs/kariba_chip_lane_clock.rst`), rebuilt in this checkout from the clock
-tree on, and the runs that `runs/README.rst` lists; this README is at the commit that records
-them.
+**Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS (28 checks). The chip
+`kariba_chip` is routed at the specification's fixed outline to a GDS with seal ring and fill; its
+whole `signoff run` gives SIGNOFF FAIL with 27 checks passed and three failed, each with a
+pending row: drc (GatPoly global density 13.9% against 15%, two Metal2 windows at 24.7% and
+23.8% against 25%), electrical (three register outputs at up to 650 fF against 600), and slack
+(one scan-shift hold path from SCAN_IN[1], -0.047 ns at the fast corner). The CS_N crossing,
+open before as a `tool:` row, now passes. The figures below come from the checkout's build of
+the flow of cabe51d and the runs that `runs/README.rst` lists; no `make signoff` from a clean
+clone has been run on this flow yet.
 
 ## Targets and results
 
@@ -31,21 +29,21 @@ them.
 |---|---|---|---|
 | channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) | first synthesis |
 | block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | bench workload |
-| LMS update after a dump | within one block | 244 cycles (FIGURE lms_cycles) | bench workload |
-| cell count | about 33,000 | 54,180 logic cells (3 x 14,875 + 9,555) | chip synthesis of a4685e7 |
-| setup, slow corner with OCV | WNS >= 0 | lane +0.361 ns, chip +0.169 ns, flat +0.169 ns | lane and chip sign-off, make flat-timing |
-| hold, every corner | WNS >= 0 | lane +0.080 ns, chip +0.054 ns, flat +0.054 ns | lane and chip sign-off, make flat-timing |
-| slew, capacitance, fanout | Liberty's limits | met at both levels (output pads at 10 pF listed) | sign-off electrical |
-| output pads at 10 pF | timed at 10 pF | within their delay tables at every output pad | chip sign-off |
-| core at 52% utilization | 52% flat | 41.6% flat (routed lane and chip), open | make flat-utilization |
+| LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | bench workload |
+| cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | chip synthesis of cabe51d |
+| setup, slow corner with OCV | WNS >= 0 | lane +0.419 ns, chip +0.077 ns, flat +0.077 ns | lane and chip sign-off, make flat-timing |
+| hold, every corner | WNS >= 0 | lane +0.064 ns, chip -0.047 ns (one scan-shift path), flat -0.047 ns, open | lane and chip sign-off, make flat-timing |
+| slew, capacitance, fanout | Liberty's limits | lane met; chip 3 register outputs up to 650 fF against 600, open (output pads at 10 pF listed) | sign-off electrical |
+| core at 52% utilization | square, fixed at RTL freeze | 1,935.36 um square (die 7.000 mm2), 53.4% flat on the routed levels | make flat-utilization |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, ports on the bond pads' Metal5 | sign-off routing |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip 0.67% VDD and 0.53% VSS from the east supply pads | sign-off ir |
-| power | - | lane 11.3 mW, chip 47.8 mW on the bench's workload | sign-off power |
-| DRC, LVS | clean | clean at both levels, density rules included at the chip | chip sign-off of 7c78885 |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip 0.63% VDD and 1.07% VSS from all eight core supply pads | sign-off ir |
+| power | - | lane 11.9 mW, chip 50.1 mW on the bench's workload | sign-off power |
+| DRC, LVS | clean | LVS clean at both levels; lane DRC clean; chip DRC fails GatPoly and Metal2 density, open | sign-off drc, lvs |
 | seal ring and fill | in place | seal ring, Metal and TopMetal fill, own Activ and GatPoly fill, decoupling cells | make chip-gds |
-| port-register skew | 0.3 ns (project bound) | -0.49 to +0.50 ns slow, -0.15 to +0.15 ns fast at the lane pins, open | make flat-timing |
-| bus plan | from the routed database | every bus met, tightest +4.016 ns (readout) | make bus-plan |
-| lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist | make latency-sim |
+| port-register skew | 0.3 ns (project bound) | -0.272 to +0.245 ns slow, -0.225 to +0.220 ns fast at 492 pairs | make flat-timing |
+| grid electromigration | technology LEF's DC limits | lane met; chip one VSS Metal1 rail at 203% on the workload's currents, open | make grid-em |
+| bus plan | from the routed database | every bus met, tightest setup +2.772 ns (readout to MISO pad) | make bus-plan |
+| lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist, zero-delay | make latency-sim |
 
 Every miss and every check not yet run stands in `signoff/pending` or in the open list below.
 
@@ -53,57 +51,54 @@ Every miss and every check not yet run stands in `signoff/pending` or in the ope
 
 Closed:
 
-- Specification, interface, bonding table, integration notes and design-review table in `doc/`.
-- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`). The RTL is frozen
-  at this landing, with the outline of the specification (core 2,086.56 um, die 2,796.96 um).
-- Top-level testbench, nine runs that pass on the RTL (`tb/`), and unit benches of the lane, the
-  LMS engine and the top (`tests/`).
-- The lane routed to GDS with its views and signed off (SIGNOFF PASS, 28 checks), from this
-  checkout (`runs/corr_lane_route.rst`) and again from a clean clone at f4bacd8.
-- The chip routed to GDS with seal ring and fill, after a scripted three-session ECO (decoupling
-  cells, electrical repair, scan-shift hold), with its sign-off run (SIGNOFF OPEN, 29 passed)
-  recorded in `runs/signoff.csv` (`runs/kariba_chip_route2.rst`, `runs/kariba_chip_lane_clock.rst`).
-  The lane clk pins hang on a branch of their own, and the top's tree waits behind four buffers,
-  so the lanes' port registers are clocked within 0.15 ns of the top's at the fast corner.
-- `make signoff` from a clean clone of c6f102f: lane SIGNOFF PASS, chip SIGNOFF OPEN (the CS_N
-  tool row), every own check passed except the two layout items listed below, in 156 minutes on
-  6 threads, with the checkout's figures repeated exactly (`runs/make_signoff.rst`).
-- Scan: four chains stitched by location, a lockup latch where chain 0 meets the falling-edge
-  MISO flops, and every chain shifted through in simulation (`make scan-sim`).
-- The project's own checks, each seen to fail once on a bad input: four-state reset simulation,
-  scan shift simulation, flat timing, port-register skew, flat utilization, grid
-  electromigration, bus plan, bonding table, lane latency.
-- CI (`make ci`): function, bench, coverage and mutants at both levels, the four-state reset
-  simulation, the lane flow through placement with its floorplan and scan checks, and the early
-  sign-off runs. `.ci/run` from a clean clone with an empty HOME passed all 10 steps at 7cb5ca9
-  (about 16 minutes).
+- Specification, interface, bonding table, integration notes, constraints and their exception
+  table, and the design-review table with its four reviews in `doc/` and `constraints/`.
+- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`). The CLK side no longer
+  samples the CS_N pin: the SPI front end's frame flag crosses instead, and sign-off's
+  constrained and crossings checks pass. The LMS update holds the slope at the tracking point on
+  L5/E5a (`lms_slope` passes: 0.959 and 0.713 of the set slope, bound 0.5).
+- Top-level testbench with eleven runs that pass on the RTL (`tb/`), including `cs_n` (147 checks
+  from the specification) and `lms_slope`, which `make signoff` runs; unit benches of the lane,
+  the LMS engine and the top (`tests/`).
+- The lane routed to GDS with its read-side pins moved to the south edge, its ECO buffering SRAM
+  inputs near their limit, and SIGNOFF PASS (28 checks).
+- The chip at the specification's outline: core 1,935.36 um, die 2,645.76 um (7.000 mm2 against
+  the 7.01 mm2 goal), every top unit in the fourth quadrant, 53.4% flat utilization, no overflow
+  at global route (`runs/kariba_chip_outline.rst`). Every core supply pad is joined to the core
+  ring by its own strap, and the IR-drop run takes all eight as sources.
+- Port-register skew: the third attempt, a tree per lane for the top's registers at its pins, with
+  every register at one depth behind a real or a tied gate, passes at both corners.
+- Scan: four chains stitched by location with the links at each lane through its S1 flops, every
+  chain shifted through in simulation (`make scan-sim`), reset simulation on the netlists, and
+  the lane-latency simulation on the routed netlists.
+- Mutants: sign-off's mutant runs pass at both levels on the new RTL. Five earlier survivors are
+  proven equivalent by committed Yosys proofs (`tests/mutants`, `make mutant-proofs`).
+- Hand-off scripts (`make handoff`): views per corner and mode, timing, IR and bonding reports,
+  and the bus plan's table and picture, tried on the earlier chip.
+- CI (`make ci`): function, bench, coverage and mutants at both levels, the reset simulation, the
+  lane through placement with its checks, and the early sign-off runs.
 
 Open:
 
-- The CS_N crossing stays open in `signoff/pending` with a reason that starts with `tool:`:
-  the timer counts the 30 ns SCLK input delay on the bounded path to CS_N's own synchronizer.
-- Port-register skew at the lane pins: -0.49 to +0.50 ns at the slow corner (133 of 490 pairs
-  below -0.3 ns, 6 above +0.3 ns) against the project's 0.3 ns, and within 0.15 ns at the fast
-  corner. The lane branch took it from 1.24 to 1.33 ns. What is left is spread: the top's port
-  registers arrive over 0.31 ns (the LMS weight registers behind their gate are latest) and the
-  lanes' over 0.17 ns, so no shift of the branch alone passes every pair. Timing meets it.
-- 52% core utilization: 41.6% flat on the routed levels. The three lanes of 941.76 um and the
-  203 um channels fix the core at 2,086.56 um; 52% would need about 1,937 um.
-- Lane cell count 14,875 logic cells against the specification's lane limit of 12,800; the chip
-  has 54,180 logic cells for about 33,000 planned.
-- The core ring reaches the supply pads on the east edge only, which the IR-drop run models by
-  taking the east pads alone as sources.
-- Grid electromigration passes on the sign-off run's currents (45.6% at worst), but the
-  script's own vector-less estimate at 20% activity (121.0 mW, chip of 7c78885) reads 121% on
-  one VSS Metal1 rail at (2,107.7, 1,323.0) um in the host fence, as it did on the chip of
-  f4bacd8.
-- Design review S2: the slope at the tracking point after long LMS adaptation falls below half
-  of the host's on L5/E5a at the fastest STEP_SHIFT (0.347 direct, 0.119 with multipath; L1/E1
-  keeps 0.983 and 0.868). The model study (`python3 model/lms_slope.py`) and the bench run
-  `lms_slope` fail on it and stay in as listed misses (`tb/README.rst`). The run is not in the
-  sign-off run list, whose bench time it would take close to the command's budget.
-- Mutants that survive the bench: three at the lane and six at the chip, each argued equivalent
-  in `tb/README.rst` and none proven so.
+- Chip DRC: global GatPoly density 13.9% against 15% (GFil.g), and two 800 um windows over the
+  crossing at 24.7% and 23.8% Metal2 against 25% (M2Fil.h). The smaller die leaves less room for
+  front-end fill outside the cells, and the lanes' own Metal2 sets the windows.
+- Chip electrical: three register outputs in the host fence (active[10], active[13]) drive up to
+  650 fF against 600, after the ECO's capacitance step (its own extraction read them under the
+  limit).
+- Chip hold in scan shift: SCAN_IN[1] to a register's scan input, -0.047 ns at the fast corner,
+  which the scan session's hold repair did not take.
+- Grid electromigration on the workload's currents: one VSS Metal1 rail at the crossing reads
+  203% (0.895 mA at (1,310.1, 1,330.6) um), where the port-register trees' chain buffers stand
+  together in the channel rows, away from a TopMetal1 via stack. The lane passes.
+- Design review, third review (`doc/design_review.rst`): with a random code error and noise the
+  L5/E5a slope falls below half after long adaptation (P1); the update does not null off-peak
+  energy on L5/E5a (P2, the earlier rule did not either); the slope can rise to twice the set
+  slope (P3).
+- Mutant survivors chip 103 (proof times out at 900 s), chip 93 and lane 26 (registers without
+  reset that change SRAM pins during reset), and lane 96: none is killed or proven.
+- `make signoff` from a clean clone and the release run (`make handoff`, `signoff run
+  --release`) have not been run on this flow.
 
 ## Building and testing
 
@@ -114,9 +109,11 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what `.ci/run` runs after installing its packages |
-| `tb/run.sh` | the top-level bench on the RTL (exits 1 while `lms_slope`, a listed miss, fails) |
+| `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope` and `cs_n` included) |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | simulation checks on the netlists and the RTL |
+| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run, the bench's bad case, the LMS unit bench and the survivors' equivalence proofs |
 | `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the own checks |
+| `make handoff` | the hand-off views, reports and manifest of the routed databases |
