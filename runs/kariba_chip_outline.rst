@@ -156,4 +156,12 @@ latency-sim lane-checks``):
    * - grid electromigration
      - one VSS Metal1 rail at the crossing at 203% of its limit on the workload's currents
 
+The first sign-off run of this database also failed DRC on the slit rule of the supply straps,
+and the next one on the 5 nm drawing grid of the strips and their via arrays (widths split three
+ways off the grid). With strips on a 10 nm grid and the straps laid again
+(``redraw_supply_pads.tcl``, b649395), the last whole run gives SIGNOFF OPEN: 27 checks pass, and
+drc (the two density rules), electrical and slack stay open with their rows in
+``signoff/pending``. The project's checks above ran on the database before that last redraw,
+whose signal wiring is the same.
+
 Not run on this flow: ``make signoff`` from a clean clone, and the hand-off and release runs.

@@ -15,13 +15,14 @@ them, and every top unit in the south-west square beside the crossing.*
 
 **Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS (28 checks). The chip
 `kariba_chip` is routed at the specification's fixed outline to a GDS with seal ring and fill; its
-whole `signoff run` gives SIGNOFF FAIL with 27 checks passed and three failed, each with a
-pending row: drc (GatPoly global density 13.9% against 15%, two Metal2 windows at 24.7% and
+whole `signoff run` gives SIGNOFF OPEN: 27 checks pass, and three are open, each with a row in
+`signoff/pending`: drc (GatPoly global density 13.9% against 15%, two Metal2 windows at 24.7% and
 23.8% against 25%), electrical (three register outputs at up to 650 fF against 600), and slack
 (one scan-shift hold path from SCAN_IN[1], -0.047 ns at the fast corner). The CS_N crossing,
-open before as a `tool:` row, now passes. The figures below come from the checkout's build of
-the flow of cabe51d and the runs that `runs/README.rst` lists; no `make signoff` from a clean
-clone has been run on this flow yet.
+open before as a `tool:` row, now passes. The figures below come from the checkout's build of the
+flow of cabe51d with the supply straps laid again in strips on the 5 nm grid (b649395), and the
+runs that `runs/README.rst` lists. CI from a clean clone with an empty HOME passed its 10 steps at
+b649395. No `make signoff` from a clean clone has been run on this flow yet.
 
 ## Targets and results
 
