@@ -204,20 +204,33 @@ ci-lane-early:
 ci-chip-early:
 	$(SIGNOFF_RUN) signoff/kariba_chip.toml --early $(BUILD)/kariba_chip/2_floorplan.odb --out $(CI)/chip_early
 
-# Sign-off: every level from a clean build to GDS, then the command at each level
+# Sign-off: every level from a clean build to GDS, then the command at each level, the project's
+# own checks and the hand-off views (scripts/handoff/handoff.mk)
 .PHONY: signoff
 # The project's own checks follow the command at each level, and every one runs even after a
 # failure, so that one run lists all that is open.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (a release run).
+SIGNOFF_FLAGS :=
 SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist latency-sim \
                   bench-slope bench-cases lms-unit mutant-proofs layout-checks check-layout-cases
 signoff:
 	rm -rf $(LANE) $(BUILD)/kariba_chip
 	$(MAKE) --no-print-directory lane lane-views
 	status=0; \
-	signoff run signoff/corr_lane.toml --out $(BUILD)/signoff_lane || status=1; \
+	signoff run signoff/corr_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane || status=1; \
 	$(MAKE) --no-print-directory chip || status=1; \
-	signoff run signoff/kariba_chip.toml --out $(BUILD)/signoff_chip || status=1; \
+	signoff run signoff/kariba_chip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_chip || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
+	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff FAILED"; }; \
+	exit $$status
+
+# Release bars at each level, on what make signoff built; each level has its own folder, since a
+# run empties its folder first. Nothing may be open for a pass: what is open is listed.
+.PHONY: release-check
+release-check:
+	status=0; \
+	signoff run signoff/corr_lane.toml --release --out $(BUILD)/release_lane || status=1; \
+	signoff run signoff/kariba_chip.toml --release --out $(BUILD)/release_chip || status=1; \
 	exit $$status
