@@ -49,10 +49,10 @@ chip-grt: chip-cts
 chip-route: chip-grt
 	$(call orfs,kariba_chip) route
 
-# Routed-chip ECO in four sessions (flow/kariba_chip/eco.tcl), each against the extraction of
+# Routed-chip ECO in five sessions (flow/kariba_chip/eco.tcl), each against the extraction of
 # the database before it: decoupling cells in the empty rows, then clock fanout, slew and
 # capacitance with the functional constraints, then functional setup and hold, then scan-shift
-# hold with the scan constraints alone. Its result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the
+# hold with the scan constraints alone, twice. Its result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the
 # final database, netlist and GDS from it.
 .PHONY: chip-eco
 chip-eco: chip-route
@@ -77,8 +77,13 @@ $(CHIP)/6_0_eco.odb: $(CHIP)/6_0_decap.odb
 $(CHIP)/6_0_timing.odb: $(CHIP)/6_0_eco.odb
 	$(call chip_eco_session,$<,timing,$@)
 
-$(CHIP)/6_1_fill.odb: $(CHIP)/6_0_timing.odb
+$(CHIP)/6_0_scan.odb: $(CHIP)/6_0_timing.odb
 	$(call chip_eco_session,$<,scan,$@)
+
+# Scan-shift hold once more, on the routed wires of the first pass: a scan input's path met the
+# first pass's margin of 0.05 ns on its estimate and missed by 0.047 ns once routed.
+$(CHIP)/6_1_fill.odb: $(CHIP)/6_0_scan.odb
+	$(call chip_eco_session,$<,scan_again,$@)
 
 chip-final: chip-eco
 	$(call orfs,kariba_chip) finish

@@ -3,7 +3,8 @@
 #   ECO_MODE=decap   the rows' empty sites take decoupling cells, and the router runs over them;
 #   ECO_MODE=func    clock fanout, slew and capacitance, with the functional constraints;
 #   ECO_MODE=timing  functional setup and hold;
-#   ECO_MODE=scan    scan-shift hold, with the scan constraints alone.
+#   ECO_MODE=scan    scan-shift hold, with the scan constraints alone (scan_again: the same on
+#                    the first pass's routed wires).
 # The first routed chip met setup and hold at every corner but broke electrical limits that
 # sign-off reads from Liberty: five clock-tree roots drove 16 leaf buffers each (the stations'
 # gated trees), where the kit allows 8; the TEST_MODE pad's output reached 1.28 ns of transition
@@ -26,6 +27,41 @@
 # Drivers left over their capacitance limit
 # repair_design passed over one buffer at 314 fF against 300 (fanout2024, 500 um of wire into
 # the LMS engine) on the chip of the lane clock branch, so each such driver goes one size up.
+# A driver that is already the largest of its family gets a buffer for its far loads instead:
+# the host's channel-enable flops (sg13g2_sdfrbpq_2) drove up to 650 fF against 600 into the
+# stations and arbiters of two lanes, and sign-off failed them.
+proc buffer_far_loads {pin_name} {
+  set driver [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] - x0 y0
+  set far {}
+  set near {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    lappend [expr {$distance > 100000 ? "far" : "near"}] [list $distance $iterm]
+  }
+  if {[llength $far] == 0} {
+    set all [lsort -integer -index 0 $near]
+    set far [lrange $all [expr {[llength $all] / 2}] end]
+  }
+  set loads [lmap item $far {sta_pin_of [lindex $item 1]}]
+  set name capbuf_${::mode}_[incr ::cap_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin_name]] \
+    -load_pins $loads -location [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]] \
+    -buffer_name $name -net_name ${name}_net
+  utl::report "ECO: $name ahead of [llength $loads] far loads of $pin_name"
+}
+
+proc sta_pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set ::cap_buffers 0
+set ::scan_holds 0
 proc upsize_over_capacitance {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
@@ -51,6 +87,8 @@ proc upsize_over_capacitance {} {
     if {$stronger ne ""} {
       replace_cell [get_full_name $cell] $stronger
       utl::report "ECO: [get_full_name $cell] from $master to $stronger for $pin_name"
+    } else {
+      buffer_far_loads $pin_name
     }
   }
 }
@@ -86,9 +124,29 @@ global_route -start_incremental
 
 if {$mode eq "decap"} {
   read_sdc $::env(CHIP_SDC)
-} elseif {$mode eq "scan"} {
+} elseif {$mode in {scan scan_again}} {
   read_sdc $::env(CHIP_SCAN_SDC)
+
+  # Scan data pins short of the margin
+  # These are judged on the extraction, ahead of the repair: once global routing has started, the
+  # repair reads the global routes' parasitics, and it passed over SCAN_IN[1]'s path into
+  # enable_next[12] at -0.04 ns on the extraction (+0.05 on its own view) in two passes. A scan
+  # data pin is used only in this mode, so a delay cell right at the pin costs no functional path.
+  foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SCD"} {
+      continue
+    }
+    set name ${mode}_hold_[incr ::scan_holds]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] \
+      -load_pins $pin -buffer_name $name -net_name ${name}_net
+    utl::report [format "ECO: %s ahead of %s at %.3f ns" $name [get_full_name $pin] \
+      [get_property $path slack]]
+  }
+
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+  upsize_over_capacitance
 } elseif {$mode eq "timing"} {
   # Functional setup and hold on the routed parasitics. On the chip at the fixed outline the
   # repair at global route left +0.06 ns, and the routed wires took the arbiters' chains of
