@@ -9,17 +9,19 @@
 # half an hour on the chip without ending.
 #
 # FEOL fill
-# With the decoupling cells in the rows the chip reads Activ 34.2% and GatPoly 13.9% (own density
-# read of the final GDS), against the kit's 35% and 15% (AFil.g, GFil.g). The room outside every
-# cell is free of front-end layers: the core ring's band between the core and the pad cells, the
-# gaps between the bond pads, and the macros' halos. Every cell instance but the seal ring, and
-# the seal ring's own shapes, are kept out with a margin of 1.6 um, more than any of the fill
-# spacing rules (AFil.c 1.1, AFil.d 1.0, GFil.d 1.1, GFil.e 1.1) with room for a cell's NWell
-# to overhang its outline. Activ fill goes in the core (the halos), the core ring's band and the
-# outer half of the strip between the seal ring and the bond pads, GatPoly fill between and
-# beside the bond pads, 1.6 um apart, in the kit's own patterns: Activ squares of 3.4 um at a
-# 5 um pitch, GatPoly bars of 5 x 1.4 um at 10 x 2.5 um. On the chip of f4bacd8 this added
-# 128,513 um2 of Activ and 149,793 um2 of GatPoly, for about 35.9% and 15.8%.
+# Without fill the chip reads Activ 34.1% and GatPoly 11.9% of the die (own read of the sealed GDS
+# that the sign-off of 2f75804 took), against the kit's 35% and 15% (AFil.g, GFil.g). The lanes
+# hold 19.7% GatPoly on their own and their rows are full, so the fill goes where no cell stands:
+# the core ring's band between the core and the pad cells, the gaps between the bond pads, and
+# the macros' halos. Every cell instance but the seal ring, and the seal ring's own shapes, are
+# kept out with a margin of 1.6 um, more than any of the fill spacing rules (AFil.c 1.1, AFil.d
+# 1.0, GFil.d 1.1, GFil.e 1.1) with room for a cell's NWell to overhang its outline. Activ fill
+# goes in the core (the halos), the core ring's band and the outer half of the strip between the
+# seal ring and the bond pads, as the kit's Activ squares of 3.4 um at a 5 um pitch, each crossed
+# by two GatPoly bars. GatPoly bars of 5 x 1.4 um at 7.5 x 2.5 um fill the room between and
+# beside the bond pads. With GatPoly beside the pads alone, at the kit's 10 x 2.5 um, that chip
+# read 13.9% in sign-off. Now the fill adds 129,460 um2 of Activ and 294,264 um2 of GatPoly, for
+# 36.0% and 16.2% (the kit's density deck on this script's output).
 import html
 import os
 import pathlib
@@ -75,17 +77,20 @@ def feol_fill(layout, top):
     activ_zone = allowed & (core_and_ring + outer_strip)
     poly_zone = allowed - activ_zone.sized(margin)
 
-    def pattern(name, layer, datatype, shape, step):
+    def pattern(name, shapes):
         cell = layout.create_cell(name)
-        cell.shapes(layout.layer(layer, datatype)).insert(shape)
+        for (layer, datatype), box in shapes:
+            cell.shapes(layout.layer(layer, datatype)).insert(pya.DBox(*box).to_itype(layout.dbu))
         return cell
 
-    activ_cell = pattern("FEOL_FILL_ACTIV", 1, 22, pya.Box(round(0.8 * um), round(0.8 * um),
-                         round(4.2 * um), round(4.2 * um)), 5.0)
-    poly_cell = pattern("FEOL_FILL_GATPOLY", 5, 22, pya.Box(round(2.5 * um), round(0.55 * um),
-                        round(7.5 * um), round(1.95 * um)), 10.0)
+    # Two GatPoly bars cross every Activ square, 0.35 um past its sides (GFil.j asks 0.18) and
+    # 0.9 um apart (GFil.c 0.8), as the kit's own fill lays GatPoly over Activ
+    activ_cell = pattern("FEOL_FILL_ACTIV", [((1, 22), (0.8, 0.8, 4.2, 4.2)),
+                                             ((5, 22), (0.45, 0.9, 4.55, 2.05)),
+                                             ((5, 22), (0.45, 2.95, 4.55, 4.1))])
+    poly_cell = pattern("FEOL_FILL_GATPOLY", [((5, 22), (1.25, 0.55, 6.25, 1.95))])
     for cell, zone, width, height in ((activ_cell, activ_zone, 5.0, 5.0),
-                                      (poly_cell, poly_zone, 10.0, 2.5)):
+                                      (poly_cell, poly_zone, 7.5, 2.5)):
         footprint = pya.Box(0, 0, round(width * um), round(height * um))
         top.fill_region(zone, cell.cell_index(), footprint,
                         pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
@@ -138,6 +143,67 @@ for area in selected:
     macro.text = f"deep\nthreads({threads})\n{rules}"
     macro.run()
     print(f"fill {area}: {time.time() - started:.0f} s", flush=True)
+
+# Metal2 top-up
+# The kit's Metal fill places its squares on one grid for the whole die, so a gap between two
+# lane wires takes a square only where a grid point happens to fall. Over the lanes' logic that
+# left Metal2 and fill at 19 to 20% in most 100 um tiles, and the two windows of 800 um over the
+# lanes' crossing under the 25% of M2Fil.h. A second pass puts 1 um squares into what is left,
+# with the grid's origin moved for every gap, keeping 0.42 um to wires, to the first pass's fill
+# and between squares (M2Fil.c, M2Fil.b). The free area is found on tiles, each cut 0.21 um
+# short of its edges so that squares of two tiles keep the same 0.42 um. On the chip of 2f75804
+# it adds 119,578 squares and takes the two windows to 27.7% and 28.6% (own read), and the kit's
+# density deck finds no window under 25% on any metal.
+def metal2_topup(layout, top):
+    started = time.time()
+    um = 1.0 / layout.dbu
+    seal = pya.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+    inside = seal.holes()
+
+    tiles = pya.TilingProcessor()
+    tiles.threads = int(threads)
+    tiles.tile_size(200.0, 200.0)
+    tiles.tile_origin(0.0, 0.0)
+    tiles.tile_border(1.5, 1.5)
+    tiles.input("inside", inside)
+    for name, layer in (("wires", (10, 0)), ("filled", (10, 22)), ("nofill", (10, 23)),
+                        ("slit", (10, 24)), ("trans", (26, 0)), ("blocked", (160, 0))):
+        tiles.input(name, layout, top.cell_index(), layout.layer(*layer))
+    free = pya.Region()
+    tiles.output("free", free)
+    tiles.queue(
+        "var keep = round(0.42 / _dbu); "
+        "var cut = round(0.21 / _dbu); "
+        "_output(free, (inside & _tile.sized(-cut)) - wires.sized(keep, 2) - filled.sized(keep, 2)"
+        " - trans.sized(round(1.0 / _dbu), 2) - nofill - slit - blocked)")
+    tiles.execute("Metal2 top-up")
+
+    # Three passes, each with the grid's origin picked again for every gap that is left
+    square = layout.create_cell("Met2_T_SQUARE")
+    square.shapes(layout.layer(10, 22)).insert(pya.Box(0, 0, round(um), round(um)))
+    scratch = layout.create_cell("Met2_T_SCRATCH")
+    pitch = round(1.42 * um)
+    keep = round(0.42 * um)
+    for _ in range(3):
+        scratch.fill_region(free, square.cell_index(), pya.Box(0, 0, round(um), round(um)),
+                            pya.Vector(pitch, 0), pya.Vector(0, pitch), None)
+        placed = pya.Region(scratch.begin_shapes_rec(layout.layer(10, 22)))
+        free -= placed.sized(keep, keep, 2)
+
+    # The origin is picked per piece of a gap, not per gap, so two pieces of one gap can put
+    # squares closer than 0.42 um. Both squares of such a pair are dropped.
+    close = placed.space_check(keep).polygons().sized(1)
+    placed = placed.not_interacting(close)
+    layout.prune_cell(scratch.cell_index(), -1)
+    squares = layout.create_cell("Met2_T_FILL_CELL")
+    squares.shapes(layout.layer(10, 22)).insert(placed)
+    top.insert(pya.CellInstArray(squares.cell_index(), pya.Trans()))
+    print("fill Metal2 top-up: %d squares, %.0f um2, %.0f s" % (
+        placed.count(), placed.area() / um / um, time.time() - started), flush=True)
+
+
+if "Metal" in selected:
+    metal2_topup(pya.CellView.active().layout(), pya.CellView.active().layout().top_cell())
 
 layout = pya.CellView.active().layout()
 layout.write(output)
