@@ -1,9 +1,62 @@
 # Static currents in every segment and via of one level's power grid, at the typical corner
 
+file mkdir $::env(OUT_DIR)
+set stem [file join $::env(OUT_DIR) $::env(LEVEL)]
+
+# Cell supply pins
+# The solver joins every rectangle of an instance's supply pin to one node through 1 mOhm, so the
+# VSS fingers of a scan flip-flop short the 16.8 um of followpin rail under it. A row of cells then
+# carries grid current between via stacks at a small part of the rail's real resistance, and the
+# short stretches of rail between two cells' fingers take all of it. So every standard cell is
+# analyzed on a copy of its master whose supply pins keep only the rail rectangle, and its current
+# enters the rail at the middle of the cell. The copies keep the masters' names, so the timing and
+# power models still apply.
+set rail_db [odb::dbDatabase_create]
+odb::read_db $rail_db $::env(ODB)
+set rail_lib [odb::dbLib_create $rail_db rail_pins [$rail_db getTech] /]
+set copies [dict create]
+foreach inst [[[$rail_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    continue
+  }
+  set name [$master getName]
+  if {![dict exists $copies $name]} {
+    set copy [odb::dbMaster_create $rail_lib $name]
+    $copy setType [$master getType]
+    $copy setWidth [$master getWidth]
+    $copy setHeight [$master getHeight]
+    $copy setSite [$master getSite]
+    foreach mterm [$master getMTerms] {
+      set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType]]
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set rail ""
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {$rail eq "" || [$box getDX] > [$rail getDX]} {
+            set rail $box
+          }
+        }
+      }
+      odb::dbBox_create [odb::dbMPin_create $term] [$rail getTechLayer] \
+        [$rail xMin] [$rail yMin] [$rail xMax] [$rail yMax]
+    }
+    $copy setFrozen
+    dict set copies $name $copy
+  }
+  if {![$inst swapMaster [dict get $copies $name]]} {
+    utl::error CHK 2 "[$inst getName] cannot take the rail-pin copy of $name"
+  }
+}
+odb::write_db $rail_db $stem.rail_pins.odb
+utl::report "[dict size $copies] cell masters reduced to their rail pins"
+
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-read_db $::env(ODB)
+read_db $stem.rail_pins.odb
 read_sdc $::env(SDC)
 
 # Parasitics
@@ -64,8 +117,6 @@ set supply [expr {[info exists ::env(SUPPLY)] ? $::env(SUPPLY) : 1.2}]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-file mkdir $::env(OUT_DIR)
-set stem [file join $::env(OUT_DIR) $::env(LEVEL)]
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -enable_em -em_outfile $stem.$net.current.csv \
     -voltage_file $stem.$net.voltage.csv
