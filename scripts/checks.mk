@@ -28,12 +28,13 @@ CHECK_SRAM_typ := typ_1p20V_25C
 kit_libs = $(CHIP_PLATFORM)/lib/$(CHECK_STDCELL_$(1)).lib $(CHECK_IO)/$(CHECK_PADS_$(1)).lib \
   $(foreach sram,$(2),$(CHIP_SRAM)/lib/$(sram)_$(CHECK_SRAM_$(1)).lib)
 
-.PHONY: layout-checks flat-utilization flat-netlists flat-timing grid-em bus-plan check-layout-cases
+.PHONY: layout-checks flat-utilization flat-netlists flat-timing grid-em bus-plan exceptions \
+  check-layout-cases
 
 # Every check runs even after a failure, so that one run shows all that is open
 layout-checks:
 	@status=0; \
-	for check in flat-utilization flat-timing grid-em bus-plan; do \
+	for check in flat-utilization flat-timing grid-em bus-plan exceptions; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -133,6 +134,22 @@ bus-plan:
 	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} scripts/bus_plan_picture.py \
 	  $(CHECKS)/bus_plan_shapes.tsv $(BUS_PLAN_PICTURE) 1100
 
+# Timing exceptions of the chip in each mode, with the endpoints that each one matches on the
+# routed database. Parasitics are left out, because they don't change which paths exist.
+EXCEPTION_LIBS = $(call kit_libs,slow,RM_IHPSG13_1P_256x64_c2_bm_bist) $(BUS_LANE_VIEWS)/corr_lane_slow.lib
+
+exceptions:
+	mkdir -p $(CHECKS)/exceptions
+	@status=0; \
+	for mode in func scan_shift; do \
+	  sdc=$(CHIP_SDC); [ $$mode = func ] || sdc=$(CHIP_SCAN_SDC); \
+	  ODB=$(CHECK_CHIP_ODB) SDC=$$sdc MODE=$$mode LIBS="$(EXCEPTION_LIBS)" \
+	    LIST=$(CHECKS)/exceptions/$$mode.tsv \
+	    $(CHECK_OPENROAD) scripts/timing_exceptions.tcl > $(CHECKS)/exceptions/$$mode.log 2>&1 || status=1; \
+	  grep -h "^total \|^PASS\|^FAIL" $(CHECKS)/exceptions/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
 # Each check must fail on its bad input in tests/cases, with the line that the input is meant to
 # cause. The flat timing and skew cases run the func session at the slow corner only.
 CASES := $(CURDIR)/tests/cases
@@ -177,5 +194,9 @@ check-layout-cases: flat-netlists
 	expect_failure bus_no_margin '^FAIL bus broadcast S0 to S1: setup slack .* at slow' \
 	  $(bus_plan_env) MUTATION=$(CASES)/kariba_chip_bus_no_margin.tcl TABLE=$(CASE_LOGS)/bus_no_margin.rst \
 	  SHAPES=$(CASE_LOGS)/bus_no_margin_shapes.tsv $(CHECK_OPENROAD) scripts/bus_plan.tcl; \
+	expect_failure exception_unmatched '^FAIL exception func corr_lane_exception_unmatched.sdc:6 matches no endpoint' \
+	  ODB=$(CHECK_LANE_ODB) SDC=$(CASES)/corr_lane_exception_unmatched.sdc MODE=func \
+	  LIBS="$(call kit_libs,slow,$(filter-out RM_IHPSG13_1P_256x64%,$(CHECK_SRAMS)))" \
+	  $(CHECK_OPENROAD) scripts/timing_exceptions.tcl; \
 	if [ $$failed -gt 0 ]; then echo "check-layout-cases: $$failed cases did not fail as expected"; exit 1; fi; \
 	echo "check-layout-cases: every case failed as expected"

@@ -353,6 +353,78 @@ module kariba_tb;
     epoch_previous = epoch;
   endtask
 
+  // SPI mode 0 at the pins
+  //
+  // The chip's functional constraints time the CS_N release of the falling-edge SPI registers
+  // against the second SCLK edge of a frame. That holds only while the host keeps to mode 0, so
+  // every CS_N fall must find SCLK low, and the frame's first edge must rise at least
+  // CS_SETUP_NS later.
+
+  localparam real CS_SETUP_NS = 10.0;
+
+  real cs_fall_ns;
+  real sclk_edge_ns;
+  bit  first_edge_due;
+  int  cs_falls;
+  int  first_edges;
+  int  mode_errors;
+
+  initial begin
+    cs_fall_ns = 0.0;
+    sclk_edge_ns = 0.0;
+    first_edge_due = 1'b0;
+    cs_falls = 0;
+    first_edges = 0;
+    mode_errors = 0;
+  end
+
+  // Time 0 is skipped, where the pins leave their initial values. An SCLK edge in the same time
+  // step as the CS_N fall fails whichever of the two blocks runs first.
+  always @(negedge cs_n) begin
+    if ($realtime > 0.0) begin
+      cs_falls++;
+      cs_fall_ns = $realtime;
+      first_edge_due = 1'b1;
+      cs_fall_sclk_low: assert (sclk === 1'b0 && sclk_edge_ns < $realtime)
+        else begin
+          mode_errors++;
+          fail($sformatf("CS_N fell with SCLK %b, %0.2f ns after its last edge", sclk,
+                         $realtime - sclk_edge_ns));
+        end
+    end
+  end
+
+  always @(posedge cs_n)
+    first_edge_due = 1'b0;
+
+  always @(sclk) begin
+    if (first_edge_due && cs_n === 1'b0) begin
+      first_edge_due = 1'b0;
+      first_edges++;
+      first_edge_rising: assert (sclk === 1'b1)
+        else begin
+          mode_errors++;
+          fail("first SCLK edge of a frame is a falling one");
+        end
+      first_edge_setup: assert ($realtime - cs_fall_ns >= CS_SETUP_NS)
+        else begin
+          mode_errors++;
+          fail($sformatf("first SCLK edge %0.2f ns after CS_N fell, %0.1f ns needed",
+                         $realtime - cs_fall_ns, CS_SETUP_NS));
+        end
+    end
+    sclk_edge_ns = $realtime;
+  end
+
+  // Test pins
+  //
+  // The functional constraints hold SCAN_EN and TEST_MODE at 0 and cut every path from SCAN_IN,
+  // so no run may raise either pin. Every reset release checks them again, because a pin that
+  // starts high from time 0 has no edge to trigger on.
+  always @(scan_en or test_mode or posedge rst_n)
+    test_pins_low: assert (scan_en === 1'b0 && test_mode === 1'b0)
+      else fail($sformatf("SCAN_EN %b TEST_MODE %b in a functional run", scan_en, test_mode));
+
   // Waits
 
   task automatic wait_cycles(input int count);
@@ -1868,6 +1940,11 @@ module kariba_tb;
 
     wait_cycles(16);
     spi_errors("end of run");
+    if (first_edges == 0)
+      fail("no SPI frame for the mode 0 assertions");
+    else if (mode_errors == 0)
+      pass($sformatf("SPI mode 0 at %0d CS_N falls and %0d first SCLK edges", cs_falls,
+                     first_edges));
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else

@@ -56,16 +56,51 @@ lms-unit:
 	  $(MAKE) -C tests/lms LANES=$$lanes OUT=$(LMS_OUT) sim wrong unprojected model || exit 1; \
 	done
 
+# Testbench cases
 # An SPI front end whose frame flag RST_N clears must fail the cs_n run at a frame that the reset
-# cut and that resumes after it
-.PHONY: bench-cases
+# cut and that resumes after it. A host that leaves SPI mode 0, and a run that raises SCAN_EN,
+# must fail the testbench's pin assertions. run.sh edits only the RTL, so each of these cases edits
+# a copy of the testbench in a root of its own, which links the checkout's RTL and vectors.
+define bench_tb_case
+root=$(BUILD)/bench_cases/$(1); \
+rm -rf $$root; \
+mkdir -p $$root/tb; \
+ln -s $(CURDIR)/rtl $$root/rtl; \
+ln -s $(CURDIR)/tb/vectors $$root/tb/vectors; \
+cp tb/run.sh tb/*.sv $$root/tb; \
+sed -i -f tests/cases/$(1).sed $$root/tb/*.sv; \
+if cat tb/*.sv | cmp -s - <(cat $$root/tb/*.sv); then echo "FAIL $(1) changed nothing"; exit 1; fi; \
+if JOBS=2 OUT=$$root/sim $$root/tb/run.sh $(2) > $$root/run.log 2>&1; then \
+  echo "FAIL $(1): the $(2) run passed"; exit 1; \
+fi; \
+grep -m 1 "$(3)" $$root/sim/$(2).log
+endef
+
+.PHONY: bench-cases bench-case-frame_open_reset bench-case-sclk_high bench-case-cs_n_late \
+  bench-case-scan_en
+# Each case builds a testbench of its own, so the four build side by side.
 bench-cases:
+	$(MAKE) --no-print-directory -j4 bench-case-frame_open_reset bench-case-sclk_high \
+	  bench-case-cs_n_late bench-case-scan_en
+
+bench-case-frame_open_reset:
 	mkdir -p $(BUILD)/bench_cases
 	if CASE=tests/cases/frame_open_reset.sed JOBS=2 OUT=$(BUILD)/bench_cases tb/run.sh cs_n \
 	    > $(BUILD)/bench_cases/frame_open_reset.log 2>&1; then \
 	  echo "FAIL frame_open_reset: the cs_n run passed"; exit 1; \
 	fi
 	grep -m 1 "BENCH FAIL .*DUMP_MASK reset value after a cut frame resumed" $(BUILD)/bench_cases/cs_n.log
+
+bench-case-sclk_high:
+	$(call bench_tb_case,spi_host_sclk_high_at_cs_n,spi,BENCH FAIL .*CS_N fell with SCLK 1)
+	grep -m 1 "BENCH FAIL .*first SCLK edge of a frame is a falling one" \
+	  $(BUILD)/bench_cases/spi_host_sclk_high_at_cs_n/sim/spi.log
+
+bench-case-cs_n_late:
+	$(call bench_tb_case,spi_host_cs_n_late,spi,BENCH FAIL .*first SCLK edge 8.00 ns after CS_N fell)
+
+bench-case-scan_en:
+	$(call bench_tb_case,scan_en_raised,spi,BENCH FAIL .*SCAN_EN 1 TEST_MODE 0 in a functional run)
 
 include tests/mutants/mutants.mk
 
