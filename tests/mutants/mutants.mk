@@ -4,20 +4,43 @@ MUTANT_PROOFS := $(sort $(basename $(notdir $(wildcard tests/mutants/*.sed))))
 MUTANT_PROOFS := $(filter-out %.helpers,$(MUTANT_PROOFS))
 MUTANT_OUT := $(BUILD)/mutant_proofs
 
-# Every proof runs even after a failure. The two cases in tests/cases change an output, so their
-# proofs must fail: the tap bank case on the tap sums, the block cycles case in its induction.
+# Every proof runs even after a failure. The cases in tests/cases change an output, so their
+# proofs must fail: the tap bank case on the tap sums, the block cycles case in its induction, the
+# code memory read enable held low on the read data, and a code memory enable that outlasts the
+# reset on that enable outside reset.
 .PHONY: mutant-proofs
+MUTANT_CASES := "mutant_bank_gate_narrow:Unproven .* .sums_gold" \
+                "mutant_block_cycles_smaller:proof did fail" \
+                "mutant_read_enable_low:Unproven .* .st_rdata_gold" \
+                "mutant_code_enable_held:Unproven .* .u_lane.code_enable_running_gold"
+
+# The proofs and cases run side by side, one solver each, since the longest take five to eight
+# minutes alone.
 mutant-proofs:
 	mkdir -p $(MUTANT_OUT)
+	rm -f $(MUTANT_OUT)/*.rc
 	@status=0; \
 	for name in $(MUTANT_PROOFS); do \
-	  OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name || status=1; \
+	  (OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name > $(MUTANT_OUT)/$$name.run 2>&1; \
+	   echo $$? > $(MUTANT_OUT)/$$name.rc) & \
 	done; \
-	for test in "mutant_bank_gate_narrow:Unproven .* .sums_gold" \
-	            "mutant_block_cycles_smaller:proof did fail"; do \
+	for test in $(MUTANT_CASES); do \
 	  name=$${test%%:*}; \
-	  if OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name tests/cases > $(MUTANT_OUT)/$$name.log 2>&1; then \
+	  (OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name tests/cases > $(MUTANT_OUT)/$$name.log 2>&1; \
+	   echo $$? > $(MUTANT_OUT)/$$name.rc) & \
+	done; \
+	wait; \
+	for name in $(MUTANT_PROOFS); do \
+	  cat $(MUTANT_OUT)/$$name.run; \
+	  [ "$$(cat $(MUTANT_OUT)/$$name.rc 2>/dev/null)" = 0 ] || { echo "FAIL $$name"; status=1; }; \
+	done; \
+	for test in $(MUTANT_CASES); do \
+	  name=$${test%%:*}; \
+	  rc=$$(cat $(MUTANT_OUT)/$$name.rc 2>/dev/null || echo missing); \
+	  if [ "$$rc" = 0 ]; then \
 	    echo "FAIL $$name: the proof passed"; status=1; \
+	  elif [ "$$rc" = missing ]; then \
+	    echo "FAIL $$name: no result"; status=1; \
 	  elif line=$$(grep -m 1 "$${test#*:}" $(MUTANT_OUT)/$$name.log); then \
 	    echo "ok   $$name: $$line"; \
 	  else \

@@ -10,9 +10,12 @@ MODELS=$ROOT/tests/mutants/cells.v
 [ -f "$DIR/$NAME.sed" ] && [ -f "$DIR/$NAME.conf" ] || { echo "PROOF FAIL $NAME: no $DIR/$NAME.sed or .conf"; exit 1; }
 
 # Settings: TOP, CLOCKS (exact or cycle), DIFFER, SPLIT, STEPS, SECONDS_LIMIT, SOLVER, HELPERS,
-# CODE_MEMORY (1 for the code memory's read register model)
+# CODE_MEMORY (1 for the code memory's read register model), CUT (modules left as black boxes),
+# WRAPPER (a file whose module drives TOP)
 TOP=
 CODE_MEMORY=0
+CUT=
+WRAPPER=
 CLOCKS=exact
 DIFFER=
 SPLIT=0
@@ -37,14 +40,14 @@ if diff -r "$OUT/gold" "$OUT/gate" > "$OUT/mutation.diff"; then
 fi
 printf '%s\n' $DIFFER > "$OUT/differ.txt"
 
-# Helper invariants and assumptions go into both copies after the comparison above, and are
-# proven with the rest
+# Helper invariants, assumptions and compared wires go into both copies after the comparison
+# above, and are proven with the rest. The SAT solver alone reads assertions.
 ASSERTIONS=--ignore-assertions
 if [ -n "$HELPERS" ]; then
   for file in $(grep -l "^module $TOP " "$OUT"/gold/*.sv "$OUT"/gate/*.sv); do
     sed -i -f "$ROOT/$HELPERS" "$file"
   done
-  ASSERTIONS=
+  [ "$SOLVER" = sat ] && ASSERTIONS=
 fi
 
 # One step per CLK edge leaves clock gating out, so in that model no clock gate or clock may be
@@ -54,20 +57,33 @@ if [ "$CLOCKS" = cycle ] && grep -q "GATE$\|GCLK$\|gated_clk$\|enable_latched$\|
   exit 1
 fi
 
-# Each side read, flattened, and its SRAMs turned inside out. The RTL's assertions are left out
-# unless helpers turn some of them into assumptions.
+# Each side read, flattened, and its SRAMs and CUT modules turned inside out. The RTL's
+# assertions are left out unless helpers turn some of them into assumptions.
+MAIN=$TOP
+[ -n "$WRAPPER" ] && MAIN=$(basename "$WRAPPER" .v)
 read_side() {
+  sources=$(ls "$OUT/$1"/*.sv)
+  cut_sources=
+  cut_cells=
+  for module in $CUT; do
+    sources=$(echo "$sources" | grep -v "/$module.sv$")
+    cut_sources="$cut_sources --top $module $OUT/$1/$module.sv"
+    cut_cells="$cut_cells t:$module"
+  done
   cat <<YOSYS
 read_verilog -sv $MODELS
 $([ "$CODE_MEMORY" = 1 ] && echo "read_verilog -sv -overwrite $ROOT/tests/mutants/sram_models.v")
-read_slang --top $TOP $ASSERTIONS --compat vcs $(ls "$OUT/$1"/*.sv | tr '\n' ' ')
-hierarchy -top $TOP
+$([ -n "$CUT" ] && echo "read_slang --ignore-assertions --compat vcs $cut_sources $OUT/$1/clock_gate.sv")
+$([ -n "$CUT" ] && echo "blackbox $CUT")
+read_slang --top $TOP $ASSERTIONS --compat vcs $(echo $sources)
+$([ -n "$WRAPPER" ] && echo "read_verilog -formal $ROOT/$WRAPPER")
+hierarchy -top $MAIN
 proc
 memory
 flatten
 delete t:sg13g2_IOPad*V*
-expose -evert t:RM_IHPSG13_* t:sram_array_*
-rename $TOP $1
+expose -evert t:RM_IHPSG13_* t:sram_array_*$cut_cells
+rename $MAIN $1
 YOSYS
   [ "$SPLIT" = 1 ] && echo "splitnets"
   echo "design -stash $1"
