@@ -31,7 +31,7 @@ lane_run = $(call orfs,corr_lane) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STE
 help:
 	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane lane-abstract lane-views lane-image lane-route-image"
 	@echo "lane-checks check-cases chip-synth chip-place ci signoff clean-lane"
-	@echo "reset-sim reset-sim-netlist scan-sim sim-checks latency-sim layout-checks check-layout-cases"
+	@echo "reset-sim reset-sim-netlist scan-sim sim-checks latency-sim layout-checks exceptions check-layout-cases bench-cases"
 
 # Lane
 LANE := $(BUILD)/corr_lane
@@ -212,13 +212,33 @@ ci-chip-early:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (a release run).
 SIGNOFF_FLAGS :=
 SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist latency-sim \
-                  bench-slope bench-cases lms-unit mutant-proofs layout-checks check-layout-cases
+                  layout-checks check-layout-cases
+# The checks of the RTL alone run beside the flow, one after the other, each into its own log,
+# and the lane's sign-off runs beside the chip's flow; both are read back before the chip's
+# sign-off.
+SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs
 signoff:
-	rm -rf $(LANE) $(BUILD)/kariba_chip
-	$(MAKE) --no-print-directory lane lane-views
+	rm -rf $(LANE) $(BUILD)/kariba_chip $(BUILD)/signoff_rtl
+	mkdir -p $(BUILD)/signoff_rtl
 	status=0; \
-	signoff run signoff/corr_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane || status=1; \
+	( for check in $(SIGNOFF_RTL_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff_rtl/$$check.log 2>&1; \
+	    then echo 0; else echo 1; fi > $(BUILD)/signoff_rtl/$$check.rc; \
+	  done ) & \
+	rtl=$$!; \
+	$(MAKE) --no-print-directory lane lane-views || { wait $$rtl; exit 1; }; \
+	( if signoff run signoff/corr_lane.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane \
+	    > $(BUILD)/signoff_rtl/signoff_lane.log 2>&1; \
+	  then echo 0; else echo 1; fi > $(BUILD)/signoff_rtl/signoff_lane.rc ) & \
+	lane=$$!; \
 	$(MAKE) --no-print-directory chip || status=1; \
+	wait $$lane $$rtl || true; \
+	for check in signoff_lane $(SIGNOFF_RTL_CHECKS); do \
+	  echo "signoff: $$check (log $(BUILD)/signoff_rtl/$$check.log)"; \
+	  tail -n 40 $(BUILD)/signoff_rtl/$$check.log; \
+	  [ "$$(cat $(BUILD)/signoff_rtl/$$check.rc 2>/dev/null)" = 0 ] || \
+	    { status=1; echo "signoff: $$check FAILED"; }; \
+	done; \
 	signoff run signoff/kariba_chip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_chip || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
