@@ -21,13 +21,13 @@ mutant-proofs:
 	rm -f $(MUTANT_OUT)/*.rc
 	@status=0; \
 	for name in $(MUTANT_PROOFS); do \
-	  (OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name > $(MUTANT_OUT)/$$name.run 2>&1; \
-	   echo $$? > $(MUTANT_OUT)/$$name.rc) & \
+	  (if OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name > $(MUTANT_OUT)/$$name.run 2>&1; \
+	   then echo 0; else echo 1; fi > $(MUTANT_OUT)/$$name.rc) & \
 	done; \
 	for test in $(MUTANT_CASES); do \
 	  name=$${test%%:*}; \
-	  (OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name tests/cases > $(MUTANT_OUT)/$$name.log 2>&1; \
-	   echo $$? > $(MUTANT_OUT)/$$name.rc) & \
+	  (if OUT=$(MUTANT_OUT) tests/mutants/prove.sh $$name tests/cases > $(MUTANT_OUT)/$$name.log 2>&1; \
+	   then echo 0; else echo 1; fi > $(MUTANT_OUT)/$$name.rc) & \
 	done; \
 	wait; \
 	for name in $(MUTANT_PROOFS); do \
