@@ -6,13 +6,16 @@ MUTANT_OUT := $(BUILD)/mutant_proofs
 
 # Every proof runs even after a failure. The cases in tests/cases change an output, so their
 # proofs must fail: the tap bank case on the tap sums, the block cycles case in its induction, the
-# code memory read enable held low on the read data, and a code memory enable that outlasts the
-# reset on that enable outside reset.
+# code memory read enable held low on the read data, a code memory enable that outlasts the reset
+# on that enable outside reset, a queue head read at the write pointer on the bus grant, and a high
+# word gate held open on the high word outside its fills.
 .PHONY: mutant-proofs
 MUTANT_CASES := "mutant_bank_gate_narrow:Unproven .* .sums_gold" \
                 "mutant_block_cycles_smaller:proof did fail" \
                 "mutant_read_enable_low:Unproven .* .st_rdata_gold" \
-                "mutant_code_enable_held:Unproven .* .u_lane.code_enable_running_gold"
+                "mutant_code_enable_held:Unproven .* .u_lane.code_enable_running_gold" \
+                "mutant_queue_head_wrong:proof did fail" \
+                "mutant_high_gate_open:proof did fail"
 
 # The proofs and cases run side by side, one solver each, since the longest take five to eight
 # minutes alone.

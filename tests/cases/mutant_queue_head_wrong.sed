@@ -1,0 +1,1 @@
+s/^  assign head_entry = entries\[read_pointer\];$/  assign head_entry = entries[write_pointer];/
