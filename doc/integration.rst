@@ -307,8 +307,8 @@ pad-order check, the bus plan of *Kariba-COR specification* with its picture, an
 simulation. The corners are the kit's slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast
 (1.32 V, -40 C).
 
-On the chip of 7c78885 these came out as follows (``make handoff`` pointed at copies of its
-databases and sign-off runs).
+In release 1.0 (``runs/release_1_0.rst``) these came out as follows, from ``make handoff`` at
+the end of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -316,17 +316,18 @@ databases and sign-off runs).
    * - report
      - result
    * - timing, func
-     - setup +0.169 ns slow, hold +0.054 ns fast, equal to sign-off at every corner
+     - setup +0.111 ns slow, +3.933 ns typ, +6.024 ns fast; hold +0.051 ns fast, equal to sign-off
    * - timing, scan_shift
-     - setup +0.365 ns slow, hold +0.054 ns fast, equal to sign-off at every corner
+     - setup +0.527 ns slow; hold +0.051 ns fast, equal to sign-off
    * - static IR drop
-     - chip 8.04 mV (0.67%) on VDD and 6.42 mV on VSS against 24 mV, lane 0.91 mV against 12 mV
+     - chip 7.57 mV (0.63%) on VDD and 12.81 mV (1.07%) on VSS against 24 mV, lane 0.91 mV
+       against 12 mV
    * - grid electromigration
      - passed at both levels on the sign-off run's currents
    * - bonding and pad order
      - all 52 bonded leads in the routed pad order with matching signals, every wire within the rules
    * - bus plan
-     - every bus met at slow and fast, tightest setup +2.779 ns (SPI bridge to the arbiters)
+     - every bus met at slow and fast, tightest setup +3.735 ns (converter pads to capture)
    * - lane latency
      - 5 cycles in every lane and slot, LATENCY PASS
 
@@ -363,6 +364,5 @@ paths of the standard-cell models. With the delays that it did annotate, the fir
 ignores ``$sdf_annotate`` altogether.
 
 Also not run: dynamic IR drop, crosstalk and noise analysis, and any check of the package or the
-board. In the scan_shift mode MISO has no timed path. The chip's last sign-off gives SIGNOFF OPEN
-with the CS_N crossing listed as a tool fault, so the hand-off is not from a signed-off run until
-that item is closed.
+board. In the scan_shift mode MISO has no timed path, so a tester must not compare MISO while
+shifting.
