@@ -9,97 +9,90 @@ the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the share
 
 <img src="runs/kariba_chip_routed.png" width="360" alt="kariba_chip routed">
 
-*kariba_chip routed, with seal ring and fill (flow of cabe51d): a 2,645.76 um die at the
-specification's outline, lanes north-west, north-east and south-east with 52 um channels between
-them, and every top unit in the south-west square beside the crossing.*
+*kariba_chip of release 1.0, with seal ring and fill: a 2,645.76 um die at the specification's
+outline, lanes north-west, north-east and south-east with 52 um channels between them, and every
+top unit in the south-west square beside the crossing.*
 
-**Status: not signed off.** The lane `corr_lane` gives SIGNOFF PASS (28 checks). The chip
-`kariba_chip` is routed at the specification's fixed outline to a GDS with seal ring and fill; its
-whole `signoff run` gives SIGNOFF OPEN: 27 checks pass, and three are open, each with a row in
-`signoff/pending`: drc (GatPoly global density 13.9% against 15%, two Metal2 windows at 24.7% and
-23.8% against 25%), electrical (three register outputs at up to 650 fF against 600), and slack
-(one scan-shift hold path from SCAN_IN[1], -0.047 ns at the fast corner). The CS_N crossing,
-open before as a `tool:` row, now passes. The figures below come from the checkout's build of the
-flow of cabe51d with the supply straps laid again in strips on the 5 nm grid (b649395), and the
-runs that `runs/README.rst` lists. CI from a clean clone with an empty HOME passed its 10 steps at
-b649395. No `make signoff` from a clean clone has been run on this flow yet.
+**Release 1.0 (commit 26fa2da): both levels signed off.** One `make signoff` from a clean clone
+(`runs/release_1_0.rst`, 142 minutes at 8 threads) built both levels to GDS and gave SIGNOFF PASS
+at the lane (28 checks) and at the chip (30 checks). `signoff run --release` gives SIGNOFF PASS at
+the lane (29 checks) and at the chip (31 checks). The project's own checks pass on the same
+build, the mutant proofs in a rerun after a fix to their make target (see the run record), and
+`make handoff` wrote every hand-off view (49 files). Three items stay open, none of
+them a sign-off check: the MISO false path in scan shift has no proof or assertion, two mutant
+proofs cover shorter store bursts than the top allows (the two rows of `signoff/pending`), and
+the third review of the LMS update leaves three cases open. Every figure below comes from that run
+unless the row says otherwise. CI from a clean clone with an empty HOME passed its 10 steps at
+26fa2da.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) | first synthesis |
-| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | bench workload |
-| LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | bench workload |
-| cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | chip synthesis of cabe51d |
-| setup, slow corner with OCV | WNS >= 0 | lane +0.419 ns, chip +0.077 ns, flat +0.077 ns | lane and chip sign-off, make flat-timing |
-| hold, every corner | WNS >= 0 | lane +0.064 ns, chip -0.047 ns (one scan-shift path), flat -0.047 ns, open | lane and chip sign-off, make flat-timing |
-| slew, capacitance, fanout | Liberty's limits | lane met; chip 3 register outputs up to 650 fF against 600, open (output pads at 10 pF listed) | sign-off electrical |
+| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench, release 1.0 |
+| LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | sign-off bench, release 1.0 |
+| cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | sign-off size, release 1.0 |
+| setup, slow corner with OCV | WNS >= 0 | lane +0.419 ns, chip +0.111 ns, flat +0.111 ns | sign-off slack, make flat-timing |
+| hold, every corner | WNS >= 0 | lane +0.064 ns, chip +0.051 ns, flat +0.051 ns (fast) | sign-off slack, make flat-timing |
+| slew, capacitance, fanout | Liberty's limits | met at both levels | sign-off electrical |
 | core at 52% utilization | square, fixed at RTL freeze | 1,935.36 um square (die 7.000 mm2), 53.4% flat on the routed levels | make flat-utilization |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, ports on the bond pads' Metal5 | sign-off routing |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip 0.63% VDD and 1.07% VSS from all eight core supply pads | sign-off ir |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.08%, chip 1.07% from all eight core supply pads | sign-off ir |
 | power | - | lane 11.9 mW, chip 50.1 mW on the bench's workload | sign-off power |
-| DRC, LVS | clean | LVS clean at both levels; lane DRC clean; chip DRC fails GatPoly and Metal2 density, open | sign-off drc, lvs |
-| seal ring and fill | in place | seal ring, Metal and TopMetal fill, own Activ and GatPoly fill, decoupling cells | make chip-gds |
-| port-register skew | 0.3 ns (project bound) | -0.272 to +0.245 ns slow, -0.225 to +0.220 ns fast at 492 pairs | make flat-timing |
-| grid electromigration | technology LEF's DC limits | lane met; chip one VSS Metal1 rail at 203% on the workload's currents, open | make grid-em |
-| bus plan | from the routed database | every bus met, tightest setup +2.772 ns (readout to MISO pad) | make bus-plan |
+| DRC, LVS | clean | clean at both levels, density rules included | sign-off drc, lvs |
+| seal ring and fill | in place | seal ring, Metal and TopMetal fill with a Metal2 top-up, own Activ and GatPoly fill, decoupling cells | make chip-gds |
+| port-register skew | 0.3 ns (project bound) | -0.293 to +0.257 ns slow, -0.236 to +0.232 ns fast at 492 pairs | make flat-timing |
+| grid electromigration | technology LEF's DC limits | met: chip worst VSS Metal1 92.0% on the workload's currents, 22.0% at 20% activity | make grid-em |
+| bus plan | from the routed database | every bus met, tightest setup +3.735 ns (converter pads to capture) | make bus-plan |
 | lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist, zero-delay | make latency-sim |
-
-Every miss and every check not yet run stands in `signoff/pending` or in the open list below.
 
 ## What is closed and what is open
 
-Closed:
+Closed, each in release 1.0:
 
-- Specification, interface, bonding table, integration notes, constraints and their exception
-  table, and the design-review table with its four reviews in `doc/` and `constraints/`.
-- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`). The CLK side no longer
-  samples the CS_N pin: the SPI front end's frame flag crosses instead, and sign-off's
-  constrained and crossings checks pass. The LMS update holds the slope at the tracking point on
-  L5/E5a (`lms_slope` passes: 0.959 and 0.713 of the set slope, bound 0.5).
-- Top-level testbench with eleven runs that pass on the RTL (`tb/`), including `cs_n` (147 checks
-  from the specification) and `lms_slope`, which `make signoff` runs; unit benches of the lane,
-  the LMS engine and the top (`tests/`).
-- The lane routed to GDS with its read-side pins moved to the south edge, its ECO buffering SRAM
-  inputs near their limit, and SIGNOFF PASS (28 checks).
-- The chip at the specification's outline: core 1,935.36 um, die 2,645.76 um (7.000 mm2 against
-  the 7.01 mm2 goal), every top unit in the fourth quadrant, 53.4% flat utilization, no overflow
-  at global route (`runs/kariba_chip_outline.rst`). Every core supply pad is joined to the core
-  ring by its own strap, and the IR-drop run takes all eight as sources.
-- Port-register skew: the third attempt, a tree per lane for the top's registers at its pins, with
-  every register at one depth behind a real or a tied gate, passes at both corners.
-- Scan: four chains stitched by location with the links at each lane through its S1 flops, every
-  chain shifted through in simulation (`make scan-sim`), reset simulation on the netlists, and
-  the lane-latency simulation on the routed netlists.
-- Mutants: sign-off's mutant runs pass at both levels on the new RTL. Five earlier survivors are
-  proven equivalent by committed Yosys proofs (`tests/mutants`, `make mutant-proofs`).
-- Hand-off scripts (`make handoff`): views per corner and mode, timing, IR and bonding reports,
-  and the bus plan's table and picture, tried on the earlier chip.
-- CI (`make ci`): function, bench, coverage and mutants at both levels, the reset simulation, the
-  lane through placement with its checks, and the early sign-off runs.
+- Specification, interface, bonding table, integration notes, constraints with a table of every
+  exception and the endpoints it matches, and the design-review table with its four reviews in
+  `doc/` and `constraints/`.
+- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`). The CLK side takes
+  the SPI front end's frame flag, not the CS_N pin. The LMS update holds the slope at the tracking
+  point on L5/E5a (`lms_slope` passes).
+- Top-level testbench with eleven runs that pass on the RTL (`tb/`), including `cs_n` and
+  `lms_slope`. Its assertions check the SPI mode-0 host and the test pins that the constraints'
+  exceptions rest on, and a bad case each shows them failing (`make bench-cases`). Unit benches of
+  the lane, the LMS engine and the top (`tests/`).
+- Both levels routed to GDS and signed off: the lane with its read side on the south edge, the
+  chip at the specification's outline with every top unit in the fourth quadrant and every core
+  supply pad joined to the core ring.
+- Chip closure in a scripted ECO stage on the routed database: decoupling cells, slew and
+  capacitance (with buffers for the far loads of drivers at their largest size), functional setup
+  and hold, and scan-shift hold in two passes with delay cells at scan data pins.
+- Density: GatPoly fill over the Activ fill squares and a denser pattern beside the pads, and a
+  Metal2 top-up over the lanes' crossing. Sign-off's DRC passes the kit's density rules.
+- Grid electromigration at both levels, on the workload's currents and at 20% activity.
+- Port-register skew within 0.3 ns at slow and fast.
+- Scan: four chains shifted through in simulation (`make scan-sim`), reset simulation on the RTL
+  and the netlists, and the lane-latency simulation on the routed netlists.
+- Mutants: sign-off's mutant runs pass at both levels. Every survivor of the current draw has a
+  committed Yosys proof (`tests/mutants`, `make mutant-proofs`), two of them for shorter store
+  bursts only (see below), and each kind of proof has a case that must fail.
+- Hand-off (`make handoff`): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode,
+  timing, IR and bonding reports, and the bus plan's table and picture (`doc/bus_plan_table.rst`,
+  `doc/bus_plan.png`), all from the release run.
 
 Open:
 
-- Chip DRC: global GatPoly density 13.9% against 15% (GFil.g), and two 800 um windows over the
-  crossing at 24.7% and 23.8% Metal2 against 25% (M2Fil.h). The smaller die leaves less room for
-  front-end fill outside the cells, and the lanes' own Metal2 sets the windows.
-- Chip electrical: three register outputs in the host fence (active[10], active[13]) drive up to
-  650 fF against 600, after the ECO's capacitance step (its own extraction read them under the
-  limit).
-- Chip hold in scan shift: SCAN_IN[1] to a register's scan input, -0.047 ns at the fast corner,
-  which the scan session's hold repair did not take.
-- Grid electromigration on the workload's currents: one VSS Metal1 rail at the crossing reads
-  203% (0.895 mA at (1,310.1, 1,330.6) um), where the port-register trees' chain buffers stand
-  together in the channel rows, away from a TopMetal1 via stack. The lane passes.
-- Design review, third review (`doc/design_review.rst`): with a random code error and noise the
-  L5/E5a slope falls below half after long adaptation (P1); the update does not null off-peak
-  energy on L5/E5a (P2, the earlier rule did not either); the slope can rise to twice the set
-  slope (P3).
-- Mutant survivors chip 103 (proof times out at 900 s), chip 93 and lane 26 (registers without
-  reset that change SRAM pins during reset), and lane 96: none is killed or proven.
-- `make signoff` from a clean clone and the release run (`make handoff`, `signoff run
-  --release`) have not been run on this flow.
+- The MISO false path in scan shift rests on the test program, with neither a proof nor an
+  assertion (a row of `signoff/pending`). A real budget misses by 0.42 ns at slow in release 1.0 (`constraints/README.rst`).
+- Mutants chip 93 and lane 96 are proven equivalent only for locked store bursts of at most six
+  and three cycles, against the top's limit of 12 (the row of `signoff/pending`).
+- Third review of the LMS update (`doc/design_review.rst`): with a random code error and noise
+  the L5/E5a slope falls below half after long adaptation (P1), the update does not null
+  off-peak energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3).
+- The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
+  through the cells, so the 92.0% on Metal1 is an upper bound rather than an exact figure.
+- The lane-latency simulation runs without delays on the routed netlist. Static timing covers
+  the delays.
 
 ## Building and testing
 
@@ -112,9 +105,10 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make ci` | the test command: what `.ci/run` runs after installing its packages |
 | `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope` and `cs_n` included) |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | simulation checks on the netlists and the RTL |
-| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run, the bench's bad case, the LMS unit bench and the survivors' equivalence proofs |
-| `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan |
+| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run, the bench's bad cases, the LMS unit bench and the survivors' equivalence proofs |
+| `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan, exceptions |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` at each level and the own checks |
+| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` at each level on what `make signoff` built |
 | `make handoff` | the hand-off views, reports and manifest of the routed databases |
