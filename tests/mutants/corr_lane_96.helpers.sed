@@ -1,14 +1,20 @@
-# Rules taken as given. The top keeps at most four requests at the lane, and the sequencer's two
-# assertions, which every bench run checks, become assumptions. The top ends a locked burst within
-# 12 cycles, but that limit needs 13 edges in every induction step, so here a lock lasts at most
-# three.
+# Rules taken as given. The sequencer's two assertions, which every bench run checks, become
+# assumptions, and so does the top's limit of 12 cycles on a locked burst. The store port asserts
+# that limit over its last 12 edges, so the induction needs 13 edges (26 steps). The request queue
+# is cut, so the top's limit of four requests is not needed.
 /^endmodule$/i\
-  assume property (@(posedge clk) disable iff (!rst_n)\
-    !(u_store_port.u_queue.push && !u_store_port.u_queue.pop && u_store_port.u_queue.count == 3'd4));\
+  // Edges that the lock has been held before this one\
+  logic [3:0] lock_cycles;\
 \
-  assume property (@(posedge clk) disable iff (!rst_n)\
-    !(u_store_port.lock_active && $past(u_store_port.lock_active, 1) && $past(u_store_port.lock_active, 2)\
-      && $past(u_store_port.lock_active, 3)));\
+  always_ff @(posedge clk) begin\
+    if (!u_store_port.lock_active) begin\
+      lock_cycles <= 4'd0;\
+    end else if (lock_cycles < 4'd12) begin\
+      lock_cycles <= lock_cycles + 4'd1;\
+    end\
+  end\
+\
+  assume property (@(posedge clk) disable iff (!rst_n) !(u_store_port.lock_active && lock_cycles >= 4'd12));\
 \
   assume property (@(posedge clk) disable iff (!rst_n)\
     !((u_sequencer.dump_a || u_sequencer.dump_b) && u_sequencer.dump_pending));\

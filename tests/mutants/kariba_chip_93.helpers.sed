@@ -1,16 +1,25 @@
 # Rules taken as given. The cut sequencer never asks for the store in reset, because its own flops
-# reset. The top keeps at most four requests at the lane and ends a locked burst within 12 cycles,
-# but that limit needs 13 edges in every induction step, so here a lock lasts at most six.
+# reset. The top keeps at most four requests at the lane and ends a locked burst within 12 cycles.
+# The store port asserts that limit over its last 12 edges, so the induction needs 13 edges (26
+# steps).
 /^endmodule$/i\
   assume property (@(posedge clk) rst_n || !lane_req);\
 \
   assume property (@(posedge clk) disable iff (!rst_n)\
     !(u_store_port.u_queue.push && !u_store_port.u_queue.pop && u_store_port.u_queue.count == 3'd4));\
 \
-  assume property (@(posedge clk) disable iff (!rst_n)\
-    !(u_store_port.lock_active && $past(u_store_port.lock_active, 1) && $past(u_store_port.lock_active, 2)\
-      && $past(u_store_port.lock_active, 3) && $past(u_store_port.lock_active, 4)\
-      && $past(u_store_port.lock_active, 5) && $past(u_store_port.lock_active, 6)));\
+  // Edges that the lock has been held before this one\
+  logic [3:0] lock_cycles;\
+\
+  always_ff @(posedge clk) begin\
+    if (!u_store_port.lock_active) begin\
+      lock_cycles <= 4'd0;\
+    end else if (lock_cycles < 4'd12) begin\
+      lock_cycles <= lock_cycles + 4'd1;\
+    end\
+  end\
+\
+  assume property (@(posedge clk) disable iff (!rst_n) !(u_store_port.lock_active && lock_cycles >= 4'd12));\
 \
   // Queue invariants: at most four entries, and the next write lands just after them\
   assert property (@(posedge clk) disable iff (!rst_n) u_store_port.u_queue.count <= 3'd4);\
