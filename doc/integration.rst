@@ -327,7 +327,7 @@ the end of ``make signoff``.
    * - bonding and pad order
      - all 52 bonded leads in the routed pad order with matching signals, every wire within the rules
    * - bus plan
-     - every bus met at slow and fast, tightest setup +3.735 ns (converter pads to capture)
+     - every bus met at slow and fast, tightest setup +2.719 ns (readout to MISO pad)
    * - lane latency
      - 5 cycles in every lane and slot, LATENCY PASS
 

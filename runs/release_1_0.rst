@@ -90,7 +90,7 @@ Own checks
      - GRID_EM PASS at both levels on the sign-off run's workload currents (chip worst VSS Metal1
        92.0% at (2,290.4, 1,315.4) um, lane worst Metal1 11.3%)
    * - bus-plan
-     - BUS_PLAN PASS, tightest setup +3.735 ns (converter pads to capture, slow)
+     - BUS_PLAN PASS, tightest setup +2.719 ns (readout to MISO pad, slow)
    * - exceptions
      - func 11 exceptions over 704 endpoints, scan shift 3 over 1,511, every one matched
    * - check-layout-cases
@@ -181,12 +181,74 @@ and lane 96 and their two cases, from 01:09 to 01:18 UTC. All nine proofs passed
 cases failed as they must (exit status 0). The longest proofs were kariba_chip 103 and
 corr_lane 26 at 452 s each, with 16 solvers sharing 15 cores beside the chip's release check.
 
+Repeat at c9209e9
+-----------------
+
+``make signoff`` ran once more in a fresh clone of c9209e9 (the same flow and RTL, with the
+mutant target mended, the proofs of chip 93 and lane 96 for short bursts, and the MISO row in
+``signoff/pending``), with ``NUM_CORES=8`` and ``--record``, from 01:24:49 to 03:52:00 UTC
+(147 minutes, beside CI and the mutant proofs). Both levels gave SIGNOFF PASS again (lane 28,
+chip 30), and ``signoff run --release`` gave the lane 29 passed. The RTL checks, the mutant proofs,
+scan, reset, latency, bonding, grid EM, bus plan, exceptions, the bad cases and the hand-off all
+passed. ``make signoff`` still ended with exit status 2, because the port-register skew of
+``make flat-timing`` failed at slow::
+
+   FAIL skew: out of u_core.gen_lane[1].u_lane at u_core.gen_lane[1].u_lane/st_accept is -0.334 ns, over 0.300 ns
+   FAIL skew: out of u_core.gen_lane[2].u_lane at u_core.gen_lane[2].u_lane/st_rvalid is -0.336 ns, over 0.300 ns
+   PORT_SKEW FAIL: 5 check(s)
+
+The lane and the chip up to its placement are identical in both runs, byte for byte. The two runs
+part in detailed routing, whose first pass assigned 14,546 and 14,582 vertical wires, and from
+there on every stage differs (183 cells in the func ECO session against 185, seven scan-hold
+delay cells against five). The detailed router with 8 threads does not repeat exactly on this
+chip, so a figure of this flow can move between two clean runs. Here the chip's setup moved from
++0.111 to +0.214 ns and hold from +0.051 to +0.052 ns, while the skew at slow went from -0.293 to
+-0.336 ns. The worst pairs are the lanes' ``st_accept`` and ``st_rvalid`` into the top's arbiter
+registers, whose clock arrives 0.31 to 0.34 ns before the lanes' own at slow. The skew bound of
+release 1.0 therefore rests on 7 ps of margin and is listed as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 26fa2da (release 1.0)
+     - c9209e9 (repeat)
+   * - chip setup, func slow
+     - +0.111 ns
+     - +0.214 ns
+   * - chip hold, fast
+     - +0.051 ns
+     - +0.052 ns
+   * - port-register skew, slow
+     - -0.293 to +0.257 ns
+     - -0.336 to +0.325 ns, fails
+   * - port-register skew, fast
+     - -0.236 to +0.232 ns
+     - -0.263 to +0.274 ns
+   * - chip power, IR drop
+     - 50.07 mW, 12.81 mV
+     - 50.07 mW, 12.81 mV
+   * - grid EM, chip worst on the workload
+     - 92.0%
+     - 91.9%
+   * - bus plan, tightest setup
+     - +2.719 ns (readout to MISO pad)
+     - +3.020 ns (readout to MISO pad)
+   * - endpoints under exceptions
+     - 2,215
+     - 2,213
+
+CI (``.ci/run`` with an empty HOME) passed its 10 steps in a fresh clone of c9209e9, from 01:40 to
+02:02 UTC.
+
 Still open after this run:
 
 * The MISO false path in scan shift has neither a proof nor an assertion. A real budget misses
   by 0.42 ns at slow (``constraints/README.rst``).
-* Mutants chip 93 and lane 96 are proven only for locked store bursts of at most six and three
-  cycles, against the top's 12 (``signoff/pending``).
+* Mutants: after this run, dc743fa proves chip 93 for the top's full limit of 12 locked cycles
+  (1,139 s alone, 1,254 s in ``make mutant-proofs``), while lane 96's proof for that limit has
+  not yet passed under its committed limit (``signoff/pending``).
+* Port-register skew passes here with 7 ps of margin at slow and fails in the repeat run above.
 * The third review of the LMS update leaves P1 to P3 open (``doc/design_review.rst``).
 * The lane-latency simulation is zero-delay on the routed netlist. Static timing covers the
   delays.

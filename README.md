@@ -18,12 +18,15 @@ top unit in the south-west square beside the crossing.*
 at the lane (28 checks) and at the chip (30 checks). `signoff run --release` gives SIGNOFF PASS at
 the lane (29 checks) and at the chip (31 checks). The project's own checks pass on the same
 build, the mutant proofs in a rerun after a fix to their make target (see the run record), and
-`make handoff` wrote every hand-off view (49 files). Three items stay open, none of
-them a sign-off check: the MISO false path in scan shift has no proof or assertion, two mutant
-proofs cover shorter store bursts than the top allows (the two rows of `signoff/pending`), and
-the third review of the LMS update leaves three cases open. Every figure below comes from that run
-unless the row says otherwise. CI from a clean clone with an empty HOME passed its 10 steps at
-26fa2da.
+`make handoff` wrote every hand-off view (49 files). Four items stay open, none of
+them a sign-off check, each listed below and in `signoff/pending` where a check stands for it.
+The port-register skew passes with only 7 ps of margin: a repeat of the same flow at c9209e9
+signed off both levels again but missed the 0.3 ns bound at slow by 36 ps, because the detailed
+router with 8 threads does not repeat exactly. The MISO false path in scan shift has no proof or
+assertion, the proof of mutant lane 96 for the top's full burst limit has not yet passed under
+its time limit, and the third review of the LMS update leaves three cases open. Every figure below
+comes from the release run unless the row says otherwise. CI from a clean clone with an empty HOME
+passed its 10 steps at 26fa2da and again at c9209e9.
 
 ## Targets and results
 
@@ -44,7 +47,7 @@ unless the row says otherwise. CI from a clean clone with an empty HOME passed i
 | seal ring and fill | in place | seal ring, Metal and TopMetal fill with a Metal2 top-up, own Activ and GatPoly fill, decoupling cells | make chip-gds |
 | port-register skew | 0.3 ns (project bound) | -0.293 to +0.257 ns slow, -0.236 to +0.232 ns fast at 492 pairs | make flat-timing |
 | grid electromigration | technology LEF's DC limits | met: chip worst VSS Metal1 92.0% on the workload's currents, 22.0% at 20% activity | make grid-em |
-| bus plan | from the routed database | every bus met, tightest setup +3.735 ns (converter pads to capture) | make bus-plan |
+| bus plan | from the routed database | every bus met, tightest setup +2.719 ns (readout to MISO pad) | make bus-plan |
 | lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist, zero-delay | make latency-sim |
 
 ## What is closed and what is open
@@ -70,12 +73,12 @@ Closed, each in release 1.0:
 - Density: GatPoly fill over the Activ fill squares and a denser pattern beside the pads, and a
   Metal2 top-up over the lanes' crossing. Sign-off's DRC passes the kit's density rules.
 - Grid electromigration at both levels, on the workload's currents and at 20% activity.
-- Port-register skew within 0.3 ns at slow and fast.
+- Port-register skew within 0.3 ns at slow and fast in the release run (with 7 ps to spare).
 - Scan: four chains shifted through in simulation (`make scan-sim`), reset simulation on the RTL
   and the netlists, and the lane-latency simulation on the routed netlists.
 - Mutants: sign-off's mutant runs pass at both levels. Every survivor of the current draw has a
-  committed Yosys proof (`tests/mutants`, `make mutant-proofs`), two of them for shorter store
-  bursts only (see below), and each kind of proof has a case that must fail.
+  committed Yosys proof (`tests/mutants`, `make mutant-proofs`), one of which has not yet passed
+  under its time limit (see below), and each kind of proof has a case that must fail.
 - Hand-off (`make handoff`): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode,
   timing, IR and bonding reports, and the bus plan's table and picture (`doc/bus_plan_table.rst`,
   `doc/bus_plan.png`), all from the release run.
@@ -84,8 +87,13 @@ Open:
 
 - The MISO false path in scan shift rests on the test program, with neither a proof nor an
   assertion (a row of `signoff/pending`). A real budget misses by 0.42 ns at slow in release 1.0 (`constraints/README.rst`).
-- Mutants chip 93 and lane 96 are proven equivalent only for locked store bursts of at most six
-  and three cycles, against the top's limit of 12 (the row of `signoff/pending`).
+- Port-register skew: -0.293 ns at slow in release 1.0 against the 0.3 ns bound, and -0.336 ns
+  in the repeat run at c9209e9, where the top's arbiter registers that capture the lanes'
+  `st_accept` and `st_rvalid` are clocked 0.31 to 0.34 ns ahead of the lanes' own registers
+  (`runs/release_1_0.rst`).
+- Mutant lane 96: its proof for the top's limit of 12 locked store cycles (dc743fa) was carried to
+  its end by the solver in 5,991 s only with its time limit held off, which is not a pass. Chip 93
+  is proven for that limit.
 - Third review of the LMS update (`doc/design_review.rst`): with a random code error and noise
   the L5/E5a slope falls below half after long adaptation (P1), the update does not null
   off-peak energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3).
