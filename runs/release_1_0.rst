@@ -241,13 +241,15 @@ release 1.0 therefore rests on 7 ps of margin and is listed as open.
 CI (``.ci/run`` with an empty HOME) passed its 10 steps in a fresh clone of c9209e9, from 01:40 to
 02:02 UTC.
 
-Still open after this run:
+Open after this run, or closed since:
 
 * The MISO false path in scan shift has neither a proof nor an assertion. A real budget misses
   by 0.42 ns at slow (``constraints/README.rst``).
-* Mutants: after this run, dc743fa proves chip 93 for the top's full limit of 12 locked cycles
-  (1,139 s alone, 1,254 s in ``make mutant-proofs``), while lane 96's proof for that limit has
-  not yet passed under its committed limit (``signoff/pending``).
+* Mutants chip 93 and lane 96 were proven here only for locked store bursts of at most six and
+  three cycles. After this run, dc743fa proves both for the top's full limit of 12 cycles:
+  ``make mutant-proofs`` in a fresh clone of dc743fa, from 02:13 to 03:55 UTC, passed all nine
+  proofs (chip 93 in 1,254 s, lane 96 in 6,135 s against its limit of 7,200 s), and all six cases
+  failed as they must.
 * Port-register skew passes here with 7 ps of margin at slow and fails in the repeat run above.
 * The third review of the LMS update leaves P1 to P3 open (``doc/design_review.rst``).
 * The lane-latency simulation is zero-delay on the routed netlist. Static timing covers the

@@ -17,7 +17,7 @@ MUTANT_CASES := "mutant_bank_gate_narrow:Unproven .* .sums_gold" \
                 "mutant_queue_head_wrong:proof did fail" \
                 "mutant_high_gate_open:proof did fail"
 
-# The proofs and cases run side by side, one solver each, since the longest take five to eight
+# The proofs and cases run side by side, one solver each, since the longest take 20 and 100
 # minutes alone.
 mutant-proofs:
 	mkdir -p $(MUTANT_OUT)

@@ -23,8 +23,8 @@ them a sign-off check, each listed below and in `signoff/pending` where a check 
 The port-register skew passes with only 7 ps of margin: a repeat of the same flow at c9209e9
 signed off both levels again but missed the 0.3 ns bound at slow by 36 ps, because the detailed
 router with 8 threads does not repeat exactly. The MISO false path in scan shift has no proof or
-assertion, the proof of mutant lane 96 for the top's full burst limit has not yet passed under
-its time limit, and the third review of the LMS update leaves three cases open. Every figure below
+assertion, the third review of the LMS update leaves three cases open, and the grid's workload
+currents come from a solver model that likely overstates the rail current. Every figure below
 comes from the release run unless the row says otherwise. CI from a clean clone with an empty HOME
 passed its 10 steps at 26fa2da and again at c9209e9.
 
@@ -77,8 +77,9 @@ Closed, each in release 1.0:
 - Scan: four chains shifted through in simulation (`make scan-sim`), reset simulation on the RTL
   and the netlists, and the lane-latency simulation on the routed netlists.
 - Mutants: sign-off's mutant runs pass at both levels. Every survivor of the current draw has a
-  committed Yosys proof (`tests/mutants`, `make mutant-proofs`), one of which has not yet passed
-  under its time limit (see below), and each kind of proof has a case that must fail.
+  committed Yosys proof (`tests/mutants`, `make mutant-proofs`), chip 93 and lane 96 for the
+  top's full limit of 12 locked store cycles since dc743fa (102 minutes for the whole target),
+  and each kind of proof has a case that must fail.
 - Hand-off (`make handoff`): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode,
   timing, IR and bonding reports, and the bus plan's table and picture (`doc/bus_plan_table.rst`,
   `doc/bus_plan.png`), all from the release run.
@@ -91,14 +92,11 @@ Open:
   in the repeat run at c9209e9, where the top's arbiter registers that capture the lanes'
   `st_accept` and `st_rvalid` are clocked 0.31 to 0.34 ns ahead of the lanes' own registers
   (`runs/release_1_0.rst`).
-- Mutant lane 96: its proof for the top's limit of 12 locked store cycles (dc743fa) was carried to
-  its end by the solver in 5,991 s only with its time limit held off, which is not a pass. Chip 93
-  is proven for that limit.
 - Third review of the LMS update (`doc/design_review.rst`): with a random code error and noise
   the L5/E5a slope falls below half after long adaptation (P1), the update does not null
   off-peak energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3).
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
-  through the cells, so the 92.0% on Metal1 is an upper bound rather than an exact figure.
+  through the cells, so the 92.0% on Metal1 is likely an upper bound rather than an exact figure.
 - The lane-latency simulation runs without delays on the routed netlist. Static timing covers
   the delays.
 
