@@ -188,7 +188,7 @@ Repeat at c9209e9
 mutant target mended, the proofs of chip 93 and lane 96 for short bursts, and the MISO row in
 ``signoff/pending``), with ``NUM_CORES=8`` and ``--record``, from 01:24:49 to 03:52:00 UTC
 (147 minutes, beside CI and the mutant proofs). Both levels gave SIGNOFF PASS again (lane 28,
-chip 30), and ``signoff run --release`` gave the lane 29 passed. The RTL checks, the mutant proofs,
+chip 30), and ``signoff run --release`` gave SIGNOFF PASS at both (lane 29, chip 31). The RTL checks, the mutant proofs,
 scan, reset, latency, bonding, grid EM, bus plan, exceptions, the bad cases and the hand-off all
 passed. ``make signoff`` still ended with exit status 2, because the port-register skew of
 ``make flat-timing`` failed at slow::

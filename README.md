@@ -18,8 +18,8 @@ top unit in the south-west square beside the crossing.*
 at the lane (28 checks) and at the chip (30 checks). `signoff run --release` gives SIGNOFF PASS at
 the lane (29 checks) and at the chip (31 checks). The project's own checks pass on the same
 build, the mutant proofs in a rerun after a fix to their make target (see the run record), and
-`make handoff` wrote every hand-off view (49 files). Four items stay open, none of
-them a sign-off check, each listed below and in `signoff/pending` where a check stands for it.
+`make handoff` wrote every hand-off view (49 files). The items listed below stay open,
+none of them a sign-off check, each also in `signoff/pending` where a check stands for it.
 The port-register skew passes with only 7 ps of margin: a repeat of the same flow at c9209e9
 signed off both levels again but missed the 0.3 ns bound at slow by 36 ps, because the detailed
 router with 8 threads does not repeat exactly. The MISO false path in scan shift has no proof or
@@ -52,7 +52,7 @@ passed its 10 steps at 26fa2da and again at c9209e9.
 
 ## What is closed and what is open
 
-Closed, each in release 1.0:
+Closed, in release 1.0 unless a line says otherwise:
 
 - Specification, interface, bonding table, integration notes, constraints with a table of every
   exception and the endpoints it matches, and the design-review table with its four reviews in
@@ -87,7 +87,8 @@ Closed, each in release 1.0:
 Open:
 
 - The MISO false path in scan shift rests on the test program, with neither a proof nor an
-  assertion (a row of `signoff/pending`). A real budget misses by 0.42 ns at slow in release 1.0 (`constraints/README.rst`).
+  assertion (a row of `signoff/pending`). A real budget misses by 0.42 ns at slow in release 1.0
+  (`constraints/README.rst`).
 - Port-register skew: -0.293 ns at slow in release 1.0 against the 0.3 ns bound, and -0.336 ns
   in the repeat run at c9209e9, where the top's arbiter registers that capture the lanes'
   `st_accept` and `st_rvalid` are clocked 0.31 to 0.34 ns ahead of the lanes' own registers
