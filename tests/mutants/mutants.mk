@@ -17,8 +17,8 @@ MUTANT_CASES := "mutant_bank_gate_narrow:Unproven .* .sums_gold" \
                 "mutant_queue_head_wrong:proof did fail" \
                 "mutant_high_gate_open:proof did fail"
 
-# The proofs and cases run side by side, one solver each, since the longest take 20 and 100
-# minutes alone.
+# The proofs and cases run side by side, one solver each, or two where a proof splits its base
+# case from its induction step. The longest takes about 16 minutes alone.
 mutant-proofs:
 	mkdir -p $(MUTANT_OUT)
 	rm -f $(MUTANT_OUT)/*.rc

@@ -11,7 +11,8 @@ MODELS=$ROOT/tests/mutants/cells.v
 
 # Settings: TOP, CLOCKS (exact or cycle), DIFFER, SPLIT, STEPS, SECONDS_LIMIT, SOLVER, HELPERS,
 # CODE_MEMORY (1 for the code memory's read register model), CUT (modules left as black boxes),
-# WRAPPER (a file whose module drives TOP)
+# WRAPPER (a file whose module drives TOP), INDUCTION (sat only: a known induction length, whose
+# base case and induction step then run as two processes side by side)
 TOP=
 CODE_MEMORY=0
 CUT=
@@ -21,6 +22,7 @@ DIFFER=
 SPLIT=0
 SOLVER=equiv
 HELPERS=
+INDUCTION=
 STEPS=${STEPS:-2}
 SECONDS_LIMIT=${SECONDS_LIMIT:-900}
 . "$DIR/$NAME.conf"
@@ -103,7 +105,6 @@ YOSYS
   if [ "$SOLVER" = sat ]; then
     echo "equiv_make -make_assert -blacklist $OUT/differ.txt gold gate equiv"
     echo "hierarchy -top equiv"
-    echo "sat -verify -prove-asserts -set-assumes -tempinduct -set-init-zero -seq 1 -maxsteps $STEPS equiv"
   else
     echo "equiv_make -blacklist $OUT/differ.txt gold gate equiv"
     echo "hierarchy -top equiv"
@@ -113,14 +114,48 @@ YOSYS
   fi
 } > "$OUT/proof.ys"
 
+SAT="sat -verify -prove-asserts -set-assumes -set-init-zero -seq 1"
+if [ "$SOLVER" = sat ] && [ -n "$INDUCTION" ]; then
+  # The searches for shorter inductions, which all fail, took most of the single run's time. The
+  # base case covers every step up to the induction length, so the two halves prove the same.
+  cp "$OUT/proof.ys" "$OUT/proof_base.ys"
+  echo "$SAT -tempinduct-baseonly -maxsteps $INDUCTION equiv" >> "$OUT/proof_base.ys"
+  echo "$SAT -tempinduct-inductonly -initsteps $((INDUCTION - 1)) -maxsteps $INDUCTION equiv" \
+    >> "$OUT/proof.ys"
+elif [ "$SOLVER" = sat ]; then
+  echo "$SAT -tempinduct -maxsteps $STEPS equiv" >> "$OUT/proof.ys"
+fi
+
 # Every signal of the same name must be equal in every step, apart from those in DIFFER, and
 # that must follow by induction. An undecided proof or a time-out fails.
-if timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/proof.log" "$OUT/proof.ys" > /dev/null 2>&1 \
+base=0
+if [ -f "$OUT/proof_base.ys" ]; then
+  (status=0
+   timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/proof_base.log" "$OUT/proof_base.ys" > /dev/null 2>&1 \
+     || status=$?
+   echo $status > "$OUT/proof_base.rc") &
+  base=$!
+fi
+induction=0
+timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/proof.log" "$OUT/proof.ys" > /dev/null 2>&1 || induction=$?
+[ "$base" = 0 ] || wait "$base" || true
+if [ -f "$OUT/proof_base.ys" ] && { [ "$(cat "$OUT/proof_base.rc" 2>/dev/null)" != 0 ] \
+     || ! grep -q "proved base case for $INDUCTION steps: SUCCESS" "$OUT/proof_base.log"; }; then
+  reason=$(grep -m 1 "ERROR" "$OUT/proof_base.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s")
+  echo "PROOF FAIL $NAME: base case: $reason"
+  exit 1
+fi
+if [ "$induction" = 0 ] \
    && grep -q "Equivalence successfully proven\|Induction step proven: SUCCESS" "$OUT/proof.log"; then
   proven=$(sed -n 's/.*Of those cells \([0-9]*\) are proven.*/\1/p' "$OUT/proof.log" | tail -n 1)
   proven=${proven:-$(grep "^Import proof for assert" "$OUT/proof.log" | sort -u | wc -l)}
   seconds=$(sed -n 's/.*time: \([0-9.]*\)s.*/\1/p' "$OUT/proof.log" | tail -n 1)
-  echo "PROOF PASS $NAME: $proven pairs or assertions proven in $seconds s"
+  if [ -f "$OUT/proof_base.ys" ]; then
+    base_seconds=$(sed -n 's/.*time: \([0-9.]*\)s.*/\1/p' "$OUT/proof_base.log" | tail -n 1)
+    echo "PROOF PASS $NAME: $proven pairs or assertions proven, base case of $INDUCTION steps in $base_seconds s, induction in $seconds s"
+  else
+    echo "PROOF PASS $NAME: $proven pairs or assertions proven in $seconds s"
+  fi
 else
   reason=$(grep -m 1 "ERROR" "$OUT/proof.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s")
   echo "PROOF FAIL $NAME: $reason"

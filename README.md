@@ -88,9 +88,12 @@ Open:
   transition against the kit's 2.5 ns). Lane 1's fell from 1,228 x 1,168 um and 1.864 ns to
   214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`; why the router
   takes it round the lane was not traced in this release.
-- `make mutant-proofs` timed out in runs B and C on lane mutant 96 (7,200 s limit) and chip
-  mutant 93 (1,800 s limit) with three runs on 15 cores. Run A passed them in 6,910 s and
-  1,268 s. Lane 96's proof needs more margin on its limit (`signoff/pending`).
+- `make mutant-proofs` timed out in runs B and C of 0e54114 on lane mutant 96 (7,200 s limit)
+  and chip mutant 93 (1,800 s limit) with three runs on 15 cores. Run A passed them in 6,910 s
+  and 1,268 s. Both proofs now run their base case and their induction step at the known length
+  as two processes side by side, and took 941 s and 314 s in one `prove.sh` run each on the
+  same RTL (`tb/README.rst`). Three clean runs of the commit with this change are still to show
+  it.
 - Third review of the LMS update (`doc/design_review.rst`): with a random code error and noise
   the L5/E5a slope falls below half after long adaptation (P1), the update does not null
   off-peak energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3).
