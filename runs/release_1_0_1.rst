@@ -197,7 +197,24 @@ Lane 1's replies are fixed. Lane 2's still leave some wires round the lane's eas
 but the span stays and the worst transition rose to 1.970 ns, still under the kit's 2.5 ns.
 On the extraction of run A, one reply of either lane has a transition over 0.5 ns at its loads:
 lane 2's ``st_rdata[12]``, 1.970 ns at the arbiter's ``read_data[12]`` (an antenna diode sits on
-the same net). Why the router took it round the lane was not traced, so the item stays open. The green run up the channel between lanes 0 and 1 is lane 2's ``st_wdata[21]``,
+the same net).
+
+The loop comes from global routing, not from the detailed router. The guides that the flow
+writes after its first global route (``route.guide``) take the net from lane 2's pin at
+(1,390, 1,296) um to the arbiter's register at (1,322, 983) um in a box of 209 x 338 um. The
+stage's hook (``grt_repair.tcl``) then repairs setup, legalizes and routes the moved nets again
+incrementally, and repairs antennas. The guides in ``5_1_grt.odb``, which detailed routing
+follows, run the net east along lane 2's north edge to the core's east edge, down to y = 353 um
+and back up the channel, a box of 972 x 958 um. By then the channel beside lane 2's port corner
+was full, and the incremental router took the only free tracks. ``scripts/guide_detours.tcl``
+on run A's ``5_1_grt.odb`` lists 10 of 13,383 signal nets whose guides exceed their pins' box by
+over 400 um. Five of them were as wide in ``route.guide``, and five were direct there: lane 2's ``st_rdata[12]``, lane 0's ``st_lock`` and ``st_wdata[31]``, and two repair
+nets (``net3141``, ``net3143``). The ECO's slew repair buffered lane 0's two, and the others keep
+their detours. Lane 2's arbiter itself stands 240 to 370 um south of the lane's port corner, at
+the crossing fence's south end toward the LMS engine, so every reply of lane 2 runs down the
+channel. Neither was changed in this release: a fix (routing the hook's changed nets again
+from scratch, or a pocket for lane 2's arbiter at its port corner) changes the routing and needs
+its own closure run. The green run up the channel between lanes 0 and 1 is lane 2's ``st_wdata[21]``,
 whose arbiter register also ends a scan segment and drives a SCAN_OUT gate in the north fence.
 
 Not run or not checked
@@ -205,7 +222,8 @@ Not run or not checked
 
 - ``make mutant-proofs`` in runs B and C: lane 96 and chip 93 timed out (see above). The
   proofs were not run again alone on B's or C's build in this session.
-- Lane 2's ``st_rdata[12]`` route round the lane was not traced to its cause.
+- Lane 2's ``st_rdata[12]`` loop was traced to the global-route hook's incremental routing (see
+  above) but not fixed.
 - The grid electromigration figure on the workload rose to 98.8% on a VSS Metal1 rail at the
   channel's east end, where the MISO register now stands. It is within the limit, and like the
   92.0% of release 1.0 it rests on sign-off's IR currents, which likely overstate the rail current.

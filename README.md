@@ -86,8 +86,9 @@ Open:
 
 - Lane 2's store replies still leave wires round lane 2 (span 1,128 x 982 um, 1.970 ns worst
   transition against the kit's 2.5 ns). Lane 1's fell from 1,228 x 1,168 um and 1.864 ns to
-  214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`; why the router
-  takes it round the lane was not traced in this release.
+  214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`. Its first global
+  route was direct, and the incremental routing after the global-route stage's setup and
+  antenna repair sent it round the lane, where the free tracks were (`runs/release_1_0_1.rst`).
 - `make mutant-proofs` timed out in runs B and C of 0e54114 on lane mutant 96 (7,200 s limit)
   and chip mutant 93 (1,800 s limit) with three runs on 15 cores. Run A passed them in 6,910 s
   and 1,268 s. Both proofs now run their base case and their induction step at the known length
