@@ -128,25 +128,46 @@ fi
 
 # Every signal of the same name must be equal in every step, apart from those in DIFFER, and
 # that must follow by induction. An undecided proof or a time-out fails.
-base=0
+# The two halves of a split proof run side by side, and a half that fails stops the other, so
+# that a failing case does not hold a second solver's memory for minutes.
+run_half() {
+  status=0
+  timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/$1.log" "$OUT/$1.ys" > /dev/null 2>&1 || status=$?
+  echo $status > "$OUT/$1.rc"
+}
+rm -f "$OUT/proof.rc" "$OUT/proof_base.rc"
 if [ -f "$OUT/proof_base.ys" ]; then
-  (status=0
-   timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/proof_base.log" "$OUT/proof_base.ys" > /dev/null 2>&1 \
-     || status=$?
-   echo $status > "$OUT/proof_base.rc") &
+  run_half proof_base &
   base=$!
+  run_half proof &
+  induction=$!
+  while [ ! -f "$OUT/proof.rc" ] || [ ! -f "$OUT/proof_base.rc" ]; do
+    for half in proof proof_base; do
+      if [ -f "$OUT/$half.rc" ] && [ "$(cat "$OUT/$half.rc")" != 0 ]; then
+        pkill -f "yosys.* $OUT/proof" || true
+      fi
+    done
+    sleep 2
+  done
+  wait "$base" "$induction" || true
+else
+  run_half proof
 fi
-induction=0
-timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/proof.log" "$OUT/proof.ys" > /dev/null 2>&1 || induction=$?
-[ "$base" = 0 ] || wait "$base" || true
-if [ -f "$OUT/proof_base.ys" ] && { [ "$(cat "$OUT/proof_base.rc" 2>/dev/null)" != 0 ] \
-     || ! grep -q "proved base case for $INDUCTION steps: SUCCESS" "$OUT/proof_base.log"; }; then
-  reason=$(grep -m 1 "ERROR" "$OUT/proof_base.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s")
-  echo "PROOF FAIL $NAME: base case: $reason"
+# A half stopped by its sibling has no ERROR line, so the reason comes from the half that failed.
+reason_of() {
+  grep -m 1 "ERROR" "$OUT/$1.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s"
+}
+if [ -f "$OUT/proof_base.ys" ] && grep -q "ERROR" "$OUT/proof_base.log"; then
+  echo "PROOF FAIL $NAME: base case: $(reason_of proof_base)"
   exit 1
 fi
-if [ "$induction" = 0 ] \
+if [ "$(cat "$OUT/proof.rc")" = 0 ] \
    && grep -q "Equivalence successfully proven\|Induction step proven: SUCCESS" "$OUT/proof.log"; then
+  if [ -f "$OUT/proof_base.ys" ] && { [ "$(cat "$OUT/proof_base.rc")" != 0 ] \
+       || ! grep -q "proved base case for $INDUCTION steps: SUCCESS" "$OUT/proof_base.log"; }; then
+    echo "PROOF FAIL $NAME: base case: $(reason_of proof_base)"
+    exit 1
+  fi
   proven=$(sed -n 's/.*Of those cells \([0-9]*\) are proven.*/\1/p' "$OUT/proof.log" | tail -n 1)
   proven=${proven:-$(grep "^Import proof for assert" "$OUT/proof.log" | sort -u | wc -l)}
   seconds=$(sed -n 's/.*time: \([0-9.]*\)s.*/\1/p' "$OUT/proof.log" | tail -n 1)
@@ -157,8 +178,7 @@ if [ "$induction" = 0 ] \
     echo "PROOF PASS $NAME: $proven pairs or assertions proven in $seconds s"
   fi
 else
-  reason=$(grep -m 1 "ERROR" "$OUT/proof.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s")
-  echo "PROOF FAIL $NAME: $reason"
+  echo "PROOF FAIL $NAME: $(reason_of proof)"
   grep "Unproven \$equiv" "$OUT/proof.log" 2>/dev/null | head -n 5
   exit 1
 fi
