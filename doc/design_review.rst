@@ -252,6 +252,45 @@ widths, and the unchanged rule below 2^29 as the specification gives them.
      - Fixed. The table counts 9 reads (24 cycles) and 18 of margin.
      - workload (FIGURE lms_cycles 258)
 
+Closed-loop study of the LMS update
+-----------------------------------
+
+The third review's cases were run again with the host's code loop closed around the lane model
+(*Kariba-COR specification*, nulling with the code loop closed), which is where a receiver meets
+them. The figure there is the closed-loop bias of 33 cases per band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - The released update in closed loop. On L5/E5a, with a reflection of half amplitude 0.25
+       chip late, the tracking point ends 1.36 chip off, out of lock, and the rms bias over the 32
+       reflections grows from 0.0694 chip with the host's weights to 0.2598 chip (2.7 chip with a
+       tenfold loop gain). On L1/E1 it grows from 0.0257 to 0.0287 chip.
+     - serious
+     - Release 1.1 replaces the update by the offset update, which adapts ``w[0..3]`` only:
+       0.0524 chip on L5/E5a and 0.0098 on L1/E1, and no case worse by more than 0.0038 chip.
+     - ``python3 model/lms_nulling.py --rule released`` fails; the same script with the offset
+       update is the release 1.1 figure
+   * - N2
+     - Nulling as the requirement asks cannot be met on L5/E5a from the readout taps: the
+       closed-loop figure passes 8 of 33 cases with the offset update, and the best linear
+       estimate from the taps reaches 0.0296 chip rms over an ensemble of single reflections. On
+       L1/E1 a reflection within 1/4 chip gives the taps of a code error exactly.
+     - serious
+     - None within the taps. Open, and listed with its best figure. The third attempt after the
+       plain update and the slope projection.
+     - ``python3 model/lms_nulling.py`` (fails, 29 of 66 cases)
+
+With the offset update, P1 and P3 are closed in the model: ``w[4]`` to ``w[15]`` are held, and the
+slope stays within 1.000 to 1.161 of the set slope at every snapshot on both bands. P2 is N2.
+
 Fourth review: chip floorplan at the fixed outline
 --------------------------------------------------
 

@@ -328,6 +328,28 @@ to the end of its weight write, and a channel whose write is skipped is not coun
 engine uses them, so a CONTROL write while a channel is in service may apply to part of its update.
 The host changes them only with LMS_ENABLE clear and LMS_PENDING zero.
 
+Offset update of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 replaces steps 1 to 8 above by an update of ``w[0]`` to ``w[3]`` alone. For each
+pending channel the engine:
+
+1. reads RO_TAP ``tap_i[1..4]`` (words 30, 32, 34 and 36), WEIGHT word 21 and CODE_RATE (word 1);
+2. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 1 to 4 and the amplitude term
+   ``a = (t[1] + t[3]) >>> 1``;
+3. takes the table ``C = (104, -43, -24, 103)`` if CODE_RATE is 2^29 or more, else
+   ``C = (42, 66, -54, -72)``;
+4. accumulates ``y = sat20(sum of w[j] * a for j = 0 to 3 + sum of C[k] * t[k] for k = 1 to 4)``
+   in 24 bits;
+5. forms ``T = sum of w[j] for j = 0 to 3``, then ``T = T - rnd(y * a, STEP_SHIFT)`` limited to
+   -512 to 508, and sets ``w[j] = (T + j) >>> 2`` for ``j`` from 0 to 3;
+6. writes WEIGHT word 21 back, unless the channel has become inactive.
+
+``w[4]`` to ``w[15]`` are never written, so the host's shape and slope stay as set. The host should
+start ``w[0]`` to ``w[3]`` at 0. STEP_SHIFT is best set to the smallest value for which 2^STEP_SHIFT
+exceeds twice the largest squared ``a`` (22 for the L5/E5a and 21 for the L1/E1 cases of the
+specification).
+
 SPI
 ---
 

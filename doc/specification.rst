@@ -339,6 +339,79 @@ The slope direction is fixed for a transition of about 0.4 chip, which is what L
 slope reverses and at 2^29 exactly it keeps 0.469 of the set slope. No signal of either band runs
 at those rates, and LMS_ENABLE is not supported there.
 
+Nulling with the code loop closed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures above hold the code error around the true code phase. A receiver's host closes a code
+loop, which settles where the discriminator reads zero, and that is where nulling has to be
+judged. We state it as a figure of the closed loop:
+
+* Cases. On each band the direct path alone and 32 reflections: delays of 1/16 to 1/2 chip in
+  steps of 1/16, gains of +0.25, -0.25, +0.5 and -0.5 of the direct path (in phase and in
+  antiphase), with a direct amplitude of 12 on the 137-chip code of the slope test.
+* Loop. A first-order code loop with a noise bandwidth of 1 Hz moves the tracking point by
+  ``-G D / S_set`` at every dump, with ``G = 4 B T / (1 + 2 B T)``. L1/E1 dumps once a millisecond
+  (``G`` = 0.00399) and L5/E5a once a block (``G`` = 0.000160). Each dump's code error is the
+  tracking point plus a Gaussian jitter of 1/32 chip rms, and every readout tap carries noise of
+  5% of the prompt tap. A run lasts 200,000 updates, and the bias is the mean tracking point over
+  the last tenth, in chips.
+* Pass. In every case the bias after adaptation is at most half the bias with the host's weights
+  alone plus 0.005 chip, the weights move by no more than one LSB between the last two
+  twentieths, and the slope stays within 0.5 and 2 times the set slope.
+
+``python3 model/lms_nulling.py`` measures it on the lane model (taps from a grid of exact
+readouts 1/256 chip apart, checked against the model) and fails on a miss. ``--rule released``
+runs the released update and ``--loop open`` the open-loop variant. A tenfold loop gain gives the
+same figures to four places.
+
+.. list-table:: Closed-loop bias, rms over the 32 reflections (``python3 model/lms_nulling.py``)
+   :header-rows: 1
+
+   * - band
+     - host's weights
+     - released update
+     - offset update
+     - cases passing, offset update
+   * - L5/E5a
+     - 0.0694 chip
+     - 0.2598 chip, one case out of lock (1.36 chip)
+     - 0.0524 chip
+     - 8 of 33
+   * - L1/E1
+     - 0.0257 chip
+     - 0.0287 chip
+     - 0.0098 chip
+     - 29 of 33
+
+The released update makes the closed-loop bias worse on both bands. On L5/E5a a reflection of
+half amplitude 0.25 chip late drove the tracking point 1.36 chip off, which is a loss of lock, and
+with a tenfold loop gain the rms grew to 2.7 chip. This is a new serious finding against release
+1.0.1 (design review, row N1).
+
+No update from these inputs meets the figure on L5/E5a. Once the loop holds the discriminator at
+zero, a prediction of its response is zero too, so an update has to estimate the reflection's
+response at the true code phase from the four readout taps alone. A reflection shows in them
+mostly as a code error and a change of amplitude. What is left is 1.2% of the prompt tap for a
+unit reflection 1/8 chip late, 3.9% at 3/16 and 8% at 1/4, below the tap noise of a single dump.
+The best linear estimate from the taps over an ensemble of single reflections (gain within ±0.6,
+delay up to 0.55 chip, noise-free) reaches 0.0296 chip rms against 0.056 with the host's weights,
+and polynomial estimates of up to third order gain nothing more. On L1/E1 the four taps of a
+reflection within 1/4 chip equal those of a code error and a change of amplitude exactly, so no
+estimator can separate the two there. This is the third well-founded attempt after the plain
+update and the slope projection, and the figure stays open on L5/E5a with the offset update's
+0.0524 chip as its best.
+
+The offset update, which release 1.1 carries, adapts only ``w[0]`` to ``w[3]``. Segments 0 to 3
+lie more than 1/4 chip before the transition, where a small code error does not change their
+response, so their sum moves the discriminator's zero and leaves its slope alone. The update
+estimates the reflection's response from ``tap_i[1..4]`` with a fixed table per band, and sets the
+sum of ``w[0..3]`` where their response cancels the estimate. With ``w[4]`` to ``w[15]`` held, the
+slope stays between 1.000 and 1.161 of the set slope on L5/E5a and between 1.000 and 1.078 on
+L1/E1 at every snapshot, which closes P1 and P3. The loop's slope at its balance point stays
+within 0.85 to 1.60 (L5/E5a) and 0.55 to 0.82 (L1/E1) of the set slope. No case's bias grows by
+more than 0.0038 chip. The exact rule is in the interface (LMS engine, offset update of release
+1.1).
+
 Host access
 ~~~~~~~~~~~
 

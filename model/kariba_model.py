@@ -416,6 +416,49 @@ def lms_update(taps_i, weights, tap_shift, step_shift, code_rate=0):
     return updated
 
 
+# Offset rule: w[0..3] move the discriminator's zero by an estimate formed from tap_i[1..4]
+
+# Each table weights t[1..4] into the reflection's response at the true code phase, in units of
+# the amplitude term. The tables come from a closed-loop fit over signals with one reflection
+# (python3 model/lms_nulling.py --fit). The fast table serves L5/E5a (0.4 chip a sample) and the
+# slow one L1/E1 (0.04 chip a sample).
+LMS_OFFSET_FAST = (104, -43, -24, 103)
+LMS_OFFSET_SLOW = (42, 66, -54, -72)
+LMS_OFFSET_SEGMENTS = 4
+LMS_OFFSET_LIMITS = (-512, 508)
+
+
+def lms_offset_terms(taps_i, tap_shift, code_rate):
+    """Amplitude term and estimate from tap_i[1..4] and the table that CODE_RATE selects."""
+    t = [saturate(signed(tap, 32) >> tap_shift, 12) for tap in taps_i[1:5]]
+    amplitude = saturate((t[0] + t[2]) >> 1, 12)
+    table = LMS_OFFSET_FAST if code_rate >= LMS_FAST_CODE_RATE else LMS_OFFSET_SLOW
+    return amplitude, [(c, value) for c, value in zip(table, t)]
+
+
+def lms_update_offset(taps_i, weights, tap_shift, step_shift, code_rate):
+    """New weights: the sum of w[0..3] settles where their response cancels the estimate.
+
+    Segments 0 to 3 lie more than 1/4 chip before the transition, where a small code error does
+    not change their response, so the sum moves the discriminator's zero and leaves its slope. It
+    is spread evenly over the four weights.
+    """
+    amplitude, products = lms_offset_terms(taps_i, tap_shift, code_rate)
+    terms = [(w, amplitude) for w in weights[:LMS_OFFSET_SEGMENTS]] + products
+    total = 0
+    for multiplicand, value in terms:
+        total += multiplicand * value
+        assert -(1 << 23) <= total < (1 << 23)
+    response = saturate(total, 20)
+    low, high = LMS_OFFSET_LIMITS
+    offset = sum(weights[:LMS_OFFSET_SEGMENTS]) - rounded_shift(response * amplitude, step_shift)
+    offset = max(low, min(high, offset))
+    updated = list(weights)
+    for j in range(LMS_OFFSET_SEGMENTS):
+        updated[j] = (offset + j) >> 2
+    return updated
+
+
 # Chip
 
 class ChipModel:

@@ -94,6 +94,46 @@ class LmsTest(unittest.TestCase):
                              expected)
 
 
+class OffsetTest(unittest.TestCase):
+
+    def test_offset_only(self):
+        generator = random.Random(21)
+        weights = [generator.randint(-128, 127) for _ in range(16)]
+        for _ in range(300):
+            taps = [generator.getrandbits(32) for _ in range(6)]
+            code_rate = generator.choice((km.LMS_FAST_CODE_RATE - 1, km.LMS_FAST_CODE_RATE))
+            updated = km.lms_update_offset(taps, weights, generator.randint(0, 20),
+                                           generator.randint(0, 24), code_rate)
+            self.assertEqual(updated[4:], weights[4:])
+            self.assertTrue(all(-128 <= w <= 127 for w in updated))
+            self.assertLessEqual(max(updated[:4]) - min(updated[:4]), 1)
+            weights = updated
+
+    def test_worked_update(self):
+        # t = (400, 1200, 1200, 400), amplitude 800, estimate 2,400 on the fast table, so the
+        # balance is a sum of -3. From a sum of 5 the response is 6,400 and the step
+        # rnd(6,400 x 800, 20) = 5 takes the sum to 0.
+        taps = [0, 400, 1200, 1200, 400, 0]
+        weights = [1, 1, 1, 2] + [0] * 3 + [64, 64] + [0] * 7
+        amplitude, products = km.lms_offset_terms(taps, 0, km.LMS_FAST_CODE_RATE)
+        self.assertEqual(amplitude, 800)
+        self.assertEqual(sum(c * t for c, t in products), 2400)
+        updated = km.lms_update_offset(taps, weights, 0, 20, km.LMS_FAST_CODE_RATE)
+        self.assertEqual(updated[:4], [0, 0, 0, 0])
+        for _ in range(20):
+            updated = km.lms_update_offset(taps, updated, 0, 20, km.LMS_FAST_CODE_RATE)
+        self.assertEqual(sum(updated[:4]), -3)
+
+    def test_sum_limits(self):
+        taps = [0, 2047, 0, 0, 0, 0]
+        slow = km.LMS_FAST_CODE_RATE - 1
+        weights = [127] * 4 + [0] * 3 + [64, 64] + [0] * 7
+        updated = km.lms_update_offset(taps, weights, 0, 0, slow)
+        self.assertEqual(updated[:4], [-128] * 4)
+        updated = km.lms_update_offset([0, 0, 0, 2047, 2047, 0], updated, 0, 0, slow)
+        self.assertEqual(updated[:4], [127] * 4)
+
+
 class SlopeTest(unittest.TestCase):
 
     def test_segment_model(self):
