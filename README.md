@@ -95,9 +95,17 @@ Open:
   as two processes side by side, and took 941 s and 314 s in one `prove.sh` run each on the
   same RTL (`tb/README.rst`). Three clean runs of the commit with this change are still to show
   it.
-- Third review of the LMS update (`doc/design_review.rst`): with a random code error and noise
-  the L5/E5a slope falls below half after long adaptation (P1), the update does not null
-  off-peak energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3).
+- LMS update of release 1.0.1 (`doc/design_review.rst`): with a random code error and noise the
+  L5/E5a slope falls below half after long adaptation (P1), the update does not null off-peak
+  energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
+  loop closed (`python3 model/lms_nulling.py --rule released`) it makes the bias worse on both
+  bands and loses lock on L5/E5a with a reflection of half amplitude 0.25 chip late (N1).
+- Release 1.1 (not built yet) carries the offset update, which adapts `w[0..3]` alone. In the
+  model it holds the slope (P1, P3) and lowers the closed-loop bias from 0.0694 to 0.0524 chip rms
+  on L5/E5a and from 0.0257 to 0.0098 on L1/E1, but the nulling figure of the specification
+  passes only 37 of 66 cases (`python3 model/lms_nulling.py`, at 804ae2c). No update from the
+  readout taps meets it on L5/E5a (N2), which stays open with that best figure. Its RTL, the ECO
+  stage on the routed chip and the ECO's sign-off are still to come.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
