@@ -281,7 +281,8 @@ them. The figure there is the closed-loop bias of 33 cases per band.
    * - N2
      - Nulling as the requirement asks cannot be met on L5/E5a from the readout taps: the
        closed-loop figure passes 8 of 33 cases with the offset update, and the best linear
-       estimate from the taps reaches 0.0296 chip rms over an ensemble of single reflections. On
+       estimate from the taps reaches 0.0306 chip rms over an ensemble of single reflections
+       (0.0569 with the host's weights, ``python3 model/lms_bound.py``). On
        L1/E1 a reflection within 1/4 chip gives the taps of a code error exactly.
      - serious
      - None within the taps. Open, and listed with its best figure. The third attempt after the

@@ -392,12 +392,14 @@ No update from these inputs meets the figure on L5/E5a. Once the loop holds the 
 zero, a prediction of its response is zero too, so an update has to estimate the reflection's
 response at the true code phase from the four readout taps alone. A reflection shows in them
 mostly as a code error and a change of amplitude. What is left is 1.2% of the prompt tap for a
-unit reflection 1/8 chip late, 3.9% at 3/16 and 8% at 1/4, below the tap noise of a single dump.
-The best linear estimate from the taps over an ensemble of single reflections (gain within ±0.6,
-delay up to 0.55 chip, noise-free) reaches 0.0296 chip rms against 0.056 with the host's weights,
-and polynomial estimates of up to third order gain nothing more. On L1/E1 the four taps of a
-reflection within 1/4 chip equal those of a code error and a change of amplitude exactly, so no
-estimator can separate the two there. This is the third well-founded attempt after the plain
+unit reflection 1/8 chip late, 3.9% at 3/16 and 8.2% at 1/4, below the tap noise of a single dump.
+The best linear estimate from the taps over 4,000 single reflections (gain within ±0.6, delay up to
+0.55 chip, noise-free) reaches 0.0306 chip rms against 0.0569 with the host's weights, and a cubic
+one 0.0301. On L1/E1 the four taps of a reflection within 1/4 chip equal those of a code error and
+a change of amplitude (to 1e-15 of the prompt tap), so no estimator can separate the two there,
+and over the same ensemble the linear estimate reaches 0.0072 chip rms against 0.0209.
+``python3 model/lms_bound.py`` prints these figures. They move by about 0.001 chip with the
+ensemble's draw and the fit. This is the third well-founded attempt after the plain
 update and the slope projection, and the figure stays open on L5/E5a with the offset update's
 0.0524 chip as its best.
 
