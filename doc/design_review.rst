@@ -292,6 +292,112 @@ them. The figure there is the closed-loop bias of 33 cases per band.
 With the offset update, P1 and P3 are closed in the model: ``w[4]`` to ``w[15]`` are held, and the
 slope stays within 1.000 to 1.161 of the set slope at every snapshot on both bands. P2 is N2.
 
+Fifth review: the offset update
+-------------------------------
+
+The offset update was worked through the cases of S2 and P1 to P5 and beyond by a reviewer who
+had no part in it, with the model, before any RTL. S2, P1, P3 at the set weights, P4, P5, the
+24-bit sum, other codes (six C/A codes, four random 10,230-chip codes), amplitudes of 3 to 14 and
+most pairs of reflections showed no fault. The rows below were found, mostly outside the study's
+grid, and stand open until the rule's second version answers them. The reviewer's closed loops ran
+on the study's interpolated grid, and R2 and R4 were confirmed on the exact lane model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Reflections later than the fit's 0 to 0.55 chip. Tap 4 at +0.75 chip sees reflections up to
+       1.75 chip late. Over 64 reflections 0.5625 to 1.5 chip late the closed-loop rms on L1/E1
+       grows from 0.0175 to 0.0583 chip, and 38 of them get worse (-0.5 at 1.125 chip: -0.0001 to
+       -0.0513). On L5/E5a -0.5 at 1.25 chip goes from -0.0032 to -0.1019.
+     - serious
+     - Open
+     - not yet covered
+   * - R2
+     - False tracking point. On L1/E1 with -0.5 at 0.75 and 0.875 chip the loop settles at -0.228
+       and -0.284 chip (host's weights +0.034), confirmed on the exact lane model. With -0.75 at 1.0
+       chip the sum of ``w[0..3]`` pins at 508 and the bias is -0.308 chip.
+     - serious
+     - Open
+     - not yet covered
+   * - R3
+     - The loop's slope falls to 0.223 to 0.449 of the set slope for L1/E1 reflections of -0.5 at
+       0.6875 to 1.25 chip.
+     - serious
+     - Open
+     - not yet covered
+   * - R4
+     - Pull-in lost. On a clean L1/E1 signal the settled offset turns the discriminator outward for
+       code errors of +0.262 to +0.5 chip. Starting from +0.281 to +0.4375 chip the loop loses lock,
+       where the host's weights pull in.
+     - serious
+     - Open
+     - not yet covered
+   * - R5
+     - Host slope weights other than 64. The correction scales with 64 / ``w[7]``: with ``w[7] =
+       w[8] = 16`` the direct L1/E1 signal loses lock, and with 127 only about 40% of the correction
+       is left.
+     - serious
+     - Open
+     - not yet covered
+   * - R6
+     - The host's own ``w[0..3]`` are overwritten. With ``w[0..3] = w[12..15] = -16`` the direct
+       L1/E1 bias goes from -0.0002 to -0.0461 chip and L5/E5a from -0.0029 to -0.0984.
+     - serious
+     - Open
+     - not yet covered
+   * - R7
+     - Tap noise biases the balance, since it enters both the amplitude term and the estimate.
+       L5/E5a direct with correlated tap noise of 0.4 and 0.7 of the prompt tap (about 35 and 30 dB-
+       Hz in 1 ms) ends at +0.0125 and +0.0479 chip (host's weights -0.0044).
+     - serious
+     - Open
+     - not yet covered
+   * - R8
+     - One TAP_SHIFT serves every channel. A channel 6 or 12 dB stronger saturates its taps (L5/E5a
+       direct at TAP_SHIFT 2 and 1: +0.0107 and +0.1098 chip), and one 24 dB weaker never moves the
+       offset.
+     - serious
+     - Open
+     - not yet covered
+   * - R9
+     - On the study's own grid the direct and 6 of 32 L5/E5a cases get worse, the direct one from
+       -0.0045 to -0.0080 chip.
+     - minor
+     - Open
+     - not covered
+   * - R10
+     - STEP_SHIFT has no stated bound. The update is stable only while a^2 / 2^STEP_SHIFT < 2, and
+       at STEP_SHIFT 0 or 18 the offset flips between its limits at every dump.
+     - minor
+     - Open
+     - not covered
+   * - R11
+     - Clearing LMS_ENABLE freezes ``w[0..3]``, which the host cannot write while the channel is
+       active. A frozen sum of 118 gives a later direct L5/E5a signal -0.162 chip.
+     - minor
+     - Open
+     - not covered
+   * - R12
+     - Code rates below 1/8 chip a sample: at 0.1 chip a sample a reflection of +0.5 at 0.25 chip is
+       overcorrected, and just below 2^29 a direct signal gets -0.0154 chip.
+     - minor
+     - Open
+     - not covered
+   * - R13
+     - Widths. One update can move the offset sum by up to 901, so the correction needs at least 11
+       bits before the limit, and ``y * a`` reaches 2^30, whose rounding at STEP_SHIFT 31 needs 33
+       bits.
+     - minor
+     - Open
+     - not covered
+
 Fourth review: chip floorplan at the fixed outline
 --------------------------------------------------
 

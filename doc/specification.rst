@@ -412,7 +412,10 @@ slope stays between 1.000 and 1.161 of the set slope on L5/E5a and between 1.000
 L1/E1 at every snapshot, which closes P1 and P3. The loop's slope at its balance point stays
 within 0.85 to 1.60 (L5/E5a) and 0.55 to 0.82 (L1/E1) of the set slope. No case's bias grows by
 more than 0.0038 chip. The exact rule is in the interface (LMS engine, offset update of release
-1.1).
+1.1). An independent review then found serious faults outside the study's grid (design review,
+fifth review, R1 to R8): reflections later than 0.55 chip, pull-in, host weights other than the
+study's, tap noise and TAP_SHIFT. The rule is therefore not final, and no RTL has been written
+for it.
 
 Host access
 ~~~~~~~~~~~

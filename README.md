@@ -104,8 +104,10 @@ Open:
   model it holds the slope (P1, P3) and lowers the closed-loop bias from 0.0694 to 0.0524 chip rms
   on L5/E5a and from 0.0257 to 0.0098 on L1/E1, but the nulling figure of the specification
   passes only 37 of 66 cases (`python3 model/lms_nulling.py`, at 804ae2c). No update from the
-  readout taps meets it on L5/E5a (N2), which stays open with that best figure. Its RTL, the ECO
-  stage on the routed chip and the ECO's sign-off are still to come.
+  readout taps meets it on L5/E5a (N2), which stays open with that best figure. An independent
+  review of the offset update found eight serious faults outside the study's grid (R1 to R8 in
+  `doc/design_review.rst`), so the rule is not final. Its RTL, the ECO stage on the routed chip
+  and the ECO's sign-off are still to come.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
