@@ -1,7 +1,8 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit 0e54114. It changes the flow, the constraints and the lane's pin plan of
+Release 1.0.1 is commit 0e54114 for its flow, constraints and RTL, with the mutant proofs of the
+section "Mutant proofs on a shared machine" below. It changes the flow, the constraints and the lane's pin plan of
 release 1.0, not the RTL. We ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` three times,
 each in a fresh clone of 0e54114 with an empty build folder of its own, side by side on one
 machine with 15 cores and 48 GB. The runs are called A, B and C below.
@@ -216,6 +217,33 @@ channel. Neither was changed in this release: a fix (routing the hook's changed 
 from scratch, or a pocket for lane 2's arbiter at its port corner) changes the routing and needs
 its own closure run. The green run up the channel between lanes 0 and 1 is lane 2's ``st_wdata[21]``,
 whose arbiter register also ends a scan segment and drives a SCAN_OUT gate in the north fence.
+
+Mutant proofs on a shared machine
+---------------------------------
+
+Runs B and C above missed only the mutant proofs, by time-outs. Three changes followed, each found
+by a further set of runs, which were stopped once a proof had failed in them.
+
+* 4bf6096 splits the proofs of lane mutant 96 and chip mutant 93 into their base case and their
+  induction step at 25 steps, side by side. In one process the solver tried every shorter
+  induction first, and those failing attempts took most of the time. Alone, lane 96 took 243 s
+  (base case) and 941 s (induction) against 6,910 s before, and chip 93 314 s and 184 s against
+  1,268 s.
+* Three runs of 4bf6096 started together at 14:07 UTC. At 14:44 the machine had 1.4 GB left: each
+  run held its two long proofs and, for the case ``mutant_queue_head_wrong``, a second solver of
+  3.3 GB that went on after its base case had failed. The kernel's out-of-memory killer then took
+  run C's lane 96 induction (``Out of memory: Killed process 4165 (yosys.bin)``, 5.5 GB). 2384f6c
+  stops the other half as soon as one half fails.
+* Runs A and B of 2384f6c started at 14:52 UTC and C at 15:33, beside three model studies and a
+  flow trial. With a load average of 41 on 15 cores, ``corr_lane_26`` and ``kariba_chip_103``,
+  which take about 470 s alone, ran past their wall-clock limit of 900 s in run A, and
+  ``corr_lane_26`` in run B. The limit now counts each solver's processor time, with four times
+  as much wall-clock time as a backstop (``tests/mutants/prove.sh``). With a limit of 30 s,
+  ``corr_lane_26`` fails with ``processor time limit of 30 s reached``.
+
+The three clean runs that the release needs have therefore not been made with the current
+proofs. The flow, the constraints and the RTL are unchanged since 0e54114, so the databases and
+sign-off figures above stand for the flow.
 
 Not run or not checked
 ----------------------

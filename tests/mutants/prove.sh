@@ -130,9 +130,14 @@ fi
 # that must follow by induction. An undecided proof or a time-out fails.
 # The two halves of a split proof run side by side, and a half that fails stops the other, so
 # that a failing case does not hold a second solver's memory for minutes.
+# SECONDS_LIMIT bounds each solver's processor time, so that a proof is judged alike on a busy
+# machine: three sign-off runs side by side stretched 470 s proofs past a wall-clock limit of
+# 900 s. Four times the limit in wall-clock time stops a solver that waits on anything else.
 run_half() {
   status=0
-  timeout "$SECONDS_LIMIT" yosys -q -l "$OUT/$1.log" "$OUT/$1.ys" > /dev/null 2>&1 || status=$?
+  (ulimit -t "$SECONDS_LIMIT"
+   exec timeout $((4 * SECONDS_LIMIT)) yosys -q -l "$OUT/$1.log" "$OUT/$1.ys" > /dev/null 2>&1) \
+    || status=$?
   echo $status > "$OUT/$1.rc"
 }
 rm -f "$OUT/proof.rc" "$OUT/proof_base.rc"
@@ -155,7 +160,11 @@ else
 fi
 # A half stopped by its sibling has no ERROR line, so the reason comes from the half that failed.
 reason_of() {
-  grep -m 1 "ERROR" "$OUT/$1.log" 2>/dev/null || echo "time-out after $SECONDS_LIMIT s"
+  case $(cat "$OUT/$1.rc") in
+    124) echo "wall-clock time-out after $((4 * SECONDS_LIMIT)) s" ;;
+    137|152) echo "processor time limit of $SECONDS_LIMIT s reached" ;;
+    *) grep -m 1 "ERROR" "$OUT/$1.log" 2>/dev/null || echo "stopped with status $(cat "$OUT/$1.rc")" ;;
+  esac
 }
 if [ -f "$OUT/proof_base.ys" ] && grep -q "ERROR" "$OUT/proof_base.log"; then
   echo "PROOF FAIL $NAME: base case: $(reason_of proof_base)"

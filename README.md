@@ -13,7 +13,8 @@ the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the share
 outline, lanes north-west, north-east and south-east with 52 um channels between them, and every
 top unit in the south-west square beside the crossing.*
 
-**Release 1.0.1 (commit 0e54114): both levels signed off, and the flow repeats.** Release 1.0.1
+**Release 1.0.1 (commit 0e54114, mutant proofs since changed): both levels signed off, and the
+flow repeats.** Release 1.0.1
 changes the flow, the constraints and the lane's pin plan of release 1.0 (26fa2da), not the RTL.
 Three clean `make signoff` runs of 0e54114 at 8 threads went side by side (`runs/release_1_0_1.rst`).
 Run A gave SIGNOFF PASS at the lane (28 checks) and at the chip (30 checks), every own check
@@ -92,9 +93,10 @@ Open:
 - `make mutant-proofs` timed out in runs B and C of 0e54114 on lane mutant 96 (7,200 s limit)
   and chip mutant 93 (1,800 s limit) with three runs on 15 cores. Run A passed them in 6,910 s
   and 1,268 s. Both proofs now run their base case and their induction step at the known length
-  as two processes side by side, and took 941 s and 314 s in one `prove.sh` run each on the
-  same RTL (`tb/README.rst`). Three clean runs of the commit with this change are still to show
-  it.
+  as two processes side by side (941 s and 314 s alone), a failing half stops the other, and each
+  solver's limit counts processor time, after two further sets of three runs failed on memory
+  and on wall-clock limits (`runs/release_1_0_1.rst`). Three clean runs with these proofs, the
+  release's closing condition, have not been made.
 - LMS update of release 1.0.1 (`doc/design_review.rst`): with a random code error and noise the
   L5/E5a slope falls below half after long adaptation (P1), the update does not null off-peak
   energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
