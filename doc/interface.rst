@@ -334,21 +334,60 @@ Offset update of release 1.1
 Release 1.1 replaces steps 1 to 8 above by an update of ``w[0]`` to ``w[3]`` alone. For each
 pending channel the engine:
 
-1. reads RO_TAP ``tap_i[1..4]`` (words 30, 32, 34 and 36), WEIGHT word 21 and CODE_RATE (word 1);
-2. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 1 to 4 and the amplitude term
-   ``a = (t[1] + t[3]) >>> 1``;
-3. takes the table ``C = (104, -43, -24, 103)`` if CODE_RATE is 2^29 or more, else
-   ``C = (42, 66, -54, -72)``;
-4. accumulates ``y = sat20(sum of w[j] * a for j = 0 to 3 + sum of C[k] * t[k] for k = 1 to 4)``
-   in 24 bits;
-5. forms ``T = sum of w[j] for j = 0 to 3``, then ``T = T - rnd(y * a, STEP_SHIFT)`` limited to
-   -512 to 508, and sets ``w[j] = (T + j) >>> 2`` for ``j`` from 0 to 3;
-6. writes WEIGHT word 21 back, unless the channel has become inactive.
+1. reads RO_TAP ``tap_i[0..4]`` (words 28, 30, 32, 34 and 36), the four WEIGHT words and CODE_RATE
+   (word 1);
+2. forms ``h = (w[7] + w[8]) >>> 1``. If CODE_RATE is 2^29 or more, ``h`` is 0 or less, or any
+   of ``w[4..6]`` and ``w[9..15]`` is not 0, the channel is left as it is and nothing is written;
+3. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 0 to 4 and the amplitude term
+   ``a = (t[1] + t[3]) >>> 1``. If ``a`` is 0, nothing is written. If any ``tap_i[k] >>> TAP_SHIFT``
+   lies outside -2,048 to 2,047, ``w[0..3]`` are written as 0 and steps 4 to 6 are skipped;
+4. forms the estimate ``e = sat12(rnd(sum of C[k] * t[k] for k = 1 to 4, 5))`` with the table
+   ``C = (-13, 57, -73, 64)``. If ``16 |t[0]| > 4 |a|``, ``e`` is 0;
+5. accumulates ``y = sat20(sum of w[j] * a for j = 0 to 3 + h * e)`` in 24 bits;
+6. forms ``T = sum of w[j] for j = 0 to 3``, then ``T = T - s`` with ``s = rnd(y, STEP_SHIFT)``, or
+   ``T = T + s`` if ``a`` is negative, limits ``T`` to ``-L`` to ``L`` with ``L = h + (h >>> 1)``,
+   and sets ``w[j] = (T + j) >>> 2`` for ``j`` from 0 to 3;
+7. writes WEIGHT word 21 back, unless the channel has become inactive.
 
-``w[4]`` to ``w[15]`` are never written, so the host's shape and slope stay as set. The host should
-start ``w[0]`` to ``w[3]`` at 0. STEP_SHIFT is best set to the smallest value for which 2^STEP_SHIFT
-exceeds twice the largest squared ``a`` (22 for the L5/E5a and 21 for the L1/E1 cases of the
-specification).
+The sum of ``w[0..3]`` settles at ``-h e / a``, an offset of the discriminator's zero in
+proportion to the host's slope weights, so the correction in chips does not depend on ``h``.
+Because ``s`` is formed from ``y`` and not from ``y`` times ``a``, noise on the taps averages out
+of the balance instead of biasing it. ``tap_i[0]`` lies 1.25 chip late. It carries a reflection
+that arrives more than about 3/4 chip late, which the table cannot follow, and it carries noise,
+so the gate turns the estimate off in both cases and the offset decays toward 0. L5/E5a channels
+(CODE_RATE of 2^29 and more) are not adapted, because no table gains there without making some
+reflection worse.
+
+The engine owns ``w[0..3]`` of a channel whose replica is ``w[7]`` and ``w[8]`` alone. The host
+writes them as 0 when it sets up such a channel, and values that it writes there later are
+replaced at the next dump. A channel with any other weight set keeps every weight as the host set
+it. The rule needs these host settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - rule
+     - reason
+   * - TAP_SHIFT
+     - keeps ``tap_i[2] >>> TAP_SHIFT`` of the strongest channel below 1,024
+     - tap noise then seldom saturates a tap term, and a channel up to 6 dB stronger still fits
+   * - STEP_SHIFT
+     - the smallest with ``2^STEP_SHIFT > 2 a`` of the strongest channel (11 or more is stable at
+       any level)
+     - ``a`` stays below 2,048, so every update moves ``T`` by less than its distance from balance
+   * - CODE_RATE
+     - about 0.04 chip a sample (L1/E1) on an adapted channel
+     - the table is fitted for that transition width
+   * - LMS_ENABLE
+     - cleared only with the channels' offsets accepted as they stand
+     - the host cannot write WEIGHT while a channel is active, so the last offset stays in force
+       until the channel is set up again, and it biases a later signal on that channel
+
+Between updates ``T`` only moves once ``|y|`` reaches ``2^(STEP_SHIFT - 1)``, so ``T`` can rest up
+to ``2^(STEP_SHIFT - 1) / a`` from balance. At the recommended STEP_SHIFT that is one or two
+units of ``T``. The sum of the estimate's products stays within 2^19, ``y`` within 2^21 before
+saturation, and ``T - s`` needs 21 bits before the limit.
 
 SPI
 ---

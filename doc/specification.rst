@@ -361,7 +361,8 @@ judged. We state it as a figure of the closed loop:
 
 ``python3 model/lms_nulling.py`` measures it on the lane model (taps from a grid of exact
 readouts 1/256 chip apart, checked against the model) and fails on a miss. ``--rule released``
-runs the released update and ``--loop open`` the open-loop variant. A tenfold loop gain gives the
+runs the released update, ``--rule first-offset`` the first version of the offset update,
+``--rule none`` no adaptation at all, and ``--loop open`` the open-loop variant. A tenfold loop gain gives the
 same figures to four places.
 
 .. list-table:: Closed-loop bias, rms over the 32 reflections (``python3 model/lms_nulling.py``)
@@ -370,18 +371,21 @@ same figures to four places.
    * - band
      - host's weights
      - released update
+     - first offset update
      - offset update
-     - cases passing, offset update
+     - cases passing, first and second offset update
    * - L5/E5a
      - 0.0694 chip
      - 0.2598 chip, one case out of lock (1.36 chip)
      - 0.0524 chip
-     - 8 of 33
+     - 0.0694 chip (not adapted)
+     - 8 and 1 of 33
    * - L1/E1
      - 0.0257 chip
      - 0.0287 chip
      - 0.0098 chip
-     - 29 of 33
+     - 0.0191 chip
+     - 29 and 20 of 33
 
 The released update makes the closed-loop bias worse on both bands. On L5/E5a a reflection of
 half amplitude 0.25 chip late drove the tracking point 1.36 chip off, which is a loss of lock, and
@@ -400,22 +404,69 @@ a change of amplitude (to 1e-15 of the prompt tap), so no estimator can separate
 and over the same ensemble the linear estimate reaches 0.0072 chip rms against 0.0209.
 ``python3 model/lms_bound.py`` prints these figures. They move by about 0.001 chip with the
 ensemble's draw and the fit. This is the third well-founded attempt after the plain
-update and the slope projection, and the figure stays open on L5/E5a with the offset update's
-0.0524 chip as its best.
+update and the slope projection, and the figure stays open on L5/E5a with the first offset
+update's 0.0524 chip as its best.
 
 The offset update, which release 1.1 carries, adapts only ``w[0]`` to ``w[3]``. Segments 0 to 3
 lie more than 1/4 chip before the transition, where a small code error does not change their
 response, so their sum moves the discriminator's zero and leaves its slope alone. The update
-estimates the reflection's response from ``tap_i[1..4]`` with a fixed table per band, and sets the
-sum of ``w[0..3]`` where their response cancels the estimate. With ``w[4]`` to ``w[15]`` held, the
-slope stays between 1.000 and 1.161 of the set slope on L5/E5a and between 1.000 and 1.078 on
-L1/E1 at every snapshot, which closes P1 and P3. The loop's slope at its balance point stays
-within 0.85 to 1.60 (L5/E5a) and 0.55 to 0.82 (L1/E1) of the set slope. No case's bias grows by
-more than 0.0038 chip. The exact rule is in the interface (LMS engine, offset update of release
-1.1). An independent review then found serious faults outside the study's grid (design review,
-fifth review, R1 to R8): reflections later than 0.55 chip, pull-in, host weights other than the
-study's, tap noise and TAP_SHIFT. The rule is therefore not final, and no RTL has been written
-for it.
+estimates the reflection's response from ``tap_i[1..4]`` with a fixed table, and sets the sum of
+``w[0..3]`` where their response cancels the estimate, in proportion to the host's ``w[7]`` and
+``w[8]``. With ``w[4]`` to ``w[15]`` held, the slope stays within 1.000 to 1.014 of the set slope
+at every snapshot, which closes P1 and P3. The exact rule is in the interface (LMS engine, offset
+update of release 1.1).
+
+Its first version fitted the table to single reflections up to 0.55 chip and gave the figure's
+best rms, but a review found it worse than the host's weights on many cases outside that grid
+(design review, O1 to O13). A reflection up to 1.75 chip late still reaches ``tap_i[4]``, so a
+table that corrects short delays moves the loop on long ones, and on L1/E1 it could settle 0.23
+chip off or lose lock from a start 0.3 chip out. We now hold the update to a second check:
+
+* Cases. Single reflections of ±0.25 and ±0.5 at 1/16 to 3/2 chip, ±0.75 at 3/4 and 1 chip, six
+  pairs, starts of the loop at up to 1/2 chip either side after the weights have settled, host
+  slope weights of 16, 32, 64 and 127, a replica with ``w[0..3]`` and ``w[12..15]`` at -16, tap
+  noise of 0.125, 0.4 and 0.7 of the prompt tap correlated as the taps share chips, and TAP_SHIFT
+  from 2 below to 3 above the band's setting.
+* Loop. As in the figure, over 100,000 updates on L5/E5a and 20,000 on L1/E1 (16 and 80 time
+  constants of the loop), on a grid of readouts to 1 chip either side.
+* Pass. No bias larger than with the host's weights by more than 0.005 chip, none beyond 0.1 chip
+  where the host's is within it, a loop slope of 0.5 to 2 times the set slope, and no loss of
+  lock that the host's weights avoid.
+
+``python3 model/lms_nulling.py --robustness`` runs it in about 5 minutes on three processes and
+prints ROBUSTNESS PASS or FAIL. The table is fitted with penalties on every one of those
+reflections and on a drawn ensemble of 1,500 single and paired reflections up to 1.75 chip late,
+and on the table's sensitivity to a code sidelobe of 3% of the prompt tap (``--fit``). The
+estimate is also forced to 0 while ``tap_i[0]``, 1.25 chip late, holds more than 1/4 of the
+amplitude term, which happens with a reflection later than about 3/4 chip and with heavy tap noise.
+
+.. list-table:: Robustness check (``python3 model/lms_nulling.py --robustness``), 154 cases a band
+   :header-rows: 1
+
+   * - rule
+     - L5/E5a, cases passing
+     - L1/E1, cases passing
+     - L1/E1 rms over the 96 single reflections
+   * - host's weights alone
+     - 154
+     - 154
+     - 0.0207 chip
+   * - first offset update
+     - 105
+     - 106
+     - 0.0481 chip
+   * - offset update
+     - 154
+     - 154
+     - 0.0171 chip
+
+On L5/E5a a table fitted this way gains nothing, 0.0687 against 0.0696 chip rms on the figure's
+reflections in the fit's own model (``--fit``), so the update leaves channels with CODE_RATE of 2^29 and more as the host set them,
+and the figure there stays at the host's 0.0694 chip. On L1/E1 the figure goes from 0.0257 to
+0.0191 chip, where the first version reached 0.0098, and the loop's slope stays within 0.63 to
+0.89 of the set slope. The gain shrinks with tap noise. A reflection of +0.5 at 1/4 chip loses
+0.013 of its 0.033 chip of bias at 0.125 of the prompt tap and 0.005 at 0.4 and 0.7 (about 35
+and 30 dB-Hz in 1 ms), and none of the noise cases gets worse.
 
 Host access
 ~~~~~~~~~~~

@@ -418,42 +418,74 @@ def lms_update(taps_i, weights, tap_shift, step_shift, code_rate=0):
 
 # Offset rule: w[0..3] move the discriminator's zero by an estimate formed from tap_i[1..4]
 
-# Each table weights t[1..4] into the reflection's response at the true code phase, in units of
-# the amplitude term. The tables come from a closed-loop fit over signals with one reflection
-# (python3 model/lms_nulling.py --fit). The fast table serves L5/E5a (0.4 chip a sample) and the
-# slow one L1/E1 (0.04 chip a sample).
-LMS_OFFSET_FAST = (104, -43, -24, 103)
-LMS_OFFSET_SLOW = (42, 66, -54, -72)
+# The table weights t[1..4] into the reflection's response at the true code phase. It comes from
+# a closed-loop fit over the figure's reflections with penalties on reflections up to 1.75 chip
+# late and pairs of them (python3 model/lms_nulling.py --fit). It serves L1/E1 (0.04 chip a
+# sample). On fast codes the fitted table gains nothing once no case may get worse, so the rule
+# leaves those channels alone. The gate is in sixteenths of the amplitude term.
+LMS_OFFSET_TABLE = (-13, 57, -73, 64)
+LMS_OFFSET_GATE = 4
+LMS_OFFSET_ESTIMATE_SHIFT = 5
 LMS_OFFSET_SEGMENTS = 4
-LMS_OFFSET_LIMITS = (-512, 508)
 
 
-def lms_offset_terms(taps_i, tap_shift, code_rate):
-    """Amplitude term and estimate from tap_i[1..4] and the table that CODE_RATE selects."""
-    t = [saturate(signed(tap, 32) >> tap_shift, 12) for tap in taps_i[1:5]]
-    amplitude = saturate((t[0] + t[2]) >> 1, 12)
-    table = LMS_OFFSET_FAST if code_rate >= LMS_FAST_CODE_RATE else LMS_OFFSET_SLOW
-    return amplitude, [(c, value) for c, value in zip(table, t)]
+def lms_offset_terms(taps_i, tap_shift):
+    """Amplitude term, estimate and whether a tap term saturated, from tap_i[0..4].
+
+    The estimate is forced to 0 while the 1.25 chip late tap holds more than the gate's share of
+    the amplitude term, because the taps then carry a reflection later than the table can follow,
+    or noise that swamps them.
+    """
+    shifted = [signed(tap, 32) >> tap_shift for tap in taps_i[:5]]
+    t = [saturate(value, 12) for value in shifted]
+    clipped = t != shifted
+    amplitude = (t[1] + t[3]) >> 1
+    total = sum(c * value for c, value in zip(LMS_OFFSET_TABLE, t[1:]))
+    estimate = saturate(rounded_shift(total, LMS_OFFSET_ESTIMATE_SHIFT), 12)
+    if 16 * abs(t[0]) > LMS_OFFSET_GATE * abs(amplitude):
+        estimate = 0
+    return amplitude, estimate, clipped
+
+
+def lms_offset_limit(weights):
+    """Largest offset that the engine sets, 1.5 times the host's mean of w[7] and w[8]."""
+    height = (weights[7] + weights[8]) >> 1
+    return height + (height >> 1)
 
 
 def lms_update_offset(taps_i, weights, tap_shift, step_shift, code_rate):
-    """New weights: the sum of w[0..3] settles where their response cancels the estimate.
+    """New weights: the sum of w[0..3] settles where their response cancels the estimate, scaled
+    to the host's slope weights.
 
     Segments 0 to 3 lie more than 1/4 chip before the transition, where a small code error does
     not change their response, so the sum moves the discriminator's zero and leaves its slope. It
-    is spread evenly over the four weights.
+    is spread evenly over the four weights. The table holds for a replica of w[7] and w[8] alone,
+    so a channel with any other weight of w[4..15] set, or on a fast code, is left as the host set
+    it.
     """
-    amplitude, products = lms_offset_terms(taps_i, tap_shift, code_rate)
-    terms = [(w, amplitude) for w in weights[:LMS_OFFSET_SEGMENTS]] + products
+    amplitude, estimate, clipped = lms_offset_terms(taps_i, tap_shift)
+    height = (weights[7] + weights[8]) >> 1
+    shaped = any(weights[j] for j in range(4, 16) if j not in (7, 8))
+    if code_rate >= LMS_FAST_CODE_RATE or shaped or height <= 0 or amplitude == 0:
+        return list(weights)
+    updated = list(weights)
+
+    # A saturated tap term clears the offset. Holding it instead would keep the few dumps whose
+    # noise happens to fit in 12 bits, and those pull the balance one way.
+    if clipped:
+        updated[:LMS_OFFSET_SEGMENTS] = [0] * LMS_OFFSET_SEGMENTS
+        return updated
+    terms = [(w, amplitude) for w in weights[:LMS_OFFSET_SEGMENTS]] + [(height, estimate)]
     total = 0
     for multiplicand, value in terms:
         total += multiplicand * value
         assert -(1 << 23) <= total < (1 << 23)
     response = saturate(total, 20)
-    low, high = LMS_OFFSET_LIMITS
-    offset = sum(weights[:LMS_OFFSET_SEGMENTS]) - rounded_shift(response * amplitude, step_shift)
-    offset = max(low, min(high, offset))
-    updated = list(weights)
+    step = rounded_shift(response, step_shift)
+    if amplitude < 0:
+        step = -step
+    limit = lms_offset_limit(weights)
+    offset = max(-limit, min(limit, sum(weights[:LMS_OFFSET_SEGMENTS]) - step))
     for j in range(LMS_OFFSET_SEGMENTS):
         updated[j] = (offset + j) >> 2
     return updated

@@ -39,8 +39,10 @@ SLOPE_HIGH = 2.0
 DRIFT_LIMIT = 1.0
 SNAPSHOTS = 10
 
+STEP_DIVISOR = 2
+
 BANDS = (lms_slope.L5, lms_slope.L1)
-RULES = ("released", "offset")
+RULES = ("released", "offset", "first-offset", "none")
 
 
 @dataclass(frozen=True)
@@ -96,12 +98,16 @@ def lane_basis(band):
 
 def wiped_array(band, reflection, errors):
     """Wiped values of one dump for each code error, as lms_slope.wiped_values forms them."""
+    return wiped_paths(band, case(band, reflection).paths, errors)
+
+
+def wiped_paths(band, paths, errors):
     length = lms_slope.dump_length(band)
     code = np.array([km.chip(lms_slope.SLOPE_CODE, j) for j in range(lms_slope.CODE_LENGTH)])
     phase = np.arange(length) * band.code_rate / 2 ** 32
     width = band.transition
     values = np.zeros((len(errors), length))
-    for gain, delay in case(band, reflection).paths:
+    for gain, delay in paths:
         shifted = phase[None, :] - np.asarray(errors)[:, None] - delay
         first = np.floor(shifted) - 1
         for d in range(3):
@@ -178,32 +184,85 @@ def interpolation_check(pool, band_index, grids):
 
 # Rules
 
+# The first offset rule, as release 1.1 was first specified, for comparison
+FIRST_OFFSET_FAST = (104, -43, -24, 103)
+FIRST_OFFSET_SLOW = (42, 66, -54, -72)
+FIRST_OFFSET_LIMITS = (-512, 508)
+
+
+def first_offset_terms(taps_i, tap_shift, code_rate):
+    t = [km.saturate(km.signed(tap, 32) >> tap_shift, 12) for tap in taps_i[1:5]]
+    amplitude = km.saturate((t[0] + t[2]) >> 1, 12)
+    table = FIRST_OFFSET_FAST if code_rate >= km.LMS_FAST_CODE_RATE else FIRST_OFFSET_SLOW
+    return amplitude, [(c, value) for c, value in zip(table, t)]
+
+
+def first_offset_update(taps_i, weights, tap_shift, step_shift, code_rate):
+    amplitude, products = first_offset_terms(taps_i, tap_shift, code_rate)
+    terms = [(w, amplitude) for w in weights[:4]] + products
+    response = km.saturate(sum(a * b for a, b in terms), 20)
+    low, high = FIRST_OFFSET_LIMITS
+    offset = sum(weights[:4]) - km.rounded_shift(response * amplitude, step_shift)
+    offset = max(low, min(high, offset))
+    updated = list(weights)
+    for j in range(4):
+        updated[j] = (offset + j) >> 2
+    return updated
+
+
 def update(rule, taps, weights, tap_shift, step_shift, code_rate):
     if rule == "released":
         return km.lms_update(taps, weights, tap_shift, step_shift, code_rate)
     if rule == "offset":
         return km.lms_update_offset(taps, weights, tap_shift, step_shift, code_rate)
+    if rule == "first-offset":
+        return first_offset_update(taps, weights, tap_shift, step_shift, code_rate)
     return weights
+
+
+def settled_offset(rule, words, weights, tap_shift, code_rate):
+    """Sum of w[0..3] at which the rule stands still on fixed taps, or None where the rule leaves
+    the weights as the host set them."""
+    if rule == "first-offset":
+        amplitude, products = first_offset_terms(words, tap_shift, code_rate)
+        low, high = FIRST_OFFSET_LIMITS
+        return min(high, max(low, -sum(c * value for c, value in products) / amplitude))
+    amplitude, estimate, clipped = km.lms_offset_terms(words, tap_shift)
+    shaped = any(weights[j] for j in range(4, 16) if j not in (7, 8))
+    if code_rate >= km.LMS_FAST_CODE_RATE or shaped or amplitude == 0:
+        return None
+    if clipped:
+        return 0.0
+    limit = km.lms_offset_limit(weights)
+    height = (weights[7] + weights[8]) >> 1
+    return min(limit, max(-limit, -height * estimate / amplitude))
 
 
 def band_shifts(rule, band, grids):
     """TAP_SHIFT from every in-phase tap within 4 error rms, STEP_SHIFT from the +-PROBE taps.
 
-    For the released rule STEP_SHIFT is taken as lms_slope takes it. For the offset rule it is the
-    smallest for which 2^STEP_SHIFT exceeds twice the largest squared amplitude term, so that every
-    case converges and none oscillates.
+    For the released rule STEP_SHIFT is taken as lms_slope takes it. For the first offset rule it is
+    the smallest for which 2^STEP_SHIFT exceeds twice the largest squared amplitude term. The offset
+    rule keeps the taps below 1,024 so that tap noise seldom saturates them, and takes the smallest
+    STEP_SHIFT for which an update moves the offset by at most half its distance from balance.
     """
+    points = (len(grids[0][0]) - 1) // 2
     near = GRID // 8
-    taps = [tap for grid, _ in grids for row in grid[GRID_POINTS - near:GRID_POINTS + near + 1]
+    taps = [tap for grid, _ in grids for row in grid[points - near:points + near + 1]
             for tap in row]
     tap_shift = lms_slope.tap_shift(taps)
+    if rule == "offset":
+        tap_shift += 1
     probe = int(PROBE * GRID)
-    rows = [[int(tap) & km.MASK32 for tap in grid[GRID_POINTS + sign * probe]]
+    rows = [[int(tap) & km.MASK32 for tap in grid[points + sign * probe]]
             for grid, _ in grids for sign in (-1, 1)]
     if rule == "released":
         norm = max(sum(x * x for x in km.lms_regressors(row, tap_shift)) for row in rows)
         return tap_shift, norm.bit_length()
-    largest = max(km.lms_offset_terms(row, tap_shift, band.code_rate)[0] ** 2 for row in rows)
+    if rule == "offset":
+        largest = max(abs(km.lms_offset_terms(row, tap_shift)[0]) for row in rows)
+        return tap_shift, (STEP_DIVISOR * largest).bit_length()
+    largest = max(first_offset_terms(row, tap_shift, band.code_rate)[0] ** 2 for row in rows)
     return tap_shift, (2 * largest).bit_length()
 
 
@@ -278,22 +337,33 @@ def open_bias(rows, weights):
     return -((plus @ weights + minus @ weights) / 2) / slope_of(rows, weights)
 
 
-def loop_slope(band, grid_taps, grid_segments, tap_shift, point, set_slope):
+def loop_slope(rule, band, grid_taps, grid_segments, tap_shift, point, set_slope,
+               weights=HOST_WEIGHTS, held=None):
     """Slope that the loop sees once w[0..3] follow the code error, against the set slope.
 
-    The offset rule settles within a few dumps, far faster than the loop, so the sum of w[0..3]
-    is taken at its balance -estimate / amplitude at each code error.
+    The offset rules settle within tens of dumps, far faster than the loop, so the offset is
+    taken at its balance at each code error. Where noise or the gate keep the sum of w[0..3]
+    (held) short of its noise-free balance, only that share of the offset follows the error.
     """
-    values = []
-    for sign in (-1, 1):
-        k = int(round((point + sign * PROBE) * GRID)) + GRID_POINTS
-        k = min(max(k, 0), 2 * GRID_POINTS)
+    points = (len(grid_taps) - 1) // 2
+    rows = []
+    for sign in (-1, 0, 1):
+        k = min(max(int(round((point + sign * PROBE) * GRID)) + points, 0), 2 * points)
         words = [int(tap) & km.MASK32 for tap in grid_taps[k]]
-        amplitude, products = km.lms_offset_terms(words, tap_shift, band.code_rate)
-        offset = -sum(c * value for c, value in products) / amplitude
-        response = grid_segments[k] @ np.array(HOST_WEIGHTS, dtype=float)
-        response += offset * grid_segments[k][:km.LMS_OFFSET_SEGMENTS].mean()
-        values.append(response)
+        rows.append((grid_segments[k], settled_offset(rule, words, weights, tap_shift,
+                                                      band.code_rate)))
+    share = 1.0
+    balance = rows[1][1]
+    if held is not None and balance is not None and abs(balance) > 1:
+        share = min(1.0, max(0.0, held / balance))
+    values = []
+    for segments, offset in (rows[0], rows[2]):
+        adapted = np.array(weights, dtype=float)
+        if offset is not None:
+            adapted[:km.LMS_OFFSET_SEGMENTS] = share * offset / km.LMS_OFFSET_SEGMENTS
+            if held is not None:
+                adapted[:km.LMS_OFFSET_SEGMENTS] += (1 - share) * balance / km.LMS_OFFSET_SEGMENTS
+        values.append(segments @ adapted)
     return (values[1] - values[0]) / (2 * PROBE) / set_slope
 
 
@@ -371,8 +441,8 @@ def run(rule, updates, jobs, corrupt, closed, gain_scale):
                 else:
                     bias_host = open_bias(rows, np.array(HOST_WEIGHTS, dtype=float))
                     bias = open_bias(rows, mean)
-                if rule == "offset":
-                    looped = loop_slope(band, grid_taps, grid_segments, tap_shift, bias,
+                if rule in ("offset", "first-offset"):
+                    looped = loop_slope(rule, band, grid_taps, grid_segments, tap_shift, bias,
                                         set_slopes[k])
                 else:
                     looped = slope_of(rows, mean) / set_slopes[k]
@@ -420,22 +490,276 @@ def report(rule, updates, closed, gain_scale, results):
     return 1 if misses else 0
 
 
+# Robustness check
+#
+# Cases outside the figure's grid: late and strong reflections, pairs, pull-in, other host
+# weights, heavy and correlated tap noise, and TAP_SHIFT away from the band's setting. Each case
+# runs once with the host's weights and once with the rule, on a grid to 1 chip either side. The
+# loop settles within 16 time constants on L5/E5a and 80 on L1/E1, so fewer updates serve here
+# than in the figure.
+
+ROBUST_UPDATES = {lms_slope.L5.name: 100000, lms_slope.L1.name: 20000}
+ROBUST_POINTS = 256
+WARMUP = 2000
+ROBUST_FLOOR = 0.005
+ROBUST_LIMIT = 0.1
+
+LONG_DELAYS = tuple(k / 16 for k in range(1, 25))
+STRONG = ((0.75, 0.75), (0.75, 1.0), (-0.75, 0.75), (-0.75, 1.0))
+PAIRS = (((0.5, 0.25), (-0.3, 0.75)), ((-0.4, 0.5), (0.3, 1.0)), ((-0.4, 0.125), (-0.3, 0.875)),
+         ((0.3, 0.125), (0.3, 0.375)), ((0.5, 0.25), (0.5, 1.25)), ((-0.5, 0.375), (0.5, 1.5)))
+STARTS = (-0.5, -0.375, -0.25, 0.25, 0.375, 0.5)
+SLOPE_WEIGHTS = (16, 32, 64, 127)
+SHAPED_WEIGHTS = ((-16,) * 4 + (0,) * 3 + (64, 64) + (0,) * 3 + (-16,) * 4,)
+NOISE_LEVELS = (0.125, 0.4, 0.7)
+TAP_SHIFT_STEPS = (-2, -1, 1, 2, 3)
+PROBES = ((), ((0.5, 0.25),), ((-0.5, 0.5),))
+NOISE_PROBES = PROBES + (((0.25, 1.0),),)
+
+
+@dataclass(frozen=True)
+class Trial:
+    group: str
+    band_index: int
+    paths: tuple
+    weights: tuple = tuple(HOST_WEIGHTS)
+    noise: float = NOISE
+    correlated: bool = False
+    tap_step: int = 0
+    start: float = 0.0
+
+    @property
+    def name(self):
+        text = " + ".join(f"{gain:+.2f} at {delay:.4f}" for gain, delay in self.paths) or "direct"
+        if self.group == "pull-in":
+            text += f", start {self.start:+.3f}"
+        if self.group == "slope":
+            text += f", w[7] = w[8] = {self.weights[7]}"
+        if self.group == "shaped":
+            text += ", w[0..3]" + (" = w[12..15]" if self.weights[12] else "") + " = -16"
+        if self.group == "noise":
+            text += f", correlated noise {self.noise}"
+        if self.group == "tap shift":
+            text += f", TAP_SHIFT {self.tap_step:+d}"
+        return text
+
+
+def trials(band_index):
+    found = [Trial("late", band_index, ((gain, delay),)) for gain in GAINS for delay in LONG_DELAYS]
+    found += [Trial("strong", band_index, (path,)) for path in STRONG]
+    found += [Trial("pairs", band_index, pair) for pair in PAIRS]
+    found += [Trial("pull-in", band_index, (), start=start) for start in STARTS]
+    for weight in SLOPE_WEIGHTS:
+        found += [Trial("slope", band_index, paths, weights=tuple(HOST_WEIGHTS[:7]) + (weight, weight)
+                        + tuple(HOST_WEIGHTS[9:])) for paths in PROBES]
+    found += [Trial("shaped", band_index, paths, weights=weights) for weights in SHAPED_WEIGHTS
+              for paths in PROBES]
+    found += [Trial("noise", band_index, paths, noise=level, correlated=True)
+              for level in NOISE_LEVELS for paths in NOISE_PROBES]
+    found += [Trial("tap shift", band_index, paths, tap_step=step) for step in TAP_SHIFT_STEPS
+              for paths in PROBES]
+    return found
+
+
+def trial_grid(job):
+    band, paths, chips, segments = job
+    errors = np.arange(-ROBUST_POINTS, ROBUST_POINTS + 1) / GRID
+    values = wiped_paths(band, ((1.0, 0.0),) + tuple(paths), errors)
+    return values @ chips, values @ segments
+
+
+def noise_factor(chips, correlated):
+    """Turns six unit normals into tap noise of unit rms, correlated as the taps share chips."""
+    if not correlated:
+        return np.eye(6)
+    covariance = (chips.T @ chips).astype(float)
+    return np.linalg.cholesky(covariance / covariance[2, 2])
+
+
+def robust_track(job):
+    """Tracking point over the last tenth, mean w[0..3] and whether the loop left the grid."""
+    (rule, band_index, index, grid_taps, grid_segments, weights, tap_shift, step_shift, prompt,
+     set_slope, gain, updates, factor, noise, start) = job
+    band = BANDS[band_index]
+    generator = np.random.default_rng([SEED, band_index, index, 5])
+    taps_of = grid_taps.astype(float).tolist()
+    segments_of = grid_segments.tolist()
+    weights = list(weights)
+    point = 0.0
+    tail = updates // 10
+    points = 0.0
+    sums = np.zeros(4)
+    lost = False
+    top = 2 * ROBUST_POINTS - 1e-9
+    total = updates + (WARMUP if start else 0)
+    chunk = 10000
+    for first in range(0, total, chunk):
+        count = min(chunk, total - first)
+        jitter = generator.normal(0, ERROR_RMS, count).tolist()
+        noise_values = (generator.normal(0, 1, (count, 6)) @ factor.T * noise * prompt).tolist()
+        for n in range(count):
+            step = first + n
+            if start and step == WARMUP:
+                point = start
+            position = (point + jitter[n]) * GRID + ROBUST_POINTS
+            if not 0 <= position <= top:
+                lost = True
+                position = min(max(position, 0), top)
+            below = int(position)
+            fraction = position - below
+            low, high = taps_of[below], taps_of[below + 1]
+            words = [int(round(a + fraction * (b - a) + z)) & km.MASK32
+                     for a, b, z in zip(low, high, noise_values[n])]
+            low, high = segments_of[below], segments_of[below + 1]
+            discriminator = sum(w * (a + fraction * (b - a)) for w, a, b in zip(weights, low, high))
+            weights = update(rule, words, weights, tap_shift, step_shift, band.code_rate)
+            if not start or step >= WARMUP:
+                point -= gain * discriminator / set_slope
+            if total - step <= tail:
+                points += point
+                sums += weights[:4]
+    return points / tail, sums / tail, lost
+
+
+@dataclass
+class RobustResult:
+    trial: Trial
+    bias_host: float
+    bias: float
+    loop_ratio: float
+    lost_host: bool
+    lost: bool
+    offset: list
+
+    def misses(self):
+        found = []
+        if self.lost and not self.lost_host:
+            found.append("loses lock where the host's weights hold it")
+        if self.lost_host:
+            return found
+        limit = abs(self.bias_host) + ROBUST_FLOOR
+        if abs(self.bias) > limit:
+            found.append(f"bias {self.bias:+.4f} chip beyond {limit:.4f}")
+        if abs(self.bias) > ROBUST_LIMIT >= abs(self.bias_host):
+            found.append(f"bias {self.bias:+.4f} chip beyond {ROBUST_LIMIT}")
+        if not SLOPE_LOW <= self.loop_ratio <= SLOPE_HIGH:
+            found.append(f"loop slope {self.loop_ratio:.3f} of the set slope")
+        return found
+
+
+def run_robust(rule, jobs, update_limit=None):
+    results = []
+    with multiprocessing.Pool(jobs) as pool:
+        for band_index, band in enumerate(BANDS):
+            chips, segments = lane_basis(band)
+            grids = pool.map(readout_grid, [(band, reflection, chips, segments)
+                                            for reflection in REFLECTIONS])
+            tap_shift, step_shift = band_shifts(rule, band, grids)
+            prompt = (grids[0][0][GRID_POINTS][2] + grids[0][0][GRID_POINTS][3]) / 2
+            gain = loop_gain(band)
+            updates = update_limit or ROBUST_UPDATES[band.name]
+            cases = trials(band_index)
+            case_grids = pool.map(trial_grid, [(band, trial.paths, chips, segments)
+                                               for trial in cases])
+            centre = ROBUST_POINTS
+            probe = int(PROBE * GRID)
+            track_jobs = []
+            for name in ("host", rule):
+                for index, (trial, (grid_taps, grid_segments)) in enumerate(zip(cases, case_grids)):
+                    weights = np.array(trial.weights, dtype=float)
+                    set_slope = (grid_segments[centre + probe] - grid_segments[centre - probe]) @ weights
+                    set_slope /= 2 * PROBE
+                    track_jobs.append((name, band_index, index, grid_taps, grid_segments,
+                                       trial.weights, tap_shift + trial.tap_step, step_shift,
+                                       prompt, set_slope, gain, updates,
+                                       noise_factor(chips, trial.correlated), trial.noise,
+                                       trial.start))
+            print(f"{band.name}: TAP_SHIFT {tap_shift}, STEP_SHIFT {step_shift}, {len(cases)} cases, "
+                  f"{updates} updates", flush=True)
+            tracked = pool.map(robust_track, track_jobs)
+            host, adapted = tracked[:len(cases)], tracked[len(cases):]
+            for index, trial in enumerate(cases):
+                grid_taps, grid_segments = case_grids[index]
+                bias, offset, lost = adapted[index]
+                set_slope = track_jobs[index][9]
+                if rule in ("offset", "first-offset"):
+                    looped = loop_slope(rule, band, grid_taps, grid_segments,
+                                        tap_shift + trial.tap_step, bias, set_slope,
+                                        list(trial.weights), float(sum(offset)))
+                else:
+                    looped = 1.0
+                results.append(RobustResult(trial, host[index][0], bias, looped, host[index][2],
+                                            lost, [round(float(value), 1) for value in offset]))
+    return results
+
+
+def report_robust(rule, results):
+    print(f"\nrule {rule}, robustness: pass when |bias| <= |bias with the host's weights| + "
+          f"{ROBUST_FLOOR} chip and within {ROBUST_LIMIT} chip where the host's is, loop slope "
+          f"{SLOPE_LOW} to {SLOPE_HIGH} of the set slope, and no loss of lock that the host's "
+          f"weights avoid")
+    misses = 0
+    for band_index, band in enumerate(BANDS):
+        band_results = [result for result in results if result.trial.band_index == band_index]
+        print(f"\n{band.name}\n{'group':9s} {'case':44s} {'bias host':>10s} {'bias':>8s} "
+              f"{'loop':>6s}  w[0..3]")
+        for result in band_results:
+            found = result.misses()
+            lost = " lost" if result.lost else ""
+            lost += " (host lost)" if result.lost_host else ""
+            print(f"{result.trial.group:9s} {result.trial.name:44s} {result.bias_host:+10.4f} "
+                  f"{result.bias:+8.4f} {result.loop_ratio:6.3f}  "
+                  f"{' '.join(f'{value:g}' for value in result.offset)}{lost}"
+                  f"{'  FAIL' if found else ''}")
+        long = [result for result in band_results if result.trial.group == "late"]
+        host = np.sqrt(np.mean([result.bias_host ** 2 for result in long]))
+        adapted = np.sqrt(np.mean([result.bias ** 2 for result in long]))
+        print(f"rms over the {len(long)} reflections up to {LONG_DELAYS[-1]} chip: {host:.4f} chip "
+              f"with the host's weights, {adapted:.4f} chip adapted")
+        for group in dict.fromkeys(result.trial.group for result in band_results):
+            members = [result for result in band_results if result.trial.group == group]
+            failing = sum(bool(result.misses()) for result in members)
+            print(f"{group}: {len(members) - failing} of {len(members)} pass")
+    print()
+    for result in results:
+        for text in result.misses():
+            print(f"FAIL {BANDS[result.trial.band_index].name} {result.trial.group} "
+                  f"{result.trial.name}: {text}")
+        misses += bool(result.misses())
+    print("ROBUSTNESS PASS" if misses == 0 else f"ROBUSTNESS FAIL {misses} of {len(results)}")
+    return 1 if misses else 0
+
+
 # Table fit
 #
 # The tables are fitted on sidelobe-free correlations of a random code, so that they cannot lean
-# on the sidelobes of the test code. In closed loop a linear estimate makes the loop settle at
-# the zero of the host's discriminator less the offset that w[0..3] hold, so the fit solves for
-# that zero over an ensemble of reflections and minimizes its rms. Penalties hold the loop slope
-# and stop any signal from settling further out than with the host's weights.
+# on the sidelobes of the test code, and a ridge term stands for a sidelobe of FIT_SIDELOBE of the
+# prompt tap on any tap. In closed loop a linear estimate makes the loop settle at the zero of the
+# host's discriminator less the offset that w[0..3] hold, so the fit solves for that zero and
+# minimizes its rms over the figure's reflections. Penalties stop any signal of the robustness
+# check, or of a drawn ensemble of reflections up to FIT_WIDE_DELAY late and pairs of them, from
+# settling further out than with the host's weights, and hold the loop slope. The penalty weight
+# rises over the stages, and each stage starts from the last. The fit runs from the first tables
+# and a few plain tap differences, and keeps the table with the least misfit.
+#
+# FIT_SIGNALS, FIT_GAIN and FIT_DELAY describe the single reflections of lms_bound.py.
 
 FIT_SIGNALS = 4000
 FIT_GAIN = 0.6
 FIT_DELAY = 0.55
-FIT_SIDELOBE = 0.02
-FIT_STAGES = {
-    lms_slope.L5.name: ((0.55, 1.0, 10), (0.55, 0.004, 10), (0.7, 0.004, 10), (0.85, 0.004, 10)),
-    lms_slope.L1.name: ((0.55, 1.0, 10), (0.55, 0.004, 10), (0.7, 0.004, 10), (0.65, 0.002, 50)),
-}
+FIT_SIDELOBE = 0.03
+FIT_WIDE_SIGNALS = 1500
+FIT_WIDE_GAINS = (0.75, 0.5)
+FIT_WIDE_DELAY = 1.75
+FIT_MARGIN = 0.004
+FIT_CAP = 500
+FIT_STAGES = (3, 10, 30)
+FIT_ITERATIONS = 40
+FIT_SLOPES = (0.55, 1.9)
+FIT_PULL_IN = np.arange(0.07, 0.62, 0.01)
+FIT_GATES = {lms_slope.L5.name: 3, lms_slope.L1.name: km.LMS_OFFSET_GATE}
+FIT_STARTS = ((208, -86, -48, 206), (84, 132, -108, -144), (0, 100, -100, 0), (0, 200, -200, 0),
+              (0, 200, -300, 300))
 
 
 def ideal_readouts(band, low=-1.5, high=2.0):
@@ -482,17 +806,25 @@ def ideal_readouts(band, low=-1.5, high=2.0):
 
 
 class FitEnsemble:
-    def __init__(self, band):
-        self.delays, self.taps, self.host_curve, self.offset_curve = ideal_readouts(band)
-        generator = np.random.default_rng(11)
-        self.gain = generator.uniform(-FIT_GAIN, FIT_GAIN, FIT_SIGNALS)
-        self.gain[:FIT_SIGNALS // 10] = 0
-        self.delay = generator.uniform(0, FIT_DELAY, FIT_SIGNALS)
+    """Signals of up to two reflections on the ideal curves, settled with a table in closed loop.
+
+    A table gives the sum of w[0..3] as -(table . t[1..4]) / (t[1] + t[3]), limited and gated
+    as the offset rule does it, for w[7] = w[8] = 64.
+    """
+
+    def __init__(self, band, curves, paths):
+        self.delays, self.taps, self.host_curve, self.offset_curve = curves
+        self.gate = FIT_GATES[band.name] / 16
+        self.limit = km.lms_offset_limit(HOST_WEIGHTS)
+        self.gain = np.zeros((len(paths), 2))
+        self.delay = np.zeros((len(paths), 2))
+        for index, reflections in enumerate(paths):
+            for path, (gain, delay) in enumerate(reflections):
+                self.gain[index, path] = gain
+                self.delay[index, path] = delay
         centre = int(np.argmin(np.abs(self.delays)))
         self.slope = (self.host_curve[centre + 1] - self.host_curve[centre - 1]) * GRID / 2
-        self.prompt = self.taps[centre, 2:4].mean()
-        self.scale = abs(self.offset_curve[centre] / (self.taps[centre, 1] + self.taps[centre, 3]))
-        self.host_bias, self.host_slope = self.settle(np.zeros(4), raw=True)
+        self.host_bias, self.host_slope = self.settle(None, raw=True)
 
     def at(self, values, delay):
         position = (delay - self.delays[0]) * GRID
@@ -502,15 +834,26 @@ class FitEnsemble:
             return values[below] * (1 - fraction) + values[below + 1] * fraction
         return values[below] * (1 - fraction)[:, None] + values[below + 1] * fraction[:, None]
 
+    def signal(self, values, point):
+        total = self.at(values, point)
+        for path in range(self.gain.shape[1]):
+            total = total + (self.gain[:, path] * self.at(values, point + self.delay[:, path]).T).T
+        return total
+
+    def offset(self, table, taps):
+        if table is None:
+            return np.zeros(len(taps))
+        amplitude = taps[:, 1] + taps[:, 3]
+        offset = np.clip(-(taps[:, 1:5] @ table) / amplitude, -self.limit, self.limit)
+        return np.where(np.abs(taps[:, 0]) > self.gate * amplitude / 2, 0, offset)
+
     def discriminator(self, table, point):
-        def signal(values):
-            return self.at(values, point) + (self.gain * self.at(values, point + self.delay).T).T
-        taps = signal(self.taps)
-        estimate = taps[:, 1:5] @ table
-        return signal(self.host_curve) - signal(self.offset_curve) * estimate / (taps[:, 1] + taps[:, 3])
+        taps = self.signal(self.taps, point)
+        return (self.signal(self.host_curve, point)
+                + self.signal(self.offset_curve, point) * self.offset(table, taps))
 
     def settle(self, table, raw=False):
-        point = np.zeros(FIT_SIGNALS)
+        point = np.zeros(len(self.gain))
         step = 1 / 512
         for _ in range(12):
             here = self.discriminator(table, point)
@@ -519,49 +862,109 @@ class FitEnsemble:
             point = np.clip(point + np.clip(-here / slope, -0.1, 0.1), -0.45, 0.45)
         return point, (slope if raw else slope / self.host_slope)
 
+    def pull_in(self, table):
+        """Direct discriminator with the table against the host's alone, away from the peak."""
+        errors = np.concatenate([-FIT_PULL_IN, FIT_PULL_IN])
+        host = self.at(self.host_curve, errors)
+        taps = self.at(self.taps, errors)
+        return (host + self.at(self.offset_curve, errors) * self.offset(table, taps)) / host
+
+
+def fit_ensembles(band):
+    curves = ideal_readouts(band, high=3.0)
+    figure = [()] + [((gain, delay),) for gain in GAINS for delay in DELAYS]
+    robust = ([((gain, delay),) for gain in GAINS for delay in LONG_DELAYS]
+              + [(path,) for path in STRONG] + list(PAIRS))
+    generator = np.random.default_rng(11)
+    single, pair = FIT_WIDE_GAINS
+    wide = []
+    for index in range(FIT_WIDE_SIGNALS):
+        if index < FIT_WIDE_SIGNALS // 2:
+            wide.append(((generator.uniform(-single, single),
+                          generator.uniform(0, FIT_WIDE_DELAY)),))
+        else:
+            wide.append(tuple((generator.uniform(-pair, pair), generator.uniform(0, FIT_WIDE_DELAY))
+                              for _ in range(2)))
+    ensembles = [FitEnsemble(band, curves, paths) for paths in (figure, robust, wide)]
+
+    # Signals that the host's own loop barely holds say nothing about a table
+    wide = ensembles[2]
+    keep = (np.abs(wide.host_bias) < 0.2) & (np.abs(wide.host_slope) > 0.3 * abs(wide.slope))
+    for name in ("gain", "delay", "host_bias", "host_slope"):
+        setattr(wide, name, getattr(wide, name)[keep])
+    return ensembles
+
 
 def fit_table(band):
-    ensemble = FitEnsemble(band)
-    table = np.zeros(4)
-    for low, margin, weight in FIT_STAGES[band.name]:
-        def residuals(values):
-            bias, slope = ensemble.settle(values)
-            return np.concatenate([
-                bias,
-                10 * (np.maximum(0, low - slope) + np.maximum(0, slope - 1.9)),
-                weight * np.maximum(0, np.abs(bias) - np.abs(ensemble.host_bias) - margin),
-                values * FIT_SIDELOBE * ensemble.prompt / abs(ensemble.slope)
-                * np.sqrt(FIT_SIGNALS) * ensemble.scale])
+    figure, robust, wide = fit_ensembles(band)
+    low, high = FIT_SLOPES
+    centre = figure.at(figure.taps, np.zeros(1))[0]
+    unit = abs(figure.at(figure.offset_curve, np.zeros(1))[0] / figure.slope)
+    sidelobe = FIT_SIDELOBE * centre[2] / (centre[1] + centre[3]) * unit * np.sqrt(len(figure.gain))
 
-        # Levenberg-Marquardt with a numerical Jacobian
-        current = residuals(table)
-        damping = 1e-2
-        for _ in range(60 if weight == 10 else 40):
-            jacobian = np.zeros((len(current), 4))
-            for k in range(4):
-                step = np.zeros(4)
-                step[k] = 1e-3 * max(1e-2, abs(table[k]))
-                jacobian[:, k] = (residuals(table + step) - current) / step[k]
-            normal = jacobian.T @ jacobian
-            change = np.linalg.solve(normal + damping * np.diag(np.diag(normal) + 1e-12),
-                                     -jacobian.T @ current)
-            trial = residuals(table + change)
-            if (trial ** 2).sum() < (current ** 2).sum():
-                table, current, damping = table + change, trial, damping / 3
-            else:
-                damping *= 4
-    bias, slope = ensemble.settle(table)
-    return table, bias, ensemble.host_bias, slope
+    def residuals(values, weight):
+        bias, slope = figure.settle(values)
+        parts = [bias[1:], 3 * bias[:1], values * sidelobe,
+                 0.3 * (np.maximum(0, low - slope) + np.maximum(0, slope - high)),
+                 0.1 * np.maximum(0, 0.3 - figure.pull_in(values)),
+                 0.01 * np.maximum(0, np.abs(values) - FIT_CAP)]
+        for ensemble, share in ((robust, 1.0), (wide, 0.3)):
+            bias, slope = ensemble.settle(values)
+            parts.append(share * weight * np.maximum(
+                0, np.abs(bias) - np.abs(ensemble.host_bias) - FIT_MARGIN))
+            parts.append(0.3 * (np.maximum(0, low - slope) + np.maximum(0, slope - high)))
+        return np.concatenate(parts)
+
+    best = None
+    for start in FIT_STARTS:
+        table = np.array(start, dtype=float)
+        for weight in FIT_STAGES:
+            # Levenberg-Marquardt with a numerical Jacobian
+            current = residuals(table, weight)
+            damping = 1e-2
+            for _ in range(FIT_ITERATIONS):
+                jacobian = np.zeros((len(current), 4))
+                for k in range(4):
+                    step = np.zeros(4)
+                    step[k] = 1e-3 * max(1.0, abs(table[k]))
+                    jacobian[:, k] = (residuals(table + step, weight) - current) / step[k]
+                normal = jacobian.T @ jacobian
+                change = np.linalg.solve(normal + damping * np.diag(np.diag(normal) + 1e-12),
+                                         -jacobian.T @ current)
+                trial = residuals(table + change, weight)
+                if (trial ** 2).sum() < (current ** 2).sum():
+                    table, current, damping = table + change, trial, damping / 3
+                else:
+                    damping *= 4
+        misfit = (current ** 2).sum()
+        if best is None or misfit < best[0]:
+            best = (misfit, table)
+    table = best[1]
+    return table, figure, robust, wide
 
 
 def print_fit():
-    for band, name in zip(BANDS, ("FAST", "SLOW")):
-        table, bias, host, slope = fit_table(band)
-        rounded = tuple(int(value) for value in np.rint(table / 2))
-        print(f"LMS_OFFSET_{name} = {rounded}")
-        print(f"# {band.name}: ensemble rms bias {np.sqrt(np.mean(host ** 2)):.4f} chip with the "
-              f"host's weights, {np.sqrt(np.mean(bias ** 2)):.4f} chip fitted, loop slope "
+    def rms(values):
+        return np.sqrt(np.mean(values ** 2))
+
+    for band in BANDS:
+        table, figure, robust, wide = fit_table(band)
+        rounded = tuple(int(value) for value in np.rint(table * 2 ** km.LMS_OFFSET_ESTIMATE_SHIFT
+                                                         / (2 * HOST_WEIGHTS[7])))
+        if band.code_rate >= km.LMS_FAST_CODE_RATE:
+            print(f"# {band.name}: {rounded}, not used")
+        else:
+            print(f"LMS_OFFSET_TABLE = {rounded}")
+        bias, slope = figure.settle(table)
+        print(f"# {band.name}: figure's reflections {rms(figure.host_bias[1:]):.4f} chip rms with "
+              f"the host's weights, {rms(bias[1:]):.4f} fitted, direct {bias[0]:+.4f}, loop slope "
               f"{slope.min():.2f} to {slope.max():.2f}")
+        for label, ensemble in (("robustness cases", robust), ("drawn ensemble", wide)):
+            bias, slope = ensemble.settle(table)
+            worse = np.abs(bias) - np.abs(ensemble.host_bias)
+            print(f"# {label}: {rms(ensemble.host_bias):.4f} chip rms with the host's weights, "
+                  f"{rms(bias):.4f} fitted, {int((worse > ROBUST_FLOOR).sum())} of {len(bias)} worse "
+                  f"by more than {ROBUST_FLOOR} chip (largest {worse.max():+.4f})")
 
 
 def main():
@@ -575,11 +978,18 @@ def main():
     parser.add_argument("--corrupt", action="store_true",
                         help="cut w[7] and w[8] of the first case to a quarter after adaptation")
     parser.add_argument("--fit", action="store_true", help="print the tables fitted for the offset rule")
+    parser.add_argument("--robustness", action="store_true",
+                        help="run the robustness cases instead of the figure")
     args = parser.parse_args()
     if args.fit:
         print_fit()
         return 0
     start = time.time()
+    if args.robustness:
+        limit = args.updates if args.updates != UPDATES else None
+        status = report_robust(args.rule, run_robust(args.rule, args.jobs, limit))
+        print(f"run time {time.time() - start:.0f} s on {args.jobs} processes")
+        return status
     closed = args.loop == "closed"
     results = run(args.rule, args.updates, args.jobs, args.corrupt, closed, args.gain_scale)
     status = report(args.rule, args.updates, closed, args.gain_scale, results)

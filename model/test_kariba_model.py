@@ -96,42 +96,64 @@ class LmsTest(unittest.TestCase):
 
 class OffsetTest(unittest.TestCase):
 
+    SLOW = km.LMS_FAST_CODE_RATE - 1
+
     def test_offset_only(self):
         generator = random.Random(21)
-        weights = [generator.randint(-128, 127) for _ in range(16)]
         for _ in range(300):
+            height = generator.randint(1, 127)
+            weights = [generator.randint(-128, 127) for _ in range(4)] + [0] * 3
+            weights += [height, height] + [0] * 7
             taps = [generator.getrandbits(32) for _ in range(6)]
-            code_rate = generator.choice((km.LMS_FAST_CODE_RATE - 1, km.LMS_FAST_CODE_RATE))
             updated = km.lms_update_offset(taps, weights, generator.randint(0, 20),
-                                           generator.randint(0, 24), code_rate)
+                                           generator.randint(0, 24), self.SLOW)
             self.assertEqual(updated[4:], weights[4:])
-            self.assertTrue(all(-128 <= w <= 127 for w in updated))
-            self.assertLessEqual(max(updated[:4]) - min(updated[:4]), 1)
-            weights = updated
+            limit = height + (height >> 1)
+            self.assertLessEqual(abs(sum(updated[:4])), max(limit, abs(sum(weights[:4]))))
+            if updated != weights:
+                self.assertLessEqual(max(updated[:4]) - min(updated[:4]), 1)
 
     def test_worked_update(self):
-        # t = (400, 1200, 1200, 400), amplitude 800, estimate 2,400 on the fast table, so the
-        # balance is a sum of -3. From a sum of 5 the response is 6,400 and the step
-        # rnd(6,400 x 800, 20) = 5 takes the sum to 0.
+        # t = (400, 1200, 1200, 400), amplitude 800, estimate 1,200 and 38 after the shift, so
+        # the balance is -64 x 38 / 800 = -3.04. From a sum of 5 the response is
+        # 5 x 800 + 64 x 38 = 6,432 and the step rnd(6,432, 10) = 6 takes the sum to -1.
         taps = [0, 400, 1200, 1200, 400, 0]
         weights = [1, 1, 1, 2] + [0] * 3 + [64, 64] + [0] * 7
-        amplitude, products = km.lms_offset_terms(taps, 0, km.LMS_FAST_CODE_RATE)
-        self.assertEqual(amplitude, 800)
-        self.assertEqual(sum(c * t for c, t in products), 2400)
-        updated = km.lms_update_offset(taps, weights, 0, 20, km.LMS_FAST_CODE_RATE)
-        self.assertEqual(updated[:4], [0, 0, 0, 0])
+        amplitude, estimate, clipped = km.lms_offset_terms(taps, 0)
+        self.assertEqual((amplitude, estimate, clipped), (800, 38, False))
+        updated = km.lms_update_offset(taps, weights, 0, 10, self.SLOW)
+        self.assertEqual(updated[:4], [-1, 0, 0, 0])
         for _ in range(20):
-            updated = km.lms_update_offset(taps, updated, 0, 20, km.LMS_FAST_CODE_RATE)
+            updated = km.lms_update_offset(taps, updated, 0, 10, self.SLOW)
         self.assertEqual(sum(updated[:4]), -3)
 
-    def test_sum_limits(self):
-        taps = [0, 2047, 0, 0, 0, 0]
-        slow = km.LMS_FAST_CODE_RATE - 1
-        weights = [127] * 4 + [0] * 3 + [64, 64] + [0] * 7
-        updated = km.lms_update_offset(taps, weights, 0, 0, slow)
-        self.assertEqual(updated[:4], [-128] * 4)
-        updated = km.lms_update_offset([0, 0, 0, 2047, 2047, 0], updated, 0, 0, slow)
-        self.assertEqual(updated[:4], [127] * 4)
+    def test_gate(self):
+        # 16 x 201 exceeds 4 x 800, so the estimate is forced to 0 and the offset decays
+        taps = [201, 400, 1200, 1200, 400, 0]
+        self.assertEqual(km.lms_offset_terms(taps, 0)[1], 0)
+        weights = [2, 2, 2, 2] + [0] * 3 + [64, 64] + [0] * 7
+        for _ in range(10):
+            weights = km.lms_update_offset(taps, weights, 0, 10, self.SLOW)
+        self.assertEqual(weights[:4], [0, 0, 0, 0])
+
+    def test_limits_and_holds(self):
+        taps = [0, 100, 0, 100, 2047, 0]
+        narrow = [0] * 7 + [64, 64] + [0] * 7
+        self.assertEqual(km.lms_update_offset(taps, narrow, 0, 0, self.SLOW)[:4], [-24] * 4)
+        half = [0] * 7 + [32, 32] + [0] * 7
+        self.assertEqual(km.lms_update_offset(taps, half, 0, 0, self.SLOW)[:4], [-12] * 4)
+
+        # A saturated tap term clears the offset. A fast code, a shaped replica or no amplitude
+        # leaves the weights as they are.
+        saturated = [0, 400, 1200, 2048, 400, 0]
+        self.assertEqual(km.lms_update_offset(saturated, [5] * 4 + narrow[4:], 0, 10,
+                                              self.SLOW)[:4], [0] * 4)
+        self.assertEqual(km.lms_update_offset(taps, narrow, 0, 0, km.LMS_FAST_CODE_RATE), narrow)
+        shaped = [5] * 4 + narrow[4:12] + [-16] * 4
+        self.assertEqual(km.lms_update_offset(taps, shaped, 0, 0, self.SLOW), shaped)
+        silent = [0, 100, 0, -100 & km.MASK32, 2047, 0]
+        self.assertEqual(km.lms_update_offset(silent, [5] * 4 + narrow[4:], 0, 0, self.SLOW)[:4],
+                         [5] * 4)
 
 
 class SlopeTest(unittest.TestCase):

@@ -102,14 +102,15 @@ Open:
   energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
   loop closed (`python3 model/lms_nulling.py --rule released`) it makes the bias worse on both
   bands and loses lock on L5/E5a with a reflection of half amplitude 0.25 chip late (N1).
-- Release 1.1 (not built yet) carries the offset update, which adapts `w[0..3]` alone. In the
-  model it holds the slope (P1, P3) and lowers the closed-loop bias from 0.0694 to 0.0524 chip rms
-  on L5/E5a and from 0.0257 to 0.0098 on L1/E1, but the nulling figure of the specification
-  passes only 37 of 66 cases (`python3 model/lms_nulling.py`, at 804ae2c). No update from the
-  readout taps meets it on L5/E5a (N2), which stays open with that best figure. An independent
-  review of the offset update found eight serious faults outside the study's grid (R1 to R8 in
-  `doc/design_review.rst`), so the rule is not final. Its RTL, the ECO stage on the routed chip
-  and the ECO's sign-off are still to come.
+- Release 1.1 (not built yet) carries the offset update, which adapts `w[0..3]` alone. Its
+  first version lowered the closed-loop bias on both bands but failed an independent review on
+  cases outside its study grid (O1 to O8 in `doc/design_review.rst`). The second passes the
+  robustness check of those cases (`python3 model/lms_nulling.py --robustness`, 308 of 308),
+  holds the slope (P1, P3), leaves L5/E5a channels as the host set them (0.0694 chip rms) and
+  lowers L1/E1 from 0.0257 to 0.0191 chip. The specification's nulling figure fails with every
+  update (45 of 66 cases with the second), and no update from the readout taps meets it on
+  L5/E5a (N2), which stays open. The second version has had no independent review yet, and its
+  RTL, the ECO stage on the routed chip and the ECO's sign-off are still to come.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
