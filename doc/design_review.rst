@@ -525,3 +525,69 @@ the model only.
      - Fixed. The interface gives every width, and the limit applies after the step.
      - model self-checks
 
+Sixth review: second offset update
+----------------------------------
+
+The second offset update was worked through by another reviewer who had no part in either
+version, with the model, before any RTL. The robustness check passed on the reviewer's rerun. O1 to
+O5, O7 to O10, O12 and O13 held on the reviewer's own cases (an ensemble of 200 single and paired
+L1/E1 reflections up to 1.75 chip, unequal ``w[7]`` and ``w[8]``, 60 weak-channel cases, negative
+``a`` and data-bit flips, Galileo E1 as a BOC code), and S2, P1, P3, P4 and P5 held. Quadrature
+reflections were reasoned only, and no RTL exists. The rows below are open, so the rule is not
+final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - Real C/A codes. A direct L1/E1 signal on each of the 32 GPS codes in closed loop: with the
+       host's weights the bias is -0.0013 to +0.0014 chip. With the update the codes whose first
+       sidelobe is +63/1023 (PRN 7, 15, 17, 21, 24) end at +0.0064 to +0.0078 chip, over the check's
+       0.005 chip, and the others at -0.0020 to +0.0047, a spread of about 0.01 chip (2.9 m) between
+       satellites. PRN 7 and 17 still fail with tap noise of 0.125 of the prompt tap. The study's
+       137-chip code hides it.
+     - serious
+     - Open. Refit the table with the C/A codes' first and second sidelobes (about 6%) and zero
+       direct bias as penalties, or leave L1/E1 alone as L5/E5a is.
+     - not yet covered (a group on all 32 C/A codes belongs in the robustness check)
+   * - V2
+     - Band switch on an active channel. The host may rewrite CODE_RATE while a channel runs. An
+       L1/E1 channel with an adapted offset of 38 that is switched to L5/E5a keeps it for good,
+       since the update skips fast codes and the host cannot write WEIGHT: the direct L5/E5a bias
+       goes from -0.0043 to -0.0620 chip (-0.1391 with an offset of 96).
+     - serious
+     - Open. On the fast-code early-out of a replica of ``w[7]`` and ``w[8]`` alone, run the step
+       with ``e = 0`` so that the offset decays, or require a full set-up to change band.
+     - not yet covered
+   * - V3
+     - A replica shaped in ``w[0..3]`` alone (``w[0..3] = -16``) passes the shaped-replica test, and
+       the engine takes the four weights over (-1, -1, -1, 0 after 40 updates). The check's shaped
+       case also sets ``w[12..15]`` and misses it. The interface's wording on later host writes is
+       wrong, since they are dropped while the channel is active.
+     - minor
+     - Open. A host-owned adapt bit per channel would replace the inference from the weights and
+       also clear the state behind V2 and O11.
+     - not covered
+   * - V4
+     - Under the offset update every LMS run of the testbench takes an early-out: ``lms_slope`` runs
+       L5/E5a only and ``lms_limits`` a fast code with shaped weights, so an idle engine would pass
+       them, and FIGURE lms_cycles can read 0. The chip model still calls the released update.
+     - minor
+     - Open. The release 1.1 bench needs an L1/E1 run through the RTL with negative ``a``, a clipped
+       tap, the gate, ``a = 0``, a shaped replica, ``h <= 0`` and a fast code, compared with the
+       model.
+     - not covered
+   * - V5
+     - The specification's cycle budget and store traffic still count the released update (9 reads,
+       16 products, a 4-word burst). The offset update makes 10 reads, 9 products and 1 write, about
+       45 of the 96 cycles. The specification says four requests outstanding where the interface
+       says two.
+     - minor
+     - Open. Redo the budget for release 1.1 and state the limit once.
+     - workload FIGURE lms_cycles, once L1/E1 channels adapt

@@ -414,7 +414,10 @@ estimates the reflection's response from ``tap_i[1..4]`` with a fixed table, and
 ``w[0..3]`` where their response cancels the estimate, in proportion to the host's ``w[7]`` and
 ``w[8]``. With ``w[4]`` to ``w[15]`` held, the slope stays within 1.000 to 1.014 of the set slope
 at every snapshot, which closes P1 and P3. The exact rule is in the interface (LMS engine, offset
-update of release 1.1).
+update of release 1.1). A second independent review found two more serious faults, on real C/A
+codes, whose first sidelobes of ±63/1023 move the direct L1/E1 bias by up to 0.0078 chip, and on
+a band switch of an active channel, which leaves an adapted offset in force for good (design
+review, V1 and V2). The rule is therefore still not final, and no RTL has been written for it.
 
 Its first version fitted the table to single reflections up to 0.55 chip and gave the figure's
 best rms, but a review found it worse than the host's weights on many cases outside that grid

@@ -109,8 +109,10 @@ Open:
   holds the slope (P1, P3), leaves L5/E5a channels as the host set them (0.0694 chip rms) and
   lowers L1/E1 from 0.0257 to 0.0191 chip. The specification's nulling figure fails with every
   update (45 of 66 cases with the second), and no update from the readout taps meets it on
-  L5/E5a (N2), which stays open. The second version has had no independent review yet, and its
-  RTL, the ECO stage on the routed chip and the ECO's sign-off are still to come.
+  L5/E5a (N2), which stays open. A second independent review found two serious faults in the
+  second version (V1 real C/A code sidelobes, V2 a band switch of an active channel), so the rule
+  is not final. Its RTL, the ECO stage on the routed chip and the ECO's sign-off are still to
+  come.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
