@@ -568,8 +568,9 @@ final.
    * - V3
      - A replica shaped in ``w[0..3]`` alone (``w[0..3] = -16``) passes the shaped-replica test, and
        the engine takes the four weights over (-1, -1, -1, 0 after 40 updates). The check's shaped
-       case also sets ``w[12..15]`` and misses it. The interface's wording on later host writes is
-       wrong, since they are dropped while the channel is active.
+       case also sets ``w[12..15]`` and misses it. The interface said later host writes there were
+       replaced at the next dump, but they are dropped while the channel is active (wording
+       corrected).
      - minor
      - Open. A host-owned adapt bit per channel would replace the inference from the weights and
        also clear the state behind V2 and O11.

@@ -359,8 +359,8 @@ so the gate turns the estimate off in both cases and the offset decays toward 0.
 reflection worse.
 
 The engine owns ``w[0..3]`` of a channel whose replica is ``w[7]`` and ``w[8]`` alone. The host
-writes them as 0 when it sets up such a channel, and values that it writes there later are
-replaced at the next dump. A channel with any other weight set keeps every weight as the host set
+writes them as 0 when it sets up such a channel. While the channel is active its writes there
+are dropped, as for every LMS-owned word. A channel with any other weight set keeps every weight as the host set
 it. The rule needs these host settings:
 
 .. list-table::
