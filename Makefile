@@ -158,6 +158,7 @@ include tests/tests.mk
 include tests/latency/latency.mk
 include scripts/checks.mk
 include scripts/handoff/handoff.mk
+include eco/eco.mk
 
 # The project's own checks must fail on the bad inputs kept in tests/cases
 .PHONY: check-cases

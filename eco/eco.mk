@@ -1,0 +1,162 @@
+# Functional ECO of release 1.1 on the released routed chip, included by the Makefile
+
+ECO := $(BUILD)/kariba_chip_eco
+ECO_PATCHES ?= $(sort $(wildcard $(CURDIR)/eco/*.patch))
+ECO_FLOW := $(CURDIR)/flow/kariba_chip_eco
+ECO_BASE := $(CHIP)/6_1_fill.odb
+ECO_START := $(CHIP)/6_final.odb
+ECO_CHANGES := $(ECO)/reports/eco_changes.txt
+ECO_TOML := signoff/kariba_chip_eco.toml
+
+.PHONY: eco eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-extract eco-report \
+  eco-changes eco-check-changes eco-except eco-scan-sim eco-signoff clean-eco
+
+# Patched sources
+# The patches in eco/ change a copy of rtl/, so that rtl/ still rebuilds the released database.
+# Every patch must apply without fuzz. A failed hunk stops the build, and the copy is removed so
+# that no half-patched source is synthesized.
+eco-src:
+	rm -rf $(ECO)/src.partial
+	mkdir -p $(ECO)/src.partial
+	cp -r rtl $(ECO)/src.partial/rtl
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO)/src.partial < $$patch \
+	    || { rm -rf $(ECO)/src.partial; echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	if [ -d $(ECO)/src ] && diff -r -q $(ECO)/src $(ECO)/src.partial > /dev/null; then \
+	  rm -rf $(ECO)/src.partial; \
+	else \
+	  rm -rf $(ECO)/src $(ECO)/1_*; mv $(ECO)/src.partial $(ECO)/src; \
+	fi
+
+# Synthesis of the patched top, with the chip's settings, so that registers keep their names
+eco-synth: eco-src
+	$(call orfs,kariba_chip_eco) synth
+	scripts/cell_count.sh $(ECO)/reports/synth_stat.txt | tee $(ECO)/reports/cell_count.txt
+
+# Netlist of the patched top for the edit, as JSON
+ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+# The lane's Liberty gives its pins their directions: without it, every lane output read as
+# undriven.
+ECO_NETLIST_LIBS := $(ECO_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(ECO_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(CHIP_SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(LANE)/views/corr_lane_slow.lib
+eco_json = yosys -q -p "$(foreach lib,$(ECO_NETLIST_LIBS),read_liberty -lib $(lib);) \
+  read_verilog $(1); hierarchy -top kariba_chip; write_json $(2)"
+
+# Functional edit of the released routed database
+eco-edit: eco-synth
+	$(MAKE) --no-print-directory $(ECO)/6_0_edit.odb
+
+$(ECO)/6_0_edit_routed.odb: $(ECO)/1_2_yosys.v $(ECO_BASE) $(ECO_FLOW)/cones.py $(ECO_FLOW)/functional_edit.tcl
+	mkdir -p $(ECO)/objects $(ECO)/reports
+	$(call eco_json,$(ECO)/1_2_yosys.v,$(ECO)/objects/eco_netlist.json)
+	$(call eco_json,$(CHIP)/1_2_yosys.v,$(ECO)/objects/released_netlist.json)
+	$${PYTHON_EXE:-python3} $(ECO_FLOW)/cones.py $(ECO)/objects/eco_netlist.json \
+	  $(ECO)/objects/released_netlist.json $(ECO)/objects/eco_cones.tcl \
+	  | tee $(ECO)/reports/eco_cones.txt
+	ECO_BASE=$(ECO_BASE) ECO_CONES=$(ECO)/objects/eco_cones.tcl ECO_ODB=$@ \
+	  $(call orfs,kariba_chip_eco) run RUN_SCRIPT=$(ECO_FLOW)/functional_edit.tcl \
+	  RUN_LOG_NAME_STEM=6_0_edit
+
+$(ECO)/6_0_edit.odb: $(ECO)/6_0_edit_routed.odb $(ECO_FLOW)/antennas_fill.tcl
+	ROUTED_ODB=$< ECO_ODB=$@ $(call orfs,kariba_chip_eco) run RUN_SCRIPT=$(ECO_FLOW)/antennas_fill.tcl \
+	  RUN_LOG_NAME_STEM=6_0_edit_antennas
+
+# Repair in the release's own sessions (flow/kariba_chip/eco.tcl), each against the extraction
+# of the database before it. The decoupling session is not repeated, because the edit puts the
+# decoupling cells back itself.
+# $(1) database, $(2) ECO_MODE, $(3) result
+eco_session = \
+	for corner in slow fast; do \
+	  ROUTED_ODB=$(1) CORNER=$$corner $(call orfs,kariba_chip_eco) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_$(2)_extract_$$corner; \
+	done; \
+	ECO_MODE=$(2) ROUTED_ODB=$(1) ECO_SPEF=$(basename $(1))_slow.spef \
+	  ECO_SPEF_FAST=$(basename $(1))_fast.spef ECO_ODB=$(3) $(call orfs,kariba_chip_eco) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(2)
+
+$(ECO)/6_0_eco.odb: $(ECO)/6_0_edit.odb
+	$(call eco_session,$<,func,$@)
+
+$(ECO)/6_0_timing.odb: $(ECO)/6_0_eco.odb
+	$(call eco_session,$<,timing,$@)
+
+$(ECO)/6_0_scan.odb: $(ECO)/6_0_timing.odb
+	$(call eco_session,$<,scan,$@)
+
+$(ECO)/6_1_fill.odb: $(ECO)/6_0_scan.odb
+	$(call eco_session,$<,scan_again,$@)
+
+eco-route: eco-edit
+	$(MAKE) --no-print-directory $(ECO)/6_1_fill.odb
+
+# Finishing
+# The ECO folder holds no earlier stage, so the flow's own steps are called directly: its final
+# report writes 6_final.odb, .def and .v from 6_1_fill.odb, then the GDS is merged.
+eco-final: eco-route
+	$(MAKE) --no-print-directory $(ECO)/6_final.odb
+
+$(ECO)/6_final.odb: $(ECO)/6_1_fill.odb
+	cp $(CHIP)/6_1_fill.sdc $(ECO)/6_1_fill.sdc
+	cp $(CHIP)/6_1_fill.sdc $(ECO)/6_final.sdc
+	$(call orfs,kariba_chip_eco) do-6_report do-gds
+
+# Seal ring and fill in the final GDS, as chip-gds does for the release
+ECO_SIGNOFF_GDS := $(ECO)/6_final_filled.gds
+eco-gds: eco-final
+	$(chip_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd input=$(ECO)/6_final.gds -rd output=$(ECO)/6_final_sealed.gds \
+	  -rd width=$(CHIP_DIE_SIDE) -rd height=$(CHIP_DIE_SIDE) 2>&1 | tee $(ECO)/logs/6_sealring.log
+	$(chip_klayout) -r flow/kariba_chip/fill.py -rd output=$(ECO)/6_final_filling.gds \
+	  -rd threads=$(NUM_CORES) -rd core=$(subst $(space),$(comma),$(CORE_AREA_UM)) \
+	  $(ECO)/6_final_sealed.gds 2>&1 | tee $(ECO)/logs/6_fill.log
+	mv $(ECO)/6_final_filling.gds $(ECO_SIGNOFF_GDS)
+
+# Parasitics at each corner and timing in both modes at slow and fast
+eco-extract:
+	for corner in $(CHIP_CORNERS); do \
+	  ROUTED_ODB=$(ECO)/6_final.odb CORNER=$$corner \
+	    $(call orfs,kariba_chip_eco) run RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl \
+	    RUN_LOG_NAME_STEM=extract_$$corner; \
+	done
+
+eco-report: eco-extract
+	for corner in slow fast; do \
+	  for mode in func scan_shift; do \
+	    sdc=$(CHIP_SDC); [ $$mode = func ] || sdc=$(CHIP_SCAN_SDC); \
+	    STAGE=6_final SDC=$(CURDIR)/$$sdc MODE=$$mode CORNER=$$corner \
+	      REPORT=$(ECO)/reports/6_final_$${mode}_$$corner.rpt \
+	      $(call orfs,kariba_chip_eco) run RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/report_stage.tcl \
+	      RUN_LOG_NAME_STEM=report_6_final_$${mode}_$$corner; \
+	    grep -h "^setup WNS" $(ECO)/reports/6_final_$${mode}_$$corner.rpt; \
+	  done; \
+	done
+
+# Instances that the ECO removed and added, against the released final database
+eco-changes:
+	START_ODB=$(ECO_START) FINAL_ODB=$(ECO)/6_final.odb LIST=$(ECO_CHANGES) \
+	  $(OPENROAD) $(ECO_FLOW)/changes.tcl
+
+# The sign-off configuration's [frozen] except list must name exactly what the run changed.
+# eco-except renews the list from the run, once a new patch is in eco/.
+eco-check-changes: eco-changes
+	$${PYTHON_EXE:-python3} $(ECO_FLOW)/check_changes.py $(ECO_TOML) $(ECO_CHANGES)
+
+eco-except: eco-changes
+	$${PYTHON_EXE:-python3} $(ECO_FLOW)/check_changes.py $(ECO_TOML) $(ECO_CHANGES) --write
+
+# Scan shift through every chain of the ECO's chip, with the released lane
+eco-scan-sim:
+	CHIP_ODB=$(ECO)/6_final.odb tests/scan/run.sh
+
+eco: eco-route
+	$(MAKE) --no-print-directory eco-gds eco-report eco-changes
+
+eco-signoff:
+	signoff run $(ECO_TOML) --out $(BUILD)/signoff_chip_eco -j 4
+
+clean-eco:
+	rm -rf $(ECO)

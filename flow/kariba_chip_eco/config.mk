@@ -1,0 +1,8 @@
+# Release 1.1 ECO: the chip's own settings, with synthesis reading the patched copy of the RTL
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../kariba_chip/config.mk
+
+ECO_SOURCES = $(PROJECT_ROOT)/build/kariba_chip_eco/src/rtl
+export VERILOG_FILES = $(sort $(wildcard $(ECO_SOURCES)/common/*.sv)) \
+                       $(sort $(wildcard $(ECO_SOURCES)/lane/*.sv)) \
+                       $(sort $(wildcard $(ECO_SOURCES)/top/*.sv))

@@ -111,8 +111,19 @@ Open:
   update (45 of 66 cases with the second), and no update from the readout taps meets it on
   L5/E5a (N2), which stays open. A second independent review found two serious faults in the
   second version (V1 real C/A code sidelobes, V2 a band switch of an active channel), so the rule
-  is not final. Its RTL, the ECO stage on the routed chip and the ECO's sign-off are still to
-  come.
+  is not final. Its RTL and the ECO's sign-off are still to come.
+- The functional ECO stage (`eco/eco.mk`, `flow/kariba_chip_eco/`, `signoff/kariba_chip_eco.toml`)
+  is written but has not run end to end. On a development patch of the LMS datapath (one register
+  removed, one added, logic changed; not in the repository) it patched a copy of the RTL,
+  synthesized it with the chip's settings, rebuilt the engine's 649 register cones into the
+  released routed database (5,472 cells removed), restitched scan and placed the new cells with
+  every old cell locked. On that placed database sign-off's `equiv` (1,956 registers) and `frozen`
+  passed. Its routing, repair sessions, finish, GDS and timing had not finished, and `make
+  signoff` does not run it yet.
+- The scan shift simulation passes on the placed chip, which is what `make scan-sim` runs. On the
+  routed chip (`6_1_fill.odb` with the routed lane) chain 0 fails with 37 errors in a run made
+  while building the ECO stage. This is likely Icarus's zero-delay race behind a clock tree, but
+  it was not traced.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
