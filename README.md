@@ -117,9 +117,10 @@ Open:
   removed, one added, logic changed; not in the repository) it patched a copy of the RTL,
   synthesized it with the chip's settings, rebuilt the engine's 649 register cones into the
   released routed database (5,472 cells removed), restitched scan and placed the new cells with
-  every old cell locked. On that placed database sign-off's `equiv` (1,956 registers) and `frozen`
-  passed. Its routing, repair sessions, finish, GDS and timing had not finished, and `make
-  signoff` does not run it yet.
+  every old cell locked. On that placed database sign-off's `equiv` passed (1,956 registers' next
+  states equal to the patched netlist), and `frozen` passed with the run's own list of changed
+  cells. Its routing, repair sessions, finish, GDS and timing had not finished, and `make signoff`
+  does not run it yet.
 - The scan shift simulation passes on the placed chip, which is what `make scan-sim` runs. On the
   routed chip (`6_1_fill.odb` with the routed lane) chain 0 fails with 37 errors in a run made
   while building the ECO stage. This is likely Icarus's zero-delay race behind a clock tree, but
