@@ -276,7 +276,8 @@ them. The figure there is the closed-loop bias of 33 cases per band.
      - serious
      - Release 1.1 replaces the update by the offset update, which adapts ``w[0..3]`` only. Its
        first version gave 0.0524 chip on L5/E5a and 0.0098 on L1/E1 but failed the fifth review
-       (O1 to O13). The second leaves L5/E5a alone (0.0694) and gives 0.0191 on L1/E1.
+       (O1 to O13). The second and third leave L5/E5a alone (0.0694), and the third gives 0.0170
+       on L1/E1.
      - ``python3 model/lms_nulling.py --rule released`` fails; the same script with the offset
        update is the release 1.1 figure
    * - N2
@@ -533,8 +534,8 @@ version, with the model, before any RTL. The robustness check passed on the revi
 O5, O7 to O10, O12 and O13 held on the reviewer's own cases (an ensemble of 200 single and paired
 L1/E1 reflections up to 1.75 chip, unequal ``w[7]`` and ``w[8]``, 60 weak-channel cases, negative
 ``a`` and data-bit flips, Galileo E1 as a BOC code), and S2, P1, P3, P4 and P5 held. Quadrature
-reflections were reasoned only, and no RTL exists. The rows below are open, so the rule is not
-final.
+reflections were reasoned only, and no RTL exists. A third version of the update fixes V1 and V2
+in the model, and V3 to V5 are open. The third version has had no independent review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -553,18 +554,25 @@ final.
        satellites. PRN 7 and 17 still fail with tap noise of 0.125 of the prompt tap. The study's
        137-chip code hides it.
      - serious
-     - Open. Refit the table with the C/A codes' first and second sidelobes (about 6%) and zero
-       direct bias as penalties, or leave L1/E1 alone as L5/E5a is.
-     - not yet covered (a group on all 32 C/A codes belongs in the robustness check)
+     - Fixed in the model (third version). The table is refitted with sidelobes of -65, -1 and
+       +63 in 1,023 at lags 1 and 2 and any direct bias as penalties. It comes out odd,
+       ``C = (-8, 49, -49, 8)``, so a symmetric peak gives no estimate. On all 32 codes the
+       direct bias is within 0.0004 chip of the host's, and the bias of +0.5 at 1/4 chip falls
+       from about 0.034 chip to between 0.012 and 0.019. The L1/E1 figure is 0.0170 chip rms
+       (0.0191 before).
+     - ``codes`` (64 cases), which the second version fails on PRN 7, 15, 21 and 24
    * - V2
      - Band switch on an active channel. The host may rewrite CODE_RATE while a channel runs. An
        L1/E1 channel with an adapted offset of 38 that is switched to L5/E5a keeps it for good,
        since the update skips fast codes and the host cannot write WEIGHT: the direct L5/E5a bias
        goes from -0.0043 to -0.0620 chip (-0.1391 with an offset of 96).
      - serious
-     - Open. On the fast-code early-out of a replica of ``w[7]`` and ``w[8]`` alone, run the step
-       with ``e = 0`` so that the offset decays, or require a full set-up to change band.
-     - not yet covered
+     - Fixed in the model (third version). On a fast code the engine writes ``w[0..3]`` of a
+       replica of ``w[7]`` and ``w[8]`` alone as 0 at every dump, so the L1/E1 offset is gone
+       after the first L5/E5a dump and the bias returns to the host's to four places. A step with
+       ``e = 0`` would let ``T`` rest up to ``2^(STEP_SHIFT - 1) / a`` from 0, so the offset is
+       cleared instead.
+     - ``switch`` (9 cases), which the second version fails in every case
    * - V3
      - A replica shaped in ``w[0..3]`` alone (``w[0..3] = -16``) passes the shaped-replica test, and
        the engine takes the four weights over (-1, -1, -1, 0 after 40 updates). The check's shaped

@@ -336,13 +336,14 @@ pending channel the engine:
 
 1. reads RO_TAP ``tap_i[0..4]`` (words 28, 30, 32, 34 and 36), the four WEIGHT words and CODE_RATE
    (word 1);
-2. forms ``h = (w[7] + w[8]) >>> 1``. If CODE_RATE is 2^29 or more, ``h`` is 0 or less, or any
-   of ``w[4..6]`` and ``w[9..15]`` is not 0, the channel is left as it is and nothing is written;
+2. forms ``h = (w[7] + w[8]) >>> 1``. If ``h`` is 0 or less, or any of ``w[4..6]`` and
+   ``w[9..15]`` is not 0, the channel is left as it is and nothing is written. Otherwise, if
+   CODE_RATE is 2^29 or more, ``w[0..3]`` are written as 0 and steps 3 to 6 are skipped;
 3. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 0 to 4 and the amplitude term
    ``a = (t[1] + t[3]) >>> 1``. If ``a`` is 0, nothing is written. If any ``tap_i[k] >>> TAP_SHIFT``
    lies outside -2,048 to 2,047, ``w[0..3]`` are written as 0 and steps 4 to 6 are skipped;
 4. forms the estimate ``e = sat12(rnd(sum of C[k] * t[k] for k = 1 to 4, 5))`` with the table
-   ``C = (-13, 57, -73, 64)``. If ``16 |t[0]| > 4 |a|``, ``e`` is 0;
+   ``C = (-8, 49, -49, 8)``. If ``16 |t[0]| > 4 |a|``, ``e`` is 0;
 5. accumulates ``y = sat20(sum of w[j] * a for j = 0 to 3 + h * e)`` in 24 bits;
 6. forms ``T = sum of w[j] for j = 0 to 3``, then ``T = T - s`` with ``s = rnd(y, STEP_SHIFT)``, or
    ``T = T + s`` if ``a`` is negative, limits ``T`` to ``-L`` to ``L`` with ``L = h + (h >>> 1)``,
@@ -354,9 +355,18 @@ proportion to the host's slope weights, so the correction in chips does not depe
 Because ``s`` is formed from ``y`` and not from ``y`` times ``a``, noise on the taps averages out
 of the balance instead of biasing it. ``tap_i[0]`` lies 1.25 chip late. It carries a reflection
 that arrives more than about 3/4 chip late, which the table cannot follow, and it carries noise,
-so the gate turns the estimate off in both cases and the offset decays toward 0. L5/E5a channels
-(CODE_RATE of 2^29 and more) are not adapted, because no table gains there without making some
-reflection worse.
+so the gate turns the estimate off in both cases and the offset decays toward 0.
+
+The table is odd (``C[1] = -C[4]`` and ``C[2] = -C[3]``), so taps that are symmetric about the
+prompt give ``e = 0``. A code's periodic autocorrelation is symmetric, so the sidelobes of a real
+code leave a direct signal where the host's weights put it. For example, GPS C/A codes with a
+first sidelobe of +63/1023 (PRN 7, 15, 17, 21 and 24) raise ``tap_i[1]`` and ``tap_i[4]`` alike,
+and their products cancel.
+
+L5/E5a channels (CODE_RATE of 2^29 and more) are not adapted, because no table gains there
+without making some reflection worse. Their offset is cleared at every dump instead. The host may
+rewrite CODE_RATE of an active channel, and the first update that reads the new value clears an
+offset adapted on L1/E1.
 
 The engine owns ``w[0..3]`` of a channel whose replica is ``w[7]`` and ``w[8]`` alone. The host
 writes them as 0 when it sets up such a channel. While the channel is active its writes there

@@ -361,9 +361,9 @@ judged. We state it as a figure of the closed loop:
 
 ``python3 model/lms_nulling.py`` measures it on the lane model (taps from a grid of exact
 readouts 1/256 chip apart, checked against the model) and fails on a miss. ``--rule released``
-runs the released update, ``--rule first-offset`` the first version of the offset update,
-``--rule none`` no adaptation at all, and ``--loop open`` the open-loop variant. A tenfold loop gain gives the
-same figures to four places.
+runs the released update, ``--rule first-offset`` and ``--rule second-offset`` the earlier
+versions of the offset update, ``--rule none`` no adaptation at all, and ``--loop open`` the
+open-loop variant. A tenfold loop gain gives the same figures to four places.
 
 .. list-table:: Closed-loop bias, rms over the 32 reflections (``python3 model/lms_nulling.py``)
    :header-rows: 1
@@ -371,21 +371,24 @@ same figures to four places.
    * - band
      - host's weights
      - released update
-     - first offset update
-     - offset update
-     - cases passing, first and second offset update
+     - offset update, first version
+     - second version
+     - third version
+     - cases passing, first to third version
    * - L5/E5a
      - 0.0694 chip
      - 0.2598 chip, one case out of lock (1.36 chip)
      - 0.0524 chip
      - 0.0694 chip (not adapted)
-     - 8 and 1 of 33
+     - 0.0694 chip (not adapted)
+     - 8, 1 and 1 of 33
    * - L1/E1
      - 0.0257 chip
      - 0.0287 chip
      - 0.0098 chip
      - 0.0191 chip
-     - 29 and 20 of 33
+     - 0.0170 chip
+     - 29, 20 and 23 of 33
 
 The released update makes the closed-loop bias worse on both bands. On L5/E5a a reflection of
 half amplitude 0.25 chip late drove the tracking point 1.36 chip off, which is a loss of lock, and
@@ -412,38 +415,56 @@ lie more than 1/4 chip before the transition, where a small code error does not 
 response, so their sum moves the discriminator's zero and leaves its slope alone. The update
 estimates the reflection's response from ``tap_i[1..4]`` with a fixed table, and sets the sum of
 ``w[0..3]`` where their response cancels the estimate, in proportion to the host's ``w[7]`` and
-``w[8]``. With ``w[4]`` to ``w[15]`` held, the slope stays within 1.000 to 1.014 of the set slope
+``w[8]``. With ``w[4]`` to ``w[15]`` held, the slope stays within 1.000 to 1.016 of the set slope
 at every snapshot, which closes P1 and P3. The exact rule is in the interface (LMS engine, offset
-update of release 1.1). A second independent review found two more serious faults, on real C/A
-codes, whose first sidelobes of ±63/1023 move the direct L1/E1 bias by up to 0.0078 chip, and on
-a band switch of an active channel, which leaves an adapted offset in force for good (design
-review, V1 and V2). The rule is therefore still not final, and no RTL has been written for it.
+update of release 1.1), which gives its third version. The third version has had no independent
+review of its own, and no RTL has been written for it yet.
 
 Its first version fitted the table to single reflections up to 0.55 chip and gave the figure's
 best rms, but a review found it worse than the host's weights on many cases outside that grid
 (design review, O1 to O13). A reflection up to 1.75 chip late still reaches ``tap_i[4]``, so a
 table that corrects short delays moves the loop on long ones, and on L1/E1 it could settle 0.23
-chip off or lose lock from a start 0.3 chip out. We now hold the update to a second check:
+chip off or lose lock from a start 0.3 chip out. The second version passed the check below as it
+then stood, but a further review found two serious faults (design review, V1 and V2). Its table
+was not odd, so on the GPS C/A codes whose first sidelobe is +63/1023 a direct L1/E1 signal
+settled up to 0.009 chip off. It also left fast channels alone, so an offset adapted on L1/E1
+stayed in force for good once the host moved an active channel to L5/E5a. We hold the update to
+this check:
 
 * Cases. Single reflections of ±0.25 and ±0.5 at 1/16 to 3/2 chip, ±0.75 at 3/4 and 1 chip, six
   pairs, starts of the loop at up to 1/2 chip either side after the weights have settled, host
   slope weights of 16, 32, 64 and 127, a replica with ``w[0..3]`` and ``w[12..15]`` at -16, tap
   noise of 0.125, 0.4 and 0.7 of the prompt tap correlated as the taps share chips, and TAP_SHIFT
   from 2 below to 3 above the band's setting.
+* Codes (L1/E1). The direct path and a reflection of +0.5 at 1/4 chip on each of the 32 GPS C/A
+  codes, dumped once per 1,023-chip period. The dump is 7.5 times longer than the study's, so
+  each code gets TAP_SHIFT and STEP_SHIFT from its own direct signal.
+* Band switch (L5/E5a). A channel runs 4,000 dumps on L1/E1 with a reflection of +0.5, -0.5 or
+  -0.75 at 1/4 chip, which leaves an offset of about -14, +40 or +77 in ``w[0..3]``. CODE_RATE is
+  then rewritten to L5/E5a, and the channel continues with the direct path or a reflection of
+  +0.5 at 1/4 or -0.5 at 1/2 chip.
 * Loop. As in the figure, over 100,000 updates on L5/E5a and 20,000 on L1/E1 (16 and 80 time
-  constants of the loop), on a grid of readouts to 1 chip either side.
+  constants of the loop), on a grid of readouts to 1 chip either side (1/2 chip for the C/A
+  codes). The 4,000 dumps before a band switch are 16 time constants of the L1/E1 loop, and the
+  offset settles within a few tens of dumps.
 * Pass. No bias larger than with the host's weights by more than 0.005 chip, none beyond 0.1 chip
   where the host's is within it, a loop slope of 0.5 to 2 times the set slope, and no loss of
-  lock that the host's weights avoid.
+  lock that the host's weights avoid. After a band switch the bias must be within 0.005 chip of
+  the host's.
 
 ``python3 model/lms_nulling.py --robustness`` runs it in about 5 minutes on three processes and
 prints ROBUSTNESS PASS or FAIL. The table is fitted with penalties on every one of those
-reflections and on a drawn ensemble of 1,500 single and paired reflections up to 1.75 chip late,
-and on the table's sensitivity to a code sidelobe of 3% of the prompt tap (``--fit``). The
-estimate is also forced to 0 while ``tap_i[0]``, 1.25 chip late, holds more than 1/4 of the
-amplitude term, which happens with a reflection later than about 3/4 chip and with heavy tap noise.
+reflections, on a drawn ensemble of 1,500 single and paired reflections up to 1.75 chip late, and
+on the table's sensitivity to a code sidelobe of 3% of the prompt tap. The figure's reflections
+are also settled on codes whose sidelobes at lags 1 and 2 take the C/A values of -65, -1 and
++63 in 1,023, with any direct bias and any reflection made worse as penalties (``--fit``). The
+fit then comes out odd, ``C = (-8, 49, -49, 8)``. An odd table gives no estimate on taps that are
+symmetric about the prompt, and every code's periodic autocorrelation is symmetric, so a real
+code's sidelobes leave a direct signal where the host's weights put it. The estimate is also
+forced to 0 while ``tap_i[0]``, 1.25 chip late, holds more than 1/4 of the amplitude term, which
+happens with a reflection later than about 3/4 chip and with heavy tap noise.
 
-.. list-table:: Robustness check (``python3 model/lms_nulling.py --robustness``), 154 cases a band
+.. list-table:: Robustness check (``python3 model/lms_nulling.py --robustness``), 163 cases on L5/E5a and 218 on L1/E1
    :header-rows: 1
 
    * - rule
@@ -451,25 +472,41 @@ amplitude term, which happens with a reflection later than about 3/4 chip and wi
      - L1/E1, cases passing
      - L1/E1 rms over the 96 single reflections
    * - host's weights alone
-     - 154
-     - 154
+     - 163
+     - 218
      - 0.0207 chip
-   * - first offset update
-     - 105
-     - 106
+   * - offset update, first version (``--rule first-offset``)
+     - 111
+     - 170
      - 0.0481 chip
-   * - offset update
+   * - second version (``--rule second-offset``)
      - 154
-     - 154
+     - 214
      - 0.0171 chip
+   * - third version
+     - 163
+     - 218
+     - 0.0163 chip
 
-On L5/E5a a table fitted this way gains nothing, 0.0687 against 0.0696 chip rms on the figure's
-reflections in the fit's own model (``--fit``), so the update leaves channels with CODE_RATE of 2^29 and more as the host set them,
-and the figure there stays at the host's 0.0694 chip. On L1/E1 the figure goes from 0.0257 to
-0.0191 chip, where the first version reached 0.0098, and the loop's slope stays within 0.63 to
-0.89 of the set slope. The gain shrinks with tap noise. A reflection of +0.5 at 1/4 chip loses
-0.013 of its 0.033 chip of bias at 0.125 of the prompt tap and 0.005 at 0.4 and 0.7 (about 35
-and 30 dB-Hz in 1 ms), and none of the noise cases gets worse.
+The second version fails every band-switch case, by up to 0.085 chip, and the direct signal on
+PRN 7, 15, 21 and 24, by up to 0.0089 chip. With the third, the direct bias on every C/A code
+stays within 0.0004 chip of the host's, and a reflection of +0.5 at 1/4 chip goes from 0.032 to
+0.035 chip of bias with the host's weights to 0.012 to 0.019 chip. After a band switch the bias
+equals the host's to four places, because the first dump on L5/E5a clears the offset.
+
+On L5/E5a a table fitted this way gains nothing, 0.0692 against 0.0696 chip rms on the figure's
+reflections in the fit's own model (``--fit``). The update therefore holds ``w[0..3]`` of
+channels with CODE_RATE of 2^29 and more at 0, and the figure there stays at the host's 0.0694
+chip. On L1/E1 the figure goes from 0.0257 to 0.0170 chip, where the first version reached
+0.0098 and the second 0.0191, and the loop's slope stays within 0.57 to 0.83 of the set slope.
+The gain shrinks with tap noise. A reflection of +0.5 at 1/4 chip loses 0.017 of its 0.033 chip
+of bias at 0.125 of the prompt tap, 0.007 at 0.4 and 0.004 at 0.7 (about 45, 35 and 30 dB-Hz in
+1 ms), and no noise case gets worse by more than 0.001 chip.
+
+Leaving every weight as the host set it (``--rule none``) remains the fallback. It fixes N1, P1
+and P3 as well, and it gives the host's figures in every table above, because both runs draw the
+same noise. It passes every case of the check, but it gives up the 0.0087 chip rms that the third
+version takes off the L1/E1 figure.
 
 Host access
 ~~~~~~~~~~~

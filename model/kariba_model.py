@@ -420,16 +420,18 @@ def lms_update(taps_i, weights, tap_shift, step_shift, code_rate=0):
 
 # The table weights t[1..4] into the reflection's response at the true code phase. It comes from
 # a closed-loop fit over the figure's reflections with penalties on reflections up to 1.75 chip
-# late and pairs of them (python3 model/lms_nulling.py --fit). It serves L1/E1 (0.04 chip a
-# sample). On fast codes the fitted table gains nothing once no case may get worse, so the rule
-# leaves those channels alone. The gate is in sixteenths of the amplitude term.
-LMS_OFFSET_TABLE = (-13, 57, -73, 64)
+# late, pairs of them, and C/A code sidelobes (python3 model/lms_nulling.py --fit). The fit
+# comes out odd, so a peak that is symmetric about the prompt gives no estimate whatever the
+# code's sidelobes. It serves L1/E1 (0.04 chip a sample). On fast codes the fitted table gains
+# nothing once no case may get worse, so the rule clears the offset there. The gate is in
+# sixteenths of the amplitude term.
+LMS_OFFSET_TABLE = (-8, 49, -49, 8)
 LMS_OFFSET_GATE = 4
 LMS_OFFSET_ESTIMATE_SHIFT = 5
 LMS_OFFSET_SEGMENTS = 4
 
 
-def lms_offset_terms(taps_i, tap_shift):
+def lms_offset_terms(taps_i, tap_shift, table=LMS_OFFSET_TABLE):
     """Amplitude term, estimate and whether a tap term saturated, from tap_i[0..4].
 
     The estimate is forced to 0 while the 1.25 chip late tap holds more than the gate's share of
@@ -440,7 +442,7 @@ def lms_offset_terms(taps_i, tap_shift):
     t = [saturate(value, 12) for value in shifted]
     clipped = t != shifted
     amplitude = (t[1] + t[3]) >> 1
-    total = sum(c * value for c, value in zip(LMS_OFFSET_TABLE, t[1:]))
+    total = sum(c * value for c, value in zip(table, t[1:]))
     estimate = saturate(rounded_shift(total, LMS_OFFSET_ESTIMATE_SHIFT), 12)
     if 16 * abs(t[0]) > LMS_OFFSET_GATE * abs(amplitude):
         estimate = 0
@@ -453,28 +455,36 @@ def lms_offset_limit(weights):
     return height + (height >> 1)
 
 
-def lms_update_offset(taps_i, weights, tap_shift, step_shift, code_rate):
+def lms_update_offset(taps_i, weights, tap_shift, step_shift, code_rate,
+                      table=LMS_OFFSET_TABLE):
     """New weights: the sum of w[0..3] settles where their response cancels the estimate, scaled
     to the host's slope weights.
 
     Segments 0 to 3 lie more than 1/4 chip before the transition, where a small code error does
     not change their response, so the sum moves the discriminator's zero and leaves its slope. It
     is spread evenly over the four weights. The table holds for a replica of w[7] and w[8] alone,
-    so a channel with any other weight of w[4..15] set, or on a fast code, is left as the host set
-    it.
+    so a channel with any other weight of w[4..15] set is left as the host set it.
     """
-    amplitude, estimate, clipped = lms_offset_terms(taps_i, tap_shift)
     height = (weights[7] + weights[8]) >> 1
     shaped = any(weights[j] for j in range(4, 16) if j not in (7, 8))
-    if code_rate >= LMS_FAST_CODE_RATE or shaped or height <= 0 or amplitude == 0:
+    if shaped or height <= 0:
         return list(weights)
     updated = list(weights)
+    cleared = list(weights)
+    cleared[:LMS_OFFSET_SEGMENTS] = [0] * LMS_OFFSET_SEGMENTS
+
+    # A fast code clears the offset, so that one left from L1/E1 does not stay in force when the
+    # host moves an active channel to L5/E5a.
+    if code_rate >= LMS_FAST_CODE_RATE:
+        return cleared
+    amplitude, estimate, clipped = lms_offset_terms(taps_i, tap_shift, table)
+    if amplitude == 0:
+        return updated
 
     # A saturated tap term clears the offset. Holding it instead would keep the few dumps whose
     # noise happens to fit in 12 bits, and those pull the balance one way.
     if clipped:
-        updated[:LMS_OFFSET_SEGMENTS] = [0] * LMS_OFFSET_SEGMENTS
-        return updated
+        return cleared
     terms = [(w, amplitude) for w in weights[:LMS_OFFSET_SEGMENTS]] + [(height, estimate)]
     total = 0
     for multiplicand, value in terms:

@@ -42,7 +42,8 @@ SNAPSHOTS = 10
 STEP_DIVISOR = 2
 
 BANDS = (lms_slope.L5, lms_slope.L1)
-RULES = ("released", "offset", "first-offset", "none")
+RULES = ("released", "offset", "second-offset", "first-offset", "none")
+OFFSET_RULES = ("offset", "second-offset", "first-offset")
 
 
 @dataclass(frozen=True)
@@ -76,10 +77,13 @@ def loop_gain(band, scale=1.0):
 
 # Lane readouts
 
-def lane_basis(band):
+def dump_samples(band, code):
+    return -(-(band.integration + 1) * len(code) * 2 ** 32 // band.code_rate)
+
+
+def lane_basis(band, code=lms_slope.SLOPE_CODE):
     """Per sample of one dump, the chip of each tap and the signed segment of the replica."""
-    length = lms_slope.dump_length(band)
-    code = lms_slope.SLOPE_CODE
+    length = dump_samples(band, code)
     chips = np.zeros((length, 6), dtype=np.int64)
     segments = np.zeros((length, 16), dtype=np.int64)
     numbers = list(range(1, 17))
@@ -101,9 +105,9 @@ def wiped_array(band, reflection, errors):
     return wiped_paths(band, case(band, reflection).paths, errors)
 
 
-def wiped_paths(band, paths, errors):
-    length = lms_slope.dump_length(band)
-    code = np.array([km.chip(lms_slope.SLOPE_CODE, j) for j in range(lms_slope.CODE_LENGTH)])
+def wiped_paths(band, paths, errors, code=lms_slope.SLOPE_CODE):
+    length = dump_samples(band, code)
+    code = np.array([km.chip(code, j) for j in range(len(code))])
     phase = np.arange(length) * band.code_rate / 2 ** 32
     width = band.transition
     values = np.zeros((len(errors), length))
@@ -210,11 +214,20 @@ def first_offset_update(taps_i, weights, tap_shift, step_shift, code_rate):
     return updated
 
 
+# The second offset rule had the table fitted without C/A sidelobes and left fast channels alone
+SECOND_OFFSET_TABLE = (-13, 57, -73, 64)
+
+
 def update(rule, taps, weights, tap_shift, step_shift, code_rate):
     if rule == "released":
         return km.lms_update(taps, weights, tap_shift, step_shift, code_rate)
     if rule == "offset":
         return km.lms_update_offset(taps, weights, tap_shift, step_shift, code_rate)
+    if rule == "second-offset":
+        if code_rate >= km.LMS_FAST_CODE_RATE:
+            return weights
+        return km.lms_update_offset(taps, weights, tap_shift, step_shift, code_rate,
+                                    SECOND_OFFSET_TABLE)
     if rule == "first-offset":
         return first_offset_update(taps, weights, tap_shift, step_shift, code_rate)
     return weights
@@ -227,12 +240,15 @@ def settled_offset(rule, words, weights, tap_shift, code_rate):
         amplitude, products = first_offset_terms(words, tap_shift, code_rate)
         low, high = FIRST_OFFSET_LIMITS
         return min(high, max(low, -sum(c * value for c, value in products) / amplitude))
-    amplitude, estimate, clipped = km.lms_offset_terms(words, tap_shift)
+    table = SECOND_OFFSET_TABLE if rule == "second-offset" else km.LMS_OFFSET_TABLE
+    amplitude, estimate, clipped = km.lms_offset_terms(words, tap_shift, table)
     shaped = any(weights[j] for j in range(4, 16) if j not in (7, 8))
-    if code_rate >= km.LMS_FAST_CODE_RATE or shaped or amplitude == 0:
+    if shaped or (rule == "second-offset" and code_rate >= km.LMS_FAST_CODE_RATE):
         return None
-    if clipped:
+    if code_rate >= km.LMS_FAST_CODE_RATE or clipped:
         return 0.0
+    if amplitude == 0:
+        return None
     limit = km.lms_offset_limit(weights)
     height = (weights[7] + weights[8]) >> 1
     return min(limit, max(-limit, -height * estimate / amplitude))
@@ -251,7 +267,7 @@ def band_shifts(rule, band, grids):
     taps = [tap for grid, _ in grids for row in grid[points - near:points + near + 1]
             for tap in row]
     tap_shift = lms_slope.tap_shift(taps)
-    if rule == "offset":
+    if rule in ("offset", "second-offset"):
         tap_shift += 1
     probe = int(PROBE * GRID)
     rows = [[int(tap) & km.MASK32 for tap in grid[points + sign * probe]]
@@ -259,7 +275,7 @@ def band_shifts(rule, band, grids):
     if rule == "released":
         norm = max(sum(x * x for x in km.lms_regressors(row, tap_shift)) for row in rows)
         return tap_shift, norm.bit_length()
-    if rule == "offset":
+    if rule in ("offset", "second-offset"):
         largest = max(abs(km.lms_offset_terms(row, tap_shift)[0]) for row in rows)
         return tap_shift, (STEP_DIVISOR * largest).bit_length()
     largest = max(first_offset_terms(row, tap_shift, band.code_rate)[0] ** 2 for row in rows)
@@ -441,7 +457,7 @@ def run(rule, updates, jobs, corrupt, closed, gain_scale):
                 else:
                     bias_host = open_bias(rows, np.array(HOST_WEIGHTS, dtype=float))
                     bias = open_bias(rows, mean)
-                if rule in ("offset", "first-offset"):
+                if rule in OFFSET_RULES:
                     looped = loop_slope(rule, band, grid_taps, grid_segments, tap_shift, bias,
                                         set_slopes[k])
                 else:
@@ -493,7 +509,8 @@ def report(rule, updates, closed, gain_scale, results):
 # Robustness check
 #
 # Cases outside the figure's grid: late and strong reflections, pairs, pull-in, other host
-# weights, heavy and correlated tap noise, and TAP_SHIFT away from the band's setting. Each case
+# weights, heavy and correlated tap noise, TAP_SHIFT away from the band's setting, the 32 GPS C/A
+# codes on L1/E1, and channels moved from L1/E1 to L5/E5a while active. Each case
 # runs once with the host's weights and once with the rule, on a grid to 1 chip either side. The
 # loop settles within 16 time constants on L5/E5a and 80 on L1/E1, so fewer updates serve here
 # than in the figure.
@@ -516,6 +533,16 @@ TAP_SHIFT_STEPS = (-2, -1, 1, 2, 3)
 PROBES = ((), ((0.5, 0.25),), ((-0.5, 0.5),))
 NOISE_PROBES = PROBES + (((0.25, 1.0),),)
 
+# The codes group runs each C/A code with its own 1 ms dump of 25,575 samples, so its taps are
+# 7.5 times those of the study's code and it takes its own TAP_SHIFT and STEP_SHIFT. Its loop
+# stays within a tenth of a chip, and a grid to 1/2 chip either side is enough.
+CODE_PROBES = ((), ((0.5, 0.25),))
+CODE_POINTS = 128
+
+# The switch group settles a channel on L1/E1 and then moves it to L5/E5a
+SWITCH_SETTLE = (((0.5, 0.25),), ((-0.5, 0.25),), ((-0.75, 0.25),))
+SWITCH_SETTLE_UPDATES = 4000
+
 
 @dataclass(frozen=True)
 class Trial:
@@ -527,10 +554,17 @@ class Trial:
     correlated: bool = False
     tap_step: int = 0
     start: float = 0.0
+    prn: int = 0
+    settle: tuple = None
 
     @property
     def name(self):
         text = " + ".join(f"{gain:+.2f} at {delay:.4f}" for gain, delay in self.paths) or "direct"
+        if self.group == "codes":
+            text = f"PRN {self.prn:2d}, {text}"
+        if self.group == "switch":
+            before = " + ".join(f"{gain:+.2f} at {delay:.4f}" for gain, delay in self.settle)
+            text += f", after L1/E1 {before or 'direct'}"
         if self.group == "pull-in":
             text += f", start {self.start:+.3f}"
         if self.group == "slope":
@@ -558,13 +592,51 @@ def trials(band_index):
               for level in NOISE_LEVELS for paths in NOISE_PROBES]
     found += [Trial("tap shift", band_index, paths, tap_step=step) for step in TAP_SHIFT_STEPS
               for paths in PROBES]
+    if BANDS[band_index].code_rate < km.LMS_FAST_CODE_RATE:
+        found += [Trial("codes", band_index, paths, prn=prn) for prn in range(1, 33)
+                  for paths in CODE_PROBES]
+    else:
+        found += [Trial("switch", band_index, paths, settle=before) for before in SWITCH_SETTLE
+                  for paths in PROBES]
     return found
 
 
+# GPS C/A codes
+#
+# G2 output taps of PRN 1 to 32 (IS-GPS-200, table 3-Ia). The first ten chips of PRN 1 are
+# 1440 in octal, which the generator checks.
+
+G2_TAPS = ((2, 6), (3, 7), (4, 8), (5, 9), (1, 9), (2, 10), (1, 8), (2, 9), (3, 10), (2, 3),
+           (3, 4), (5, 6), (6, 7), (7, 8), (8, 9), (9, 10), (1, 4), (2, 5), (3, 6), (4, 7),
+           (5, 8), (6, 9), (1, 3), (4, 6), (5, 7), (6, 8), (7, 9), (8, 10), (1, 6), (2, 7),
+           (3, 8), (4, 9))
+
+
+def ca_code(prn):
+    g1 = [1] * 10
+    g2 = [1] * 10
+    first, second = G2_TAPS[prn - 1]
+    chips = []
+    for _ in range(1023):
+        chips.append(g1[9] ^ g2[first - 1] ^ g2[second - 1])
+        g1 = [g1[2] ^ g1[9]] + g1[:9]
+        g2 = [g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]] + g2[:9]
+    if prn == 1:
+        assert int("".join(map(str, chips[:10])), 2) == 0o1440
+    return chips
+
+
 def trial_grid(job):
-    band, paths, chips, segments = job
-    errors = np.arange(-ROBUST_POINTS, ROBUST_POINTS + 1) / GRID
-    values = wiped_paths(band, ((1.0, 0.0),) + tuple(paths), errors)
+    """Taps and unit segment responses of one trial, on its own code for the codes group."""
+    band, trial, chips, segments = job
+    code = lms_slope.SLOPE_CODE
+    points = ROBUST_POINTS
+    if trial.prn:
+        code = ca_code(trial.prn)
+        chips, segments = lane_basis(band, code)
+        points = CODE_POINTS
+    errors = np.arange(-points, points + 1) / GRID
+    values = wiped_paths(band, ((1.0, 0.0),) + tuple(trial.paths), errors, code)
     return values @ chips, values @ segments
 
 
@@ -577,7 +649,8 @@ def noise_factor(chips, correlated):
 
 
 def robust_track(job):
-    """Tracking point over the last tenth, mean w[0..3] and whether the loop left the grid."""
+    """Tracking point over the last tenth, mean w[0..3], whether the loop left the grid, and the
+    final weights."""
     (rule, band_index, index, grid_taps, grid_segments, weights, tap_shift, step_shift, prompt,
      set_slope, gain, updates, factor, noise, start) = job
     band = BANDS[band_index]
@@ -590,7 +663,8 @@ def robust_track(job):
     points = 0.0
     sums = np.zeros(4)
     lost = False
-    top = 2 * ROBUST_POINTS - 1e-9
+    centre = (len(grid_taps) - 1) // 2
+    top = 2 * centre - 1e-9
     total = updates + (WARMUP if start else 0)
     chunk = 10000
     for first in range(0, total, chunk):
@@ -601,7 +675,7 @@ def robust_track(job):
             step = first + n
             if start and step == WARMUP:
                 point = start
-            position = (point + jitter[n]) * GRID + ROBUST_POINTS
+            position = (point + jitter[n]) * GRID + centre
             if not 0 <= position <= top:
                 lost = True
                 position = min(max(position, 0), top)
@@ -618,7 +692,7 @@ def robust_track(job):
             if total - step <= tail:
                 points += point
                 sums += weights[:4]
-    return points / tail, sums / tail, lost
+    return points / tail, sums / tail, lost, weights
 
 
 @dataclass
@@ -637,6 +711,10 @@ class RobustResult:
             found.append("loses lock where the host's weights hold it")
         if self.lost_host:
             return found
+        if self.trial.group == "switch":
+            if abs(self.bias - self.bias_host) > ROBUST_FLOOR:
+                found.append(f"bias {self.bias:+.4f} chip, not within {ROBUST_FLOOR} of the host's")
+            return found
         limit = abs(self.bias_host) + ROBUST_FLOOR
         if abs(self.bias) > limit:
             found.append(f"bias {self.bias:+.4f} chip beyond {limit:.4f}")
@@ -647,45 +725,87 @@ class RobustResult:
         return found
 
 
+def robust_setup(pool, rule, band):
+    """TAP_SHIFT, STEP_SHIFT and prompt tap of the band's study code."""
+    chips, segments = lane_basis(band)
+    grids = pool.map(readout_grid, [(band, reflection, chips, segments)
+                                    for reflection in REFLECTIONS])
+    tap_shift, step_shift = band_shifts(rule, band, grids)
+    prompt = (grids[0][0][GRID_POINTS][2] + grids[0][0][GRID_POINTS][3]) / 2
+    return chips, segments, tap_shift, step_shift, prompt
+
+
+def robust_job(rule, band_index, index, grid, trial, weights, tap_shift, step_shift, prompt,
+               updates, chips):
+    grid_taps, grid_segments = grid
+    centre = (len(grid_taps) - 1) // 2
+    probe = int(PROBE * GRID)
+    set_slope = (grid_segments[centre + probe] - grid_segments[centre - probe]) @ np.array(
+        trial.weights, dtype=float) / (2 * PROBE)
+    return (rule, band_index, index, grid_taps, grid_segments, tuple(weights),
+            tap_shift + trial.tap_step, step_shift, prompt, set_slope,
+            loop_gain(BANDS[band_index]), updates, noise_factor(chips, trial.correlated),
+            trial.noise, trial.start)
+
+
 def run_robust(rule, jobs, update_limit=None):
     results = []
     with multiprocessing.Pool(jobs) as pool:
+        setups = [robust_setup(pool, rule, band) for band in BANDS]
+        slow = next(index for index, band in enumerate(BANDS)
+                    if band.code_rate < km.LMS_FAST_CODE_RATE)
         for band_index, band in enumerate(BANDS):
-            chips, segments = lane_basis(band)
-            grids = pool.map(readout_grid, [(band, reflection, chips, segments)
-                                            for reflection in REFLECTIONS])
-            tap_shift, step_shift = band_shifts(rule, band, grids)
-            prompt = (grids[0][0][GRID_POINTS][2] + grids[0][0][GRID_POINTS][3]) / 2
-            gain = loop_gain(band)
+            chips, segments, tap_shift, step_shift, prompt = setups[band_index]
             updates = update_limit or ROBUST_UPDATES[band.name]
             cases = trials(band_index)
-            case_grids = pool.map(trial_grid, [(band, trial.paths, chips, segments)
-                                               for trial in cases])
-            centre = ROBUST_POINTS
-            probe = int(PROBE * GRID)
+            case_grids = pool.map(trial_grid, [(band, trial, chips, segments) for trial in cases])
+
+            # Each C/A code gets the shifts and prompt tap of its own direct signal
+            shifts = [(tap_shift, step_shift, prompt)] * len(cases)
+            for index, trial in enumerate(cases):
+                if trial.prn:
+                    direct = next(k for k, other in enumerate(cases)
+                                  if other.prn == trial.prn and not other.paths)
+                    grid = case_grids[direct]
+                    centre = CODE_POINTS
+                    shifts[index] = band_shifts(rule, band, [grid]) + (
+                        (grid[0][centre][2] + grid[0][centre][3]) / 2,)
+
+            # Switched channels start from the weights that the rule left on L1/E1
+            starts = [trial.weights for trial in cases]
+            switched = [index for index, trial in enumerate(cases) if trial.settle is not None]
+            if switched:
+                slow_chips, slow_segments, slow_tap, slow_step, slow_prompt = setups[slow]
+                settle_jobs = []
+                for index in switched:
+                    trial = cases[index]
+                    before = Trial("switch", slow, trial.settle)
+                    grid = trial_grid((BANDS[slow], before, slow_chips, slow_segments))
+                    settle_jobs.append(robust_job(rule, slow, index, grid, before, trial.weights,
+                                                  slow_tap, slow_step, slow_prompt,
+                                                  SWITCH_SETTLE_UPDATES, slow_chips))
+                for index, settled in zip(switched, pool.map(robust_track, settle_jobs)):
+                    starts[index] = tuple(settled[3])
+
             track_jobs = []
             for name in ("host", rule):
-                for index, (trial, (grid_taps, grid_segments)) in enumerate(zip(cases, case_grids)):
-                    weights = np.array(trial.weights, dtype=float)
-                    set_slope = (grid_segments[centre + probe] - grid_segments[centre - probe]) @ weights
-                    set_slope /= 2 * PROBE
-                    track_jobs.append((name, band_index, index, grid_taps, grid_segments,
-                                       trial.weights, tap_shift + trial.tap_step, step_shift,
-                                       prompt, set_slope, gain, updates,
-                                       noise_factor(chips, trial.correlated), trial.noise,
-                                       trial.start))
+                for index, (trial, grid) in enumerate(zip(cases, case_grids)):
+                    tap, step, level = shifts[index]
+                    track_jobs.append(robust_job(name, band_index, index, grid, trial,
+                                                 trial.weights if name == "host" else starts[index],
+                                                 tap, step, level, updates, chips))
             print(f"{band.name}: TAP_SHIFT {tap_shift}, STEP_SHIFT {step_shift}, {len(cases)} cases, "
                   f"{updates} updates", flush=True)
             tracked = pool.map(robust_track, track_jobs)
             host, adapted = tracked[:len(cases)], tracked[len(cases):]
             for index, trial in enumerate(cases):
                 grid_taps, grid_segments = case_grids[index]
-                bias, offset, lost = adapted[index]
+                bias, offset, lost, _ = adapted[index]
                 set_slope = track_jobs[index][9]
-                if rule in ("offset", "first-offset"):
+                if rule in OFFSET_RULES:
                     looped = loop_slope(rule, band, grid_taps, grid_segments,
-                                        tap_shift + trial.tap_step, bias, set_slope,
-                                        list(trial.weights), float(sum(offset)))
+                                        shifts[index][0] + trial.tap_step, bias, set_slope,
+                                        list(starts[index]), float(sum(offset)))
                 else:
                     looped = 1.0
                 results.append(RobustResult(trial, host[index][0], bias, looped, host[index][2],
@@ -734,13 +854,16 @@ def report_robust(rule, results):
 #
 # The tables are fitted on sidelobe-free correlations of a random code, so that they cannot lean
 # on the sidelobes of the test code, and a ridge term stands for a sidelobe of FIT_SIDELOBE of the
-# prompt tap on any tap. In closed loop a linear estimate makes the loop settle at the zero of the
-# host's discriminator less the offset that w[0..3] hold, so the fit solves for that zero and
-# minimizes its rms over the figure's reflections. Penalties stop any signal of the robustness
-# check, or of a drawn ensemble of reflections up to FIT_WIDE_DELAY late and pairs of them, from
-# settling further out than with the host's weights, and hold the loop slope. The penalty weight
-# rises over the stages, and each stage starts from the last. The fit runs from the first tables
-# and a few plain tap differences, and keeps the table with the least misfit.
+# prompt tap on any tap. The figure's signals are settled again on codes whose lags 1 and 2 carry
+# the C/A codes' sidelobes of -65, -1 and +63 in 1,023, where a direct bias is penalized with
+# FIT_CODE_WEIGHT and no reflection may get worse. In closed loop a linear estimate makes the
+# loop settle at the zero of the host's discriminator less the offset that w[0..3] hold, so the
+# fit solves for that zero and minimizes its rms over the figure's reflections. Penalties stop
+# any signal of the robustness check, or of a drawn ensemble of reflections up to FIT_WIDE_DELAY
+# late and pairs of them, from settling further out than with the host's weights, and hold the
+# loop slope. The penalty weight rises over the stages, and each stage starts from the last. The
+# fit runs from the earlier tables and a few plain tap differences, and keeps the table with the
+# least misfit.
 #
 # FIT_SIGNALS, FIT_GAIN and FIT_DELAY describe the single reflections of lms_bound.py.
 
@@ -759,14 +882,19 @@ FIT_SLOPES = (0.55, 1.9)
 FIT_PULL_IN = np.arange(0.07, 0.62, 0.01)
 FIT_GATES = {lms_slope.L5.name: 3, lms_slope.L1.name: km.LMS_OFFSET_GATE}
 FIT_STARTS = ((208, -86, -48, 206), (84, 132, -108, -144), (0, 100, -100, 0), (0, 200, -200, 0),
-              (0, 200, -300, 300))
+              (0, 200, -300, 300), (-52, 228, -292, 256))
+FIT_CODE_LAGS = (-65 / 1023, -1 / 1023, 63 / 1023)
+FIT_CODE_WEIGHT = 100
 
 
-def ideal_readouts(band, low=-1.5, high=2.0):
+def ideal_readouts(band, low=-1.5, high=2.0, sidelobes=(0.0, 0.0)):
     """Taps, host discriminator and mean response of segments 0 to 3 of one path, against its
-    delay, for a random code (chips uncorrelated), with the code error jitter averaged in."""
+    delay, with the code error jitter averaged in. The code's chips are uncorrelated except at
+    lags 1 and 2, where their mean product is given by sidelobes."""
     length = lms_slope.dump_length(band)
-    delays = np.arange(low, high + 1e-9, 1 / GRID)
+    reach = 3
+    count = int(round((high - low + 2 * reach) * GRID)) + 1
+    delays = low - reach + np.arange(count) / GRID
     tap_chips = np.zeros((length, 6))
     boundaries = np.zeros(length)
     segment = np.zeros(length, dtype=int)
@@ -786,10 +914,24 @@ def ideal_readouts(band, low=-1.5, high=2.0):
         return (np.clip((shifted - j) / width + 0.5, 0, 1)
                 - np.clip((shifted - j - 1) / width + 0.5, 0, 1))
 
-    taps = np.stack([pulse(tap_chips[None, :, t]).sum(1) for t in range(6)], 1)
-    # A transition has probability 1/2, with +1 after it and -1 before it
-    per_sample = 0.5 * (pulse(boundaries[None, :]) - pulse(boundaries[None, :] - 1))
-    segments = np.stack([per_sample[:, segment == s].sum(1) for s in range(16)], 1)
+    raw_taps = np.stack([pulse(tap_chips[None, :, t]).sum(1) for t in range(6)], 1)
+    edge = pulse(boundaries[None, :])
+    raw_segments = np.stack([edge[:, segment == s].sum(1) for s in range(16)], 1)
+
+    # Signal chip i meets tap chip j with the code's mean product at lag i - j, and the replica
+    # of a transition ahead of chip b is (c[b] - c[b - 1]) / 2. A lag of k chips is a delay of k.
+    first, second = sidelobes
+    lags = {0: 1.0, 1: first, -1: first, 2: second, -2: second}
+
+    def lag(k):
+        return lags.get(k, 0.0)
+
+    def moved(values, k):
+        return values[(reach + k) * GRID:count - (reach - k) * GRID]
+
+    taps = sum(lag(k) * moved(raw_taps, k) for k in range(-2, 3))
+    segments = sum((lag(k) - lag(k + 1)) / 2 * moved(raw_segments, k) for k in range(-3, 3))
+    delays = moved(delays, 0)
     kernel_offsets = np.arange(-8 * 8, 8 * 8 + 1) / GRID
     kernel = np.exp(-0.5 * (kernel_offsets / ERROR_RMS) ** 2)
     kernel /= kernel.sum()
@@ -892,11 +1034,15 @@ def fit_ensembles(band):
     keep = (np.abs(wide.host_bias) < 0.2) & (np.abs(wide.host_slope) > 0.3 * abs(wide.slope))
     for name in ("gain", "delay", "host_bias", "host_slope"):
         setattr(wide, name, getattr(wide, name)[keep])
-    return ensembles
+
+    # The figure's signals again on codes with C/A sidelobes at lags 1 and 2
+    codes = [FitEnsemble(band, ideal_readouts(band, high=3.0, sidelobes=(first, second)), figure)
+             for first in FIT_CODE_LAGS for second in FIT_CODE_LAGS]
+    return ensembles + [codes]
 
 
-def fit_table(band):
-    figure, robust, wide = fit_ensembles(band)
+def fit_table(band, code_weight=FIT_CODE_WEIGHT, ensembles=None):
+    figure, robust, wide, codes = ensembles or fit_ensembles(band)
     low, high = FIT_SLOPES
     centre = figure.at(figure.taps, np.zeros(1))[0]
     unit = abs(figure.at(figure.offset_curve, np.zeros(1))[0] / figure.slope)
@@ -913,6 +1059,11 @@ def fit_table(band):
             parts.append(share * weight * np.maximum(
                 0, np.abs(bias) - np.abs(ensemble.host_bias) - FIT_MARGIN))
             parts.append(0.3 * (np.maximum(0, low - slope) + np.maximum(0, slope - high)))
+        for ensemble in codes:
+            bias, _ = ensemble.settle(values)
+            parts.append(code_weight * bias[:1])
+            parts.append(weight * np.maximum(
+                0, np.abs(bias[1:]) - np.abs(ensemble.host_bias[1:]) - FIT_MARGIN))
         return np.concatenate(parts)
 
     best = None
@@ -940,7 +1091,7 @@ def fit_table(band):
         if best is None or misfit < best[0]:
             best = (misfit, table)
     table = best[1]
-    return table, figure, robust, wide
+    return table, figure, robust, wide, codes
 
 
 def print_fit():
@@ -948,7 +1099,7 @@ def print_fit():
         return np.sqrt(np.mean(values ** 2))
 
     for band in BANDS:
-        table, figure, robust, wide = fit_table(band)
+        table, figure, robust, wide, codes = fit_table(band)
         rounded = tuple(int(value) for value in np.rint(table * 2 ** km.LMS_OFFSET_ESTIMATE_SHIFT
                                                          / (2 * HOST_WEIGHTS[7])))
         if band.code_rate >= km.LMS_FAST_CODE_RATE:
@@ -965,6 +1116,14 @@ def print_fit():
             print(f"# {label}: {rms(ensemble.host_bias):.4f} chip rms with the host's weights, "
                   f"{rms(bias):.4f} fitted, {int((worse > ROBUST_FLOOR).sum())} of {len(bias)} worse "
                   f"by more than {ROBUST_FLOOR} chip (largest {worse.max():+.4f})")
+        settled = [ensemble.settle(table)[0] for ensemble in codes]
+        direct = [bias[0] for bias in settled]
+        worse = max((np.abs(bias) - np.abs(ensemble.host_bias)).max()
+                    for bias, ensemble in zip(settled, codes))
+        print(f"# C/A sidelobes: direct bias {min(direct):+.4f} to {max(direct):+.4f} chip, "
+              f"figure's reflections {min(rms(bias[1:]) for bias in settled):.4f} to "
+              f"{max(rms(bias[1:]) for bias in settled):.4f} chip rms, largest increase of "
+              f"|bias| {worse:+.4f}")
 
 
 def main():

@@ -114,22 +114,35 @@ class OffsetTest(unittest.TestCase):
                 self.assertLessEqual(max(updated[:4]) - min(updated[:4]), 1)
 
     def test_worked_update(self):
-        # t = (400, 1200, 1200, 400), amplitude 800, estimate 1,200 and 38 after the shift, so
-        # the balance is -64 x 38 / 800 = -3.04. From a sum of 5 the response is
-        # 5 x 800 + 64 x 38 = 6,432 and the step rnd(6,432, 10) = 6 takes the sum to -1.
-        taps = [0, 400, 1200, 1200, 400, 0]
+        # t = (400, 1200, 1170, 400), amplitude 785, estimate 49 x 30 = 1,470 and 46 after the
+        # shift, so the balance is -64 x 46 / 785 = -3.75. From a sum of 5 the response is
+        # 5 x 785 + 64 x 46 = 6,869 and the step rnd(6,869, 10) = 7 takes the sum to -2. The
+        # sum then rests at -4, where the response of -196 rounds to no step.
+        taps = [0, 400, 1200, 1170, 400, 0]
         weights = [1, 1, 1, 2] + [0] * 3 + [64, 64] + [0] * 7
         amplitude, estimate, clipped = km.lms_offset_terms(taps, 0)
-        self.assertEqual((amplitude, estimate, clipped), (800, 38, False))
+        self.assertEqual((amplitude, estimate, clipped), (785, 46, False))
         updated = km.lms_update_offset(taps, weights, 0, 10, self.SLOW)
-        self.assertEqual(updated[:4], [-1, 0, 0, 0])
+        self.assertEqual(updated[:4], [-1, -1, 0, 0])
         for _ in range(20):
             updated = km.lms_update_offset(taps, updated, 0, 10, self.SLOW)
-        self.assertEqual(sum(updated[:4]), -3)
+        self.assertEqual(sum(updated[:4]), -4)
+
+    def test_symmetric_peak(self):
+        # The table is odd, so taps that are symmetric about the prompt give no estimate,
+        # whatever the sidelobes add to the outer taps
+        generator = random.Random(33)
+        for _ in range(200):
+            outer = generator.randint(-2048, 2047) & km.MASK32
+            inner = generator.randint(-2048, 2047) & km.MASK32
+            taps = [0, outer, inner, inner, outer, generator.getrandbits(32)]
+            self.assertEqual(km.lms_offset_terms(taps, 0)[1], 0)
 
     def test_gate(self):
-        # 16 x 201 exceeds 4 x 800, so the estimate is forced to 0 and the offset decays
-        taps = [201, 400, 1200, 1200, 400, 0]
+        # 16 x 197 exceeds 4 x 785, so the estimate of 46 is forced to 0 and the offset decays
+        taps = [196, 400, 1200, 1170, 400, 0]
+        self.assertEqual(km.lms_offset_terms(taps, 0)[1], 46)
+        taps[0] = 197
         self.assertEqual(km.lms_offset_terms(taps, 0)[1], 0)
         weights = [2, 2, 2, 2] + [0] * 3 + [64, 64] + [0] * 7
         for _ in range(10):
@@ -143,17 +156,33 @@ class OffsetTest(unittest.TestCase):
         half = [0] * 7 + [32, 32] + [0] * 7
         self.assertEqual(km.lms_update_offset(taps, half, 0, 0, self.SLOW)[:4], [-12] * 4)
 
-        # A saturated tap term clears the offset. A fast code, a shaped replica or no amplitude
+        # A saturated tap term or a fast code clears the offset. A shaped replica or no amplitude
         # leaves the weights as they are.
         saturated = [0, 400, 1200, 2048, 400, 0]
         self.assertEqual(km.lms_update_offset(saturated, [5] * 4 + narrow[4:], 0, 10,
                                               self.SLOW)[:4], [0] * 4)
-        self.assertEqual(km.lms_update_offset(taps, narrow, 0, 0, km.LMS_FAST_CODE_RATE), narrow)
         shaped = [5] * 4 + narrow[4:12] + [-16] * 4
         self.assertEqual(km.lms_update_offset(taps, shaped, 0, 0, self.SLOW), shaped)
         silent = [0, 100, 0, -100 & km.MASK32, 2047, 0]
         self.assertEqual(km.lms_update_offset(silent, [5] * 4 + narrow[4:], 0, 0, self.SLOW)[:4],
                          [5] * 4)
+
+    def test_band_switch(self):
+        # An offset settled on L1/E1 is cleared at the first dump after CODE_RATE moves to
+        # L5/E5a, whatever the taps hold, and stays 0 there
+        taps = [0, 400, 1200, 1200, 400, 0]
+        narrow = [0] * 7 + [64, 64] + [0] * 7
+        weights = [9, 9, 10, 10] + narrow[4:]
+        for tap_values in (taps, [0] * 6, [0, 400, 1200, 2048, 400, 0]):
+            updated = km.lms_update_offset(tap_values, weights, 0, 10, km.LMS_FAST_CODE_RATE)
+            self.assertEqual(updated, narrow)
+        self.assertEqual(km.lms_update_offset(taps, narrow, 0, 10, km.LMS_FAST_CODE_RATE), narrow)
+
+        # A fast channel with a shaped replica or no slope weights keeps every weight
+        shaped = [5] * 4 + narrow[4:12] + [-16] * 4
+        self.assertEqual(km.lms_update_offset(taps, shaped, 0, 10, km.LMS_FAST_CODE_RATE), shaped)
+        flat = [5] * 4 + [0] * 12
+        self.assertEqual(km.lms_update_offset(taps, flat, 0, 10, km.LMS_FAST_CODE_RATE), flat)
 
 
 class SlopeTest(unittest.TestCase):
