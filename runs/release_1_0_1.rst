@@ -241,6 +241,14 @@ by a further set of runs, which were stopped once a proof had failed in them.
   as much wall-clock time as a backstop (``tests/mutants/prove.sh``). With a limit of 30 s,
   ``corr_lane_26`` fails with ``processor time limit of 30 s reached``.
 
+One clean ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of a6006c2, which has these
+proofs, started at 16:07 UTC beside model studies and the ECO stage's trial. Its RTL checks all
+passed: ``make mutant-proofs`` passed every proof and all six cases (lane 96 in 472 s and
+1,490 s, chip 93 in 572 s and 366 s, ``corr_lane_26`` in 662 s, all wall clock), and the lane's
+``signoff run`` gave SIGNOFF PASS (28 checks) with the figures of run A. Its lane ``6_final.odb``,
+chip ``5_route.odb``, ``6_0_decap.odb`` and ``6_0_eco.odb`` are byte-identical to run A's. The run
+was still in the chip's ECO sessions when this record was written and was not seen to finish.
+
 The three clean runs that the release needs have therefore not been made with the current
 proofs. The flow, the constraints and the RTL are unchanged since 0e54114, so the databases and
 sign-off figures above stand for the flow.
