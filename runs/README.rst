@@ -235,6 +235,33 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 254,869
+   * - release 1.0.1, three runs of 4bf6096
+     - 4bf6096
+     - stopped in the lanes' routing after the out-of-memory killer took run C's lane 96 proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.0.1, three runs of 2384f6c
+     - 2384f6c
+     - stopped in the chip's placement after two proofs ran past their wall-clock limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.0.1, clean clone of a6006c2
+     - a6006c2
+     - RTL checks and lane sign-off PASS; chip byte-identical to run A through the ECO's func session, not seen to finish
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
