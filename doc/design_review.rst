@@ -600,3 +600,55 @@ in the model, and V3 to V5 are open. The third version has had no independent re
      - minor
      - Open. Redo the budget for release 1.1 and state the limit once.
      - workload FIGURE lms_cycles, once L1/E1 channels adapt
+
+Seventh review: third offset update
+-----------------------------------
+
+The third offset update was worked through by a further reviewer who had no part in any version,
+with the model, before any RTL. The interface's rule matched the model on 300,000 random inputs.
+O1, O2, O4, O5, O7 to O10, O13, V1 and V2 held on the reviewer's own cases (280 single reflections
+up to 1.75 chip, the 32 C/A codes with 10 reflections each, tap noise up to twice the prompt tap,
+a tenfold loop gain, negated taps and data-bit flips), and the robustness check passed on the
+reviewer's rerun. Every closed loop ran on the study's interpolated grid, and the W1 figures carry
+no slope check. The third version is therefore not final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - Pairs of a strong short-delay reflection and an opposite-sign one at 0.56 to 0.69 chip on
+       L1/E1. All 63 such pairs tracked worse with the update than with the host's weights, and 22
+       by more than 0.005 chip: -0.60 at 0.5625 with +0.80 at 0.0625 went from -0.0029 to -0.0087
+       chip, and -0.40 at 0.625 with +0.70 at 0.0938 from -0.0165 to -0.0226 (-0.0166 to -0.0220 on
+       PRN 7). The robustness check holds none of these pairs.
+     - serious
+     - Open. Add the family to the fit's penalties and to the pairs group and refit. If no odd table
+       passes, leave L1/E1 unadapted too.
+     - not yet covered
+   * - W2
+     - On L5/E5a the fast-code clear of V2 also wipes host-set ``w[0..3]`` at the first dump. With
+       ``w[0..3] = -16`` and ``w[7] = w[8] = 64`` a reflection of +0.5 at 0.25 chip goes from
+       +0.0436 to -0.0848 chip. The interface tells the host to write 0 there, and the shaped case
+       of the check also sets ``w[12..15]``, so it misses this.
+     - minor
+     - Open. The per-channel adapt bit proposed under V3.
+     - not covered
+   * - W3
+     - The resting distance of the offset, 2^(STEP_SHIFT - 1) / a, holds only for the channel that
+       sets STEP_SHIFT. Noise-free, a channel 24 dB weaker gets no correction. Tap noise dithers
+       this away in closed loop.
+     - minor
+     - Open. State the dead band per channel.
+     - not covered
+   * - W4
+     - LMS_CYCLES for a channel that takes an early-out and writes nothing is not defined, so a
+       bench cannot predict FIGURE lms_cycles on such a workload.
+     - minor
+     - Open. State whether such a channel is counted.
+     - not covered

@@ -417,8 +417,10 @@ estimates the reflection's response from ``tap_i[1..4]`` with a fixed table, and
 ``w[0..3]`` where their response cancels the estimate, in proportion to the host's ``w[7]`` and
 ``w[8]``. With ``w[4]`` to ``w[15]`` held, the slope stays within 1.000 to 1.016 of the set slope
 at every snapshot, which closes P1 and P3. The exact rule is in the interface (LMS engine, offset
-update of release 1.1), which gives its third version. The third version has had no independent
-review of its own, and no RTL has been written for it yet.
+update of release 1.1), which gives its third version. A further independent review found one
+serious fault in it, on L1/E1 pairs of a strong short-delay reflection and an opposite one at 0.56
+to 0.69 chip, which track up to 0.006 chip worse than with the host's weights (design review,
+W1). The rule is therefore still not final, and no RTL has been written for it.
 
 Its first version fitted the table to single reflections up to 0.55 chip and gave the figure's
 best rms, but a review found it worse than the host's weights on many cases outside that grid

@@ -110,8 +110,9 @@ Open:
   --robustness`, 381 of 381), holds the slope (P1, P3), leaves L5/E5a channels as the host set
   them (0.0694 chip rms) and lowers L1/E1 from 0.0257 to 0.0170 chip. The specification's
   nulling figure fails with every update (42 of 66 cases with the third), and no update from the
-  readout taps meets it on L5/E5a (N2), which stays open. The third version has had no
-  independent review, and its RTL and the ECO's sign-off are still to come.
+  readout taps meets it on L5/E5a (N2), which stays open. A third review found one serious
+  fault in the third version (W1, L1/E1 reflection pairs up to 0.006 chip worse than the host's
+  weights), so the rule is not final. Its RTL and the ECO's sign-off are still to come.
 - The functional ECO stage (`eco/eco.mk`, `flow/kariba_chip_eco/`, `signoff/kariba_chip_eco.toml`)
   is written but has not run end to end. On a development patch of the LMS datapath (one register
   removed, one added, logic changed; not in the repository) it patched a copy of the RTL,
