@@ -276,8 +276,8 @@ them. The figure there is the closed-loop bias of 33 cases per band.
      - serious
      - Release 1.1 replaces the update by the offset update, which adapts ``w[0..3]`` only. Its
        first version gave 0.0524 chip on L5/E5a and 0.0098 on L1/E1 but failed the fifth review
-       (O1 to O13). The second and third leave L5/E5a alone (0.0694), and the third gives 0.0170
-       on L1/E1.
+       (O1 to O13). The second to fourth leave L5/E5a alone (0.0694). On L1/E1 the third gives
+       0.0170 but fails W1, and the fourth, which release 1.1 carries, gives 0.0239.
      - ``python3 model/lms_nulling.py --rule released`` fails; the same script with the offset
        update is the release 1.1 figure
    * - N2
@@ -628,9 +628,13 @@ no slope check. The third version is therefore not final.
        chip, and -0.40 at 0.625 with +0.70 at 0.0938 from -0.0165 to -0.0226 (-0.0166 to -0.0220 on
        PRN 7). The robustness check holds none of these pairs.
      - serious
-     - Open. Add the family to the fit's penalties and to the pairs group and refit. If no odd table
-       passes, leave L1/E1 unadapted too.
-     - not yet covered
+     - Fixed in the fourth version. The family is in the fit's penalties (1,500 pairs, both signs)
+       and in a group of its own in the check. No odd table passes (the odd fit gives
+       ``(0, 1, -1, 0)``), and the free fit gives ``C = (-13, 24, -25, 16)``, under which every
+       short pair tracks within 0.005 chip of the host's weights. L1/E1 then gains only 0.0018 chip
+       rms (X1).
+     - ``--robustness``, group short pairs (72 cases) and three short pairs on PRN 7 and 15, which
+       the third version fails 24 times
    * - W2
      - On L5/E5a the fast-code clear of V2 also wipes host-set ``w[0..3]`` at the first dump. With
        ``w[0..3] = -16`` and ``w[7] = w[8] = 64`` a reflection of +0.5 at 0.25 chip goes from
@@ -652,3 +656,39 @@ no slope check. The third version is therefore not final.
      - minor
      - Open. State whether such a channel is counted.
      - not covered
+
+
+Eighth review: fourth offset update
+-----------------------------------
+
+The fourth version differs from the third only in its table, ``C = (-13, 24, -25, 16)``. A
+reviewer who had no part in any version worked it through with the model, in a closed loop of its
+own over 20,000 updates that reproduces the third version's 0.0170 chip. W1 held on 60 drawn pairs
+(none worse by more than 0.0011 chip), V1 held on the 32 C/A codes at TAP_SHIFT from 2 below to 3
+above the band's setting (within 0.0005 chip), and so did transition widths of 0.08 to 0.6 chip,
+a BOC(1,1) code (the gate turns the estimate off), symmetric and equal-gain pairs, pull-in from
+7/8 chip, host slope weights from 1 to 127, data-bit flips and negated taps. The reviewer did not
+rerun the robustness check, L5/E5a, heavy noise or the cycle budget. The check passed 456 of 456
+cases on the fourth version (163 on L5/E5a, 293 on L1/E1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - The fourth version gives up most of the third version's gain on L1/E1: 0.0258 chip rms with
+       the host's weights, 0.0241 with the fourth table and 0.0170 with the third in the
+       reviewer's loop (0.0257, 0.0239 and 0.0170 in the figure). +0.5 at 1/4 chip goes from
+       -0.0342 to -0.0304 chip (third -0.0155), and 1 of 33 L1/E1 cases passes the figure
+       against 23. No adaptation gives the host's figures with no RTL change.
+     - serious
+     - None within the taps, and the reason is N2. With W1's pairs held, the fits (odd, and free
+       with margins of 0.002, 0.003 and 0.004 chip) give at best the fourth version's table. Release 1.1 carries it, because it makes no case worse and takes 0.0018 chip rms off
+       L1/E1. The figure stays open with N2.
+     - ``python3 model/lms_nulling.py``, L1/E1 rows, fails (listed in ``signoff/pending``)
+

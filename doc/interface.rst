@@ -343,7 +343,7 @@ pending channel the engine:
    ``a = (t[1] + t[3]) >>> 1``. If ``a`` is 0, nothing is written. If any ``tap_i[k] >>> TAP_SHIFT``
    lies outside -2,048 to 2,047, ``w[0..3]`` are written as 0 and steps 4 to 6 are skipped;
 4. forms the estimate ``e = sat12(rnd(sum of C[k] * t[k] for k = 1 to 4, 5))`` with the table
-   ``C = (-8, 49, -49, 8)``. If ``16 |t[0]| > 4 |a|``, ``e`` is 0;
+   ``C = (-13, 24, -25, 16)``. If ``16 |t[0]| > 4 |a|``, ``e`` is 0;
 5. accumulates ``y = sat20(sum of w[j] * a for j = 0 to 3 + h * e)`` in 24 bits;
 6. forms ``T = sum of w[j] for j = 0 to 3``, then ``T = T - s`` with ``s = rnd(y, STEP_SHIFT)``, or
    ``T = T + s`` if ``a`` is negative, limits ``T`` to ``-L`` to ``L`` with ``L = h + (h >>> 1)``,
@@ -357,11 +357,13 @@ of the balance instead of biasing it. ``tap_i[0]`` lies 1.25 chip late. It carri
 that arrives more than about 3/4 chip late, which the table cannot follow, and it carries noise,
 so the gate turns the estimate off in both cases and the offset decays toward 0.
 
-The table is odd (``C[1] = -C[4]`` and ``C[2] = -C[3]``), so taps that are symmetric about the
-prompt give ``e = 0``. A code's periodic autocorrelation is symmetric, so the sidelobes of a real
-code leave a direct signal where the host's weights put it. For example, GPS C/A codes with a
-first sidelobe of +63/1023 (PRN 7, 15, 17, 21 and 24) raise ``tap_i[1]`` and ``tap_i[4]`` alike,
-and their products cancel.
+The table is not odd. Taps that are symmetric about the prompt give ``e = rnd(3 t[1] - t[2], 5)``,
+which is small on a direct peak of the L1/E1 shape (``t[1]`` about 0.35 of ``t[2]``): the balance
+``-h e / a`` stays within half a unit of 0 at any level. The sidelobes of the GPS C/A codes, which
+raise ``tap_i[1]`` and ``tap_i[4]`` alike by up to 63/1023 of the prompt tap, move a direct signal
+by at most 0.0005 chip. An odd table would give no estimate on such taps, but every odd table
+that keeps pairs of a strong short reflection and an opposite late one from tracking worse is
+close to zero.
 
 L5/E5a channels (CODE_RATE of 2^29 and more) are not adapted, because no table gains there
 without making some reflection worse. Their offset is cleared at every dump instead. The host may

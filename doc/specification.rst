@@ -374,21 +374,24 @@ open-loop variant. A tenfold loop gain gives the same figures to four places.
      - offset update, first version
      - second version
      - third version
-     - cases passing, first to third version
+     - fourth version
+     - cases passing, first to fourth version
    * - L5/E5a
      - 0.0694 chip
      - 0.2598 chip, one case out of lock (1.36 chip)
      - 0.0524 chip
      - 0.0694 chip (not adapted)
      - 0.0694 chip (not adapted)
-     - 8, 1 and 1 of 33
+     - 0.0694 chip (not adapted)
+     - 8, 1, 1 and 1 of 33
    * - L1/E1
      - 0.0257 chip
      - 0.0287 chip
      - 0.0098 chip
      - 0.0191 chip
      - 0.0170 chip
-     - 29, 20 and 23 of 33
+     - 0.0239 chip
+     - 29, 20, 23 and 1 of 33
 
 The released update makes the closed-loop bias worse on both bands. On L5/E5a a reflection of
 half amplitude 0.25 chip late drove the tracking point 1.36 chip off, which is a loss of lock, and
@@ -417,10 +420,12 @@ estimates the reflection's response from ``tap_i[1..4]`` with a fixed table, and
 ``w[0..3]`` where their response cancels the estimate, in proportion to the host's ``w[7]`` and
 ``w[8]``. With ``w[4]`` to ``w[15]`` held, the slope stays within 1.000 to 1.016 of the set slope
 at every snapshot, which closes P1 and P3. The exact rule is in the interface (LMS engine, offset
-update of release 1.1), which gives its third version. A further independent review found one
-serious fault in it, on L1/E1 pairs of a strong short-delay reflection and an opposite one at 0.56
-to 0.69 chip, which track up to 0.006 chip worse than with the host's weights (design review,
-W1). The rule is therefore still not final, and no RTL has been written for it.
+update of release 1.1), which gives its fourth version. The third version took more off the L1/E1
+figure, but a review found L1/E1 pairs of a strong short-delay reflection and an opposite one at
+0.56 to 0.69 chip that tracked up to 0.006 chip worse than with the host's weights (design review,
+W1). With those pairs in the fit no table gains more than the fourth version's 0.0018 chip rms on
+L1/E1, and a further review of the fourth version found no case that it makes worse (design
+review, X1).
 
 Its first version fitted the table to single reflections up to 0.55 chip and gave the figure's
 best rms, but a review found it worse than the host's weights on many cases outside that grid
@@ -430,16 +435,19 @@ chip off or lose lock from a start 0.3 chip out. The second version passed the c
 then stood, but a further review found two serious faults (design review, V1 and V2). Its table
 was not odd, so on the GPS C/A codes whose first sidelobe is +63/1023 a direct L1/E1 signal
 settled up to 0.009 chip off. It also left fast channels alone, so an offset adapted on L1/E1
-stayed in force for good once the host moved an active channel to L5/E5a. We hold the update to
-this check:
+stayed in force for good once the host moved an active channel to L5/E5a. The third version's
+odd table made 22 of the 72 short pairs below worse by more than 0.005 chip. We hold the update
+to this check:
 
 * Cases. Single reflections of ±0.25 and ±0.5 at 1/16 to 3/2 chip, ±0.75 at 3/4 and 1 chip, six
   pairs, starts of the loop at up to 1/2 chip either side after the weights have settled, host
   slope weights of 16, 32, 64 and 127, a replica with ``w[0..3]`` and ``w[12..15]`` at -16, tap
   noise of 0.125, 0.4 and 0.7 of the prompt tap correlated as the taps share chips, and TAP_SHIFT
   from 2 below to 3 above the band's setting.
+* Short pairs (L1/E1). 72 pairs of a reflection of 0.5 to 0.9 at 1/16 to 1/8 chip and one of the
+  opposite sign, 0.2 to 0.6 at 9/16 to 3/4 chip, with 12 of them also in the other sign.
 * Codes (L1/E1). The direct path and a reflection of +0.5 at 1/4 chip on each of the 32 GPS C/A
-  codes, dumped once per 1,023-chip period. The dump is 7.5 times longer than the study's, so
+  codes, dumped once per 1,023-chip period, and three short pairs on PRN 7 and 15. The dump is 7.5 times longer than the study's, so
   each code gets TAP_SHIFT and STEP_SHIFT from its own direct signal.
 * Band switch (L5/E5a). A channel runs 4,000 dumps on L1/E1 with a reflection of +0.5, -0.5 or
   -0.75 at 1/4 chip, which leaves an offset of about -14, +40 or +77 in ``w[0..3]``. CODE_RATE is
@@ -454,19 +462,20 @@ this check:
   lock that the host's weights avoid. After a band switch the bias must be within 0.005 chip of
   the host's.
 
-``python3 model/lms_nulling.py --robustness`` runs it in about 5 minutes on three processes and
+``python3 model/lms_nulling.py --robustness`` runs it in about 12 minutes on two processes and
 prints ROBUSTNESS PASS or FAIL. The table is fitted with penalties on every one of those
-reflections, on a drawn ensemble of 1,500 single and paired reflections up to 1.75 chip late, and
-on the table's sensitivity to a code sidelobe of 3% of the prompt tap. The figure's reflections
-are also settled on codes whose sidelobes at lags 1 and 2 take the C/A values of -65, -1 and
-+63 in 1,023, with any direct bias and any reflection made worse as penalties (``--fit``). The
-fit then comes out odd, ``C = (-8, 49, -49, 8)``. An odd table gives no estimate on taps that are
-symmetric about the prompt, and every code's periodic autocorrelation is symmetric, so a real
-code's sidelobes leave a direct signal where the host's weights put it. The estimate is also
+reflections, on a drawn ensemble of 1,500 single and paired reflections up to 1.75 chip late, on
+1,500 short pairs like those above, and on the table's sensitivity to a code sidelobe of 3% of the
+prompt tap. The figure's reflections are also settled on codes whose sidelobes at lags 1 and 2
+take the C/A values of -65, -1 and +63 in 1,023, with any direct bias and any reflection made
+worse as penalties (``--fit``). The fit gives ``C = (-13, 24, -25, 16)``. The third version's
+table came out odd, which gives no estimate on taps that are symmetric about the prompt, but held
+to an odd table the fit with the short pairs gives ``(0, 1, -1, 0)``. The fourth version's table
+moves a direct signal on the 32 C/A codes by at most 0.0005 chip. The estimate is also
 forced to 0 while ``tap_i[0]``, 1.25 chip late, holds more than 1/4 of the amplitude term, which
 happens with a reflection later than about 3/4 chip and with heavy tap noise.
 
-.. list-table:: Robustness check (``python3 model/lms_nulling.py --robustness``), 163 cases on L5/E5a and 218 on L1/E1
+.. list-table:: Robustness check (``python3 model/lms_nulling.py --robustness``), 163 cases on L5/E5a and 293 on L1/E1
    :header-rows: 1
 
    * - rule
@@ -475,40 +484,47 @@ happens with a reflection later than about 3/4 chip and with heavy tap noise.
      - L1/E1 rms over the 96 single reflections
    * - host's weights alone
      - 163
-     - 218
+     - 293
      - 0.0207 chip
-   * - offset update, first version (``--rule first-offset``)
+   * - offset update, first version (``--rule first-offset``), before the short pairs
      - 111
-     - 170
+     - 170 of 218
      - 0.0481 chip
-   * - second version (``--rule second-offset``)
+   * - second version (``--rule second-offset``), before the short pairs
      - 154
-     - 214
+     - 214 of 218
      - 0.0171 chip
    * - third version
      - 163
-     - 218
+     - 269
      - 0.0163 chip
+   * - fourth version
+     - 163
+     - 293
+     - 0.0200 chip
 
 The second version fails every band-switch case, by up to 0.085 chip, and the direct signal on
-PRN 7, 15, 21 and 24, by up to 0.0089 chip. With the third, the direct bias on every C/A code
-stays within 0.0004 chip of the host's, and a reflection of +0.5 at 1/4 chip goes from 0.032 to
-0.035 chip of bias with the host's weights to 0.012 to 0.019 chip. After a band switch the bias
-equals the host's to four places, because the first dump on L5/E5a clears the offset.
+PRN 7, 15, 21 and 24, by up to 0.0089 chip. The third fails 22 short pairs, by up to 0.0011 chip
+beyond the limit, and two short pairs on PRN 7 and 15 (0.0026 chip beyond on PRN 15). With the fourth, the direct bias on every
+C/A code stays within 0.0005 chip of the host's, and a reflection of +0.5 at 1/4 chip goes from
+0.032 to 0.035 chip of bias with the host's weights to 0.028 to 0.031 chip (0.012 to 0.019 with the
+third). After a band switch the bias equals the host's to four places, because the first dump on
+L5/E5a clears the offset.
 
 On L5/E5a a table fitted this way gains nothing, 0.0692 against 0.0696 chip rms on the figure's
 reflections in the fit's own model (``--fit``). The update therefore holds ``w[0..3]`` of
 channels with CODE_RATE of 2^29 and more at 0, and the figure there stays at the host's 0.0694
-chip. On L1/E1 the figure goes from 0.0257 to 0.0170 chip, where the first version reached
-0.0098 and the second 0.0191, and the loop's slope stays within 0.57 to 0.83 of the set slope.
-The gain shrinks with tap noise. A reflection of +0.5 at 1/4 chip loses 0.017 of its 0.033 chip
-of bias at 0.125 of the prompt tap, 0.007 at 0.4 and 0.004 at 0.7 (about 45, 35 and 30 dB-Hz in
-1 ms), and no noise case gets worse by more than 0.001 chip.
+chip. On L1/E1 the figure goes from 0.0257 to 0.0239 chip, where the first version reached
+0.0098, the second 0.0191 and the third 0.0170, and the loop's slope stays within 0.70 to 0.96 of
+the set slope. The gain shrinks with tap noise. A reflection of +0.5 at 1/4 chip loses 0.0035 of
+its 0.033 chip of bias at 0.125 of the prompt tap, 0.0012 at 0.4 and 0.0007 at 0.7 (about 45, 35
+and 30 dB-Hz in 1 ms), and no noise case gets worse by more than 0.0005 chip.
 
 Leaving every weight as the host set it (``--rule none``) remains the fallback. It fixes N1, P1
 and P3 as well, and it gives the host's figures in every table above, because both runs draw the
-same noise. It passes every case of the check, but it gives up the 0.0087 chip rms that the third
-version takes off the L1/E1 figure.
+same noise. It passes every case of the check, and it gives up only the 0.0018 chip rms that the
+fourth version takes off the L1/E1 figure. Release 1.1 carries the fourth version, which makes no
+case of the check or of its review worse than the host's weights do.
 
 Host access
 ~~~~~~~~~~~

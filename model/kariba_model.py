@@ -420,12 +420,14 @@ def lms_update(taps_i, weights, tap_shift, step_shift, code_rate=0):
 
 # The table weights t[1..4] into the reflection's response at the true code phase. It comes from
 # a closed-loop fit over the figure's reflections with penalties on reflections up to 1.75 chip
-# late, pairs of them, and C/A code sidelobes (python3 model/lms_nulling.py --fit). The fit
-# comes out odd, so a peak that is symmetric about the prompt gives no estimate whatever the
-# code's sidelobes. It serves L1/E1 (0.04 chip a sample). On fast codes the fitted table gains
-# nothing once no case may get worse, so the rule clears the offset there. The gate is in
-# sixteenths of the amplitude term.
-LMS_OFFSET_TABLE = (-8, 49, -49, 8)
+# late, pairs of them, pairs of a strong short reflection and an opposite late one, and C/A code
+# sidelobes (python3 model/lms_nulling.py --fit). It is not odd: every odd table that keeps those
+# pairs from getting worse is nearly zero. A direct peak of the L1/E1 shape still settles the
+# offset at 0, and the sidelobes of the 32 C/A codes move a direct signal by at most 0.0005 chip.
+# It serves L1/E1 (0.04 chip a sample). On fast codes the fitted table gains nothing once no
+# case may get worse, so the rule clears the offset there. The gate is in sixteenths of the
+# amplitude term.
+LMS_OFFSET_TABLE = (-13, 24, -25, 16)
 LMS_OFFSET_GATE = 4
 LMS_OFFSET_ESTIMATE_SHIFT = 5
 LMS_OFFSET_SEGMENTS = 4

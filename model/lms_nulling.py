@@ -2,6 +2,7 @@
 """Code bias with the host's code loop closed, after LMS adaptation over a fixed set of reflections: python3 model/lms_nulling.py"""
 
 import argparse
+import itertools
 import multiprocessing
 import sys
 import time
@@ -525,6 +526,18 @@ LONG_DELAYS = tuple(k / 16 for k in range(1, 25))
 STRONG = ((0.75, 0.75), (0.75, 1.0), (-0.75, 0.75), (-0.75, 1.0))
 PAIRS = (((0.5, 0.25), (-0.3, 0.75)), ((-0.4, 0.5), (0.3, 1.0)), ((-0.4, 0.125), (-0.3, 0.875)),
          ((0.3, 0.125), (0.3, 0.375)), ((0.5, 0.25), (0.5, 1.25)), ((-0.5, 0.375), (0.5, 1.5)))
+# Pairs of a strong short-delay reflection and an opposite-sign one near 5/8 chip (seventh
+# review, W1), on L1/E1 where the offset update adapts: the taps of the short one look like a
+# code error, and the late one moves the estimate
+SHORT_PAIRS = tuple(((late, late_delay), (short, short_delay)) for late, late_delay, short, short_delay
+                    in itertools.product((-0.2, -0.3, -0.4), (0.625, 0.6875, 0.75), (0.5, 0.7),
+                                         (0.0625, 0.09375)))
+SHORT_PAIRS += tuple(((late, late_delay), (short, short_delay)) for late, late_delay, short, short_delay
+                     in itertools.product((-0.4, -0.5, -0.6), (0.5625, 0.625), (0.8, 0.9),
+                                          (0.0625, 0.125)))
+SHORT_PAIRS += tuple(tuple((-gain, delay) for gain, delay in pair) for pair in SHORT_PAIRS[::5])
+SHORT_PAIR_CODES = ((7, ((-0.4, 0.625), (0.7, 0.09375))), (7, ((-0.5, 0.625), (0.9, 0.09375))),
+                    (15, ((-0.6, 0.5625), (0.8, 0.0625))))
 STARTS = (-0.5, -0.375, -0.25, 0.25, 0.375, 0.5)
 SLOPE_WEIGHTS = (16, 32, 64, 127)
 SHAPED_WEIGHTS = ((-16,) * 4 + (0,) * 3 + (64, 64) + (0,) * 3 + (-16,) * 4,)
@@ -593,8 +606,10 @@ def trials(band_index):
     found += [Trial("tap shift", band_index, paths, tap_step=step) for step in TAP_SHIFT_STEPS
               for paths in PROBES]
     if BANDS[band_index].code_rate < km.LMS_FAST_CODE_RATE:
+        found += [Trial("short pairs", band_index, pair) for pair in SHORT_PAIRS]
         found += [Trial("codes", band_index, paths, prn=prn) for prn in range(1, 33)
                   for paths in CODE_PROBES]
+        found += [Trial("codes", band_index, paths, prn=prn) for prn, paths in SHORT_PAIR_CODES]
     else:
         found += [Trial("switch", band_index, paths, settle=before) for before in SWITCH_SETTLE
                   for paths in PROBES]
@@ -821,13 +836,13 @@ def report_robust(rule, results):
     misses = 0
     for band_index, band in enumerate(BANDS):
         band_results = [result for result in results if result.trial.band_index == band_index]
-        print(f"\n{band.name}\n{'group':9s} {'case':44s} {'bias host':>10s} {'bias':>8s} "
+        print(f"\n{band.name}\n{'group':11s} {'case':44s} {'bias host':>10s} {'bias':>8s} "
               f"{'loop':>6s}  w[0..3]")
         for result in band_results:
             found = result.misses()
             lost = " lost" if result.lost else ""
             lost += " (host lost)" if result.lost_host else ""
-            print(f"{result.trial.group:9s} {result.trial.name:44s} {result.bias_host:+10.4f} "
+            print(f"{result.trial.group:11s} {result.trial.name:44s} {result.bias_host:+10.4f} "
                   f"{result.bias:+8.4f} {result.loop_ratio:6.3f}  "
                   f"{' '.join(f'{value:g}' for value in result.offset)}{lost}"
                   f"{'  FAIL' if found else ''}")
@@ -860,8 +875,10 @@ def report_robust(rule, results):
 # loop settle at the zero of the host's discriminator less the offset that w[0..3] hold, so the
 # fit solves for that zero and minimizes its rms over the figure's reflections. Penalties stop
 # any signal of the robustness check, or of a drawn ensemble of reflections up to FIT_WIDE_DELAY
-# late and pairs of them, from settling further out than with the host's weights, and hold the
-# loop slope. The penalty weight rises over the stages, and each stage starts from the last. The
+# late and pairs of them, or of pairs of a strong short reflection and an opposite one near 5/8
+# chip, from settling further out than with the host's weights, and hold the loop slope. With
+# FIT_ODD the table is held to (p, q, -q, -p). That fit gives (0, 1, -1, 0) on L1/E1, so the
+# table is fitted free. The penalty weight rises over the stages, and each stage starts from the last. The
 # fit runs from the earlier tables and a few plain tap differences, and keeps the table with the
 # least misfit.
 #
@@ -875,6 +892,12 @@ FIT_WIDE_SIGNALS = 1500
 FIT_WIDE_GAINS = (0.75, 0.5)
 FIT_WIDE_DELAY = 1.75
 FIT_MARGIN = 0.004
+FIT_SHORT_LATE = (-0.2, -0.3, -0.4, -0.5, -0.6)
+FIT_SHORT_LATE_DELAYS = (0.5, 0.5625, 0.625, 0.6875, 0.75)
+FIT_SHORT_GAINS = (0.4, 0.5, 0.6, 0.7, 0.8, 0.9)
+FIT_SHORT_DELAYS = (0.03125, 0.0625, 0.09375, 0.125, 0.15625)
+FIT_SHORT_MARGIN = 0.002
+FIT_ODD = False
 FIT_CAP = 500
 FIT_STAGES = (3, 10, 30)
 FIT_ITERATIONS = 40
@@ -1027,7 +1050,10 @@ def fit_ensembles(band):
         else:
             wide.append(tuple((generator.uniform(-pair, pair), generator.uniform(0, FIT_WIDE_DELAY))
                               for _ in range(2)))
-    ensembles = [FitEnsemble(band, curves, paths) for paths in (figure, robust, wide)]
+    short = [((late, late_delay), (gain, delay)) for late, late_delay, gain, delay in itertools.product(
+        FIT_SHORT_LATE, FIT_SHORT_LATE_DELAYS, FIT_SHORT_GAINS, FIT_SHORT_DELAYS)]
+    short += [tuple((-value, delay) for value, delay in pair) for pair in short]
+    ensembles = [FitEnsemble(band, curves, paths) for paths in (figure, robust, wide, short)]
 
     # Signals that the host's own loop barely holds say nothing about a table
     wide = ensembles[2]
@@ -1042,7 +1068,7 @@ def fit_ensembles(band):
 
 
 def fit_table(band, code_weight=FIT_CODE_WEIGHT, ensembles=None):
-    figure, robust, wide, codes = ensembles or fit_ensembles(band)
+    figure, robust, wide, short, codes = ensembles or fit_ensembles(band)
     low, high = FIT_SLOPES
     centre = figure.at(figure.taps, np.zeros(1))[0]
     unit = abs(figure.at(figure.offset_curve, np.zeros(1))[0] / figure.slope)
@@ -1054,10 +1080,11 @@ def fit_table(band, code_weight=FIT_CODE_WEIGHT, ensembles=None):
                  0.3 * (np.maximum(0, low - slope) + np.maximum(0, slope - high)),
                  0.1 * np.maximum(0, 0.3 - figure.pull_in(values)),
                  0.01 * np.maximum(0, np.abs(values) - FIT_CAP)]
-        for ensemble, share in ((robust, 1.0), (wide, 0.3)):
+        for ensemble, share, margin in ((robust, 1.0, FIT_MARGIN), (wide, 0.3, FIT_MARGIN),
+                                        (short, 1.0, FIT_SHORT_MARGIN)):
             bias, slope = ensemble.settle(values)
             parts.append(share * weight * np.maximum(
-                0, np.abs(bias) - np.abs(ensemble.host_bias) - FIT_MARGIN))
+                0, np.abs(bias) - np.abs(ensemble.host_bias) - margin))
             parts.append(0.3 * (np.maximum(0, low - slope) + np.maximum(0, slope - high)))
         for ensemble in codes:
             bias, _ = ensemble.settle(values)
@@ -1066,32 +1093,36 @@ def fit_table(band, code_weight=FIT_CODE_WEIGHT, ensembles=None):
                 0, np.abs(bias[1:]) - np.abs(ensemble.host_bias[1:]) - FIT_MARGIN))
         return np.concatenate(parts)
 
+    # An odd table, (p, q, -q, -p), gives no estimate for taps that are symmetric about the prompt
+    basis = np.array([[1, 0], [0, 1], [0, -1], [-1, 0]], dtype=float) if FIT_ODD else np.eye(4)
     best = None
     for start in FIT_STARTS:
-        table = np.array(start, dtype=float)
+        free = np.linalg.lstsq(basis, np.array(start, dtype=float), rcond=None)[0]
+        table = basis @ free
         for weight in FIT_STAGES:
             # Levenberg-Marquardt with a numerical Jacobian
             current = residuals(table, weight)
             damping = 1e-2
             for _ in range(FIT_ITERATIONS):
-                jacobian = np.zeros((len(current), 4))
-                for k in range(4):
-                    step = np.zeros(4)
-                    step[k] = 1e-3 * max(1.0, abs(table[k]))
-                    jacobian[:, k] = (residuals(table + step, weight) - current) / step[k]
+                jacobian = np.zeros((len(current), basis.shape[1]))
+                for k in range(basis.shape[1]):
+                    step = basis[:, k] * 1e-3 * max(1.0, abs(free[k]))
+                    jacobian[:, k] = (residuals(table + step, weight) - current) / (
+                        1e-3 * max(1.0, abs(free[k])))
                 normal = jacobian.T @ jacobian
                 change = np.linalg.solve(normal + damping * np.diag(np.diag(normal) + 1e-12),
                                          -jacobian.T @ current)
-                trial = residuals(table + change, weight)
+                trial = residuals(table + basis @ change, weight)
                 if (trial ** 2).sum() < (current ** 2).sum():
-                    table, current, damping = table + change, trial, damping / 3
+                    free, current, damping = free + change, trial, damping / 3
+                    table = basis @ free
                 else:
                     damping *= 4
         misfit = (current ** 2).sum()
         if best is None or misfit < best[0]:
             best = (misfit, table)
     table = best[1]
-    return table, figure, robust, wide, codes
+    return table, figure, robust, wide, short, codes
 
 
 def print_fit():
@@ -1099,7 +1130,7 @@ def print_fit():
         return np.sqrt(np.mean(values ** 2))
 
     for band in BANDS:
-        table, figure, robust, wide, codes = fit_table(band)
+        table, figure, robust, wide, short, codes = fit_table(band)
         rounded = tuple(int(value) for value in np.rint(table * 2 ** km.LMS_OFFSET_ESTIMATE_SHIFT
                                                          / (2 * HOST_WEIGHTS[7])))
         if band.code_rate >= km.LMS_FAST_CODE_RATE:
@@ -1110,7 +1141,8 @@ def print_fit():
         print(f"# {band.name}: figure's reflections {rms(figure.host_bias[1:]):.4f} chip rms with "
               f"the host's weights, {rms(bias[1:]):.4f} fitted, direct {bias[0]:+.4f}, loop slope "
               f"{slope.min():.2f} to {slope.max():.2f}")
-        for label, ensemble in (("robustness cases", robust), ("drawn ensemble", wide)):
+        for label, ensemble in (("robustness cases", robust), ("drawn ensemble", wide),
+                                ("short pairs", short)):
             bias, slope = ensemble.settle(table)
             worse = np.abs(bias) - np.abs(ensemble.host_bias)
             print(f"# {label}: {rms(ensemble.host_bias):.4f} chip rms with the host's weights, "

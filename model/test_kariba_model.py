@@ -114,34 +114,33 @@ class OffsetTest(unittest.TestCase):
                 self.assertLessEqual(max(updated[:4]) - min(updated[:4]), 1)
 
     def test_worked_update(self):
-        # t = (400, 1200, 1170, 400), amplitude 785, estimate 49 x 30 = 1,470 and 46 after the
-        # shift, so the balance is -64 x 46 / 785 = -3.75. From a sum of 5 the response is
-        # 5 x 785 + 64 x 46 = 6,869 and the step rnd(6,869, 10) = 7 takes the sum to -2. The
-        # sum then rests at -4, where the response of -196 rounds to no step.
+        # t = (400, 1200, 1170, 400), amplitude 785, estimate -13 x 400 + 24 x 1200 - 25 x 1170
+        # + 16 x 400 = 750 and 23 after the shift, so the balance is -64 x 23 / 785 = -1.9. From
+        # a sum of 5 the response is 5 x 785 + 64 x 23 = 5,397 and the step rnd(5,397, 10) = 5
+        # takes the sum to 0. It then steps to -1 and -2, where the response of -98 rounds to no
+        # step.
         taps = [0, 400, 1200, 1170, 400, 0]
         weights = [1, 1, 1, 2] + [0] * 3 + [64, 64] + [0] * 7
         amplitude, estimate, clipped = km.lms_offset_terms(taps, 0)
-        self.assertEqual((amplitude, estimate, clipped), (785, 46, False))
+        self.assertEqual((amplitude, estimate, clipped), (785, 23, False))
         updated = km.lms_update_offset(taps, weights, 0, 10, self.SLOW)
-        self.assertEqual(updated[:4], [-1, -1, 0, 0])
+        self.assertEqual(updated[:4], [0, 0, 0, 0])
         for _ in range(20):
             updated = km.lms_update_offset(taps, updated, 0, 10, self.SLOW)
-        self.assertEqual(sum(updated[:4]), -4)
+        self.assertEqual(updated[:4], [-1, -1, 0, 0])
 
-    def test_symmetric_peak(self):
-        # The table is odd, so taps that are symmetric about the prompt give no estimate,
-        # whatever the sidelobes add to the outer taps
-        generator = random.Random(33)
-        for _ in range(200):
-            outer = generator.randint(-2048, 2047) & km.MASK32
-            inner = generator.randint(-2048, 2047) & km.MASK32
-            taps = [0, outer, inner, inner, outer, generator.getrandbits(32)]
-            self.assertEqual(km.lms_offset_terms(taps, 0)[1], 0)
+    def test_direct_peak(self):
+        # The table is not odd, but a direct peak of the L1/E1 shape (outer taps 0.351 of the
+        # inner ones) puts the balance -h e / a within half a unit of 0 at any level
+        for inner in range(64, 1024, 5):
+            outer = round(inner * 0.3513)
+            amplitude, estimate, _ = km.lms_offset_terms([0, outer, inner, inner, outer, 0], 0)
+            self.assertLess(abs(64 * estimate / amplitude), 0.5)
 
     def test_gate(self):
-        # 16 x 197 exceeds 4 x 785, so the estimate of 46 is forced to 0 and the offset decays
+        # 16 x 197 exceeds 4 x 785, so the estimate of 23 is forced to 0 and the offset decays
         taps = [196, 400, 1200, 1170, 400, 0]
-        self.assertEqual(km.lms_offset_terms(taps, 0)[1], 46)
+        self.assertEqual(km.lms_offset_terms(taps, 0)[1], 23)
         taps[0] = 197
         self.assertEqual(km.lms_offset_terms(taps, 0)[1], 0)
         weights = [2, 2, 2, 2] + [0] * 3 + [64, 64] + [0] * 7

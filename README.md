@@ -102,17 +102,17 @@ Open:
   energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
   loop closed (`python3 model/lms_nulling.py --rule released`) it makes the bias worse on both
   bands and loses lock on L5/E5a with a reflection of half amplitude 0.25 chip late (N1).
-- Release 1.1 (not built yet) carries the offset update, which adapts `w[0..3]` alone. Two
-  independent reviews found serious faults in its first and second versions (O1 to O8, V1 and V2
+- Release 1.1 (not built yet) carries the offset update, which adapts `w[0..3]` alone. Three
+  independent reviews found serious faults in its first three versions (O1 to O8, V1, V2 and W1
   in `doc/design_review.rst`: reflections outside the study grid, pull-in, host weights, tap
-  noise, TAP_SHIFT, real C/A code sidelobes, a band switch of an active channel). The third
-  version passes the robustness check built from those cases (`python3 model/lms_nulling.py
-  --robustness`, 381 of 381), holds the slope (P1, P3), leaves L5/E5a channels as the host set
-  them (0.0694 chip rms) and lowers L1/E1 from 0.0257 to 0.0170 chip. The specification's
-  nulling figure fails with every update (42 of 66 cases with the third), and no update from the
-  readout taps meets it on L5/E5a (N2), which stays open. A third review found one serious
-  fault in the third version (W1, L1/E1 reflection pairs up to 0.006 chip worse than the host's
-  weights), so the rule is not final. Its RTL and the ECO's sign-off are still to come.
+  noise, TAP_SHIFT, real C/A code sidelobes, a band switch of an active channel, pairs of a strong
+  short reflection and an opposite late one). The fourth version passes the robustness check
+  built from those cases (`python3 model/lms_nulling.py --robustness`, 456 of 456), holds the
+  slope (P1, P3), leaves L5/E5a channels as the host set them (0.0694 chip rms) and lowers L1/E1
+  from 0.0257 to 0.0239 chip. A fourth review found no case that it makes worse, and noted that
+  it gains little over no adaptation (X1). The specification's nulling figure fails with every
+  update (64 of 66 cases with the fourth), and no update from the readout taps meets it (N2),
+  which stays open. Its RTL and the ECO's sign-off are still to come.
 - The functional ECO stage (`eco/eco.mk`, `flow/kariba_chip_eco/`, `signoff/kariba_chip_eco.toml`)
   is written but has not run end to end. On a development patch of the LMS datapath (one register
   removed, one added, logic changed; not in the repository) it patched a copy of the RTL,
