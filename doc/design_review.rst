@@ -664,8 +664,8 @@ Eighth review: fourth offset update
 The fourth version differs from the third only in its table, ``C = (-13, 24, -25, 16)``. A
 reviewer who had no part in any version worked it through with the model, in a closed loop of its
 own over 20,000 updates that reproduces the third version's 0.0170 chip. W1 held on 60 drawn pairs
-(none worse by more than 0.0011 chip), V1 held on the 32 C/A codes at TAP_SHIFT from 2 below to 3
-above the band's setting (within 0.0005 chip), and so did transition widths of 0.08 to 0.6 chip,
+(none worse by more than 0.0011 chip), V1 held on the 32 C/A codes (within 0.0005 chip), also at
+TAP_SHIFT 2 below and 3 above the band's setting, and so did transition widths of 0.08 to 0.6 chip,
 a BOC(1,1) code (the gate turns the estimate off), symmetric and equal-gain pairs, pull-in from
 7/8 chip, host slope weights from 1 to 127, data-bit flips and negated taps. The reviewer did not
 rerun the robustness check, L5/E5a, heavy noise or the cycle budget. The check passed 456 of 456
