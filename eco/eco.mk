@@ -8,27 +8,77 @@ ECO_START := $(CHIP)/6_final.odb
 ECO_CHANGES := $(ECO)/reports/eco_changes.txt
 ECO_TOML := signoff/kariba_chip_eco.toml
 
-.PHONY: eco eco-src eco-synth eco-edit eco-route eco-final eco-gds eco-extract eco-report \
-  eco-changes eco-check-changes eco-except eco-scan-sim eco-signoff clean-eco
+.PHONY: eco eco-src eco-vectors eco-unit eco-bench eco-bench-case eco-synth eco-edit eco-route \
+  eco-final eco-gds eco-extract eco-report eco-changes eco-check-changes eco-except eco-scan-sim \
+  eco-signoff clean-eco
 
 # Patched sources
-# The patches in eco/ change a copy of rtl/, so that rtl/ still rebuilds the released database.
-# Every patch must apply without fuzz. A failed hunk stops the build, and the copy is removed so
-# that no half-patched source is synthesized.
+# The patches in eco/ change a copy of rtl/, tb/, model/ and tests/lms/, so that the checkout still
+# rebuilds the released database. Every patch must apply without fuzz. A failed hunk stops the
+# build, and the copy is removed so that no half-patched source is synthesized or simulated.
+# The copy leaves out tb/vectors, which eco-vectors writes from the patched generator. An
+# unchanged patched RTL keeps its files and the synthesis results, so that a bench or model
+# change does not start synthesis again.
+ECO_SRC := $(ECO)/src
 eco-src:
 	rm -rf $(ECO)/src.partial
-	mkdir -p $(ECO)/src.partial
-	cp -r rtl $(ECO)/src.partial/rtl
+	mkdir -p $(ECO)/src.partial/tests
+	cp -r rtl tb model $(ECO)/src.partial
+	cp -r tests/lms $(ECO)/src.partial/tests/lms
+	rm -rf $(ECO)/src.partial/tb/vectors
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO)/src.partial < $$patch \
 	    || { rm -rf $(ECO)/src.partial; echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	if [ -d $(ECO)/src ] && diff -r -q $(ECO)/src $(ECO)/src.partial > /dev/null; then \
+	if [ -d $(ECO_SRC) ] && diff -r -q -x vectors -x __pycache__ $(ECO_SRC) $(ECO)/src.partial > /dev/null; then \
 	  rm -rf $(ECO)/src.partial; \
 	else \
-	  rm -rf $(ECO)/src $(ECO)/1_*; mv $(ECO)/src.partial $(ECO)/src; \
+	  if [ -d $(ECO_SRC)/rtl ] && diff -r -q $(ECO_SRC)/rtl $(ECO)/src.partial/rtl > /dev/null; then \
+	    rm -rf $(ECO)/src.partial/rtl; mv $(ECO_SRC)/rtl $(ECO)/src.partial/rtl; \
+	  else \
+	    rm -rf $(ECO)/1_*; \
+	  fi; \
+	  rm -rf $(ECO_SRC); mv $(ECO)/src.partial $(ECO_SRC); \
 	fi
+
+# Vectors of the patched testbench, from the patched generator and reference model
+ECO_VECTORS := $(ECO_SRC)/tb/vectors/generated
+eco-vectors: eco-src
+	$(MAKE) --no-print-directory $(ECO_VECTORS)
+
+$(ECO_VECTORS): $(ECO_SRC)/model/gen_vectors.py $(ECO_SRC)/model/kariba_model.py $(ECO_SRC)/model/lms_slope.py
+	rm -rf $(ECO_SRC)/tb/vectors
+	cd $(ECO_SRC) && $${PYTHON_EXE:-python3} model/gen_vectors.py
+	touch $@
+
+# lms_engine unit testbench of the patched copy at each lane count. Its corrupted cases, the
+# engine without the gate and the engine that never writes must fail.
+eco-unit: eco-src
+	for lanes in 3 4 5; do \
+	  $(MAKE) -C $(ECO_SRC)/tests/lms LANES=$$lanes OUT=$(ECO)/lms_rtl sim wrong ungated silent model || exit 1; \
+	done
+
+# Patched system testbench: the runs of the ECO's design file, then lms_slope, on one build.
+# ECO_BENCH_JOBS sets the build's threads and the runs that go side by side.
+ECO_DESIGN := designs/kariba_chip_eco.json
+ECO_BENCH_JOBS ?= 2
+ECO_BENCH_RUNS = $(shell $${PYTHON_EXE:-python3} -c "import json, shlex; \
+  print(' '.join(word[6:] for entry in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs'] \
+  for word in shlex.split(entry) if word.startswith('+test=')))")
+
+eco-bench: eco-vectors
+	test -n "$(ECO_BENCH_RUNS)"
+	cd $(ECO_SRC) && JOBS=$(ECO_BENCH_JOBS) OUT=$(ECO)/bench tb/run.sh $(ECO_BENCH_RUNS) lms_slope
+
+# The patched testbench must fail on an engine that never writes WEIGHT word 21
+eco-bench-case: eco-vectors
+	if cd $(ECO_SRC) && CASE=tests/lms/lms_no_write.sed JOBS=$(ECO_BENCH_JOBS) OUT=$(ECO)/bench_case \
+	    tb/run.sh lms_limits lms_slope > $(ECO)/bench_case.log 2>&1; then \
+	  echo "FAIL lms_no_write: the lms_limits and lms_slope runs passed"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL .*weights of channel" $(ECO)/bench_case/lms_limits.log
+	grep -m 1 "BENCH FAIL .*weights of channel" $(ECO)/bench_case/lms_slope.log
 
 # Synthesis of the patched top, with the chip's settings, so that registers keep their names
 eco-synth: eco-src
@@ -155,7 +205,7 @@ eco-scan-sim:
 eco: eco-route
 	$(MAKE) --no-print-directory eco-gds eco-report eco-changes
 
-eco-signoff:
+eco-signoff: eco-vectors
 	signoff run $(ECO_TOML) --out $(BUILD)/signoff_chip_eco -j 4
 
 clean-eco:

@@ -1,6 +1,6 @@
 # Kariba-COR chip after the release 1.1 functional ECO on the LMS engine (eco/eco.mk)
 include = "signoff/kariba_chip.limits.toml"
-design = "designs/kariba_chip.json"
+design = "designs/kariba_chip_eco.json"
 patience = 4                       # about 59,000 cells flat, eight SRAMs and a 2.6 mm die
 
 [vars]
