@@ -608,6 +608,31 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Leaf nets of the clock tree below a clock gate's output, through the tree's buffers
+proc clock_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set below {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend below $output
+        }
+      }
+    }
+    if {[llength $below]} {
+      lappend queue {*}$below
+    } else {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
 foreach entry $eco_added inst $added_insts {
   lassign $entry name kind functional token pins
   foreach {pin wanted sharing} $pins {
@@ -626,6 +651,25 @@ foreach entry $eco_added inst $added_insts {
       set score [expr {[distance $inst $reference] + ($pin eq "CLK" && $loads >= 8 ? 1e9 : 0)}]
       if {$best eq "" || $score < [lindex $best 0]} {
         set best [list $score $net $reference]
+      }
+    }
+    # A clock gate whose kept registers are all replaced has no register to share. Its new
+    # registers then take the nearest leaf of its own tree.
+    if {$best eq "" && $pin eq "CLK" && [lindex $wanted 0] eq "pin"} {
+      set gate [find_inst [lindex $wanted 1]]
+      set root [expr {$gate eq "NULL" ? "NULL" : [[$gate findITerm [lindex $wanted 2]] getNet]}]
+      if {$root ne "NULL"} {
+        foreach net [clock_leaves $root] {
+          set driver [driver_of $net]
+          if {$driver eq ""} {
+            continue
+          }
+          set loads [expr {[llength [$net getITerms]] - 1}]
+          set score [expr {[distance $inst $driver] + ($loads >= 8 ? 1e9 : 0)}]
+          if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $net $driver]
+          }
+        }
       }
     }
     if {$best eq ""} {
@@ -664,6 +708,62 @@ foreach entry $eco_added inst $added_insts {
   attach $link [[$inst findITerm Q] getNet]
   utl::report "ECO: [$inst getName] stitched between [$previous getName] and [[$link getInst] getName]"
 }
+
+# Clock buffers left without sinks
+# A leaf whose registers were all removed keeps its buffer, which the sweep never takes. The
+# buffer goes, with any dummy load and antenna diode on its net, and so does a buffer above it
+# that is left without loads in turn.
+set clock_queue {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend clock_queue $inst
+  }
+}
+set clock_swept 0
+while {[llength $clock_queue]} {
+  set queue_next {}
+  foreach inst $clock_queue {
+    if {[dict exists $::swept $inst]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    foreach load [$output getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isOutputSignal] && [$master getType] ne "CORE_ANTENNACELL"
+          && ![string match clkload* [[$load getInst] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks || [llength [$output getBTerms]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal]} {
+        odb::dbInst_destroy [$load getInst]
+      }
+    }
+    lappend swept_names [$inst getName]
+    dict set ::swept $inst [$inst getName]
+    odb::dbInst_destroy $inst
+    dict unset touched [$output getName]
+    odb::dbNet_destroy $output
+    incr clock_swept
+    if {$input ne "NULL"} {
+      touch $input
+      set driver [driver_of $input]
+      if {$driver ne "" && [string match clkbuf* [$driver getName]]} {
+        lappend queue_next $driver
+      }
+    }
+  }
+  set clock_queue $queue_next
+}
+utl::report "ECO: $clock_swept clock buffers without sinks removed"
 
 # Tie cells beside their loads
 foreach pair $tie_loads {
