@@ -588,18 +588,22 @@ in the model, and V3 to V5 are open. The third version has had no independent re
        L5/E5a only and ``lms_limits`` a fast code with shaped weights, so an idle engine would pass
        them, and FIGURE lms_cycles can read 0. The chip model still calls the released update.
      - minor
-     - Open. The release 1.1 bench needs an L1/E1 run through the RTL with negative ``a``, a clipped
-       tap, the gate, ``a = 0``, a shaped replica, ``h <= 0`` and a fast code, compared with the
-       model.
-     - not covered
+     - Fixed in the release 1.1 patch (``eco/lms_offset_bench.patch``). The chip model calls the
+       offset update, and ``lms_limits`` runs eleven L1/E1 channels through every outcome (an
+       update, negative ``a``, the gate, the limit, a clipped tap, ``a = 0``, a shaped replica,
+       ``h = 0``, ``h < 0``, a fast code, and a CODE_RATE switch), with WEIGHT word 21 compared
+       with the model after every update.
+     - ``make eco-bench``, and ``make eco-bench-case``, in which an engine that never writes
+       fails ``lms_limits`` and ``lms_slope``
    * - V5
      - The specification's cycle budget and store traffic still count the released update (9 reads,
        16 products, a 4-word burst). The offset update makes 10 reads, 9 products and 1 write, about
        45 of the 96 cycles. The specification says four requests outstanding where the interface
        says two.
      - minor
-     - Open. Redo the budget for release 1.1 and state the limit once.
-     - workload FIGURE lms_cycles, once L1/E1 channels adapt
+     - Fixed. The specification gives the release 1.1 budget (ten reads, nine products, one write,
+       about half of the 96 cycles), and the engine keeps two requests outstanding in both texts.
+     - workload FIGURE lms_cycles of the release 1.1 testbench (182)
 
 Seventh review: third offset update
 -----------------------------------
@@ -654,8 +658,9 @@ no slope check. The third version is therefore not final.
      - LMS_CYCLES for a channel that takes an early-out and writes nothing is not defined, so a
        bench cannot predict FIGURE lms_cycles on such a workload.
      - minor
-     - Open. State whether such a channel is counted.
-     - not covered
+     - Fixed. The interface counts every channel whose WEIGHT word 21 is written, a clear
+       included, and no channel that leaves the rule without a write.
+     - not covered by a bench check of its own
 
 
 Eighth review: fourth offset update

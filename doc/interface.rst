@@ -350,6 +350,10 @@ pending channel the engine:
    and sets ``w[j] = (T + j) >>> 2`` for ``j`` from 0 to 3;
 7. writes WEIGHT word 21 back, unless the channel has become inactive.
 
+LMS_CYCLES counts every channel whose WEIGHT word 21 is written, an update or a clear. A channel
+that leaves the rule without a write (``h`` of 0 or less, a shaped replica, ``a`` of 0) is not
+counted.
+
 The sum of ``w[0..3]`` settles at ``-h e / a``, an offset of the discriminator's zero in
 proportion to the host's slope weights, so the correction in chips does not depend on ``h``.
 Because ``s`` is formed from ``y`` and not from ``y`` times ``a``, noise on the taps averages out
