@@ -184,12 +184,14 @@ def main(patched_path, released_path, out_path):
             net = patched.inputs(cell).get(pin)
             if net is None:
                 continue
+            # A cone that read the engine in the release counts too, even where the patch has
+            # made the engine's output a constant
             new_number = signatures.of(patched, net, new_memo, new_touch)
-            if not new_touch[patched.through_buffers(net)]:
-                continue
             old_net = released.inputs(cell).get(pin) if cell in released.cells else None
             old_number = signatures.of(released, old_net, old_memo, old_touch) if old_net is not None else None
-            if new_number != old_number:
+            touches = new_touch[patched.through_buffers(net)] or (
+                old_net is not None and old_touch[released.through_buffers(old_net)])
+            if touches and new_number != old_number:
                 outside.append((cell, pin))
     endpoints += outside
 
