@@ -255,13 +255,22 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
    * - release 1.0.1, clean clone of a6006c2
      - a6006c2
-     - RTL checks and lane sign-off PASS; chip byte-identical to run A through the ECO's func session, not seen to finish
+     - RTL checks and lane sign-off PASS; chip byte-identical to run A through the ECO's func session, stopped there
      - -
      - -
      - -
      - 0
      - -
      - -
+   * - release 1.0.1, closing runs A, B and C
+     - a6006c2
+     - GDS with seal ring and fill, sign-off PASS at both levels in each, every own check passing, byte-identical databases
+     - +0.157 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 254,869
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

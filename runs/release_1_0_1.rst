@@ -1,9 +1,116 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit 0e54114 for its flow, constraints and RTL, with the mutant proofs of the
-section "Mutant proofs on a shared machine" below. It changes the flow, the constraints and the lane's pin plan of
-release 1.0, not the RTL. We ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` three times,
+Release 1.0.1 is commit a6006c2: the flow, constraints and RTL of 0e54114, with the mutant
+proofs of the section "Mutant proofs on a shared machine" below. It changes the flow, the
+constraints and the lane's pin plan of release 1.0, not the RTL.
+
+Closing runs
+------------
+
+We ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` three times on 2026-12-25, each in a
+fresh clone of a6006c2 with an empty build folder of its own, side by side on one machine with 15
+cores and 48 GB, beside model studies on two processes, testbench builds on two, and from 21:18 a
+trial of the release 1.1 ECO at four threads. Runs A and B started at 19:09 and 19:10 UTC
+and C at 19:26, so that the three runs' mutant proofs did not all reach their largest memory at
+once. Run A ended at 23:29 (259 minutes), B at 23:29 (258) and C at 23:41 (254).
+Each gave SIGNOFF PASS at the lane (28 checks) and at the chip (30 checks). Every own check passed
+in each, the mutant proofs included, ``make handoff`` wrote its 49 files (MANIFEST PASS), and
+``make signoff`` ended with status 0. ``make release-check`` on run A's build, started once run
+A's chip sign-off had ended (23:14 to 23:44, beside its own checks), gave SIGNOFF PASS at the lane (29 checks) and at the chip (31 checks).
+
+The proofs that had failed in earlier sets of runs passed in all three, in wall-clock time (A, B, C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - run A
+     - run B
+     - run C
+   * - lane mutant 96, base case and induction
+     - 605 s and 2,642 s
+     - 586 s and 2,568 s
+     - 714 s and 1,820 s
+   * - chip mutant 93, base case and induction
+     - 753 s and 453 s
+     - 779 s and 453 s
+     - 845 s and 557 s
+   * - ``corr_lane_26``
+     - 909 s
+     - 857 s
+     - 958 s
+
+``corr_lane_26`` ran past 900 s of wall-clock time in runs A and C, which the limit of release
+1.0.1's first runs would have failed. Its limit now counts processor time.
+
+The figures of the three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run A
+     - run B
+     - run C
+     - spread
+   * - lane setup slack, slow
+     - +0.333 ns
+     - +0.333 ns
+     - +0.333 ns
+     - 0.000 ns
+   * - lane hold slack
+     - +0.037 ns
+     - +0.037 ns
+     - +0.037 ns
+     - 0.000 ns
+   * - chip setup slack, slow, func
+     - +0.157 ns
+     - +0.157 ns
+     - +0.157 ns
+     - 0.000 ns
+   * - chip setup slack, slow, scan shift
+     - +0.610 ns
+     - +0.610 ns
+     - +0.610 ns
+     - 0.000 ns
+   * - chip hold slack, fast
+     - +0.051 ns
+     - +0.051 ns
+     - +0.051 ns
+     - 0.000 ns
+   * - chip power on the workload
+     - 49.40 mW
+     - 49.40 mW
+     - 49.40 mW
+     - 0.00 mW
+   * - chip cell area
+     - 254,869 um2
+     - 254,869 um2
+     - 254,869 um2
+     - 0 um2
+   * - port-register skew, slow
+     - -0.194 to +0.122 ns
+     - -0.194 to +0.122 ns
+     - -0.194 to +0.122 ns
+     - 0.000 ns low, 0.000 ns high
+   * - port-register skew, fast
+     - -0.167 to +0.187 ns
+     - -0.167 to +0.187 ns
+     - -0.167 to +0.187 ns
+     - 0.000 ns low, 0.000 ns high
+
+The databases of the three runs are byte-identical to each other and to run A of 0e54114 below:
+``corr_lane/6_final.odb`` (md5 539bb16c...), ``kariba_chip/5_route.odb`` (7602642d...),
+``6_0_decap.odb`` (38cd9179...), ``6_0_eco.odb`` (90fbf75b...), ``6_0_timing.odb`` (24748dfa...)
+and the final chip (``6_1_fill.odb`` and ``6_final.odb``, 4924f968...). The spread of setup, hold,
+skew, power and area between the runs is therefore zero. Only the run times and the proofs' times
+move with the load.
+
+Runs of 0e54114
+---------------
+
+We first ran ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` three times,
 each in a fresh clone of 0e54114 with an empty build folder of its own, side by side on one
 machine with 15 cores and 48 GB. The runs are called A, B and C below.
 
@@ -17,8 +124,8 @@ passed in both except ``make mutant-proofs``: in each, the proof of lane mutant 
 status 2. The proofs read the RTL only, which all three runs share, and in run A they passed in
 6,910 s and 1,268 s (6,135 s and 1,254 s alone on the machine at dc743fa). B and C started their
 proofs with run A's flow and a trial flow on the same 15 cores, so the two proofs got less of a
-core than in A. The miss stays listed in ``signoff/pending``: lane 96's proof has too little
-margin on its limit for a machine shared by three runs.
+core than in A. Lane 96's proof had too little margin on its limit for a machine shared by three runs, and
+the section "Mutant proofs on a shared machine" gives the fix.
 
 .. list-table::
    :header-rows: 1
@@ -246,18 +353,14 @@ proofs, started at 16:07 UTC beside model studies and the ECO stage's trial. Its
 passed: ``make mutant-proofs`` passed every proof and all six cases (lane 96 in 472 s and
 1,490 s, chip 93 in 572 s and 366 s, ``corr_lane_26`` in 662 s, all wall clock), and the lane's
 ``signoff run`` gave SIGNOFF PASS (28 checks) with the figures of run A. Its lane ``6_final.odb``,
-chip ``5_route.odb``, ``6_0_decap.odb`` and ``6_0_eco.odb`` are byte-identical to run A's. The run
-was still in the chip's ECO sessions when this record was written and was not seen to finish.
-
-The three clean runs that the release needs have therefore not been made with the current
-proofs. The flow, the constraints and the RTL are unchanged since 0e54114, so the databases and
-sign-off figures above stand for the flow.
+chip ``5_route.odb``, ``6_0_decap.odb`` and ``6_0_eco.odb`` are byte-identical to run A's. That run was stopped in the chip's ECO sessions at the end of a session. The three closing runs
+above then passed with these proofs.
 
 Not run or not checked
 ----------------------
 
-- ``make mutant-proofs`` in runs B and C: lane 96 and chip 93 timed out (see above). The
-  proofs were not run again alone on B's or C's build in this session.
+- ``make mutant-proofs`` timed out in runs B and C of 0e54114 on lane 96 and chip 93 (see
+  above). They passed in all three closing runs of a6006c2.
 - Lane 2's ``st_rdata[12]`` loop was traced to the global-route hook's incremental routing (see
   above) but not fixed.
 - The grid electromigration figure on the workload rose to 98.8% on a VSS Metal1 rail at the

@@ -13,27 +13,31 @@ the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the share
 outline, lanes north-west, north-east and south-east with 52 um channels between them, and every
 top unit in the south-west square beside the crossing.*
 
-**Release 1.0.1 (commit 0e54114, mutant proofs since changed): both levels signed off, and the
-flow repeats.** Release 1.0.1
-changes the flow, the constraints and the lane's pin plan of release 1.0 (26fa2da), not the RTL.
-Three clean `make signoff` runs of 0e54114 at 8 threads went side by side (`runs/release_1_0_1.rst`).
-Run A gave SIGNOFF PASS at the lane (28 checks) and at the chip (30 checks), every own check
-passed, and `make handoff` wrote every hand-off view (49 files). `signoff run --release` on run A's build gives SIGNOFF PASS at the lane (29 checks) and at the chip (31 checks). Runs B and C gave SIGNOFF PASS at both levels with A's figures exactly, their databases equal A's byte for byte, and every own check passed except the mutant proofs, whose lane 96 and chip 93 proofs timed out with three runs sharing the machine (they passed in A). The runs
-now repeat: the three gave byte-identical lane databases and routed chips, because the clock-tree
-stage no longer frees cells in the order of their addresses. The ECO repairs setup by sizing
-alone, which removes the RSZ-0074 stop that ended a clean run of release 1.0. Port-register skew
-is within 0.2 ns at both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a
-false path, and lane 1's store replies no longer run round lane 2. Lane 2's replies still leave
-a loop round that lane, which stays open. Every figure below comes from run A unless the row
-says otherwise. CI from a clean clone with an empty HOME passed its 10 steps at 0e54114.
+**Release 1.0.1 is commit a6006c2: both levels signed off, in three clean runs that repeat byte
+for byte.** Release 1.0.1 changes the flow, the constraints, the lane's pin plan and the mutant
+proofs of release 1.0 (26fa2da), not the RTL. Three clean `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` runs of a6006c2 went side by side (`runs/release_1_0_1.rst`, "Closing
+runs"). Each gave SIGNOFF PASS at the lane (28 checks) and at the chip (30 checks), every own
+check passed in each, the mutant proofs included, and `make handoff` wrote every hand-off view
+(49 files). `make release-check` on run A's build gives SIGNOFF PASS at the lane (29 checks) and
+at the chip (31 checks). The three runs gave byte-identical lane, routed and final chip databases,
+the same as the earlier runs of 0e54114 (same flow), so no setup, hold, skew, power or area figure
+moves between them. The clock-tree stage no longer frees cells in the order of their addresses,
+which had made each run route differently. The ECO repairs setup by sizing alone, which removes
+the RSZ-0074 stop that ended a clean run of release 1.0. Port-register skew is within 0.2 ns at
+both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a false path, and lane
+1's store replies no longer run round lane 2. Lane 2's replies still leave a loop round that lane,
+which stays open. Every figure below comes from those runs unless the row says otherwise. CI from
+a clean clone with an empty HOME passed its 10 steps at 0e54114 and at caedd69 (the flow of
+a6006c2 with the ECO stage's scripts beside it).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) | first synthesis |
-| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench, release 1.0.1 run A |
-| LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | sign-off bench, release 1.0.1 run A |
+| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench, release 1.0.1 |
+| LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | sign-off bench, release 1.0.1 |
 | cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | sign-off size, release 1.0 (RTL unchanged since) |
 | setup, slow corner with OCV | WNS >= 0 | lane +0.333 ns, chip +0.157 ns, flat +0.157 ns; scan shift +0.610 ns with MISO timed | sign-off slack, make flat-timing |
 | hold, every corner | WNS >= 0 | lane +0.037 ns, chip +0.051 ns, flat +0.051 ns (fast) | sign-off slack, make flat-timing |
@@ -77,11 +81,12 @@ Closed, in release 1.0.1 unless a line says otherwise:
   reset synchronizer.
 - Density, grid electromigration, scan (`make scan-sim`), reset simulation and the lane-latency
   simulation as in release 1.0.
-- Mutants: sign-off's mutant runs pass at both levels in all three runs, and `make mutant-proofs`
-  passed in run A.
+- Mutants: sign-off's mutant runs pass at both levels, and `make mutant-proofs` passed in each of
+  the three closing runs (lane 96 and chip 93 as a base case and an induction step side by side,
+  each solver limited in processor time).
 - Hand-off (`make handoff`): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode,
   timing, IR and bonding reports, and the bus plan's table and picture (`doc/bus_plan_table.rst`,
-  `doc/bus_plan.png`), all from run A.
+  `doc/bus_plan.png`), all from the closing runs.
 
 Open:
 
@@ -90,13 +95,6 @@ Open:
   214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`. Its first global
   route was direct, and the incremental routing after the global-route stage's setup and
   antenna repair sent it round the lane, where the free tracks were (`runs/release_1_0_1.rst`).
-- `make mutant-proofs` timed out in runs B and C of 0e54114 on lane mutant 96 (7,200 s limit)
-  and chip mutant 93 (1,800 s limit) with three runs on 15 cores. Run A passed them in 6,910 s
-  and 1,268 s. Both proofs now run their base case and their induction step at the known length
-  as two processes side by side (941 s and 314 s alone), a failing half stops the other, and each
-  solver's limit counts processor time, after two further sets of three runs failed on memory
-  and on wall-clock limits (`runs/release_1_0_1.rst`). Three clean runs with these proofs, the
-  release's closing condition, have not been made.
 - LMS update of release 1.0.1 (`doc/design_review.rst`): with a random code error and noise the
   L5/E5a slope falls below half after long adaptation (P1), the update does not null off-peak
   energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
@@ -112,16 +110,23 @@ Open:
   from 0.0257 to 0.0239 chip. A fourth review found no case that it makes worse, and noted that
   it gains little over no adaptation (X1). The specification's nulling figure fails with every
   update (64 of 66 cases with the fourth), and no update from the readout taps meets it (N2),
-  which stays open. Its RTL and the ECO's sign-off are still to come.
+  which stays open.
+- Release 1.1 is not built. Its RTL and testbench changes are the patches in `eco/`
+  (`lms_offset.patch`, `lms_offset_bench.patch`), which `make eco-src` applies to a copy. On that
+  copy `make eco-unit` passes the engine's unit bench at 3, 4 and 5 lanes with its corrupted,
+  ungated and silent engines failing, `make eco-bench` passes all eleven testbench runs
+  (FIGURE block_cycles 3,651, FIGURE lms_cycles 182 against 258), and `make eco-bench-case`
+  shows an engine that never writes failing `lms_limits` and `lms_slope`.
 - The functional ECO stage (`eco/eco.mk`, `flow/kariba_chip_eco/`, `signoff/kariba_chip_eco.toml`)
-  is written but has not run end to end. On a development patch of the LMS datapath (one register
-  removed, one added, logic changed; not in the repository) it patched a copy of the RTL,
-  synthesized it with the chip's settings, rebuilt the engine's 649 register cones into the
-  released routed database (5,472 cells removed), restitched scan and placed the new cells with
-  every old cell locked. On that placed database sign-off's `equiv` passed (1,956 registers' next
-  states equal to the patched netlist), and `frozen` passed with the run's own list of changed
-  cells. Its routing, repair sessions, finish, GDS and timing had not finished, and `make signoff`
-  does not run it yet.
+  has not run end to end, and `make signoff` does not run it yet. In a trial on the released
+  routed chip it synthesized the patched top, rebuilt 555 engine register cones and 195 endpoints
+  outside the engine that read it (119 registers added, 213 removed, 4,730 gates), swept 6,393
+  cells and 54 clock buffers left without sinks, and routed the edit to 0 violations. Sign-off's
+  `equiv` on an earlier edit found three arbiter registers (`st_lock`) whose cone read the
+  engine's now constant lock output, and the cone list now holds them, but `equiv` was not run
+  again on the new edit. Its first repair session then stopped in the global router
+  (`GRT-0183 heap underflow during 3D maze routing` on `u_core.block_cycles[14]`, an abort inside
+  the router's maze stage, not an overflow), so the edit's timing, finish, GDS and sign-off are still to come.
 - The scan shift simulation passes on the placed chip, which is what `make scan-sim` runs. On the
   routed chip (`6_1_fill.odb` with the routed lane) chain 0 fails with 37 errors in a run made
   while building the ECO stage. This is likely Icarus's zero-delay race behind a clock tree, but
