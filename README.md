@@ -28,8 +28,8 @@ the RSZ-0074 stop that ended a clean run of release 1.0. Port-register skew is w
 both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a false path, and lane
 1's store replies no longer run round lane 2. Lane 2's replies still leave a loop round that lane,
 which stays open. Every figure below comes from those runs unless the row says otherwise. CI from
-a clean clone with an empty HOME passed its 10 steps at 0e54114 and at caedd69 (the flow of
-a6006c2 with the ECO stage's scripts beside it).
+a clean clone with an empty HOME passed its 10 steps at 0e54114 and at afd3a2f (the flow of
+a6006c2 with release 1.1's patches and the ECO stage beside it).
 
 ## Targets and results
 
