@@ -206,7 +206,8 @@ ci-chip-early:
 	$(SIGNOFF_RUN) signoff/kariba_chip.toml --early $(BUILD)/kariba_chip/2_floorplan.odb --out $(CI)/chip_early
 
 # Sign-off: every level from a clean build to GDS, then the command at each level, the project's
-# own checks and the hand-off views (scripts/handoff/handoff.mk)
+# own checks and the hand-off views (scripts/handoff/handoff.mk), and then the same for the
+# release 1.1 ECO on the routed chip (eco/eco.mk)
 .PHONY: signoff
 # The project's own checks follow the command at each level, and every one runs even after a
 # failure, so that one run lists all that is open.
@@ -217,9 +218,9 @@ SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist 
 # The checks of the RTL alone run beside the flow, one after the other, each into its own log,
 # and the lane's sign-off runs beside the chip's flow; both are read back before the chip's
 # sign-off.
-SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs
+SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs eco-unit eco-bench eco-bench-case
 signoff:
-	rm -rf $(LANE) $(BUILD)/kariba_chip $(BUILD)/signoff_rtl
+	rm -rf $(LANE) $(BUILD)/kariba_chip $(ECO) $(BUILD)/signoff_rtl
 	mkdir -p $(BUILD)/signoff_rtl
 	status=0; \
 	( for check in $(SIGNOFF_RTL_CHECKS); do \
@@ -245,6 +246,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff FAILED"; }; \
+	$(MAKE) --no-print-directory eco-release || { status=1; echo "signoff: eco-release FAILED"; }; \
 	exit $$status
 
 # Release bars at each level, on what make signoff built; each level has its own folder, since a
@@ -254,4 +256,5 @@ release-check:
 	status=0; \
 	signoff run signoff/corr_lane.toml --release --out $(BUILD)/release_lane || status=1; \
 	signoff run signoff/kariba_chip.toml --release --out $(BUILD)/release_chip || status=1; \
+	signoff run $(ECO_TOML) --release --out $(BUILD)/release_chip_eco || status=1; \
 	exit $$status

@@ -45,6 +45,7 @@
       "+test=collisions +vectors=build/kariba_chip_eco/src/tb/vectors",
       "+test=slot_edges +vectors=build/kariba_chip_eco/src/tb/vectors",
       "+test=lms_limits +vectors=build/kariba_chip_eco/src/tb/vectors",
+      "+test=lms_slope +vectors=build/kariba_chip_eco/src/tb/vectors",
       "+test=limits +vectors=build/kariba_chip_eco/src/tb/vectors"
     ]
   },

@@ -1017,7 +1017,7 @@ The north side then uses all 14 leads, and the east and south each leave two ope
 bonding* gives every pad its lead and the rules for wire length, angle and order, which the
 bonding check in ``scripts/bonding`` holds the placed chip to.
 
-Outputs use sg13g2_IOPadOut16mA, the strongest output cell in the kit. Into 10 pF at the slow
+Outputs use sg13g2_IOPadOut16mA, as the plan gives. Into 10 pF at the slow
 corner it takes 4.3 to 4.4 ns with a 3.75 ns edge. Its Liberty limit (2.1 pF at slow) lies below any
 board load, so each output pad pin is listed as a macro pin in the sign-off configuration with that
 reason, held to the range of its tables, and timed with the real edge.

@@ -59,7 +59,7 @@ eco-unit: eco-src
 	  $(MAKE) -C $(ECO_SRC)/tests/lms LANES=$$lanes OUT=$(ECO)/lms_rtl sim wrong ungated silent model || exit 1; \
 	done
 
-# Patched system testbench: the runs of the ECO's design file, then lms_slope, on one build.
+# Patched system testbench: the runs of the ECO's design file, lms_slope among them, on one build.
 # ECO_BENCH_JOBS sets the build's threads and the runs that go side by side.
 ECO_DESIGN := designs/kariba_chip_eco.json
 ECO_BENCH_JOBS ?= 2
@@ -69,7 +69,7 @@ ECO_BENCH_RUNS = $(shell $${PYTHON_EXE:-python3} -c "import json, shlex; \
 
 eco-bench: eco-vectors
 	test -n "$(ECO_BENCH_RUNS)"
-	cd $(ECO_SRC) && JOBS=$(ECO_BENCH_JOBS) OUT=$(ECO)/bench tb/run.sh $(ECO_BENCH_RUNS) lms_slope
+	cd $(ECO_SRC) && JOBS=$(ECO_BENCH_JOBS) OUT=$(ECO)/bench tb/run.sh $(ECO_BENCH_RUNS)
 
 # The patched testbench must fail on an engine that never writes WEIGHT word 21
 eco-bench-case: eco-vectors
@@ -198,15 +198,69 @@ eco-check-changes: eco-changes
 eco-except: eco-changes
 	$${PYTHON_EXE:-python3} $(ECO_FLOW)/check_changes.py $(ECO_TOML) $(ECO_CHANGES) --write
 
-# Scan shift through every chain of the ECO's chip, with the released lane
+# The project's own checks on the ECO's database, each in a folder of its own beside the
+# release's. The IR-drop currents of grid-em and the hand-off come from the ECO's sign-off run.
+ECO_FINAL := $(ECO)/6_final.odb
+ECO_CHECKS := $(BUILD)/checks_eco
+ECO_SIGNOFF := $(BUILD)/signoff_chip_eco
+ECO_SCAN_SIM := $(BUILD)/scan_sim_eco
+
+.PHONY: eco-layout-checks eco-reset-sim-netlist eco-latency-sim eco-bonding eco-handoff eco-own-checks \
+  eco-release
+
+eco-layout-checks:
+	$(MAKE) --no-print-directory layout-checks CHECK_CHIP_ODB=$(ECO_FINAL) CHECKS=$(ECO_CHECKS) \
+	  CHIP_IR=$(ECO_SIGNOFF)/ir BUS_PLAN_TABLE=$(ECO_CHECKS)/bus_plan_table.rst \
+	  BUS_PLAN_PICTURE=$(ECO_CHECKS)/bus_plan.png
+
+# Scan shift through every chain, and the four-state reset on the netlists that it writes
 eco-scan-sim:
-	CHIP_ODB=$(ECO)/6_final.odb tests/scan/run.sh
+	CHIP_ODB=$(ECO_FINAL) LANE_ODB=$(LANE)/6_final.odb SCAN_SIM_OUT=$(ECO_SCAN_SIM) tests/scan/run.sh
+
+eco-reset-sim-netlist:
+	$(MAKE) --no-print-directory reset-sim-netlist NAME=eco_netlist \
+	  RESET_NETLIST="$(ECO_SCAN_SIM)/kariba_chip.v $(ECO_SCAN_SIM)/corr_lane.v"
+
+eco-latency-sim:
+	$(MAKE) --no-print-directory latency-sim LATENCY_CHIP_ODB=$(ECO_FINAL) LATENCY_LANE_ODB=$(LANE)/6_final.odb \
+	  LATENCY_RUN=eco_netlist
+
+eco-bonding:
+	$(MAKE) --no-print-directory chip-bonding BONDING_ODB=$(ECO_FINAL) BONDING_LOG=$(ECO)/reports/bonding.log
+
+ECO_OWN_CHECKS := eco-check-changes eco-layout-checks eco-scan-sim eco-reset-sim-netlist eco-latency-sim \
+  eco-bonding
+
+eco-own-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "eco: $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of the changed chip, with the released lane, from the ECO's database and its
+# sign-off run. The bus plan's fences come from the released floorplan, which the ECO keeps.
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_CHIP=$(ECO) \
+	  HANDOFF_CHIP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_FENCE_ODB=$(CHIP)/2_floorplan.odb \
+	  HANDOFF_LATENCY_LOG=$(BUILD)/latency_sim/eco_netlist/run.log
 
 eco: eco-route
 	$(MAKE) --no-print-directory eco-gds eco-report eco-changes
 
 eco-signoff: eco-vectors
-	signoff run $(ECO_TOML) --out $(BUILD)/signoff_chip_eco -j 4
+	signoff run $(ECO_TOML) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# The ECO as make signoff runs it after the chip: the stage to GDS, the command on the ECO's
+# configuration, the project's own checks on its database and the hand-off of the changed chip.
+# The patched copy's RTL checks run earlier, beside the flow. Every step runs even after a failure.
+eco-release:
+	@status=0; \
+	$(MAKE) --no-print-directory eco || { status=1; echo "eco: the ECO stage FAILED"; }; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || { status=1; echo "eco: eco-handoff FAILED"; }; \
+	exit $$status
 
 clean-eco:
 	rm -rf $(ECO)

@@ -87,7 +87,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Output pads drive the board's 10 pF, past their own Liberty limit
 [[timing.macro_pin]]
 name = ["pad_ADC_CLK/pad", "pad_MISO/pad", "pad_IRQ/pad", "pad_EPOCH/pad", "pad_SCAN_OUT_*/pad"]
-reason = "IOPadOut16mA is the kit's strongest output cell, and its capacitance limit (2.1 pF slow, 6.5 pF fast) lies below the 10 pF board load that the specification gives every output; its delay tables reach that load"
+reason = "the capacitance limit of IOPadOut16mA, the output cell of the plan (2.1 pF slow, 6.5 pF fast), lies below the 10 pF board load that the specification gives every output; its delay tables reach that load"
 
 # Asynchronous inputs and the SPI handoff
 [[crossing]]

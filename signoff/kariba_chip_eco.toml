@@ -25,6 +25,21 @@ reason = "the ECO sweeps the LMS engine's old gates and the repair buffers on th
 except = [
 ]
 
+# Release 1.1 targets
+# The locked limits bound bench_block_cycles and bench_lms_cycles to 4,096. The lms_slope run
+# prints the lowest and highest discriminator slope after adaptation, as fractions of the slope
+# that the host set. It runs L1/E1 signals, because the offset update leaves L5/E5a at the host's
+# weights and so at the set slope. The nulling figure comes from the closed-loop model study
+# (python3 model/lms_nulling.py, 200,000 updates a case), which no bench run can repeat, so it is
+# the project's own check lms_nulling in signoff/pending.
+[[goal]]
+figure = "bench_lms_slope_lowest"
+min = 0.5
+
+[[goal]]
+figure = "bench_lms_slope_highest"
+max = 2.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kariba_chip.sdc"]
@@ -100,7 +115,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Output pads drive the board's 10 pF, past their own Liberty limit
 [[timing.macro_pin]]
 name = ["pad_ADC_CLK/pad", "pad_MISO/pad", "pad_IRQ/pad", "pad_EPOCH/pad", "pad_SCAN_OUT_*/pad"]
-reason = "IOPadOut16mA is the kit's strongest output cell, and its capacitance limit (2.1 pF slow, 6.5 pF fast) lies below the 10 pF board load that the specification gives every output; its delay tables reach that load"
+reason = "the capacitance limit of IOPadOut16mA, the output cell of the plan (2.1 pF slow, 6.5 pF fast), lies below the 10 pF board load that the specification gives every output; its delay tables reach that load"
 
 # Asynchronous inputs and the SPI handoff
 [[crossing]]

@@ -166,9 +166,11 @@ chip-checks:
 	$(MAKE) --no-print-directory chip-bonding || status=1; \
 	exit $$status
 
+BONDING_ODB ?= $(CHIP)/3_place.odb
+BONDING_LOG ?= $(CHIP)/reports/bonding.log
 chip-bonding:
-	ODB=$(CHIP)/3_place.odb TABLE=doc/bonding.rst \
-	  $(OPENROAD) scripts/bonding/check_bonding.tcl 2>&1 | tee $(CHIP)/reports/bonding.log
+	ODB=$(BONDING_ODB) TABLE=doc/bonding.rst \
+	  $(OPENROAD) scripts/bonding/check_bonding.tcl 2>&1 | tee $(BONDING_LOG)
 
 # The bonding check must fail on each bad table kept in tests/cases
 check-bonding-cases:

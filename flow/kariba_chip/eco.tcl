@@ -93,6 +93,28 @@ proc upsize_over_capacitance {} {
   }
 }
 
+# Guides marked congested
+# After the plain global route, repair_antennas routes its nets again incrementally and marks the
+# guides in congested GCells, and the detailed router then stops on them (DRT-0352), although it
+# had routed the same overflow clean on its first pass, which global_route -allow_congestion
+# allows. Those guides are written again unmarked.
+proc unmark_congested_guides {block} {
+  set count 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  utl::report "ECO: $count congested guides unmarked"
+}
+
 set mode $::env(ECO_MODE)
 
 # Setup moves on the routed chip
@@ -123,7 +145,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
+
+# The functional ECO of a later release routes its sessions with a plain global route, which
+# keeps every net that still has its wires: on the release 1.1 edit the incremental router
+# stopped on a data net (GRT-0183, heap underflow during 3D maze routing).
+set plain_route [expr {[info exists ::env(ECO_PLAIN_GLOBAL_ROUTE)] && $::env(ECO_PLAIN_GLOBAL_ROUTE)}]
+if {!$plain_route} {
+  global_route -start_incremental
+}
 
 # Guides against pins
 # Every net's pins must lie within a GCell of its guides, or the incremental router starts from
@@ -420,7 +449,12 @@ foreach net $nets {
 }
 utl::report "ECO: $twins clock buffer twins, [llength $changed] cells added or resized,\
   [llength $nets] nets to route again"
-global_route -end_incremental
+if {$plain_route} {
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+} else {
+  global_route -end_incremental
+}
 if {$mode ne "decap"} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -428,6 +462,9 @@ if {$mode ne "decap"} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
+    if {$plain_route} {
+      unmark_congested_guides $block
+    }
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
   }
@@ -444,6 +481,9 @@ foreach inst [$block getInsts] {
   incr decaps [string match sg13g2_decap_* [[$inst getMaster] getName]]
 }
 utl::report "ECO: $decaps decoupling cells"
+if {$plain_route} {
+  unmark_congested_guides $block
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 global_connect

@@ -6,3 +6,6 @@ ECO_SOURCES = $(PROJECT_ROOT)/build/kariba_chip_eco/src/rtl
 export VERILOG_FILES = $(sort $(wildcard $(ECO_SOURCES)/common/*.sv)) \
                        $(sort $(wildcard $(ECO_SOURCES)/lane/*.sv)) \
                        $(sort $(wildcard $(ECO_SOURCES)/top/*.sv))
+
+# Plain global routes in the repair sessions (flow/kariba_chip/eco.tcl)
+export ECO_PLAIN_GLOBAL_ROUTE = 1

@@ -9,6 +9,7 @@ HANDOFF_LANE ?= $(LANE)
 HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff_chip
 HANDOFF_LANE_SIGNOFF ?= $(BUILD)/signoff_lane
 HANDOFF_LATENCY_LOG ?= $(BUILD)/latency_sim/netlist/run.log
+HANDOFF_FENCE_ODB ?= $(HANDOFF_CHIP)/2_floorplan.odb
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 3 -exit
@@ -152,7 +153,7 @@ handoff-bonding-cases:
 handoff-bus-plan:
 	$(MAKE) --no-print-directory bus-plan CHECKS=$(HANDOFF_LOGS) \
 	  CHECK_CHIP_ODB=$(HANDOFF_CHIP)/6_final.odb CHECK_LANE_ODB=$(HANDOFF_LANE)/6_final.odb \
-	  CHECK_FENCE_ODB=$(HANDOFF_CHIP)/2_floorplan.odb BUS_PLAN_COMMIT="$(HANDOFF_COMMIT)" \
+	  CHECK_FENCE_ODB=$(HANDOFF_FENCE_ODB) BUS_PLAN_COMMIT="$(HANDOFF_COMMIT)" \
 	  BUS_PLAN_TABLE=$(HANDOFF_REPORTS)/bus_plan_table.rst BUS_PLAN_PICTURE=$(HANDOFF_REPORTS)/bus_plan.png
 
 # The lane-latency simulation is one of sign-off's own checks (make latency-sim). Its log is

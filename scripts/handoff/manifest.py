@@ -52,7 +52,7 @@ for level, folder in levels.items():
             report = json.load(stream)
         verdict = report.get("verdict", "unknown")
         seen = {key: value for key, value in report.get("inputs", {}).items()
-                if key.endswith(f"{level}/6_final.odb")}
+                if key.endswith(f"{os.path.basename(os.path.normpath(folder))}/6_final.odb")}
         if database_hash in seen.values():
             judged = "yes"
         else:

@@ -1,6 +1,7 @@
 # Broadcast latency simulation of the chip netlist, included by the Makefile
-# LATENCY_CHIP_ODB and LATENCY_LANE_ODB choose the databases, LATENCY_SDF=1 the delays from OpenSTA.
-LATENCY_ENV := CHIP_ODB=$(LATENCY_CHIP_ODB) LANE_ODB=$(LATENCY_LANE_ODB) SDF=$(LATENCY_SDF)
+# LATENCY_CHIP_ODB and LATENCY_LANE_ODB choose the databases, LATENCY_SDF=1 the delays from OpenSTA,
+# LATENCY_RUN the folder under build/latency_sim.
+LATENCY_ENV := CHIP_ODB=$(LATENCY_CHIP_ODB) LANE_ODB=$(LATENCY_LANE_ODB) SDF=$(LATENCY_SDF) RUN=$(LATENCY_RUN)
 LATENCY_CASE := tests/cases/kariba_chip_broadcast_extra_stage.tcl
 
 .PHONY: latency-sim latency-sim-bad

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Broadcast latency simulation of the chip netlist with the lane's own netlist: tests/latency/run.sh
-# CHIP_ODB and LANE_ODB name the databases (default: the chip's newest stage, the routed lane).
+# CHIP_ODB and LANE_ODB name the databases (default: the chip's newest stage, the routed lane), RUN
+# the output folder under build/latency_sim (default: netlist).
 # CASE=tests/cases/NAME.tcl edits the chip database before its netlist is written. SDF=1 takes
 # the cell delays from OpenSTA instead of a clock-to-output delay on the registers alone.
 set -e
@@ -13,7 +14,7 @@ if [ -z "$CHIP_ODB" ]; then
     2>/dev/null | head -n 1)
 fi
 LANE_ODB=${LANE_ODB:-$ROOT/build/corr_lane/6_final.odb}
-RUN=netlist
+RUN=${RUN:-netlist}
 [ -z "$CASE" ] || RUN=case_$(basename "$CASE" .tcl)
 OUT=$ROOT/build/latency_sim/$RUN${SDF:+_sdf}
 mkdir -p "$OUT"

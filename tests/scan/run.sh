@@ -1,14 +1,15 @@
 #!/bin/sh
 # Scan shift simulation of the placed chip with Icarus: tests/scan/run.sh
-# CHIP_ODB and LANE_ODB name other databases. CASE=tests/cases/NAME.tcl edits the chip database
-# before its netlist is written, and the run is then expected to fail.
+# CHIP_ODB and LANE_ODB name other databases, and SCAN_SIM_OUT another output folder.
+# CASE=tests/cases/NAME.tcl edits the chip database before its netlist is written, and the run is
+# then expected to fail.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$LIB/sg13g2_sram/verilog
 CHIP_ODB=${CHIP_ODB:-$ROOT/build/kariba_chip/3_place.odb}
 LANE_ODB=${LANE_ODB:-$ROOT/build/corr_lane/3_place.odb}
-OUT=$ROOT/build/scan_sim/${CASE:+case_$(basename "$CASE" .tcl)}
+OUT=${SCAN_SIM_OUT:-$ROOT/build/scan_sim}/${CASE:+case_$(basename "$CASE" .tcl)}
 OUT=${OUT%/}
 mkdir -p "$OUT"
 
