@@ -1220,7 +1220,7 @@ chain of each lane ``i`` with ``i mod 4 = k``, then through a second top segment
 north pads. SCAN_OUT[k] is the chain end ANDed with TEST_MODE, so the outputs stay at 0 in
 functional mode. No chain ends on a synchronizer's first stage, and the SRAMs are not scanned.
 With three lanes chain 3 has no lane and holds top flops only. The chain lengths come from the
-placed databases, through which ``make scan-sim`` shifts a pattern at 25 MHz. The SPI front end's
+routed databases, through which ``make scan-sim`` shifts a pattern at 25 MHz. The SPI front end's
 MISO shift register (32 flops) shifts on the falling edge of CLK in scan shift. Its flops stand
 together in chain 0, behind a lockup latch (``scan_lockup_0``, open while CLK is low) where the
 rising-edge flop ahead of them feeds the first, so that chain 0 too shifts one bit a cycle. The

@@ -131,7 +131,13 @@ eco_session = \
 $(ECO)/6_0_eco.odb: $(ECO)/6_0_edit.odb
 	$(call eco_session,$<,func,$@)
 
-$(ECO)/6_0_timing.odb: $(ECO)/6_0_eco.odb
+# The edit leaves hundreds of nets over their slew, capacitance or fanout limits, and the first
+# pass's buffers and antenna diodes, once routed, left 429 at the slow corner on the release 1.1
+# edit, so the electrical repair runs a second time on the first pass's wires.
+$(ECO)/6_0_eco_again.odb: $(ECO)/6_0_eco.odb
+	$(call eco_session,$<,func_again,$@)
+
+$(ECO)/6_0_timing.odb: $(ECO)/6_0_eco_again.odb
 	$(call eco_session,$<,timing,$@)
 
 $(ECO)/6_0_scan.odb: $(ECO)/6_0_timing.odb

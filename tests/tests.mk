@@ -20,10 +20,10 @@ reset-sim-cases:
 	fi
 	grep -m 1 "^RESET FAIL .*EPOCH=x" $(BUILD)/reset_sim/case.log
 
-# Scan shift through every chain of the placed chip
+# Scan shift through every chain of the routed chip, or of the placed one before routing
 .PHONY: scan-sim scan-sim-cases
 scan-sim:
-	tests/scan/run.sh
+	CHIP_ODB=$(CHECK_CHIP_ODB) LANE_ODB=$(CHECK_LANE_ODB) tests/scan/run.sh
 
 # A cut chain and a bypassed lockup latch must fail the chain trace, and an ungated scan output
 # the simulation

@@ -1,7 +1,8 @@
 # ECO on the routed chip, in four sessions, each on the last one's database and its fresh
 # extraction:
 #   ECO_MODE=decap   the rows' empty sites take decoupling cells, and the router runs over them;
-#   ECO_MODE=func    clock fanout, slew and capacitance, with the functional constraints;
+#   ECO_MODE=func    clock fanout, slew and capacitance, with the functional constraints
+#                    (func_again: the same on the first pass's routed wires);
 #   ECO_MODE=timing  functional setup and hold;
 #   ECO_MODE=scan    scan-shift hold, with the scan constraints alone (scan_again: the same on
 #                    the first pass's routed wires).
@@ -93,6 +94,62 @@ proc upsize_over_capacitance {} {
   }
 }
 
+# Drivers over the slew limit on the extracted wires
+# The plain global route of the functional ECO does not see the wires already in place, so the
+# detailed router takes some new nets far round the crowded rows (691 um of wire for 263 um of pin
+# span on the release 1.1 edit), and repair_design, which estimates each net from its pins, passes
+# over them. Each such driver goes one size up, or, for a miss of over a nanosecond or a driver at
+# its largest size, gets a buffer for its far loads.
+proc repair_slew_on_wires {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set worst {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name slack]
+        || [string match pad_* $pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set driver_name [get_full_name $driver]
+    if {[string match pad_* $driver_name]} {
+      continue
+    }
+    if {![dict exists $worst $driver_name] || $slack < [dict get $worst $driver_name]} {
+      dict set worst $driver_name $slack
+    }
+  }
+  foreach pin_name [dict keys $worst] {
+    set slack [dict get $worst $pin_name]
+    set cell [get_cells -of_objects [get_pins $pin_name]]
+    set master [get_property $cell ref_name]
+    set stronger ""
+    if {$slack > -1.0 && [regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      foreach candidate [lsort -integer [lmap lib_cell [get_lib_cells ${family}_*] {
+          regsub {.*_} [get_name $lib_cell] ""}]] {
+        if {[string is integer -strict $candidate] && $candidate > $size} {
+          set stronger ${family}_$candidate
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_full_name $cell] $stronger
+      utl::report "ECO: [get_full_name $cell] from $master to $stronger for a slew of $slack ns"
+    } else {
+      buffer_far_loads $pin_name
+    }
+  }
+  utl::report "ECO: [dict size $worst] drivers over the slew limit on the extracted wires"
+}
+
 # Guides marked congested
 # After the plain global route, repair_antennas routes its nets again incrementally and marks the
 # guides in congested GCells, and the detailed router then stops on them (DRT-0352), although it
@@ -148,9 +205,14 @@ remove_fillers
 
 # The functional ECO of a later release routes its sessions with a plain global route, which
 # keeps every net that still has its wires: on the release 1.1 edit the incremental router
-# stopped on a data net (GRT-0183, heap underflow during 3D maze routing).
+# stopped on a data net (GRT-0183, heap underflow during 3D maze routing). Run first, while every
+# net has its wires, it routes nothing but sets the router up, since a resized cell's callback
+# into the router otherwise stops the session (segmentation fault in addDirtyNet).
 set plain_route [expr {[info exists ::env(ECO_PLAIN_GLOBAL_ROUTE)] && $::env(ECO_PLAIN_GLOBAL_ROUTE)}]
-if {!$plain_route} {
+if {$plain_route} {
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+} else {
   global_route -start_incremental
 }
 
@@ -207,6 +269,9 @@ if {$mode eq "decap"} {
   read_sdc $::env(CHIP_SDC)
 } elseif {$mode in {scan scan_again}} {
   read_sdc $::env(CHIP_SCAN_SDC)
+  if {$plain_route} {
+    repair_slew_on_wires
+  }
 
   # Scan data pins short of the margin
   # These are judged on the extraction, ahead of the repair: once global routing has started, the
@@ -236,6 +301,9 @@ if {$mode eq "decap"} {
   # sg13g2_buf_1 into the LMS engine to -0.23 ns; hold missed by up to 0.17 ns at the fast
   # corner. Cells may change size here, and the legalizer moves only them.
   read_sdc $::env(CHIP_SDC)
+  if {$plain_route} {
+    repair_slew_on_wires
+  }
   repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 
@@ -246,6 +314,9 @@ if {$mode eq "decap"} {
   read_sdc $::env(CHIP_SDC)
   utl::report "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
     capacitance violations on the routed chip"
+  if {$plain_route} {
+    repair_slew_on_wires
+  }
 
   # Clock fanout
   # A clock buffer that drives more than eight pins gets a twin on the same input net, and the
@@ -450,7 +521,6 @@ foreach net $nets {
 utl::report "ECO: $twins clock buffer twins, [llength $changed] cells added or resized,\
   [llength $nets] nets to route again"
 if {$plain_route} {
-  source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30 -allow_congestion -verbose
 } else {
   global_route -end_incremental

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scan shift simulation of the placed chip with Icarus: tests/scan/run.sh
+# Scan shift simulation of the chip with Icarus: tests/scan/run.sh
 # CHIP_ODB and LANE_ODB name other databases, and SCAN_SIM_OUT another output folder.
 # CASE=tests/cases/NAME.tcl edits the chip database before its netlist is written, and the run is
 # then expected to fail.
@@ -29,6 +29,14 @@ python3 "$ROOT/tests/scan/chains.py" "$OUT/kariba_chip.v" "$OUT/corr_lane.v" "$O
   | tee "$OUT/chains.log"
 [ -s "$OUT/chains.args" ] && ! grep -q "^SCAN FAIL" "$OUT/chains.log" || exit 1
 
+# Simulation copies
+# Each flop and latch of the kit becomes its unit-delay wrapper from scan_tb.sv. A kit register
+# without a wrapper stops the build.
+for netlist in kariba_chip corr_lane; do
+  sed -E 's/^(\s*)sg13g2_((s?dfrbpq?|sdfbbp|dl[hl]r?q?)_[0-9]+) /\1unit_delay_\2 /' \
+    "$OUT/$netlist.v" > "$OUT/${netlist}_sim.v"
+done
+
 # Build and shift
 iverilog -g2012 -DFUNCTIONAL -s scan_tb -o "$OUT/scan_tb.vvp" \
   "$LIB/sg13g2_io/verilog/sg13g2_io.v" \
@@ -38,7 +46,7 @@ iverilog -g2012 -DFUNCTIONAL -s scan_tb -o "$OUT/scan_tb.vvp" \
   "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-  "$OUT/kariba_chip.v" "$OUT/corr_lane.v" "$ROOT/tests/scan/scan_tb.sv" > "$OUT/build.log" 2>&1 \
+  "$OUT/kariba_chip_sim.v" "$OUT/corr_lane_sim.v" "$ROOT/tests/scan/scan_tb.sv" > "$OUT/build.log" 2>&1 \
   || { grep -v "sorry:" "$OUT/build.log" | head -20; echo "SCAN FAIL build"; exit 1; }
 vvp -n "$OUT/scan_tb.vvp" $(cat "$OUT/chains.args") > "$OUT/run.log" 2>&1 || true
 grep "^SCAN" "$OUT/run.log" | head -30

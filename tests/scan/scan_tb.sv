@@ -160,3 +160,28 @@ module scan_tb;
   end
 
 endmodule
+
+// Registers behind a unit output delay
+// The clock tree stays at zero delay, so every register samples at the edge before any of them
+// changes. Without the delay a flop on a shallow branch of the routed clock tree updates, in the
+// same time step, before a flop on a deeper branch has sampled it, and the chain skips a bit. Real
+// clock skew and hold are left to the timing sign-off.
+`define SCAN_REGISTER_DELAY 0.1
+
+module unit_delay_sdfrbpq_1 (output Q, input CLK, D, RESET_B, SCD, SCE);
+  wire q;
+  sg13g2_sdfrbpq_1 kit_cell (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
+  assign #(`SCAN_REGISTER_DELAY) Q = q;
+endmodule
+
+module unit_delay_sdfrbpq_2 (output Q, input CLK, D, RESET_B, SCD, SCE);
+  wire q;
+  sg13g2_sdfrbpq_2 kit_cell (.Q(q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
+  assign #(`SCAN_REGISTER_DELAY) Q = q;
+endmodule
+
+module unit_delay_dllrq_1 (output Q, input D, GATE_N, RESET_B);
+  wire q;
+  sg13g2_dllrq_1 kit_cell (.Q(q), .D(D), .GATE_N(GATE_N), .RESET_B(RESET_B));
+  assign #(`SCAN_REGISTER_DELAY) Q = q;
+endmodule
