@@ -218,7 +218,8 @@ SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist 
 # The checks of the RTL alone run beside the flow, one after the other, each into its own log,
 # and the lane's sign-off runs beside the chip's flow; both are read back before the chip's
 # sign-off.
-SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs eco-unit eco-bench eco-bench-case
+SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs eco-unit eco-bench eco-bench-case \
+                      eco-mutant-proofs
 signoff:
 	rm -rf $(LANE) $(BUILD)/kariba_chip $(ECO) $(BUILD)/signoff_rtl
 	mkdir -p $(BUILD)/signoff_rtl

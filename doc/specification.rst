@@ -1251,6 +1251,64 @@ Each lane contributes 2,348 flops.
 The chains' links into the SPI front end exist only in scan shift, where the front end runs on
 CLK, so they are timed in scan_shift alone and get a hold repair of their own in that mode.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the LMS engine to the offset update and goes as a functional ECO on the
+routed chip of release 1.0.1. The released RTL, flow and constraints stay as they are, so make
+still rebuilds the released database byte for byte. The RTL and testbench changes are the patches
+in ``eco/``, which ``make eco-src`` applies to a copy in ``build/kariba_chip_eco/src``.
+
+The ECO stage (``eco/eco.mk``) works on the released ``6_1_fill.odb`` in these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - ``eco-synth``
+     - synthesizes the patched top with the chip's own settings, so that registers keep their
+       names
+   * - edit (``flow/kariba_chip_eco/functional_edit.tcl``)
+     - rebuilds the fan-in cone of every engine register and of every register outside the
+       engine whose cone read changed engine logic (``cones.py``), removes the registers that the
+       patch drops, sweeps the dead gates and clock buffers left without sinks, places the new
+       cells with every old cell fixed, and routes the touched nets
+   * - antennas and fill
+     - repairs antennas on the new wires and puts the decoupling cells back
+   * - ``func``, ``func_again``
+     - the chip's own electrical repair session (``flow/kariba_chip/eco.tcl``) twice, the second
+       on the first pass's routed wires
+   * - ``timing``, ``scan``, ``scan_again``
+     - the chip's setup and hold sessions in each mode
+   * - finish
+     - the flow's final report and GDS, seal ring and fill, extraction at each corner
+   * - ``eco-changes``
+     - lists every instance that the ECO removed or added against the released final database
+
+The sessions route with a plain global route that keeps every net that has its wires
+(``ECO_PLAIN_GLOBAL_ROUTE`` in ``flow/kariba_chip_eco/config.mk``), because the incremental
+router stopped on the edit (GRT-0183). The plain router does not see the wires in place, so the
+detailed router takes some new nets round the crowded rows. Each ECO session therefore first
+resizes or buffers every driver that breaks the slew limit on the extracted wires.
+
+Sign-off of the ECO uses ``signoff/kariba_chip_eco.toml``. It includes the chip's locked limits
+unchanged and freezes, against the released final database, the ports, pins and pad order, the
+outline, the placement of every cell that the ECO keeps, the clock tree to each sink and the grid
+on TopMetal1 and TopMetal2. Its ``except`` list names exactly what the ECO removed or added there,
+written by ``make eco-except`` and compared with the run by ``make eco-check-changes``. Its own
+goals are the slope after adaptation, between 0.5 and 2 times the set slope (the lms_slope run's
+``FIGURE lms_slope_lowest`` and ``lms_slope_highest``), and the cycle budgets of the locked
+limits. The nulling figure comes from the closed-loop model study (``python3
+model/lms_nulling.py``), which no testbench run can repeat, so it stands as the project's own
+check ``lms_nulling``.
+
+``make signoff`` runs the whole ECO after the chip (``make eco-release``): the stage, the command
+on the ECO's configuration, the project's own checks on the ECO's database (changes, flat timing
+and port skew, grid EM, bus plan, exceptions, scan shift, four-state reset on the routed netlist,
+lane latency and bonding) and the hand-off views of the changed chip in ``build/handoff_eco``.
+Its RTL checks (``eco-unit``, ``eco-bench``, ``eco-bench-case``) run beside the flow.
+
 Test plan
 ---------
 
@@ -1296,12 +1354,11 @@ the four-state reset simulation on the RTL and the netlists (``make reset-sim`` 
 slope study of the reference model over 20,000 updates (``python3 model/lms_slope.py``), and chip
 sign-off with 10 pF on every output.
 
-Figures still to come
----------------------
+Where the figures come from
+---------------------------
 
 The cell counts, ``LANES`` and the three-lane floorplan come from the first synthesis and the
 placed runs recorded in ``runs/``. BLOCK_CYCLES and LMS_CYCLES come from the testbench's workload
 run (``tb/README.rst``). The core size at RTL freeze, the chain lengths, the bus plan's slack and
-transition, and the IR drop come from the routed runs, which have not been made at chip level yet.
-The SRAM figures come from the kit's slow-corner Liberty and LEF, and the pad and clock-tree delays
-in the budgets are estimates until the first routed run.
+transition, and the IR drop come from the routed runs in ``runs/``. The SRAM figures come from the
+kit's slow-corner Liberty and LEF.

@@ -124,7 +124,7 @@ eco_session = \
 	  ROUTED_ODB=$(1) CORNER=$$corner $(call orfs,kariba_chip_eco) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_$(2)_extract_$$corner; \
 	done; \
-	ECO_MODE=$(2) ROUTED_ODB=$(1) ECO_SPEF=$(basename $(1))_slow.spef \
+	ECO_MODE=$(2) ECO_LOG=$(ECO)/logs/6_eco_$(2).log ROUTED_ODB=$(1) ECO_SPEF=$(basename $(1))_slow.spef \
 	  ECO_SPEF_FAST=$(basename $(1))_fast.spef ECO_ODB=$(3) $(call orfs,kariba_chip_eco) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(2)
 
@@ -270,3 +270,5 @@ eco-release:
 
 clean-eco:
 	rm -rf $(ECO)
+
+include eco/mutants/mutants.mk

@@ -150,6 +150,48 @@ proc repair_slew_on_wires {} {
   utl::report "ECO: [dict size $worst] drivers over the slew limit on the extracted wires"
 }
 
+# Detailed routing, again after a broken net
+# On the release 1.1 edit the detailed router of the timing session stopped on two of the edit's
+# nets whose pin stubs it had left apart from the rest (DRT-0206, checkConnectivity). In the
+# functional ECO such nets, named in the router's messages in this session's log, lose their wires
+# and are routed again, up to two times.
+proc route_detailed {} {
+  set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  if {!$::plain_route} {
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    return
+  }
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 2 || ![string match *DRT-0206* $message]} {
+      error $message
+    }
+    flush stdout
+    set stream [open $::env(ECO_LOG)]
+    set log [read $stream]
+    close $stream
+    set broken {}
+    foreach {- name} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $log] {
+      lappend broken $name
+    }
+    set count 0
+    foreach name [lsort -unique $broken] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error $message
+    }
+    utl::report "ECO: $count nets broken by the detailed router routed again"
+    global_route -congestion_iterations 30 -allow_congestion -verbose
+  }
+}
+
 # Guides marked congested
 # After the plain global route, repair_antennas routes its nets again incrementally and marks the
 # guides in congested GCells, and the detailed router then stops on them (DRT-0352), although it
@@ -208,7 +250,7 @@ remove_fillers
 # stopped on a data net (GRT-0183, heap underflow during 3D maze routing). Run first, while every
 # net has its wires, it routes nothing but sets the router up, since a resized cell's callback
 # into the router otherwise stops the session (segmentation fault in addDirtyNet).
-set plain_route [expr {[info exists ::env(ECO_PLAIN_GLOBAL_ROUTE)] && $::env(ECO_PLAIN_GLOBAL_ROUTE)}]
+set ::plain_route [expr {[info exists ::env(ECO_PLAIN_GLOBAL_ROUTE)] && $::env(ECO_PLAIN_GLOBAL_ROUTE)}]
 if {$plain_route} {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30 -allow_congestion -verbose
@@ -526,7 +568,7 @@ if {$plain_route} {
   global_route -end_incremental
 }
 if {$mode ne "decap"} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_detailed
 
   # Antennas on the new wires
   set rounds 0
@@ -535,7 +577,7 @@ if {$mode ne "decap"} {
     if {$plain_route} {
       unmark_congested_guides $block
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_detailed
     incr rounds
   }
 }
@@ -554,7 +596,7 @@ utl::report "ECO: $decaps decoupling cells"
 if {$plain_route} {
   unmark_congested_guides $block
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_detailed
 check_antennas
 global_connect
 check_placement

@@ -28,11 +28,12 @@ SECONDS_LIMIT=${SECONDS_LIMIT:-900}
 . "$DIR/$NAME.conf"
 [ -n "$TOP" ] || { echo "PROOF FAIL $NAME: no TOP in $NAME.conf"; exit 1; }
 
-# Original and mutated copies of the RTL
+# Original and mutated copies of the RTL, from rtl/ or a patched copy in RTL_DIR
+RTL_DIR=${RTL_DIR:-$ROOT/rtl}
 rm -rf "$OUT"
 mkdir -p "$OUT/gold" "$OUT/gate"
-cp "$ROOT"/rtl/*/*.sv "$OUT/gold/"
-cp "$ROOT"/rtl/*/*.sv "$OUT/gate/"
+cp "$RTL_DIR"/*/*.sv "$OUT/gold/"
+cp "$RTL_DIR"/*/*.sv "$OUT/gate/"
 for file in "$OUT"/gate/*.sv; do
   sed -i -f "$DIR/$NAME.sed" "$file"
 done

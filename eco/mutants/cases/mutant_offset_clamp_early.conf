@@ -1,0 +1,1 @@
+TOP=lms_datapath
