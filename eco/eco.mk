@@ -140,7 +140,12 @@ $(ECO)/6_0_eco_again.odb: $(ECO)/6_0_eco.odb
 $(ECO)/6_0_timing.odb: $(ECO)/6_0_eco_again.odb
 	$(call eco_session,$<,timing,$@)
 
-$(ECO)/6_0_scan.odb: $(ECO)/6_0_timing.odb
+# The edit's new logic missed setup by 2.07 ns, and the first timing pass left -0.16 ns by sizing
+# alone, so a second pass on its wires buffers as well.
+$(ECO)/6_0_timing_again.odb: $(ECO)/6_0_timing.odb
+	$(call eco_session,$<,timing_again,$@)
+
+$(ECO)/6_0_scan.odb: $(ECO)/6_0_timing_again.odb
 	$(call eco_session,$<,scan,$@)
 
 $(ECO)/6_1_fill.odb: $(ECO)/6_0_scan.odb

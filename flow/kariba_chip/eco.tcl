@@ -3,7 +3,7 @@
 #   ECO_MODE=decap   the rows' empty sites take decoupling cells, and the router runs over them;
 #   ECO_MODE=func    clock fanout, slew and capacitance, with the functional constraints
 #                    (func_again: the same on the first pass's routed wires);
-#   ECO_MODE=timing  functional setup and hold;
+#   ECO_MODE=timing  functional setup and hold (timing_again: a second pass, with buffering);
 #   ECO_MODE=scan    scan-shift hold, with the scan constraints alone (scan_again: the same on
 #                    the first pass's routed wires).
 # The first routed chip met setup and hold at every corner but broke electrical limits that
@@ -337,7 +337,7 @@ if {$mode eq "decap"} {
   repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
   upsize_over_capacitance
-} elseif {$mode eq "timing"} {
+} elseif {$mode in {timing timing_again}} {
   # Functional setup and hold on the routed parasitics. On the chip at the fixed outline the
   # repair at global route left +0.06 ns, and the routed wires took the arbiters' chains of
   # sg13g2_buf_1 into the LMS engine to -0.23 ns; hold missed by up to 0.17 ns at the fast
@@ -346,7 +346,16 @@ if {$mode eq "decap"} {
   if {$plain_route} {
     repair_slew_on_wires
   }
-  repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
+
+  # The second pass of the functional ECO buffers and clones as well. The edit's new logic in the
+  # LMS engine missed setup by 2.07 ns on the first pass's wires and sizing left -0.16 ns. With
+  # plain global routes the resizer builds each new net's tree from its pins, not from guides, so
+  # the RSZ-0074 stop does not arise.
+  set moves $setup_moves
+  if {$mode eq "timing_again"} {
+    set moves "sizeup,swap,buffer,clone"
+  }
+  repair_timing -setup -setup_margin 0.05 -sequence $moves -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 
   # The func session's capacitance step again, on this session's parasitics: two of the host
