@@ -603,7 +603,7 @@ in the model, and V3 to V5 are open. The third version has had no independent re
      - minor
      - Fixed. The specification gives the release 1.1 budget (ten reads, nine products, one write,
        about half of the 96 cycles), and the engine keeps two requests outstanding in both texts.
-     - workload FIGURE lms_cycles of the release 1.1 testbench (182)
+     - workload FIGURE lms_cycles of the release 1.1 testbench (185 with the pipelined limit step, 182 before)
 
 Seventh review: third offset update
 -----------------------------------

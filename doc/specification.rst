@@ -164,11 +164,12 @@ the dumps of two adjacent slots can wait together. A dump is therefore written b
 measured worst case, printed as ``FIGURE lms_cycles``, and it must stay at or below 4,096.
 
 The offset update of release 1.1 reads ten words (five RO_TAP words, the four WEIGHT words and
-CODE_RATE), runs one 8 x 12 multiplier through nine products in a 17-step schedule, and writes
-WEIGHT word 21 alone, with no lock. That is about 27 cycles of reads, 17 of compute and 4 for the
-write with its wait, half of the 96-cycle budget. The release 1.1 testbench's workload run gives
-``FIGURE lms_cycles 182`` against 258 for release 1.0.1, and ``FIGURE block_cycles 3651`` for
-both.
+CODE_RATE), runs one 8 x 12 multiplier through nine products in an 18-step schedule, and writes
+WEIGHT word 21 alone, with no lock. That is about 27 cycles of reads, 18 of compute and 4 for the
+write with its wait, half of the 96-cycle budget. The sum of ``w[0..3]``, the limit and the new
+sum each take a step of their own, because in one step with the compare they missed the clock by
+3.3 ns on the routed chip. The release 1.1 testbench's workload run gives ``FIGURE lms_cycles
+185`` against 258 for release 1.0.1, and ``FIGURE block_cycles 3651`` for both.
 
 Each product of an 8-bit weight and a 12-bit regressor is at most 2^18 in magnitude
 (-128 x -2,048), so sixteen of them stay within 2^22. A 24-bit sum cannot overflow, and the

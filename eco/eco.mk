@@ -168,6 +168,9 @@ $(ECO)/6_final.odb: $(ECO)/6_1_fill.odb
 # Seal ring and fill in the final GDS, as chip-gds does for the release
 ECO_SIGNOFF_GDS := $(ECO)/6_final_filled.gds
 eco-gds: eco-final
+	$(MAKE) --no-print-directory $(ECO_SIGNOFF_GDS)
+
+$(ECO_SIGNOFF_GDS): $(ECO)/6_final.odb
 	$(chip_klayout) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  -rd input=$(ECO)/6_final.gds -rd output=$(ECO)/6_final_sealed.gds \
 	  -rd width=$(CHIP_DIE_SIDE) -rd height=$(CHIP_DIE_SIDE) 2>&1 | tee $(ECO)/logs/6_sealring.log

@@ -15,7 +15,7 @@ Release 1.1 LMS offset update: engine and datapath
  module lms_engine #(
    parameter int LANES = 4
  ) (
-@@ -69,13 +70,14 @@
+@@ -69,13 +70,14 @@ module lms_engine #(
    logic [5:0] word_offset;
  
    logic [3:0] return_count;
@@ -32,7 +32,7 @@ Release 1.1 LMS offset update: engine and datapath
    logic       finish;
  
    // Dump events
-@@ -145,13 +147,15 @@
+@@ -145,13 +147,15 @@ module lms_engine #(
    end
  
    // Sequence
@@ -53,7 +53,7 @@ Release 1.1 LMS offset update: engine and datapath
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -169,7 +173,7 @@
+@@ -169,7 +173,7 @@ module lms_engine #(
            end
          end
          COMPUTE: begin
@@ -62,7 +62,7 @@ Release 1.1 LMS offset update: engine and datapath
              state <= WRITE;
            end else if (compute_done) begin
              state <= IDLE;
-@@ -189,7 +193,7 @@
+@@ -189,7 +193,7 @@ module lms_engine #(
      if (!rst_n) begin
        compute_start <= 1'b0;
      end else begin
@@ -71,7 +71,7 @@ Release 1.1 LMS offset update: engine and datapath
      end
    end
  
-@@ -203,37 +207,25 @@
+@@ -203,37 +207,25 @@ module lms_engine #(
      end
    end
  
@@ -122,7 +122,7 @@ Release 1.1 LMS offset update: engine and datapath
      endcase
    end
  
-@@ -262,16 +254,17 @@
+@@ -262,16 +254,17 @@ module lms_engine #(
        request_lane <= pick_lane;
        slot <= pick_slot;
      end else if (accept) begin
@@ -144,7 +144,7 @@ Release 1.1 LMS offset update: engine and datapath
  
    // Worst dump-to-write time
    assign elapsed = cycle_count - service_time;
-@@ -294,11 +287,12 @@
+@@ -294,11 +287,12 @@ module lms_engine #(
      .read_data     (read_data),
      .tap_load      (tap_load),
      .weight_load   (weight_load),
@@ -177,7 +177,7 @@ Release 1.1 LMS offset update: engine and datapath
  module lms_datapath (
    input  logic        clk,
    input  logic        scan_en,
-@@ -13,99 +12,99 @@
+@@ -13,99 +12,104 @@ module lms_datapath (
    input  logic [31:0] read_data,
    input  logic        tap_load,
    input  logic        weight_load,
@@ -222,10 +222,11 @@ Release 1.1 LMS offset update: engine and datapath
 +  //   6         estimate taken, sum cleared
 +  //   6 to 10   w[0..3] with the amplitude term, then h with the estimate
 +  //   8 to 12   products accumulate
-+  //   13        response saturates to 20 bits
++  //   13        response saturates to 20 bits, sum of w[0..3] and limit taken
 +  //   14        rounded step
-+  //   15        new sum of w[0..3], limited
-+  //   16        weights spread out
++  //   15        new sum of w[0..3]
++  //   16        new sum limited
++  //   17        weights spread out
 +  localparam logic [5:0] ESTIMATE_SUM_FIRST = 6'd2;
 +  localparam logic [5:0] ESTIMATE_SUM_LAST = 6'd5;
 +  localparam logic [5:0] ESTIMATE_READY = 6'd6;
@@ -234,8 +235,9 @@ Release 1.1 LMS offset update: engine and datapath
 +  localparam logic [5:0] RESPONSE_SUM_LAST = 6'd12;
 +  localparam logic [5:0] SATURATE = 6'd13;
 +  localparam logic [5:0] CORRECT = 6'd14;
-+  localparam logic [5:0] LIMIT = 6'd15;
-+  localparam logic [5:0] UPDATE = 6'd16;
++  localparam logic [5:0] BALANCE = 6'd15;
++  localparam logic [5:0] LIMIT = 6'd16;
++  localparam logic [5:0] UPDATE = 6'd17;
  
    logic datapath_clk;
    logic tap_clk;
@@ -332,15 +334,18 @@ Release 1.1 LMS offset update: engine and datapath
 +  logic signed [20:0] correction_doubled;
 +  logic signed [21:0] correction_rounded;
 +  logic signed [19:0] correction;
++  logic signed [9:0]  weight_sum_next;
 +  logic signed [9:0]  weight_sum;
++  logic signed [20:0] balance_next;
 +  logic signed [20:0] balance;
++  logic signed [8:0]  limit_next;
 +  logic signed [8:0]  limit;
 +  logic signed [8:0]  offset;
 +  logic               clear;
  
    // Clock gates
    clock_gate u_datapath_gate (
-@@ -124,7 +123,7 @@
+@@ -124,7 +128,7 @@ module lms_datapath (
  
    clock_gate u_weight_gate (
      .clk         (clk),
@@ -349,7 +354,7 @@ Release 1.1 LMS offset update: engine and datapath
      .test_enable (scan_en),
      .gated_clk   (weight_clk)
    );
-@@ -138,12 +137,14 @@
+@@ -138,12 +142,14 @@ module lms_datapath (
      end
    end
  
@@ -357,20 +362,19 @@ Release 1.1 LMS offset update: engine and datapath
 -  assign accumulate = (step >= ACCUMULATE_FIRST) && (step <= ACCUMULATE_LAST);
 -  assign update = (step >= UPDATE_FIRST) && (step <= UPDATE_LAST);
 -  assign compute_done = computing && (step == UPDATE_LAST);
--
--  // Tap terms, taps 1 to 4 in order of arrival
 +  assign accumulate = ((step >= ESTIMATE_SUM_FIRST) && (step <= ESTIMATE_SUM_LAST))
 +                      || ((step >= RESPONSE_SUM_FIRST) && (step <= RESPONSE_SUM_LAST));
 +  assign update = computing && (step == UPDATE);
 +  assign compute_done = update;
-+
+ 
+-  // Tap terms, taps 1 to 4 in order of arrival
 +  // Tap terms, taps 0 to 4 in order of arrival
 +  // A tap term that saturates is remembered with the tap, so that the five flags leave the
 +  // chain together with the last tap.
    assign tap_scaled = $signed(read_data) >>> tap_shift;
  
    assign tap_overflow = tap_scaled[31:11] != {21{tap_scaled[31]}};
-@@ -154,117 +155,113 @@
+@@ -154,117 +160,113 @@ module lms_datapath (
      tap_3 <= tap_4;
      tap_2 <= tap_3;
      tap_1 <= tap_2;
@@ -565,7 +569,7 @@ Release 1.1 LMS offset update: engine and datapath
      end else if (step == SATURATE) begin
        sum <= sum_limited;
      end
-@@ -272,48 +269,53 @@
+@@ -272,48 +274,68 @@ module lms_datapath (
  
    assign response = sum[19:0];
  
@@ -612,10 +616,12 @@ Release 1.1 LMS offset update: engine and datapath
 -  assign shift_one = computing && (rotate || update);
 -  assign weight_tail = update ? weight_new : weight[0];
 +  // New sum of w[0..3]
-+  // A negative amplitude term turns the step around. The limit is 1.5 h, at most 190.
-+  assign weight_sum = 10'($signed(weight[0])) + 10'($signed(weight[1])) + 10'($signed(weight[2])) + 10'($signed(weight[3]));
-+  assign balance = amplitude[11] ? 21'(weight_sum) + 21'(correction) : 21'(weight_sum) - 21'(correction);
-+  assign limit = 9'(height) + 9'(height >>> 1);
++  // A negative amplitude term turns the step around. The limit is 1.5 h, at most 190. The sum,
++  // the limit and the new sum each take a cycle of their own, because together with the compare
++  // they missed the clock by 3.3 ns on the routed chip.
++  assign weight_sum_next = 10'($signed(weight[0])) + 10'($signed(weight[1])) + 10'($signed(weight[2])) + 10'($signed(weight[3]));
++  assign limit_next = 9'(height) + 9'(height >>> 1);
++  assign balance_next = amplitude[11] ? 21'(weight_sum) + 21'(correction) : 21'(weight_sum) - 21'(correction);
  
 -  always_ff @(posedge weight_clk) begin
 -    if (shift_four) begin
@@ -628,6 +634,19 @@ Release 1.1 LMS offset update: engine and datapath
 -    end else begin
 -      for (int j = 0; j < 15; j++) begin
 -        weight[j] <= weight[j + 1];
++  always_ff @(posedge datapath_clk) begin
++    if (step == SATURATE) begin
++      weight_sum <= weight_sum_next;
++      limit <= limit_next;
++    end
++  end
++
++  always_ff @(posedge datapath_clk) begin
++    if (step == BALANCE) begin
++      balance <= balance_next;
++    end
++  end
++
 +  always_ff @(posedge datapath_clk) begin
 +    if (step == LIMIT) begin
 +      if (balance > 21'(limit)) begin
