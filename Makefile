@@ -219,7 +219,7 @@ SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist 
 # and the lane's sign-off runs beside the chip's flow; both are read back before the chip's
 # sign-off.
 SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs eco-unit eco-bench eco-bench-case \
-                      eco-mutant-proofs
+                      eco-bench-write-done eco-mutant-proofs
 signoff:
 	rm -rf $(LANE) $(BUILD)/kariba_chip $(ECO) $(BUILD)/signoff_rtl
 	mkdir -p $(BUILD)/signoff_rtl

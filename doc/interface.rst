@@ -352,7 +352,12 @@ pending channel the engine:
 
 LMS_CYCLES counts every channel whose WEIGHT word 21 is written, an update or a clear. A channel
 that leaves the rule without a write (``h`` of 0 or less, a shaped replica, ``a`` of 0) is not
-counted.
+counted. Every path that writes takes the same time. A channel that the engine serves alone ends
+its write exactly 61 cycles after its dump, provided that no other channel is pending or in
+service and neither the host nor the lane's context window uses that lane's store until the write
+ends. Waits for any of these only add to the 61 cycles. LMS_CYCLES, which only RST_N clears, then
+reads 61 if every channel counted since the reset was served alone, and the lms_limits run of the
+release 1.1 testbench checks this on every lane.
 
 The sum of ``w[0..3]`` settles at ``-h e / a``, an offset of the discriminator's zero in
 proportion to the host's slope weights, so the correction in chips does not depend on ``h``.

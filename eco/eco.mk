@@ -8,9 +8,9 @@ ECO_START := $(CHIP)/6_final.odb
 ECO_CHANGES := $(ECO)/reports/eco_changes.txt
 ECO_TOML := signoff/kariba_chip_eco.toml
 
-.PHONY: eco eco-src eco-vectors eco-unit eco-bench eco-bench-case eco-synth eco-edit eco-route \
-  eco-final eco-gds eco-extract eco-report eco-changes eco-check-changes eco-except eco-scan-sim \
-  eco-signoff clean-eco
+.PHONY: eco eco-src eco-vectors eco-unit eco-bench eco-bench-case eco-bench-write-done eco-synth \
+  eco-edit eco-route eco-final eco-gds eco-extract eco-report eco-changes eco-check-changes \
+  eco-except eco-scan-sim eco-signoff clean-eco
 
 # Patched sources
 # The patches in eco/ change a copy of rtl/, tb/, model/ and tests/lms/, so that the checkout still
@@ -79,6 +79,14 @@ eco-bench-case: eco-vectors
 	fi
 	grep -m 1 "BENCH FAIL .*weights of channel" $(ECO)/bench_case/lms_limits.log
 	grep -m 1 "BENCH FAIL .*weights of channel" $(ECO)/bench_case/lms_slope.log
+
+# It must also fail when lane 2's weight write ends before the lane accepts it
+eco-bench-write-done: eco-vectors
+	if cd $(ECO_SRC) && CASE=tests/lms/lms_write_done_early.sed JOBS=$(ECO_BENCH_JOBS) \
+	    OUT=$(ECO)/bench_write_done tb/run.sh lms_limits > $(ECO)/bench_write_done.log 2>&1; then \
+	  echo "FAIL lms_write_done_early: the lms_limits run passed"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL .*lane 2: LMS_CYCLES" $(ECO)/bench_write_done/lms_limits.log
 
 # Synthesis of the patched top, with the chip's settings, so that registers keep their names
 eco-synth: eco-src

@@ -1,0 +1,127 @@
+Release 1.1 ECO trials
+======================
+
+Release 1.1 brings the offset update into the LMS engine as a functional ECO on the routed chip of
+release 1.0.1 (``eco/``, ``flow/kariba_chip_eco/``, ``signoff/kariba_chip_eco.toml``). These are
+the first runs of the ECO stage past the edit, on 2026-12-26. None of them is a clean ``make
+signoff``, and none is signed off.
+
+Trial 1: the edit of the fourth offset update
+---------------------------------------------
+
+The base was the released chip (``6_1_fill.odb``, md5 4924f968, as in release 1.0.1's runs). The
+edit came from the trial of 2026-12-25 at four threads: 4,986 cells placed, 213 registers removed,
+6,461 cells swept, 55 clock buffers without sinks removed, 6,261 nets routed again, 0 violations.
+Every session after it ran at eight or ten threads.
+
+The first repair session stopped in the incremental global router, as on 2026-12-25::
+
+   [ERROR GRT-0183] Net u_core.block_cycles\[14\]: heap underflow during 3D maze routing.
+
+The ECO's sessions now route with a plain global route that keeps every net that has its wires
+(``ECO_PLAIN_GLOBAL_ROUTE`` in the ECO's configuration; the release's sessions are unchanged). That
+took four more fixes, each found by a session that stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop
+     - cause
+     - fix in ``flow/kariba_chip/eco.tcl``
+   * - ``DRT-0352 Input route guides are congested`` in the antenna loop
+     - ``repair_antennas`` routes its nets again incrementally and marks the guides in congested
+       GCells, which the detailed router refuses
+     - congested guides written again unmarked (723 in the func session)
+   * - segmentation fault in ``grt::GlobalRouter::addDirtyNet`` from ``repair_timing``'s
+       ``replaceCell``
+     - the router's cell callbacks were live with no router set up
+     - the plain global route runs first too, while every net has its wires, and routes nothing
+   * - ``DRT-0206 checkConnectivity error`` on ``eco_net_2645`` and ``eco_net_1421``
+     - the detailed router left two of the edit's pin stubs apart from their nets
+     - the nets named in the router's messages lose their wires and are routed again (10 in the
+       second timing session, which then passed)
+   * - none, but 351 slew and 72 capacitance misses after the func session
+     - the plain global route does not see the wires in place, so the detailed router takes new
+       nets round crowded rows (691 um of wire for 263 um of pin span on ``eco_net_2917``), and
+       ``repair_design`` estimates nets from their pins
+     - a second electrical session on the routed wires, and in each session every driver over the
+       slew limit on the extracted wires resized or buffered (24 drivers in the timing session)
+
+Electrical misses counted by the sessions themselves, both corners, the eight output pads' 10 pF
+included (12 of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - slew
+     - capacitance
+   * - ``6_0_edit.odb``
+     - 270
+     - 30
+   * - ``6_0_eco.odb`` (func)
+     - 351
+     - 72
+   * - ``6_0_eco_again.odb`` (func_again)
+     - 119
+     - 29
+   * - ``6_0_timing.odb``
+     - 101
+     - 21
+
+Setup was the larger miss. The timing session started at -2.071 ns on the engine's ``offset``
+register and sized it to -0.160 ns on the estimates of the changed nets, but the second timing
+session found -2.463 ns on the routed wires, and buffering and cloning did not move it. The path,
+from OpenSTA on ``6_0_timing.odb`` with its slow extraction::
+
+   Startpoint: u_core.u_lms/u_datapath.weight_word[8]$_DFFE_PP_
+   Endpoint: u_core.u_lms/u_datapath.offset[0]$_DFFE_PP_
+     6    0.490    1.536    1.186    4.218 ^ u_core.u_lms/u_datapath.weight_word[8]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+     2    0.026    0.593    1.443    5.661 ^ eco_4015/X (sg13g2_xor2_1)
+   ...
+     1    0.008    0.106    0.141   15.051 v eco_136/Y (sg13g2_nand2_1)
+                                    -3.286   slack (VIOLATED)
+
+It runs through the sum of ``w[0..3]``, the 21-bit add of the step and the two compares with the
+limit in one cycle, 44 gates. Synthesized without wires the same path takes 5.41 ns, so the routed
+edit stretches the engine's logic by about 2.2 times.
+
+RTL fix
+~~~~~~~
+
+``eco/lms_offset.patch`` now registers the sum of ``w[0..3]`` and the limit a step ahead and gives
+the new sum a step of its own before the compare (an 18-step schedule). The engine's worst
+synthesized path falls from 5.41 to 4.18 ns (OpenSTA, slow corner, no wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - one-step limit
+     - pipelined
+   * - ``offset``
+     - 5.41 ns
+     - 2.95 ns
+   * - ``balance`` (new)
+     - -
+     - 4.18 ns
+   * - ``correction``
+     - 4.46 ns
+     - 4.06 ns
+   * - ``weight_sum`` (new)
+     - -
+     - 2.90 ns
+
+``make eco-unit`` passes at 3, 4 and 5 lanes with the corrupted, ungated and silent engines
+failing, and ``make eco-bench`` passes all 11 runs (FIGURE lms_cycles 185, was 182; block_cycles
+3,651).
+
+Trial 2: the pipelined RTL
+--------------------------
+
+TRIAL2
+
+What failed or went unchecked
+-----------------------------
+
+UNCHECKED
