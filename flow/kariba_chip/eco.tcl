@@ -192,6 +192,21 @@ proc route_detailed {} {
   }
 }
 
+# Pins of every signal net, to find the nets whose pins a repair changed
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  return $pins
+}
+
 # Guides marked congested
 # After the plain global route, repair_antennas routes its nets again incrementally and marks the
 # guides in congested GCells, and the detailed router then stops on them (DRT-0352), although it
@@ -239,6 +254,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set pins_before [net_pins $block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -562,6 +578,23 @@ foreach inst $changed {
       lappend nets $net
     }
   }
+}
+# Nets whose pins changed
+# The incremental router learns of every such net from the database's callbacks. The plain global
+# route does not, and a pin swap of repair_timing left 25 nets open on the release 1.1 trial, so
+# every net whose pins differ from the session's start is routed again as well.
+if {$plain_route} {
+  set swapped 0
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {$net ni $nets} {
+        lappend nets $net
+        incr swapped
+      }
+    }
+  }
+  utl::report "ECO: $swapped more nets whose pins changed"
 }
 foreach net $nets {
   set wire [$net getWire]

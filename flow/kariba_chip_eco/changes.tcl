@@ -1,6 +1,7 @@
-# Instances that the ECO removed and added, as the [frozen] check sees them
-# A start instance that is gone counts, and so does an added instance on a clock net (a register,
-# clock gate or clock buffer). Added gates off the clock tree are left out: no frozen item shows
+# Instances that the ECO removed, moved and added, as the [frozen] check sees them
+# A start instance that is gone or stands elsewhere counts (the repair sessions move the cells that
+# they resize), and so does an added instance on a clock net (a register, clock gate or clock
+# buffer). Added gates off the clock tree are left out: no frozen item shows
 # them, and sign-off fails an except name that matches no change. Physical-only cells (filler,
 # decoupling cells, diodes) are out of the netlist and left out too. Names are written as
 # sign-off prints them, without escapes and with a dot between levels.
@@ -19,7 +20,8 @@ proc logical_insts {file} {
         set clocked 1
       }
     }
-    dict set names [string map {\\ "" / .} [$inst getName]] $clocked
+    lassign [$inst getLocation] x y
+    dict set names [string map {\\ "" / .} [$inst getName]] [list $clocked $x $y [$inst getOrient]]
   }
   odb::dbDatabase_destroy $db
   return $names
@@ -29,16 +31,18 @@ set start [logical_insts $::env(START_ODB)]
 set final [logical_insts $::env(FINAL_ODB)]
 set lines {}
 set unlisted 0
-dict for {name clocked} $start {
+dict for {name place} $start {
   if {![dict exists $final $name]} {
     lappend lines "removed $name"
+  } elseif {[lrange [dict get $final $name] 1 end] ne [lrange $place 1 end]} {
+    lappend lines "moved $name"
   }
 }
-dict for {name clocked} $final {
+dict for {name place} $final {
   if {[dict exists $start $name]} {
     continue
   }
-  if {$clocked} {
+  if {[lindex $place 0]} {
     lappend lines "added $name"
   } else {
     incr unlisted
@@ -47,5 +51,6 @@ dict for {name clocked} $final {
 set list [open $::env(LIST) w]
 puts $list [join [lsort $lines] \n]
 close $list
-puts "ECO changes: [llength [lsearch -all $lines removed*]] removed, [llength [lsearch -all $lines added*]]\
-  added on the clock tree, $unlisted added off it, in $::env(LIST)"
+puts "ECO changes: [llength [lsearch -all $lines removed*]] removed,\
+  [llength [lsearch -all $lines moved*]] moved, [llength [lsearch -all $lines added*]] added on the\
+  clock tree, $unlisted added off it, in $::env(LIST)"

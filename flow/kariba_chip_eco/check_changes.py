@@ -3,7 +3,7 @@
 
 Usage: check_changes.py CONFIG.toml CHANGES.txt [--write]
 
-CHANGES.txt holds one 'removed NAME' or 'added NAME' a line (eco/eco.mk, eco-changes). With
+CHANGES.txt holds one 'removed NAME', 'moved NAME' or 'added NAME' a line (eco/eco.mk, eco-changes). With
 --write the configuration's except list is renewed from it instead.
 """
 
@@ -37,7 +37,7 @@ def main(config_path, changes_path, write=False):
         print(f"FAIL in except, not changed by the run: {name}")
     if missing or extra:
         sys.exit(f"FAIL {config_path}: {len(missing)} changes not listed, {len(extra)} listed names unchanged")
-    print(f"PASS {config_path}: except names exactly the {len(changed)} instances that the run removed or added")
+    print(f"PASS {config_path}: except names exactly the {len(changed)} instances that the run removed, moved or added")
 
 
 if __name__ == "__main__":
