@@ -452,6 +452,56 @@ if {$mode eq "decap"} {
   }
   global_connect
 
+  # Clock sinks over the slew limit
+  # In the functional ECO the plain global route takes some clock wires round crowded rows, and
+  # the edit's registers on the LMS engine's weight gate saw 510 ps of clock slew at the typical
+  # corner, against sign-off's 150 ps. Each leaf of the engine's trees whose sinks see over 150 ps
+  # on the extracted wires gets a second buffer, on the same input net, at the centre of those
+  # sinks, and they move to it. The rest of the tree is frozen.
+  if {$plain_route} {
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || ![string match *u_lms* [$net getName]]} {
+        continue
+      }
+      set slow {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+            && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+            && [get_property [sta_pin_of $iterm] slew_max] > 0.15} {
+          lappend slow $iterm
+        }
+      }
+      if {![llength $slow]} {
+        continue
+      }
+      set near [odb::dbInst_create $block [$inst getMaster] [$inst getName]_near]
+      set near_net [odb::dbNet_create $block [$net getName]_near]
+      $near_net setSigType CLOCK
+      [$near findITerm A] connect [[$inst findITerm A] getNet]
+      [$near findITerm X] connect $near_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $slow {
+        $load disconnect
+        $load connect $near_net
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $slow]
+      $near setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $near setPlacementStatus PLACED
+      lappend twin_nets $net $near_net [[$inst findITerm A] getNet]
+      utl::report "ECO: [$inst getName] had $count sinks over 150 ps of clock slew, now on a buffer beside them"
+      incr twins
+    }
+    global_connect
+  }
+
   # Tie cells beside their pins
   # A tie cell that the placer left far from its only load drives a long constant wire, whose
   # transition broke the sample buffers' limit on their BIST pins (0.53 ns against 0.48 typical).

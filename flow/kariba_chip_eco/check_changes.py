@@ -3,7 +3,7 @@
 
 Usage: check_changes.py CONFIG.toml CHANGES.txt [--write]
 
-CHANGES.txt holds one 'removed NAME', 'moved NAME' or 'added NAME' a line (eco/eco.mk, eco-changes). With
+CHANGES.txt holds one 'removed NAME', 'moved NAME', 'reclocked NAME' or 'added NAME' a line (eco/eco.mk, eco-changes). With
 --write the configuration's except list is renewed from it instead.
 """
 
