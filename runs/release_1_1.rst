@@ -86,6 +86,47 @@ It runs through the sum of ``w[0..3]``, the 21-bit add of the step and the two c
 limit in one cycle, 44 gates. Synthesized without wires the same path takes 5.41 ns, so the routed
 edit stretches the engine's logic by about 2.2 times.
 
+The stages after the timing sessions ran through: scan and scan_again, the flow's final report,
+the GDS with seal ring and fill, and the reports. ``make eco-except`` wrote the except list from
+that run and ``make eco-signoff`` judged it (build with the released lane, whose own sign-off run
+was not in that build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - equiv, rtl, gatesim, structure, crossings, electrical, grid, ir, power, antenna,
+       placement, corners, sdc, constrained, exceptions, macros, bench, coverage, mutants
+     - pass
+     - the edit matches the patched RTL register by register, and the electrical repair holds
+       every limit but the eight output pads' listed 10 pF
+   * - slack
+     - fail, setup -2.515 ns (func, slow), 9 endpoints
+     - the one-step limit of the offset update, below
+   * - routing, parasitics, lvs
+     - fail, 25 nets open
+     - repair_timing's pin swaps changed the pins of nets that kept their wires, and the plain
+       global route does not learn of them as the incremental router does
+   * - clocks
+     - fail, 510 ps of clock slew at 7 of the weight gate's registers (typical, limit 150)
+     - the leaf's wire to them went round crowded rows
+   * - frozen
+     - fail, 91 start cells moved and 8 on another clock net
+     - the change list named removed and added cells only
+
+The fixes for the last three are in the sessions and the change list: every net whose pins
+changed in a session is routed again, a leaf of the engine's clock trees with sinks over 150 ps
+gets a buffer beside them, and the change list names moved and reclocked start cells (91 and 8
+on this run, as sign-off counted them).
+
+The project's own checks on this database (``make eco-own-checks``): flat utilization passed,
+flat timing failed in func at slow (-2.515 ns) and passed in the other three sessions, port-register
+skew passed at 492 pairs at both corners, grid electromigration passed on sign-off's currents,
+and ``eco-check-changes`` failed on the 99 moved and reclocked cells, as it must with the old
+list.
+
 RTL fix
 ~~~~~~~
 

@@ -50,7 +50,7 @@ proc buffer_far_loads {pin_name} {
     set far [lrange $all [expr {[llength $all] / 2}] end]
   }
   set loads [lmap item $far {sta_pin_of [lindex $item 1]}]
-  set name capbuf_${::mode}_[incr ::cap_buffers]
+  set name $::env(ECO_NAME_PREFIX)capbuf_${::mode}_[incr ::cap_buffers]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin_name]] \
     -load_pins $loads -location [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]] \
     -buffer_name $name -net_name ${name}_net
@@ -231,6 +231,14 @@ proc unmark_congested_guides {block} {
 
 set mode $::env(ECO_MODE)
 
+# Names of added cells
+# A later ECO repeats these sessions on a database that already holds the release's cells and
+# nets of the same names, and insert_buffer then joined a scan data pin to the release's own
+# scan_hold_1_net, which cut scan chain 0. ECO_NAME_PREFIX keeps its names apart.
+if {![info exists ::env(ECO_NAME_PREFIX)]} {
+  set ::env(ECO_NAME_PREFIX) ""
+}
+
 # Setup moves on the routed chip
 # Cells are resized and pins swapped, and no net is buffered again. On a routed database
 # repair_timing builds a rebuffered net's tree from the global routes that it loads from the
@@ -342,7 +350,7 @@ if {$mode eq "decap"} {
     if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SCD"} {
       continue
     }
-    set name ${mode}_hold_[incr ::scan_holds]
+    set name $::env(ECO_NAME_PREFIX)${mode}_hold_[incr ::scan_holds]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] \
       -load_pins $pin -buffer_name $name -net_name ${name}_net
     utl::report [format "ECO: %s ahead of %s at %.3f ns" $name [get_full_name $pin] \
@@ -426,8 +434,8 @@ if {$mode eq "decap"} {
     set half [expr {[llength $keyed] / 2}]
     set moved [lrange $keyed $half end]
 
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$::env(ECO_NAME_PREFIX)twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_$::env(ECO_NAME_PREFIX)twin]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
     [$twin findITerm X] connect $twin_net

@@ -9,3 +9,6 @@ export VERILOG_FILES = $(sort $(wildcard $(ECO_SOURCES)/common/*.sv)) \
 
 # Plain global routes in the repair sessions (flow/kariba_chip/eco.tcl)
 export ECO_PLAIN_GLOBAL_ROUTE = 1
+
+# Names of the cells that the repair sessions add, apart from the release's of the same sessions
+export ECO_NAME_PREFIX = rel11_

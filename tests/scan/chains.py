@@ -186,8 +186,9 @@ def main():
         gate = "u_scan_out_gate_%d" % chain
         label = "chain %d" % chain
 
+        # The repair may swap the scan output gate's two inputs, so the chain ends at either
         def end(name, master, pin):
-            return (name == gate and pin == "A") or (master == "corr_lane" and pin == "scan_in")
+            return (name == gate and pin in ("A", "B")) or (master == "corr_lane" and pin == "scan_in")
 
         net = chip.pin("pad_SCAN_IN_%d" % chain, "p2c")
         # (name, takes on the falling edge, is a lockup latch) for each element in chain order
