@@ -643,9 +643,13 @@ foreach inst $changed {
 # every net whose pins differ from the session's start is routed again as well.
 if {$plain_route} {
   set swapped 0
-  dict for {name pins} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      set net [$block findNet $name]
+  set pins_after [net_pins $block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_after $name]} {
+      continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
       if {$net ni $nets} {
         lappend nets $net
         incr swapped

@@ -27,9 +27,14 @@ which had made each run route differently. The ECO repairs setup by sizing alone
 the RSZ-0074 stop that ended a clean run of release 1.0. Port-register skew is within 0.2 ns at
 both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a false path, and lane
 1's store replies no longer run round lane 2. Lane 2's replies still leave a loop round that lane,
-which stays open. Every figure below comes from those runs unless the row says otherwise. CI from
-a clean clone with an empty HOME passed its 10 steps at 0e54114 and at afd3a2f (the flow of
-a6006c2 with release 1.1's patches and the ECO stage beside it).
+which stays open. Every figure below comes from those runs unless the row says otherwise.
+
+Release 1.1, the offset update of the LMS engine as a functional ECO on the routed chip of release
+1.0.1, is not released. Its stage runs end to end and `make signoff` runs it, but its first trial
+missed setup in the engine and left nets open, and the fixes are still in trial (below and in
+`runs/release_1_1.rst`). The released RTL, flow and constraints are unchanged, so `make` still
+builds release 1.0.1's databases. CI from a clean clone with an empty HOME passed its 10 steps at
+c8d7b7e.
 
 ## Targets and results
 
@@ -79,8 +84,10 @@ Closed, in release 1.0.1 unless a line says otherwise:
 - Port-register skew within 0.2 ns at slow and fast: each lane's port-register tree takes every
   register reached from its pins in that lane's station and arbiter, the dump registers and the
   reset synchronizer.
-- Density, grid electromigration, scan (`make scan-sim`), reset simulation and the lane-latency
-  simulation as in release 1.0.
+- Density, grid electromigration, reset simulation and the lane-latency simulation as in
+  release 1.0. The scan shift simulation (`make scan-sim`) now runs on the routed databases with
+  a 0.1 ns output delay on every register, and passes there. Chain 0 had lost two shifts to
+  zero-delay races behind the clock tree, while static timing shows every link meeting hold.
 - Mutants: sign-off's mutant runs pass at both levels, and `make mutant-proofs` passed in each of
   the three closing runs (lane 96 and chip 93 as a base case and an induction step side by side,
   each solver limited in processor time).
@@ -100,37 +107,42 @@ Open:
   energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
   loop closed (`python3 model/lms_nulling.py --rule released`) it makes the bias worse on both
   bands and loses lock on L5/E5a with a reflection of half amplitude 0.25 chip late (N1).
-- Release 1.1 (not built yet) carries the offset update, which adapts `w[0..3]` alone. Three
-  independent reviews found serious faults in its first three versions (O1 to O8, V1, V2 and W1
-  in `doc/design_review.rst`: reflections outside the study grid, pull-in, host weights, tap
-  noise, TAP_SHIFT, real C/A code sidelobes, a band switch of an active channel, pairs of a strong
-  short reflection and an opposite late one). The fourth version passes the robustness check
-  built from those cases (`python3 model/lms_nulling.py --robustness`, 456 of 456), holds the
-  slope (P1, P3), leaves L5/E5a channels as the host set them (0.0694 chip rms) and lowers L1/E1
-  from 0.0257 to 0.0239 chip. A fourth review found no case that it makes worse, and noted that
-  it gains little over no adaptation (X1). The specification's nulling figure fails with every
+- Release 1.1 carries the offset update, which adapts `w[0..3]` alone. Three independent
+  reviews found serious faults in its first three versions (O1 to O8, V1, V2 and W1 in
+  `doc/design_review.rst`: reflections outside the study grid, pull-in, host weights, tap noise,
+  TAP_SHIFT, real C/A code sidelobes, a band switch of an active channel, pairs of a strong short
+  reflection and an opposite late one). The fourth version passes the robustness check built
+  from those cases (`python3 model/lms_nulling.py --robustness`, 456 of 456), holds the slope
+  (P1, P3), leaves L5/E5a channels as the host set them (0.0694 chip rms) and lowers L1/E1 from
+  0.0257 to 0.0239 chip. A fourth review found no case that it makes worse, and noted that it
+  gains little over no adaptation (X1). The specification's nulling figure fails with every
   update (64 of 66 cases with the fourth), and no update from the readout taps meets it (N2),
   which stays open.
-- Release 1.1 is not built. Its RTL and testbench changes are the patches in `eco/`
-  (`lms_offset.patch`, `lms_offset_bench.patch`), which `make eco-src` applies to a copy. On that
-  copy `make eco-unit` passes the engine's unit bench at 3, 4 and 5 lanes with its corrupted,
-  ungated and silent engines failing, `make eco-bench` passes all eleven testbench runs
-  (FIGURE block_cycles 3,651, FIGURE lms_cycles 182 against 258), and `make eco-bench-case`
-  shows an engine that never writes failing `lms_limits` and `lms_slope`.
-- The functional ECO stage (`eco/eco.mk`, `flow/kariba_chip_eco/`, `signoff/kariba_chip_eco.toml`)
-  has not run end to end, and `make signoff` does not run it yet. In a trial on the released
-  routed chip it synthesized the patched top, rebuilt 555 engine register cones and 195 endpoints
-  outside the engine that read it (119 registers added, 213 removed, 4,730 gates), swept 6,393
-  cells and 54 clock buffers left without sinks, and routed the edit to 0 violations. Sign-off's
-  `equiv` on an earlier edit found three arbiter registers (`st_lock`) whose cone read the
-  engine's now constant lock output, and the cone list now holds them, but `equiv` was not run
-  again on the new edit. Its first repair session then stopped in the global router
-  (`GRT-0183 heap underflow during 3D maze routing` on `u_core.block_cycles[14]`, an abort inside
-  the router's maze stage, not an overflow), so the edit's timing, finish, GDS and sign-off are still to come.
-- The scan shift simulation passes on the placed chip, which is what `make scan-sim` runs. On the
-  routed chip (`6_1_fill.odb` with the routed lane) chain 0 fails with 37 errors in a run made
-  while building the ECO stage. This is likely Icarus's zero-delay race behind a clock tree, but
-  it was not traced.
+- Release 1.1 is not released and not signed off. Its RTL and testbench changes are the patches
+  in `eco/`, which `make eco-src` applies to a copy. The RTL patch now takes the engine's new sum
+  of `w[0..3]` and its limit in steps of their own, because in one step they missed setup by
+  3.3 ns on the routed chip. On the patched copy `make eco-unit` passes at 3, 4 and 5 lanes,
+  `make eco-bench` passes all eleven runs (FIGURE block_cycles 3,651, FIGURE lms_cycles 185
+  against 258, slope after adaptation 1.013 of the set slope on both L1/E1 channels), an engine
+  that never writes and a lane-2 write that ends before the lane accepts it both fail
+  (`make eco-bench-case`, `make eco-bench-write-done`), and `make eco-mutant-proofs` proves six
+  of the seven mutant survivors equivalent. The seventh now fails the bench. Sign-off's function
+  checks on the ECO's configuration pass (`--only lock,design,bench,coverage,mutants`).
+- The ECO stage runs end to end and `make signoff` now runs it after the chip (`make
+  eco-release`), but it has not closed. The first trial (`runs/release_1_1.rst`) took the edit of
+  the one-step RTL through every session, the GDS and sign-off. `equiv`, `rtl`, `gatesim`,
+  electrical limits, IR drop and power passed, and so did every own check but flat timing and
+  the change list: port skew, grid EM, bus plan, exceptions, scan shift, four-state reset, lane
+  latency and bonding. It failed setup (-2.515 ns in the engine), 25 nets left open by pin swaps,
+  the clock slew of seven of the edit's registers and the frozen list. The sessions and the
+  change list now have fixes for the last three, and the second trial, on the pipelined RTL,
+  tests them. FIGURE_TRIAL2
+- The ECO's sessions use a plain global route that does not see the wires in place, because the
+  incremental router stopped on the edit (GRT-0183). New nets therefore take detours round
+  crowded rows, so the ECO needs two electrical passes and its own slew repair on the extracted
+  wires, and the edit's engine logic comes out about 2.2 times slower than synthesized. Placing
+  the edit's gates inside the engine's own area, or a global route that counts the wires in
+  place, is the next step.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
@@ -152,6 +164,8 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan, exceptions |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
-| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release-check` | `signoff run --release` at each level on what `make signoff` built |
+| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`, then `make eco-release`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` at each level and on the ECO's configuration, on what `make signoff` built |
 | `make handoff` | the hand-off views, reports and manifest of the routed databases |
+| `make eco-unit`, `make eco-bench`, `make eco-mutant-proofs` | release 1.1's unit bench, testbench and survivor proofs on the patched copy |
+| `make eco-release` | release 1.1's ECO stage on the routed chip, `signoff run` on its configuration, the own checks on its database and its hand-off (`build/handoff_eco`) |
