@@ -1280,8 +1280,8 @@ The ECO stage (``eco/eco.mk``) works on the released ``6_1_fill.odb`` in these s
    * - ``func``, ``func_again``
      - the chip's own electrical repair session (``flow/kariba_chip/eco.tcl``) twice, the second
        on the first pass's routed wires
-   * - ``timing``, ``scan``, ``scan_again``
-     - the chip's setup and hold sessions in each mode
+   * - ``timing``, ``timing_again``, ``scan``, ``scan_again``
+     - the chip's setup and hold sessions in each mode, the second functional one with buffering
    * - finish
      - the flow's final report and GDS, seal ring and fill, extraction at each corner
    * - ``eco-changes``
@@ -1291,7 +1291,11 @@ The sessions route with a plain global route that keeps every net that has its w
 (``ECO_PLAIN_GLOBAL_ROUTE`` in ``flow/kariba_chip_eco/config.mk``), because the incremental
 router stopped on the edit (GRT-0183). The plain router does not see the wires in place, so the
 detailed router takes some new nets round the crowded rows. Each ECO session therefore first
-resizes or buffers every driver that breaks the slew limit on the extracted wires.
+resizes or buffers every driver that breaks the slew limit on the extracted wires, puts a buffer
+beside any of the engine's clock sinks over 150 ps of slew, and routes again every net whose pins
+changed in the session (a pin swap, say), which the incremental router would have learnt of from
+the database. The cells that the sessions add take the prefix ``rel11_``, because the release's
+own cells of the same sessions are in the base.
 
 Sign-off of the ECO uses ``signoff/kariba_chip_eco.toml``. It includes the chip's locked limits
 unchanged and freezes, against the released final database, the ports, pins and pad order, the

@@ -116,6 +116,20 @@ was not in that build folder):
      - fail, 91 start cells moved and 8 on another clock net
      - the change list named removed and added cells only
 
+The verdict was SIGNOFF FAIL, 23 passed::
+
+   SIGNOFF FAIL kariba_chip_eco (not signed off): 23 passed; failed: frozen, routing, drc, lvs,
+   parasitics, slack, clocks, levels, record; not applicable: rebuilt, faults
+
+Three of those failures belong to the trial's setting rather than the layout. The DRC deck's
+klayout (19 GB) was killed by the kernel's out-of-memory killer after 88 minutes, with the
+second trial's sessions and the own checks beside it. The build folder had no sign-off run of the
+lane, so ``levels`` and LVS inside the lane found nothing that judged its GDS, and
+``runs/signoff.csv`` has no rows for ``kariba_chip_eco`` until a run with ``--record``. Sign-off's
+figures of the run: cell area 237,120 um2 (release 254,869), wire 1,248 mm, hold +0.052 ns, and
+14.1 mW on the workload for the top alone, since the lanes' share comes from the lane's own run
+(release 1.0.1: 49.40 mW with three lanes of 11.73 mW, so 14.21 mW for the top).
+
 The fixes for the last three are in the sessions and the change list: every net whose pins
 changed in a session is routed again, a leaf of the engine's clock trees with sinks over 150 ps
 gets a buffer beside them, and the change list names moved and reclocked start cells (91 and 8
