@@ -174,7 +174,54 @@ failing, and ``make eco-bench`` passes all 11 runs (FIGURE lms_cycles 185, was 1
 Trial 2: the pipelined RTL
 --------------------------
 
-TRIAL2
+The second trial took the pipelined RTL from synthesis through the edit, every session, the
+GDS and the reports, at eight threads, on the same released base. The edit placed 5,127 cells
+(4,797 gates and 159 added registers), removed 213 registers, swept 6,406 cells and 54 clock
+buffers without sinks, rebuilt the same 195 endpoints outside the engine, and routed 6,400 nets
+to 0 violations. The sessions ran with every fix above except those that came during the run:
+the func session ran before the nets whose pins changed were routed again and before the
+cell-name prefix, and the clock-slew buffers first ran in func_again (which found no sink over
+150 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - slew / capacitance misses after it (both corners, 12 of them the output pads)
+     - drivers repaired on the extracted wires
+     - setup, hold
+   * - func
+     - 223 / 47 (348 / 21 before)
+     - 14
+     - -
+   * - func_again
+     - 42 / 17
+     - 37
+     - -
+   * - timing
+     - 8 / 4
+     - 7
+     - setup from -0.135 ns at 4 endpoints (margin 0.05 ns) to +0.163 ns on estimates, 6 hold
+       buffers
+   * - timing_again
+     - 8 / 4
+     - 0
+     - nothing to repair in setup, 1 hold buffer
+   * - scan, scan_again
+     - 8 / 8
+     - 0
+     - 5 scan hold delay cells
+
+On the final database (``make eco-report``, OpenSTA on the flow's extraction) setup is +0.155 ns
+in func at the slow corner against +0.157 ns for release 1.0.1, +0.291 ns in scan shift, and hold
++0.055 ns at the fast corner. A separate OpenSTA session on the same extraction finds, at both
+corners, only the eight output pads' slew and four pads' capacitance at 10 pF, which the sign-off
+configuration lists, and four fanout counts over 8 on nets that carry antenna diodes (``wire3620``
+30, ``fanout3515`` 24, ``load_slew3671`` 13, ``fanout3588`` 10). ``make eco-changes`` counts 6,691
+removed, 60 moved, 11 reclocked and 167 added on the clock tree, and ``make eco-except`` wrote
+those 6,929 names into the configuration.
+
+SIGNOFF_TRIAL2
 
 What failed or went unchecked
 -----------------------------

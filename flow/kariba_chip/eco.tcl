@@ -398,65 +398,74 @@ if {$mode eq "decap"} {
   # loads are shared between the two by location, so the tree keeps its depth and its latency.
   # Antenna diodes are not loads.
   set max_fanout 8
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        lappend loads $iterm
+  # A twin adds a load to the buffer above it. In the functional ECO, whose engine trees take
+  # more than one twin, the pass is repeated until no buffer drives more than eight pins.
+  set passes [expr {$plain_route ? 4 : 1}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set twins_before $twins
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
       }
-    }
-    if {[llength $loads] <= $max_fanout} {
-      continue
-    }
-    # Loads along the longer side of their box, the far half to the twin
-    set xs {}
-    set ys {}
-    foreach load $loads {
-      lassign [[$load getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set by_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set keyed {}
-    foreach load $loads x $xs y $ys {
-      lappend keyed [list [expr {$by_x ? $x : $y}] $load]
-    }
-    set keyed [lsort -integer -index 0 $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set moved [lrange $keyed $half end]
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] <= $max_fanout} {
+        continue
+      }
+      # Loads along the longer side of their box, the far half to the twin
+      set xs {}
+      set ys {}
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set by_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set keyed {}
+      foreach load $loads x $xs y $ys {
+        lappend keyed [list [expr {$by_x ? $x : $y}] $load]
+      }
+      set keyed [lsort -integer -index 0 $keyed]
+      set half [expr {[llength $keyed] / 2}]
+      set moved [lrange $keyed $half end]
 
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$::env(ECO_NAME_PREFIX)twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_$::env(ECO_NAME_PREFIX)twin]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    set sum_x 0
-    set sum_y 0
-    foreach item $moved {
-      set load [lindex $item 1]
-      $load disconnect
-      $load connect $twin_net
-      lassign [[$load getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$::env(ECO_NAME_PREFIX)twin]
+      set twin_net [odb::dbNet_create $block [$net getName]_$::env(ECO_NAME_PREFIX)twin]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      [$twin findITerm X] connect $twin_net
+      set sum_x 0
+      set sum_y 0
+      foreach item $moved {
+        set load [lindex $item 1]
+        $load disconnect
+        $load connect $twin_net
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      # Half-way between the buffer and its share of the loads, so both nets stay short
+      lassign [$inst getLocation] x0 y0
+      set count [llength $moved]
+      $twin setLocation [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]
+      $twin setPlacementStatus PLACED
+      lappend twin_nets $net $twin_net [[$inst findITerm A] getNet]
+      utl::report "ECO: [$inst getName] drove [llength $loads] pins, $count of them now on a twin"
+      incr twins
     }
-    # Half-way between the buffer and its share of the loads, so both nets stay short
-    lassign [$inst getLocation] x0 y0
-    set count [llength $moved]
-    $twin setLocation [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]
-    $twin setPlacementStatus PLACED
-    lappend twin_nets $net $twin_net [[$inst findITerm A] getNet]
-    utl::report "ECO: [$inst getName] drove [llength $loads] pins, $count of them now on a twin"
-    incr twins
+    if {$twins == $twins_before} {
+      break
+    }
   }
   global_connect
 
