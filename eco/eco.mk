@@ -284,6 +284,11 @@ eco-release:
 	$(MAKE) --no-print-directory eco-handoff || { status=1; echo "eco: eco-handoff FAILED"; }; \
 	exit $$status
 
+# Picture of the ECO's routed chip for runs/
+.PHONY: eco-route-image
+eco-route-image:
+	$${PYTHON_EXE:-python3} flow/common/route_picture.py $(ECO_SIGNOFF_GDS) runs/kariba_chip_eco_routed.png
+
 clean-eco:
 	rm -rf $(ECO)
 

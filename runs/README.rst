@@ -271,6 +271,24 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 254,869
+   * - release 1.1 ECO, first trial (one-step limit)
+     - 6d10be2
+     - GDS with seal ring and fill, sign-off FAIL (23 passed): setup in the engine, 25 open nets, clock slew, frozen list
+     - -2.515 (sign-off)
+     - -20.264
+     - +0.052 (sign-off)
+     - 0
+     - DRC not run to its end (out of memory)
+     - 237,120
+   * - release 1.1 ECO, second trial (pipelined limit)
+     - 39713f5
+     - GDS with seal ring and fill, every own check passing; sign-off see ``release_1_1.rst``
+     - +0.155 (report)
+     - 0
+     - +0.055 (report)
+     - 0
+     - DRC_T2
+     - AREA_T2
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -282,7 +300,7 @@ clone. The chip at the fixed outline, the lane's new pins and the third port-ske
 ``kariba_chip_outline.rst``, and the growth of both levels from synthesis to routing in
 ``area_growth.rst``. Release 1.0, the first whole run that signs off both levels, is in
 ``release_1_0.rst``, and release 1.0.1, its three repeatable runs and the causes of what release
-1.0 left open, in ``release_1_0_1.rst``.
+1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials are in ``release_1_1.rst``.
 
 Chip placements 8 and 9
 -----------------------

@@ -58,6 +58,26 @@ c8d7b7e.
 | bus plan | from the routed database | every bus met, tightest setup +1.735 ns (SPI bridge to arbiters); lane 2's replies still loop round lane 2 (1.970 ns transition) | make bus-plan |
 | lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist, zero-delay | make latency-sim |
 
+## Release 1.1, before and after
+
+Release 1.1 is not released. The "after" column comes from the ECO's second trial on the released
+chip (`runs/release_1_1.rst`) and from the patched testbench and model, not from a clean
+`make signoff`.
+
+| figure | release 1.0.1 | release 1.1, second trial | source |
+|---|---|---|---|
+| LMS update | 16-weight update | offset update of `w[0..3]`, table (-13, 24, -25, 16) | specification |
+| L1/E1 bias after adaptation, rms | 0.0257 chip (host weights) | 0.0239 chip | `python3 model/lms_nulling.py` |
+| L5/E5a bias after adaptation, rms | 0.0694 chip (host weights) | 0.0694 chip, not adapted | `python3 model/lms_nulling.py` |
+| nulling figure, cases failing of 66 | 44 | 64 (N2, open) | `python3 model/lms_nulling.py` |
+| slope after adaptation, of the set slope | 0.400 to 2.07 on L5/E5a in the review's cases (P1, P3) | 1.013 on both L1/E1 channels of the bench, L5/E5a left at the host's weights | design review, bench `lms_slope` |
+| LMS_CYCLES, workload | 258 | 185 | bench `workload` |
+| BLOCK_CYCLES, workload | 3,651 | 3,651 | bench `workload` |
+| setup, func, slow | +0.157 ns | +0.155 ns | sign-off slack |
+| hold | +0.051 ns | HOLD_T2 | sign-off slack |
+| chip cell area | 254,869 um2 | AREA_T2 | sign-off placement |
+| chip power on the workload | 49.40 mW | POWER_T2 | sign-off power |
+
 ## What is closed and what is open
 
 Closed, in release 1.0.1 unless a line says otherwise:
@@ -136,7 +156,12 @@ Open:
   latency and bonding. It failed setup (-2.515 ns in the engine), 25 nets left open by pin swaps,
   the clock slew of seven of the edit's registers and the frozen list. The sessions and the
   change list now have fixes for the last three, and the second trial, on the pipelined RTL,
-  tests them. FIGURE_TRIAL2
+  tested them. It met setup (+0.155 ns, func, slow) and hold, left no net open, matched its
+  frozen list exactly, and passed every own check. Its sign-off failed on one clock buffer of the
+  engine at a fanout of 10 against 8 (the sessions now repeat their fanout pass, not yet run) and
+  on MISO's port skew in scan shift, 1.2017 ns against 1.2. Its DRC and the remaining checks are
+  in `runs/release_1_1.rst`. No clean `make signoff` of release 1.1 has run yet.
+  SIGNOFF_SUMMARY
 - The ECO's sessions use a plain global route that does not see the wires in place, because the
   incremental router stopped on the edit (GRT-0183). New nets therefore take detours round
   crowded rows, so the ECO needs two electrical passes and its own slew repair on the extracted
