@@ -281,7 +281,7 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - DRC not run to its end (out of memory)
      - 237,120
    * - release 1.1 ECO, second trial (pipelined limit)
-     - 39713f5
+     - 52638a6 (func session 6a02665)
      - GDS with seal ring and fill, every own check passing; sign-off see ``release_1_1.rst``
      - +0.155 (report)
      - 0

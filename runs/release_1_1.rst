@@ -175,7 +175,8 @@ Trial 2: the pipelined RTL
 --------------------------
 
 The second trial took the pipelined RTL from synthesis through the edit, every session, the
-GDS and the reports, at eight threads, on the same released base. The edit placed 5,127 cells
+GDS and the reports, at eight threads, on the same released base. The edit and the func session
+ran the scripts of 6a02665 and the later sessions those of 52638a6. The edit placed 5,127 cells
 (4,797 gates and 159 added registers), removed 213 registers, swept 6,406 cells and 54 clock
 buffers without sinks, rebuilt the same 195 endpoints outside the engine, and routed 6,400 nets
 to 0 violations. The sessions ran with every fix above except those that came during the run:
