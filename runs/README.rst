@@ -287,8 +287,8 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - +0.055 (report)
      - 0
-     - DRC_T2
-     - AREA_T2
+     - DRC not ended when recorded
+     - -
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

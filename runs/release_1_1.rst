@@ -222,9 +222,77 @@ configuration lists, and four fanout counts over 8 on nets that carry antenna di
 removed, 60 moved, 11 reclocked and 167 added on the clock tree, and ``make eco-except`` wrote
 those 6,929 names into the configuration.
 
-SIGNOFF_TRIAL2
+``make eco-signoff`` on that database, with the lane's sign-off run of release 1.0.1 copied into
+the build folder. Every check but these passed: lock, size, placement, structure, antenna,
+crossings, grid, corners, equiv, constrained, sdc, exceptions, macros, design, coverage, rtl,
+bench, gatesim, power, ir and mutants. ``slack``, ``routing``, ``parasitics`` and ``frozen``
+failed only because the first trial's pending rows no longer matched a failure::
+
+   fail pending/*: nothing fails under the pending row kariba_chip_eco:slack: remove the row
+
+The two real failures::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_2_0_0_u_core.u_lms/u_datapath.datapath_clk/X 10 (at most 8)
+   fail port_skew/scan_shift/slow_1p08V_125C/CLK: 1.2017 ns (at most 1.2), u_core.u_spi_frontend/miso$_DFF_NN0_/CLK at 3.766, mean 2.565; 1 of 50 port registers over
+
+The first is the sessions' clock twins, each of which adds a load to the buffer above it. The
+sessions now repeat the fanout pass until no clock buffer drives more than eight pins, which no
+run has tried yet. The second is 1.7 ps over. MISO's register hangs on the SPI clock mux's clone
+and was not touched by the ECO, so the mean of the port registers, not MISO itself, has most
+likely moved. It was not traced. LVS found nothing but that the lane's GDS, which differs from
+the released copy in its date records only, had no run of its own in that folder. The same holds
+for ``levels``. ``record`` has no rows for ``kariba_chip_eco`` before a run with ``--record``.
+The DRC decks were still running when this record was written. One of them, at 18 GB, was again
+killed by the out-of-memory killer, this time with sign-off alone on the machine.
+
+The project's own checks on the second trial's database (``make eco-own-checks``) all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - change list
+     - the configuration's except list names exactly the 6,929 changed instances
+   * - flat utilization
+     - pass
+   * - flat timing
+     - func slow +0.155 ns, func fast hold +0.055 ns, scan shift slow +0.291 ns, all met
+   * - port-register skew
+     - 492 pairs at both corners, pass
+   * - grid electromigration
+     - pass at both levels on sign-off's currents
+   * - bus plan
+     - every bus met, tightest setup +1.325 ns (SPI bridge to arbiters)
+   * - exceptions
+     - every exception matches endpoints in both modes
+   * - scan shift, routed
+     - chains of 2839, 2781, 2841 and 485, 0 errors
+   * - four-state reset, routed netlist
+     - 4,051 checks pass
+   * - lane latency
+     - +5 cycles in every lane and slot
+   * - bonding
+     - 52 wires within the package rules, in order
+
+``make eco-handoff`` wrote all 49 files into ``build/handoff_eco``. Its manifest names
+``kariba_chip_eco/6_final.odb`` as the chip's database. It failed only because the sign-off run's
+report did not exist yet. On the first trial, whose sign-off had ended, it showed that run as
+the judge of that database.
 
 What failed or went unchecked
 -----------------------------
 
-UNCHECKED
+- No clean ``make signoff`` of release 1.1 has run. The trials ran stage by stage, the second
+  with scripts that changed between its func session and the rest, so a clean run may list other
+  names in ``except``.
+- The second trial's DRC, and sign-off's final figures (area, power), were not in when this was
+  written.
+- The release's own ECO sessions run the changed ``flow/kariba_chip/eco.tcl``. Every change there
+  is behind the ECO's settings (``ECO_PLAIN_GLOBAL_ROUTE``, ``ECO_NAME_PREFIX``), and that was
+  checked by reading the code paths, not by a run of the release.
+- The edit ran at four threads in the first trial and at eight in the second. Whether its result
+  depends on the thread count was not checked.
+- The ECO's plain global route does not see the wires in place. The new nets detour, and the
+  edit's engine logic comes out about 2.2 times slower than synthesized.
+- MISO's port skew in scan shift (1.2017 ns against 1.2) was not traced.

@@ -73,10 +73,10 @@ chip (`runs/release_1_1.rst`) and from the patched testbench and model, not from
 | slope after adaptation, of the set slope | 0.400 to 2.07 on L5/E5a in the review's cases (P1, P3) | 1.013 on both L1/E1 channels of the bench, L5/E5a left at the host's weights | design review, bench `lms_slope` |
 | LMS_CYCLES, workload | 258 | 185 | bench `workload` |
 | BLOCK_CYCLES, workload | 3,651 | 3,651 | bench `workload` |
-| setup, func, slow | +0.157 ns | +0.155 ns | sign-off slack |
-| hold | +0.051 ns | HOLD_T2 | sign-off slack |
-| chip cell area | 254,869 um2 | AREA_T2 | sign-off placement |
-| chip power on the workload | 49.40 mW | POWER_T2 | sign-off power |
+| setup, func, slow | +0.157 ns | +0.155 ns (sign-off slack passed) | sign-off slack |
+| hold | +0.051 ns | +0.055 ns | sign-off slack, ECO's `make eco-report` |
+| chip cell area | 254,869 um2 | not in yet: the sign-off run had not ended | sign-off figures |
+| chip power on the workload | 49.40 mW | not in yet (the power check passed) | sign-off figures |
 
 ## What is closed and what is open
 
@@ -161,7 +161,11 @@ Open:
   engine at a fanout of 10 against 8 (the sessions now repeat their fanout pass, not yet run) and
   on MISO's port skew in scan shift, 1.2017 ns against 1.2. Its DRC and the remaining checks are
   in `runs/release_1_1.rst`. No clean `make signoff` of release 1.1 has run yet.
-  SIGNOFF_SUMMARY
+  Its sign-off run passed lock, size, placement, structure, antenna, crossings, grid, corners,
+  equiv, constrained, sdc, exceptions, macros, design, coverage, rtl, bench, gatesim, power,
+  ir and mutants, and `frozen`, `slack`, `routing` and `parasitics` failed only on pending rows
+  of the first trial that no longer apply. Its DRC decks had not ended when this was written
+  (the first trial's were killed for memory).
 - The ECO's sessions use a plain global route that does not see the wires in place, because the
   incremental router stopped on the edit (GRT-0183). New nets therefore take detours round
   crowded rows, so the ECO needs two electrical passes and its own slew repair on the extracted
