@@ -30,11 +30,13 @@ both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a fa
 which stays open. Every figure below comes from those runs unless the row says otherwise.
 
 Release 1.1, the offset update of the LMS engine as a functional ECO on the routed chip of release
-1.0.1, is not released. Its stage runs end to end and `make signoff` runs it, but its first trial
-missed setup in the engine and left nets open, and the fixes are still in trial (below and in
-`runs/release_1_1.rst`). The released RTL, flow and constraints are unchanged, so `make` still
-builds release 1.0.1's databases. CI from a clean clone with an empty HOME passed its 10 steps at
-c8d7b7e.
+1.0.1, is not released and not signed off. Its stage runs end to end and `make signoff` runs it.
+Its second trial met setup (+0.155 ns) and hold and passed every own check, and its sign-off
+still fails on one clock buffer's fanout and on MISO's port skew in scan shift, with its DRC not
+finished (below and in `runs/release_1_1.rst`). The released RTL and constraints are unchanged,
+and every flow change for the ECO sits behind the ECO's own settings, so `make` still builds
+release 1.0.1's databases (read from the scripts, not rerun). CI from a clean clone with an empty
+HOME passed its 10 steps at 30c2554 (later commits change documents, runs/ and signoff/pending only).
 
 ## Targets and results
 
