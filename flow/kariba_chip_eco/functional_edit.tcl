@@ -9,6 +9,35 @@ set eco_added {}
 set eco_removed {}
 source $::env(ECO_CONES)
 
+# Real sinks of a clock buffer: inputs other than the tree builder's dummy loads and diodes
+proc clock_sinks {inst} {
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set sinks 0
+  foreach load [$output getITerms] {
+    if {![$load isOutputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"
+        && ![string match clkload* [[$load getInst] getName]]} {
+      incr sinks
+    }
+  }
+  return [expr {$sinks + [llength [$output getBTerms]]}]
+}
+
+# Clock buffers that the release's tree builder left with dummy loads alone, as it balances a
+# tree. They belong to the released tree and are no business of the edit: on the second trial of
+# release 1.1 the sweep below took five of them (clkbuf_leaf_6_clk, clkbuf_leaf_7_clk and three
+# of clk_regs), their parent nets were routed again, and the plain global route sent
+# clknet_2_3_1_clk round a detour of 3.2 mm against 1.3, which put MISO's register 1.2 ns off
+# the mean of the scan-shift port registers.
+set release_dummy_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] && [$inst findITerm X] ne "NULL" && ![clock_sinks $inst]} {
+    dict set release_dummy_leaves $inst 1
+  }
+}
+
 # The database escapes the brackets of flattened names
 proc find_inst {name} {
   set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
@@ -712,7 +741,7 @@ foreach entry $eco_added inst $added_insts {
 # Clock buffers left without sinks
 # A leaf whose registers were all removed keeps its buffer, which the sweep never takes. The
 # buffer goes, with any dummy load and antenna diode on its net, and so does a buffer above it
-# that is left without loads in turn.
+# that is left without loads in turn. Leaves that had dummy loads alone in the release stay.
 set clock_queue {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
@@ -723,22 +752,11 @@ set clock_swept 0
 while {[llength $clock_queue]} {
   set queue_next {}
   foreach inst $clock_queue {
-    if {[dict exists $::swept $inst]} {
+    if {[dict exists $::swept $inst] || [dict exists $release_dummy_leaves $inst]} {
       continue
     }
     set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set sinks 0
-    foreach load [$output getITerms] {
-      set master [[$load getInst] getMaster]
-      if {![$load isOutputSignal] && [$master getType] ne "CORE_ANTENNACELL"
-          && ![string match clkload* [[$load getInst] getName]]} {
-        incr sinks
-      }
-    }
-    if {$sinks || [llength [$output getBTerms]]} {
+    if {$output eq "NULL" || [clock_sinks $inst]} {
       continue
     }
     set input [[$inst findITerm A] getNet]
