@@ -439,8 +439,15 @@ if {$mode eq "decap"} {
       set half [expr {[llength $keyed] / 2}]
       set moved [lrange $keyed $half end]
 
-      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$::env(ECO_NAME_PREFIX)twin]
-      set twin_net [odb::dbNet_create $block [$net getName]_$::env(ECO_NAME_PREFIX)twin]
+      # In the functional ECO the pass runs in two sessions and up to four times in each, and a
+      # buffer may be split more than once, so the twin's name carries the session and the pass:
+      # a name that exists already makes dbInst_create return NULL.
+      set suffix [expr {$plain_route ? "_$::env(ECO_NAME_PREFIX)${mode}_twin$pass" : "_$::env(ECO_NAME_PREFIX)twin"}]
+      set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+      set twin_net [odb::dbNet_create $block [$net getName]$suffix]
+      if {$twin eq "NULL" || $twin_net eq "NULL"} {
+        utl::error ECO 21 "clock twin of [$inst getName]: the name [$inst getName]$suffix is taken"
+      }
       $twin_net setSigType CLOCK
       [$twin findITerm A] connect [[$inst findITerm A] getNet]
       [$twin findITerm X] connect $twin_net
@@ -495,8 +502,12 @@ if {$mode eq "decap"} {
       if {![llength $slow]} {
         continue
       }
-      set near [odb::dbInst_create $block [$inst getMaster] [$inst getName]_near]
-      set near_net [odb::dbNet_create $block [$net getName]_near]
+      set suffix _$::env(ECO_NAME_PREFIX)${mode}_near
+      set near [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
+      set near_net [odb::dbNet_create $block [$net getName]$suffix]
+      if {$near eq "NULL" || $near_net eq "NULL"} {
+        utl::error ECO 22 "clock buffer beside the sinks of [$inst getName]: the name [$inst getName]$suffix is taken"
+      }
       $near_net setSigType CLOCK
       [$near findITerm A] connect [[$inst findITerm A] getNet]
       [$near findITerm X] connect $near_net
