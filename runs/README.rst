@@ -289,6 +289,24 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - DRC not ended when recorded
      - -
+   * - release 1.0.1 reproduction, clean clone of ed59db1 (lane and chip only)
+     - ed59db1
+     - lane and chip ``6_final.odb`` byte-identical to run A
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.1 ECO, third trial (sweep and twin names fixed)
+     - 253b57e (ECO stage 9335c74)
+     - GDS with seal ring and fill, sign-off PASS on the ECO's configuration (31), every own check passing, hand-off written
+     - +0.184 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 239,748
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -300,7 +318,8 @@ clone. The chip at the fixed outline, the lane's new pins and the third port-ske
 ``kariba_chip_outline.rst``, and the growth of both levels from synthesis to routing in
 ``area_growth.rst``. Release 1.0, the first whole run that signs off both levels, is in
 ``release_1_0.rst``, and release 1.0.1, its three repeatable runs and the causes of what release
-1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials are in ``release_1_1.rst``.
+1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials, and the reproduction of
+release 1.0.1 beside the third, are in ``release_1_1.rst``.
 
 Chip placements 8 and 9
 -----------------------

@@ -4,7 +4,7 @@ Release 1.1 ECO trials
 Release 1.1 brings the offset update into the LMS engine as a functional ECO on the routed chip of
 release 1.0.1 (``eco/``, ``flow/kariba_chip_eco/``, ``signoff/kariba_chip_eco.toml``). These are
 the first runs of the ECO stage past the edit, on 2026-12-26. None of them is a clean ``make
-signoff``, and none is signed off.
+signoff``. The third trial's sign-off run is the first to pass on the ECO's configuration.
 
 Trial 1: the edit of the fourth offset update
 ---------------------------------------------
@@ -280,19 +280,216 @@ The project's own checks on the second trial's database (``make eco-own-checks``
 report did not exist yet. On the first trial, whose sign-off had ended, it showed that run as
 the judge of that database.
 
+Trial 3: the edit's sweep and the sessions' names fixed
+-------------------------------------------------------
+
+MISO's port skew in the second trial was traced on its database against release 1.0.1's, in
+OpenSTA at the slow corner in scan shift with sign-off's extraction of each. The capture clock of
+``u_core.u_spi_frontend/miso$_DFF_NN0_`` runs through ``clkbuf_2_3_1_clk`` and
+``clone_1_u_core.u_spi_clock_mux.u_cell``; the mux took 0.500 ns in the release and 1.138 ns in
+the ECO, because ``clknet_2_3_1_clk`` had grown from 0.221 to 0.554 pF. Its wire went from
+1,274 um to 3,238 um: the global route took it 900 um south to y = 353 um, east, and back north
+to the mux. The edit had routed that net again because its sweep of clock buffers without sinks
+took ``clkbuf_leaf_6_clk`` and ``clkbuf_leaf_7_clk``, two leaves of the released tree that had
+dummy loads (``clkload4``, ``clkload5``) and no register at all. Of the 54 clock buffers that the
+second trial swept, 49 had lost their registers to the edit and 5 were such release leaves
+(``clkbuf_leaf_6_clk``, ``clkbuf_leaf_7_clk``, ``clkbuf_4_15_0_clk_regs``,
+``clkbuf_leaf_42_clk_regs``, ``clkbuf_leaf_44_clk_regs``). The earlier guess that the port
+registers' mean had moved was wrong.
+
+Fixes, each in a commit of its own:
+
+- ``flow/kariba_chip_eco/functional_edit.tcl`` (99da2b4): clock buffers with no real sink in the
+  released database are never swept.
+- ``flow/kariba_chip/eco.tcl`` (9335c74): the fanout pass of the functional ECO's sessions,
+  repeated up to four times, split ``clkbuf_5_7__f`` of the datapath clock twice, and the second
+  twin's name was taken, so ``dbInst_create`` returned NULL and the func session stopped
+  (``invalid command name "NULL"``). Twins and the buffers beside slow sinks now carry the
+  session and the pass in their names, and a taken name stops the session with its own message.
+  The release's names (one pass, no prefix) are unchanged.
+- ``Makefile`` (ed59db1): ``make signoff`` starts ``make eco-release`` once the chip is built,
+  beside the chip's sign-off, own checks and hand-off, and ``make release-check`` runs its three
+  levels side by side.
+
+The third trial ran at 4eec472's scripts (the edit and the sessions at 9335c74, the same content),
+at eight threads, on the released chip of release 1.0.1's run A (``6_1_fill.odb`` md5 4924f968),
+with that run's lane and the lane's sign-off run in the build folder. Times from the files'
+dates: synthesis and the edit 51 minutes (06:03 to 06:54), the six sessions 51 minutes, the GDS
+with seal ring and fill 6 minutes.
+
+- Edit: 5,127 cells placed, 213 registers removed, 6,406 cells swept, 49 clock buffers without
+  sinks removed (54 in the second trial), 6,397 nets routed again to 0 violations.
+- Sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - slew / capacitance misses after it (both corners, the output pads' 10 pF included)
+     - cells added or resized, nets routed again
+   * - func
+     - 236 / 47 (401 / 25 before); 17 drivers repaired on the extracted wires; 9 clock twins,
+       ``clkbuf_2_0_0`` of the datapath clock among them (10 pins, 5 moved)
+     - 513, 748
+   * - func_again
+     - 36 / 11
+     - 115, 179
+   * - timing
+     - 8 / 4
+     - 17, 42
+   * - timing_again
+     - 8 / 4
+     - 0, 0
+   * - scan
+     - 8 / 8; 3 scan hold delay cells
+     - 3, 6
+   * - scan_again
+     - 8 / 8
+     - 0, 0
+
+``make eco-report`` on the final database: setup +0.184 ns in func at slow (release +0.157),
++0.404 ns in scan shift (release +0.610), hold +0.054 ns in func at fast (release +0.051).
+``make eco-changes`` counted 49 names fewer than the committed list and 19 new ones (the five
+leaves, their dummy loads and diodes, and the sessions' new names), so ``make eco-except``
+wrote the 6,889 names of this run into the configuration (4eec472).
+
+Sign-off (``make eco-signoff SIGNOFF_FLAGS=--record`` at 253b57e, build folder as above):
+every check passed, DRC included (1,454 s, with the lane as a black box
+judged by its own run), and the run wrote 18 figures into ``runs/signoff.csv``::
+
+   SIGNOFF PASS kariba_chip_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The run before it, at 4eec472, had failed only on the second trial's pending rows for
+electrical, clocks and DRC, which no longer matched a failure, so 253b57e removed them. The
+second trial's DRC had checked the lane flat, because that build folder held no sign-off run of
+its lane GDS, and one of its decks outgrew the machine; with the lane's run in place the decks
+took 24 minutes, as release 1.0.1's do.
+
+Its figures against release 1.0.1's run A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - third trial
+   * - setup, func, slow
+     - +0.157 ns
+     - +0.184 ns
+   * - setup, scan shift, slow
+     - +0.610 ns
+     - +0.404 ns
+   * - hold, fast
+     - +0.051 ns
+     - +0.054 ns
+   * - port skew (sign-off, port registers)
+     - 0.588 ns
+     - 0.594 ns
+   * - clock slew
+     - 94.9 ps
+     - 93.6 ps
+   * - cell area
+     - 254,869 um2
+     - 239,748 um2
+   * - logic cells of the top
+     - 10,048
+     - 8,728
+   * - registers of the top
+     - 1,956
+     - 1,902
+   * - power on the workload
+     - 49.40 mW
+     - 49.35 mW
+   * - wire
+     - 1,018 mm
+     - 1,166 mm (Metal5 75 to 152 mm)
+   * - DRC
+     - 0
+     - 0
+   * - LMS_CYCLES, BLOCK_CYCLES
+     - 258, 3,651
+     - 185, 3,651
+   * - slope after adaptation (bench)
+     - -
+     - 1.013 lowest and highest
+
+The ECO's own figures: 5,601 cells added, 6,681 removed, 29 moved, 36 resized, 14,225 nets
+routed again (sign-off's count, removed and added nets included).
+
+The project's own checks on the third trial's database (``make eco-own-checks``), all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - change list
+     - the configuration's except list names exactly the 6,889 changed instances
+   * - flat utilization
+     - 52.8% against 52%
+   * - flat timing
+     - func slow +0.184 ns, func fast hold +0.054 ns, scan shift slow +0.404 ns, scan shift
+       fast hold +0.054 ns
+   * - port-register skew
+     - 492 pairs, -0.195 to +0.148 ns slow, -0.184 to +0.205 ns fast (limit 0.3 ns)
+   * - grid electromigration
+     - pass at both levels on sign-off's currents
+   * - bus plan
+     - every bus met, tightest setup +1.402 ns (SPI bridge to arbiters)
+   * - exceptions
+     - every exception matches endpoints in both modes
+   * - scan shift, routed
+     - chains of 2839, 2781, 2841 and 485, 0 errors
+   * - four-state reset, routed netlist
+     - 4,051 checks pass
+   * - lane latency
+     - +5 cycles in every lane and slot
+   * - bonding
+     - 52 wires within the package rules, in order
+
+``make eco-handoff`` then wrote all 49 files into ``build/handoff_eco``. Its manifest names
+``kariba_chip_eco/6_final.odb`` (sha256 c175c159f456e976) as the chip's database, judged by that
+SIGNOFF PASS run, and the released lane's ``corr_lane/6_final.odb`` beside it
+(``MANIFEST PASS: 49 files, 0 failure(s)``). The manifest names its commit 253b57e-dirty, because
+``--record`` had rewritten ``runs/signoff.csv`` in the checkout.
+
+``make release-check`` on the same build folder, the three runs side by side with five cores
+each (``signoff run --release``), 08:59 to 09:27::
+
+   SIGNOFF PASS corr_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS kariba_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kariba_chip_eco: 32 passed; not applicable: rebuilt, faults
+
+The release's flow under the changed scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ed59db1 ran ``make lane lane-views`` and ``make chip`` at eight threads beside the
+third trial. Its lane (``6_final.odb``) and the chip's
+``6_0_decap.odb``, ``6_0_eco.odb``, ``6_0_timing.odb``, ``6_0_scan.odb``, ``6_1_fill.odb`` and
+``6_final.odb`` are byte-identical to release 1.0.1's run A (``6_1_fill.odb`` md5 4924f968). The
+release's own sessions therefore do what they did before the ECO's changes to
+``flow/kariba_chip/eco.tcl``; 9335c74 changed that file again only inside the ECO's settings. The
+lane and chip took 2 h 39 min to ``6_final.odb`` (06:04 to 08:43), beside the third trial.
+
 What failed or went unchecked
 -----------------------------
 
-- No clean ``make signoff`` of release 1.1 has run. The trials ran stage by stage, the second
-  with scripts that changed between its func session and the rest, so a clean run may list other
-  names in ``except``.
-- The second trial's DRC, and sign-off's final figures (area, power), were not in when this was
-  written.
-- The release's own ECO sessions run the changed ``flow/kariba_chip/eco.tcl``. Every change there
-  is behind the ECO's settings (``ECO_PLAIN_GLOBAL_ROUTE``, ``ECO_NAME_PREFIX``), and that was
-  checked by reading the code paths, not by a run of the release.
-- The edit ran at four threads in the first trial and at eight in the second. Whether its result
-  depends on the thread count was not checked.
-- The ECO's plain global route does not see the wires in place. The new nets detour, and the
-  edit's engine logic comes out about 2.2 times slower than synthesized.
-- MISO's port skew in scan shift (1.2017 ns against 1.2) was not traced.
+- No clean ``make signoff`` of release 1.1 has run. The third trial ran the ECO stage, its
+  sign-off, own checks and hand-off on run A's released build, not from an empty build folder.
+  Its figures in ``runs/signoff.csv`` come from that trial. The reproduction above shows that a
+  clean build reaches the same released chip, byte for byte, so the ECO's base would be the
+  same; that the ECO itself repeats was not run.
+- The ECO's plain global route does not see the wires in place. New nets detour: the wire grows
+  by 148 mm and Metal5's doubles, and the edit's engine logic came out about 2.2 times slower
+  than synthesized in the first trial. Setup closes with the pipelined RTL (+0.184 ns).
+- The edit joins each new register to the nearest clock leaf of its clock, and one leaf of the
+  datapath clock came to 29 pins, which the sessions then split into twins. The edit itself
+  does not hold the kit's fanout limit of 8.
+- Each electrical session moves every tie cell more than 50 um from its single load beside it,
+  and the ECO's func and func_again sessions each moved 51. On the final database 51 ties are
+  still 58 to 80 um away; the five read out all drive the sample buffer's ``A_BIST_BM`` pins,
+  whose rows along the macro's edge are full, so the legalizer puts them back where they were.
+  Their wires meet the slew limit; the moves are wasted work, and were left alone.
+- Whether the ECO's result depends on the thread count was not checked: the first trial's edit
+  ran at four threads, every other step at eight.
+- The nulling figure (N2) fails 64 of 66 cases, as before, and is listed in ``signoff/pending``.

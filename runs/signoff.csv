@@ -29,3 +29,21 @@ kariba_chip,setup_slack_ns,0.15696
 kariba_chip,synth_cells,10718
 kariba_chip,timed_endpoints,10475
 kariba_chip,wire_length_um,1.01794e+06
+kariba_chip_eco,bench_block_cycles,3651
+kariba_chip_eco,bench_lms_cycles,185
+kariba_chip_eco,bench_lms_slope_highest,1.013
+kariba_chip_eco,bench_lms_slope_lowest,1.013
+kariba_chip_eco,cell_area_um2,239748
+kariba_chip_eco,core_area_um2,3.74562e+06
+kariba_chip_eco,die_area_um2,7.00005e+06
+kariba_chip_eco,excepted_endpoints,2208
+kariba_chip_eco,exceptions,17
+kariba_chip_eco,hold_slack_ns,0.053738
+kariba_chip_eco,max_delays_ns,9.775
+kariba_chip_eco,multicycles,8
+kariba_chip_eco,period_ns,9.775
+kariba_chip_eco,power_mw,49.3465
+kariba_chip_eco,setup_slack_ns,0.183562
+kariba_chip_eco,synth_cells,9290
+kariba_chip_eco,timed_endpoints,10255
+kariba_chip_eco,wire_length_um,1.16631e+06

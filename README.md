@@ -30,13 +30,14 @@ both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a fa
 which stays open. Every figure below comes from those runs unless the row says otherwise.
 
 Release 1.1, the offset update of the LMS engine as a functional ECO on the routed chip of release
-1.0.1, is not released and not signed off. Its stage runs end to end and `make signoff` runs it.
-Its second trial met setup (+0.155 ns) and hold and passed every own check, and its sign-off
-still fails on one clock buffer's fanout and on MISO's port skew in scan shift, with its DRC not
-finished (below and in `runs/release_1_1.rst`). The released RTL and constraints are unchanged,
-and every flow change for the ECO sits behind the ECO's own settings, so `make` still builds
-release 1.0.1's databases (read from the scripts, not rerun). CI from a clean clone with an empty
-HOME passed its 10 steps at 30c2554 (later commits change documents, runs/ and signoff/pending only).
+1.0.1, is not released. Its third trial (`runs/release_1_1.rst`, scripts of 4eec472 and 253b57e)
+gave SIGNOFF PASS on the ECO's configuration, with every own check passing on the ECO's
+database and `make eco-handoff` writing the changed chip's views, but it ran stage by stage on
+run A's released chip, not as one clean `make signoff`, which remains to be run. The released
+RTL and constraints are unchanged, and every flow change for the ECO sits behind the ECO's own
+settings: a clean clone of ed59db1 rebuilt release 1.0.1's lane and chip byte for byte.
+`make release-check` on the third trial's build gave SIGNOFF PASS with `--release` at the lane,
+the chip and the ECO's configuration.
 
 ## Targets and results
 
@@ -62,23 +63,28 @@ HOME passed its 10 steps at 30c2554 (later commits change documents, runs/ and s
 
 ## Release 1.1, before and after
 
-Release 1.1 is not released. The "after" column comes from the ECO's second trial on the released
-chip (`runs/release_1_1.rst`) and from the patched testbench and model, not from a clean
-`make signoff`.
+Release 1.1 is not released. The "after" column comes from the ECO's third trial on the released
+chip (`runs/release_1_1.rst`, sign-off at 253b57e) and from the patched testbench and model, not
+from a clean `make signoff`. The "before" column is release 1.0.1's run A.
 
-| figure | release 1.0.1 | release 1.1, second trial | source |
+| figure | release 1.0.1 | release 1.1, third trial | source |
 |---|---|---|---|
 | LMS update | 16-weight update | offset update of `w[0..3]`, table (-13, 24, -25, 16) | specification |
 | L1/E1 bias after adaptation, rms | 0.0257 chip (host weights) | 0.0239 chip | `python3 model/lms_nulling.py` |
 | L5/E5a bias after adaptation, rms | 0.0694 chip (host weights) | 0.0694 chip, not adapted | `python3 model/lms_nulling.py` |
 | nulling figure, cases failing of 66 | 44 | 64 (N2, open) | `python3 model/lms_nulling.py` |
-| slope after adaptation, of the set slope | 0.400 to 2.07 on L5/E5a in the review's cases (P1, P3) | 1.013 on both L1/E1 channels of the bench, L5/E5a left at the host's weights | design review, bench `lms_slope` |
-| LMS_CYCLES, workload | 258 | 185 | bench `workload` |
-| BLOCK_CYCLES, workload | 3,651 | 3,651 | bench `workload` |
-| setup, func, slow | +0.157 ns | +0.155 ns (sign-off slack passed) | sign-off slack |
-| hold | +0.051 ns | +0.055 ns | sign-off slack, ECO's `make eco-report` |
-| chip cell area | 254,869 um2 | not in yet: the sign-off run had not ended | sign-off figures |
-| chip power on the workload | 49.40 mW | not in yet (the power check passed) | sign-off figures |
+| slope after adaptation, of the set slope | 0.400 to 2.07 on L5/E5a in the review's cases (P1, P3) | 1.013 lowest and highest on the bench's L1/E1 channels (goals 0.5 to 2), L5/E5a left at the host's weights | design review, sign-off goals |
+| LMS_CYCLES, workload | 258 | 185 | sign-off bench |
+| BLOCK_CYCLES, workload | 3,651 | 3,651 | sign-off bench |
+| setup, func, slow | +0.157 ns | +0.184 ns | sign-off slack |
+| setup, scan shift, slow | +0.610 ns | +0.404 ns | sign-off slack |
+| hold, fast | +0.051 ns | +0.054 ns | sign-off slack |
+| port-register skew, flat | -0.194 to +0.187 ns | -0.195 to +0.205 ns | make eco-layout-checks |
+| chip cell area | 254,869 um2 | 239,748 um2 | sign-off figures |
+| top logic cells, registers | 10,048, 1,956 | 8,728, 1,902 | sign-off figures |
+| chip power on the workload | 49.40 mW | 49.35 mW | sign-off power |
+| wire | 1,018 mm | 1,166 mm | sign-off figures |
+| DRC, LVS | clean | clean | sign-off drc, lvs |
 
 ## What is closed and what is open
 
@@ -140,40 +146,33 @@ Open:
   gains little over no adaptation (X1). The specification's nulling figure fails with every
   update (64 of 66 cases with the fourth), and no update from the readout taps meets it (N2),
   which stays open.
-- Release 1.1 is not released and not signed off. Its RTL and testbench changes are the patches
-  in `eco/`, which `make eco-src` applies to a copy. The RTL patch now takes the engine's new sum
-  of `w[0..3]` and its limit in steps of their own, because in one step they missed setup by
-  3.3 ns on the routed chip. On the patched copy `make eco-unit` passes at 3, 4 and 5 lanes,
-  `make eco-bench` passes all eleven runs (FIGURE block_cycles 3,651, FIGURE lms_cycles 185
-  against 258, slope after adaptation 1.013 of the set slope on both L1/E1 channels), an engine
-  that never writes and a lane-2 write that ends before the lane accepts it both fail
-  (`make eco-bench-case`, `make eco-bench-write-done`), and `make eco-mutant-proofs` proves six
-  of the seven mutant survivors equivalent. The seventh now fails the bench. Sign-off's function
-  checks on the ECO's configuration pass (`--only lock,design,bench,coverage,mutants`).
-- The ECO stage runs end to end and `make signoff` now runs it after the chip (`make
-  eco-release`), but it has not closed. The first trial (`runs/release_1_1.rst`) took the edit of
-  the one-step RTL through every session, the GDS and sign-off. `equiv`, `rtl`, `gatesim`,
-  electrical limits, IR drop and power passed, and so did every own check but flat timing and
-  the change list: port skew, grid EM, bus plan, exceptions, scan shift, four-state reset, lane
-  latency and bonding. It failed setup (-2.515 ns in the engine), 25 nets left open by pin swaps,
-  the clock slew of seven of the edit's registers and the frozen list. The sessions and the
-  change list now have fixes for the last three, and the second trial, on the pipelined RTL,
-  tested them. It met setup (+0.155 ns, func, slow) and hold, left no net open, matched its
-  frozen list exactly, and passed every own check. Its sign-off failed on one clock buffer of the
-  engine at a fanout of 10 against 8 (the sessions now repeat their fanout pass, not yet run) and
-  on MISO's port skew in scan shift, 1.2017 ns against 1.2. Its DRC and the remaining checks are
-  in `runs/release_1_1.rst`. No clean `make signoff` of release 1.1 has run yet.
-  Its sign-off run passed lock, size, placement, structure, antenna, crossings, grid, corners,
-  equiv, constrained, sdc, exceptions, macros, design, coverage, rtl, bench, gatesim, power,
-  ir and mutants, and `frozen`, `slack`, `routing` and `parasitics` failed only on pending rows
-  of the first trial that no longer apply. Its DRC decks had not ended when this was written
-  (the first trial's were killed for memory).
+- Release 1.1 is not released. Its RTL and testbench changes are the patches in `eco/`, which
+  `make eco-src` applies to a copy. The RTL patch takes the engine's new sum of `w[0..3]` and its
+  limit in steps of their own, because in one step they missed setup by 3.3 ns on the routed
+  chip. On the patched copy `make eco-unit` passes at 3, 4 and 5 lanes, `make eco-bench` passes
+  all eleven runs (FIGURE block_cycles 3,651, FIGURE lms_cycles 185 against 258, slope after
+  adaptation 1.013 of the set slope on both L1/E1 channels), an engine that never writes and a
+  lane-2 write that ends before the lane accepts it both fail (`make eco-bench-case`,
+  `make eco-bench-write-done`), and `make eco-mutant-proofs` proves six of the seven mutant
+  survivors equivalent. The seventh now fails the bench.
+- The ECO stage's third trial (`runs/release_1_1.rst`) gave SIGNOFF PASS on the ECO's
+  configuration (31 checks, DRC and LVS included), and every own check passed on its database: change list
+  (6,889 names), flat timing, port skew, grid EM, bus plan, exceptions, scan shift, four-state
+  reset, lane latency and bonding. `make release-check` on that build gave SIGNOFF PASS with
+  `--release` at the lane (29 checks), the chip (31) and the ECO's configuration (32). The trials ran stage by stage on run A's build,
+  so no clean `make signoff` of release 1.1 has run yet; it is the one step left before the
+  release. The second trial's two sign-off misses are fixed: the edit swept five clock leaves of
+  the released tree that had dummy loads only, and the route of their parent's net to MISO's
+  clock mux grew from 1.3 to 3.2 mm (MISO's port skew 1.2017 ns against 1.2), and the sessions'
+  repeated fanout pass now runs (the datapath clock's `clkbuf_2_0_0` drives 5, was 10).
 - The ECO's sessions use a plain global route that does not see the wires in place, because the
   incremental router stopped on the edit (GRT-0183). New nets therefore take detours round
   crowded rows, so the ECO needs two electrical passes and its own slew repair on the extracted
-  wires, and the edit's engine logic comes out about 2.2 times slower than synthesized. Placing
-  the edit's gates inside the engine's own area, or a global route that counts the wires in
-  place, is the next step.
+  wires: the wire grows from 1,018 to 1,166 mm, Metal5 from 75 to 152 mm. Setup still closes
+  (+0.184 ns), but a global route that counts the wires in place would make a smaller ECO.
+- The edit's new registers join the nearest clock leaf of their clock, and on one leaf that
+  came to 29 pins, which the sessions' fanout pass then splits into twins. Whether the result
+  depends on the thread count was not checked: every trial ran the sessions at eight threads.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
@@ -195,8 +194,8 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan, exceptions |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
-| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`, then `make eco-release`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release-check` | `signoff run --release` at each level and on the ECO's configuration, on what `make signoff` built |
+| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`, and `make eco-release` beside the chip's sign-off once the chip is built; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` at each level and on the ECO's configuration, side by side, on what `make signoff` built |
 | `make handoff` | the hand-off views, reports and manifest of the routed databases |
 | `make eco-unit`, `make eco-bench`, `make eco-mutant-proofs` | release 1.1's unit bench, testbench and survivor proofs on the patched copy |
 | `make eco-release` | release 1.1's ECO stage on the routed chip, `signoff run` on its configuration, the own checks on its database and its hand-off (`build/handoff_eco`) |
