@@ -37,7 +37,8 @@ run A's released chip, not as one clean `make signoff`, which remains to be run.
 RTL and constraints are unchanged, and every flow change for the ECO sits behind the ECO's own
 settings: a clean clone of ed59db1 rebuilt release 1.0.1's lane and chip byte for byte.
 `make release-check` on the third trial's build gave SIGNOFF PASS with `--release` at the lane,
-the chip and the ECO's configuration.
+the chip and the ECO's configuration. CI from a clean clone with an empty HOME passed its 10
+steps at ba94579.
 
 ## Targets and results
 
