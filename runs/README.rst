@@ -298,6 +298,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
      - -
      - -
+   * - release 1.1 ECO stage again, 253b57e at eight threads
+     - 253b57e
+     - every database from the edit to ``6_final.odb`` byte-identical to the third trial's, same change list
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - release 1.1 ECO, third trial (sweep and twin names fixed)
      - 253b57e (ECO stage 9335c74)
      - GDS with seal ring and fill, sign-off PASS on the ECO's configuration (31), every own check passing, hand-off written

@@ -471,14 +471,27 @@ release's own sessions therefore do what they did before the ECO's changes to
 ``flow/kariba_chip/eco.tcl``; 9335c74 changed that file again only inside the ECO's settings. The
 lane and chip took 2 h 39 min to ``6_final.odb`` (06:04 to 08:43), beside the third trial.
 
+The ECO stage again
+~~~~~~~~~~~~~~~~~~~
+
+A second build folder ran the ECO stage of 253b57e once more (``make eco-final``, then ``make
+eco-changes``), at eight threads on the same released chip, from 09:08 to 10:59, beside
+release-check and CI. Every database it wrote, from ``6_0_edit_routed.odb`` through the six
+sessions to ``6_final.odb`` (md5 625fa9b4), is byte-identical to the third trial's, its change
+list is the same file, and ``check_changes.py`` finds the committed except list exact (6,889
+names). At one thread count the ECO repeats; other thread counts were not tried.
+
 What failed or went unchecked
 -----------------------------
 
 - No clean ``make signoff`` of release 1.1 has run. The third trial ran the ECO stage, its
   sign-off, own checks and hand-off on run A's released build, not from an empty build folder.
   Its figures in ``runs/signoff.csv`` come from that trial. The reproduction above shows that a
-  clean build reaches the same released chip, byte for byte, so the ECO's base would be the
-  same; that the ECO itself repeats was not run.
+  clean build reaches the same released chip, byte for byte, and the ECO stage run again gave
+  the same databases, so a clean run at eight threads should meet the same except list; that
+  was not run as one ``make signoff``. From these runs, such a run alone takes about five hours
+  (lane and chip 2 h 40 min, ECO stage 1 h 50 min, its sign-off 25 min, own checks and hand-off
+  20 min), and ``make release-check`` about 30 minutes more.
 - The ECO's plain global route does not see the wires in place. New nets detour: the wire grows
   by 148 mm and Metal5's doubles, and the edit's engine logic came out about 2.2 times slower
   than synthesized in the first trial. Setup closes with the pipelined RTL (+0.184 ns).
@@ -490,6 +503,6 @@ What failed or went unchecked
   still 58 to 80 um away; the five read out all drive the sample buffer's ``A_BIST_BM`` pins,
   whose rows along the macro's edge are full, so the legalizer puts them back where they were.
   Their wires meet the slew limit; the moves are wasted work, and were left alone.
-- Whether the ECO's result depends on the thread count was not checked: the first trial's edit
-  ran at four threads, every other step at eight.
+- Whether the ECO's result depends on the thread count was not checked: it repeats byte for byte
+  at eight threads, and the first trial's edit ran at four.
 - The nulling figure (N2) fails 64 of 66 cases, as before, and is listed in ``signoff/pending``.

@@ -172,8 +172,9 @@ Open:
   wires: the wire grows from 1,018 to 1,166 mm, Metal5 from 75 to 152 mm. Setup still closes
   (+0.184 ns), but a global route that counts the wires in place would make a smaller ECO.
 - The edit's new registers join the nearest clock leaf of their clock, and on one leaf that
-  came to 29 pins, which the sessions' fanout pass then splits into twins. Whether the result
-  depends on the thread count was not checked: every trial ran the sessions at eight threads.
+  came to 29 pins, which the sessions' fanout pass then splits into twins. The ECO stage run a
+  second time at eight threads gave byte-identical databases and the same change list; other
+  thread counts were not tried.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
   through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
   upper bound rather than an exact figure.
