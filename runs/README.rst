@@ -298,15 +298,6 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
      - -
      - -
-   * - release 1.1 ECO stage again, 253b57e at eight threads
-     - 253b57e
-     - every database from the edit to ``6_final.odb`` byte-identical to the third trial's, same change list
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
    * - release 1.1 ECO, third trial (sweep and twin names fixed)
      - 253b57e (ECO stage 9335c74)
      - GDS with seal ring and fill, sign-off PASS on the ECO's configuration (31), every own check passing, hand-off written
@@ -316,6 +307,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 239,748
+   * - release 1.1 ECO stage again, 253b57e at eight threads
+     - 253b57e
+     - every database from the edit to ``6_final.odb`` byte-identical to the third trial's, same change list
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
