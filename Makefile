@@ -30,7 +30,7 @@ lane_run = $(call orfs,corr_lane) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STE
 .PHONY: help
 help:
 	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane lane-abstract lane-views lane-image lane-route-image"
-	@echo "lane-checks check-cases chip-synth chip-place ci signoff clean-lane"
+	@echo "lane-checks check-cases model-test model-test-case chip-synth chip-place ci signoff clean-lane"
 	@echo "reset-sim reset-sim-netlist scan-sim sim-checks latency-sim layout-checks exceptions check-layout-cases bench-cases"
 
 # Lane
@@ -165,6 +165,21 @@ include eco/eco.mk
 check-cases:
 	scripts/check_cases.sh $(LANE)/3_place.odb
 
+# Self-checks of the reference model, and a model whose saturation is wrong, which they must fail
+.PHONY: model-test model-test-case
+model-test:
+	cd model && python3 test_kariba_model.py
+
+model-test-case:
+	rm -rf $(BUILD)/model_case && mkdir -p $(BUILD)/model_case
+	cp model/*.py $(BUILD)/model_case/
+	sed -i 's/high = (1 << (bits - 1)) - 1/high = (1 << bits) - 1/' $(BUILD)/model_case/kariba_model.py
+	! cmp -s model/kariba_model.py $(BUILD)/model_case/kariba_model.py
+	if (cd $(BUILD)/model_case && python3 test_kariba_model.py) > $(BUILD)/model_case/case.log 2>&1; then \
+	  echo "FAIL model_saturation_wrong: the model's self-checks passed"; exit 1; \
+	fi
+	grep -m 1 "^FAILED (failures=" $(BUILD)/model_case/case.log
+
 # Continuous integration: what .ci/run calls
 # Every step runs even after a failure, so that one landing shows all that is broken. The lane is
 # placed before the chip is synthesized, because the chip reads the lane's abstract views.
@@ -172,8 +187,8 @@ check-cases:
 # the flow swaps in the scan flops at the floorplan. On the netlist there are no scan pins at all,
 # and the exceptions that only the scan pins meet would count as matching nothing.
 CI := $(BUILD)/ci
-CI_STEPS := ci-lock ci-lane-function ci-chip-function reset-sim reset-sim-cases lane-place \
-            check-cases ci-lane-early chip-floorplan ci-chip-early
+CI_STEPS := ci-lock model-test model-test-case ci-lane-function ci-chip-function reset-sim \
+            reset-sim-cases lane-place check-cases ci-lane-early chip-floorplan ci-chip-early
 SIGNOFF_RUN := signoff run -j $(NUM_CORES)
 # Function at each level: the bench on the RTL, its line and branch coverage, and the mutants
 CI_FUNCTION := lock,design,bench,coverage,mutants
