@@ -316,6 +316,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
      - -
      - -
+   * - release 1.1, clean ``make signoff`` at eight threads
+     - f34f9cd
+     - SIGNOFF PASS at the lane (28), the chip (30) and the ECO's configuration (31), every own check passing, both hand-offs written; ``--release`` passing at all three; databases byte-identical to release 1.0.1's run A and the third trial
+     - +0.184 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 239,748
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -327,8 +336,8 @@ clone. The chip at the fixed outline, the lane's new pins and the third port-ske
 ``kariba_chip_outline.rst``, and the growth of both levels from synthesis to routing in
 ``area_growth.rst``. Release 1.0, the first whole run that signs off both levels, is in
 ``release_1_0.rst``, and release 1.0.1, its three repeatable runs and the causes of what release
-1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials, and the reproduction of
-release 1.0.1 beside the third, are in ``release_1_1.rst``.
+1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials, the reproduction of
+release 1.0.1 beside the third, and release 1.1's clean run are in ``release_1_1.rst``.
 
 Chip placements 8 and 9
 -----------------------

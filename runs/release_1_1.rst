@@ -3,8 +3,9 @@ Release 1.1 ECO trials
 
 Release 1.1 brings the offset update into the LMS engine as a functional ECO on the routed chip of
 release 1.0.1 (``eco/``, ``flow/kariba_chip_eco/``, ``signoff/kariba_chip_eco.toml``). These are
-the first runs of the ECO stage past the edit, on 2026-12-26. None of them is a clean ``make
-signoff``. The third trial's sign-off run is the first to pass on the ECO's configuration.
+the runs of the ECO stage past the edit, on 2026-12-26. The third trial's sign-off run was the
+first to pass on the ECO's configuration, and the clean run of f34f9cd at the end is release
+1.1's.
 
 Trial 1: the edit of the fourth offset update
 ---------------------------------------------
@@ -481,17 +482,80 @@ sessions to ``6_final.odb`` (md5 625fa9b4), is byte-identical to the third trial
 list is the same file, and ``check_changes.py`` finds the committed except list exact (6,889
 names). At one thread count the ECO repeats; other thread counts were not tried.
 
+Clean run of f34f9cd: release 1.1
+---------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of f34f9cd ran in a clean clone with an empty
+build folder on 2026-12-26, from 11:22 to 16:56, alone on the machine but for CI of 37ad68f
+(12:42 to 13:00) and the ``--release`` runs below. Times from the files' dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - lane to ``6_final.odb``, its views and extractions
+     - 11:22 to 11:48
+   * - RTL checks beside the flow (bench runs, lms-unit, mutant proofs, the patched copy's unit
+       bench, testbench, bad cases and survivor proofs)
+     - all nine passed before 12:42
+   * - lane sign-off beside the chip's flow
+     - ``SIGNOFF PASS corr_lane: 28 passed``
+   * - chip to ``6_final.odb``; GDS with seal ring and fill
+     - 11:48 to 14:16; 14:23
+   * - chip sign-off, own checks (lane checks, bonding, scan, reset, latency, layout checks and
+       their bad cases), ``make handoff``
+     - ``SIGNOFF PASS kariba_chip: 30 passed``; every check passed; ``MANIFEST PASS: 49 files``
+   * - ECO stage beside them: synthesis of the patched copy and the edit; six sessions to
+       ``6_final.odb``; GDS with seal ring and fill
+     - 14:24 to 15:21; to 16:11; 16:17
+   * - ECO sign-off
+     - ``SIGNOFF PASS kariba_chip_eco: 31 passed`` (DRC 1,506 s, with the lane a black box
+       judged by its own run)
+   * - ECO own checks and ``make eco-handoff``
+     - every check passed (below); ``MANIFEST PASS: 49 files``, naming
+       ``kariba_chip_eco/6_final.odb`` and this sign-off run; ``make signoff`` ended at 16:56 with
+       status 0
+
+Every database repeats the earlier runs byte for byte: the lane's ``6_final.odb`` (md5 539bb16c)
+and the chip's ``5_route.odb``, ``6_0_decap.odb``, ``6_0_eco.odb`` and ``6_final.odb`` (md5
+4924f968) are release 1.0.1's run A's, and the ECO's ``6_0_edit_routed.odb`` and ``6_final.odb``
+(md5 625fa9b4) the third trial's. ``make eco-changes`` found the same changes (6,681 removed, 29
+moved, 11 reclocked, 168 added on the clock tree, 5,433 added off it), the except list exact, and
+``make eco-report`` the same slack (func slow setup +0.184 ns). The figures in ``runs/signoff.csv``
+are this run's (``--record`` at each level); they equal the third trial's and release 1.0.1's.
+
+``signoff run --release``, the command of ``make release-check`` at four cores in place of five,
+ran on this build as soon as each level was in place, so that the three did not wait for the end:
+the lane from 11:51 to 12:04 (beside the lane's sign-off run), the chip from 14:50 to 15:17, the
+ECO's configuration from 16:19 to 16:46 (beside the ECO's sign-off run)::
+
+   SIGNOFF PASS corr_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS kariba_chip: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kariba_chip_eco: 32 passed; not applicable: rebuilt, faults
+
+The chip's sign-off run judged the lane, a black box there, by the lane's ``--release`` run,
+which had passed on the same GDS before it.
+
+The hand-off manifests name their commit f34f9cd-dirty, because the chip's layout checks
+rewrite ``doc/bus_plan_table.rst`` and ``doc/bus_plan.png`` in the checkout (the same figures, a
+new header naming f34f9cd); both are committed after the run. ``--record`` rewrote
+``runs/signoff.csv`` with the same contents.
+
+The ECO's own checks in this run (``make eco-own-checks`` inside ``make eco-release``): the except
+list names exactly the 6,889 changed instances; flat utilization 52.8%; flat timing func slow
+setup +0.184 ns, fast hold +0.054 ns, scan shift slow setup +0.404 ns, fast hold +0.054 ns; port
+skew passes at 492 register pairs at both corners; every exception matches endpoints in both
+modes; scan chains of 2,839, 2,781, 2,841 and 485 flops with 0 errors; four-state reset 4,051
+checks; lane latency +5 cycles in every lane and slot; bonding 52 wires in pad order. Grid
+electromigration and the bus plan passed as part of the layout checks.
+
 What failed or went unchecked
 -----------------------------
 
-- No clean ``make signoff`` of release 1.1 has run. The third trial ran the ECO stage, its
-  sign-off, own checks and hand-off on run A's released build, not from an empty build folder.
-  Its figures in ``runs/signoff.csv`` come from that trial. The reproduction above shows that a
-  clean build reaches the same released chip, byte for byte, and the ECO stage run again gave
-  the same databases, so a clean run at eight threads should meet the same except list; that
-  was not run as one ``make signoff``. From these runs, such a run alone takes about five hours
-  (lane and chip 2 h 40 min, ECO stage 1 h 50 min, its sign-off 25 min, own checks and hand-off
-  20 min), and ``make release-check`` about 30 minutes more.
+- The three ``--release`` runs went by hand, each as soon as its level was built, with the
+  command and folders of ``make release-check`` at four cores each; ``make release-check`` itself
+  was not run on the clean run's build.
 - The ECO's plain global route does not see the wires in place. New nets detour: the wire grows
   by 148 mm and Metal5's doubles, and the edit's engine logic came out about 2.2 times slower
   than synthesized in the first trial. Setup closes with the pipelined RTL (+0.184 ns).

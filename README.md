@@ -29,16 +29,20 @@ both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a fa
 1's store replies no longer run round lane 2. Lane 2's replies still leave a loop round that lane,
 which stays open. Every figure below comes from those runs unless the row says otherwise.
 
-Release 1.1, the offset update of the LMS engine as a functional ECO on the routed chip of release
-1.0.1, is not released. Its third trial (`runs/release_1_1.rst`, scripts of 4eec472 and 253b57e)
-gave SIGNOFF PASS on the ECO's configuration, with every own check passing on the ECO's
-database and `make eco-handoff` writing the changed chip's views, but it ran stage by stage on
-run A's released chip, not as one clean `make signoff`, which remains to be run. The released
-RTL and constraints are unchanged, and every flow change for the ECO sits behind the ECO's own
-settings: a clean clone of ed59db1 rebuilt release 1.0.1's lane and chip byte for byte.
-`make release-check` on the third trial's build gave SIGNOFF PASS with `--release` at the lane,
-the chip and the ECO's configuration. CI from a clean clone with an empty HOME passed its 10
-steps at ba94579.
+**Release 1.1 is commit f34f9cd: the offset update of the LMS engine as a functional ECO on the
+routed chip of release 1.0.1, signed off in one clean run.** One `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` of f34f9cd in a clean clone with an empty build folder, on 2026-12-26
+from 11:22 to 16:56 (`runs/release_1_1.rst`, "Clean run"), gave SIGNOFF PASS at the lane (28
+checks), the chip (30) and the ECO's configuration (31). Every RTL check, every own check at the
+chip and every own check on the ECO's database passed, and `make handoff` and `make eco-handoff`
+wrote the released and the changed chip's views (49 files each, manifests passing). `signoff run
+--release`, the command of `make release-check` at four cores, passed on that build at the lane
+(29 checks), the chip (31) and the ECO's configuration (32), each started once its level was
+built. The lane and the chip are byte-identical to release 1.0.1's run A, and the ECO's database
+to its third trial. The released RTL and constraints are unchanged; the RTL and testbench changes
+are the patches in `eco/`, and every flow change for the ECO sits behind the ECO's own settings.
+The specification's nulling figure (N2) still fails 64 of 66 cases and stays open, with its
+cause. CI from a clean clone with an empty HOME passed its 12 steps at 37ad68f.
 
 ## Targets and results
 
@@ -64,11 +68,11 @@ steps at ba94579.
 
 ## Release 1.1, before and after
 
-Release 1.1 is not released. The "after" column comes from the ECO's third trial on the released
-chip (`runs/release_1_1.rst`, sign-off at 253b57e) and from the patched testbench and model, not
-from a clean `make signoff`. The "before" column is release 1.0.1's run A.
+The "after" column comes from release 1.1's clean run of f34f9cd (`runs/release_1_1.rst`, "Clean
+run"; its ECO database is byte-identical to the third trial's) and from the patched testbench and
+model. The "before" column is release 1.0.1's run A.
 
-| figure | release 1.0.1 | release 1.1, third trial | source |
+| figure | release 1.0.1 | release 1.1 | source |
 |---|---|---|---|
 | LMS update | 16-weight update | offset update of `w[0..3]`, table (-13, 24, -25, 16) | specification |
 | L1/E1 bias after adaptation, rms | 0.0257 chip (host weights) | 0.0239 chip | `python3 model/lms_nulling.py` |
@@ -123,6 +127,23 @@ Closed, in release 1.0.1 unless a line says otherwise:
 - Hand-off (`make handoff`): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode,
   timing, IR and bonding reports, and the bus plan's table and picture (`doc/bus_plan_table.rst`,
   `doc/bus_plan.png`), all from the closing runs.
+- Release 1.1's RTL and testbench changes are the patches in `eco/`, which `make eco-src` applies to
+  a copy. The RTL patch takes the engine's new sum of `w[0..3]` and its limit in steps of their own,
+  because in one step they missed setup by 3.3 ns on the routed chip. On the patched copy `make
+  eco-unit` passes at 3, 4 and 5 lanes, `make eco-bench` passes all eleven runs (FIGURE block_cycles
+  3,651, FIGURE lms_cycles 185 against 258, slope after adaptation 1.013 of the set slope on both
+  L1/E1 channels), an engine that never writes and a lane-2 write that ends before the lane accepts
+  it both fail (`make eco-bench-case`, `make eco-bench-write-done`), and `make eco-mutant-proofs`
+  proves six of the seven mutant survivors equivalent. The seventh now fails the bench.
+- Release 1.1's clean run (`runs/release_1_1.rst`) gave SIGNOFF PASS on the ECO's configuration (31
+  checks, DRC and LVS included), and every own check passed on its database: change list (6,889
+  names), flat timing, port skew, grid EM, bus plan, exceptions, scan shift, four-state reset, lane
+  latency and bonding. `signoff run --release` on that build passed at the lane (29 checks), the
+  chip (31) and the ECO's configuration (32). The second trial's two sign-off misses are fixed: the
+  edit swept five clock leaves of the released tree that had dummy loads only, and the route of
+  their parent's net to MISO's clock mux grew from 1.3 to 3.2 mm (MISO's port skew 1.2017 ns against
+  1.2), and the sessions' repeated fanout pass now runs (the datapath clock's `clkbuf_2_0_0` drives
+  5, was 10).
 
 Open:
 
@@ -147,25 +168,6 @@ Open:
   gains little over no adaptation (X1). The specification's nulling figure fails with every
   update (64 of 66 cases with the fourth), and no update from the readout taps meets it (N2),
   which stays open.
-- Release 1.1 is not released. Its RTL and testbench changes are the patches in `eco/`, which
-  `make eco-src` applies to a copy. The RTL patch takes the engine's new sum of `w[0..3]` and its
-  limit in steps of their own, because in one step they missed setup by 3.3 ns on the routed
-  chip. On the patched copy `make eco-unit` passes at 3, 4 and 5 lanes, `make eco-bench` passes
-  all eleven runs (FIGURE block_cycles 3,651, FIGURE lms_cycles 185 against 258, slope after
-  adaptation 1.013 of the set slope on both L1/E1 channels), an engine that never writes and a
-  lane-2 write that ends before the lane accepts it both fail (`make eco-bench-case`,
-  `make eco-bench-write-done`), and `make eco-mutant-proofs` proves six of the seven mutant
-  survivors equivalent. The seventh now fails the bench.
-- The ECO stage's third trial (`runs/release_1_1.rst`) gave SIGNOFF PASS on the ECO's
-  configuration (31 checks, DRC and LVS included), and every own check passed on its database: change list
-  (6,889 names), flat timing, port skew, grid EM, bus plan, exceptions, scan shift, four-state
-  reset, lane latency and bonding. `make release-check` on that build gave SIGNOFF PASS with
-  `--release` at the lane (29 checks), the chip (31) and the ECO's configuration (32). The trials ran stage by stage on run A's build,
-  so no clean `make signoff` of release 1.1 has run yet; it is the one step left before the
-  release. The second trial's two sign-off misses are fixed: the edit swept five clock leaves of
-  the released tree that had dummy loads only, and the route of their parent's net to MISO's
-  clock mux grew from 1.3 to 3.2 mm (MISO's port skew 1.2017 ns against 1.2), and the sessions'
-  repeated fanout pass now runs (the datapath clock's `clkbuf_2_0_0` drives 5, was 10).
 - The ECO's sessions use a plain global route that does not see the wires in place, because the
   incremental router stopped on the edit (GRT-0183). New nets therefore take detours round
   crowded rows, so the ECO needs two electrical passes and its own slew repair on the extracted
@@ -200,4 +202,5 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make release-check` | `signoff run --release` at each level and on the ECO's configuration, side by side, on what `make signoff` built |
 | `make handoff` | the hand-off views, reports and manifest of the routed databases |
 | `make eco-unit`, `make eco-bench`, `make eco-mutant-proofs` | release 1.1's unit bench, testbench and survivor proofs on the patched copy |
+| `make model-test`, `make model-test-case` | the reference model's self-checks, and a model with a wrong saturation bound that must fail them |
 | `make eco-release` | release 1.1's ECO stage on the routed chip, `signoff run` on its configuration, the own checks on its database and its hand-off (`build/handoff_eco`) |
