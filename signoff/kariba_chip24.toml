@@ -70,10 +70,10 @@ output_ns = [0.0, 30.0]
 # (flow/kariba_chip/supply_pads.tcl): TopMetal2 for the VDD pads, TopMetal1 for the VSS pads. The
 # sources are the eight pads, each on a strip of its strap over the pad's own pin.
 [power]
-sources.VDD = [["TopMetal2", 2356.0, 404.0], ["TopMetal2", 2356.0, 1406.0],
-               ["TopMetal2", 435.0, 289.0], ["TopMetal2", 1989.0, 289.0]]
-sources.VSS = [["TopMetal1", 2336.0, 575.0], ["TopMetal1", 2336.0, 1252.0],
-               ["TopMetal1", 633.4, 309.0], ["TopMetal1", 2211.0, 309.0]]
+sources.VDD = [["TopMetal2", 2628.0, 419.0], ["TopMetal2", 2628.0, 1553.0],
+               ["TopMetal2", 447.0, 289.0], ["TopMetal2", 2218.0, 289.0]]
+sources.VSS = [["TopMetal1", 2608.0, 577.0], ["TopMetal1", 2608.0, 1333.0],
+               ["TopMetal1", 700.0, 309.0], ["TopMetal1", 2471.0, 309.0]]
 
 # Hardened lane, placed four times (north-west R0, north-east MY, south-east R180, south-west MX)
 [[macro]]

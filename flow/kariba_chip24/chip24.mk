@@ -172,3 +172,221 @@ chip24-checks:
 	  grep -h "^setup WNS\|FAIL" $(CHIP24)/logs/place_$$mode.log || true; \
 	done; \
 	exit $$status
+
+
+# Global-route usage of the derivative (congestion map), and the pictures for runs/
+.PHONY: chip24-congestion chip24-pictures
+chip24-congestion:
+	ODB=$(CHIP24)/5_1_grt.odb BOXES=$(CHIP24)/reports/congestion_boxes.txt \
+	  $(OPENROAD) flow/kariba_chip24/congestion_boxes.tcl 2>&1 | grep "CONGESTION" | tee $(CHIP24)/reports/congestion.txt
+	! grep -q "CONGESTION FAIL" $(CHIP24)/reports/congestion.txt
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} flow/kariba_chip24/congestion_picture.py \
+	  $(CHIP24)/reports/congestion_boxes.txt $(CHIP24)/reports/congestion.png
+
+chip24-pictures: chip24-image chip24-congestion
+	cp $(CHIP24)/reports/placed.png runs/kariba_chip24_placed.png
+	cp $(CHIP24)/reports/congestion.png runs/kariba_chip24_congestion.png
+
+# Own checks
+# The release's check scripts and simulation benches name the top kariba_chip, so the derivative
+# runs a copy of them on its own top (derivative/kariba_chip24_checks.patch), with its RTL.
+CHIP24_CHECKS_SRC := $(CHIP24)/checks_src
+CHIP24_CHECKS := $(BUILD)/checks24
+.PHONY: chip24-checks-src
+chip24-checks-src: chip24-src
+	rm -rf $(CHIP24_CHECKS_SRC)
+	mkdir -p $(CHIP24_CHECKS_SRC)
+	cp -r $(CHIP24_SRC)/rtl $(CHIP24_SRC)/tests scripts $(CHIP24_CHECKS_SRC)
+	mkdir -p $(CHIP24_CHECKS_SRC)/tb
+	cp $(CHIP24_SRC)/tb/*.sv $(CHIP24_CHECKS_SRC)/tb
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(CHIP24_CHECKS_SRC) \
+	  < derivative/kariba_chip24_checks.patch || { rm -rf $(CHIP24_CHECKS_SRC); exit 1; }
+
+# Databases that the own checks read: the routed derivative once it exists, and the lane
+CHECK_CHIP24_ODB ?= $(call level_odb,$(CHIP24))
+CHECK_CHIP24_SCRIPTS := $(CHIP24_CHECKS_SRC)/scripts
+CHECK_CHIP24_NETLIST = $(CHIP24_CHECKS)/netlist/kariba_chip24/$(basename $(notdir $(CHECK_CHIP24_ODB))).v
+CHECK_CHIP24_LANE_NETLIST = $(CHIP24_CHECKS)/netlist/corr_lane/$(basename $(notdir $(CHECK_LANE_ODB))).v
+
+.PHONY: chip24-own-checks chip24-layout-checks chip24-flat-utilization chip24-flat-netlists \
+  chip24-flat-timing chip24-grid-em chip24-bus-plan chip24-exceptions chip24-scan-sim \
+  chip24-reset-sim chip24-reset-sim-netlist chip24-latency-sim chip24-bonding
+
+# Every check runs even after a failure, so that one run lists all that is open
+chip24-own-checks: chip24-checks-src
+	@status=0; \
+	for check in chip24-bonding chip24-scan-sim chip24-reset-sim chip24-reset-sim-netlist \
+	    chip24-latency-sim chip24-layout-checks; do \
+	  $(CHIP24_MAKE) $$check || { status=1; echo "chip24: $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+chip24-layout-checks:
+	@status=0; \
+	for check in chip24-flat-utilization chip24-flat-timing chip24-grid-em chip24-bus-plan \
+	    chip24-exceptions; do \
+	  $(CHIP24_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Flat utilization at the derivative's outline
+CHIP24_CORE_SIDE := 2207.52
+chip24-flat-utilization:
+	mkdir -p $(CHIP24_CHECKS)
+	CHIP_ODB=$(CHECK_CHIP24_ODB) LANE_ODB=$(CHECK_LANE_ODB) CORE_SIDE_UM=$(CHIP24_CORE_SIDE) \
+	  $(CHECK_OPENROAD) scripts/flat_utilization.tcl 2>&1 | tee $(CHIP24_CHECKS)/flat_utilization.log | grep -v "^\["
+
+# Flat timing, one session a mode and corner, with the port-register skew in the func sessions
+chip24-flat-netlists:
+	mkdir -p $(dir $(CHECK_CHIP24_NETLIST)) $(dir $(CHECK_CHIP24_LANE_NETLIST))
+	echo 'read_db $(CHECK_CHIP24_ODB); write_verilog $(CHECK_CHIP24_NETLIST)' > $(CHIP24_CHECKS)/netlist/write_chip.tcl
+	echo 'read_db $(CHECK_LANE_ODB); write_verilog $(CHECK_CHIP24_LANE_NETLIST)' > $(CHIP24_CHECKS)/netlist/write_lane.tcl
+	$(CHECK_OPENROAD) $(CHIP24_CHECKS)/netlist/write_chip.tcl > $(CHIP24_CHECKS)/netlist/write_chip.log 2>&1
+	$(CHECK_OPENROAD) $(CHIP24_CHECKS)/netlist/write_lane.tcl > $(CHIP24_CHECKS)/netlist/write_lane.log 2>&1
+
+chip24-flat-timing: chip24-flat-netlists
+	@status=0; \
+	for mode in func scan_shift; do \
+	  sdc=$(CHIP24_SDC); [ $$mode = func ] || sdc=$(CHIP24_SCAN_SDC); \
+	  for corner in slow fast; do \
+	    libs="$(FLAT_SLOW_LIBS)"; [ $$corner = slow ] || libs="$(FLAT_FAST_LIBS)"; \
+	    skew=; [ $$mode = scan_shift ] || skew=SKEW_REPORT=$(CHIP24_CHECKS)/port_skew_$$corner.rpt; \
+	    env CORNER=$$corner MODE=$$mode SDC=$$sdc LIBS="$$libs" \
+	      CHIP_NETLIST=$(CHECK_CHIP24_NETLIST) LANE_NETLIST=$(CHECK_CHIP24_LANE_NETLIST) \
+	      CHIP_SPEF=$(call stage_spef,$(CHECK_CHIP24_ODB),$$corner) \
+	      LANE_SPEF=$(call stage_spef,$(CHECK_LANE_ODB),$$corner) \
+	      REPORT=$(CHIP24_CHECKS)/flat_timing_$${mode}_$$corner.rpt $$skew \
+	      $(CHECK_STA) $(CHECK_CHIP24_SCRIPTS)/flat_timing.tcl > $(CHIP24_CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^flat \|^FAIL\|^FLAT_TIMING\|^PORT_SKEW" $(CHIP24_CHECKS)/flat_timing_$${mode}_$$corner.log || true; \
+	  done; \
+	done; \
+	exit $$status
+
+# Grid electromigration from the currents of the derivative's sign-off IR-drop run, or else the
+# vector-less estimate, each held to 80% of the DC limits
+CHIP24_GRID := $(CHIP24_CHECKS)/grid
+CHIP24_IR := $(BUILD)/signoff_chip24/ir
+CHIP24_CURRENTS ?= $(if $(wildcard $(CHIP24_IR)/VDD.current.csv $(CHIP24_IR)/VSS.current.csv),$(CHIP24_IR)/VDD.current.csv $(CHIP24_IR)/VSS.current.csv,$(CHIP24_GRID)/kariba_chip24.VDD.current.csv $(CHIP24_GRID)/kariba_chip24.VSS.current.csv)
+chip24-grid-em:
+	mkdir -p $(CHIP24_GRID)
+	LEVEL=corr_lane ODB=$(CHECK_LANE_ODB) SDC=$(LANE_SDC) LIBS="$(GRID_LANE_LIBS)" \
+	  SPEF=$(call stage_spef,$(CHECK_LANE_ODB),typ) PLATFORM_DIR=$(CHIP_PLATFORM) OUT_DIR=$(CHIP24_GRID) \
+	  $(CHECK_OPENROAD) scripts/grid_currents.tcl > $(CHIP24_GRID)/corr_lane_currents.log 2>&1
+	LEVEL=kariba_chip24 ODB=$(CHECK_CHIP24_ODB) SDC=$(CHIP24_SDC) LIBS="$(GRID_CHIP_LIBS)" \
+	  SPEF=$(call stage_spef,$(CHECK_CHIP24_ODB),typ) PLATFORM_DIR=$(CHIP_PLATFORM) OUT_DIR=$(CHIP24_GRID) \
+	  LANE_POWER_FILE=$(CHIP24_GRID)/corr_lane.power.txt \
+	  $(CHECK_OPENROAD) scripts/grid_currents.tcl > $(CHIP24_GRID)/kariba_chip24_currents.log 2>&1
+	grep -h "mW at" $(CHIP24_GRID)/corr_lane_currents.log $(CHIP24_GRID)/kariba_chip24_currents.log
+	ODB=$(CHECK_CHIP24_ODB) CURRENTS="$(CHIP24_CURRENTS)" TECH_LEF=$(CHECK_TECH_LEF) \
+	  REPORT=$(CHIP24_GRID)/kariba_chip24_em.rpt \
+	  openroad -python -no_splash -threads 2 $(CHECK_CHIP24_SCRIPTS)/grid_em.py 2>&1 | grep -v "^\["
+
+# Bus plan at slow and fast, as the table that the derivative's specification includes and a
+# picture of the routes
+CHIP24_BUS_TABLE ?= doc/kariba_chip24_bus_plan_table.rst
+CHIP24_BUS_PICTURE ?= doc/kariba_chip24_bus_plan.png
+chip24_bus_env = ODB=$(CHECK_CHIP24_ODB) LANE_ODB=$(CHECK_LANE_ODB) SDC=$(CHIP24_SDC) \
+  SLOW_SPEF=$(call stage_spef,$(CHECK_CHIP24_ODB),slow) FAST_SPEF=$(call stage_spef,$(CHECK_CHIP24_ODB),fast) \
+  SLOW_LIBS="$(BUS_SLOW_LIBS)" FAST_LIBS="$(BUS_FAST_LIBS)" FENCE_ODB=$(CHIP24)/2_floorplan.odb \
+  PLATFORM_DIR=$(CHIP_PLATFORM) COMMIT="$(BUS_PLAN_COMMIT)" \
+  SOURCE="$$(basename $(CHECK_CHIP24_ODB)), sha256 $$(sha256sum $(CHECK_CHIP24_ODB) | cut -c1-16)"
+chip24-bus-plan:
+	mkdir -p $(CHIP24_CHECKS)
+	$(chip24_bus_env) TABLE=$(CHIP24_BUS_TABLE) SHAPES=$(CHIP24_CHECKS)/bus_plan_shapes.tsv \
+	  $(CHECK_OPENROAD) $(CHECK_CHIP24_SCRIPTS)/bus_plan.tcl 2>&1 | tee $(CHIP24_CHECKS)/bus_plan.log | grep "^bus \|FAIL\|PASS"
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} $(CHECK_CHIP24_SCRIPTS)/bus_plan_picture.py \
+	  $(CHIP24_CHECKS)/bus_plan_shapes.tsv $(CHIP24_BUS_PICTURE) 1100
+
+# Timing exceptions in each mode, with the endpoints that each one matches
+chip24-exceptions:
+	mkdir -p $(CHIP24_CHECKS)/exceptions
+	@status=0; \
+	for mode in func scan_shift; do \
+	  sdc=$(CHIP24_SDC); [ $$mode = func ] || sdc=$(CHIP24_SCAN_SDC); \
+	  ODB=$(CHECK_CHIP24_ODB) SDC=$$sdc MODE=$$mode LIBS="$(EXCEPTION_LIBS)" \
+	    LIST=$(CHIP24_CHECKS)/exceptions/$$mode.tsv \
+	    $(CHECK_OPENROAD) scripts/timing_exceptions.tcl > $(CHIP24_CHECKS)/exceptions/$$mode.log 2>&1 || status=1; \
+	  grep -h "^total \|^PASS\|^FAIL" $(CHIP24_CHECKS)/exceptions/$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# Simulations: scan shift through the four chains, four-state reset on the RTL and the netlists,
+# and the routed netlist's lane latency
+chip24-scan-sim:
+	CHIP_ODB=$(CHECK_CHIP24_ODB) LANE_ODB=$(CHECK_LANE_ODB) SCAN_SIM_OUT=$(CHIP24_CHECKS)/scan_sim \
+	  $(CHIP24_CHECKS_SRC)/tests/scan/run.sh
+
+chip24-reset-sim:
+	$(CHIP24_CHECKS_SRC)/tests/reset/run.sh
+
+chip24-reset-sim-netlist:
+	NETLIST="$(CHIP24_CHECKS)/scan_sim/kariba_chip.v $(CHIP24_CHECKS)/scan_sim/corr_lane.v" \
+	  $(CHIP24_CHECKS_SRC)/tests/reset/run.sh
+
+chip24-latency-sim:
+	CHIP_ODB=$(CHECK_CHIP24_ODB) LANE_ODB=$(LANE)/6_final.odb $(CHIP24_CHECKS_SRC)/tests/latency/run.sh
+
+chip24-bonding:
+	mkdir -p $(CHIP24_CHECKS)
+	$(MAKE) --no-print-directory chip-bonding BONDING_ODB=$(CHECK_CHIP24_ODB) \
+	  BONDING_LOG=$(CHIP24_CHECKS)/bonding.log
+
+# Sign-off of the derivative: both levels from a clean build to GDS, the command at each, the
+# own checks and the hand-off views. The lane's sign-off and the RTL checks run beside the
+# derivative's flow, each into its own log, and are read back at the end. Each stage's start
+# goes into $(CHIP24_TIMES), for the run record.
+.PHONY: chip24-signoff chip24-signoff-run
+CHIP24_SIGNOFF_FLAGS :=
+CHIP24_RTL_CHECKS := chip24-unit chip24-bench-cases chip24-mutant-proofs
+CHIP24_LOGS := $(BUILD)/signoff24_logs
+CHIP24_TIMES := $(CHIP24_LOGS)/stage_times.txt
+chip24_stamp = echo "$$(date -u '+%F %T') $(1)" >> $(CHIP24_TIMES)
+chip24-signoff:
+	rm -rf $(LANE) $(CHIP24) $(CHIP24_CHECKS) $(CHIP24_LOGS) $(BUILD)/signoff_lane $(BUILD)/signoff_chip24
+	mkdir -p $(CHIP24_LOGS)
+	$(call chip24_stamp,start)
+	$(CHIP24_MAKE) chip24-vectors
+	status=0; \
+	( for check in $(CHIP24_RTL_CHECKS); do \
+	    if $(CHIP24_MAKE) $$check > $(CHIP24_LOGS)/$$check.log 2>&1; \
+	    then echo 0; else echo 1; fi > $(CHIP24_LOGS)/$$check.rc; \
+	  done ) & \
+	rtl=$$!; \
+	$(CHIP24_MAKE) lane lane-views || { wait $$rtl; exit 1; }; \
+	$(call chip24_stamp,lane routed); \
+	( if signoff run signoff/corr_lane.toml $(CHIP24_SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane \
+	    > $(CHIP24_LOGS)/signoff_lane.log 2>&1; \
+	  then echo 0; else echo 1; fi > $(CHIP24_LOGS)/signoff_lane.rc ) & \
+	lane=$$!; \
+	$(CHIP24_MAKE) chip24-place || status=1; \
+	$(call chip24_stamp,derivative placed); \
+	$(CHIP24_MAKE) chip24-grt || status=1; \
+	$(call chip24_stamp,derivative globally routed); \
+	$(CHIP24_MAKE) chip24-route || status=1; \
+	$(call chip24_stamp,derivative routed); \
+	$(CHIP24_MAKE) chip24-final || status=1; \
+	$(call chip24_stamp,derivative final database); \
+	$(CHIP24_MAKE) chip24-gds chip24-routed-report || status=1; \
+	$(call chip24_stamp,derivative GDS and routed timing); \
+	wait $$lane $$rtl || true; \
+	$(call chip24_stamp,lane sign-off and RTL checks ended); \
+	for check in signoff_lane $(CHIP24_RTL_CHECKS); do \
+	  echo "chip24: $$check (log $(CHIP24_LOGS)/$$check.log)"; \
+	  tail -n 30 $(CHIP24_LOGS)/$$check.log; \
+	  [ "$$(cat $(CHIP24_LOGS)/$$check.rc 2>/dev/null)" = 0 ] || \
+	    { status=1; echo "chip24: $$check FAILED"; }; \
+	done; \
+	signoff run $(CHIP24_TOML) $(CHIP24_SIGNOFF_FLAGS) --out $(BUILD)/signoff_chip24 || status=1; \
+	$(call chip24_stamp,derivative sign-off); \
+	$(CHIP24_MAKE) chip24-own-checks || { status=1; echo "chip24: own checks FAILED"; }; \
+	$(call chip24_stamp,own checks); \
+	exit $$status
+
+# Continuous integration of the derivative: the bench on its RTL, and the early sign-off run on
+# its floorplan, which the lane's placed views must precede (make ci places the lane)
+.PHONY: chip24-ci-function chip24-ci-early
+chip24-ci-function: chip24-vectors
+	$(SIGNOFF_RUN) $(CHIP24_TOML) --only lock,design,bench --out $(CI)/chip24_function
+
+chip24-ci-early: chip24-floorplan
+	$(SIGNOFF_RUN) $(CHIP24_TOML) --early $(CHIP24)/2_floorplan.odb --out $(CI)/chip24_early

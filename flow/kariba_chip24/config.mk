@@ -31,3 +31,9 @@ export CORE_AREA = 355.2 355.32 2562.72 2562.84
 export MACRO_PLACEMENT_TCL = $(CHIP24_FLOW)/floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL = $(CHIP24_FLOW)/scan_stitch.tcl
 export PDN_TCL = $(CHIP24_FLOW)/pdn.tcl
+
+# Clock tree
+# Without dummy loads: the tree builder hung unconnected buffers (clkload*) below the arbiters'
+# read gates, and the port-register branches that lane_clock.tcl rebuilds take every buffer below
+# a gate for a tree buffer with a load.
+export CTS_ARGS += -dont_use_dummy_load

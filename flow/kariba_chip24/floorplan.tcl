@@ -88,7 +88,7 @@ utl::report [format "Floorplan: lane pins on the channel edges from %.2f to %.2f
 # Each buffer has every signal pin on its bottom edge. Bank 0 stands against the west core edge
 # and bank 1 against the east, both in R0 and 20 um under the north lanes, so that their pins
 # face a spine below them. The north lanes' broadcast pins come down just past each buffer's
-# inner end, where their runs turn toward the crossing.
+# inner end, so about a dozen of their wires turn toward the crossing in the 20 um between.
 set halo 10.0
 set buffers [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[llength $buffers] != 2} {
@@ -98,8 +98,10 @@ lassign [size_of [lindex $buffers 0]] buffer_width buffer_height
 set buffer_south [expr {$channel_north - 2.0 * $halo - $buffer_height}]
 place_macro -macro_name [[lindex $buffers 0] getName] -location [list $core_west $buffer_south] \
   -orientation R0
+# place_macro moves a macro up to half a micron to put its pins on the tracks, which took
+# bank 1 0.1 um past the core's east edge, so it is asked for 1 um inside.
 place_macro -macro_name [[lindex $buffers 1] getName] \
-  -location [list [expr {$core_east - $buffer_width}] $buffer_south] -orientation R0
+  -location [list [expr {$core_east - $buffer_width - 1.0}] $buffer_south] -orientation R0
 set spine_north [expr {$buffer_south - $halo}]
 set spine_south [expr {$channel_south + $halo}]
 utl::report [format "Floorplan: spines of %.2f um under the buffers" [expr {$spine_north - $spine_south}]]
@@ -154,7 +156,7 @@ set middle [expr {($channel_south + $channel_north) / 2.0}]
 # buffers' halos.
 set station_depth 150.0
 set west_stations [list [expr {$core_west + $buffer_width + $halo}] [expr {$channel_west - 5.0}]]
-set east_stations [list [expr {$channel_east + 5.0}] [expr {$core_east - $buffer_width - $halo}]]
+set east_stations [list [expr {$channel_east + 5.0}] [expr {$core_east - $buffer_width - 1.0 - $halo}]]
 foreach index {0 1 2 3} xs [list $west_stations $east_stations $east_stations $west_stations] \
     north [list 1 1 0 0] {
   lassign $xs x0 x1
