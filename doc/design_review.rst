@@ -697,3 +697,134 @@ cases on the fourth version (163 on L5/E5a, 293 on L1/E1).
        L1/E1. The figure stays open with N2.
      - ``python3 model/lms_nulling.py``, L1/E1 rows, fails (listed in ``signoff/pending``)
 
+The 24-channel derivative
+-------------------------
+
+Plan review
+~~~~~~~~~~~
+
+The plan of ``kariba_chip24`` (four lanes, release 1.1's function, a new build from source) was
+worked through against the budgets and the physical fit, with the requirements, the plan and the
+released chip's measured figures only. It showed no serious fault. The plan was changed as the
+rows give, and *Kariba-COR 24-channel derivative* carries the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Four lanes of 335,965 um2 and a top of about 267,000 um2 (9,500 cells at 28 um2), with
+       1.79 mm2 of SRAMs and halos, need a core of about 2,210 um. The plan's 72 grid steps
+       (2,177.28 um) come to 53 to 55% utilization, depending on how the halos are counted, over
+       the target.
+     - minor
+     - The first pass takes 73 steps: a 2,207.52 um core, a 2,917.92 um die and channels of 324.00
+       and 325.08 um. The freeze run fixes the outline, one step either way.
+     - the outline derivation in the derivative's specification from the freeze run, and the
+       flat utilization check on every routed run
+   * - D2
+     - One S0 per bank at the inner end of its spine still leaves the far bits about 900 um from
+       their pins, so the rule of a register at every read port's pins breaks anyway, and it needs
+       RTL that release 1.1's source does not have.
+     - minor
+     - The released datapath stays, with the bank multiplexer and the one S0 placed at the
+       crossing. Each bank's read data runs up to 1.2 mm unregistered (about 6.5 ns of 9.775 ns at
+       slow), stated as the derivative's departure from the rule.
+     - bus plan row of each bank's read data from the signed-off database, setup at slow and hold
+       at fast
+   * - D3
+     - The bank 1 write path is 1.3 to 2.1 mm to its data and address pins, not 1.4 mm, and the
+       broadcast legs differ from lane to lane, so the lanes are not equally far from S0.
+     - minor
+     - The plan gives the real lengths. Equal latency rests on the equal station count. The write
+       path's hold at the pins (0.7 to 1.0 ns at slow) is a row of the bus plan.
+     - bus plan rows of the write path and the broadcast, and the routed-netlist lane-latency
+       simulation at four lanes
+   * - D4
+     - Release 1.1's clean build (5 h 34 min) and the derivative's (about 4.5 to 5 h) do not fit
+       one 8-hour session together, so a derivative change to a shared file cannot be checked
+       against both in one.
+     - minor
+     - Derivative changes go into files that the release builds do not read. A change to a shared
+       file is followed by a rebuild of the releases in a session of their own, compared byte for
+       byte.
+     - record of the release databases' checksums after the derivative lands, or of the rebuild
+
+The review found these sound: the channel and die arithmetic, the two banks in the arms of the
+across channel (stacked, they need about 400 um), a bank with its spine in that channel, the top's
+density in the channels (27 to 29% on average) and at the crossing, the tracks through the
+channels, pad and lead counts, the 5-cycle broadcast, the bank swap with a late bank 1 write,
+port-register skew with every lane's clock pin at the crossing, IRQ, EPOCH and MISO output
+timing, IR drop (about 1.3 to 1.5% against the top's 2%), the LMS queue at 24 channels (at most
+about 500 cycles), the block schedule and the four balanced scan chains. Electromigration could
+not be shown to fail, but at the release's share of current the worst rail would reach about
+124%, so the grid is resized.
+
+Review of the derivative's specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Kariba-COR 24-channel derivative* was then read by one reviewer who had no part in it, with the
+requirements, the plan, the specification and the released chip's measured figures only, and who
+worked the cases below through it. One fault is serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The 30.24 um TopMetal1 pitch shows the 80% margin only where the worst Metal1 rail draws
+       what it drew in the release (79%). Scaled by the top's own power it reads 84%, and by the
+       chip's 99%. Sign-off's IR run shorts each rail under a cell's supply fingers, so a rail
+       also carries grid current between via stacks, which the pitch does not cut. If the
+       release's 98.8% was mostly that current, the derivative reads up to 124%.
+     - serious
+     - The routed derivative's reading decides, on sign-off's own IR currents, and the check
+       holds every segment and via to 80% (the derivative's copy of ``grid_em.py``). The placed
+       database is read first on the vector-less estimate. Where the routed reading passes 80%,
+       the grid is strengthened there (TopMetal2 straps from the east supply pair).
+     - ``make -f kariba_chip24.mk chip24-grid-em`` on the placed and on the routed database
+   * - R2
+     - The workload's ``FIGURE lms_cycles`` at four lanes equals release 1.1's 185 cycles (three
+       dumps back to back), so the case of four coincident dumps, about 246 cycles (376 with every
+       store wait), may not have been run.
+     - minor
+     - A bench run with channel s of all four lanes dumping in the same slot, which prints the
+       figure.
+     - the derivative's bench (see *Kariba-COR 24-channel derivative*, LMS cycle budget)
+   * - R3
+     - The store buses run from the arbiters at the crossing to the LMS engine in the south arm,
+       0.5 to 1.2 mm, and the bus plan had no row for that leg.
+     - minor
+     - Rows for the arbiters to the engine and back in the derivative's bus plan.
+     - ``make -f kariba_chip24.mk chip24-bus-plan`` on the routed database
+   * - R4
+     - The fence table's fill figures add up to more than the synthesized top, and four fences
+       reach into the banks' 20 um halos.
+     - minor
+     - The 20 um halo is the sizing rule's. The flow's halo, where rows stop, is 10 um, and the
+       fences keep to it. The fill figures are now the placement report's.
+     - ``make -f kariba_chip24.mk chip24-checks`` (fence fill on the placed database)
+   * - R5
+     - The release's outline was rounded down to the grid, and the derivative's 2,205 um is 72.93
+       steps, so "the same rule" gives 72 steps and 54.1%, not 73.
+     - minor
+     - The derivative takes the step nearest to 52%, as the requirements state the target, and
+       the specification says so.
+     - ``make -f kariba_chip24.mk chip24-flat-utilization``
+
+The reviewer found the outline and halo arithmetic, the lane and pin positions, the SRAM read and
+pin budgets, the read and write paths' setup and hold, the tracks through the channels and in the
+gap between lane and bank, the port budgets, the 5-cycle broadcast, the LMS cycle arithmetic, the
+SPI read path, the scan length, the pad and lead counts and the top's IR drop sound. Bonding at the
+new die, the run time, the lane's own grid against 80%, port-register skew and MISO's scan-shift
+margin were not checked in the review and are left to the runs.
