@@ -390,3 +390,5 @@ chip24-ci-function: chip24-vectors
 
 chip24-ci-early: chip24-floorplan
 	$(SIGNOFF_RUN) $(CHIP24_TOML) --early $(CHIP24)/2_floorplan.odb --out $(CI)/chip24_early
+
+include flow/kariba_chip24/function.mk
