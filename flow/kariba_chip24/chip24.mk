@@ -8,7 +8,10 @@ CHIP24_TOML := signoff/kariba_chip24.toml
 
 .PHONY: chip24-help chip24-src chip24-vectors chip24-synth chip24-floorplan chip24-place
 chip24-help:
-	@echo "chip24-src chip24-vectors chip24-bench chip24-synth chip24-floorplan chip24-place"
+	@echo "chip24-src chip24-vectors chip24-bench chip24-bench-cases chip24-unit chip24-function chip24-mutant-proofs"
+	@echo "chip24-synth chip24-floorplan chip24-place chip24-checks chip24-congestion chip24-pictures chip24-cts"
+	@echo "chip24-grt chip24-route chip24-eco chip24-final chip24-gds chip24-routed-report chip24"
+	@echo "chip24-own-checks chip24-layout-checks chip24-handoff chip24-signoff chip24-ci-function chip24-ci-early"
 
 # Sources
 # The released RTL, testbench, model and unit benches, with the patches in eco/ and then
@@ -380,6 +383,8 @@ chip24-signoff:
 	$(call chip24_stamp,derivative sign-off); \
 	$(CHIP24_MAKE) chip24-own-checks || { status=1; echo "chip24: own checks FAILED"; }; \
 	$(call chip24_stamp,own checks); \
+	$(CHIP24_MAKE) chip24-handoff || { status=1; echo "chip24: hand-off FAILED"; }; \
+	$(call chip24_stamp,hand-off); \
 	exit $$status
 
 # Continuous integration of the derivative: the bench on its RTL, and the early sign-off run on
@@ -391,4 +396,7 @@ chip24-ci-function: chip24-vectors
 chip24-ci-early: chip24-floorplan
 	$(SIGNOFF_RUN) $(CHIP24_TOML) --early $(CHIP24)/2_floorplan.odb --out $(CI)/chip24_early
 
+
+# Function at four lanes, and the hand-off
 include flow/kariba_chip24/function.mk
+include flow/kariba_chip24/handoff24.mk
