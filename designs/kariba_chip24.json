@@ -46,7 +46,8 @@
       "+test=slot_edges +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=lms_limits +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=lms_slope +vectors=build/kariba_chip24/src/tb/vectors",
-      "+test=limits +vectors=build/kariba_chip24/src/tb/vectors"
+      "+test=limits +vectors=build/kariba_chip24/src/tb/vectors",
+      "+test=lms_coincident +vectors=build/kariba_chip24/src/tb/vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -798,9 +798,11 @@ worked the cases below through it. One fault is serious.
        dumps back to back), so the case of four coincident dumps, about 246 cycles (376 with every
        store wait), may not have been run.
      - minor
-     - A bench run with channel s of all four lanes dumping in the same slot, which prints the
-       figure.
-     - the derivative's bench (see *Kariba-COR 24-channel derivative*, LMS cycle budget)
+     - A bench run, ``lms_coincident``, in which channel s of all four lanes dumps in the same
+       slot. It reads 244 cycles (4 x 61) and all four channels of a slot pending at once, within
+       the bound of 376.
+     - ``lms_coincident`` in the derivative's bench, and ``make -f kariba_chip24.mk
+       chip24-bench-coincident`` with its two bad cases
    * - R3
      - The store buses run from the arbiters at the crossing to the LMS engine in the south arm,
        0.5 to 1.2 mm, and the bus plan had no row for that leg.

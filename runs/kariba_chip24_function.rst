@@ -75,8 +75,8 @@ eleven runs of ``designs/kariba_chip24.json``, ``lms_slope`` among them. All ele
 
 The lanes work through the block side by side, so BLOCK_CYCLES does not depend on the lane count.
 LMS_CYCLES is the longest time from a dump to its weight write in the workload, about three
-services of 61 cycles, and it came out the same as at three lanes. No run has all 24 channels dump
-together, so the bench does not measure the engine's margin for that case. ``lms_slope`` uses
+services of 61 cycles, and it came out the same as at three lanes. None of these eleven runs has
+the channels of one slot dump together, which ``lms_coincident`` (below) adds. ``lms_slope`` uses
 channels 0 and 6 only.
 
 The ``lms_limits`` run serves one channel of each lane alone after a chip reset, and lane 3 read
@@ -250,9 +250,116 @@ The release 1.1 sources give the same three at three lanes, and release 1.0.1's 
 (``projection_scaled``), so none comes from the fourth lane. Yosys's elaboration and check of
 ``kariba_chip24``, run on its own, found no problem. This stays open as well.
 
+Coincident dumps
+----------------
+
+In the workload the engine never finds more than three channels waiting, so its LMS_CYCLES of
+185 says nothing about a slot in which every lane dumps at once (*Kariba-COR design review*,
+review of the derivative's specification, R2). The ``lms_coincident`` run covers that case. Every
+channel runs the offset update with its epoch on sample 64 (s + 1) of every other block, where s
+is its slot, so the four channels of a slot dump in the same cycle and all 24 are due in the same
+block. The last service of a slot ends before the next context window, so no store wait is
+expected. The run and its vectors are in ``derivative/kariba_chip24.patch``.
+
+The bench aims one LMS_PENDING read at the dumps of each slot. The first reads close in on the
+cycle in which the dumps arrive, and the rest follow the queue as it drains. Every read must show
+only the slot's channels, with the highest numbered still waiting. At least one read must find
+all four pending, and LMS_CYCLES must stay within 4,096 and within the specification's 376 cycles
+for four services with every store wait (*Kariba-COR 24-channel derivative*, LMS cycle budget).
+Every region is compared with the model at the end.
+
+``make -f kariba_chip24.mk chip24-bench-coincident`` builds the run and the two bad cases below
+side by side. Its three targets were run with ``CHIP24_SRC`` on a copy made in the same way from
+these patches, with vectors from its own generator::
+
+   lms_coincident  3.475 s  BENCH PASS
+   FIGURE lms_pending_largest 4
+   FIGURE lms_cycles 244
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - workload
+     - lms_coincident
+     - limit
+   * - LMS_CYCLES (``FIGURE lms_cycles``)
+     - 185
+     - 244
+     - 376 (four services with every wait), 4,096
+   * - channels pending at once (``FIGURE lms_pending_largest``)
+     - not read
+     - 4
+     - 4
+
+LMS_CYCLES came out at exactly four services of 61 cycles, two below the review's estimate, so
+the engine takes the next channel in the cycle after a write ends. Some of the 28 reads, with
+the bench's aim in cycles after the dump sample reaches the lanes (which includes the read's own
+delay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim
+     - slot
+     - LMS_PENDING
+     - pending
+   * - 33
+     - 4
+     - 0x000000
+     - 0
+   * - 34
+     - 3
+     - 0x208208
+     - 4
+   * - 54
+     - 0
+     - 0x041040
+     - 3
+   * - 114
+     - 3
+     - 0x208000
+     - 2
+   * - 174
+     - 0
+     - 0x040000
+     - 1
+   * - 234
+     - 3
+     - 0x000000
+     - 0
+
+All four channels are pending for one cycle, until the engine takes channel s, and lane 3's
+channel leaves the queue last.
+
+Both bad cases edit the LMS engine and failed the run as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - line
+   * - ``lms_start_every_128`` (``derivative/cases/lms_start_every_128.sed``), a channel taken only
+       on every 128th cycle
+     - ``LMS_CYCLES 548 with 4 channels due in each slot, more than 4 x (61 + 33) = 376``
+   * - ``lms_three_lanes`` (``derivative/cases/lms_three_lanes.sed``), no dump of lane 3 taken
+     - ``LMS_PENDING 0x020800 40 cycles from the dumps of slot 5, expected the last channels of
+       0x820820``, then ``at most 3 channels seen pending in 28 reads, 4 lanes dump together`` and
+       the weights of lane 3's channels
+
+The slow engine still reads LMS_CYCLES well within 4,096, so only the budget of 376 catches it.
+Each of the three builds took about 9 minutes (538 to 550 s side by side, one compiler process
+each), and each run about 3.5 s.
+
+The run is the twelfth of ``designs/kariba_chip24.json``, the most that sign-off takes. On one
+build, at four runs at a time, all twelve passed in 10.9 s, and their wall times add up to
+37.3 s, 3.4 s of it ``lms_coincident``. The eleven runs took 29.0 s in sign-off's own bench
+check (``chip24-function`` above), so twelve should take about 32.5 s of the 40 s that it allows.
+
 Not run
 -------
 
 Gate-level simulation and the rest of sign-off, the LMS engine's bench at three and five lanes
-on this copy (``make eco-unit`` runs them on release 1.1's copy, whose engine is the same), and
-a run with all 24 channels dumping together.
+on this copy (``make eco-unit`` runs them on release 1.1's copy, whose engine is the same).
+``lms_coincident`` ran at four lanes only, although the generator writes its vectors for three
+and five. ``chip24-bench`` and sign-off's bench check have not yet run with the twelfth run.

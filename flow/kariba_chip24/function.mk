@@ -86,6 +86,26 @@ chip24-case-write_done_lane2:
 chip24-case-write_done_lane3:
 	$(call chip24_rtl_case,write_done_lane3,$(CURDIR)/derivative/cases/lms_write_done_early_lane3.sed,lms_limits,BENCH FAIL .*lane 3: LMS_CYCLES)
 
+# Coincident dumps
+# The lms_coincident run on a build of its own, beside two engines that must fail it. Each build
+# takes about nine minutes, most of it one compiler process, so the three go side by side.
+.PHONY: chip24-bench-coincident chip24-bench-coincident-run chip24-case-lms_start_every_128 \
+  chip24-case-lms_three_lanes
+chip24-bench-coincident: chip24-vectors
+	$(CHIP24_MAKE) -k -j 3 chip24-bench-coincident-run chip24-case-lms_start_every_128 \
+	  chip24-case-lms_three_lanes
+
+chip24-bench-coincident-run:
+	cd $(CHIP24_SRC) && JOBS=2 OUT=$(CHIP24_RTL)/bench_coincident tb/run.sh lms_coincident
+
+# An engine that takes a pending channel only every 128 cycles, so the last of four waits too long
+chip24-case-lms_start_every_128:
+	$(call chip24_rtl_case,lms_start_every_128,$(CURDIR)/derivative/cases/lms_start_every_128.sed,lms_coincident,BENCH FAIL .*LMS_CYCLES [0-9]* with [0-9]* channels due in each slot)
+
+# An engine that never sees a dump of lane 3
+chip24-case-lms_three_lanes:
+	$(call chip24_rtl_case,lms_three_lanes,$(CURDIR)/derivative/cases/lms_three_lanes.sed,lms_coincident,BENCH FAIL .*LMS_PENDING 0x[0-9a-f]* .* expected the last channels)
+
 # Unit benches
 # The lane's bench, the smoke test and the lint of kariba_chip24 write under their root's build/,
 # so they run from a root that links the copy's sources. Each bad input must fail with its own
