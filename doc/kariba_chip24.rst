@@ -493,7 +493,10 @@ The workload run of the derivative's testbench (``make -f kariba_chip24.mk chip2
      - 4,096
 
 The lms_limits run of the same invocation reads LMS_CYCLES of 61 on each of the four lanes with
-a channel served alone.
+a channel served alone. In the workload no more than three dumps are pending together, so the
+lms_coincident run makes channel s of every lane dump in the same slot. It reads LMS_CYCLES of
+244 (four services of 61 cycles back to back) and all four channels of a slot pending at once,
+and it fails above 4 x (61 + 33) = 376 cycles.
 
 Run time and files
 ------------------
