@@ -91,6 +91,54 @@ model. The "before" column is release 1.0.1's run A.
 | wire | 1,018 mm | 1,166 mm | sign-off figures |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
 
+## The 24-channel derivative `kariba_chip24`
+
+`kariba_chip24` is the part that the requirements name: four lanes (24 channels) and ten SRAMs.
+It is the released `corr_lane`, unchanged, placed four times in the quadrants under a new top with
+`LANES` = 4 and release 1.1's function, built from source (`make -f kariba_chip24.mk
+chip24-signoff`; specification `doc/kariba_chip24.rst`). Releases 1.0.1 and 1.1 are unchanged:
+every derivative file is one that their builds do not read.
+
+<img src="runs/kariba_chip24_placed.png" width="360" alt="kariba_chip24 placed">
+
+**First full pass, not signed off.** The flow of 8bf6e38 (RTL and testbench of 924ea88) took the
+derivative to GDS with seal ring and fill on 2026-12-26 (`runs/kariba_chip24_first_pass.rst`).
+`signoff run` on it failed only on the capacitance of eleven sample-buffer read pins, and every own
+check passed. The RTL is frozen at this run, and the outline that the run gives by the 52% rule
+is the one it was built at: a 2,207.52 um core on a 2,917.92 um die. Figures below are from that
+run unless the row says otherwise.
+
+| figure | release 1.1 (18 channels) | `kariba_chip24` first pass (24 channels) |
+|---|---|---|
+| top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500) |
+| BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
+| LMS_CYCLES with four dumps a slot (`lms_coincident`) | - | 244 (bound 376) |
+| core, die | 1,935.36 um, 2,645.76 um | 2,207.52 um, 2,917.92 um |
+| flat utilization | 52.8% | 51.8% (side at 52%: 2,205 um, 72.9 steps) |
+| setup, func, slow (routed report) | +0.184 ns | +0.440 ns (flat +0.359 ns) |
+| setup, scan shift, slow | +0.404 ns | +0.456 ns |
+| hold, fast | +0.054 ns | +0.052 ns |
+| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.279 to +0.230 ns / -0.101 to +0.106 ns, 656 pairs |
+| grid electromigration, worst | 98.8% (VSS Metal1) | 59.9% (VSS Metal1), held to 80% |
+| bus plan, tightest setup | +1.735 ns | +0.440 ns (arbiters to the LMS engine) |
+| scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 |
+| lane latency, routed netlist | +5 in every lane and slot | +5 in every lane and slot |
+| bonding | 52 wires | 52 wires, longest 2,587 um, widest 47.2 degrees |
+
+Open on the derivative (each in `signoff/pending` with its figure):
+
+- Sign-off's electrical check: eleven read-data pins of the two sample buffers drive up to 80.1 fF
+  against the SRAM's 64 fF limit at slow. The derivative takes each bank's read data unregistered
+  to the multiplexer at the crossing, and the repair left the first stretch of wire (251 um for
+  bank 0's `A_DOUT[61]`) without a buffer at the pin.
+- The top's smoke bench and lint fail on release 1.1's engine at three and four lanes alike: the
+  smoke bench's weight-burst check predates the one-word offset write, and the lint reports three
+  bits that the offset update drops. Release 1.1's own sources fail both in the same way, and
+  neither run is part of release 1.1's sign-off.
+- The derivative's own make invocation (`chip24-signoff`) has not yet run from a clean checkout in
+  one go: this pass ran its stages by hand in one build folder, with the lane copied from release
+  1.1's clean run (byte-identical to every clean build of it). Its hand-off views were not written.
+
 ## What is closed and what is open
 
 Closed, in release 1.0.1 unless a line says otherwise:
