@@ -124,8 +124,23 @@ The outline is fixed at the derivative's RTL freeze from the routed cells of the
 the same rule, taking the whole number of grid steps nearest to 52%, and may move one grid step
 either way. The release's side of 64.05 steps gave 64 whichever way it was rounded, but the
 derivative's estimate of 72.93 steps would round down to 72 (54.1%), so the rule is stated as the
-nearest step, as the requirements give the target. Until then ``flow/kariba_chip24/config.mk``
-holds the first pass, and the flat utilization check holds the derivative to a 2,207.52 um core.
+nearest step, as the requirements give the target.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL was frozen at its first whole sign-off run (``runs/kariba_chip24_first_pass.rst``),
+and the outline is fixed from that run's routed cells (decoupling and filler cells left out) and
+the flat utilization check's SRAM and halo area::
+
+   cells = 268,136 + 4 x 342,835                 = 1,639,476 um2
+   side  = sqrt(1,639,476 / 0.52 + 1,708,270)   = 2,205 um = 72.92 x 30.24 um
+   core  = 73 x 30.24 = 2,207.52 um              (4.873 mm2)
+   die   = 2,207.52 + 2 x 355.2 = 2,917.92 um    (8.514 mm2)
+
+The freeze run was built at this outline and reads 51.8% flat. ``flow/kariba_chip24/config.mk``
+holds it, and ``make -f kariba_chip24.mk chip24-flat-utilization`` holds every run to it. Later RTL
+changes need a reason from a report, a review or a failing test, and are recorded in ``runs/``.
 
 Floorplan
 ---------
@@ -380,6 +395,13 @@ not have, so the released datapath stays and the read data takes the wire. With 
 slow and about 1.3 ns of repeated wire, the path uses about 6.5 ns of 9.775 ns (estimate). The bus
 plan reports setup at slow and hold at fast for both banks.
 
+The bus plan of the freeze run (``make -f kariba_chip24.mk chip24-bus-plan`` on the routed
+database, setup and hold at the slow and at the fast corner) is generated into this page:
+
+.. include:: kariba_chip24_bus_plan_table.rst
+
+.. image:: kariba_chip24_bus_plan.png
+
 The bank 1 write path is written once every 16 cycles, but it is timed as a single-cycle path.
 A station on it delays the write by one cycle, which the bank swap allows.
 
@@ -425,6 +447,11 @@ whole power (x 1.26) it reads about 99% (estimates). The reading at the release'
 spot draws what it drew in the release. The routed derivative's reading decides, and the worst
 spots to expect are at the crossing and at the east end of the across channel, where one east
 supply pair stands (y 1,324 to 1,593 um).
+
+On the freeze run, with sign-off's own IR currents on the workload (61.9 mW), the worst grid
+segment is a VSS Metal1 rail at 59.9% of its limit, at the east end of the across channel beside
+the east supply pair (x 2,562.6, y 1,383.5 um), and the worst VDD rail reads 37.5%
+(``make -f kariba_chip24.mk chip24-grid-em``). Every segment and via is within the 80% margin.
 
 How the figure is obtained
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

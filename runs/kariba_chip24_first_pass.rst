@@ -216,4 +216,5 @@ What failed or went unchecked
   checkout has not run as one invocation.
 - Placement, clock tree and routing ran once each, so whether the derivative repeats byte for
   byte was not checked.
-- The hand-off views were written after sign-off (see the README for their state).
+- The hand-off views (``make -f kariba_chip24.mk chip24-handoff``) were written after sign-off from
+  the same databases: 49 files, ``MANIFEST PASS``.

@@ -320,14 +320,15 @@ chip24-scan-sim:
 	  $(CHIP24_CHECKS_SRC)/tests/scan/run.sh
 
 chip24-reset-sim:
-	$(CHIP24_CHECKS_SRC)/tests/reset/run.sh
+	RESET_SIM_OUT=$(CHIP24_CHECKS)/reset_sim $(CHIP24_CHECKS_SRC)/tests/reset/run.sh
 
 chip24-reset-sim-netlist:
 	NETLIST="$(CHIP24_CHECKS)/scan_sim/kariba_chip.v $(CHIP24_CHECKS)/scan_sim/corr_lane.v" \
-	  $(CHIP24_CHECKS_SRC)/tests/reset/run.sh
+	  RESET_SIM_OUT=$(CHIP24_CHECKS)/reset_sim $(CHIP24_CHECKS_SRC)/tests/reset/run.sh
 
 chip24-latency-sim:
-	CHIP_ODB=$(CHECK_CHIP24_ODB) LANE_ODB=$(LANE)/6_final.odb $(CHIP24_CHECKS_SRC)/tests/latency/run.sh
+	CHIP_ODB=$(CHECK_CHIP24_ODB) LANE_ODB=$(LANE)/6_final.odb LATENCY_SIM_OUT=$(CHIP24_CHECKS)/latency_sim \
+	  $(CHIP24_CHECKS_SRC)/tests/latency/run.sh
 
 chip24-bonding:
 	mkdir -p $(CHIP24_CHECKS)

@@ -94,7 +94,7 @@ chip24-handoff-reports:
 # Manifest, and the check that sign-off judged the databases that are handed over
 chip24-handoff-manifest:
 	mkdir -p $(CHIP24_HANDOFF_REPORTS)
-	log=$(CHIP24_CHECKS_SRC)/build/latency_sim/netlist/run.log; \
+	log=$(CHIP24_CHECKS)/latency_sim/netlist/run.log; \
 	if [ -f $$log ] && [ $$log -nt $(CHIP24)/6_final.odb ]; then \
 	  cp $$log $(CHIP24_HANDOFF_REPORTS)/latency.log; \
 	else \

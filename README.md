@@ -137,7 +137,8 @@ Open on the derivative (each in `signoff/pending` with its figure):
   neither run is part of release 1.1's sign-off.
 - The derivative's own make invocation (`chip24-signoff`) has not yet run from a clean checkout in
   one go: this pass ran its stages by hand in one build folder, with the lane copied from release
-  1.1's clean run (byte-identical to every clean build of it). Its hand-off views were not written.
+  1.1's clean run (byte-identical to every clean build of it). `make -f kariba_chip24.mk
+  chip24-handoff` wrote the hand-off views and reports of this pass (49 files, MANIFEST PASS).
 
 ## What is closed and what is open
 
