@@ -326,6 +326,43 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 239,748
 
+   * - ``kariba_chip24`` first synthesis, LANES = 4
+     - 1725293
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 182,799
+   * - ``kariba_chip24`` placement (bank 1 inside the core)
+     - 8bf6e38
+     - detailed placement
+     - -0.004
+     - -0.004
+     - -0.091
+     - -
+     - -
+     - 239,521
+   * - ``kariba_chip24`` clock tree and global route
+     - 8bf6e38
+     - global route
+     - +0.14 (flow's estimate)
+     - 0
+     - +0.02 (flow's estimate)
+     - 0
+     - -
+     - -
+   * - ``kariba_chip24`` first pass, RTL freeze
+     - 8bf6e38 (RTL and bench 924ea88)
+     - GDS with seal ring and fill; sign-off FAIL on electrical alone (29 passed), every own check passing, hand-off written
+     - +0.440 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 273,236
+
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
 route and sign-off in ``corr_lane_route.rst``, chip placements 8 to 11 in ``kariba_chip_place.rst``
@@ -337,7 +374,9 @@ clone. The chip at the fixed outline, the lane's new pins and the third port-ske
 ``area_growth.rst``. Release 1.0, the first whole run that signs off both levels, is in
 ``release_1_0.rst``, and release 1.0.1, its three repeatable runs and the causes of what release
 1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials, the reproduction of
-release 1.0.1 beside the third, and release 1.1's clean run are in ``release_1_1.rst``.
+release 1.0.1 beside the third, and release 1.1's clean run are in ``release_1_1.rst``. The
+24-channel derivative's function at four lanes is in ``kariba_chip24_function.rst``, and its first
+pass from synthesis to sign-off, with the RTL freeze, in ``kariba_chip24_first_pass.rst``.
 
 Chip placements 8 and 9
 -----------------------
