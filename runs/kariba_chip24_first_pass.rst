@@ -218,3 +218,21 @@ What failed or went unchecked
   byte was not checked.
 - The hand-off views (``make -f kariba_chip24.mk chip24-handoff``) were written after sign-off from
   the same databases: 49 files, ``MANIFEST PASS``.
+
+After the pass
+--------------
+
+The fix for the electrical miss went into the placement stage rather than a routed ECO, because
+the chip's closure sessions (``flow/kariba_chip/eco.tcl``) leave macro pins alone when they upsize
+drivers over their capacitance limit (an SRAM has no stronger size), and its ``repair_design``
+estimates each net from its pins. ``flow/kariba_chip24/place_repair.tcl`` runs the chip's repair
+and then puts an ``sg13g2_buf_4`` under each of the 128 read pins, which drives the rest of the
+net. Run through global routing only, in a build folder of its own (``chip24-grt``)::
+
+   Read-data buffers: 128 beside the sample buffers' read pins
+   setup WNS -0.004 ns, TNS -0.004 ns, hold WNS -0.091 ns     (placed, func, slow)
+   worst slack max 0.26, worst slack min -0.00                 (after global routing's repair)
+
+Bank 0's ``A_DOUT[61]`` now drives one buffer 33 um below its pin. Routing, sign-off and the own
+checks with this change are the next pass; every figure above is from the flow of 8bf6e38 without
+it.

@@ -37,3 +37,6 @@ export PDN_TCL = $(CHIP24_FLOW)/pdn.tcl
 # read gates, and the port-register branches that lane_clock.tcl rebuilds take every buffer below
 # a gate for a tree buffer with a load.
 export CTS_ARGS += -dont_use_dummy_load
+
+# Placement repair, with a buffer beside every read pin of the sample buffers
+export POST_DETAIL_PLACE_TCL = $(CHIP24_FLOW)/place_repair.tcl
