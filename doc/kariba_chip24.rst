@@ -356,7 +356,8 @@ above and are estimates until ``scripts/bus_plan.tcl`` reports them from the sig
    * - bank read data to S0
      - from each bank's pins along its spine to the bank multiplexer and S0 at the crossing
      - up to about 1.2 mm for the far bits of each bank
-     - none. 9.775 - 0.3 - 1.05 x 5.18 - 0.19 = 3.85 ns after a read at slow for wire,
+     - none, but a buffer under every read pin, because the SRAM's read pin may drive only
+       64 fF. 9.775 - 0.3 - 1.05 x 5.18 - 0.19 = 3.85 ns after a read at slow for wire,
        multiplexer and skew, of which the repeated wire takes about 1.3 ns
    * - bank address and enables
      - from the sequencer and the address multiplexers at the crossing back to each bank's pins

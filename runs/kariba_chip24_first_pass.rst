@@ -236,3 +236,14 @@ net. Run through global routing only, in a build folder of its own (``chip24-grt
 Bank 0's ``A_DOUT[61]`` now drives one buffer 33 um below its pin. Routing, sign-off and the own
 checks with this change are the next pass; every figure above is from the flow of 8bf6e38 without
 it.
+
+Release builds
+--------------
+
+Every file that the derivative added is one that the release builds do not read. The files that
+it changed and that the releases share are ``.ci/run`` (CI only), ``README.md``,
+``doc/design_review.rst``, ``runs/signoff.csv`` (the derivative's rows added, every other row
+as it was) and ``signoff/pending`` (the derivative's rows added). None of them is an input of the
+release flow, so no release database can change, and the releases were not rebuilt in this
+session. Release 1.1's databases stay those of its clean run (lane ``6_final.odb`` md5 539bb16c,
+chip 4924f968, ECO 625fa9b4).
