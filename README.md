@@ -42,7 +42,8 @@ built. The lane and the chip are byte-identical to release 1.0.1's run A, and th
 to its third trial. The released RTL and constraints are unchanged; the RTL and testbench changes
 are the patches in `eco/`, and every flow change for the ECO sits behind the ECO's own settings.
 The specification's nulling figure (N2) still fails 64 of 66 cases and stays open, with its
-cause. CI from a clean clone with an empty HOME passed its 12 steps at 37ad68f.
+cause. CI from a clean clone with an empty HOME passed its 12 steps at 37ad68f, and at 6b7169b
+its 12 steps and the derivative's two (bench and early run) in 960 s.
 
 ## Targets and results
 
@@ -254,4 +255,6 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make handoff` | the hand-off views, reports and manifest of the routed databases |
 | `make eco-unit`, `make eco-bench`, `make eco-mutant-proofs` | release 1.1's unit bench, testbench and survivor proofs on the patched copy |
 | `make model-test`, `make model-test-case` | the reference model's self-checks, and a model with a wrong saturation bound that must fail them |
+| `make -f kariba_chip24.mk chip24-signoff` | the 24-channel derivative: both levels from a clean build to GDS, `signoff run` at each, its own checks and hand-off (`chip24-help` lists its stages) |
+| `make -f kariba_chip24.mk chip24-bench`, `chip24-function` | the derivative's testbench at 24 channels, and sign-off's function checks on it |
 | `make eco-release` | release 1.1's ECO stage on the routed chip, `signoff run` on its configuration, the own checks on its database and its hand-off (`build/handoff_eco`) |
