@@ -243,7 +243,8 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what `.ci/run` runs after installing its packages |
+| `.ci/run` | the test command: installs its packages, runs `make ci` with the derivative's bench beside it (`make -f kariba_chip24.mk chip24-ci-function`), then the derivative's early run (`chip24-ci-early`) |
+| `make ci` | the release's CI steps |
 | `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope` and `cs_n` included) |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | simulation checks on the netlists and the RTL |
 | `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run, the bench's bad cases, the LMS unit bench and the survivors' equivalence proofs |
