@@ -534,6 +534,9 @@ Release 1.1's clean build (``make signoff`` of f34f9cd) took 5 h 34 min, from 11
 an estimate from the release's lane and chip flow (2 h 39 min to the final database at eight
 threads), a top about a tenth larger on a die a fifth larger, the chip's routed-closure sessions, and sign-off and own checks
 at two levels, without the release's functional ECO. The two builds therefore never share one session.
+The first pass measured each stage at eight threads (``runs/kariba_chip24_first_pass.rst``, Stage
+times): about 2 h 40 min from synthesis to the routed reports, 31 min of sign-off with the own
+checks beside it, and the lane's build and sign-off on top, about 4 h in all.
 
 Every change for the derivative goes into files that the release builds do not read:
 
