@@ -609,5 +609,6 @@ The top's cell count and area come from the derivative's first synthesis, LMS_CY
 BLOCK_CYCLES from its workload run, and the lane and channel positions, fence contents, SRAM and
 halo area and pad positions from its first floorplan run. The release's figures come from the run
 records named beside them, the SRAM sizes from the kit's LEF files and the current limits from the
-technology LEF. The routed top, the chain lengths, the bus lengths and timing, the power and the
-grid readings are estimates until the derivative's routed runs replace them.
+technology LEF. The routed top, the chain lengths, the bus timing, the power, the IR drop and the grid
+readings come from the first pass, the freeze run (``runs/kariba_chip24_first_pass.rst``), and the
+bus lengths in the table of Buses are estimates beside the bus plan's routed figures.
