@@ -247,3 +247,58 @@ as it was) and ``signoff/pending`` (the derivative's rows added). None of them i
 release flow, so no release database can change, and the releases were not rebuilt in this
 session. Release 1.1's databases stay those of its clean run (lane ``6_final.odb`` md5 539bb16c,
 chip 4924f968, ECO 625fa9b4).
+
+Second pass, with the read buffers
+----------------------------------
+
+The same RTL with the flow of 3982ac0 (the read buffers) was taken from global routing to GDS in
+a build folder of its own at ten threads, 21:17 to 23:09 (detailed route 26 min, closure
+sessions 78 min), and signed off from its own checkout at ten jobs. The closure sessions ended
+with no capacitance miss but the output pads', and sign-off's electrical check read::
+
+   FAIL  electrical   19 of 20 items passed, 84 s
+           fail pending/*: nothing fails under the pending row kariba_chip24:electrical: remove the row
+
+so every electrical item passes and the one failure is the pending row that named the first
+pass's miss. The row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (8bf6e38)
+     - second pass (3982ac0)
+   * - setup, func, slow (routed report)
+     - +0.440 ns
+     - +0.435 ns
+   * - setup, scan shift, slow
+     - +0.456 ns
+     - +0.254 ns
+   * - hold, fast
+     - +0.052 ns
+     - +0.060 ns
+   * - flat utilization
+     - 51.8% (top 268,136 um2)
+     - 51.9% (top 269,819 um2), side at 52% 2,206 um, still 73 steps
+   * - port-register skew, slow / fast
+     - -0.279 to +0.230 / -0.101 to +0.106 ns
+     - -0.284 to +0.226 / -0.107 to +0.108 ns
+   * - bank 0 and bank 1 read data, setup at slow, worst transition
+     - +2.645 / +2.912 ns, 0.618 ns
+     - +2.772 / +2.912 ns, 0.208 ns
+   * - tightest bus
+     - +0.440 ns (arbiters to the LMS engine)
+     - +0.647 ns (arbiters to the LMS engine)
+   * - sample-buffer read pins over 64 fF
+     - 11 (worst 80.1 fF)
+     - 0
+
+Every own check passed again on the second pass's database (flat utilization and timing, port
+skew at 656 pairs, bus plan, exceptions, scan 2901/2902/2897/2898, reset on the RTL and the
+netlists, lane latency +5 in every lane and slot, bonding). The bus plan's table and picture in
+``doc/`` now come from it.
+
+At the time of writing the second pass's DRC decks were still running; every other sign-off
+check of that run had passed (lock, design, size, structure, equiv, placement, crossings,
+antenna, bench, parasitics, slack, corners, rtl, clocks, constrained, sdc, exceptions, grid,
+macros, power, coverage, routing, ir, lvs, gatesim and mutants).

@@ -128,12 +128,14 @@ run unless the row says otherwise.
 
 Open on the derivative (each in `signoff/pending` with its figure):
 
-- Sign-off's electrical check: eleven read-data pins of the two sample buffers drive up to 80.1 fF
-  against the SRAM's 64 fF limit at slow. The derivative takes each bank's read data unregistered
-  to the multiplexer at the crossing, and the repair left the first stretch of wire (251 um for
-  bank 0's `A_DOUT[61]`) without a buffer at the pin. The placement stage now puts a buffer under
-  every read pin (`flow/kariba_chip24/place_repair.tcl`, run through global routing only); the
-  next pass routes and signs it off.
+- Sign-off's electrical check of the first pass: eleven read-data pins of the two sample buffers
+  drove up to 80.1 fF against the SRAM's 64 fF limit at slow, because the derivative takes each
+  bank's read data unregistered to the multiplexer at the crossing and the repair left the first
+  stretch of wire (251 um for bank 0's `A_DOUT[61]`) without a buffer. The placement stage now puts
+  a buffer under every read pin (`flow/kariba_chip24/place_repair.tcl`). A second pass with it
+  (flow of 3982ac0, `runs/kariba_chip24_first_pass.rst`, "Second pass") passes every electrical
+  item, and every own check again; its sign-off run failed only on the pending row of the first
+  pass's miss, now removed, so a whole sign-off run of the current flow is still to be shown.
 - The top's smoke bench and lint fail on release 1.1's engine at three and four lanes alike: the
   smoke bench's weight-burst check predates the one-word offset write, and the lint reports three
   bits that the offset update drops. Release 1.1's own sources fail both in the same way, and
