@@ -362,6 +362,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 273,236
+   * - ``kariba_chip24`` second pass, a buffer under every read pin
+     - 3982ac0
+     - GDS with seal ring and fill; sign-off FAIL only on the first pass's pending row and the record (29 passed, DRC and LVS among them), every own check passing
+     - +0.254 (sign-off, scan shift)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 275,140
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

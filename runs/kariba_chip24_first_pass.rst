@@ -298,7 +298,16 @@ skew at 656 pairs, bus plan, exceptions, scan 2901/2902/2897/2898, reset on the 
 netlists, lane latency +5 in every lane and slot, bonding). The bus plan's table and picture in
 ``doc/`` now come from it.
 
-At the time of writing the second pass's DRC decks were still running; every other sign-off
-check of that run had passed (lock, design, size, structure, equiv, placement, crossings,
-antenna, bench, parasitics, slack, corners, rtl, clocks, constrained, sdc, exceptions, grid,
-macros, power, coverage, routing, ir, lvs, gatesim and mutants).
+The second pass's whole run ended::
+
+   PASS  drc          3 of 3 items passed, 2057 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 2352, recorded as 2344 (within 0.02)
+   figures: ... cell_area_um2=2.7514e+05 wire_length_um=1.4721e+06 power_mw=61.934 period_ns=9.775 setup_slack_ns=0.25425 hold_slack_ns=0.059763 ...
+   SIGNOFF FAIL kariba_chip24 (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, faults
+
+Every other check passed, DRC and LVS among them. The record check compares with the first
+pass's figures in ``runs/signoff.csv``, and the read buffers moved the count of endpoints under an
+exception from 2,344 to 2,352. ``signoff run --only electrical`` on the same database with the
+pending row removed gave ``PASS electrical 19 of 19 items passed``. A whole run of the current
+flow with ``--record`` is the next step; until it runs, the derivative is not signed off.

@@ -134,8 +134,10 @@ Open on the derivative (each in `signoff/pending` with its figure):
   stretch of wire (251 um for bank 0's `A_DOUT[61]`) without a buffer. The placement stage now puts
   a buffer under every read pin (`flow/kariba_chip24/place_repair.tcl`). A second pass with it
   (flow of 3982ac0, `runs/kariba_chip24_first_pass.rst`, "Second pass") passes every electrical
-  item, and every own check again; its sign-off run failed only on the pending row of the first
-  pass's miss, now removed, so a whole sign-off run of the current flow is still to be shown.
+  item, and every own check again. Its sign-off run (DRC and LVS passing) failed only on that
+  pending row, now removed, and on the record check, whose recorded figures are the first pass's
+  (2,352 excepted endpoints against 2,344). `--only electrical` without the row passes. A whole
+  sign-off run of the current flow with `--record` is still to be shown.
 - The top's smoke bench and lint fail on release 1.1's engine at three and four lanes alike: the
   smoke bench's weight-burst check predates the one-word offset write, and the lint reports three
   bits that the offset update drops. Release 1.1's own sources fail both in the same way, and
