@@ -295,7 +295,8 @@ pass's miss. The row is removed.
 
 Every own check passed again on the second pass's database (flat utilization and timing, port
 skew at 656 pairs, bus plan, exceptions, scan 2901/2902/2897/2898, reset on the RTL and the
-netlists, lane latency +5 in every lane and slot, bonding). The bus plan's table and picture in
+netlists, lane latency +5 in every lane and slot, bonding, and the grid at 80% on the second
+pass's own IR currents, worst VSS Metal1 59.8%). The bus plan's table and picture in
 ``doc/`` now come from it.
 
 The second pass's whole run ended::
