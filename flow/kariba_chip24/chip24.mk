@@ -340,7 +340,10 @@ chip24-bonding:
 # derivative's flow, each into its own log, and are read back at the end. Each stage's start
 # goes into $(CHIP24_TIMES), for the run record.
 .PHONY: chip24-signoff chip24-signoff-run
+# CHIP24_SIGNOFF_FLAGS go to the derivative's sign-off run only (--record renews its rows of
+# runs/signoff.csv). The lane is release 1.1's, and its run keeps comparing release 1.1's record.
 CHIP24_SIGNOFF_FLAGS :=
+CHIP24_LANE_SIGNOFF_FLAGS :=
 CHIP24_RTL_CHECKS := chip24-unit chip24-bench-cases chip24-mutant-proofs
 CHIP24_LOGS := $(BUILD)/signoff24_logs
 CHIP24_TIMES := $(CHIP24_LOGS)/stage_times.txt
@@ -358,7 +361,7 @@ chip24-signoff:
 	rtl=$$!; \
 	$(CHIP24_MAKE) lane lane-views || { wait $$rtl; exit 1; }; \
 	$(call chip24_stamp,lane routed); \
-	( if signoff run signoff/corr_lane.toml $(CHIP24_SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane \
+	( if signoff run signoff/corr_lane.toml $(CHIP24_LANE_SIGNOFF_FLAGS) --out $(BUILD)/signoff_lane \
 	    > $(CHIP24_LOGS)/signoff_lane.log 2>&1; \
 	  then echo 0; else echo 1; fi > $(CHIP24_LOGS)/signoff_lane.rc ) & \
 	lane=$$!; \
