@@ -536,7 +536,10 @@ threads), a top about a tenth larger on a die a fifth larger, the chip's routed-
 at two levels, without the release's functional ECO. The two builds therefore never share one session.
 The first pass measured each stage at eight threads (``runs/kariba_chip24_first_pass.rst``, Stage
 times): about 2 h 40 min from synthesis to the routed reports, 31 min of sign-off with the own
-checks beside it, and the lane's build and sign-off on top, about 4 h in all.
+checks beside it, and the lane's build and sign-off on top, about 4 h in all. The clean run of
+``make -f kariba_chip24.mk chip24-signoff`` (62ae5f6, ``runs/kariba_chip24_clean_run.rst``) took
+4 h 05 min at eight threads, from 00:07 to 04:12: the lane 27 min, the derivative's flow to GDS
+2 h 37 min, its sign-off 39 min, own checks 20 min and hand-off 3 min.
 
 Every change for the derivative goes into files that the release builds do not read:
 

@@ -371,6 +371,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 275,140
+   * - ``kariba_chip24`` clean run, ``chip24-signoff`` from a clean clone
+     - 62ae5f6
+     - GDS with seal ring and fill; SIGNOFF PASS at the lane (29) and the derivative (30), every own check passing, hand-off written; databases byte-identical to the second pass and to a second build at eight threads
+     - +0.254 (sign-off, scan shift)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 275,137
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -385,7 +394,8 @@ clone. The chip at the fixed outline, the lane's new pins and the third port-ske
 1.0 left open, in ``release_1_0_1.rst``. The release 1.1 ECO's trials, the reproduction of
 release 1.0.1 beside the third, and release 1.1's clean run are in ``release_1_1.rst``. The
 24-channel derivative's function at four lanes is in ``kariba_chip24_function.rst``, and its first
-pass from synthesis to sign-off, with the RTL freeze, in ``kariba_chip24_first_pass.rst``.
+pass from synthesis to sign-off, with the RTL freeze, in ``kariba_chip24_first_pass.rst``, and its
+clean run from a clean clone, signed off at both levels, in ``kariba_chip24_clean_run.rst``.
 
 Chip placements 8 and 9
 -----------------------

@@ -310,5 +310,6 @@ The second pass's whole run ended::
 Every other check passed, DRC and LVS among them. The record check compares with the first
 pass's figures in ``runs/signoff.csv``, and the read buffers moved the count of endpoints under an
 exception from 2,344 to 2,352. ``signoff run --only electrical`` on the same database with the
-pending row removed gave ``PASS electrical 19 of 19 items passed``. A whole run of the current
-flow with ``--record`` is the next step; until it runs, the derivative is not signed off.
+pending row removed gave ``PASS electrical 19 of 19 items passed``. The whole run of the current
+flow with ``--record`` followed on 2026-12-27 (``kariba_chip24_clean_run.rst``): SIGNOFF PASS at
+both levels, on databases byte-identical to this pass's.

@@ -102,50 +102,55 @@ every derivative file is one that their builds do not read.
 
 <img src="runs/kariba_chip24_placed.png" width="360" alt="kariba_chip24 placed">
 
-**First full pass, not signed off.** The flow of 8bf6e38 (RTL and testbench of 924ea88) took the
-derivative to GDS with seal ring and fill on 2026-12-26 (`runs/kariba_chip24_first_pass.rst`).
-`signoff run` on it failed only on the capacitance of eleven sample-buffer read pins, and every own
-check passed. The RTL is frozen at this run, and the outline that the run gives by the 52% rule
-is the one it was built at: a 2,207.52 um core on a 2,917.92 um die. Figures below are from that
-run unless the row says otherwise.
+**Signed off at both levels from a clean checkout: commit 62ae5f6.** One `make -f kariba_chip24.mk
+chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record` of 62ae5f6 in a clean clone with an
+empty build folder, on 2026-12-27 from 00:07 to 04:12 (`runs/kariba_chip24_clean_run.rst`), gave
+SIGNOFF PASS at the lane (29 checks, against release 1.1's record) and at `kariba_chip24` (30
+checks, DRC and LVS included, both modes at slow and fast). Every own check passed and
+`chip24-handoff` wrote the hand-off views (49 files, MANIFEST PASS). The invocation still ends
+with status 2, because the top's smoke bench and lint in `chip24-unit` fail as listed below. The
+RTL is frozen at the first pass (RTL and bench of 924ea88, `runs/kariba_chip24_first_pass.rst`),
+and the outline that the 52% rule gives is the one the derivative is built at: a 2,207.52 um core
+on a 2,917.92 um die. Every derivative database of the clean run is byte-identical to the second
+pass's (global routing to GDS at ten threads) and to a second build at eight threads beside it.
+The derivative has no release yet: its outline is not yet a goal of its locked limits. Figures
+below are from the clean run unless the row says otherwise.
 
-| figure | release 1.1 (18 channels) | `kariba_chip24` first pass (24 channels) |
+| figure | release 1.1 (18 channels) | `kariba_chip24` clean run (24 channels) |
 |---|---|---|
-| top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500) |
+| top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500; first pass) |
 | BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
 | LMS_CYCLES with four dumps a slot (`lms_coincident`) | - | 244 (bound 376) |
 | core, die | 1,935.36 um, 2,645.76 um | 2,207.52 um, 2,917.92 um |
-| flat utilization | 52.8% | 51.8% (side at 52%: 2,205 um, 72.9 steps) |
-| setup, func, slow (routed report) | +0.184 ns | +0.440 ns (flat +0.359 ns) |
-| setup, scan shift, slow | +0.404 ns | +0.456 ns |
-| hold, fast | +0.054 ns | +0.052 ns |
-| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.279 to +0.230 ns / -0.101 to +0.106 ns, 656 pairs |
-| grid electromigration, worst | 98.8% (VSS Metal1) | 59.9% (VSS Metal1), held to 80% |
-| bus plan, tightest setup | +1.735 ns | +0.440 ns (arbiters to the LMS engine) |
+| flat utilization | 52.8% | 51.9% (side at 52%: 2,206 um, 73 steps) |
+| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) |
+| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) |
+| hold, fast | +0.054 ns | +0.060 ns |
+| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs |
+| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% |
+| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) |
+| chip power on the workload | 49.35 mW | 61.93 mW |
 | scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 |
 | lane latency, routed netlist | +5 in every lane and slot | +5 in every lane and slot |
-| bonding | 52 wires | 52 wires, longest 2,587 um, widest 47.2 degrees |
+| bonding | 52 wires | 52 wires, longest 2,587 um (ADC_D[2]), widest 47.2 degrees (ADC_D[3]) |
+| clean build at eight threads | 5 h 34 min (`make signoff`, with the ECO) | 4 h 05 min (`chip24-signoff`) |
 
-Open on the derivative (each in `signoff/pending` with its figure):
+Open on the derivative:
 
-- Sign-off's electrical check of the first pass: eleven read-data pins of the two sample buffers
-  drove up to 80.1 fF against the SRAM's 64 fF limit at slow, because the derivative takes each
-  bank's read data unregistered to the multiplexer at the crossing and the repair left the first
-  stretch of wire (251 um for bank 0's `A_DOUT[61]`) without a buffer. The placement stage now puts
-  a buffer under every read pin (`flow/kariba_chip24/place_repair.tcl`). A second pass with it
-  (flow of 3982ac0, `runs/kariba_chip24_first_pass.rst`, "Second pass") passes every electrical
-  item, and every own check again. Its sign-off run (DRC and LVS passing) failed only on that
-  pending row, now removed, and on the record check, whose recorded figures are the first pass's
-  (2,352 excepted endpoints against 2,344). `--only electrical` without the row passes. A whole
-  sign-off run of the current flow with `--record` is still to be shown.
-- The top's smoke bench and lint fail on release 1.1's engine at three and four lanes alike: the
-  smoke bench's weight-burst check predates the one-word offset write, and the lint reports three
-  bits that the offset update drops. Release 1.1's own sources fail both in the same way, and
-  neither run is part of release 1.1's sign-off.
-- The derivative's own make invocation (`chip24-signoff`) has not yet run from a clean checkout in
-  one go: this pass ran its stages by hand in one build folder, with the lane copied from release
-  1.1's clean run (byte-identical to every clean build of it). `make -f kariba_chip24.mk
-  chip24-handoff` wrote the hand-off views and reports of this pass (49 files, MANIFEST PASS).
+- The top's smoke bench and lint fail on release 1.1's engine at three and four lanes alike
+  (`signoff/pending`, rows `chip24_smoke` and `chip24_lint`): the smoke bench's weight-burst check
+  predates the one-word offset write, and the lint reports three bits that the offset update
+  drops. Release 1.1's own sources fail both in the same way, and neither run is part of either
+  sign-off.
+- Lane 0's `bc_data[20]` port-register skew at slow is -0.284 ns, 0.016 ns inside the 0.3 ns bound.
+- The derivative forks four release files (scan stitching with a lane on chain 3, the grid's
+  pitch, the floorplan's two procedures, the mutants' make rules) rather than parameterizing
+  them, so that no file of the release builds changes.
+- The chip's closure sessions leave macro pins alone in their capacitance step; the derivative's
+  read buffers therefore go in at placement (the first pass's electrical miss, fixed in the
+  second).
+- Repeatability is shown at eight threads, and at ten from global routing on; other thread counts
+  were not tried.
 
 ## What is closed and what is open
 
@@ -200,6 +205,12 @@ Closed, in release 1.0.1 unless a line says otherwise:
   their parent's net to MISO's clock mux grew from 1.3 to 3.2 mm (MISO's port skew 1.2017 ns against
   1.2), and the sessions' repeated fanout pass now runs (the datapath clock's `clkbuf_2_0_0` drives
   5, was 10).
+
+- The 24-channel derivative `kariba_chip24` (four lanes, ten SRAMs): specification with its
+  outline arithmetic and review in `doc/`, bench at 24 channels, RTL frozen, and signed off at both
+  levels with every own check and its hand-off, from one clean `make -f kariba_chip24.mk
+  chip24-signoff` of 62ae5f6 (`runs/kariba_chip24_clean_run.rst`). Its open items are listed in its
+  section above.
 
 Open:
 
