@@ -8,7 +8,8 @@ One ``make -f kariba_chip24.mk chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=-
 under every sample-buffer read pin). The invocation built the lane and its views, ran the lane's
 sign-off and the derivative's RTL checks beside the derivative's flow, took the derivative from
 synthesis to GDS with seal ring and fill, ran ``signoff run`` on it, its own checks and its
-hand-off.
+hand-off. ``make -f kariba_chip24.mk chip24-route-image`` drew ``runs/kariba_chip24_routed.png``
+from its filled GDS afterwards.
 
 Verdicts
 --------

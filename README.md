@@ -100,7 +100,12 @@ It is the released `corr_lane`, unchanged, placed four times in the quadrants un
 chip24-signoff`; specification `doc/kariba_chip24.rst`). Releases 1.0.1 and 1.1 are unchanged:
 every derivative file is one that their builds do not read.
 
-<img src="runs/kariba_chip24_placed.png" width="360" alt="kariba_chip24 placed">
+<img src="runs/kariba_chip24_routed.png" width="360" alt="kariba_chip24 routed">
+
+*kariba_chip24 of the clean run (62ae5f6), with seal ring and fill, drawn by `make -f
+kariba_chip24.mk chip24-route-image`: a 2,917.92 um die, the four lanes in the quadrants, the two
+sample-buffer banks in the arms of the across channel, and the top's logic at the crossing and
+along the channels. The placed picture is `runs/kariba_chip24_placed.png`.*
 
 **Signed off at both levels from a clean checkout: commit 62ae5f6.** One `make -f kariba_chip24.mk
 chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record` of 62ae5f6 in a clean clone with an
