@@ -43,7 +43,8 @@ to its third trial. The released RTL and constraints are unchanged; the RTL and 
 are the patches in `eco/`, and every flow change for the ECO sits behind the ECO's own settings.
 The specification's nulling figure (N2) still fails 64 of 66 cases and stays open, with its
 cause. CI from a clean clone with an empty HOME passed its 12 steps at 37ad68f, and at 6b7169b
-its 12 steps and the derivative's two (bench and early run) in 960 s.
+its 12 steps and the derivative's two (bench and early run) in 960 s, and at 0631724 (the
+derivative's clean run recorded) in 1,355 s, beside another sign-off run.
 
 ## Targets and results
 
