@@ -167,4 +167,9 @@ What failed or went unchecked
   0's ``bc_data[20]``.
 - The closure sessions leave macro pins alone in their capacitance step, which is why the read
   buffers sit in the placement stage.
-- ``signoff run --release`` on this build: see below.
+- ``signoff run --release`` was not part of the invocation. It was run afterwards on the same
+  build (``signoff run -j 4 signoff/kariba_chip24.toml --release``, 04:02 to 04:54, beside CI):
+  ``SIGNOFF PASS kariba_chip24: 31 passed; not applicable: frozen, rebuilt, faults``, the record
+  compared (21 of 21). The locked limits have no outline goal on ``die_area_um2`` yet, so this
+  is no release of the derivative; its release waits for that goal. The top's smoke bench and
+  lint misses are project rows of ``signoff/pending`` and are not items of this run.

@@ -119,7 +119,8 @@ RTL is frozen at the first pass (RTL and bench of 924ea88, `runs/kariba_chip24_f
 and the outline that the 52% rule gives is the one the derivative is built at: a 2,207.52 um core
 on a 2,917.92 um die. Every derivative database of the clean run is byte-identical to the second
 pass's (global routing to GDS at ten threads) and to a second build at eight threads beside it.
-The derivative has no release yet: its outline is not yet a goal of its locked limits. Figures
+`signoff run --release` on the same build passed too (31 checks, the record compared), but the
+derivative has no release yet: its outline is not yet a goal of its locked limits. Figures
 below are from the clean run unless the row says otherwise.
 
 | figure | release 1.1 (18 channels) | `kariba_chip24` clean run (24 channels) |
