@@ -50,7 +50,7 @@ derivative's clean run recorded) in 1,355 s, beside another sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) | first synthesis |
+| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) in the releases; 24 (LANES = 4) in `kariba_chip24`, signed off at both levels | first synthesis; derivative clean run of 62ae5f6 |
 | block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench, release 1.0.1 |
 | LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | sign-off bench, release 1.0.1 |
 | cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | sign-off size, release 1.0 (RTL unchanged since) |
