@@ -158,7 +158,6 @@ include tests/tests.mk
 include tests/latency/latency.mk
 include scripts/checks.mk
 include scripts/handoff/handoff.mk
-include eco/eco.mk
 
 # The project's own checks must fail on the bad inputs kept in tests/cases
 .PHONY: check-cases
@@ -221,10 +220,7 @@ ci-chip-early:
 	$(SIGNOFF_RUN) signoff/kariba_chip.toml --early $(BUILD)/kariba_chip/2_floorplan.odb --out $(CI)/chip_early
 
 # Sign-off: every level from a clean build to GDS, then the command at each level, the project's
-# own checks and the hand-off views (scripts/handoff/handoff.mk), and the same for the release
-# 1.1 ECO on the routed chip (eco/eco.mk). The ECO starts once the chip is routed, and runs beside
-# the chip's sign-off, own checks and hand-off, into its own log, which is read back at the end:
-# one after the other, the whole run took longer than a working session.
+# own checks and the hand-off views (scripts/handoff/handoff.mk).
 .PHONY: signoff
 # The project's own checks follow the command at each level, and every one runs even after a
 # failure, so that one run lists all that is open.
@@ -235,10 +231,9 @@ SIGNOFF_CHECKS := lane-checks chip-bonding scan-sim reset-sim reset-sim-netlist 
 # The checks of the RTL alone run beside the flow, one after the other, each into its own log,
 # and the lane's sign-off runs beside the chip's flow; both are read back before the chip's
 # sign-off.
-SIGNOFF_RTL_CHECKS := bench-slope bench-cases lms-unit mutant-proofs eco-unit eco-bench eco-bench-case \
-                      eco-bench-write-done eco-mutant-proofs
+SIGNOFF_RTL_CHECKS := bench-cases lms-unit mutant-proofs
 signoff:
-	rm -rf $(LANE) $(BUILD)/kariba_chip $(ECO) $(BUILD)/signoff_rtl
+	rm -rf $(LANE) $(BUILD)/kariba_chip $(BUILD)/signoff_rtl
 	mkdir -p $(BUILD)/signoff_rtl
 	status=0; \
 	( for check in $(SIGNOFF_RTL_CHECKS); do \
@@ -253,9 +248,6 @@ signoff:
 	lane=$$!; \
 	$(MAKE) --no-print-directory chip || status=1; \
 	wait $$lane $$rtl || true; \
-	( if $(MAKE) --no-print-directory eco-release > $(BUILD)/signoff_rtl/eco_release.log 2>&1; \
-	  then echo 0; else echo 1; fi > $(BUILD)/signoff_rtl/eco_release.rc ) & \
-	eco=$$!; \
 	for check in signoff_lane $(SIGNOFF_RTL_CHECKS); do \
 	  echo "signoff: $$check (log $(BUILD)/signoff_rtl/$$check.log)"; \
 	  tail -n 40 $(BUILD)/signoff_rtl/$$check.log; \
@@ -267,27 +259,22 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check FAILED"; }; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { status=1; echo "signoff: handoff FAILED"; }; \
-	wait $$eco || true; \
-	echo "signoff: eco-release (log $(BUILD)/signoff_rtl/eco_release.log)"; \
-	grep -h "^PASS\|^FAIL\|^OPEN\|^N/A\|^SIGNOFF\|^eco: \|FAIL" $(BUILD)/signoff_rtl/eco_release.log | tail -n 80; \
-	[ "$$(cat $(BUILD)/signoff_rtl/eco_release.rc 2>/dev/null)" = 0 ] || \
-	  { status=1; echo "signoff: eco-release FAILED"; }; \
 	exit $$status
 
 # Release bars at each level, on what make signoff built; each level has its own folder, since a
 # run empties its folder first. Nothing may be open for a pass: what is open is listed.
 .PHONY: release-check
-# The three runs go side by side, each with five cores, and each prints its log when it ends.
-RELEASE_CHECK_CORES ?= 5
+# The two runs go side by side, each with seven cores, and each prints its log when it ends.
+RELEASE_CHECK_CORES ?= 7
 release-check:
 	status=0; pids=; \
-	for run in corr_lane:release_lane kariba_chip:release_chip kariba_chip_eco:release_chip_eco; do \
+	for run in corr_lane:release_lane kariba_chip:release_chip; do \
 	  ( signoff run signoff/$${run%%:*}.toml --release -j $(RELEASE_CHECK_CORES) --out $(BUILD)/$${run#*:} \
 	      > $(BUILD)/$${run#*:}.log 2>&1; echo $$? > $(BUILD)/$${run#*:}.rc ) & \
 	  pids="$$pids $$!"; \
 	done; \
 	wait $$pids; \
-	for run in release_lane release_chip release_chip_eco; do \
+	for run in release_lane release_chip; do \
 	  cat $(BUILD)/$$run.log; \
 	  [ "$$(cat $(BUILD)/$$run.rc 2>/dev/null)" = 0 ] || { status=1; echo "release-check: $$run FAILED"; }; \
 	done; \

@@ -45,6 +45,7 @@
       "+test=collisions",
       "+test=slot_edges",
       "+test=lms_limits",
+      "+test=lms_slope",
       "+test=limits"
     ]
   },

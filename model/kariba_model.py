@@ -645,7 +645,7 @@ class ChipModel:
         self.dumps.extend(block_dumps)
         self.block = block
 
-        # LMS engine, lowest channel first
+        # LMS engine, lowest channel first, with the offset update of release 1.1
         if self.lms_enabled:
             tap_shift = (registers[CONTROL] >> 8) & 0x1F
             step_shift = (registers[CONTROL] >> 16) & 0x1F
@@ -655,7 +655,7 @@ class ChipModel:
                 taps_i = [self.store[lane][base + RO_TAP + 2 * t] for t in range(6)]
                 weights = unpack_weights(self.store[lane][base + WEIGHT:base + WEIGHT + 4])
                 code_rate = self.store[lane][base + CODE_RATE]
-                updated = lms_update(taps_i, weights, tap_shift, step_shift, code_rate)
+                updated = lms_update_offset(taps_i, weights, tap_shift, step_shift, code_rate)
                 self.store[lane][base + WEIGHT:base + WEIGHT + 4] = pack_weights(updated)
         return block_dumps
 

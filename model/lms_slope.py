@@ -41,8 +41,9 @@ class Band:
 
 
 # L5/E5a at 411/1024 chips a sample, so that three epochs of the 137-chip code take exactly one
-# block and the code phase repeats with the testbench's 2,048-sample table. L1/E1 runs at its own
-# 0.04 chips a sample and dumps once an epoch, about every 3,425 samples.
+# block and the code phase repeats every 1,024 samples. L1/E1 runs at its own 0.04 chips a sample
+# and dumps once an epoch, about every 3,425 samples. The testbench's lms_slope run takes the L1/E1
+# cases at 137/2048 chip a sample instead (model/gen_vectors.py).
 L5 = Band("L5/E5a", 10.23e6, 411 << 22, 2)
 L1 = Band("L1/E1", 1.023e6, round(2 ** 32 * 1.023e6 / SAMPLE_RATE), 0)
 
@@ -65,7 +66,7 @@ CASES = (
     Case("L1 multipath", L1, MULTIPATH, 10),
 )
 
-# The testbench runs the L5 cases, direct on band 0 of lane 0 and multipath on band 1 of lane 1
+# The L5 cases, which the lms_slope run of release 1.0.1 put through the RTL
 BENCH_CASES = CASES[:2]
 
 

@@ -12,6 +12,21 @@ synth = "build/kariba_chip/1_2_yosys.v"
 odb = "build/kariba_chip/6_final.odb"
 gds = "build/kariba_chip/6_final_filled.gds"   # with seal ring and fill
 
+# LMS targets
+# The locked limits bound bench_block_cycles and bench_lms_cycles to 4,096. The lms_slope run
+# prints the lowest and highest discriminator slope after adaptation, as fractions of the slope
+# that the host set. It runs L1/E1 signals, because the offset update leaves L5/E5a at the host's
+# weights and so at the set slope. The nulling figure comes from the closed-loop model study
+# (python3 model/lms_nulling.py, 200,000 updates a case), which no bench run can repeat, so it is
+# the project's own check lms_nulling in signoff/pending.
+[[goal]]
+figure = "bench_lms_slope_lowest"
+min = 0.5
+
+[[goal]]
+figure = "bench_lms_slope_highest"
+max = 2.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kariba_chip.sdc"]

@@ -5,7 +5,7 @@ module adc_source (
   output logic [15:0] adc_d
 );
 
-  localparam int TABLE_SAMPLES = 2048;
+  localparam int TABLE_SAMPLES = 4096;
 
   logic [15:0] table_words [0:TABLE_SAMPLES-1];
   int          sample;

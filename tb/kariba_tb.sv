@@ -63,11 +63,15 @@ module kariba_tb;
   localparam int P_LMS_OFF = 12;
   localparam int P_SLOPE_CHANNEL = 13;
   localparam int P_SET_DIFFERENCE = 14;
+  localparam int P_RATE_SWITCH = 15;
 
-  // Lowest discriminator slope after adaptation, as a fraction of the slope that the host set
+  // Discriminator slope after adaptation, as a fraction of the slope that the host set
   localparam real SLOPE_BOUND = 0.5;
-  // Slot 0 dumps and its weight writes are over by about sample 250 of the next block
+  localparam real SLOPE_UPPER = 2.0;
+  // Dumps of slots 0 and 1 and their weight writes are over by about sample 250 of the next block
   localparam int CHECK_SAMPLE = 320;
+  // Dump to the end of the weight write of a channel that the engine serves alone
+  localparam int LMS_ALONE_CYCLES = 61;
 
   localparam real RESET_NS = 100.0;
   localparam real CS_AFTER_RESET_NS = 200.0;
@@ -124,6 +128,7 @@ module kariba_tb;
   // Run settings
   real    period_ns;
   string  test_name;
+  string  vectors;
   int     seed;
   int     errors;
   int     checks;
@@ -173,6 +178,9 @@ module kariba_tb;
       period_ns = 9.775;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // The folder of the vectors, from the folder that the run starts in
+    if (!$value$plusargs("vectors=%s", vectors))
+      vectors = "tb/vectors";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -498,9 +506,9 @@ module kariba_tb;
   task automatic load_image(input string name);
     for (int k = 0; k < IMAGE_WORDS; k++)
       image[k] = {REC_END, 24'h0};
-    $readmemh($sformatf("tb/vectors/lanes%0d/%s.hex", lanes, name), image);
+    $readmemh($sformatf("%s/lanes%0d/%s.hex", vectors, lanes, name), image);
     if (image[0][31:24] == REC_END)
-      fail($sformatf("vector file tb/vectors/lanes%0d/%s.hex is missing or empty", lanes, name));
+      fail($sformatf("vector file %s/lanes%0d/%s.hex is missing or empty", vectors, lanes, name));
   endtask
 
   function automatic int next_record(input int index);
@@ -1743,34 +1751,7 @@ module kariba_tb;
     check_expects(FINAL, "slot_edges store");
   endtask
 
-  task automatic run_lms_limits();
-    logic [31:0] enable;
-    load_image("lms_limits");
-    enable = param(P_ENABLE);
-    start_scenario(1'b1);
-    stop_scenario();
-    check_expects(FINAL, "lms_limits store");
-
-    // w[7] is byte 3 of WEIGHT word 1, w[8] byte 0 of WEIGHT word 2
-    for (int channel = 0; channel < channels; channel++) begin
-      if (enable[channel]) begin
-        int index;
-        index = find_write(32'(store_address(channel, 0)));
-        spi.read(store_address(channel, WEIGHT + 1), 2);
-        if (index < 0)
-          fail($sformatf("no setup of channel %0d in the vectors", channel));
-        else if (spi.words[0][31:24] !== image[index + WEIGHT + 1][31:24]
-                 || spi.words[1][7:0] !== image[index + WEIGHT + 2][7:0])
-          fail($sformatf("channel %0d: w[7], w[8] moved to %0d, %0d", channel,
-                         $signed(spi.words[0][31:24]), $signed(spi.words[1][7:0])));
-        else
-          pass($sformatf("channel %0d: w[7], w[8] held at %0d, %0d after three updates", channel,
-                         $signed(spi.words[0][31:24]), $signed(spi.words[1][7:0])));
-      end
-    end
-  endtask
-
-  // One record of the lms_slope run's reads, compared word by word
+  // One record of the offset runs' reads, compared word by word
   task automatic expect_record(input int index, input string label, output logic [31:0] first);
     int count;
     int wrong;
@@ -1791,8 +1772,14 @@ module kariba_tb;
       checks++;
   endtask
 
-  task automatic run_lms_slope();
-    real bound;
+  // The records of an offset run in order: WEIGHT word 21 after every update, the CODE_RATE
+  // switch, the engine switched off, and for lms_slope the discriminator at +e and -e with the
+  // slope that the host set
+  real slope_lowest;
+  real slope_highest;
+  int slope_readings;
+
+  task automatic follow_updates(input real bound, input real upper);
     longint block;
     int weight_checks;
     int weight_errors;
@@ -1801,12 +1788,6 @@ module kariba_tb;
     logic [31:0] value;
     logic [31:0] disc_plus [int];
     logic [31:0] disc_minus [int];
-    if (!$value$plusargs("slope_bound=%f", bound))
-      bound = SLOPE_BOUND;
-    load_image("lms_slope");
-    start_scenario(1'b1);
-
-    // The weights after every update, the discriminator at +e and -e after the last ones
     weight_checks = 0;
     weight_errors = 0;
     slope_channel = -1;
@@ -1821,6 +1802,11 @@ module kariba_tb;
       if (kind == REC_PARAM && section == P_CHECK_BLOCK) begin
         block = longint'(image[index + 1]);
         wait_sample(1024 * block + CHECK_SAMPLE);
+      end else if (kind == REC_PARAM && section == P_RATE_SWITCH) begin
+        block = longint'(image[index + 1]);
+        wait_sample(1024 * block + CHECK_SAMPLE);
+        apply_writes(RUN_WRITES);
+        pass($sformatf("CODE_RATE rewritten in block %0d", block));
       end else if (kind == REC_PARAM && section == P_LMS_OFF) begin
         reg_read(LMS_PENDING, value);
         expect_value("LMS_PENDING before the engine is switched off", value & CHANNEL_FIELD, 32'h0);
@@ -1848,20 +1834,95 @@ module kariba_tb;
         difference = longint'($signed(disc_plus[slope_channel]))
                      - longint'($signed(disc_minus[slope_channel]));
         ratio = real'(difference) / real'($signed(image[index + 1]));
-        if (ratio < bound)
-          fail($sformatf("channel %0d: slope %0.3f of the set slope after adaptation, bound %0.3f",
-                         slope_channel, ratio, bound));
+        if (slope_readings == 0 || ratio < slope_lowest)
+          slope_lowest = ratio;
+        if (slope_readings == 0 || ratio > slope_highest)
+          slope_highest = ratio;
+        slope_readings++;
+        if (ratio < bound || ratio > upper)
+          fail($sformatf("channel %0d: slope %0.3f of the set slope after adaptation, bounds %0.3f to %0.3f",
+                         slope_channel, ratio, bound, upper));
         else
-          pass($sformatf("channel %0d: slope %0.3f of the set slope after adaptation, bound %0.3f",
-                         slope_channel, ratio, bound));
+          pass($sformatf("channel %0d: slope %0.3f of the set slope after adaptation, bounds %0.3f to %0.3f",
+                         slope_channel, ratio, bound, upper));
       end
     end
-    if (weight_errors == 0)
+    if (weight_checks == 0)
+      fail("no weight reads in the vectors");
+    else if (weight_errors == 0)
       pass($sformatf("%0d weight reads, one per channel after every update, equal to the model",
                      weight_checks));
+  endtask
 
+  task automatic run_lms_limits();
+    logic [31:0] enable;
+    load_image("lms_limits");
+    enable = param(P_ENABLE);
+    start_scenario(1'b1);
+    follow_updates(SLOPE_BOUND, SLOPE_UPPER);
+    stop_scenario();
+    check_expects(FINAL, "lms_limits store");
+
+    // w[7] is byte 3 of WEIGHT word 1, w[8] byte 0 of WEIGHT word 2
+    for (int channel = 0; channel < channels; channel++) begin
+      if (enable[channel]) begin
+        int index;
+        index = find_write(32'(store_address(channel, 0)));
+        spi.read(store_address(channel, WEIGHT + 1), 2);
+        if (index < 0)
+          fail($sformatf("no setup of channel %0d in the vectors", channel));
+        else if (spi.words[0][31:24] !== image[index + WEIGHT + 1][31:24]
+                 || spi.words[1][7:0] !== image[index + WEIGHT + 2][7:0])
+          fail($sformatf("channel %0d: w[7], w[8] moved to %0d, %0d", channel,
+                         $signed(spi.words[0][31:24]), $signed(spi.words[1][7:0])));
+        else
+          pass($sformatf("channel %0d: w[7], w[8] held at %0d, %0d", channel,
+                         $signed(spi.words[0][31:24]), $signed(spi.words[1][7:0])));
+      end
+    end
+
+    // One channel of each lane alone. Only RST_N clears LMS_CYCLES, so every lane starts from a
+    // reset and loads its code and region again.
+    for (int lane = 0; lane < lanes; lane++) begin
+      logic [31:0] cycles;
+      int alone;
+      reset_pulse(RESET_NS);
+      #(CS_AFTER_RESET_NS);
+      load_image($sformatf("lms_alone_%0d", lane));
+      alone = $clog2(param(P_ENABLE));
+      start_scenario(1'b1);
+      stop_scenario();
+      reg_read(LMS_CYCLES, cycles);
+      if (cycles != LMS_ALONE_CYCLES)
+        fail($sformatf("lane %0d: LMS_CYCLES %0d with channel %0d alone, expected %0d", lane,
+                       cycles, alone, LMS_ALONE_CYCLES));
+      else
+        pass($sformatf("lane %0d: LMS_CYCLES %0d with channel %0d alone", lane, cycles, alone));
+      check_expects(FINAL, $sformatf("lms_alone_%0d store", lane));
+    end
+  endtask
+
+  task automatic run_lms_slope();
+    real bound;
+    real upper;
+    if (!$value$plusargs("slope_bound=%f", bound))
+      bound = SLOPE_BOUND;
+    if (!$value$plusargs("slope_upper=%f", upper))
+      upper = SLOPE_UPPER;
+    slope_readings = 0;
+    load_image("lms_slope");
+    start_scenario(1'b1);
+    follow_updates(bound, upper);
     stop_scenario();
     check_expects(FINAL, "lms_slope store");
+
+    // Extremes over the slope channels, for the ECO's goals
+    if (slope_readings == 0) begin
+      fail("no slope readings in the vectors");
+    end else begin
+      $display("FIGURE lms_slope_lowest %0.3f", slope_lowest);
+      $display("FIGURE lms_slope_highest %0.3f", slope_highest);
+    end
   endtask
 
   task automatic run_limits();
@@ -1894,11 +1955,11 @@ module kariba_tb;
   initial begin
     #0;
     if (test_name == "lms_limits")
-      converter.load("tb/vectors/samples_lms.hex");
+      converter.load({vectors, "/samples_offset.hex"});
     else if (test_name == "lms_slope")
-      converter.load("tb/vectors/samples_slope.hex");
+      converter.load({vectors, "/samples_slope.hex"});
     else
-      converter.load("tb/vectors/samples_noise.hex");
+      converter.load({vectors, "/samples_noise.hex"});
     // Power-up: RST_N is high for a few cycles first, so that the reset synchronizer's output
     // falls and every register on a gated clock sees its reset edge, even from a zero start.
     // The design's assertions hold only once a reset has acted, so they are off until then.

@@ -47,13 +47,13 @@ scan-sim-cases:
 bench-slope:
 	JOBS=2 OUT=$(BUILD)/bench_slope tb/run.sh lms_slope
 
-# lms_engine unit testbench at each lane count. Its corrupted cases and the engine without the
-# slope projection must both fail.
+# lms_engine unit testbench at each lane count. Its corrupted cases, the engine without the gate
+# and the engine that never writes must fail.
 LMS_OUT ?= $(BUILD)/lms_rtl
 .PHONY: lms-unit
 lms-unit:
 	for lanes in 3 4 5; do \
-	  $(MAKE) -C tests/lms LANES=$$lanes OUT=$(LMS_OUT) sim wrong unprojected model || exit 1; \
+	  $(MAKE) -C tests/lms LANES=$$lanes OUT=$(LMS_OUT) sim wrong ungated silent model || exit 1; \
 	done
 
 # Testbench cases
@@ -77,11 +77,11 @@ grep -m 1 "$(3)" $$root/sim/$(2).log
 endef
 
 .PHONY: bench-cases bench-case-frame_open_reset bench-case-sclk_high bench-case-cs_n_late \
-  bench-case-scan_en
-# Each case builds a testbench of its own, so the four build side by side.
+  bench-case-scan_en bench-case-lms_no_write bench-case-write_done_early
+# Each case builds a testbench of its own, so the six build side by side.
 bench-cases:
-	$(MAKE) --no-print-directory -j4 bench-case-frame_open_reset bench-case-sclk_high \
-	  bench-case-cs_n_late bench-case-scan_en
+	$(MAKE) --no-print-directory -j6 bench-case-frame_open_reset bench-case-sclk_high \
+	  bench-case-cs_n_late bench-case-scan_en bench-case-lms_no_write bench-case-write_done_early
 
 bench-case-frame_open_reset:
 	mkdir -p $(BUILD)/bench_cases
@@ -101,6 +101,27 @@ bench-case-cs_n_late:
 
 bench-case-scan_en:
 	$(call bench_tb_case,scan_en_raised,spi,BENCH FAIL .*SCAN_EN 1 TEST_MODE 0 in a functional run)
+
+# An LMS engine that never writes WEIGHT word 21 must fail lms_limits and lms_slope, and one whose
+# lane 2 weight write ends before the lane accepts it must fail the LMS_CYCLES check of lms_limits
+bench-case-lms_no_write:
+	rm -rf $(BUILD)/bench_cases/lms_no_write
+	mkdir -p $(BUILD)/bench_cases/lms_no_write
+	if CASE=tests/lms/lms_no_write.sed JOBS=2 OUT=$(BUILD)/bench_cases/lms_no_write \
+	    tb/run.sh lms_limits lms_slope > $(BUILD)/bench_cases/lms_no_write.log 2>&1; then \
+	  echo "FAIL lms_no_write: the lms_limits and lms_slope runs passed"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL .*weights of channel" $(BUILD)/bench_cases/lms_no_write/lms_limits.log
+	grep -m 1 "BENCH FAIL .*weights of channel" $(BUILD)/bench_cases/lms_no_write/lms_slope.log
+
+bench-case-write_done_early:
+	rm -rf $(BUILD)/bench_cases/lms_write_done_early
+	mkdir -p $(BUILD)/bench_cases/lms_write_done_early
+	if CASE=tests/lms/lms_write_done_early.sed JOBS=2 OUT=$(BUILD)/bench_cases/lms_write_done_early \
+	    tb/run.sh lms_limits > $(BUILD)/bench_cases/lms_write_done_early.log 2>&1; then \
+	  echo "FAIL lms_write_done_early: the lms_limits run passed"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL .*lane 2: LMS_CYCLES" $(BUILD)/bench_cases/lms_write_done_early/lms_limits.log
 
 include tests/mutants/mutants.mk
 

@@ -14,11 +14,11 @@ chip24-help:
 	@echo "chip24-own-checks chip24-layout-checks chip24-handoff chip24-signoff chip24-ci-function chip24-ci-early"
 
 # Sources
-# The released RTL, testbench, model and unit benches, with the patches in eco/ and then
-# derivative/kariba_chip24.patch, in a copy. Every patch must apply without fuzz. An unchanged RTL
-# keeps its files, so that synthesis does not start again.
+# The released RTL, testbench, model and unit benches, with derivative/kariba_chip24.patch, in a
+# copy. The patch must apply without fuzz. An unchanged RTL keeps its files, so that synthesis does
+# not start again.
 CHIP24_SRC := $(CHIP24)/src
-CHIP24_PATCHES := $(sort $(wildcard $(CURDIR)/eco/*.patch)) $(CURDIR)/derivative/kariba_chip24.patch
+CHIP24_PATCHES := $(CURDIR)/derivative/kariba_chip24.patch
 chip24-src:
 	rm -rf $(CHIP24)/src.partial
 	mkdir -p $(CHIP24)/src.partial

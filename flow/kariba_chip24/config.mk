@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = kariba_chip24
 export CHIP24_FLOW = $(PROJECT_ROOT)/flow/kariba_chip24
 
 # Sources
-# The released RTL with the patches in eco/ and derivative/ (make -f kariba_chip24.mk chip24-src)
+# The released RTL with the patch in derivative/ (make -f kariba_chip24.mk chip24-src)
 CHIP24_SOURCES = $(PROJECT_ROOT)/build/kariba_chip24/src/rtl
 export VERILOG_FILES = $(sort $(wildcard $(CHIP24_SOURCES)/common/*.sv)) \
                        $(sort $(wildcard $(CHIP24_SOURCES)/lane/*.sv)) \

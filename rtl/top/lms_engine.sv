@@ -1,8 +1,9 @@
 // Shared LMS engine. A dump of an active channel with LMS enabled sets the channel's pending bit
-// and time stamp. When idle, the engine takes the lowest pending channel, reads its four inner
-// readout taps, four weight words and CODE_RATE over the lane's store bus, lets the datapath form
-// the predicted response and the new weights, and writes the weights back as one locked burst if
-// the channel is still active. The fourth write_done ends the channel and updates the worst time.
+// and time stamp. When idle, the engine takes the lowest pending channel, reads its readout taps
+// tap_i[0..4], four weight words and CODE_RATE over the lane's store bus, and lets the datapath
+// form the offset weights w[0..3]. WEIGHT word 21 goes back as a single write when the datapath
+// asks for one and the channel is still active, and its write_done ends the channel and updates
+// the worst time. A channel that the update leaves alone ends with its compute.
 module lms_engine #(
   parameter int LANES = 4
 ) (
@@ -69,13 +70,14 @@ module lms_engine #(
   logic [5:0] word_offset;
 
   logic [3:0] return_count;
-  logic [1:0] done_count;
   logic       tap_load;
   logic       weight_load;
+  logic [1:0] weight_index;
   logic       rate_load;
-  logic       weight_store;
   logic       compute_start;
   logic       compute_done;
+  logic       offset_write;
+  logic       write_back;
   logic       finish;
 
   // Dump events
@@ -145,13 +147,15 @@ module lms_engine #(
   end
 
   // Sequence
-  assign tap_load = read_valid && (return_count[3:2] == 2'd0);
-  assign weight_load = read_valid && (return_count[3:2] == 2'd1);
-  assign rate_load = read_valid && return_count[3];
+  // Returns 0 to 4 are the taps, 5 to 8 the weight words and 9 CODE_RATE.
+  assign tap_load = read_valid && (return_count < 4'd5);
+  assign weight_load = read_valid && (return_count >= 4'd5) && (return_count < 4'd9);
+  assign weight_index = return_count[1:0] - 2'd1;
+  assign rate_load = read_valid && (return_count == 4'd9);
   assign accept = request_valid && request_ready;
-  assign weight_store = accept && request_write;
-  assign finish = (state == WRITE) && write_done && (done_count == 2'd3);
+  assign finish = (state == WRITE) && write_done;
   assign channel_active = active[6 * request_lane + slot];
+  assign write_back = compute_done && channel_active && offset_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,7 +173,7 @@ module lms_engine #(
           end
         end
         COMPUTE: begin
-          if (compute_done && channel_active) begin
+          if (write_back) begin
             state <= WRITE;
           end else if (compute_done) begin
             state <= IDLE;
@@ -189,7 +193,7 @@ module lms_engine #(
     if (!rst_n) begin
       compute_start <= 1'b0;
     end else begin
-      compute_start <= (state == READ) && read_valid && (return_count == 4'd8);
+      compute_start <= (state == READ) && read_valid && (return_count == 4'd9);
     end
   end
 
@@ -203,37 +207,25 @@ module lms_engine #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_count <= '0;
-    end else if (start) begin
-      done_count <= '0;
-    end else if (write_done) begin
-      done_count <= done_count + 1'b1;
-    end
-  end
-
   // Store requests
-  // Requests 0 to 8 read taps 1 to 4, the weight words and CODE_RATE, requests 9 to 12 write
-  // the weights.
+  // Requests 0 to 9 read taps 0 to 4, the weight words and CODE_RATE, and request 10 writes
+  // WEIGHT word 21.
   assign next_count = start ? 4'd0 : request_count + 1'b1;
   assign base_slot = start ? pick_slot : slot;
 
   always_comb begin
     case (next_count)
-      4'd0: word_offset = 6'd30;
-      4'd1: word_offset = 6'd32;
-      4'd2: word_offset = 6'd34;
-      4'd3: word_offset = 6'd36;
-      4'd4: word_offset = 6'd21;
-      4'd5: word_offset = 6'd22;
-      4'd6: word_offset = 6'd23;
-      4'd7: word_offset = 6'd24;
-      4'd8: word_offset = 6'd1;
-      4'd9: word_offset = 6'd21;
-      4'd10: word_offset = 6'd22;
-      4'd11: word_offset = 6'd23;
-      default: word_offset = 6'd24;
+      4'd0: word_offset = 6'd28;
+      4'd1: word_offset = 6'd30;
+      4'd2: word_offset = 6'd32;
+      4'd3: word_offset = 6'd34;
+      4'd4: word_offset = 6'd36;
+      4'd5: word_offset = 6'd21;
+      4'd6: word_offset = 6'd22;
+      4'd7: word_offset = 6'd23;
+      4'd8: word_offset = 6'd24;
+      4'd9: word_offset = 6'd1;
+      default: word_offset = 6'd21;
     endcase
   end
 
@@ -262,16 +254,17 @@ module lms_engine #(
       request_lane <= pick_lane;
       slot <= pick_slot;
     end else if (accept) begin
-      request_valid <= (request_count != 4'd8) && (request_count != 4'd12);
+      request_valid <= (request_count != 4'd9) && (request_count != 4'd10);
       request_count <= next_count;
       request_address <= region_base + 8'(word_offset);
-    end else if ((state == COMPUTE) && compute_done && channel_active) begin
+    end else if ((state == COMPUTE) && write_back) begin
       request_valid <= 1'b1;
     end
   end
 
-  assign request_write = request_count > 4'd8;
-  assign request_lock = request_write && (request_count != 4'd12);
+  // A single word needs no lock, because the lane can never see part of it.
+  assign request_write = request_count > 4'd9;
+  assign request_lock = 1'b0;
 
   // Worst dump-to-write time
   assign elapsed = cycle_count - service_time;
@@ -294,11 +287,12 @@ module lms_engine #(
     .read_data     (read_data),
     .tap_load      (tap_load),
     .weight_load   (weight_load),
+    .weight_index  (weight_index),
     .rate_load     (rate_load),
-    .weight_store  (weight_store),
     .compute_start (compute_start),
     .computing     (state == COMPUTE),
     .compute_done  (compute_done),
+    .offset_write  (offset_write),
     .weight_word   (request_data)
   );
 

@@ -12,8 +12,9 @@ module lms_engine_tb #(
   localparam int BUDGET = 96;
   localparam int QUIET_CYCLES = 120;
   localparam int SCENARIO_LIMIT = 6000;
-  localparam int READS = 9;
-  localparam logic [41:0] READ_WORDS = (42'd1 << 1) | (42'hF << 21) | (42'h55 << 30);
+  localparam int READS = 10;
+  localparam logic [41:0] READ_WORDS = (42'd1 << 1) | (42'hF << 21) | (42'h155 << 28);
+  localparam int WRITTEN = 1 << 8;
 
   localparam int ARBITER_RANDOM = 0;
   localparam int ARBITER_NOMINAL = 1;
@@ -75,6 +76,7 @@ module lms_engine_tb #(
   int deactivate_at_write = 0;
   logic [CHANNELS-1:0] deactivate_mask = '0;
   logic deactivate_now = 1'b0;
+  logic [CHANNELS-1:0] written_mask = '0;
 
   // Arbiter and store model, with the checks that follow each cycle
   int now = 0;
@@ -234,7 +236,7 @@ module lms_engine_tb #(
           fail($sformatf("request for channel %0d during the service of %0d", channel, service_channel));
         end
         if (!request_write) begin
-          // CODE_RATE, the four WEIGHT words and tap_i[1..4], each once and in any order
+          // CODE_RATE, the four WEIGHT words and tap_i[0..4], each once and in any order
           if (!READ_WORDS[offset]) begin
             fail($sformatf("read of word %0d", offset));
           end else if (service_words[offset]) begin
@@ -256,17 +258,20 @@ module lms_engine_tb #(
           ring_data[due % RING] = store[STORE_WORDS * request_lane + request_address];
           ring_read[due % RING] = 1'b1;
         end else begin
-          if (offset != 21 + service_writes) begin
+          if (offset != 21 || service_writes != 0) begin
             fail($sformatf("write %0d to word %0d", service_writes, offset));
           end
-          if (request_lock != (service_writes < 3)) begin
-            fail($sformatf("lock %0d on write %0d", request_lock, service_writes));
+          if (request_lock) begin
+            fail($sformatf("lock on write %0d", service_writes));
           end
           if (service_reads != READS) begin
             fail("write before every read was taken");
           end
           if (service_writes == 0 && !active[channel]) begin
-            fail($sformatf("weight burst for inactive channel %0d", channel));
+            fail($sformatf("weight write for inactive channel %0d", channel));
+          end
+          if (service_writes == 0 && !written_mask[channel]) begin
+            fail($sformatf("weight write for channel %0d, which the update leaves alone", channel));
           end
           if (deactivate_at_write && service_writes == 0 && deactivate_mask[channel]) begin
             deactivate_now = 1'b1;
@@ -286,7 +291,7 @@ module lms_engine_tb #(
       // Weight writes carried out
       if (write_done) begin
         service_done++;
-        if (service_done == 4) begin
+        if (service_done == 1) begin
           last_elapsed = now - dump_cycle[service_channel];
           if (last_elapsed > model_worst) begin
             model_worst = last_elapsed;
@@ -295,8 +300,10 @@ module lms_engine_tb #(
           service_channel = -1;
         end
       end
-      if (service_channel >= 0 && !service_open && service_reads == READS && service_writes == 0 && !request_valid && !active[service_channel]) begin
-        // The engine drops the burst of a stopped channel; the service ends with its compute.
+      if (service_channel >= 0 && !service_open && service_reads == READS && service_writes == 0 && !request_valid
+          && (!active[service_channel] || !written_mask[service_channel])) begin
+        // The engine writes nothing for a stopped channel or one that the update leaves alone,
+        // so the service ends with its compute. A write after this fails as a stray request.
         service_channel = -1;
       end
 
@@ -403,6 +410,12 @@ module lms_engine_tb #(
       order_expected = cases[dump_first + dump_count];
       order_first = dump_first + dump_count + 1;
       store_first = order_first + order_expected;
+      written_mask = '0;
+      for (int k = 0; k < order_expected; k++) begin
+        if (cases[order_first + k] & WRITTEN) begin
+          written_mask[cases[order_first + k][7:0]] = 1'b1;
+        end
+      end
       expected_first = store_first + LANES * STORE_WORDS;
       position = expected_first + LANES * STORE_WORDS;
       last_dump = 0;
@@ -474,8 +487,8 @@ module lms_engine_tb #(
         fail($sformatf("%0d services, expected %0d", order_count, order_expected));
       end else begin
         for (int k = 0; k < order_expected; k++) begin
-          if (order[k] != cases[order_first + k]) begin
-            fail($sformatf("service %0d was channel %0d, expected %0d", k, order[k], cases[order_first + k]));
+          if (order[k] != cases[order_first + k][7:0]) begin
+            fail($sformatf("service %0d was channel %0d, expected %0d", k, order[k], cases[order_first + k][7:0]));
           end
         end
       end

@@ -1,8 +1,15 @@
 #!/usr/bin/env python3
-"""Golden model of the LMS weight update and the case file for the lms_engine testbench."""
+"""Golden model of the LMS offset update and the case file for the lms_engine testbench.
+
+The expected weights come from lms_update_offset in the project's reference model, and so do the
+table, the gate and the estimate shift. The rule is written out here once more from the interface
+specification, which tells whether the engine writes WEIGHT word 21 at all, and --model compares
+the two on every case.
+"""
 
 import argparse
 import importlib.util
+import os
 import random
 import sys
 
@@ -15,9 +22,8 @@ CODE_RATE = 1
 RO_TAP = 28
 WEIGHT = 21
 
-# Slope direction of the projection on fast codes, and 57/1024 standing in for 1/18
-DIRECTION = (0, 0, 0, 0, 1, 2, 2, 0, 0, 2, 2, 1, 0, 0, 0, 0)
-FAST_CODE_RATE = 1 << 29
+MODEL_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model",
+                          "kariba_model.py")
 
 # Arbiter behaviour in the testbench
 ARBITER_RANDOM = 0
@@ -25,6 +31,18 @@ ARBITER_NOMINAL = 1
 ARBITER_SLOW = 2
 
 DEACTIVATE_AT_WRITE = 1 << 31
+
+# Order entries carry the channel and, in bit 8, whether its weight word is written
+WRITTEN = 1 << 8
+
+model = None
+
+
+def load_model(path):
+    global model
+    spec = importlib.util.spec_from_file_location("project_model", path)
+    model = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(model)
 
 
 def set_lanes(lanes):
@@ -48,47 +66,53 @@ def round_shift(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def regressors(tap_words, tap_shift):
-    """The 16 regressors from the readout words tap_i[0..5]."""
-    t = [limit(to_signed(word, 32) >> tap_shift, 12) for word in tap_words]
-    d1 = t[2] - t[1]
-    d2 = t[3] - t[2]
-    d3 = t[4] - t[3]
-    x = []
-    for j in range(16):
-        if j < 8:
-            numerator = (15 - 2 * j) * d1 + (1 + 2 * j) * d2
-        else:
-            numerator = (2 * j - 15) * d3 + (31 - 2 * j) * d2
-        x.append(limit(-(numerator >> 4), 12))
-    return x
+def fast_rate():
+    return model.LMS_FAST_CODE_RATE
 
 
-def slope_sum(x):
-    return sum(u * value for u, value in zip(DIRECTION, x))
+def terms(tap_words, tap_shift):
+    """t[0..4], whether any tap term saturated, the amplitude term and the gated estimate."""
+    shifted = [to_signed(word, 32) >> tap_shift for word in tap_words[:5]]
+    t = [limit(value, 12) for value in shifted]
+    clipped = any(value != term for value, term in zip(shifted, t))
+    a = (t[1] + t[3]) >> 1
+    total = sum(c * term for c, term in zip(model.LMS_OFFSET_TABLE, t[1:5]))
+    e = limit(round_shift(total, model.LMS_OFFSET_ESTIMATE_SHIFT), 12)
+    gated = 16 * abs(t[0]) > model.LMS_OFFSET_GATE * abs(a)
+    return t, clipped, a, total, (0 if gated else e), gated
 
 
-def projected(x, code_rate, projection=None):
-    """Update regressors v[j] and the projection p, which is None on a slow code."""
-    if code_rate < FAST_CODE_RATE:
-        return list(x), None
-    if projection is None:
-        projection = round_shift(57 * slope_sum(x), 10)
-    return [limit(value - u * projection, 12) for u, value in zip(DIRECTION, x)], projection
+def outcome(tap_words, weights, tap_shift, step_shift, code_rate):
+    """Steps 2 to 6 of the offset update: (new weights or None for no write, the branch taken)."""
+    h = (weights[7] + weights[8]) >> 1
+    if h <= 0:
+        return None, "height"
+    if any(weights[j] for j in (4, 5, 6, 9, 10, 11, 12, 13, 14, 15)):
+        return None, "shaped"
+    if code_rate >= fast_rate():
+        return [0] * 4 + list(weights[4:]), "fast"
+    t, clipped, a, total, e, gated = terms(tap_words, tap_shift)
+    if a == 0:
+        return None, "amplitude"
+    if clipped:
+        return [0] * 4 + list(weights[4:]), "clipped"
+    y = sum(w * a for w in weights[:4]) + h * e
+    assert -(1 << 23) <= y < (1 << 23)
+    y = limit(y, 20)
+    s = round_shift(y, step_shift)
+    balance = sum(weights[:4]) + (s if a < 0 else -s)
+    bound = h + (h >> 1)
+    total_new = max(-bound, min(bound, balance))
+    new = [(total_new + j) >> 2 for j in range(4)] + list(weights[4:])
+    branch = "limited" if total_new != balance else "update"
+    return new, branch
 
 
-def update(tap_words, weights, tap_shift, step_shift, code_rate, projection=None):
-    """New weights and the predicted response. projection overrides p, for the rounding cases."""
-    x = regressors(tap_words, tap_shift)
-    total = sum(w * value for w, value in zip(weights, x))
-    assert -(1 << 23) <= total < (1 << 23)
-    y = limit(total, 20)
-    v, _ = projected(x, code_rate, projection)
-    new = list(weights)
-    for j in range(16):
-        if j not in (7, 8):
-            new[j] = limit(weights[j] - round_shift(y * v[j], step_shift), 8)
-    return new, y
+def golden_update(tap_words, weights, tap_shift, step_shift, code_rate):
+    """Expected weights from the reference model, and whether the engine writes them."""
+    new = model.lms_update_offset(tap_words, weights, tap_shift, step_shift, code_rate)
+    own, _ = outcome(tap_words, weights, tap_shift, step_shift, code_rate)
+    return list(new), own is not None
 
 
 def unpack_weights(words):
@@ -119,6 +143,9 @@ class Scenario:
         self.reset_at = 0
         self.dumps = []
         self.store = [[rng.getrandbits(32) for _ in range(STORE_WORDS)] for _ in range(LANES)]
+        # Slow codes unless a case sets CODE_RATE, because most cases are about the update itself
+        for channel in range(CHANNELS):
+            self.set_code_rate(channel, rng.randrange(fast_rate()))
 
     def region(self, channel):
         lane, slot = divmod(channel, SLOTS)
@@ -150,6 +177,8 @@ class Scenario:
         return unpack_weights(words[base + WEIGHT:base + WEIGHT + 4])
 
     def dump(self, cycle, channel):
+        # A lane reports one dump a cycle
+        assert all((other, c // SLOTS) != (cycle, channel // SLOTS) for other, c in self.dumps), self.name
         self.dumps.append((cycle, channel))
 
     def active_at(self, channel, cycle):
@@ -161,12 +190,13 @@ class Scenario:
         return True
 
     def served(self):
-        """Channels in service order, each with whether its weights are written back."""
+        """Channels in service order, each with whether it stays active until its write."""
         taken = [channel for cycle, channel in sorted(self.dumps)
                  if self.lms_enable and self.active_at(channel, cycle)
                  and not (self.reset_at and cycle < self.reset_at)]
         if not taken:
             return []
+        assert len(set(taken)) == len(taken), self.name
         dumps = [d for d in sorted(self.dumps) if d[1] in taken]
         first_cycle = dumps[0][0]
         assert all(cycle - first_cycle <= 20 for cycle, _ in dumps), self.name
@@ -178,17 +208,22 @@ class Scenario:
             result.append((channel, not dropped))
         return result
 
-    def expected_store(self, golden):
+    def update_of(self, channel, golden=golden_update):
+        return golden(self.taps_of(channel), self.weights_of(channel), self.tap_shift,
+                      self.step_shift, self.code_rate_of(channel))
+
+    def expected(self, golden):
         store = [list(words) for words in self.store]
-        for channel, written in self.served():
-            if not written:
-                continue
-            new, _ = golden(self.taps_of(channel), self.weights_of(channel), self.tap_shift, self.step_shift,
-                            self.code_rate_of(channel))
-            lane, slot = divmod(channel, SLOTS)
-            base = REGION_WORDS * slot + WEIGHT
-            store[lane][base:base + 4] = pack_weights(new)
-        return store
+        order = []
+        for channel, active in self.served():
+            new, written = self.update_of(channel, golden)
+            written = written and active
+            order.append(channel | (WRITTEN if written else 0))
+            if written:
+                lane, slot = divmod(channel, SLOTS)
+                base = REGION_WORDS * slot + WEIGHT
+                store[lane][base] = pack_weights(new)[0]
+        return store, order
 
     def words(self, golden):
         control = self.lms_enable | self.tap_shift << 8 | self.step_shift << 16
@@ -197,14 +232,21 @@ class Scenario:
         for cycle, channel in self.dumps:
             lane, slot = divmod(channel, SLOTS)
             out.append(cycle | lane << 16 | slot << 20)
-        order = self.served()
+        store, order = self.expected(golden)
         out.append(len(order))
-        out += [channel for channel, _ in order]
+        out += order
         for words in self.store:
             out += words
-        for words in self.expected_store(golden):
+        for words in store:
             out += words
         return out
+
+
+def tap_word(level, tap_shift, rng):
+    """A readout tap whose term is level at the shift, with random bits below it."""
+    value = level << tap_shift
+    value += rng.getrandbits(tap_shift) if tap_shift else 0
+    return limit(value, 32)
 
 
 def random_taps(rng, tap_shift, scale=2047):
@@ -212,16 +254,61 @@ def random_taps(rng, tap_shift, scale=2047):
     taps = []
     for _ in range(6):
         level = rng.randint(-scale, scale)
-        if rng.random() < 0.1:
+        if rng.random() < 0.05:
             level = rng.choice([-1, 1]) * rng.randint(2048, 8191)
-        value = level << tap_shift
-        value += rng.getrandbits(tap_shift) if tap_shift else 0
-        taps.append(limit(value, 32))
+        taps.append(tap_word(level, tap_shift, rng))
     return taps
 
 
+def peak_taps(rng, tap_shift, prompt=None):
+    """Taps shaped like a correlation peak with a reflection: t[2] and t[3] high, a small t[0]."""
+    prompt = prompt or rng.randint(300, 1900)
+    levels = [rng.randint(-prompt // 8, prompt // 8),
+              rng.randint(prompt // 4, prompt * 3 // 4),
+              prompt + rng.randint(-prompt // 10, prompt // 10),
+              prompt + rng.randint(-prompt // 10, prompt // 10),
+              rng.randint(prompt // 4, prompt * 3 // 4),
+              rng.randint(-prompt // 4, prompt // 4)]
+    if rng.random() < 0.5:
+        levels = [-level for level in levels]
+    return [tap_word(level, tap_shift, rng) for level in levels]
+
+
+def owned_weights(rng, height=None, offset=True):
+    """A replica of w[7] and w[8] alone, with w[0..3] as a past update or the host left them."""
+    weights = [0] * 16
+    weights[7] = height if height is not None else rng.randint(1, 127)
+    weights[8] = weights[7] + rng.choice([0, 0, 1, -1])
+    weights[8] = limit(weights[8], 8)
+    if offset:
+        bound = max(1, (weights[7] + weights[8]) >> 1)
+        for j in range(4):
+            weights[j] = rng.randint(-bound // 2, bound // 2)
+    return weights
+
+
 def random_weights(rng):
-    return [rng.randint(-128, 127) for _ in range(16)]
+    """Mostly owned replicas, some shaped, some with h <= 0."""
+    choice = rng.random()
+    if choice < 0.7:
+        return owned_weights(rng, offset=rng.random() < 0.7)
+    weights = [rng.randint(-128, 127) for _ in range(16)]
+    if choice < 0.85:
+        for j in (4, 5, 6, 9, 10, 11, 12, 13, 14, 15):
+            weights[j] = 0
+        weights[8] = rng.randint(-128, -weights[7] if weights[7] > -128 else 127)
+    return weights
+
+
+def fitted_step(scenario, rng):
+    """A step shift that brings the step of the first channel to a few units of the sum."""
+    channel = scenario.dumps[0][1]
+    taps = scenario.taps_of(channel)
+    weights = scenario.weights_of(channel)
+    _, _, a, _, e, _ = terms(taps, scenario.tap_shift)
+    h = (weights[7] + weights[8]) >> 1
+    y = abs(limit(sum(w * a for w in weights[:4]) + h * e, 20))
+    return min(31, max(0, y.bit_length() - rng.randint(1, 5)))
 
 
 def build_scenarios(seed):
@@ -239,9 +326,9 @@ def build_scenarios(seed):
         s.arbiter = ARBITER_NOMINAL
         s.check_budget = True
         channel = 6 * lane + rng.randrange(SLOTS)
-        s.set_taps(channel, random_taps(rng, 4))
-        s.set_weights(channel, random_weights(rng))
         s.tap_shift = 4
+        s.set_taps(channel, peak_taps(rng, 4))
+        s.set_weights(channel, owned_weights(rng))
         s.dump(3, channel)
         s.step_shift = fitted_step(s, rng)
     for n in range(6):
@@ -250,8 +337,8 @@ def build_scenarios(seed):
         channel = rng.randrange(CHANNELS)
         s.tap_shift = rng.randrange(0, 12)
         s.step_shift = rng.randrange(4, 20)
-        s.set_taps(channel, random_taps(rng, s.tap_shift))
-        s.set_weights(channel, random_weights(rng))
+        s.set_taps(channel, peak_taps(rng, s.tap_shift))
+        s.set_weights(channel, owned_weights(rng))
         s.dump(2, channel)
         if n % 2:
             s.step_shift = fitted_step(s, rng)
@@ -259,36 +346,34 @@ def build_scenarios(seed):
     s = new("single slow arbiter")
     s.arbiter = ARBITER_SLOW
     last = CHANNELS - 1
-    s.set_taps(last, random_taps(rng, 0))
-    s.set_weights(last, random_weights(rng))
+    s.set_taps(last, peak_taps(rng, 0))
+    s.set_weights(last, owned_weights(rng))
     s.dump(1, last)
+    s.step_shift = fitted_step(s, rng)
 
-    # Saturated weights with full-scale taps
-    for weight, step in ((127, 0), (127, 10), (-128, 0), (-128, 16)):
-        s = new(f"saturated weights {weight} step {step}")
-        s.check_budget = True
-        s.step_shift = step
-        s.tap_shift = 0
-        s.set_taps(7, [0, -(1 << 31), (1 << 31) - 1, -(1 << 31), (1 << 31) - 1, 0])
-        s.set_weights(7, [weight] * 16)
-        s.dump(0, 7)
-        s.set_taps(13, [0, (1 << 31) - 1, -(1 << 31), (1 << 31) - 1, -(1 << 31), 0])
-        s.set_weights(13, [weight if j % 2 else -weight - 1 for j in range(16)])
-        s.dump(0, 13)
+    # Worked example of the reference model: sum 5 goes to -2 at STEP_SHIFT 10
+    s = new("worked example")
+    s.check_budget = True
+    s.arbiter = ARBITER_NOMINAL
+    s.step_shift = 10
+    s.set_taps(5, [0, 400, 1200, 1170, 400, 0])
+    s.set_weights(5, [1, 1, 1, 2] + [0] * 3 + [64, 64] + [0] * 7)
+    s.dump(0, 5)
 
-    # Cancelling response: partial sums pass 2^19 but the total is small
-    for d2, d3 in ((-1000, -1000), (-1003, -998), (-997, -1004)):
-        s = new(f"cancelling d2 {d2} d3 {d3}")
-        s.check_budget = True
-        s.tap_shift = 3
-        s.step_shift = 9
-        t2 = 500
-        t1 = t2 + 1000
-        t3 = t2 + d2
-        t4 = t3 + d3
-        s.set_taps(10, [0, t1 << 3, t2 << 3, t3 << 3, t4 << 3, 0])
-        s.set_weights(10, [100] * 8 + [-100] * 8)
-        s.dump(4, 10)
+    # Full-scale terms: a saturated response, a saturated estimate, and the limit on either side
+    for sign in (1, -1):
+        for step in (0, 10, 19, 20):
+            s = new(f"full scale, sign {sign}, step {step}")
+            s.check_budget = True
+            s.step_shift = step
+            levels = [0, -2048, 2047, -2048, 2047, 0]
+            words = [sign * level for level in levels]
+            s.set_taps(7, [limit(word, 12) for word in words])
+            s.set_weights(7, [127, 127, 127, 127] + [0] * 3 + [127, 127] + [0] * 7)
+            s.dump(0, 7)
+            s.set_taps(13, [limit(sign * level, 12) for level in (0, 2047, 2047, -2048, -2048, 0)])
+            s.set_weights(13, [-128] * 4 + [0] * 3 + [127, 127] + [0] * 7)
+            s.dump(0, 13)
 
     # Step and tap shift limits
     for tap_shift, step_shift in ((0, 0), (31, 0), (0, 31), (31, 31), (5, 0), (0, 1)):
@@ -298,53 +383,168 @@ def build_scenarios(seed):
         s.step_shift = step_shift
         for channel in (1, 16):
             if tap_shift == 31:
-                s.set_taps(channel, [rng.choice([-(1 << 31), -1, 0, (1 << 31) - 1]) for _ in range(6)])
+                s.set_taps(channel, [rng.choice([-(1 << 31), -1, -1, 0, 0, (1 << 31) - 1]) for _ in range(6)])
             else:
-                s.set_taps(channel, random_taps(rng, 0, scale=rng.choice([3, 60, 2047])))
-            s.set_weights(channel, [rng.randint(-4, 4) for _ in range(16)])
+                s.set_taps(channel, peak_taps(rng, 0, prompt=rng.choice([8, 60, 2000])))
+            s.set_weights(channel, owned_weights(rng, height=rng.choice([1, 2, 64, 127])))
         s.dump(0, 1)
         s.dump(0, 16)
 
+    # Replicas that the update leaves alone: each shaped weight on its own, and h of 0 or less
+    s = new("shaped replicas")
+    s.tap_shift = 2
+    s.step_shift = 6
+    shaped_positions = (4, 5, 6, 9, 10, 11, 12, 13, 14, 15)
+    channels = rng.sample(range(CHANNELS), min(CHANNELS, len(shaped_positions)))
+    for channel, position in zip(channels, shaped_positions):
+        weights = owned_weights(rng, height=64)
+        weights[:4] = [5, -3, 0, 7]
+        weights[position] = rng.choice([1, -1, 127, -128])
+        s.set_taps(channel, peak_taps(rng, 2))
+        s.set_weights(channel, weights)
+        s.dump(len(s.dumps), channel)
+    for fast in (False, True):
+        s = new(f"slope heights, {'fast' if fast else 'slow'} code")
+        s.tap_shift = 1
+        s.step_shift = 4
+        pairs = ((0, 0), (1, 0), (0, 1), (-1, 0), (1, -2), (-128, 127), (127, -128), (1, 1),
+                 (-128, -128), (2, -1), (127, 127), (3, -2))
+        channels = rng.sample(range(CHANNELS), min(CHANNELS, len(pairs)))
+        for channel, (w7, w8) in zip(channels, pairs):
+            weights = [9, -4, 2, 6] + [0] * 12
+            weights[7], weights[8] = w7, w8
+            s.set_taps(channel, peak_taps(rng, 1))
+            s.set_weights(channel, weights)
+            if fast:
+                s.set_code_rate(channel, fast_rate() + rng.getrandbits(29))
+            s.dump(len(s.dumps), channel)
+
+    # Amplitude terms of 0 from t[1] + t[3] of 0 and 1, and of -1, on slow and fast codes and with
+    # a clipped tap, which a zero amplitude term overrules: (t[1], t[3], clipped tap)
+    s = new("zero amplitude")
+    s.tap_shift = 3
+    s.step_shift = 5
+    entries = ((5, -5, None), (1, 0, None), (0, 1, None), (-1, 0, None), (0, 0, None),
+               (2047, -2048, None), (700, -699, None), (-700, 700, None), (5, -5, 4), (0, 1, 0),
+               (3000, -2047, None))
+    channels = rng.sample(range(CHANNELS), min(CHANNELS, len(entries) + 2))
+    for channel, (t1, t3, clipped) in zip(channels, entries):
+        taps = peak_taps(rng, 3)
+        taps[1] = tap_word(t1, 3, rng)
+        taps[3] = tap_word(t3, 3, rng)
+        if clipped is not None:
+            taps[clipped] = tap_word(rng.choice([2500, -2500]), 3, rng)
+        s.set_taps(channel, taps)
+        weights = owned_weights(rng, height=50)
+        weights[:4] = [3, -7, 11, 1]
+        s.set_weights(channel, weights)
+        s.dump(len(s.dumps), channel)
+    for channel in channels[len(entries):]:
+        taps = peak_taps(rng, 3)
+        taps[1] = tap_word(4, 3, rng)
+        taps[3] = tap_word(-4, 3, rng)
+        s.set_taps(channel, taps)
+        weights = owned_weights(rng, height=50)
+        weights[:4] = [3, -7, 11, 1]
+        s.set_weights(channel, weights)
+        s.set_code_rate(channel, fast_rate())
+        s.dump(len(s.dumps), channel)
+
+    # A clipped tap term, each tap on its own, on either side and at the edge of the range
+    for tap_shift in (0, 6):
+        s = new(f"clipped taps, tap shift {tap_shift}")
+        s.tap_shift = tap_shift
+        s.step_shift = 8
+        cases = [(k, level) for k in range(5) for level in (2048, -2049)]
+        cases += [(k, level) for k in (0, 2, 4) for level in (2047, -2048)]
+        channels = rng.sample(range(CHANNELS), min(CHANNELS, len(cases)))
+        for channel, (k, level) in zip(channels, cases):
+            taps = peak_taps(rng, tap_shift, prompt=1000)
+            taps[k] = tap_word(level, tap_shift, rng)
+            s.set_taps(channel, taps)
+            s.set_weights(channel, owned_weights(rng))
+            s.dump(len(s.dumps), channel)
+
+    # The gate at 16 |t[0]| = 4 |a| and one step past it, for either sign of t[0] and a
+    s = new("gate edge")
+    s.tap_shift = 0
+    s.step_shift = 3
+    channels = rng.sample(range(CHANNELS), min(CHANNELS, 16))
+    index = 0
+    for a_sign in (1, -1):
+        for t0_sign in (1, -1):
+            for past in (0, 1):
+                for a in (100, 1500):
+                    if index >= len(channels):
+                        break
+                    channel = channels[index]
+                    index += 1
+                    t0 = (model.LMS_OFFSET_GATE * a) // 16 + past
+                    taps = [t0_sign * t0, a_sign * (a - 40), a_sign * (a + 300), a_sign * (a + 40),
+                            a_sign * (a // 3), 0]
+                    assert (taps[1] + taps[3]) >> 1 == a_sign * a
+                    s.set_taps(channel, taps)
+                    s.set_weights(channel, owned_weights(rng, height=96))
+                    s.dump(len(s.dumps), channel)
+
+    # Estimates at a half, which rounds up for either sign
+    s = new("estimate at a half")
+    s.tap_shift = 0
+    s.step_shift = 2
+    half = 1 << (model.LMS_OFFSET_ESTIMATE_SHIFT - 1)
+    found = 0
+    channels = rng.sample(range(CHANNELS), min(CHANNELS, 6))
+    while found < len(channels):
+        taps = [0] + [rng.randint(-600, 600) for _ in range(4)] + [0]
+        _, _, a, total, _, gated = terms(taps, 0)
+        if a != 0 and not gated and total % (2 * half) == half and (found % 2 == 0) == (total > 0):
+            s.set_taps(channels[found], taps)
+            s.set_weights(channels[found], owned_weights(rng, height=80))
+            s.dump(found, channels[found])
+            found += 1
+
     # Several channels at once, lowest first
     s = new("every lane in one cycle")
+    s.tap_shift = 2
     for channel in reversed([6 * lane + (3, 3, 2, 2, 1)[lane] for lane in range(LANES)]):
-        s.set_taps(channel, random_taps(rng, 2))
+        s.set_taps(channel, peak_taps(rng, 2))
         s.set_weights(channel, random_weights(rng))
         s.dump(0, channel)
-    s.tap_shift = 2
     s = new("late dumps below the channel in service")
-    for cycle, channel in ((0, CHANNELS - 2), (0, CHANNELS - 7), (5, 2), (5, 8), (9, 0), (12, CHANNELS - 1)):
-        s.set_taps(channel, random_taps(rng, 1))
-        s.set_weights(channel, random_weights(rng))
-        s.dump(cycle, channel)
     s.tap_shift = 1
+    for cycle, channel in ((0, CHANNELS - 2), (0, CHANNELS - 7), (5, 2), (5, 8), (9, 0), (12, CHANNELS - 1)):
+        s.set_taps(channel, peak_taps(rng, 1))
+        s.set_weights(channel, owned_weights(rng))
+        s.dump(cycle, channel)
     s = new(f"all {CHANNELS} channels")
-    for channel in range(CHANNELS):
-        lane, slot = divmod(channel, SLOTS)
-        s.set_taps(channel, random_taps(rng, 6))
-        s.set_weights(channel, random_weights(rng))
-        s.dump(slot * 3 + lane % 2, channel)
     s.tap_shift = 6
     s.step_shift = 14
+    for channel in range(CHANNELS):
+        lane, slot = divmod(channel, SLOTS)
+        s.set_taps(channel, random_taps(rng, 6) if channel % 3 else peak_taps(rng, 6))
+        s.set_weights(channel, random_weights(rng))
+        if channel % 4 == 0:
+            s.set_code_rate(channel, fast_rate() + rng.getrandbits(29))
+        s.dump(slot * 3 + lane % 2, channel)
 
     # Channels that stop
     s = new("inactive while pending")
     for channel in (4, 11, 17):
-        s.set_taps(channel, random_taps(rng, 0))
-        s.set_weights(channel, random_weights(rng))
+        s.set_taps(channel, peak_taps(rng, 0))
+        s.set_weights(channel, owned_weights(rng))
         s.dump(0, channel)
     s.deactivate = 1 << 11
     s.deactivate_when = 6
     s = new("inactive while in service")
     channel = CHANNELS - 6
-    s.set_taps(channel, random_taps(rng, 0))
-    s.set_weights(channel, random_weights(rng))
+    s.set_taps(channel, peak_taps(rng, 0))
+    s.set_weights(channel, owned_weights(rng))
     s.dump(0, channel)
     s.deactivate = 1 << channel
     s.deactivate_when = 12
-    s = new("inactive after the burst starts")
-    s.set_taps(12, random_taps(rng, 0))
-    s.set_weights(12, random_weights(rng))
+    s = new("inactive after the write is taken")
+    s.set_taps(12, peak_taps(rng, 0))
+    s.set_weights(12, owned_weights(rng))
     s.dump(0, 12)
     s.deactivate = 1 << 12
     s.deactivate_when = DEACTIVATE_AT_WRITE
@@ -352,24 +552,59 @@ def build_scenarios(seed):
     # Dumps that set no pending bit
     s = new("lms disabled")
     s.lms_enable = 0
-    s.set_taps(6, random_taps(rng, 0))
+    s.set_taps(6, peak_taps(rng, 0))
+    s.set_weights(6, owned_weights(rng))
     s.dump(0, 6)
     s = new("dump of an inactive channel")
     s.active &= ~(1 << (CHANNELS - 9))
-    s.set_taps(CHANNELS - 9, random_taps(rng, 0))
-    s.set_taps(CHANNELS - 3, random_taps(rng, 0))
-    s.dump(0, CHANNELS - 9)
-    s.dump(0, CHANNELS - 3)
+    for channel in (CHANNELS - 9, CHANNELS - 3):
+        s.set_taps(channel, peak_taps(rng, 0))
+        s.set_weights(channel, owned_weights(rng))
+        s.dump(0, channel)
 
     # Reset in mid-service, then a dump in the first cycle after it
     s = new("reset in service")
-    s.set_taps(CHANNELS - 5, random_taps(rng, 0))
-    s.set_taps(2, random_taps(rng, 0))
+    for channel in (CHANNELS - 5, 2):
+        s.set_taps(channel, peak_taps(rng, 0))
+        s.set_weights(channel, owned_weights(rng))
     s.dump(0, CHANNELS - 5)
     s.reset_at = 30
     s.dump(32, 2)
 
-    # Random mixes, half of them with a step shift that keeps most corrections in range
+    # Code rates on either side of 2^29, with the same taps and weights
+    taps = peak_taps(rng, 0)
+    weights = owned_weights(rng)
+    results = []
+    for code_rate in (fast_rate() - 1, fast_rate()):
+        s = new(f"code rate {code_rate:#010x}")
+        s.arbiter = ARBITER_NOMINAL
+        s.check_budget = True
+        channel = CHANNELS - 4 if code_rate < fast_rate() else 3
+        s.set_taps(channel, taps)
+        s.set_weights(channel, weights)
+        s.set_code_rate(channel, code_rate)
+        s.dump(2, channel)
+        if not results:
+            step_shift = fitted_step(s, rng)
+        s.step_shift = step_shift
+        results.append(golden_update(taps, weights, 0, step_shift, code_rate)[0])
+    assert results[0] != results[1], "the code rates around 2^29 give the same weights"
+
+    # Code rates of neighbouring channels, two a lane
+    s = new("code rates of neighbouring channels")
+    s.tap_shift = 2
+    s.step_shift = 12
+    rates = (0, fast_rate() - 1, fast_rate(), 1 << 31, 0xFFFFFFFF, 0xE0000000)
+    for index, code_rate in enumerate(rates):
+        channel = 3 * index
+        if channel >= CHANNELS:
+            break
+        s.set_taps(channel, peak_taps(rng, 2))
+        s.set_weights(channel, owned_weights(rng))
+        s.set_code_rate(channel, code_rate)
+        s.dump(index, channel)
+
+    # Random mixes, half of them with a step shift that moves the sum by a few units
     for n in range(40):
         s = new(f"random {n}")
         s.tap_shift = rng.choice([0, 1, 4, 8, 16, 24, 31, rng.randrange(32)])
@@ -379,149 +614,47 @@ def build_scenarios(seed):
         lanes = rng.sample(range(LANES), rng.randint(1, LANES))
         for lane in lanes:
             channel = 6 * lane + rng.randrange(SLOTS)
-            s.set_taps(channel, random_taps(rng, min(s.tap_shift, 20)))
+            shift = min(s.tap_shift, 20)
+            taps = peak_taps(rng, shift) if rng.random() < 0.6 else random_taps(rng, shift)
+            s.set_taps(channel, taps)
             s.set_weights(channel, random_weights(rng))
+            if rng.random() < 0.15:
+                s.set_code_rate(channel, fast_rate() + rng.getrandbits(29))
             s.dump(rng.choice([0, 0, 1, 7]), channel)
         if fitted:
             s.step_shift = fitted_step(s, rng)
         if len(s.dumps) == 1:
             s.check_budget = s.arbiter != ARBITER_SLOW
-
-    # Code rates on either side of 2^29, with the same taps and weights
-    taps = find_taps(rng, lambda x: abs(slope_sum(x)) > 4000)
-    weights = random_weights(rng)
-    results = []
-    for code_rate in (FAST_CODE_RATE - 1, FAST_CODE_RATE):
-        s = new(f"code rate {code_rate:#010x}")
-        s.arbiter = ARBITER_NOMINAL
-        s.check_budget = True
-        channel = CHANNELS - 4 if code_rate < FAST_CODE_RATE else 3
-        s.set_taps(channel, taps)
-        s.set_weights(channel, weights)
-        s.set_code_rate(channel, code_rate)
-        s.dump(2, channel)
-        if not results:
-            step_shift = fitted_step(s, rng)
-        s.step_shift = step_shift
-        results.append(update(taps, weights, 0, step_shift, code_rate)[0])
-    assert results[0] != results[1], "the code rates around 2^29 give the same weights"
-
-    # Two channels a lane, each with its own code rate
-    s = new("code rates of neighbouring channels")
-    s.tap_shift = 2
-    s.step_shift = 12
-    rates = (0, FAST_CODE_RATE - 1, FAST_CODE_RATE, 1 << 31, 0xFFFFFFFF, 0xE0000000)
-    for index, code_rate in enumerate(rates):
-        channel = 3 * index
-        s.set_taps(channel, random_taps(rng, 2))
-        s.set_weights(channel, random_weights(rng))
-        s.set_code_rate(channel, code_rate)
-        s.dump(index, channel)
-
-    # Largest slope sums, with every regressor along the direction at a limit, and the largest
-    # projected regressor, whose slope sum is near zero. Note that no tap values take a projected
-    # regressor beyond 1,791, so the sat12 after the projection cannot be reached from the taps.
-    for tap_shift in (0, 8):
-        s = new(f"largest projected regressors, tap shift {tap_shift}")
-        s.tap_shift = tap_shift
-        s.step_shift = 16
-        for channel, levels in ((1, (-2048, -1857, 2047, 2047)), (8, (2047, 1856, -2048, -2048)),
-                                (CHANNELS - 1, (2047, -2048, -2047, 2042))):
-            full_scale = {2047: (1 << 31) - 1, -2048: -(1 << 31)} if tap_shift else {}
-            words = [full_scale.get(level, level << tap_shift) for level in (0,) + levels + (0,)]
-            s.set_taps(channel, words)
-            s.set_weights(channel, random_weights(rng))
-            s.set_code_rate(channel, FAST_CODE_RATE + rng.getrandbits(29))
-            s.dump(0, channel)
-            x = regressors(words, tap_shift)
-            assert abs(slope_sum(x)) >= 20470 or channel == CHANNELS - 1, s.name
-
-    # Slope sums whose 57 P lands on a half, which rounds up for either sign (28.5 to 29, -28.5 to -28)
-    for target in (512, -512):
-        s = new(f"projection at a half, P {target}")
-        s.check_budget = True
-        channel = rng.randrange(CHANNELS)
-        taps = find_taps(rng, lambda x: slope_sum(x) == target)
-        weights = random_weights(rng)
-        s.set_taps(channel, taps)
-        s.set_weights(channel, weights)
-        s.set_code_rate(channel, FAST_CODE_RATE + rng.getrandbits(29))
-        s.dump(1, channel)
-        s.step_shift = half_step(taps, weights, s.code_rate_of(channel), target)
     return scenarios
 
 
-def find_taps(rng, wanted):
-    """Readout taps at TAP_SHIFT 0 whose regressors satisfy wanted."""
-    for _ in range(1000000):
-        taps = [0] + [rng.randint(-700, 700) for _ in range(4)] + [0]
-        if wanted(regressors(taps, 0)):
-            return taps
-    raise RuntimeError("no taps found")
-
-
-def half_step(taps, weights, code_rate, slope):
-    """The largest STEP_SHIFT at which rounding p down at the half changes an unsaturated weight."""
-    down = (57 * slope) >> 10
-    assert round_shift(57 * slope, 10) == down + 1
-    for step_shift in range(31, -1, -1):
-        new, _ = update(taps, weights, 0, step_shift, code_rate)
-        wrong, _ = update(taps, weights, 0, step_shift, code_rate, down)
-        if any(a != b and -128 < a < 127 and -128 < b < 127 for a, b in zip(new, wrong)):
-            return step_shift
-    raise RuntimeError("no step shift tells the two roundings apart")
-
-
-def fitted_step(scenario, rng):
-    """A step shift that brings the largest correction of the first channel to a few units."""
-    channel = scenario.dumps[0][1]
-    x = regressors(scenario.taps_of(channel), scenario.tap_shift)
-    v, _ = projected(x, scenario.code_rate_of(channel))
-    _, y = update(scenario.taps_of(channel), scenario.weights_of(channel), scenario.tap_shift, 0,
-                  scenario.code_rate_of(channel))
-    largest = max(abs(y * value) for value in v)
-    return min(31, max(0, largest.bit_length() - rng.randint(2, 7)))
-
-
 def coverage(scenarios):
-    """Counts of updated weights by outcome, to show the cases reach every branch."""
-    counts = {"moved": 0, "saturated": 0, "unchanged": 0, "response saturated": 0, "updates": 0,
-              "projected": 0, "projection at a half": 0, "largest projected regressor": 0}
+    """Counts of services by outcome, to show the cases reach every branch."""
+    counts = {"services": 0, "height": 0, "shaped": 0, "fast": 0, "amplitude": 0, "clipped": 0,
+              "update": 0, "limited": 0, "moved": 0, "negative amplitude": 0, "gated": 0,
+              "response saturated": 0, "estimate saturated": 0, "dropped": 0}
     for scenario in scenarios:
-        for channel, written in scenario.served():
-            old = scenario.weights_of(channel)
+        for channel, active in scenario.served():
+            taps = scenario.taps_of(channel)
+            weights = scenario.weights_of(channel)
             code_rate = scenario.code_rate_of(channel)
-            new, y = update(scenario.taps_of(channel), old, scenario.tap_shift, scenario.step_shift, code_rate)
-            counts["updates"] += 1
-            counts["response saturated"] += abs(y) in (524287, 524288)
-            x = regressors(scenario.taps_of(channel), scenario.tap_shift)
-            v, projection = projected(x, code_rate)
-            if projection is not None:
-                counts["projected"] += 1
-                counts["projection at a half"] += (57 * slope_sum(x)) % 1024 == 512
-                largest = max(abs(value) for value, u in zip(v, DIRECTION) if u)
-                counts["largest projected regressor"] = max(counts["largest projected regressor"], largest)
-            for j in range(16):
-                if j in (7, 8):
-                    continue
-                if new[j] in (-128, 127) and new[j] != old[j]:
-                    counts["saturated"] += 1
-                elif new[j] != old[j]:
-                    counts["moved"] += 1
-                else:
-                    counts["unchanged"] += 1
+            new, branch = outcome(taps, weights, scenario.tap_shift, scenario.step_shift, code_rate)
+            counts["services"] += 1
+            counts[branch] += 1
+            counts["dropped"] += not active
+            if branch in ("update", "limited"):
+                counts["moved"] += new != weights
+                t, _, a, total, e, gated = terms(taps, scenario.tap_shift)
+                h = (weights[7] + weights[8]) >> 1
+                y = sum(w * a for w in weights[:4]) + h * e
+                counts["negative amplitude"] += a < 0
+                counts["gated"] += gated and round_shift(total, model.LMS_OFFSET_ESTIMATE_SHIFT) != 0
+                counts["response saturated"] += limit(y, 20) != y
+                counts["estimate saturated"] += abs(e) == 2047 or e == -2048
     return counts
 
 
-def load_project_model(path):
-    spec = importlib.util.spec_from_file_location("project_model", path)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
-def compare_with_model(scenarios, path):
-    model = load_project_model(path)
+def compare_with_model(scenarios):
     cases = 0
     mismatches = 0
     for scenario in scenarios:
@@ -529,8 +662,10 @@ def compare_with_model(scenarios, path):
             taps = scenario.taps_of(channel)
             weights = scenario.weights_of(channel)
             code_rate = scenario.code_rate_of(channel)
-            ours, _ = update(taps, weights, scenario.tap_shift, scenario.step_shift, code_rate)
-            theirs = model.lms_update(taps, weights, scenario.tap_shift, scenario.step_shift, code_rate)
+            ours, _ = outcome(taps, weights, scenario.tap_shift, scenario.step_shift, code_rate)
+            ours = ours or weights
+            theirs = model.lms_update_offset(taps, weights, scenario.tap_shift, scenario.step_shift,
+                                             code_rate)
             cases += 1
             if list(theirs) != ours:
                 mismatches += 1
@@ -546,24 +681,27 @@ def main():
     parser.add_argument("--lanes", type=int, default=LANES, choices=(3, 4, 5))
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected weight bit, for a run that must fail")
-    parser.add_argument("--model", help="project reference model to compare the golden against")
+    parser.add_argument("--model", default=MODEL_PATH, help="the project's reference model")
+    parser.add_argument("--compare", action="store_true",
+                        help="compare this golden with the reference model on every case")
     args = parser.parse_args()
     set_lanes(args.lanes)
+    load_model(args.model)
 
-    # Worked example of the specification, section Projection on fast codes
-    example = [-840, -698, -556, -414, -272, -130, 12, 154, 270, 358, 446, 534, 623, 711, 799, 887]
-    v, projection = projected(example, FAST_CODE_RATE)
-    assert (slope_sum(example), projection) == (1634, 91)
-    assert [v[j] for j in (4, 5, 6, 9, 10, 11)] == [-363, -312, -170, 176, 264, 443]
-    assert slope_sum(v) == -4
+    # Worked example of the reference model's tests: amplitude 785, estimate 23, sum 5 to 0
+    taps = [0, 400, 1200, 1170, 400, 0]
+    weights = [1, 1, 1, 2] + [0] * 3 + [64, 64] + [0] * 7
+    _, _, a, _, e, _ = terms(taps, 0)
+    assert (a, e) == (785, 23)
+    assert outcome(taps, weights, 0, 10, fast_rate() - 1)[0][:4] == [0, 0, 0, 0]
 
     scenarios = build_scenarios(args.seed)
-    golden = update
+    golden = golden_update
     if args.corrupt:
         def golden(taps, weights, tap_shift, step_shift, code_rate):
-            new, y = update(taps, weights, tap_shift, step_shift, code_rate)
+            new, written = golden_update(taps, weights, tap_shift, step_shift, code_rate)
             new[0] = to_signed(new[0] ^ 1, 8)
-            return new, y
+            return new, written
 
     words = [0, len(scenarios)]
     for scenario in scenarios:
@@ -576,10 +714,15 @@ def main():
     with open(args.output + ".names", "w") as handle:
         for index, scenario in enumerate(scenarios):
             handle.write(f"{index} {scenario.name}\n")
+    counts = coverage(scenarios)
     print(f"{len(scenarios)} scenarios, {len(words)} words written to {args.output}")
-    print("weights: " + ", ".join(f"{key} {value}" for key, value in coverage(scenarios).items()))
+    print("services: " + ", ".join(f"{key} {value}" for key, value in counts.items()))
+    missing = [key for key, value in counts.items() if value == 0]
+    if missing:
+        print(f"no case reaches: {', '.join(missing)}")
+        sys.exit(1)
 
-    if args.model and not compare_with_model(scenarios, args.model):
+    if args.compare and not compare_with_model(scenarios):
         sys.exit(1)
 
 

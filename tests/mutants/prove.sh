@@ -11,11 +11,13 @@ MODELS=$ROOT/tests/mutants/cells.v
 
 # Settings: TOP, CLOCKS (exact or cycle), DIFFER, SPLIT, STEPS, SECONDS_LIMIT, SOLVER, HELPERS,
 # CODE_MEMORY (1 for the code memory's read register model), CUT (modules left as black boxes),
+# CUT_PARTS (modules used only inside the CUT modules, read with them and then dropped),
 # WRAPPER (a file whose module drives TOP), INDUCTION (sat only: a known induction length, whose
 # base case and induction step then run as two processes side by side)
 TOP=
 CODE_MEMORY=0
 CUT=
+CUT_PARTS=
 WRAPPER=
 CLOCKS=exact
 DIFFER=
@@ -73,11 +75,16 @@ read_side() {
     cut_sources="$cut_sources --top $module $OUT/$1/$module.sv"
     cut_cells="$cut_cells t:$module"
   done
+  for module in $CUT_PARTS; do
+    sources=$(echo "$sources" | grep -v "/$module.sv$")
+    cut_sources="$cut_sources $OUT/$1/$module.sv"
+  done
   cat <<YOSYS
 read_verilog -sv $MODELS
 $([ "$CODE_MEMORY" = 1 ] && echo "read_verilog -sv -overwrite $ROOT/tests/mutants/sram_models.v")
 $([ -n "$CUT" ] && echo "read_slang --ignore-assertions --compat vcs $cut_sources $OUT/$1/clock_gate.sv")
 $([ -n "$CUT" ] && echo "blackbox $CUT")
+$([ -n "$CUT_PARTS" ] && echo "delete $CUT_PARTS")
 read_slang --top $TOP $ASSERTIONS --compat vcs $(echo $sources)
 $([ -n "$WRAPPER" ] && echo "read_verilog -formal $ROOT/$WRAPPER")
 hierarchy -top $MAIN

@@ -1,1 +1,0 @@
-/^      code_enable  <= 1'b0;$/d
