@@ -337,7 +337,7 @@ def correlate_block(channel, samples, code, first_sample=0, number=None):
         if m >= length:
             m -= length
             epoch_count += 1
-            if epoch_count == integration + 1:
+            if epoch_count >= integration + 1:
                 epoch_count = 0
                 readout = [(first_sample + n + 1) & MASK32, carr_phase, f]
                 for t in range(6):
@@ -672,7 +672,8 @@ class SampleClock:
     step(pps) is one CLK rising edge after the CLK side has left reset, with pps the level
     that the edge samples. The first step raises ADC_CLK. Both counters count at the edge that
     ends phase 2, and EPOCH rises at the next raising edge after the epoch counter returns to 0,
-    so the first pulse comes with sample EPOCH_PERIOD.
+    so the first pulse comes with sample EPOCH_PERIOD. PPS counts as high at the end of reset, so
+    a PPS that is high then gives no event until it has been low.
     """
 
     def __init__(self):
@@ -687,7 +688,7 @@ class SampleClock:
         self.pps_phase = 0
         self.pps_event = 0
         self.edges_since_pps = None
-        self.previous_pps = 0
+        self.previous_pps = 1
         self.after_first_edge = (0, 0)
 
     @property

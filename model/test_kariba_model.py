@@ -249,6 +249,24 @@ class SignalTest(unittest.TestCase):
         self.assertEqual(state.words[km.CODE_STATE], 3 | 0 << 16)
         self.assertEqual(state.words[km.CODE_FRAC], 0x80000000)
 
+    def test_count_above_integration(self):
+        code = [random.Random(3).getrandbits(1) for _ in range(128)]
+        channel = km.make_channel(0, 0x80000000, 128, 0, 0, 7, 0, 0x80000000, 125, 0, [0] * 16)
+        channel.words[km.CODE_STATE] = 125 | 18 << 16
+        samples = [km.pack_sample(1, 0, 0, 0)] * 8
+        state, dumps = km.correlate_block(channel, samples, code)
+        self.assertEqual([dump.sample for dump in dumps], [4])
+        self.assertEqual(state.words[km.CODE_STATE], 1 | 0 << 16)
+
+    def test_index_at_or_above_length(self):
+        code = [random.Random(3).getrandbits(1) for _ in range(128)]
+        channel = km.make_channel(0, 0x10000000, 128, 0, 0, 0, 0, 0, 0, 0, [0] * 16)
+        channel.words[km.CODE_STATE] = 130
+        samples = [km.pack_sample(1, 0, 0, 0)] * 20
+        state, dumps = km.correlate_block(channel, samples, code)
+        self.assertEqual([dump.sample for dump in dumps], [0])
+        self.assertEqual(state.words[km.CODE_STATE], 3)
+
     def test_code_memory_image(self):
         code = [random.Random(5).getrandbits(1) for _ in range(1023)]
         words = km.code_memory_words(code)
@@ -300,6 +318,14 @@ class ChipTest(unittest.TestCase):
                 expected = (clock.sample_count, clock.phase)
         self.assertEqual([b - a for a, b in zip(rises, rises[1:])], [12] * (len(rises) - 1))
         self.assertEqual((clock.pps_count, clock.pps_phase), expected)
+        self.assertEqual(clock.pps_event, 1)
+
+    def test_pps_high_at_reset(self):
+        clock = km.SampleClock()
+        for edge in range(300):
+            clock.step(1 if edge < 100 or edge >= 200 else 0)
+            if edge < 200:
+                self.assertEqual(clock.pps_event, 0)
         self.assertEqual(clock.pps_event, 1)
 
     def test_first_epoch(self):

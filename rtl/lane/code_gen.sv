@@ -80,6 +80,9 @@ module code_gen (
   end
 
   // Code NCO
+  // An index at or above the length, which a shorter code written while the channel runs can
+  // leave, loses one length a sample until it is back in range. So each sample of the pair
+  // compares against the length, and both outcomes of the pair are formed side by side.
   logic [31:0] frac;
   logic [13:0] chip;
   logic [7:0]  epoch_count;
@@ -89,14 +92,14 @@ module code_gen (
   logic [1:0]  advance;
   logic [31:0] frac_b;
   logic [31:0] frac_next;
-  logic [13:0] chip_plus_one;
-  logic [13:0] chip_plus_two;
-  logic        ends_one;
-  logic        ends_two;
   logic [13:0] chip_next;
-  logic        epoch;
   logic        epoch_a;
-  logic        count_match;
+  logic        epoch_b;
+  logic        epoch;
+  logic [7:0]  count_a;
+  logic        dump_count_a;
+  logic        dump_count_b;
+  logic [7:0]  count_next;
 
   assign sum_one   = {1'b0, frac} + {1'b0, rate};
   assign sum_two   = {2'b0, frac} + {1'b0, rate, 1'b0};
@@ -105,34 +108,28 @@ module code_gen (
   assign advance   = sum_two[33:32];
   assign frac_next = sum_two[31:0];
 
-  assign chip_plus_one = chip + 14'd1;
-  assign chip_plus_two = chip + 14'd2;
-  assign ends_one      = chip_plus_one == length;
-  assign ends_two      = chip_plus_two == length;
+  code_wrap u_chip_wrap (
+    .index    (chip),
+    .length   (length),
+    .carry_a  (carry_a),
+    .advance  (advance),
+    .wrap_a   (epoch_a),
+    .wrap_b   (epoch_b),
+    .next     (chip_next)
+  );
 
-  always_comb begin
-    case (advance)
-      2'd0: begin
-        epoch     = 1'b0;
-        chip_next = chip;
-      end
-      2'd1: begin
-        epoch     = ends_one;
-        chip_next = ends_one ? 14'd0 : chip_plus_one;
-      end
-      default: begin
-        epoch     = ends_one || ends_two;
-        chip_next = ends_one ? 14'd1 : (ends_two ? 14'd0 : chip_plus_two);
-      end
-    endcase
-  end
+  assign epoch = epoch_a || epoch_b;
 
-  assign epoch_a     = carry_a && ends_one;
-  assign count_match = epoch_count == integration;
-  assign dump_a      = pair_valid && epoch_a && count_match;
-  assign dump_b      = pair_valid && epoch && !epoch_a && count_match;
+  // Epoch count after each sample, cleared at a dump
+  assign dump_count_a = epoch_count >= integration;
+  assign count_a      = epoch_a ? (dump_count_a ? 8'd0 : epoch_count + 8'd1) : epoch_count;
+  assign dump_count_b = count_a >= integration;
+  assign count_next   = epoch_b ? (dump_count_b ? 8'd0 : count_a + 8'd1) : count_a;
 
-  assign readout_code_frac = epoch_a ? frac_b : frac_next;
+  assign dump_a = pair_valid && epoch_a && dump_count_a;
+  assign dump_b = pair_valid && epoch_b && dump_count_b && !dump_a;
+
+  assign readout_code_frac = dump_a ? frac_b : frac_next;
   assign code_frac         = frac;
   assign code_state        = {8'd0, epoch_count, 2'd0, chip};
 
@@ -146,44 +143,37 @@ module code_gen (
       chip        <= load_data[13:0];
       epoch_count <= load_data[23:16];
     end else if (pair_valid) begin
-      chip <= chip_next;
-      if (epoch) begin
-        epoch_count <= count_match ? 8'd0 : epoch_count + 8'd1;
-      end
+      chip        <= chip_next;
+      epoch_count <= count_next;
     end
   end
 
   // Window start, in memory chips of the code slot
   logic [13:0] window_base;
-  logic [13:0] base_plus_one;
-  logic [13:0] base_plus_two;
-  logic        base_ends_one;
-  logic        base_ends_two;
   logic [13:0] window_next;
+  logic        window_wrap_a;
+  logic        window_wrap_b;
   logic        window_wrap;
   logic        window_cross;
+  logic [13:0] setup_start;
+  logic [14:0] setup_above;
 
-  assign base_plus_one = window_base + 14'd1;
-  assign base_plus_two = window_base + 14'd2;
-  assign base_ends_one = base_plus_one == length;
-  assign base_ends_two = base_plus_two == length;
+  code_wrap u_window_wrap (
+    .index    (window_base),
+    .length   (length),
+    .carry_a  (carry_a),
+    .advance  (advance),
+    .wrap_a   (window_wrap_a),
+    .wrap_b   (window_wrap_b),
+    .next     (window_next)
+  );
 
-  always_comb begin
-    case (advance)
-      2'd0: begin
-        window_wrap = 1'b0;
-        window_next = window_base;
-      end
-      2'd1: begin
-        window_wrap = base_ends_one;
-        window_next = base_ends_one ? 14'd0 : base_plus_one;
-      end
-      default: begin
-        window_wrap = base_ends_one || base_ends_two;
-        window_next = base_ends_one ? 14'd1 : (base_ends_two ? 14'd0 : base_plus_two);
-      end
-    endcase
-  end
+  assign window_wrap = window_wrap_a || window_wrap_b;
+
+  // Window start at m - 2, taken back by one length where m is at or above it
+  assign setup_above = {1'b0, chip - 14'd2} - {1'b0, length};
+  assign setup_start = (chip < 14'd2) ? chip + length - 14'd2 :
+                       (setup_above[14] ? chip - 14'd2 : setup_above[13:0]);
 
   // The start moves by at most two chips, so bit 6 toggles exactly when it enters the next word
   assign window_cross = !window_wrap && (window_next[6] != window_base[6]);
@@ -225,7 +215,7 @@ module code_gen (
 
   always_ff @(posedge clk) begin
     if (setup_step == 3'd1) begin
-      window_base <= (chip >= 14'd2) ? chip - 14'd2 : chip + length - 14'd2;
+      window_base <= setup_start;
       code_base   <= {code_slot, 7'd0} + {2'd0, code_slot, 5'd0};
     end else if (pair_valid) begin
       window_base <= window_next;

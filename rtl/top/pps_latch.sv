@@ -15,7 +15,11 @@ module pps_latch (
   logic pps_delayed;
   logic latch_clk;
 
-  sync_2ff u_pps_sync (
+  // Both stages and the delayed level reset high, so that a PPS that is still high when the reset
+  // ends gives no event until it has been low
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_pps_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (pps),
@@ -24,7 +28,7 @@ module pps_latch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pps_delayed <= 1'b0;
+      pps_delayed <= 1'b1;
     end else begin
       pps_delayed <= pps_level;
     end
