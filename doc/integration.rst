@@ -24,7 +24,7 @@ Board connections
      - at most 1 ns of flight each way, see below
    * - SCLK, CS_N, MOSI, MISO
      - host SPI controller
-     - mode 0, up to 25 MHz
+     - mode 0, up to 25 MHz. SCLK must be high and low for at least 20 ns each
    * - IRQ, EPOCH
      - host interrupt inputs
      - active high, each high for at least four CLK cycles
@@ -141,8 +141,8 @@ Power-up and reset
 
 1. Bring up both supplies with RST_N low and CS_N high.
 2. Start CLK and keep RST_N low for at least 100 ns.
-3. Release RST_N. The chip leaves reset on the second CLK edge after RST_N rises, and ADC_CLK starts
-   on the next edge.
+3. Release RST_N. The chip leaves reset on the second or third CLK edge after RST_N rises, and
+   ADC_CLK starts on the next edge.
 4. Keep CS_N high for at least 200 ns before the first frame. After a reset the SPI side ignores
    everything until it has seen CS_N high.
 5. Read ID (address 0x00). It returns 0x4B430103, the low byte giving the three lanes.
@@ -203,9 +203,9 @@ Reading results
 
 When a channel dumps, its DUMP_READY bit is set and IRQ rises if the matching DUMP_MASK bit is
 set. The readout copy is the 17 words from RO_TIME (word 25 of the region) to RO_DISC (word 41).
-Read it in one burst starting at RO_TIME, then read RO_TIME again in a second frame. If the two
-differ, a new dump landed during the burst, so read the readout again. Then clear the channel's
-DUMP_READY bit by writing a 1 to it.
+Clear the channel's DUMP_READY bit by writing a 1 to it. Then read the readout in one burst
+starting at RO_TIME, and read RO_TIME again in a second frame. If the two differ, a new dump landed
+during the burst, so read the readout again.
 
 For channel 8 the burst starts at 0x206D and ends at 0x207D. At 25 MHz it takes about 23 us
 (32 header bits and 17 words), and the check read about 3 us more.

@@ -6,8 +6,8 @@ leaves the tracking loops to a host on SPI. This page gives everything that can 
 pins and in the registers, exactly enough to write a model or a testbench from. Numbers are
 decimal unless written in hex (``0x``). Bit ranges are inclusive, bit 0 is the least significant,
 and every signed quantity is two's complement. ``LANES`` is 3 in this design, and channel
-``c = 6 * lane + slot`` numbers the channels 0 to 17. The channel masks below are 24 bits wide,
-enough for five lanes, and bits 18 to 23 read as 0 and ignore writes.
+``c = 6 * lane + slot`` numbers the channels 0 to 17. The channel masks (DUMP_READY, DUMP_MASK,
+ACTIVE, ENABLE_NEXT and LMS_PENDING) are ``6 LANES`` bits wide, 18 here.
 
 Pins
 ----
@@ -38,7 +38,8 @@ Pins
    * - PPS
      - in
      - asynchronous
-     - pulse per second, rising edge latches the sample counter
+     - pulse per second, rising edge latches the sample counter. A PPS that is high when the
+       reset ends gives no event until it has been low
    * - SCLK
      - in
      - own, up to 25 MHz
@@ -130,9 +131,10 @@ Carrier wipe-off
    ``wi = i * cos + q * sin`` and ``wq = q * cos - i * sin`` (each from -24 to 24).
 
 Code chips
-   The code phase is ``m + f``, with the chip index ``m`` from 0 to ``L - 1`` and the fraction ``f``
-   as a 32-bit unsigned value (``f / 2^32`` of a chip). ``chip(j)`` is ``+1`` where bit ``j mod L``
-   of the code is 0, and ``-1`` where it is 1. The six taps use the chips
+   The code phase is ``m + f``, with the chip index ``m`` from 0 to ``L - 1`` (for an index at or
+   above ``L`` see Advance) and the fraction ``f`` as a 32-bit unsigned value (``f / 2^32`` of a
+   chip). ``chip(j)`` is ``+1`` where bit ``j mod L`` of the code is 0, and ``-1`` where it is 1.
+   The six taps use the chips
 
    ===  =======  ========================================
    tap  offset   chip index
@@ -159,14 +161,26 @@ Shaped replica and discriminator
 Advance
    ``carrier_phase += carrier_rate`` (32 bits, wrapping). ``f + code_rate`` is formed in 33 bits,
    its carry is added to ``m``, and the low 32 bits become ``f``. If ``m`` then equals or exceeds
-   ``L``, ``L`` is subtracted and a code epoch has occurred between this sample and the next.
+   ``L``, ``L`` is subtracted and a code epoch has occurred between this sample and the next. The
+   check follows every sample, with or without a carry.
+
+   An index at or above ``L`` arises when the host writes a shorter code length to CODE_CFG of an
+   active channel. The new length takes effect at the next block, and the index then loses ``L``
+   once a sample, with an epoch each time, until it is below ``L``. The taps and the replica take
+   the chips of the rule above (bit ``j mod L``) while the index at the start of the block is below
+   ``2L + 2``. From ``2L + 2`` up, the chips of that channel's taps and replica are not defined
+   until the next block. Epochs at consecutive samples make integrations far shorter than 1,024
+   samples (see Integration length), and the lane takes at most one dump per pair of samples
+   (``2k`` and ``2k + 1``).
 
 Epoch and dump
-   At a code epoch, ``epoch_count`` counts up. If it then equals ``integration_epochs + 1``, it
-   is cleared and the channel dumps: the readout copy takes the tap and discriminator sums, which
-   include this sample, the live sums are cleared, and the readout time is ``n + 1`` with the
-   carrier phase and code fraction after the advance (those of sample ``n + 1``). The next sample
-   starts the new sums.
+   At a code epoch, ``epoch_count`` counts up. If it then equals or exceeds
+   ``integration_epochs + 1``, it is cleared and the channel dumps: the readout copy takes the tap
+   and discriminator sums, which include this sample, the live sums are cleared, and the readout
+   time is ``n + 1`` with the carrier phase and code fraction after the advance (those of sample
+   ``n + 1``). The next sample starts the new sums. A host that lowers INT_CFG of an active channel
+   below the channel's ``epoch_count`` therefore gets a dump at the next epoch, and one every
+   ``integration_epochs + 1`` epochs from then.
 
 A channel's sums, phases and epoch count carry over from block to block through the store. Its
 state is written back after each block's slot, and the host-owned words are read again at its next
@@ -247,7 +261,7 @@ Each lane has a store of 256 words of 32 bits. Channel ``s`` of the lane owns 42
      - readout: ``disc_i``, ``disc_q``
 
 Unused bits of the configuration words read back as written and are ignored. The lane writes
-CODE_STATE bits [31:24] and [15:14] as 0.
+CODE_STATE bits [31:24] and [15:14] as 0 and ignores them when it loads the word.
 
 Ownership
    While a channel is active, the host can write only words 0 to 3 of its region, and its
@@ -287,7 +301,8 @@ LMS engine
 ----------
 
 When CONTROL.LMS_ENABLE is 1, each dump of an active channel sets the channel's bit in LMS_PENDING.
-The engine takes pending channels one at a time, lowest channel number first, and for each one:
+Clearing LMS_ENABLE stops new pending bits, and channels already pending are still served. The
+engine takes pending channels one at a time, lowest channel number first, and for each one:
 
 1. reads RO_TAP ``tap_i[1..4]`` (words 30, 32, 34 and 36), the four WEIGHT words and CODE_RATE
    (word 1);
@@ -340,8 +355,9 @@ pending channel the engine:
    ``w[9..15]`` is not 0, the channel is left as it is and nothing is written. Otherwise, if
    CODE_RATE is 2^29 or more, ``w[0..3]`` are written as 0 and steps 3 to 6 are skipped;
 3. forms ``t[k] = sat12(tap_i[k] >>> TAP_SHIFT)`` for ``k`` from 0 to 4 and the amplitude term
-   ``a = (t[1] + t[3]) >>> 1``. If ``a`` is 0, nothing is written. If any ``tap_i[k] >>> TAP_SHIFT``
-   lies outside -2,048 to 2,047, ``w[0..3]`` are written as 0 and steps 4 to 6 are skipped;
+   ``a = (t[1] + t[3]) >>> 1``. If ``a`` is 0, nothing is written, whatever the taps. If any
+   ``tap_i[k] >>> TAP_SHIFT`` lies outside -2,048 to 2,047, ``w[0..3]`` are written as 0 and steps 4
+   to 6 are skipped;
 4. forms the estimate ``e = sat12(rnd(sum of C[k] * t[k] for k = 1 to 4, 5))`` with the table
    ``C = (-13, 24, -25, 16)``. If ``16 |t[0]| > 4 |a|``, ``e`` is 0;
 5. accumulates ``y = sat20(sum of w[j] * a for j = 0 to 3 + h * e)`` in 24 bits;
@@ -414,18 +430,21 @@ SPI
 ---
 
 SPI is mode 0 (SCLK idles low, MOSI sampled on the rising edge, MISO changed on the falling edge),
-most significant bit first. A frame starts with CS_N falling and holds:
+most significant bit first. SCLK must be high and low for at least 20 ns each. A frame starts with
+CS_N falling and holds:
 
 1. an 8-bit command, ``0x02`` for write or ``0x03`` for read;
 2. a 16-bit word address;
 3. for a read, 8 dummy bits;
-4. 32-bit data words, for as long as CS_N stays low, the address counting up by one per word.
+4. 32-bit data words, for as long as CS_N stays low, the address counting up by one per word and
+   wrapping from 0xFFFF to 0x0000.
 
 A frame with any other command is ignored to its end. A write stores each word once all 32 of its
-bits are in. A read shifts word ``a`` out from the SCLK falling edge that follows the last dummy
-bit, and each following word right after it. A frame may end at any point, and an unfinished word
-is dropped. Writes to read-only or unmapped addresses are dropped, and reads of unmapped addresses
-return 0.
+bits are in. A written word reaches its register or memory within 24 CLK cycles of the SCLK rising
+edge that completes it. A read shifts word ``a`` out from the SCLK falling edge that follows the
+last dummy bit, and each following word right after it. A frame may end at any point, and an
+unfinished word is dropped. Writes to read-only or unmapped addresses are dropped, and reads of
+unmapped addresses return 0.
 
 The words of a frame reach the registers and memories in order, and a read returns the value after
 every earlier write of the same frame and of earlier frames. At an SCLK of 25 MHz, CS_N must be
@@ -449,7 +468,8 @@ Address map
 Global registers
 ----------------
 
-Every register resets to the value given, on RST_N. W1C bits clear where a 1 is written.
+Every register resets to the value given, on RST_N. W1C bits clear where a 1 is written. Bits
+outside the listed fields read as 0 and ignore writes, the mask bits from ``6 LANES`` up included.
 
 .. list-table::
    :header-rows: 1
@@ -483,22 +503,22 @@ Every register resets to the value given, on RST_N. W1C bits clear where a 1 is 
      - DUMP_READY
      - W1C
      - 0
-     - [23:0] set when channel ``c`` has written a dump
+     - ``[6 LANES - 1 : 0]`` set when channel ``c`` has written a dump
    * - 0x05
      - DUMP_MASK
      - RW
      - 0
-     - [23:0] lets DUMP_READY bit ``c`` raise IRQ
+     - ``[6 LANES - 1 : 0]`` lets DUMP_READY bit ``c`` raise IRQ
    * - 0x06
      - ACTIVE
      - RO
      - 0
-     - [23:0] channels correlated in the current block
+     - ``[6 LANES - 1 : 0]`` channels correlated in the current block
    * - 0x07
      - ENABLE_NEXT
      - RW
      - 0
-     - [23:0] the set of channels that START_BLOCK activates
+     - ``[6 LANES - 1 : 0]`` the set of channels that START_BLOCK activates
    * - 0x08
      - START_BLOCK
      - RW
@@ -528,7 +548,7 @@ Every register resets to the value given, on RST_N. W1C bits clear where a 1 is 
      - EPOCH_PERIOD
      - RW
      - 25575
-     - samples per EPOCH period (2 or more)
+     - [31:0] samples per EPOCH period (2 or more)
    * - 0x0E
      - BLOCK_CYCLES
      - RO
@@ -544,7 +564,8 @@ Every register resets to the value given, on RST_N. W1C bits clear where a 1 is 
      - LMS_PENDING
      - RO
      - 0
-     - [23:0] channels waiting for the LMS engine
+     - ``[6 LANES - 1 : 0]`` channels waiting for the LMS engine. A bit clears when the engine
+       takes the channel
 
 A write to START_BLOCK sets ARMED. When the correlation of a block whose number has START_BLOCK
 in its low 16 bits begins with ARMED set, ACTIVE takes ENABLE_NEXT and ARMED clears. To start
@@ -553,7 +574,8 @@ least one above BLOCK_COUNT. To stop channels, it does the same with their bits 
 their regions once ACTIVE shows them stopped.
 
 IRQ is high while ``(STATUS & IRQ_MASK)`` or ``(DUMP_READY & DUMP_MASK)`` is not zero. IRQ and
-EPOCH change only at the CLK edge that raises ADC_CLK, so each holds for at least four cycles.
+EPOCH change only at the CLK edge that raises ADC_CLK, so each holds for at least four cycles. IRQ
+takes the condition as it stands after the CLK edge before the one that raises ADC_CLK.
 
 EPOCH has its own sample counter, which counts from 0 to EPOCH_PERIOD - 1 and starts again. EPOCH
 is high for the sample period after the counter returns to 0. A new EPOCH_PERIOD takes effect when
@@ -565,16 +587,18 @@ PPS is synchronized in two stages and its rising edge is detected. Let E be the 
 which PPS is high. At edge E + 2, PPS_COUNT and PPS_PHASE take the sample counter and the sample
 phase as they stood after edge E + 1, and PPS_EVENT is set. The sample phase is 0 after the edge
 that raises ADC_CLK, then 1, 2 and 3, and the sample counter counts up at the edge that ends phase
-2.
+2. A PPS that is high when the CLK side leaves reset (the second or third CLK edge after RST_N
+rises, see Resets) gives no event until it has been low, and neither does a PPS that rises before
+then. PPS must stay high and low for at least 20 ns each.
 
 Resets
 ------
 
 RST_N resets everything but the memories. It asserts asynchronously and must stay low for at least
 100 ns, which covers two CLK cycles of the reset synchronizer and clears the SCLK side directly.
-The CLK side leaves reset on the second CLK edge after RST_N rises, and the first ADC_CLK rising
-edge follows on the next edge. The store and the code memories hold no defined value after a reset,
-and the host must load codes and channel regions again.
+The CLK side leaves reset on the second or third CLK edge after RST_N rises, and the first ADC_CLK
+rising edge follows on the next edge. The store and the code memories hold no defined value after a
+reset, and the host must load codes and channel regions again.
 
 While RST_N is low, ADC_CLK, MISO, IRQ and EPOCH are low, and SPI frames are ignored. For the
 reset rules a frame is open from its first SCLK rising edge with CS_N low until CS_N rises, and
@@ -582,7 +606,7 @@ RST_N does not close it. After RST_N rises, the chip drops every word and return
 until it has seen no frame open. A frame that had an SCLK rising edge before RST_N rose, because
 the reset cut it or it started during the reset, is dropped to its end, so it is never decoded.
 CS_N must be high for at least 200 ns after RST_N rises before the first frame starts, because the
-chip needs up to 60 ns of that time to see that no frame is open. If the host breaks this rule
+chip needs up to 70 ns of that time to see that no frame is open. If the host breaks this rule
 with a frame whose CS_N fell before RST_N rose and whose first SCLK rising edge comes after it, the
 frame is decoded from its first bit and either executed or dropped as a whole. At power-up the chip
 knows whether a frame is open only once CS_N has been high. CS_N high is the SPI side's own reset:
@@ -632,6 +656,9 @@ Where requests meet
        the wait is at most four cycles
    * - two dumps in the same cycle from different lanes
      - both set their DUMP_READY and LMS_PENDING bits
+   * - a host clear of a DUMP_READY or STATUS bit and the dump or PPS event that sets it, in one
+       cycle
+     - the bit stays set
    * - ENABLE_NEXT or START_BLOCK written as the block starts
      - the block sees the values from before the write or after it, never a mix
 

@@ -2,10 +2,10 @@ Kariba-COR 24-channel derivative
 ================================
 
 ``kariba_chip24`` is Kariba-COR with four lanes: 24 channels in real time and ten SRAMs, the part
-that the requirements name. It is the released chip with one lane more, built from the source of
-release 1.1 (the offset update of the LMS engine) with ``LANES`` = 4. The lane is the released
+that the requirements name. It is the released chip with one lane more, built from the release's
+source (with the offset update of the LMS engine) with ``LANES`` = 4. The lane is the released
 ``corr_lane``, unchanged, placed four times. The top changes, so the derivative is a new build from
-source and not an ECO. Releases 1.0.1 and 1.1 stay as they are and keep building byte for byte.
+source and not an ECO.
 
 This page covers what differs from *Kariba-COR specification* and derives the derivative's sizes
 and margins. Whatever it leaves out is as that specification gives it, and everything seen at the
@@ -550,15 +550,14 @@ Every change for the derivative goes into files that the release builds do not r
 - ``signoff/kariba_chip24.toml`` with its locked ``signoff/kariba_chip24.limits.toml``, and
   ``designs/kariba_chip24.json``;
 - ``derivative/``: ``kariba_chip24.patch``, which ``make -f kariba_chip24.mk chip24-src`` applies
-  after the patches in ``eco/`` to a copy in ``build/kariba_chip24/src``, and the derivative's own
-  bench cases and mutants;
+  to a copy of the release's sources in ``build/kariba_chip24/src``, and the derivative's own bench
+  cases and mutants;
 - this page.
 
 The derivative builds in ``build/kariba_chip24`` and ``build/chip24_rtl``. It reads the release's
 ``Makefile``, ``flow/kariba_chip/config.mk``, the chip's flow scripts, ``flow/common``, ``scripts/``
 and the sources as they are. A change to any of those shared files is followed by a rebuild of the
-releases in a session of its own, and the databases are compared byte for byte with release 1.1's
-(lane ``6_final.odb`` md5 539bb16c, chip ``6_final.odb`` 4924f968, ECO ``6_final.odb`` 625fa9b4).
+release, and its run records name the checksums of its databases.
 
 Test plan
 ---------

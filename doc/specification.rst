@@ -674,8 +674,9 @@ Resets
      - the bit counter and frame state only, ``frame_open`` included
      - 200 ns between frames
 
-RST_N reaches the CLK domain through ``reset_sync`` and leaves reset on the second CLK edge after
-it rises. The SCLK side is cleared directly. Every flop clears at once, so the 100 ns only has to
+RST_N reaches the CLK domain through ``reset_sync`` and leaves reset on the second or third CLK
+edge after it rises, the third when it rises inside the recovery window of the synchronizer's
+flops. The SCLK side is cleared directly. Every flop clears at once, so the 100 ns only has to
 cover the pad, the flops' minimum pulse width and two CLK edges in the synchronizer, with margin.
 
 CS_N high is the SCLK domain's own reset. It cannot lose a complete word, because the toggles and
@@ -697,11 +698,11 @@ SCLK rising edge before RST_N rose, because the reset cut it or it started durin
 the flag high to its end and is never decoded. A frame whose CS_N fell before RST_N rose but whose
 first SCLK edge comes later is counted from its first bit, and it is taken or dropped as a whole,
 depending on whether the bridge saw the flag low before that edge. The host avoids this case by
-keeping CS_N high for 200 ns after RST_N rises. The bridge needs at most six CLK periods
-(58.65 ns) of it: two edges in ``reset_sync``, three until the flag's synchronizer and its delayed
-copy both hold samples taken after the reset (their reset values are ignored, because the flag
-keeps its value through RST_N), and one to set its enable. The flag itself falls within a few nanoseconds of CS_N
-rising, long before the synchronizer's first sample. The top sends no store-bus request before
+keeping CS_N high for 200 ns after RST_N rises. The bridge needs at most seven CLK periods
+(68.4 ns) of it: up to three edges in ``reset_sync``, three until the flag's synchronizer and its
+delayed copy both hold samples taken after the reset (their reset values are ignored, because the
+flag keeps its value through RST_N), and one to set its enable. The flag itself falls within a few
+nanoseconds of CS_N rising, long before the synchronizer's first sample. The top sends no store-bus request before
 the lanes leave reset, which happens on the same CLK edge as the top.
 
 Clock-domain crossings
@@ -1252,67 +1253,13 @@ Each lane contributes 2,348 flops.
 The chains' links into the SPI front end exist only in scan shift, where the front end runs on
 CLK, so they are timed in scan_shift alone and get a hold repair of their own in that mode.
 
-Functional ECO of release 1.1
------------------------------
+Files of release 1.1's ECO
+--------------------------
 
-Release 1.1 changes the LMS engine to the offset update and goes as a functional ECO on the
-routed chip of release 1.0.1. The released RTL, flow and constraints stay as they are, so make
-still rebuilds the released database byte for byte. The RTL and testbench changes are the patches
-in ``eco/``, which ``make eco-src`` applies to a copy in ``build/kariba_chip_eco/src``.
-
-The ECO stage (``eco/eco.mk``) works on the released ``6_1_fill.odb`` in these steps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - what it does
-   * - ``eco-synth``
-     - synthesizes the patched top with the chip's own settings, so that registers keep their
-       names
-   * - edit (``flow/kariba_chip_eco/functional_edit.tcl``)
-     - rebuilds the fan-in cone of every engine register and of every register outside the
-       engine whose cone read changed engine logic (``cones.py``), removes the registers that the
-       patch drops, sweeps the dead gates and clock buffers left without sinks, places the new
-       cells with every old cell fixed, and routes the touched nets
-   * - antennas and fill
-     - repairs antennas on the new wires and puts the decoupling cells back
-   * - ``func``, ``func_again``
-     - the chip's own electrical repair session (``flow/kariba_chip/eco.tcl``) twice, the second
-       on the first pass's routed wires
-   * - ``timing``, ``timing_again``, ``scan``, ``scan_again``
-     - the chip's setup and hold sessions in each mode, the second functional one with buffering
-   * - finish
-     - the flow's final report and GDS, seal ring and fill, extraction at each corner
-   * - ``eco-changes``
-     - lists every instance that the ECO removed or added against the released final database
-
-The sessions route with a plain global route that keeps every net that has its wires
-(``ECO_PLAIN_GLOBAL_ROUTE`` in ``flow/kariba_chip_eco/config.mk``), because the incremental
-router stopped on the edit (GRT-0183). The plain router does not see the wires in place, so the
-detailed router takes some new nets round the crowded rows. Each ECO session therefore first
-resizes or buffers every driver that breaks the slew limit on the extracted wires, puts a buffer
-beside any of the engine's clock sinks over 150 ps of slew, and routes again every net whose pins
-changed in the session (a pin swap, say), which the incremental router would have learnt of from
-the database. The cells that the sessions add take the prefix ``rel11_``, because the release's
-own cells of the same sessions are in the base.
-
-Sign-off of the ECO uses ``signoff/kariba_chip_eco.toml``. It includes the chip's locked limits
-unchanged and freezes, against the released final database, the ports, pins and pad order, the
-outline, the placement of every cell that the ECO keeps, the clock tree to each sink and the grid
-on TopMetal1 and TopMetal2. Its ``except`` list names exactly what the ECO removed or added there,
-written by ``make eco-except`` and compared with the run by ``make eco-check-changes``. Its own
-goals are the slope after adaptation, between 0.5 and 2 times the set slope (the lms_slope run's
-``FIGURE lms_slope_lowest`` and ``lms_slope_highest``), and the cycle budgets of the locked
-limits. The nulling figure comes from the closed-loop model study (``python3
-model/lms_nulling.py``), which no testbench run can repeat, so it stands as the project's own
-check ``lms_nulling``.
-
-``make signoff`` runs the whole ECO after the chip (``make eco-release``): the stage, the command
-on the ECO's configuration, the project's own checks on the ECO's database (changes, flat timing
-and port skew, grid EM, bus plan, exceptions, scan shift, four-state reset on the routed netlist,
-lane latency and bonding) and the hand-off views of the changed chip in ``build/handoff_eco``.
-Its RTL checks (``eco-unit``, ``eco-bench``, ``eco-bench-case``) run beside the flow.
+The files of release 1.1's functional ECO on the routed chip of release 1.0.1 (``eco/``,
+``flow/kariba_chip_eco/``, ``designs/kariba_chip_eco.json`` and ``signoff/kariba_chip_eco.toml``)
+are kept in the tree but are not part of the build or of CI. They run at commit f34f9cd, where
+``make signoff`` builds release 1.1. The offset update that they patch in is part of ``rtl/``.
 
 Test plan
 ---------
