@@ -41,7 +41,7 @@
       "+test=collisions",
       "+test=slot_edges",
       "+test=lms_limits",
-      "+test=limits"
+      "+test=limits,epoch_rules"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,12 +41,12 @@
       "+test=resets",
       "+test=spi",
       "+test=cs_n",
-      "+test=pps_epoch",
+      "+test=pps_epoch,pps_reset",
       "+test=collisions",
       "+test=slot_edges",
       "+test=lms_limits",
       "+test=lms_slope",
-      "+test=limits"
+      "+test=limits,epoch_rules"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,12 +41,12 @@
       "+test=resets +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=spi +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=cs_n +vectors=build/kariba_chip24/src/tb/vectors",
-      "+test=pps_epoch +vectors=build/kariba_chip24/src/tb/vectors",
+      "+test=pps_epoch,pps_reset +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=collisions +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=slot_edges +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=lms_limits +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=lms_slope +vectors=build/kariba_chip24/src/tb/vectors",
-      "+test=limits +vectors=build/kariba_chip24/src/tb/vectors",
+      "+test=limits,epoch_rules +vectors=build/kariba_chip24/src/tb/vectors",
       "+test=lms_coincident +vectors=build/kariba_chip24/src/tb/vectors"
     ]
   },

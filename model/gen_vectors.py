@@ -56,6 +56,7 @@ P_LMS_OFF = 12
 P_SLOPE_CHANNEL = 13
 P_SET_DIFFERENCE = 14
 P_RATE_SWITCH = 15
+P_STEP_SAMPLE = 16
 
 # Offset updates in the lms_slope run, one every two blocks. The offsets settle within a few
 # tens of updates, and 60 keep the run at about half of the testbench's 12 ms watchdog.
@@ -64,7 +65,8 @@ SLOPE_UPDATES = 60
 # Host timing, for the start block estimate
 SCLK_NS = 40.0
 FRAME_OVERHEAD_NS = 320.0
-BLOCK_NS = km.BLOCK_SAMPLES * 4 * 9.775
+SAMPLE_NS = 4 * 9.775
+BLOCK_NS = km.BLOCK_SAMPLES * SAMPLE_NS
 
 
 def random_code(length, seed):
@@ -974,6 +976,193 @@ def build_limits(table, lanes):
     return scenario
 
 
+# Epoch rules
+
+# 0.99 chip a sample, an epoch every 129.3 samples on a 128-chip code
+NEAR_CHIP_RATE = 0xFD70A3D7
+# 24 chips a block exactly
+SLOW_RATE = 0x06000000
+
+
+def epoch_sample(phase, code_rate, length, epoch, previous):
+    """Sample of the block (from 0) after whose advance epoch number `epoch` falls, counted from a
+    code phase `phase` at the block start. An index at or above the length loses one length a
+    sample, so an epoch comes at the earliest one sample after the one before."""
+    crossing = -(-(epoch * (length << 32) - phase) // code_rate) - 1
+    return max(crossing, previous + 1)
+
+
+def step_frames(words_read, words_written):
+    """SPI time of reads and writes of the given word counts, in samples."""
+    read_ns = sum((32 + 32 * count) * SCLK_NS + FRAME_OVERHEAD_NS for count in words_read)
+    write_ns = sum((24 + 32 * count) * SCLK_NS + FRAME_OVERHEAD_NS for count in words_written)
+    return (read_ns + write_ns) / SAMPLE_NS
+
+
+def build_epoch_rules(table, lanes):
+    """INT_CFG and CODE_CFG of active channels changed below their epoch count and chip index.
+
+    Channel 0 runs the 128-chip code at 0.99 chip a sample with 20 epochs a dump and has INT_CFG
+    lowered to 7 at an epoch count of 18. Channels 6 and 12 run a 1,023-chip code at 24 chips a
+    block and are cut to 707 and to 668 chips when the next block starts at chip 707, channel 6
+    without a carry on the block's first sample and channel 12 with one. Channel 1 is cut from
+    1,023 to 128 chips at chip 596, which takes four samples to bring back into range. The host
+    reads CODE_STATE of every channel after each block, RO_TIME after each dump and DUMP_READY.
+    """
+    scenario = Scenario("epoch_rules", table, lanes)
+    generator = random.Random(10)
+    lengths = [(128, 1023), (1023, 707), (1023, 668)]
+    for lane, pair in enumerate(lengths):
+        for slot, length in enumerate(pair):
+            scenario.load_code(lane, slot, random_code(length, 10000 + 10 * lane + slot))
+
+    # channel: (blocks after the start block at which the change applies, new CODE_CFG length
+    # and slot, new INT_CFG)
+    cases = {0: (1, None, 7), 1: (3, (128, 0), None), 6: (5, (707, 1), None),
+             12: (4, (668, 1), None)}
+    blocks = km.BLOCK_SAMPLES * SLOW_RATE
+    states = {
+        0: dict(length=128, code_slot=0, code_rate=NEAR_CHIP_RATE, integration=19,
+                epoch_count=10, phase=120 << 32 | generator.getrandbits(32)),
+        1: dict(length=1023, code_slot=1, code_rate=NEAR_CHIP_RATE, integration=7,
+                phase=596 << 32 | generator.getrandbits(32)),
+        6: dict(length=1023, code_slot=0, code_rate=SLOW_RATE, integration=0, epoch_count=0,
+                phase=(707 << 32 | generator.randrange(2 ** 32 - SLOW_RATE)) - 5 * blocks),
+        12: dict(length=1023, code_slot=0, code_rate=SLOW_RATE, integration=0, epoch_count=0,
+                 phase=(707 << 32 | generator.randrange(2 ** 32 - SLOW_RATE, 2 ** 32)) - 4 * blocks),
+    }
+
+    # Channel 1 starts three blocks before its cut, and its count must be 3 or below when the
+    # cut comes, so that the four catch-up epochs bring no dump
+    item = states[1]
+    span = 3 * km.BLOCK_SAMPLES * NEAR_CHIP_RATE
+    item["phase"] = (item["phase"] - span) % (1023 << 32)
+    crossings = (item["phase"] + span) // (1023 << 32)
+    item["epoch_count"] = max(0, 3 - crossings)
+    assert item["epoch_count"] + crossings <= 3
+
+    bands = {}
+    for channel, item in states.items():
+        frac, index = phase_words(item["phase"])
+        bands[channel] = generator.getrandbits(1)
+        state = km.make_channel(generator.getrandbits(32), item["code_rate"], item["length"],
+                                item["code_slot"], bands[channel], item["integration"],
+                                generator.getrandbits(32), frac, index, item["epoch_count"],
+                                default_weights(generator))
+        scenario.load_channel(channel, state)
+    assert all(channel % km.SLOTS < 2 for channel in states)
+    start = scenario.start_block()
+    cases = {channel: (start + offset, cut, integration)
+             for channel, (offset, cut, integration) in cases.items()}
+
+    # Host steps of each block: CODE_STATE and RO_TIME of the slot 0 channels once their context
+    # is written back, then their changes, then the same for the slot 1 channel and DUMP_READY
+    last_step = start + 8
+    stop = last_step + 2
+    enable = sum(1 << channel for channel in states)
+    start_channels(scenario, enable, start, control(0, 0, 0))
+    scenario.run(0, start)
+    before = {}
+    for block in range(start + 1, last_step + 1):
+        sample = km.BLOCK_SAMPLES * block
+        dumped = {dump.channel for dump in scenario.chip.dumps if dump.block == block - 1}
+        elapsed = 0.0
+        for slot, first in ((0, 200), (1, 360)):
+            scenario.param(P_STEP_SAMPLE, sample + max(first, round(elapsed)))
+            elapsed = max(first, elapsed)
+            reads = []
+            writes = []
+            for channel in sorted(channel for channel in states if channel % km.SLOTS == slot):
+                scenario.expect(km.store_address(channel, km.CODE_STATE), 1, BLOCK_CHECKS)
+                reads.append(1)
+                if channel in dumped:
+                    scenario.expect(km.store_address(channel, km.RO_TIME), 1, BLOCK_CHECKS)
+                    reads.append(1)
+                change, cut, integration = cases[channel]
+                if block == change:
+                    before[channel] = scenario.chip.region(channel)
+                    if cut:
+                        length, code_slot = cut
+                        value = length | code_slot << 16 | bands[channel] << 20
+                        scenario.write(km.store_address(channel, km.CODE_CFG), [value],
+                                       RUN_WRITES)
+                        writes.append(1)
+                    if integration is not None:
+                        scenario.write(km.store_address(channel, km.INT_CFG), [integration],
+                                       RUN_WRITES)
+                        writes.append(1)
+            if slot == 1:
+                scenario.expect(km.DUMP_READY, 1, BLOCK_CHECKS)
+                reads.append(1)
+                ready = scenario.chip.registers[km.DUMP_READY]
+                if ready:
+                    scenario.write(km.DUMP_READY, [ready], RUN_WRITES)
+                    writes.append(1)
+            elapsed += step_frames(reads, writes)
+        # Changes reach the store before the next block's first context window, and DUMP_READY is
+        # read before the next block's first dump
+        assert elapsed < 1000, (block, elapsed)
+        scenario.run(block, block)
+    stop_channels(scenario, stop)
+    scenario.run(last_step + 1, stop)
+    expect_regions(scenario, states)
+
+    # The outcomes that the rules give, from phase arithmetic
+    def dumps_of(channel):
+        return [dump for dump in scenario.chip.dumps if dump.channel == channel]
+
+    def block_phase(region):
+        return (region[km.CODE_STATE] & 0x3FFF) << 32 | region[km.CODE_FRAC]
+
+    # Channel 0 dumps at the first epoch after the change and then every eighth
+    change = cases[0][0]
+    region = before[0]
+    assert region[km.CODE_STATE] >> 16 == 18, hex(region[km.CODE_STATE])
+    phase = block_phase(region)
+    times = []
+    previous = -1
+    epoch = 1
+    while True:
+        previous = epoch_sample(phase, NEAR_CHIP_RATE, 128, epoch, previous)
+        if previous >= km.BLOCK_SAMPLES * (stop - change):
+            break
+        if epoch % 8 == 1:
+            times.append(km.BLOCK_SAMPLES * change + previous + 1)
+        epoch += 1
+    assert [dump.words[0] for dump in dumps_of(0)] == times, times
+    assert len(times) >= 6
+
+    # Channels 6 and 12 dump on the block's first sample and end it at chip 24 and 63
+    for channel, index in ((6, 24), (12, 63)):
+        change = cases[channel][0]
+        assert before[channel][km.CODE_STATE] == 707
+        assert [dump.words[0] for dump in dumps_of(channel)] == [km.BLOCK_SAMPLES * change + 1]
+        assert dumps_of(channel)[0].block == change
+        state = [values[0] for kind, section, address, values in scenario.records
+                 if kind == EXPECT and section == BLOCK_CHECKS
+                 and address == km.store_address(channel, km.CODE_STATE)]
+        assert state[change - start] == index, (channel, state)
+
+    # Channel 1 takes an epoch on each of the cut block's first four samples and dumps at the
+    # eighth epoch of its count. Its readouts from then on hold chips of the cut block only in
+    # the first two dumps, and the store is compared after both.
+    change = cases[1][0]
+    region = before[1]
+    count = region[km.CODE_STATE] >> 16
+    assert region[km.CODE_STATE] & 0x3FFF == 596 and count <= 3
+    phase = block_phase(region)
+    previous = -1
+    samples = []
+    for epoch in range(1, 9 - count):
+        previous = epoch_sample(phase, NEAR_CHIP_RATE, 128, epoch, previous)
+        samples.append(previous)
+    assert samples[:4] == [0, 1, 2, 3], samples
+    assert dumps_of(1)[0].words[0] == km.BLOCK_SAMPLES * change + samples[-1] + 1
+    assert all(dump.block >= change for dump in dumps_of(1))
+    assert dumps_of(1)[-2].block > change
+    return scenario
+
+
 def summary(scenario):
     dumps = {}
     for dump in scenario.chip.dumps:
@@ -992,7 +1181,7 @@ def main():
     save_table("samples_offset", offset)
     save_table("samples_slope", slope)
     builders = [build_workload, build_code, build_resets, build_pps_epoch, build_collisions,
-                build_slot_edges, build_limits]
+                build_slot_edges, build_limits, build_epoch_rules]
     for lanes in km.LANE_COUNTS:
         scenarios = [builder(noise, lanes) for builder in builders]
         scenarios += [build_lms_limits(offset, lanes), build_lms_slope(slope, lanes)]

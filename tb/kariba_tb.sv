@@ -64,6 +64,7 @@ module kariba_tb;
   localparam int P_SLOPE_CHANNEL = 13;
   localparam int P_SET_DIFFERENCE = 14;
   localparam int P_RATE_SWITCH = 15;
+  localparam int P_STEP_SAMPLE = 16;
 
   // Discriminator slope after adaptation, as a fraction of the slope that the host set
   localparam real SLOPE_BOUND = 0.5;
@@ -127,6 +128,7 @@ module kariba_tb;
 
   // Run settings
   real    period_ns;
+  string  test_list;
   string  test_name;
   string  vectors;
   int     seed;
@@ -176,14 +178,13 @@ module kariba_tb;
     last_posedge_ns = 0.0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 9.775;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     // The folder of the vectors, from the folder that the run starts in
     if (!$value$plusargs("vectors=%s", vectors))
       vectors = "tb/vectors";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
     forever begin
       #(period_ns / 2.0);
       clk = 1'b1;
@@ -1950,40 +1951,218 @@ module kariba_tb;
     check_expects(FINAL, "limits store");
   endtask
 
-  // Main
+  // Names of the words that host steps read, for the messages
+  function automatic string word_name(input logic [15:0] address);
+    int offset;
+    int channel;
+    string name;
+    if (address == DUMP_READY)
+      return "DUMP_READY";
+    if (address < 16'h1000)
+      return $sformatf("register 0x%02x", address);
+    offset = int'(address[11:0]);
+    channel = 6 * (int'(address[15:12]) - 1) + offset / REGION_WORDS;
+    case (offset % REGION_WORDS)
+      2: name = "CODE_CFG";
+      3: name = "INT_CFG";
+      4: name = "CARR_PHASE";
+      5: name = "CODE_FRAC";
+      6: name = "CODE_STATE";
+      RO_TIME: name = "RO_TIME";
+      default: name = $sformatf("word %0d", offset % REGION_WORDS);
+    endcase
+    return $sformatf("channel %0d %s", channel, name);
+  endfunction
 
-  initial begin
-    #0;
+  // Host steps in file order: a wait for a sample, then reads compared with the model and
+  // writes. A block's steps must end within that block, because the next block's context
+  // windows and dumps change the words that they read.
+  task automatic follow_steps();
+    longint target;
+    longint deadline;
+    int reads;
+    int writes;
+    target = -1;
+    deadline = -1;
+    reads = 0;
+    writes = 0;
+    for (int index = 0; index < IMAGE_WORDS && image[index][31:24] != REC_END;
+         index = next_record(index)) begin
+      logic [7:0] kind;
+      int section;
+      int count;
+      logic [15:0] address;
+      kind = image[index][31:24];
+      section = int'(image[index][23:16]);
+      count = int'(image[index][15:0]);
+      address = image[index + 1][15:0];
+      if (kind == REC_PARAM && section == P_STEP_SAMPLE) begin
+        if (deadline >= 0 && samples >= deadline)
+          fail($sformatf("host steps of block %0d ran on to sample %0d", deadline / 1024 - 1,
+                         samples));
+        target = longint'(image[index + 1]);
+        deadline = 1024 * (target / 1024 + 1);
+        wait_sample(target);
+      end else if (kind == REC_WRITE && section == RUN_WRITES) begin
+        for (int k = 0; k < count; k++)
+          spi.words[k] = image[index + 2 + k];
+        spi.write(address, count);
+        spi_errors($sformatf("write of %s", word_name(address)));
+        writes++;
+      end else if (kind == REC_EXPECT && section == BLOCK_CHECKS) begin
+        logic [31:0] mask;
+        mask = address == DUMP_READY ? CHANNEL_FIELD : 32'hFFFF_FFFF;
+        spi.read(address, count);
+        spi_errors($sformatf("read of %s", word_name(address)));
+        for (int k = 0; k < count; k++) begin
+          string label;
+          label = $sformatf("%s after block %0d", word_name(address + 16'(k)), target / 1024 - 1);
+          if ((spi.words[k] & mask) !== (image[index + 2 + k] & mask))
+            fail($sformatf("%s: got 0x%08x, expected 0x%08x", label, spi.words[k] & mask,
+                           image[index + 2 + k] & mask));
+          else
+            pass($sformatf("%s = 0x%08x", label, spi.words[k] & mask));
+        end
+        reads++;
+      end
+    end
+    if (deadline >= 0 && samples >= deadline)
+      fail($sformatf("host steps of block %0d ran on to sample %0d", deadline / 1024 - 1, samples));
+    if (reads == 0)
+      fail("no host steps in the vectors");
+    else
+      pass($sformatf("%0d reads and %0d writes of the host steps", reads, writes));
+  endtask
+
+  task automatic run_epoch_rules();
+    load_image("epoch_rules");
+    start_scenario(1'b1);
+    follow_steps();
+    stop_scenario();
+    check_expects(FINAL, "epoch_rules store");
+  endtask
+
+  // PPS rising at a random point between CLK edges, checked as in pps_epoch. PPS stays high.
+  task automatic pps_rise(input string when);
+    @(posedge clk);
+    #(1.5 + (period_ns - 3.0) * $urandom_range(0, 100) / 100.0);
+    pps_edges = -1;
+    pps = 1'b1;
+    while (pps_edges != 1)
+      @(posedge clk);
+    wait_cycles(8);
+    expect_register({"PPS_COUNT ", when}, PPS_COUNT, 32'hFFFF_FFFF, 32'(pps_expected_count));
+    expect_register({"PPS_PHASE ", when}, PPS_PHASE, 32'h3, 32'(pps_expected_phase));
+    expect_register({"STATUS.PPS_EVENT ", when}, STATUS, 32'h1, 32'h1);
+  endtask
+
+  // No event since the reset: STATUS, PPS_COUNT and PPS_PHASE at their reset values
+  task automatic expect_no_pps(input string when);
+    expect_register({"STATUS.PPS_EVENT ", when}, STATUS, 32'h1, 32'h0);
+    expect_register({"PPS_COUNT ", when}, PPS_COUNT, 32'hFFFF_FFFF, 32'h0);
+    expect_register({"PPS_PHASE ", when}, PPS_PHASE, 32'h3, 32'h0);
+  endtask
+
+  // The event after PPS has been low, with IRQ through IRQ_MASK, then PPS low and the event
+  // cleared
+  task automatic pps_after_reset(input string when);
+    reg_write(IRQ_MASK, 32'h1);
+    wait_cycles(8);
+    expect_value({"IRQ with IRQ_MASK set ", when}, 32'(irq), 32'h0);
+    pps = 1'b0;
+    wait_cycles(20);
+    expect_no_pps({when, ", PPS low again"});
+    wait_cycles(40);
+    pps_rise({"at the first edge ", when});
+    expect_value({"IRQ at the first edge ", when}, 32'(irq), 32'h1);
+    reg_write(STATUS, 32'h1);
+    reg_write(IRQ_MASK, 32'h0);
+    pps = 1'b0;
+    wait_cycles(20);
+  endtask
+
+  task automatic run_pps_reset();
+    real lengths [5] = '{100.0, 150.0, 200.0, 250.0, 300.0};
+
+    // PPS high across a reset at several lengths and CLK phases. The event from before the
+    // reset is left set, so the reset must clear it.
+    foreach (lengths[trial]) begin
+      string when;
+      when = $sformatf("after a %0.0f ns reset with PPS high", lengths[trial]);
+      pps_rise($sformatf("before reset %0d", trial));
+      #(600.0 + 400.0 * trial + 1.7 * trial);
+      reset_pulse(lengths[trial]);
+      #(CS_AFTER_RESET_NS);
+      expect_no_pps(when);
+      #(2000.0 + 500.0 * trial);
+      expect_no_pps({when, ", PPS still high"});
+      pps_after_reset(when);
+    end
+
+    // PPS rising during a reset and high at its end
+    for (int trial = 0; trial < 3; trial++) begin
+      string when;
+      real length;
+      length = 100.0 * (trial + 1);
+      when = $sformatf("after PPS rose 30 ns into a %0.0f ns reset", length);
+      #(3.1 * trial);
+      rst_n = 1'b0;
+      #(30.0);
+      pps = 1'b1;
+      #(length - 30.0);
+      release_reset();
+      #(CS_AFTER_RESET_NS);
+      expect_no_pps(when);
+      #(1500.0);
+      expect_no_pps({when, ", PPS still high"});
+      pps_after_reset(when);
+    end
+
+    // A PPS pulse wholly inside a reset leaves nothing behind
+    for (int trial = 0; trial < 3; trial++) begin
+      string when;
+      real length;
+      length = 100.0 * (trial + 1);
+      when = $sformatf("after a PPS pulse inside a %0.0f ns reset", length);
+      #(2.3 * trial);
+      rst_n = 1'b0;
+      #(20.0);
+      pps = 1'b1;
+      #(length - 40.0);
+      pps = 1'b0;
+      #(20.0);
+      release_reset();
+      #(CS_AFTER_RESET_NS);
+      expect_no_pps(when);
+      #(1500.0);
+      expect_no_pps({when, ", 1.5 us later"});
+      pps_rise({"at the first edge ", when});
+      reg_write(STATUS, 32'h1);
+      pps = 1'b0;
+      wait_cycles(20);
+    end
+  endtask
+
+  // Main
+  //
+  // +test=A,B runs A and then B in one simulation. Each test starts from the power-up reset with
+  // its own converter table, and B's RST_N falls at the CLK phase of A's, so B runs exactly as it
+  // does alone, shifted by whole CLK periods. Only the SRAMs keep what A left, and every test
+  // writes the store words and code words that it reads or compares.
+
+  string test_names [$];
+  real   reset_phase_ns;
+
+  task automatic load_samples();
     if (test_name == "lms_limits")
       converter.load({vectors, "/samples_offset.hex"});
     else if (test_name == "lms_slope")
       converter.load({vectors, "/samples_slope.hex"});
     else
       converter.load({vectors, "/samples_noise.hex"});
-    // Power-up: RST_N is high for a few cycles first, so that the reset synchronizer's output
-    // falls and every register on a gated clock sees its reset edge, even from a zero start.
-    // The design's assertions hold only once a reset has acted, so they are off until then.
-    $assertoff;
-    #(50.0);
-    rst_n = 1'b0;
-    #(2.0 * RESET_NS);
-    $asserton;
-    release_reset();
-    #(CS_AFTER_RESET_NS);
+  endtask
 
-    // The lane count selects the vector set, and every channel that the chip has is used.
-    reg_read(ID, id_value);
-    lanes = int'(id_value[7:0]);
-    channels = 6 * lanes;
-    channel_mask = 32'((64'd1 << channels) - 1);
-    $display("test %s, seed %0d, CLK period %0.3f ns, ID 0x%08x, %0d lanes", test_name, seed,
-             period_ns, id_value, lanes);
-    if (id_value[31:8] !== ID_BASE || lanes < 3 || lanes > 5) begin
-      fail($sformatf("ID 0x%08x is no Kariba-COR of 3 to 5 lanes", id_value));
-      $display("BENCH FAIL no vector set for this chip");
-      $finish;
-    end
-
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "code": run_code();
@@ -1996,11 +2175,96 @@ module kariba_tb;
       "lms_slope": run_lms_slope();
       "limits": run_limits();
       "cs_n": run_cs_n();
+      "epoch_rules": run_epoch_rules();
+      "pps_reset": run_pps_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
+  // Each test runs in a process of its own and waits for the one before. A loop around run_test
+  // would hold the inlined code of every test, and the C++ compiler then takes about three times
+  // as long over the bench.
+  int tests_started;
+  int tests_done;
+
+  task automatic run_in_turn();
+    int index;
+    index = tests_started;
+    tests_started++;
+    wait (tests_done == index);
+    test_name = test_names[index];
+    if (index > 0) begin
+      restart_chip();
+      $display("test %s from the power-up reset at %0.0f ns", test_name, $realtime);
+    end
+    void'($urandom(seed));
+    run_test();
     wait_cycles(16);
     spi_errors("end of run");
+    tests_done++;
+  endtask
+
+  // Power-up reset of a later test, with PPS low as at time 0
+  task automatic restart_chip();
+    logic [31:0] value;
+    pps = 1'b0;
+    @(posedge clk);
+    #(reset_phase_ns);
+    rst_n = 1'b0;
+    load_samples();
+    #(2.0 * RESET_NS);
+    release_reset();
+    #(CS_AFTER_RESET_NS);
+    reg_read(ID, value);
+    expect_value($sformatf("ID before %s", test_name), value, id_value);
+  endtask
+
+  initial begin
+    int first;
+    #0;
+    first = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == ",") begin
+        test_names.push_back(test_list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    test_name = test_names[0];
+    load_samples();
+
+    // Power-up: RST_N is high for a few cycles first, so that the reset synchronizer's output
+    // falls and every register on a gated clock sees its reset edge, even from a zero start.
+    // The design's assertions hold only once a reset has acted, so they are off until then.
+    $assertoff;
+    #(50.0);
+    reset_phase_ns = $realtime - last_posedge_ns;
+    rst_n = 1'b0;
+    #(2.0 * RESET_NS);
+    $asserton;
+    release_reset();
+    #(CS_AFTER_RESET_NS);
+
+    // The lane count selects the vector set, and every channel that the chip has is used.
+    reg_read(ID, id_value);
+    lanes = int'(id_value[7:0]);
+    channels = 6 * lanes;
+    channel_mask = 32'((64'd1 << channels) - 1);
+    $display("test %s, seed %0d, CLK period %0.3f ns, ID 0x%08x, %0d lanes", test_list, seed,
+             period_ns, id_value, lanes);
+    if (id_value[31:8] !== ID_BASE || lanes < 3 || lanes > 5) begin
+      fail($sformatf("ID 0x%08x is no Kariba-COR of 3 to 5 lanes", id_value));
+      $display("BENCH FAIL no vector set for this chip");
+      $finish;
+    end
+
+    tests_started = 0;
+    tests_done = 0;
+    repeat (test_names.size())
+      fork
+        run_in_turn();
+      join_none
+    wait (tests_done == test_names.size());
+
     if (first_edges == 0)
       fail("no SPI frame for the mode 0 assertions");
     else if (mode_errors == 0)

@@ -1,5 +1,6 @@
 #!/bin/sh
 # Builds kariba_tb on the RTL with Verilator and runs it: tb/run.sh [TEST ...] (default: every run)
+# A TEST of the form A,B runs A and then B in one simulation, as the design files list them.
 # NO_BUILD=1 reuses the last build. Runs go JOBS (default 4) at a time, each from the project root.
 # CASE=tests/cases/NAME.sed edits a copy of the RTL first, and the runs are then expected to fail.
 set -e
@@ -8,7 +9,7 @@ OUT=${OUT:-$ROOT/build/bench/sim}
 LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$LIB/sg13g2_sram/verilog
 JOBS=${JOBS:-4}
-TESTS=${*:-"workload code resets spi cs_n pps_epoch collisions slot_edges lms_limits limits lms_slope"}
+TESTS=${*:-"workload code resets spi cs_n pps_epoch collisions slot_edges lms_limits limits lms_slope epoch_rules pps_reset"}
 mkdir -p "$OUT"
 
 # Design sources, or an edited copy of them
@@ -16,7 +17,8 @@ RTL=$ROOT/rtl
 if [ -n "$CASE" ]; then
   RTL=$OUT/rtl
   rm -rf "$RTL"
-  cp -r "$ROOT/rtl" "$RTL"
+  # -L copies a linked rtl/ as files, so that the edit never reaches the linked sources
+  cp -rL "$ROOT/rtl" "$RTL"
   for file in "$RTL"/*/*.sv; do
     sed -i -f "$CASE" "$file"
   done
@@ -59,7 +61,7 @@ for test in $TESTS; do
   log=$OUT/$test.log
   verdict=$(grep -v "^- \|^FIGURE" "$log" | tail -n 1)
   wall=$(sed -n 's/.*walltime \([0-9.]*\) s.*/\1/p' "$log")
-  printf '%-12s %6s s  %s\n' "$test" "${wall:-?}" "$verdict"
+  printf '%-20s %6s s  %s\n' "$test" "${wall:-?}" "$verdict"
   grep -h "^FIGURE" "$log" || true
   if [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
     status=1

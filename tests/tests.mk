@@ -42,7 +42,7 @@ scan-sim-cases:
 	fi
 	grep -m 1 "^SCAN FAIL chain 0: rising-edge .* without a lockup latch" $(BUILD)/scan_sim/case_lockup.log
 
-# The lms_slope run of the testbench, which the sign-off bench list leaves out for its length
+# The lms_slope run of the testbench on a build of its own
 .PHONY: bench-slope
 bench-slope:
 	JOBS=2 OUT=$(BUILD)/bench_slope tb/run.sh lms_slope
@@ -76,12 +76,29 @@ fi; \
 grep -m 1 "$(3)" $$root/sim/$(2).log
 endef
 
+# An RTL case edits a copy of the RTL through run.sh's CASE in a folder of its own, and the run must
+# fail with the given line.
+define bench_rtl_case
+rm -rf $(BUILD)/bench_cases/$(1); \
+mkdir -p $(BUILD)/bench_cases/$(1); \
+if CASE=tests/cases/$(1).sed JOBS=2 OUT=$(BUILD)/bench_cases/$(1) tb/run.sh $(2) \
+    > $(BUILD)/bench_cases/$(1).log 2>&1; then \
+  echo "FAIL $(1): the $(2) run passed"; exit 1; \
+fi; \
+grep -m 1 "$(3)" $(BUILD)/bench_cases/$(1)/$(2).log
+endef
+
 .PHONY: bench-cases bench-case-frame_open_reset bench-case-sclk_high bench-case-cs_n_late \
-  bench-case-scan_en bench-case-lms_no_write bench-case-write_done_early
-# Each case builds a testbench of its own, so the six build side by side.
+  bench-case-scan_en bench-case-epoch_count_equal bench-case-code_length_equal \
+  bench-case-pps_reset_low bench-case-lms_no_write bench-case-write_done_early \
+  bench-case-window_start_bit9
+# Each case builds a testbench of its own, and most of a build is one compiler process, so the
+# cases build side by side.
 bench-cases:
-	$(MAKE) --no-print-directory -j6 bench-case-frame_open_reset bench-case-sclk_high \
-	  bench-case-cs_n_late bench-case-scan_en bench-case-lms_no_write bench-case-write_done_early
+	$(MAKE) --no-print-directory -j10 bench-case-frame_open_reset bench-case-sclk_high \
+	  bench-case-cs_n_late bench-case-scan_en bench-case-epoch_count_equal \
+	  bench-case-code_length_equal bench-case-pps_reset_low bench-case-lms_no_write \
+	  bench-case-write_done_early bench-case-window_start_bit9
 
 bench-case-frame_open_reset:
 	mkdir -p $(BUILD)/bench_cases
@@ -101,6 +118,22 @@ bench-case-cs_n_late:
 
 bench-case-scan_en:
 	$(call bench_tb_case,scan_en_raised,spi,BENCH FAIL .*SCAN_EN 1 TEST_MODE 0 in a functional run)
+
+# A lane that dumps only at an epoch count equal to INT_CFG, a chip index that wraps only where it
+# equals the code length, and a PPS detector that resets low must each fail their run
+bench-case-epoch_count_equal:
+	$(call bench_rtl_case,epoch_count_equal,epoch_rules,BENCH FAIL .*channel 0 CODE_STATE after block [0-9]*: got 0x001a)
+
+bench-case-code_length_equal:
+	$(call bench_rtl_case,code_length_equal,epoch_rules,BENCH FAIL .*channel 12 CODE_STATE after block [0-9]*: got 0x000002db)
+
+bench-case-pps_reset_low:
+	$(call bench_rtl_case,pps_reset_low,pps_reset,BENCH FAIL .*STATUS.PPS_EVENT after a 100 ns reset with PPS high: got 0x00000001)
+
+# Survivor 23 of the lane moves the window start of channel 12, cut to 668 chips at chip 707, and
+# must fail the compare of its region at the end of epoch_rules
+bench-case-window_start_bit9:
+	$(call bench_rtl_case,window_start_bit9,epoch_rules,BENCH FAIL .*epoch_rules store word 0x30)
 
 # An LMS engine that never writes WEIGHT word 21 must fail lms_limits and lms_slope, and one whose
 # lane 2 weight write ends before the lane accepts it must fail the LMS_CYCLES check of lms_limits

@@ -1,1 +1,1 @@
-/RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (/,/);/s/^    \.A_REN       (~write),$/    .A_REN       (~1'b0),/
+s/^    end else if (last_launch && elapsed > block_cycles) begin$/    end else if (last_launch \&\& 1'b1) begin/

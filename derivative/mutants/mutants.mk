@@ -4,18 +4,18 @@ CHIP24_MUTANT_PROOFS := $(sort $(basename $(notdir $(wildcard derivative/mutants
 CHIP24_MUTANT_OUT := $(CHIP24_RTL)/mutant_proofs
 CHIP24_MUTANT_JOBS ?= 3
 
-# The six survivors of the derivative's function run are the mutations of six survivors already
-# proved. Survivors 3, 96, 108 and 109 are those of kariba_chip_eco_4 and of the release proofs
-# kariba_chip_93, 106 and 103, on modules that the derivative leaves as they were, so they keep
-# those settings unchanged. Survivors 16 and 26 are those of kariba_chip_11 and 26, proved on
-# the whole chip, so their settings take the derivative's top. Both cases clear bit 1 of the
-# offset limit in place of bit 0, which changes WEIGHT word 21, and must fail on offset: on the
-# engine alone and in the whole-chip cycle model of survivors 16 and 26.
+# The five survivors of the derivative's function run are the mutations of five survivors of the
+# release's draw. Survivors 3, 97 and 109 are those of the release proofs kariba_chip_4, 94 and
+# 107, on modules that the derivative leaves as they were, so they keep those settings unchanged.
+# Survivors 17 and 27 are those of kariba_chip_14 and 27, proved on the whole chip, so their
+# settings take the derivative's top. Both cases clear bit 1 of the offset limit in place of bit
+# 0, which changes WEIGHT word 21, and must fail on offset: on the engine alone and in the
+# whole-chip cycle model of survivors 17 and 27.
 .PHONY: chip24-mutant-proofs
 CHIP24_MUTANT_CASES := "mutant_offset_clamp_early:Unproven .* .offset_gold" \
                        "mutant_offset_clamp_early_chip24:Unproven .* .u_core.u_lms.u_datapath.offset_gold"
 
-# CHIP24_MUTANT_JOBS proofs and cases run side by side, one solver each, or two for survivor 96,
+# CHIP24_MUTANT_JOBS proofs and cases run side by side, one solver each, or two for survivor 97,
 # whose base case and induction step are split, so three keep the run within four threads.
 chip24-mutant-proofs: chip24-src
 	mkdir -p $(CHIP24_MUTANT_OUT)
