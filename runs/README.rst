@@ -380,6 +380,24 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 275,137
+   * - release 1.2, clean ``make signoff`` at seven threads
+     - b463eb9
+     - lane SIGNOFF PASS (27); the chip still in the functional ECO session's detailed routing after antenna repair when the session ended
+     - lane +0.294 (sign-off)
+     - 0
+     - lane +0.066 (sign-off)
+     - 0
+     - lane 0
+     - -
+   * - ``kariba_chip24`` on release 1.2, ``chip24-signoff`` from a clean clone at seven threads
+     - b463eb9
+     - GDS with seal ring and fill; lane SIGNOFF PASS (27); derivative sign-off FAIL on slack (-0.0007 ns at one endpoint) and one antenna ratio (27 passed, DRC and LVS among them); port skew at slow, flat timing, bus plan and hand-off manifest failing
+     - -0.001 (sign-off)
+     - -0.001
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 277,046
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -396,6 +414,9 @@ release 1.0.1 beside the third, and release 1.1's clean run are in ``release_1_1
 24-channel derivative's function at four lanes is in ``kariba_chip24_function.rst``, and its first
 pass from synthesis to sign-off, with the RTL freeze, in ``kariba_chip24_first_pass.rst``, and its
 clean run from a clean clone, signed off at both levels, in ``kariba_chip24_clean_run.rst``.
+Release 1.2, the offset update built from source with the lane's epoch and chip-index rules and
+the PPS reset level mended, and its clean runs of the release and the derivative, are in
+``release_1_2.rst``.
 
 Chip placements 8 and 9
 -----------------------

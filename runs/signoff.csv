@@ -1,18 +1,18 @@
 name,figure,value
 corr_lane,bench_block_cycles,3651
-corr_lane,bench_lms_cycles,258
-corr_lane,cell_area_um2,343793
+corr_lane,bench_lms_cycles,185
+corr_lane,cell_area_um2,346307
 corr_lane,core_area_um2,859717
 corr_lane,die_area_um2,886403
 corr_lane,excepted_endpoints,0
 corr_lane,exceptions,2
-corr_lane,hold_slack_ns,0.037451
+corr_lane,hold_slack_ns,0.066033
 corr_lane,period_ns,9.775
-corr_lane,power_mw,11.7291
-corr_lane,setup_slack_ns,0.332671
-corr_lane,synth_cells,16292
+corr_lane,power_mw,11.2856
+corr_lane,setup_slack_ns,0.293801
+corr_lane,synth_cells,17029
 corr_lane,timed_endpoints,10042
-corr_lane,wire_length_um,1.03871e+06
+corr_lane,wire_length_um,1.01346e+06
 kariba_chip,bench_block_cycles,3651
 kariba_chip,bench_lms_cycles,258
 kariba_chip,cell_area_um2,254869

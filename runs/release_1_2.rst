@@ -1,0 +1,178 @@
+Release 1.2
+===========
+
+Release 1.2 builds the offset update of the LMS engine from source instead of as a functional ECO
+on release 1.0.1's routed chip, and mends three faults seen at the chip's pins: an INT_CFG lowered
+below a running channel's epoch count stopped its dumps for up to 255 epochs, a CODE_CFG written
+shorter than a running channel's chip index ran the index up to 16,383, and a PPS still high when
+RST_N rose read as a rising edge. The lane and the top both change, so both levels and the
+derivative are new runs.
+
+Changes
+-------
+
+- ``3803cec``: the patches of ``eco/`` applied to ``rtl/``, ``tb/``, ``model/`` and
+  ``tests/lms/``, the vectors written again, ``make signoff`` without the ECO stage, the chip's
+  sign-off taking the slope goals and the lms_slope run, the mutant proofs renumbered to the
+  present draw.
+- ``da0f1ec``: ``code_gen.sv`` dumps at an epoch count at or above the integration after each
+  sample of the pair, and the new ``code_wrap.sv`` takes the code length off the chip index and
+  the window start after each sample at which either is at or above it. The window start of a
+  block is ``m - 2`` taken back by one length where ``m`` is at or above it. ``pps_latch.sv``
+  resets its synchronizer and delayed level high.
+- ``b463eb9``: the interface, the integration notes and the specification.
+- ``cd03a59``: the testbench's epoch_rules and pps_reset runs, four bad cases, combined entries
+  (``+test=A,B``) so that each design file stays within sign-off's twelve runs, and the derivative's
+  patch and mutant proofs on the new tree.
+
+Lane trial
+----------
+
+Before the clean runs, the lane went to GDS on a copy of the tree at four threads. The first form
+of ``code_wrap`` built nine full adders an instance and gave 16,069 logic cells (14,875 in
+release 1.1). Forming the index less one and two lengths once and adding 0, 1 or 2 to each gave
+15,544, which the clean runs repeat. Setup was +0.796 ns after placement, with the code NCO's
+carry into the chip index as the worst path, and +0.294 ns after routing and extraction, where the
+tap correlator's path is the worst again (release 1.1: +0.333 ns).
+
+Clean runs
+----------
+
+Both went side by side from clean clones of b463eb9 with empty build folders, on 2026-12-27 from
+12:10, at seven threads each:
+
+- ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`` (release), still running when the session
+  ended;
+- ``make -f kariba_chip24.mk chip24-signoff NUM_CORES=7 CHIP24_SIGNOFF_FLAGS=--record
+  CHIP24_LANE_SIGNOFF_FLAGS=--record`` (derivative), 12:10 to 16:03 (3 h 53 min), exit status 2.
+
+The lane databases of the two runs are byte-identical (``6_final.odb`` md5 7199fb1f); their GDS
+files differ in time stamps. b463eb9 and cd03a59 differ only in the testbench, its vectors, the
+design files' run lists, the bench cases, the derivative's patch and mutant proofs: no file that
+the flow reads. The runs' own RTL checks therefore ran at b463eb9's testbench. At cd03a59 these
+ran again on their own, each passing: ``signoff run --only lock,design,bench,coverage,mutants`` of the derivative
+(bench 16 of 16, survivors 3, 17, 27, 97 and 109), ``make -f kariba_chip24.mk
+chip24-mutant-proofs``, ``make bench-cases`` (ten cases, each failing its run as it must, in the
+testbench's work tree) and ``.ci/run`` from a clean clone with an empty HOME (1,148 s: the
+release's 12 steps, the derivative's bench and its early run). CI's function steps are
+``signoff run --only lock,design,bench,coverage,mutants`` of the lane and of the chip, so those
+passed at cd03a59 too.
+
+The machine was shared for the first hour with the release's mutant proofs (15 solvers), the
+derivative's RTL checks, both lanes' sign-off runs and testbench work, at a load of up to 38 on 15
+cores, so stage times are longer than an idle run's.
+
+Verdicts
+--------
+
+Lane, in both runs (the same lane)::
+
+   SIGNOFF PASS corr_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals,
+     faults, record
+
+Setup +0.294 ns (slow), hold +0.066 ns (fast), 15,544 logic cells, 11.29 mW on the workload, IR
+drop 0.074%, DRC and LVS clean, mutants 93% and 90% caught (survivors 23, 96 and 104, the first
+killed by the testbench at cd03a59). ``--record`` renewed the lane's rows of ``runs/signoff.csv``;
+the two runs wrote the same rows. Lock is not applicable because the clones lay outside the
+workspace that holds the locked limits.
+
+Release, ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+   * - lane to GDS and its views
+     - 12:55
+   * - chip synthesized, placed, clock tree, global route
+     - 12:57, 13:06, 13:08, 13:11
+   * - chip routed
+     - 13:48
+   * - ECO decap session
+     - 13:53
+   * - ECO functional session
+     - in detailed routing at 16:05 (iteration 31, 7 violations), unfinished when the session
+       ended
+
+The RTL checks beside the flow passed: ``bench-cases`` (six cases at b463eb9), ``lms-unit`` at 3,
+4 and 5 lanes, and ``mutant-proofs`` (eight proofs, seven cases failing as they must; corr_lane_96
+took 880 s and 2,831 s for its two halves on the loaded machine). The global-route stage's own
+report read -6.09 ns before its setup repair (a long net of lane 0's arbiter read data into the
+engine at 0.79 pF, and SCAN_EN's hold buffers into the SPI front end); the repair left +0.29 ns.
+The functional ECO session put 103 antenna diodes on 33 nets, after which detailed routing started
+from 3,703 violations and took 31 iterations, some of 13 minutes, to come down to 7 by 16:05. The
+derivative's same session took 24 minutes.
+
+Derivative, ``chip24-signoff``::
+
+   SIGNOFF PASS corr_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals,
+     faults, record
+   FAIL  antenna      0 of 1 items passed, 52 s
+     fail nets: 1 nets break an antenna rule: net3912 on Metal2 at
+     u_core.gen_lane[0].u_station/bc_data[21]$_DFF_P_/D (ratio 246.49, at most 200.00)
+   FAIL  slack        38 of 39 items passed, 63 s
+     fail setup/func/slow_1p08V_125C: -0.000723 ns (at least 0),
+     u_core.gen_lane[0].u_arbiter/lms_read_valid$_DFF_PN0_/Q to
+     u_core.u_lms/u_datapath.tap_4[0]$_DFF_P_/D; 1 of 5115 endpoints miss
+   PASS  drc          3 of 3 items passed, 1603 s
+   PASS  lvs          25 of 25 items passed, 969 s
+   SIGNOFF FAIL kariba_chip24 (not signed off): 27 passed; failed: antenna, slack; not
+     applicable: lock, frozen, rebuilt, faults, record
+
+Every other check passed: bench 16 of 16, gate simulation, coverage, mutants (90% and 90%),
+electrical, routing, IR drop 0.81%, power 60.64 mW, goals and levels. The project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat utilization
+     - PASS, 52.2%
+   * - flat timing, func slow
+     - FAIL, setup -0.001 ns (the sign-off miss), hold +0.211 ns
+   * - port-register skew, slow
+     - FAIL at five of 656 pairs: -0.365 ns into lane 0's bc_active[5], -0.351 to -0.366 ns at the
+       rst_n of lanes 1 to 3, +0.387 ns out of lane 0's st_rdata[7], against 0.3
+   * - flat timing and skew, func fast and scan shift
+     - PASS (scan shift slow setup +0.593 ns, fast hold +0.052 ns)
+   * - grid electromigration
+     - PASS, worst VSS Metal1 70.9% (held to 80%)
+   * - bus plan
+     - FAIL on arbiters to the LMS engine, -0.001 ns at slow; every other bus met
+   * - scan shift
+     - PASS, chains 2901, 2902, 2897 and 2898
+   * - reset, RTL and netlists
+     - PASS, 4,051 checks
+   * - lane latency
+     - PASS, +5 in every lane and slot
+   * - bonding and pad order
+     - PASS, 52 wires
+   * - hand-off manifest
+     - FAIL, 48 files, "timing func slow: negative slack"
+
+The RTL checks: ``chip24-bench-cases`` and ``chip24-mutant-proofs`` passed, ``chip24-unit``
+failed as listed in ``signoff/pending`` (the top's smoke bench and lint).
+
+Against the clean run of 62ae5f6 (release 1.1's RTL): setup at func slow went from +0.435 (routed
+report) to -0.0007 ns on the offset engine's tap path, the port-register skew at slow from -0.284
+to +0.226 ns to -0.365 to +0.387 ns, power from 61.93 to 60.64 mW, wire from 1,472 to 1,505 mm.
+The lane's clock tree path at slow is 1.569 ns, where the top's lane clock branch is balanced to
+1.54 ns (``flow/kariba_chip/lane_clock.tcl``); that accounts for about 0.03 ns of the skew, not
+all of it, and the rest was not traced in this session.
+
+
+What failed or went unchecked
+-----------------------------
+
+- Release 1.2's chip has no GDS, sign-off, own checks or hand-off: the run did not get past the
+  functional ECO session's detailed routing before the session ended.
+- The derivative misses setup by 0.7 ps at one endpoint and one antenna ratio, and so the flat
+  timing, bus plan and hand-off manifest, and port-register skew at slow by up to 0.087 ns. These
+  are listed in ``signoff/pending`` for a routed ECO on this database or a next run.
+- The lock check was not applicable in the clean clones (see above); CI's ``signoff lock`` passed.
+- Repeatability was not checked beyond the two runs' identical lanes.
+- ``make lms-unit`` and ``make mutant-proofs`` ran at b463eb9 in the release's run; at cd03a59,
+  which changes neither the RTL nor the release's proofs, they were not run again.
+

@@ -5,52 +5,61 @@ Kariba-COR is the correlator chip of a two-band GNSS reference-station receiver,
 25.575 MSps, correlates them in three identical lanes of six channels (18 channels), adapts a
 shaped code replica in every channel with one LMS engine, and leaves the tracking loops to a host
 on SPI. The chip has two levels: the lane `corr_lane`, hardened once and placed three times, and
-the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the shared logic.
+the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the shared logic. A
+24-channel derivative, `kariba_chip24`, places the same lane four times (see below).
 
 <img src="runs/kariba_chip_routed.png" width="360" alt="kariba_chip routed">
 
 *kariba_chip of release 1.0.1, with seal ring and fill: a 2,645.76 um die at the specification's
 outline, lanes north-west, north-east and south-east with 52 um channels between them, and every
-top unit in the south-west square beside the crossing.*
+top unit in the south-west square beside the crossing. Releases 1.1 and 1.2 keep this floorplan.*
 
-**Release 1.0.1 is commit a6006c2: both levels signed off, in three clean runs that repeat byte
-for byte.** Release 1.0.1 changes the flow, the constraints, the lane's pin plan and the mutant
-proofs of release 1.0 (26fa2da), not the RTL. Three clean `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` runs of a6006c2 went side by side (`runs/release_1_0_1.rst`, "Closing
-runs"). Each gave SIGNOFF PASS at the lane (28 checks) and at the chip (30 checks), every own
-check passed in each, the mutant proofs included, and `make handoff` wrote every hand-off view
-(49 files). `make release-check` on run A's build gives SIGNOFF PASS at the lane (29 checks) and
-at the chip (31 checks). The three runs gave byte-identical lane, routed and final chip databases,
-the same as the earlier runs of 0e54114 (same flow), so no setup, hold, skew, power or area figure
-moves between them. The clock-tree stage no longer frees cells in the order of their addresses,
-which had made each run route differently. The ECO repairs setup by sizing alone, which removes
-the RSZ-0074 stop that ended a clean run of release 1.0. Port-register skew is within 0.2 ns at
-both corners, MISO is timed in scan shift with 0.971 ns to spare instead of a false path, and lane
-1's store replies no longer run round lane 2. Lane 2's replies still leave a loop round that lane,
-which stays open. Every figure below comes from those runs unless the row says otherwise.
+**Release 1.1 (f34f9cd) is the last release signed off at every level. The sources here are
+release 1.2, whose lane is signed off from a clean run and whose chip and derivative are not yet
+signed off.** Release 1.2 builds the offset update of the LMS engine from source instead of as a
+functional ECO on release 1.0.1's routed chip, and mends three faults seen at the pins: an
+INT_CFG lowered below a running channel's epoch count stopped its dumps for up to 255 epochs
+(the lane now dumps at a count that equals or exceeds the integration), a CODE_CFG written shorter
+than a running channel's chip index ran the index up to 16,383 (the chip index and the code
+window now lose the length after every sample at which they are at or above it), and a PPS still
+high at the end of a reset read as a rising edge (the PPS synchronizer now resets high). The
+testbench has a run for each fault and a bad case that brings each back (`epoch_rules`,
+`pps_reset`, `make bench-cases`), and the interface and integration notes state the mended rules.
+Clean runs of b463eb9 (`runs/release_1_2.rst`), whose flow inputs equal those of cd03a59 and
+later, gave:
 
-**Release 1.1 is commit f34f9cd: the offset update of the LMS engine as a functional ECO on the
-routed chip of release 1.0.1, signed off in one clean run.** One `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` of f34f9cd in a clean clone with an empty build folder, on 2026-12-26
-from 11:22 to 16:56 (`runs/release_1_1.rst`, "Clean run"), gave SIGNOFF PASS at the lane (28
-checks), the chip (30) and the ECO's configuration (31). Every RTL check, every own check at the
-chip and every own check on the ECO's database passed, and `make handoff` and `make eco-handoff`
-wrote the released and the changed chip's views (49 files each, manifests passing). `signoff run
---release`, the command of `make release-check` at four cores, passed on that build at the lane
-(29 checks), the chip (31) and the ECO's configuration (32), each started once its level was
-built. The lane and the chip are byte-identical to release 1.0.1's run A, and the ECO's database
-to its third trial. The released RTL and constraints are unchanged; the RTL and testbench changes
-are the patches in `eco/`, and every flow change for the ECO sits behind the ECO's own settings.
-The specification's nulling figure (N2) still fails 64 of 66 cases and stays open, with its
-cause. CI from a clean clone with an empty HOME passed its 12 steps at 37ad68f, and at 6b7169b
-its 12 steps and the derivative's two (bench and early run) in 960 s, and at 0631724 (the
-derivative's clean run recorded) in 1,355 s, beside another sign-off run.
+- the lane, `corr_lane`: SIGNOFF PASS (27 checks, DRC and LVS included), byte-identical in both
+  runs;
+- the derivative, `kariba_chip24`: sign-off FAIL on two items, setup short by 0.7 ps at one
+  endpoint of the LMS engine and one antenna ratio of 246 against 200, with DRC, LVS and 25 other
+  checks passing. Its flat timing, bus plan and hand-off manifest fail on the same path, and its
+  port-register skew at slow reaches 0.387 ns against 0.3;
+- the release chip, `kariba_chip`: the run was still in the routed chip's ECO stage (its
+  functional session, in detailed routing at 16:05) when the session ended, so the chip of
+  release 1.2 has no GDS and no sign-off yet.
+
+CI (`.ci/run` in a clean clone with an empty HOME) passed at cd03a59 in 1,148 s: the release's
+12 steps, the derivative's bench and its early run.
+
+| release | commit | what it is | record |
+|---|---|---|---|
+| 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
+| 1.0.1 | a6006c2 | flow, constraints, the lane's pin plan and the mutant proofs of 1.0; three clean runs, byte for byte | `runs/release_1_0_1.rst` |
+| 1.1 | f34f9cd | the offset update of the LMS engine as a functional ECO on 1.0.1's routed chip; signed off at every level from one clean run | `runs/release_1_1.rst` |
+| 1.2 | cd03a59 (layout of b463eb9) | the offset update from source, the epoch and chip-index rules and the PPS reset level mended; lane signed off, chip and derivative open | `runs/release_1_2.rst` |
+
+Release 1.1's ECO files (`eco/`, `flow/kariba_chip_eco/`, `designs/kariba_chip_eco.json`,
+`signoff/kariba_chip_eco.toml`) stay in the tree, outside the build and CI. They run at f34f9cd,
+where `make signoff` builds release 1.1.
 
 ## Targets and results
 
+The chip's figures below are release 1.0.1's and 1.1's, the last signed off; the next section
+gives release 1.2's.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) in the releases; 24 (LANES = 4) in `kariba_chip24`, signed off at both levels | first synthesis; derivative clean run of 62ae5f6 |
+| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) in the releases; 24 (LANES = 4) in `kariba_chip24`, signed off at both levels on release 1.1's RTL | first synthesis; derivative clean run of 62ae5f6 |
 | block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench, release 1.0.1 |
 | LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | sign-off bench, release 1.0.1 |
 | cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | sign-off size, release 1.0 (RTL unchanged since) |
@@ -67,6 +76,27 @@ derivative's clean run recorded) in 1,355 s, beside another sign-off run.
 | grid electromigration | technology LEF's DC limits | met: chip worst VSS Metal1 98.8% on the workload's currents (likely an upper bound, see below) | make grid-em |
 | bus plan | from the routed database | every bus met, tightest setup +1.735 ns (SPI bridge to arbiters); lane 2's replies still loop round lane 2 (1.970 ns transition) | make bus-plan |
 | lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist, zero-delay | make latency-sim |
+
+## Release 1.2 against release 1.1
+
+Release 1.2's lane figures come from sign-off in the clean runs of b463eb9 (the two runs built the
+same lane), its bench figures from the chip's sign-off bench on the RTL, and release 1.1's from its
+clean run of f34f9cd.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| dump at an epoch count | equal to `integration_epochs + 1` | equal to or above it |
+| chip index and window start at or above the code length | never brought back | lose the length after each such sample |
+| PPS high at the end of a reset | an event at sample 0 | no event until PPS has been low |
+| offset update of the LMS engine | functional ECO on 1.0.1's routed chip | in the RTL |
+| lane logic cells | 14,875 | 15,544 (two `code_wrap` instances) |
+| lane setup, slow / hold, fast | +0.333 / +0.037 ns | +0.294 / +0.066 ns |
+| lane power on the workload | 11.73 mW | 11.29 mW |
+| lane IR drop | 0.10% | 0.074% |
+| BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
+| slope after adaptation, of the set slope | 1.013 lowest and highest | 1.013 lowest and highest |
+| testbench runs, sign-off entries | 11, 11 (ECO's design file) | 13, 11 (`+test=A,B` pairs two) |
+| chip sign-off | PASS (30 checks, ECO configuration 31) | not reached |
 
 ## Release 1.1, before and after
 
@@ -86,7 +116,7 @@ model. The "before" column is release 1.0.1's run A.
 | setup, func, slow | +0.157 ns | +0.184 ns | sign-off slack |
 | setup, scan shift, slow | +0.610 ns | +0.404 ns | sign-off slack |
 | hold, fast | +0.051 ns | +0.054 ns | sign-off slack |
-| port-register skew, flat | -0.194 to +0.187 ns | -0.195 to +0.205 ns | make eco-layout-checks |
+| port-register skew, flat | -0.194 to +0.187 ns | -0.195 to +0.205 ns | release 1.1's layout checks on the ECO's database |
 | chip cell area | 254,869 um2 | 239,748 um2 | sign-off figures |
 | top logic cells, registers | 10,048, 1,956 | 8,728, 1,902 | sign-off figures |
 | chip power on the workload | 49.40 mW | 49.35 mW | sign-off power |
@@ -96,10 +126,10 @@ model. The "before" column is release 1.0.1's run A.
 ## The 24-channel derivative `kariba_chip24`
 
 `kariba_chip24` is the part that the requirements name: four lanes (24 channels) and ten SRAMs.
-It is the released `corr_lane`, unchanged, placed four times in the quadrants under a new top with
-`LANES` = 4 and release 1.1's function, built from source (`make -f kariba_chip24.mk
-chip24-signoff`; specification `doc/kariba_chip24.rst`). Releases 1.0.1 and 1.1 are unchanged:
-every derivative file is one that their builds do not read.
+It is the release's `corr_lane`, unchanged, placed four times in the quadrants under a new top with
+`LANES` = 4 and the release's function, built from source (`make -f kariba_chip24.mk
+chip24-signoff`; specification `doc/kariba_chip24.rst`). The release builds read no
+derivative file.
 
 <img src="runs/kariba_chip24_routed.png" width="360" alt="kariba_chip24 routed">
 
@@ -108,48 +138,50 @@ kariba_chip24.mk chip24-route-image`: a 2,917.92 um die, the four lanes in the q
 sample-buffer banks in the arms of the across channel, and the top's logic at the crossing and
 along the channels. The placed picture is `runs/kariba_chip24_placed.png`.*
 
-**Signed off at both levels from a clean checkout: commit 62ae5f6.** One `make -f kariba_chip24.mk
-chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record` of 62ae5f6 in a clean clone with an
-empty build folder, on 2026-12-27 from 00:07 to 04:12 (`runs/kariba_chip24_clean_run.rst`), gave
-SIGNOFF PASS at the lane (29 checks, against release 1.1's record) and at `kariba_chip24` (30
-checks, DRC and LVS included, both modes at slow and fast). Every own check passed and
-`chip24-handoff` wrote the hand-off views (49 files, MANIFEST PASS). The invocation still ends
-with status 2, because the top's smoke bench and lint in `chip24-unit` fail as listed below. The
-RTL is frozen at the first pass (RTL and bench of 924ea88, `runs/kariba_chip24_first_pass.rst`),
-and the outline that the 52% rule gives is the one the derivative is built at: a 2,207.52 um core
-on a 2,917.92 um die. Every derivative database of the clean run is byte-identical to the second
-pass's (global routing to GDS at ten threads) and to a second build at eight threads beside it.
-`signoff run --release` on the same build passed too (31 checks, the record compared), but the
-derivative has no release yet: its outline is not yet a goal of its locked limits. Figures
-below are from the clean run unless the row says otherwise.
+**On release 1.1's RTL, signed off at both levels from a clean checkout: commit 62ae5f6. On
+release 1.2's RTL (clean run of b463eb9), the lane passes and the derivative misses two sign-off
+items.** One `make -f kariba_chip24.mk chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record`
+of 62ae5f6 in a clean clone with an empty build folder, on 2026-12-27 from 00:07 to 04:12
+(`runs/kariba_chip24_clean_run.rst`), gave SIGNOFF PASS at the lane (29 checks) and at
+`kariba_chip24` (30 checks, DRC and LVS included, both modes at slow and fast), every own check
+passing and the hand-off written (49 files, MANIFEST PASS). The outline that the 52% rule gives
+is the one the derivative is built at: a 2,207.52 um core on a 2,917.92 um die. The same
+invocation at seven threads on release 1.2's sources (b463eb9, `runs/release_1_2.rst`), from
+12:10 to 16:03, gave SIGNOFF PASS at the lane and SIGNOFF FAIL at the derivative on setup
+(-0.0007 ns at one endpoint, lane 0's arbiter to the LMS engine's `tap_4[0]`) and on one antenna
+ratio (246.49 against 200, at a station register's input). Port-register skew at slow came to
+-0.365 to +0.387 ns against the 0.3 ns bound at five of 656 pairs. These are in
+`signoff/pending` for a routed ECO or the next run. Both invocations end with status 2 also
+because the top's smoke bench and lint in `chip24-unit` fail as listed below. Figures below are
+from the two runs.
 
-| figure | release 1.1 (18 channels) | `kariba_chip24` clean run (24 channels) |
-|---|---|---|
-| top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500; first pass) |
-| BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
-| LMS_CYCLES with four dumps a slot (`lms_coincident`) | - | 244 (bound 376) |
-| core, die | 1,935.36 um, 2,645.76 um | 2,207.52 um, 2,917.92 um |
-| flat utilization | 52.8% | 51.9% (side at 52%: 2,206 um, 73 steps) |
-| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) |
-| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) |
-| hold, fast | +0.054 ns | +0.060 ns |
-| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs |
-| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% |
-| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) |
-| chip power on the workload | 49.35 mW | 61.93 mW |
-| scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 |
-| lane latency, routed netlist | +5 in every lane and slot | +5 in every lane and slot |
-| bonding | 52 wires | 52 wires, longest 2,587 um (ADC_D[2]), widest 47.2 degrees (ADC_D[3]) |
-| clean build at eight threads | 5 h 34 min (`make signoff`, with the ECO) | 4 h 05 min (`chip24-signoff`) |
+| figure | release 1.1 (18 channels) | `kariba_chip24`, 62ae5f6 (24 channels) | `kariba_chip24`, b463eb9 |
+|---|---|---|---|
+| top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500; first pass) | 9,811 (sign-off) |
+| BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 | 3,651, 185 |
+| LMS_CYCLES with four dumps a slot (`lms_coincident`) | - | 244 (bound 376) | 244 (sign-off bench) |
+| core, die | 1,935.36 um, 2,645.76 um | 2,207.52 um, 2,917.92 um | 2,207.52 um, 2,917.92 um |
+| flat utilization | 52.8% | 51.9% (side at 52%: 2,206 um, 73 steps) | 52.2% |
+| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) | -0.0007 ns (sign-off), flat -0.001 ns |
+| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) | +0.593 ns |
+| hold, fast | +0.054 ns | +0.060 ns | +0.052 ns |
+| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs | -0.365 to +0.387 ns (slow, five pairs over 0.3) / within 0.3 ns (fast) |
+| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% | 70.9% (VSS Metal1), held to 80% |
+| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) | -0.001 ns (arbiters to the LMS engine) |
+| chip power on the workload | 49.35 mW | 61.93 mW | 60.64 mW |
+| scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 | 2901/2902/2897/2898 |
+| lane latency, routed netlist | +5 in every lane and slot | +5 in every lane and slot | +5 in every lane and slot |
+| bonding | 52 wires | 52 wires, longest 2,587 um (ADC_D[2]), widest 47.2 degrees (ADC_D[3]) | 52 wires, every length and angle within bounds |
+| clean build at eight threads | 5 h 34 min (`make signoff`, with the ECO) | 4 h 05 min (`chip24-signoff`) | 3 h 53 min at seven threads (`chip24-signoff`, beside the release's run) |
 
 Open on the derivative:
 
-- The top's smoke bench and lint fail on release 1.1's engine at three and four lanes alike
+- The top's smoke bench and lint fail on the offset engine at three and four lanes alike
   (`signoff/pending`, rows `chip24_smoke` and `chip24_lint`): the smoke bench's weight-burst check
   predates the one-word offset write, and the lint reports three bits that the offset update
-  drops. Release 1.1's own sources fail both in the same way, and neither run is part of either
+  drops. The release's sources fail both in the same way, and neither run is part of either
   sign-off.
-- Lane 0's `bc_data[20]` port-register skew at slow is -0.284 ns, 0.016 ns inside the 0.3 ns bound.
+- On release 1.2's RTL: setup, one antenna ratio and port-register skew at slow, as above.
 - The derivative forks four release files (scan stitching with a lane on chain 3, the grid's
   pitch, the floorplan's two procedures, the mutants' make rules) rather than parameterizing
   them, so that no file of the release builds changes.
@@ -166,10 +198,12 @@ Closed, in release 1.0.1 unless a line says otherwise:
 - Specification, interface, bonding table, integration notes, constraints with a table of every
   exception and the endpoints it matches, and the design-review table with its four reviews and
   the findings of the release 1.0 runs in `doc/` and `constraints/`.
-- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`), unchanged since
-  release 1.0. The LMS update holds the slope at the tracking point on L5/E5a (`lms_slope` passes).
-- Top-level testbench with eleven runs that pass on the RTL (`tb/`), including `cs_n` and
-  `lms_slope`. Its assertions check the SPI mode-0 host and the test pins that the constraints'
+- Reference model (`model/`) and RTL at full size with `LANES = 3` (`rtl/`), changed since
+  release 1.0 only by release 1.1's offset update and release 1.2's three mends. The offset
+  update holds the slope at the tracking point on L1/E1 (`lms_slope` passes, 1.013 of the set
+  slope).
+- Top-level testbench with thirteen runs that pass on the RTL (`tb/`), including `cs_n`,
+  `lms_slope`, `epoch_rules` and `pps_reset`. Its assertions check the SPI mode-0 host and the test pins that the constraints'
   exceptions rest on, and a bad case each shows them failing (`make bench-cases`). Unit benches of
   the lane, the LMS engine and the top (`tests/`).
 - Both levels routed to GDS and signed off: the lane with its read side beside its port corner on
@@ -195,14 +229,20 @@ Closed, in release 1.0.1 unless a line says otherwise:
 - Hand-off (`make handoff`): GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode,
   timing, IR and bonding reports, and the bus plan's table and picture (`doc/bus_plan_table.rst`,
   `doc/bus_plan.png`), all from the closing runs.
-- Release 1.1's RTL and testbench changes are the patches in `eco/`, which `make eco-src` applies to
-  a copy. The RTL patch takes the engine's new sum of `w[0..3]` and its limit in steps of their own,
-  because in one step they missed setup by 3.3 ns on the routed chip. On the patched copy `make
-  eco-unit` passes at 3, 4 and 5 lanes, `make eco-bench` passes all eleven runs (FIGURE block_cycles
-  3,651, FIGURE lms_cycles 185 against 258, slope after adaptation 1.013 of the set slope on both
-  L1/E1 channels), an engine that never writes and a lane-2 write that ends before the lane accepts
-  it both fail (`make eco-bench-case`, `make eco-bench-write-done`), and `make eco-mutant-proofs`
-  proves six of the seven mutant survivors equivalent. The seventh now fails the bench.
+- Release 1.1's offset update is part of `rtl/`, with its unit bench (`make lms-unit`, 3, 4 and 5
+  lanes), bench cases and mutant proofs. The RTL takes the engine's new sum of `w[0..3]` and its
+  limit in steps of their own, because in one step they missed setup by 3.3 ns on the routed
+  chip.
+- Release 1.2's three mends: the lane dumps at an epoch count that equals or exceeds the
+  integration, the chip index and the window start lose the code length after every sample at
+  which they are at or above it (`rtl/lane/code_wrap.sv`), and the PPS detector resets high. Each
+  has a testbench run at the pins that failed on the unmended RTL (`epoch_rules`, `pps_reset`) and
+  a bad case in `make bench-cases`. The interface, the integration notes and the specification
+  state the mended rules, the readout order that clears DUMP_READY first, the mask width of
+  6 LANES bits, the reset release on the second or third CLK edge, and the rules that were left
+  open. The lane of release 1.2 is signed off (SIGNOFF PASS, 27 checks) in two clean runs that
+  gave byte-identical lanes, and `make mutant-proofs` and `make bench-cases` passed in the
+  release's run.
 - Release 1.1's clean run (`runs/release_1_1.rst`) gave SIGNOFF PASS on the ECO's configuration (31
   checks, DRC and LVS included), and every own check passed on its database: change list (6,889
   names), flat timing, port skew, grid EM, bus plan, exceptions, scan shift, four-state reset, lane
@@ -214,13 +254,30 @@ Closed, in release 1.0.1 unless a line says otherwise:
   5, was 10).
 
 - The 24-channel derivative `kariba_chip24` (four lanes, ten SRAMs): specification with its
-  outline arithmetic and review in `doc/`, bench at 24 channels, RTL frozen, and signed off at both
-  levels with every own check and its hand-off, from one clean `make -f kariba_chip24.mk
-  chip24-signoff` of 62ae5f6 (`runs/kariba_chip24_clean_run.rst`). Its open items are listed in its
-  section above.
+  outline arithmetic and review in `doc/`, bench at 24 channels, and, on release 1.1's RTL, signed
+  off at both levels with every own check and its hand-off, from one clean `make -f
+  kariba_chip24.mk chip24-signoff` of 62ae5f6 (`runs/kariba_chip24_clean_run.rst`). Its open items
+  are listed in its section above.
 
 Open:
 
+- Release 1.2's chip: its clean run of b463eb9 was in the routed chip's ECO stage when the
+  session ended (the functional session, started at 13:54, was still in detailed routing after
+  antenna repair at 16:05), so it has no GDS, sign-off, own checks or hand-off yet. Release 1.1's chip,
+  signed off, carries the three faults above.
+- Release 1.2's derivative (clean run of b463eb9): sign-off misses setup by 0.0007 ns at one
+  endpoint and one antenna ratio (246.49 against 200), and port-register skew at slow reaches
+  -0.365 to +0.387 ns at five pairs. The top's lane clock branch is balanced to the released
+  lane's 1.54 ns clock tree path, and the new lane's is 1.569 ns, which explains only part of
+  the skew.
+- The clean runs' sign-off marks the lock check not applicable, because their clones lay outside
+  the workspace that holds the locked limits. `signoff lock` (CI's first step) passed at cd03a59.
+- A chip index of 2L + 2 or more at the start of a block (a code cut to less than half of the
+  index) brings the window start back one length a sample, each time from a fresh code word. As
+  read from the RTL (not simulated), the lane then reads its code memory in every cycle of that
+  catch-up, up to about 40 cycles, and a host access to that lane's code memory waits behind it.
+  The interface leaves the chips of that block undefined. Dumps during such a catch-up are not tested. The bound of 24 CLK cycles for a
+  written word rests on an analysis of the path and a simulation without competing traffic.
 - Lane 2's store replies still leave wires round lane 2 (span 1,128 x 982 um, 1.970 ns worst
   transition against the kit's 2.5 ns). Lane 1's fell from 1,228 x 1,168 um and 1.864 ns to
   214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`. Its first global
@@ -267,17 +324,15 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 |---|---|
 | `.ci/run` | the test command: installs its packages, runs `make ci` with the derivative's bench beside it (`make -f kariba_chip24.mk chip24-ci-function`), then the derivative's early run (`chip24-ci-early`) |
 | `make ci` | the release's CI steps |
-| `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope` and `cs_n` included) |
+| `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope`, `cs_n`, `epoch_rules` and `pps_reset` included); `tb/run.sh limits,epoch_rules` runs two tests in one simulation, as sign-off's entries do |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | simulation checks on the netlists and the RTL |
-| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run, the bench's bad cases, the LMS unit bench and the survivors' equivalence proofs |
+| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run alone, the bench's bad cases (ten, each seen to fail its run), the LMS unit bench at 3, 4 and 5 lanes, and the survivors' equivalence proofs |
 | `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan, exceptions |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
-| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`, and `make eco-release` beside the chip's sign-off once the chip is built; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make release-check` | `signoff run --release` at each level and on the ECO's configuration, side by side, on what `make signoff` built |
+| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, the own checks and `make handoff`, with the RTL checks (bench cases, LMS unit bench, mutant proofs) beside the flow; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release-check` | `signoff run --release` at the lane and the chip, side by side, on what `make signoff` built |
 | `make handoff` | the hand-off views, reports and manifest of the routed databases |
-| `make eco-unit`, `make eco-bench`, `make eco-mutant-proofs` | release 1.1's unit bench, testbench and survivor proofs on the patched copy |
 | `make model-test`, `make model-test-case` | the reference model's self-checks, and a model with a wrong saturation bound that must fail them |
 | `make -f kariba_chip24.mk chip24-signoff` | the 24-channel derivative: both levels from a clean build to GDS, `signoff run` at each, its own checks and hand-off (`chip24-help` lists its stages) |
 | `make -f kariba_chip24.mk chip24-bench`, `chip24-function` | the derivative's testbench at 24 channels, and sign-off's function checks on it |
-| `make eco-release` | release 1.1's ECO stage on the routed chip, `signoff run` on its configuration, the own checks on its database and its hand-off (`build/handoff_eco`) |
