@@ -328,7 +328,8 @@ runs up the south arm past the engine to the crossing, and every lane's clk pin 
 270 um of it there (x 1,186 um for lanes 0 and 3, 1,732 um for lanes 1 and 2). Each lane pin gets
 its own buffer beside it, and each lane's port registers in the top hang on that lane's branch, as
 ``flow/kariba_chip/lane_clock.tcl`` builds them in the release. The script is used unchanged with
-four branches.
+four branches, and so is the routed chip's trim of each branch's chain
+(``flow/kariba_chip/port_trim.tcl``).
 
 Scan
 ~~~~

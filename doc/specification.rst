@@ -650,7 +650,12 @@ lane's view puts 1.54 ns (slow) and 0.72 ns (fast) behind its clk pin. Most of t
 clock gate, so every register of such a group is the same number of stages from the trunk: a
 gated register keeps its gate, whose branch is built again as leaves of at most eight, and the
 ungated ones get a gate of their own with its enable tied high. The gates are then delayed to the
-latest one, and the chain ahead of the group to the lane, on placement parasitics. The ADC_CLK
+latest one, and the chain ahead of the group to the lane, on placement parasitics. Those put the
+long unbuffered wires of the lane branches and the lane's port registers later than the routed
+chip has them, so the groups come out late at the slow corner. A session of the routed-chip ECO
+of its own (``port_trim.tcl``, after the functional session) reads the flat port-register skew
+of the routed chip at both corners and takes whole sg13g2_buf_8 stages off each group's chain,
+or adds them, to make the largest offset of any pair of the group as small as it can be. The ADC_CLK
 divider sits in the spine beside its pad. SCLK has a small local tree in the SPI front end.
 
 Clock gates use the ``clock_gate`` wrapper (sg13g2_slgcp_1), with the test enable on SCAN_EN.

@@ -49,10 +49,11 @@ chip-grt: chip-cts
 chip-route: chip-grt
 	$(call orfs,kariba_chip) route
 
-# Routed-chip ECO in five sessions (flow/kariba_chip/eco.tcl), each against the extraction of
+# Routed-chip ECO in six sessions (flow/kariba_chip/eco.tcl), each against the extraction of
 # the database before it: decoupling cells in the empty rows, then clock fanout, slew and
-# capacitance with the functional constraints, then functional setup and hold, then scan-shift
-# hold with the scan constraints alone, twice. Its result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the
+# capacitance with the functional constraints, then the port-register groups' chains against the
+# lanes, then functional setup and hold, then scan-shift hold with the scan constraints alone,
+# twice. Its result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the
 # final database, netlist and GDS from it.
 .PHONY: chip-eco
 chip-eco: chip-route
@@ -74,7 +75,27 @@ $(CHIP)/6_0_decap.odb: $(CHIP)/5_route.odb
 $(CHIP)/6_0_eco.odb: $(CHIP)/6_0_decap.odb
 	$(call chip_eco_session,$<,func,$@)
 
-$(CHIP)/6_0_timing.odb: $(CHIP)/6_0_eco.odb
+# Port-register groups trimmed to the lanes on the routed parasitics (port_trim.tcl), from the
+# flat port-register skew of the functional ECO's database at each corner. The flat check's exit
+# status is not read here, since the skew that it fails on is what the session mends; a func log
+# without its PORT_SKEW line stops the stage.
+CHIP_PORTS := $(CHIP)/ports
+$(CHIP)/6_0_ports.odb: $(CHIP)/6_0_eco.odb
+	for corner in slow fast; do \
+	  ROUTED_ODB=$< CORNER=$$corner $(call orfs,kariba_chip) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_ports_extract_$$corner; \
+	done
+	rm -rf $(CHIP_PORTS)
+	$(MAKE) --no-print-directory flat-timing CHECK_CHIP_ODB=$< CHECKS=$(CHIP_PORTS) || true
+	for corner in slow fast; do \
+	  grep "^PORT_SKEW" $(CHIP_PORTS)/flat_timing_func_$$corner.log || exit 1; \
+	done
+	ECO_MODE=ports ROUTED_ODB=$< ECO_SPEF=$(basename $<)_slow.spef ECO_SPEF_FAST=$(basename $<)_fast.spef \
+	  PORT_SKEW_SLOW=$(CHIP_PORTS)/port_skew_slow.rpt PORT_SKEW_FAST=$(CHIP_PORTS)/port_skew_fast.rpt \
+	  ECO_ODB=$@ $(call orfs,kariba_chip) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_ports
+
+$(CHIP)/6_0_timing.odb: $(CHIP)/6_0_ports.odb
 	$(call chip_eco_session,$<,timing,$@)
 
 $(CHIP)/6_0_scan.odb: $(CHIP)/6_0_timing.odb

@@ -331,6 +331,52 @@ utl::report "ECO: [llength $stale_nets] nets with a pin outside their guides, ro
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
+# Antenna pins that the diodes of earlier sessions did not mend
+# A diode that the router joins to a net only on Metal3 or above does not guard a Metal2 run at a
+# gate. In the derivative's clean run of b463eb9 a broadcast data net kept a Metal2 ratio of
+# 246.49 against 200 at one station register's D pin through every session, with eleven diodes
+# beside the pin; repair_antennas -jumper_only left it as it was. Such a pin gets an sg13g2_buf_8
+# of its own, whose input gate (0.73 um2 against the flop's 0.23) takes the run instead.
+if {$mode ne "decap"} {
+  set antenna_report $::env(REPORTS_DIR)/6_eco_${mode}_antenna_start.rpt
+  check_antennas -report_violating_nets -report_file $antenna_report
+  set antenna_pins {}
+  if {[file exists $antenna_report]} {
+    set stream [open $antenna_report]
+    set net_name ""
+    set pin_name ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*Net:\s+(\S+)} $line - net_name]} {
+        continue
+      }
+      if {[regexp {^\s*Pin:\s+(\S+)} $line - pin_name]} {
+        continue
+      }
+      if {[string match *VIOLATED* $line] && $pin_name ne "" &&
+          ![dict exists $antenna_pins $pin_name]} {
+        dict set antenna_pins $pin_name $net_name
+      }
+    }
+    close $stream
+  }
+  dict for {pin_name net_name} $antenna_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      utl::warn FLW 931 "ECO: antenna pin $pin_name not found, left as it is"
+      continue
+    }
+    set name $::env(ECO_NAME_PREFIX)${mode}_antenna_buf_[incr ::antenna_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name $name -net_name ${name}_net
+    foreach touched [list [$block findNet $net_name] [$block findNet ${name}_net]] {
+      if {$touched ne "NULL"} {
+        lappend twin_nets $touched
+      }
+    }
+    utl::report "ECO: $name ahead of antenna pin $pin_name on $net_name"
+  }
+}
+
 if {$mode eq "decap"} {
   read_sdc $::env(CHIP_SDC)
 } elseif {$mode in {scan scan_again}} {
@@ -361,6 +407,10 @@ if {$mode eq "decap"} {
   repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
   upsize_over_capacitance
+} elseif {$mode eq "ports"} {
+  # Port-register groups trimmed to the lanes on the routed parasitics (port_trim.tcl)
+  read_sdc $::env(CHIP_SDC)
+  source $::env(CHIP_FLOW)/port_trim.tcl
 } elseif {$mode in {timing timing_again}} {
   # Functional setup and hold on the routed parasitics. On the chip at the fixed outline the
   # repair at global route left +0.06 ns, and the routed wires took the arbiters' chains of

@@ -101,7 +101,25 @@ $(CHIP24)/6_0_decap.odb: $(CHIP24)/5_route.odb
 $(CHIP24)/6_0_eco.odb: $(CHIP24)/6_0_decap.odb
 	$(call chip24_eco_session,$<,func,$@)
 
-$(CHIP24)/6_0_timing.odb: $(CHIP24)/6_0_eco.odb
+# Port-register groups trimmed to the lanes, as in the chip's flow (flow/kariba_chip/chip.mk)
+CHIP24_PORTS := $(CHIP24)/ports
+$(CHIP24)/6_0_ports.odb: $(CHIP24)/6_0_eco.odb
+	for corner in slow fast; do \
+	  ROUTED_ODB=$< CORNER=$$corner $(call orfs,kariba_chip24) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_ports_extract_$$corner; \
+	done
+	rm -rf $(CHIP24_PORTS)
+	$(CHIP24_MAKE) chip24-checks-src
+	$(CHIP24_MAKE) chip24-flat-timing CHECK_CHIP24_ODB=$< CHIP24_CHECKS=$(CHIP24_PORTS) || true
+	for corner in slow fast; do \
+	  grep "^PORT_SKEW" $(CHIP24_PORTS)/flat_timing_func_$$corner.log || exit 1; \
+	done
+	ECO_MODE=ports ROUTED_ODB=$< ECO_SPEF=$(basename $<)_slow.spef ECO_SPEF_FAST=$(basename $<)_fast.spef \
+	  PORT_SKEW_SLOW=$(CHIP24_PORTS)/port_skew_slow.rpt PORT_SKEW_FAST=$(CHIP24_PORTS)/port_skew_fast.rpt \
+	  ECO_ODB=$@ $(call orfs,kariba_chip24) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_ports
+
+$(CHIP24)/6_0_timing.odb: $(CHIP24)/6_0_ports.odb
 	$(call chip24_eco_session,$<,timing,$@)
 
 $(CHIP24)/6_0_scan.odb: $(CHIP24)/6_0_timing.odb
