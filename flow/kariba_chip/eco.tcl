@@ -381,6 +381,47 @@ if {$mode eq "decap"} {
   read_sdc $::env(CHIP_SDC)
 } elseif {$mode in {scan scan_again}} {
   read_sdc $::env(CHIP_SCAN_SDC)
+
+  # MISO's clock in scan shift
+  # There MISO's register takes CLK through the SPI clock mux, the SPI tree and an inverter of its
+  # own. In the derivative the tree builder hung that inverter on the tree's deepest leaf, and
+  # once the port groups came earlier (mode ports) MISO's register was 1.2107 ns after the mean of
+  # the top's port registers in scan shift at slow, against sign-off's 1.2. The inverter takes its
+  # clock two buffer levels up the tree instead, about 0.26 ns earlier there. Where a buffer of
+  # the tree does not drive the inverter (the release chip's mux has a clone of its own for it),
+  # nothing changes.
+  if {$mode eq "scan"} {
+    set miso [$block findInst {u_core.u_spi_frontend/miso$_DFF_NN0_}]
+    if {$miso eq "NULL"} {
+      utl::error FLW 932 "ECO: no MISO register"
+    }
+    set inverter [[[$miso findITerm CLK] getNet] getFirstOutput]
+    set inverter [expr {$inverter eq "NULL" ? "NULL" : [$inverter getInst]}]
+    if {$inverter ne "NULL" && [string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+      set leaf [[$inverter findITerm A] getNet]
+      set net $leaf
+      set levels 0
+      while {$levels < 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set buffer [$driver getInst]
+        if {![string match clkbuf_* [$buffer getName]] ||
+            ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+          break
+        }
+        set net [[$buffer findITerm A] getNet]
+        incr levels
+      }
+      if {$levels == 2} {
+        [$inverter findITerm A] disconnect
+        [$inverter findITerm A] connect $net
+        lappend twin_nets $leaf $net
+        utl::report "ECO: MISO's clock inverter [$inverter getName] from [$leaf getName] to [$net getName]"
+      }
+    }
+  }
   if {$plain_route} {
     repair_slew_on_wires
   }
