@@ -398,6 +398,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 277,046
+   * - ``kariba_chip24`` on release 1.2: the clean run's ECO sessions from the functional one on, run again with the flow of 3d2a733 (ports trim, antenna buffer, MISO's scan clock)
+     - 3d2a733 (sign-off at 5166911)
+     - GDS with seal ring and fill; SIGNOFF PASS (30, DRC and LVS among them), every own check passing (port skew -0.136 to +0.132 ns slow), hand-off MANIFEST PASS
+     - +0.007 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 276,825
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

@@ -163,6 +163,114 @@ The lane's clock tree path at slow is 1.569 ns, where the top's lane clock branc
 all of it, and the rest was not traced in this session.
 
 
+Closing the derivative: a routed ECO on the clean run's database
+-----------------------------------------------------------------
+
+The derivative's databases of the clean run of b463eb9 stayed on the machine, so it was closed by
+three additions to the routed-chip ECO and by running its sessions again from the functional
+session's database (``6_0_eco.odb``), with the flow of 3d2a733, on 2026-12-27 from 16:35 at seven
+threads. The stages before the functional session are those of the clean run; make saw them up
+to date and did not run them again.
+
+Causes found:
+
+- Port-register skew. On the routed chip each lane's clk pin has its clock at 1.08 to 1.10 ns
+  (slow) and the lane's port registers 1.37 ns after that, flat. ``lane_clock.tcl`` balanced the
+  groups on placement parasitics in the clock-tree stage, where the trunk's and the lane buffers'
+  long unbuffered wires came to 0.16 and 0.13 ns (0.08 and 0.04 ns routed) and each clk pin to
+  1.34 to 1.41 ns, and it takes 1.54 ns for the lane side. Group 0 was built for a pin at 1.41 ns,
+  seven lead stages; groups 1 to 3 for 1.34 ns, six. Routed, every register of group 0 came
+  0.26 to 0.39 ns after the lane registers across its pins at slow, and within 0.11 ns at fast;
+  the reset synchronizer's second stage sits in group 0, hence the rst_n pairs of every lane.
+- Antenna. The broadcast net of ``bc_data[21]`` (driver beside lane 1's station, pins in the
+  stations of lanes 0, 1 and 3) keeps a Metal2 run at lane 0's station register whose eleven
+  diodes, put in by repair_antennas one a round over the sessions, join the net only on Metal3.
+  ``repair_antennas -jumper_only``, tried in the ports session, left it as it was.
+- Setup. The 0.7 ps path runs from lane 0's arbiter (``lms_read_valid``, a register of port
+  group 0) into the LMS engine.
+
+Additions (``flow/kariba_chip/eco.tcl``, ``port_trim.tcl``, ``chip.mk``, ``chip24.mk``):
+
+- A session ``ports`` after the functional one. The flat timing check runs on its input database
+  at both corners, and ``port_trim.tcl`` takes whole sg13g2_buf_8 lead stages off each group's
+  chain, or adds them, to make the group's largest offset over both corners as small as it can
+  be. On this database: groups 0 to 3 lost 3, 1, 1 and 1 stages (a stage 0.126 to 0.133 ns slow,
+  0.051 to 0.052 ns fast), for a largest offset of 0.388, 0.246, 0.151 and 0.186 ns before and
+  0.116, 0.113, 0.084 and 0.072 ns expected.
+- Every session but decap checks antennas on its input and puts an sg13g2_buf_8 ahead of a pin
+  that still violates: ``timing_antenna_buf_1`` ahead of lane 0's ``bc_data[21]`` register.
+- The scan session moves MISO's clock inverter two buffer levels up the SPI tree where a tree
+  buffer drives it. The first sign-off of this pass failed the top's port-register skew in scan
+  shift at slow there (1.2107 ns against 1.2, MISO's register 3.784 ns against a mean of
+  2.573 ns), since the trim had brought some of the top's port registers earlier. The release
+  chip's MISO inverter hangs on a clone of the clock mux, so the step leaves it alone (seen on its
+  decap database).
+
+The timing session found setup +0.021 ns before its repair and +0.166 ns after it on its own
+view, and no hold miss. Sessions ended: ports 16:56, timing 17:27 (a first try stopped at its last
+line, because its script was copied over while it ran), scan 18:00, scan again 18:06, GDS 18:13.
+Then, at 5166911 in a clone in the workspace:
+
+   SIGNOFF PASS kariba_chip24: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+(``signoff run signoff/kariba_chip24.toml --record``, 18:17 to 18:45; DRC 1,657 s and LVS 991 s
+passing, lock passing.) Every own check passed (``make -f kariba_chip24.mk chip24-own-checks``)
+and the hand-off was written (``chip24-handoff``, MANIFEST PASS, 49 files).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run of b463eb9
+     - after the ECO
+   * - sign-off
+     - FAIL: slack, antenna (27 passed)
+     - PASS (30)
+   * - setup, func slow (sign-off)
+     - -0.0007 ns, arbiter to the LMS engine
+     - +0.0068 ns, the reset's recovery path from the synchronizer through eight
+       sg13g2_buf_1 to ``irq_mask``
+   * - hold, fast (sign-off)
+     - +0.052 ns
+     - +0.053 ns (scan shift), +0.084 ns (func)
+   * - setup, scan shift slow (sign-off)
+     - +0.593 ns
+     - +0.702 ns
+   * - antenna
+     - net3912, 246.49 against 200
+     - none
+   * - port-register skew, 656 pairs, slow / fast
+     - -0.365 to +0.387 ns / within 0.11 ns
+     - -0.136 to +0.132 ns / -0.065 to +0.093 ns
+   * - top's port-register skew in scan shift (sign-off, bound 1.2 ns)
+     - passed
+     - 0.952 ns
+   * - flat timing, func slow
+     - -0.001 ns
+     - +0.007 ns, hold +0.265 ns
+   * - bus plan, tightest setup
+     - -0.001 ns
+     - +0.007 ns (arbiters to the LMS engine)
+   * - grid electromigration, worst
+     - 70.9% (VSS Metal1)
+     - 70.8% (VSS Metal1), held to 80%
+   * - IR drop, power
+     - 0.81%, 60.64 mW
+     - 0.81% (9.68 mV), 60.58 mW
+   * - wire
+     - 1,505 mm
+     - 1,504 mm
+   * - cell area
+     - 277,046 um2
+     - 276,825 um2
+
+``--record`` renewed the derivative's rows of ``runs/signoff.csv``; the lane's rows stay those of
+the clean runs. ``doc/kariba_chip24_bus_plan_table.rst`` and its picture were written again by the
+bus plan check of this database, and ``runs/kariba_chip24_routed.png`` by ``chip24-route-image``.
+Setup is met by 7 ps at slow, on the reset's recovery path through a chain of the smallest
+buffer, which leaves almost nothing to spare; the engine's path from the arbiters has the same
+figure in the bus plan.
+
 What failed or went unchecked
 -----------------------------
 

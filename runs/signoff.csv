@@ -34,20 +34,20 @@ kariba_chip24,bench_lms_cycles,185
 kariba_chip24,bench_lms_pending_largest,4
 kariba_chip24,bench_lms_slope_highest,1.013
 kariba_chip24,bench_lms_slope_lowest,1.013
-kariba_chip24,cell_area_um2,275137
+kariba_chip24,cell_area_um2,276825
 kariba_chip24,core_area_um2,4.87314e+06
 kariba_chip24,die_area_um2,8.51426e+06
-kariba_chip24,excepted_endpoints,2352
+kariba_chip24,excepted_endpoints,2344
 kariba_chip24,exceptions,17
-kariba_chip24,hold_slack_ns,0.059763
+kariba_chip24,hold_slack_ns,0.052942
 kariba_chip24,max_delays_ns,9.775
 kariba_chip24,multicycles,8
 kariba_chip24,period_ns,9.775
-kariba_chip24,power_mw,61.9341
-kariba_chip24,setup_slack_ns,0.25425
-kariba_chip24,synth_cells,10444
-kariba_chip24,timed_endpoints,11878
-kariba_chip24,wire_length_um,1.47209e+06
+kariba_chip24,power_mw,60.5849
+kariba_chip24,setup_slack_ns,0.006782
+kariba_chip24,synth_cells,10445
+kariba_chip24,timed_endpoints,11874
+kariba_chip24,wire_length_um,1.50445e+06
 kariba_chip_eco,bench_block_cycles,3651
 kariba_chip_eco,bench_lms_cycles,185
 kariba_chip_eco,bench_lms_slope_highest,1.013

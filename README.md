@@ -30,10 +30,13 @@ later, gave:
 
 - the lane, `corr_lane`: SIGNOFF PASS (27 checks, DRC and LVS included), byte-identical in both
   runs;
-- the derivative, `kariba_chip24`: sign-off FAIL on two items, setup short by 0.7 ps at one
-  endpoint of the LMS engine and one antenna ratio of 246 against 200, with DRC, LVS and 25 other
-  checks passing. Its flat timing, bus plan and hand-off manifest fail on the same path, and its
-  port-register skew at slow reaches 0.387 ns against 0.3;
+- the derivative, `kariba_chip24`: sign-off FAIL on two items in the clean run, setup short by
+  0.7 ps at one endpoint of the LMS engine and one antenna ratio of 246 against 200, and
+  port-register skew at slow up to 0.387 ns against 0.3. Three additions to the routed-chip ECO
+  (3d2a733: each lane's port-register chain trimmed on the routed parasitics, a buffer ahead of an
+  antenna pin that diodes leave, MISO's scan clock taken two levels up the SPI tree) and its ECO
+  sessions run again from the functional session's database gave **SIGNOFF PASS** (30 checks,
+  DRC and LVS included, signed off at 5166911), every own check passing and the hand-off written;
 - the release chip, `kariba_chip`: the run was still in the routed chip's ECO stage (its
   functional session, in detailed routing at 16:05) when the session ended, so the chip of
   release 1.2 has no GDS and no sign-off yet.
@@ -46,7 +49,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at cd03a59 in 1,148 s:
 | 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
 | 1.0.1 | a6006c2 | flow, constraints, the lane's pin plan and the mutant proofs of 1.0; three clean runs, byte for byte | `runs/release_1_0_1.rst` |
 | 1.1 | f34f9cd | the offset update of the LMS engine as a functional ECO on 1.0.1's routed chip; signed off at every level from one clean run | `runs/release_1_1.rst` |
-| 1.2 | cd03a59 (layout of b463eb9) | the offset update from source, the epoch and chip-index rules and the PPS reset level mended; lane signed off, chip and derivative open | `runs/release_1_2.rst` |
+| 1.2 | cd03a59 (layout of b463eb9; derivative's ECO 3d2a733, signed off at 5166911) | the offset update from source, the epoch and chip-index rules and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
 
 Release 1.1's ECO files (`eco/`, `flow/kariba_chip_eco/`, `designs/kariba_chip_eco.json`,
 `signoff/kariba_chip_eco.toml`) stay in the tree, outside the build and CI. They run at f34f9cd,
@@ -139,8 +142,8 @@ sample-buffer banks in the arms of the across channel, and the top's logic at th
 along the channels. The placed picture is `runs/kariba_chip24_placed.png`.*
 
 **On release 1.1's RTL, signed off at both levels from a clean checkout: commit 62ae5f6. On
-release 1.2's RTL (clean run of b463eb9), the lane passes and the derivative misses two sign-off
-items.** One `make -f kariba_chip24.mk chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record`
+release 1.2's RTL, signed off at both levels: the clean run of b463eb9 closed by the routed ECO
+of 3d2a733, sign-off at 5166911.** One `make -f kariba_chip24.mk chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record`
 of 62ae5f6 in a clean clone with an empty build folder, on 2026-12-27 from 00:07 to 04:12
 (`runs/kariba_chip24_clean_run.rst`), gave SIGNOFF PASS at the lane (29 checks) and at
 `kariba_chip24` (30 checks, DRC and LVS included, both modes at slow and fast), every own check
@@ -150,25 +153,27 @@ invocation at seven threads on release 1.2's sources (b463eb9, `runs/release_1_2
 12:10 to 16:03, gave SIGNOFF PASS at the lane and SIGNOFF FAIL at the derivative on setup
 (-0.0007 ns at one endpoint, lane 0's arbiter to the LMS engine's `tap_4[0]`) and on one antenna
 ratio (246.49 against 200, at a station register's input). Port-register skew at slow came to
--0.365 to +0.387 ns against the 0.3 ns bound at five of 656 pairs. These are in
-`signoff/pending` for a routed ECO or the next run. Both invocations end with status 2 also
-because the top's smoke bench and lint in `chip24-unit` fail as listed below. Figures below are
-from the two runs.
+-0.365 to +0.387 ns against the 0.3 ns bound at five of 656 pairs. The ECO sessions from the
+functional one on, run again on that database with the flow of 3d2a733, closed all three
+(`runs/release_1_2.rst`, "Closing the derivative"): SIGNOFF PASS (30 checks), every own check
+passing, MANIFEST PASS (49 files). Both clean invocations end with status 2 also because the
+top's smoke bench and lint in `chip24-unit` fail as listed below. Figures below are from the
+three runs.
 
-| figure | release 1.1 (18 channels) | `kariba_chip24`, 62ae5f6 (24 channels) | `kariba_chip24`, b463eb9 |
+| figure | release 1.1 (18 channels) | `kariba_chip24`, 62ae5f6 (24 channels) | `kariba_chip24`, release 1.2 (b463eb9 and ECO of 3d2a733) |
 |---|---|---|---|
 | top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500; first pass) | 9,811 (sign-off) |
 | BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 | 3,651, 185 |
 | LMS_CYCLES with four dumps a slot (`lms_coincident`) | - | 244 (bound 376) | 244 (sign-off bench) |
 | core, die | 1,935.36 um, 2,645.76 um | 2,207.52 um, 2,917.92 um | 2,207.52 um, 2,917.92 um |
 | flat utilization | 52.8% | 51.9% (side at 52%: 2,206 um, 73 steps) | 52.2% |
-| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) | -0.0007 ns (sign-off), flat -0.001 ns |
-| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) | +0.593 ns |
-| hold, fast | +0.054 ns | +0.060 ns | +0.052 ns |
-| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs | -0.365 to +0.387 ns (slow, five pairs over 0.3) / within 0.3 ns (fast) |
-| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% | 70.9% (VSS Metal1), held to 80% |
-| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) | -0.001 ns (arbiters to the LMS engine) |
-| chip power on the workload | 49.35 mW | 61.93 mW | 60.64 mW |
+| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) | clean run -0.0007 ns (sign-off); after the ECO +0.0068 ns (sign-off, the reset's recovery path), flat +0.007 ns |
+| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) | +0.702 ns |
+| hold, fast | +0.054 ns | +0.060 ns | +0.053 ns |
+| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs | clean run -0.365 to +0.387 ns at slow; after the ECO -0.136 to +0.132 ns / -0.065 to +0.093 ns, 656 pairs |
+| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% | 70.8% (VSS Metal1), held to 80% |
+| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) | +0.007 ns (arbiters to the LMS engine) |
+| chip power on the workload | 49.35 mW | 61.93 mW | 60.58 mW |
 | scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 | 2901/2902/2897/2898 |
 | lane latency, routed netlist | +5 in every lane and slot | +5 in every lane and slot | +5 in every lane and slot |
 | bonding | 52 wires | 52 wires, longest 2,587 um (ADC_D[2]), widest 47.2 degrees (ADC_D[3]) | 52 wires, every length and angle within bounds |
@@ -181,7 +186,14 @@ Open on the derivative:
   predates the one-word offset write, and the lint reports three bits that the offset update
   drops. The release's sources fail both in the same way, and neither run is part of either
   sign-off.
-- On release 1.2's RTL: setup, one antenna ratio and port-register skew at slow, as above.
+- On release 1.2's RTL the derivative's setup is met by 7 ps at slow, on the reset's recovery
+  path (through eight sg13g2_buf_1) and on the arbiters' path into the LMS engine; a small change
+  of the routed wires could take it back below zero.
+- `lane_clock.tcl` still balances the port-register groups on placement parasitics, which put the
+  lane branches' long wires 0.25 to 0.32 ns later than routing does and take 1.54 ns for the
+  lane's port registers where the flat netlist has 1.37. The routed ECO's ports session trims
+  the chains afterwards (3 stages off group 0, 1 off each other group in this run); the tree
+  stage itself is not mended.
 - The derivative forks four release files (scan stitching with a lane on chain 3, the grid's
   pitch, the floorplan's two procedures, the mutants' make rules) rather than parameterizing
   them, so that no file of the release builds changes.
@@ -256,8 +268,11 @@ Closed, in release 1.0.1 unless a line says otherwise:
 - The 24-channel derivative `kariba_chip24` (four lanes, ten SRAMs): specification with its
   outline arithmetic and review in `doc/`, bench at 24 channels, and, on release 1.1's RTL, signed
   off at both levels with every own check and its hand-off, from one clean `make -f
-  kariba_chip24.mk chip24-signoff` of 62ae5f6 (`runs/kariba_chip24_clean_run.rst`). Its open items
-  are listed in its section above.
+  kariba_chip24.mk chip24-signoff` of 62ae5f6 (`runs/kariba_chip24_clean_run.rst`). On release
+  1.2's RTL, signed off at both levels too: the clean run of b463eb9, its routed ECO sessions run
+  again with the flow of 3d2a733 (port-register chains trimmed, an antenna pin buffered, MISO's
+  scan clock moved up its tree), SIGNOFF PASS (30 checks) at 5166911, every own check and the
+  hand-off passing. Its open items are listed in its section above.
 
 Open:
 
@@ -265,13 +280,9 @@ Open:
   session ended (the functional session, started at 13:54, was still in detailed routing after
   antenna repair at 16:05), so it has no GDS, sign-off, own checks or hand-off yet. Release 1.1's chip,
   signed off, carries the three faults above.
-- Release 1.2's derivative (clean run of b463eb9): sign-off misses setup by 0.0007 ns at one
-  endpoint and one antenna ratio (246.49 against 200), and port-register skew at slow reaches
-  -0.365 to +0.387 ns at five pairs. The top's lane clock branch is balanced to the released
-  lane's 1.54 ns clock tree path, and the new lane's is 1.569 ns, which explains only part of
-  the skew.
-- The clean runs' sign-off marks the lock check not applicable, because their clones lay outside
-  the workspace that holds the locked limits. `signoff lock` (CI's first step) passed at cd03a59.
+- The lane's sign-off in the clean runs marks the lock check not applicable, because their clones
+  lay outside the workspace that holds the locked limits. `signoff lock` (CI's first step) passed
+  at cd03a59, and the derivative's sign-off at 5166911, run in the workspace, passed lock.
 - A chip index of 2L + 2 or more at the start of a block (a code cut to less than half of the
   index) brings the window start back one length a sample, each time from a fresh code word. As
   read from the RTL (not simulated), the lane then reads its code memory in every cycle of that
