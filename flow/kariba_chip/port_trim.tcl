@@ -106,7 +106,8 @@ proc port_trim_pairs {path} {
   return $pairs
 }
 
-# Group of a top register: the index N of the first clknet_port_N_* net up its clock path
+# Group of a top register and its clock gate: the index N of the first clknet_port_N_* net up its
+# clock path, and the first sg13g2_slgcp_* below that net's driver (real or with its enable tied)
 proc port_trim_group {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -116,13 +117,19 @@ proc port_trim_group {name} {
   if {$inst eq "NULL"} {
     utl::error FLW 924 "port trim: no instance $name"
   }
+  set gate ""
+  set group ""
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 12} {incr depth} {
-    if {[regexp {^clknet_port_([0-9]+)_} [$net getName] - index]} {
-      return $index
+    if {$group eq "" && [regexp {^clknet_port_([0-9]+)_} [$net getName] - index]} {
+      set group $index
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
       break
     }
     set input [[$driver getInst] findITerm A]
@@ -134,7 +141,10 @@ proc port_trim_group {name} {
     }
     set net [$input getNet]
   }
-  return ""
+  if {$group eq ""} {
+    return ""
+  }
+  return [list $group $gate]
 }
 
 # Lead stages of a group, from the trunk side
@@ -165,18 +175,51 @@ proc port_trim_stage_delay {inst corner} {
   return $delay
 }
 
+# Largest offset of a gate's pairs, {corner offset ...}, with k lead stages fewer and a stages
+# ahead of the gate
+proc port_trim_cost {items k a step} {
+  set worst 0.0
+  foreach {corner offset} $items {
+    set worst [expr {max($worst, abs($offset - ($k - $a) * [dict get $step $corner]))}]
+  }
+  return $worst
+}
+
+# Stages ahead of a gate's CLK pin, at the gate
+proc port_trim_gate_stages {group index gate count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  set touched [list $net]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set out [port_trim_net clknet_port_${group}_trim_${index}_$stage]
+    port_trim_stage clkbuf_port_${group}_trim_${index}_$stage $x $y $net $out
+    set net $out
+    lappend touched $net
+  }
+  $pin disconnect
+  $pin connect $net
+  return $touched
+}
+
+# Gate stages are added only where the chain alone leaves a pair more than two thirds of the
+# bound from its lane
+set gate_threshold 0.2
 set corners {slow fast}
 set reports [dict create slow $::env(PORT_SKEW_SLOW) fast $::env(PORT_SKEW_FAST)]
 set offsets [dict create]
 foreach corner $corners {
   foreach pair [port_trim_pairs [dict get $reports $corner]] {
     lassign $pair pin top offset
-    set group [port_trim_group $top]
-    if {$group eq ""} {
+    set found [port_trim_group $top]
+    if {$found eq ""} {
       utl::report "ECO: port trim: $top across $pin is in no port group, left as it is"
       continue
     }
-    dict lappend offsets $group $corner $offset
+    lassign $found group gate
+    dict lappend offsets $group $gate $corner $offset
   }
 }
 
@@ -189,30 +232,77 @@ foreach group [lsort -integer [dict keys $offsets]] {
   foreach corner $corners {
     dict set step $corner [port_trim_stage_delay [lindex $leads 0] $corner]
   }
-  # Largest offset left after removing k stages (k < 0 adds stages)
+  # Items of each gate of the group
+  set gates [dict create]
+  set all {}
+  foreach {gate corner offset} [dict get $offsets $group] {
+    dict lappend gates $gate $corner $offset
+    lappend all $corner $offset
+  }
+  # The chain alone: k lead stages fewer (k < 0 adds stages)
   set best ""
   for {set k -3} {$k <= [llength $leads]} {incr k} {
-    set worst 0.0
-    foreach {corner offset} [dict get $offsets $group] {
-      set worst [expr {max($worst, abs($offset - $k * [dict get $step $corner]))}]
-    }
+    set worst [port_trim_cost $all $k 0 $step]
     if {$best eq "" || $worst < [lindex $best 1] - 1e-9 ||
         ($worst < [lindex $best 1] + 1e-9 && abs($k) < abs([lindex $best 0]))} {
       set best [list $k $worst]
     }
   }
-  set now 0.0
-  foreach {corner offset} [dict get $offsets $group] {
-    set now [expr {max($now, abs($offset))}]
-  }
+  set now [port_trim_cost $all 0 0 $step]
   lassign $best k after
+  set added [dict create]
+  # With gate stages: for each k, each gate takes the count that suits it best
+  if {$after > $gate_threshold} {
+    set best ""
+    for {set k2 -3} {$k2 <= [llength $leads]} {incr k2} {
+      set worst 0.0
+      set counts [dict create]
+      dict for {gate items} $gates {
+        set gate_best ""
+        for {set a 0} {$a <= 8} {incr a} {
+          if {$a > 0 && $gate eq ""} {
+            break
+          }
+          set cost [port_trim_cost $items $k2 $a $step]
+          if {$gate_best eq "" || $cost < [lindex $gate_best 1] - 0.005} {
+            set gate_best [list $a $cost]
+          }
+        }
+        dict set counts $gate [lindex $gate_best 0]
+        set worst [expr {max($worst, [lindex $gate_best 1])}]
+      }
+      set changes [expr {abs($k2) + [tcl::mathop::+ 0 {*}[dict values $counts]]}]
+      if {$best eq "" || $worst < [lindex $best 1] - 0.005 ||
+          ($worst < [lindex $best 1] + 0.005 && $changes < [lindex $best 3])} {
+        set best [list $k2 $worst $counts $changes]
+      }
+    }
+    lassign $best k after counts -
+    dict for {gate count} $counts {
+      if {$count > 0} {
+        dict set added $gate $count
+      }
+    }
+  }
   if {$now - $after < 0.01} {
     set k 0
     set after $now
+    set added [dict create]
   }
-  utl::report [format "ECO: port group %s: %d lead stages, stage %.3f ns slow and %.3f ns fast,\
-    largest offset %.3f ns, %d stages fewer, %.3f ns expected" $group [llength $leads] \
-    [dict get $step slow] [dict get $step fast] $now $k $after]
+  set gate_text "no gate stages"
+  if {[dict size $added]} {
+    set gate_text "gate stages [join [lmap {g c} $added {string cat $g : $c}] {, }]"
+  }
+  utl::report [format "ECO: port group %s: %d lead stages, %d gates, stage %.3f ns slow and %.3f ns\
+    fast, largest offset %.3f ns, %d stages fewer, %s, %.3f ns expected" $group [llength $leads] \
+    [dict size $gates] [dict get $step slow] [dict get $step fast] $now $k $gate_text $after]
+  set gate_index 0
+  dict for {gate count} $added {
+    foreach net [port_trim_gate_stages $group $gate_index $gate $count] {
+      lappend twin_nets $net
+    }
+    incr gate_index
+  }
   if {$k > 0} {
     # The last k stages go: the root's chain input takes the net ahead of them
     set first [lindex $leads end-[expr {$k - 1}]]
