@@ -276,9 +276,15 @@ What failed or went unchecked
 
 - Release 1.2's chip has no GDS, sign-off, own checks or hand-off: the run did not get past the
   functional ECO session's detailed routing before the session ended.
-- The derivative misses setup by 0.7 ps at one endpoint and one antenna ratio, and so the flat
-  timing, bus plan and hand-off manifest, and port-register skew at slow by up to 0.087 ns. These
-  are listed in ``signoff/pending`` for a routed ECO on this database or a next run.
+- The derivative's clean run missed setup by 0.7 ps at one endpoint and one antenna ratio, and
+  so the flat timing, bus plan and hand-off manifest, and port-register skew at slow by up to
+  0.087 ns. The routed ECO above closed them; its setup margin at slow is 7 ps.
+- ``port_trim.tcl`` was extended after the derivative's pass (e71e4aa: stages ahead of clock gates
+  where the chain alone leaves more than 0.2 ns). A dry run of the extended script on the
+  derivative's functional-session database made the same decisions as the signed-off pass (3, 1,
+  1 and 1 stages fewer, no gate stages); the derivative was not run again with it.
+- The derivative's own RTL checks (``chip24-bench-cases``, ``chip24-mutant-proofs``,
+  ``chip24-unit``) were not run again for the ECO; its RTL is that of the clean run.
 - The lock check was not applicable in the clean clones (see above); CI's ``signoff lock`` passed.
 - Repeatability was not checked beyond the two runs' identical lanes.
 - ``make lms-unit`` and ``make mutant-proofs`` ran at b463eb9 in the release's run; at cd03a59,
