@@ -407,6 +407,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - 276,825
+   * - release 1.2 chip, second pass from the clean run's decap database (flow of a7b63be), eight threads
+     - a7b63be
+     - functional ECO session: detailed routing after antenna repair stalled at 5 violations (iteration 53 of 64 at 21:06); a diagnostic copy put all markers in one 43 x 31 um spot at the crossing
+     - -
+     - -
+     - -
+     - -
+     - 93 markers at iteration 12 after antenna repair (diagnostic copy)
+     - -
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

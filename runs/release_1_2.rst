@@ -271,11 +271,52 @@ Setup is met by 7 ps at slow, on the reset's recovery path through a chain of th
 buffer, which leaves almost nothing to spare; the engine's path from the arbiters has the same
 figure in the bus plan.
 
+Release chip: second pass from the decap database
+-------------------------------------------------
+
+The release's databases of the clean run also stayed on the machine. Its clone was moved into the
+workspace (so that sign-off can read the locked limits) and brought to a7b63be, which changes no
+file that the flow reads, and ``make chip NUM_CORES=8`` went on from the decap session's database
+at 16:26, to be followed by the chip's sign-off with ``--record``, the own checks and the
+hand-off. A watcher was to stop it after the functional session and go on with the ports session
+of the current main.
+
+The functional session repeated the first pass's detailed routing iteration for iteration: 5,803
+violations at the first iteration, none after about 33, 103 antenna diodes on 33 nets, then 3,703
+violations, 5 by about iteration 20, and no fewer after that. From iteration 41 on the router
+worked in its stubborn-tile and guide-tile modes at about 15 minutes an iteration on one core; at
+21:06 it was in iteration 53 of 64 with 5 violations. The release chip therefore has no GDS,
+sign-off, own checks or hand-off of release 1.2.
+
+A diagnostic copy of the same session (``eco.tcl`` with the router stopped after 40 iterations
+before the antenna repair and 12 after it, on a copy of the decap database, eight threads, 19:47
+to 21:04) wrote the router's markers after the twelfth iteration: 93 violations (74 shorts, 19
+Metal spacing), all inside a box of 43 x 31 um at x 1,305 to 1,348 um, y 1,288 to 1,319 um, at
+the crossing where lane 1's and lane 2's store buses meet port groups 1 and 2. The nets are lane
+2's ``st_rdata``, lane 1's ``st_wdata`` and ``st_addr``, ``s0_data``, ``test_mode_buffered``,
+``clknet_port_1_middle_0`` and ``clknet_port_2_free_leaf_2``, with 16 shorts to VDD. Within 60 x 45
+um of that spot stand 41 antenna diodes (23 placed beside the lanes' inputs before global
+routing, 18 of the 103 that the functional session put in), 19 tie cells and seven clock buffers.
+The functional session's diodes crowd a spot that was full already; the derivative's same session
+put 120 diodes in and routed clean in eight iterations. Not yet tried: keeping the session's
+diodes out of that spot (the buffer that the sessions now put ahead of an antenna pin that diodes
+leave is one way), or routing the spot's nets again from scratch after a capped run.
+
+Port trim on the release. The flat check on the release's decap database (flow of b463eb9) gives
+492 pairs at -0.940 to +0.391 ns at slow and -0.446 to +0.101 ns at fast: every group is late at
+slow as in the derivative, and in group 2 the branch of lane 2's station data gate
+(``u_data_gate``, about 530 um from the group's middle buffer) comes 0.55 ns after the rest of
+its group. ``port_trim.tcl`` of e71e4aa, run dry on that database, takes 2, 2 and 5 lead stages
+off groups 0 to 2 and puts 4, 4 and 2 stages ahead of group 2's three other gates, for a largest
+offset of 0.123, 0.129 and 0.220 ns expected (0.402, 0.305 and 0.941 before). The trim was not
+run on the release's routed chip.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.2's chip has no GDS, sign-off, own checks or hand-off: the run did not get past the
-  functional ECO session's detailed routing before the session ended.
+- Release 1.2's chip has no GDS, sign-off, own checks or hand-off: neither the clean run nor the
+  second pass from its decap database got past the functional ECO session's detailed routing
+  after antenna repair (see above).
 - The derivative's clean run missed setup by 0.7 ps at one endpoint and one antenna ratio, and
   so the flat timing, bus plan and hand-off manifest, and port-register skew at slow by up to
   0.087 ns. The routed ECO above closed them; its setup margin at slow is 7 ps.

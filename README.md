@@ -15,8 +15,8 @@ outline, lanes north-west, north-east and south-east with 52 um channels between
 top unit in the south-west square beside the crossing. Releases 1.1 and 1.2 keep this floorplan.*
 
 **Release 1.1 (f34f9cd) is the last release signed off at every level. The sources here are
-release 1.2, whose lane is signed off from a clean run and whose chip and derivative are not yet
-signed off.** Release 1.2 builds the offset update of the LMS engine from source instead of as a
+release 1.2, whose lane is signed off from a clean run, whose 24-channel derivative is signed off
+at both levels after a routed ECO, and whose release chip is not yet signed off.** Release 1.2 builds the offset update of the LMS engine from source instead of as a
 functional ECO on release 1.0.1's routed chip, and mends three faults seen at the pins: an
 INT_CFG lowered below a running channel's epoch count stopped its dumps for up to 255 epochs
 (the lane now dumps at a count that equals or exceeds the integration), a CODE_CFG written shorter
@@ -37,12 +37,15 @@ later, gave:
   antenna pin that diodes leave, MISO's scan clock taken two levels up the SPI tree) and its ECO
   sessions run again from the functional session's database gave **SIGNOFF PASS** (30 checks,
   DRC and LVS included, signed off at 5166911), every own check passing and the hand-off written;
-- the release chip, `kariba_chip`: the run was still in the routed chip's ECO stage (its
-  functional session, in detailed routing at 16:05) when the session ended, so the chip of
-  release 1.2 has no GDS and no sign-off yet.
+- the release chip, `kariba_chip`: **not signed off.** Its clean run and a second pass from that
+  run's decap database both stalled in the routed chip's functional ECO session, in detailed
+  routing after antenna repair, at 5 to 7 violations. The router's markers lie in one 43 x 31 um
+  spot at the crossing of lane 1's and lane 2's store buses, where 41 antenna diodes (18 of them
+  the session's), 19 tie cells and seven clock buffers stand within 60 x 45 um. The chip of
+  release 1.2 has no GDS, sign-off, own checks or hand-off yet.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at cd03a59 in 1,148 s: the release's
-12 steps, the derivative's bench and its early run.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 5e998e1 in about 1,100 s (cd03a59:
+1,148 s): the release's 12 steps, the derivative's bench and its early run.
 
 | release | commit | what it is | record |
 |---|---|---|---|
@@ -99,7 +102,7 @@ clean run of f34f9cd.
 | BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
 | slope after adaptation, of the set slope | 1.013 lowest and highest | 1.013 lowest and highest |
 | testbench runs, sign-off entries | 11, 11 (ECO's design file) | 13, 11 (`+test=A,B` pairs two) |
-| chip sign-off | PASS (30 checks, ECO configuration 31) | not reached |
+| chip sign-off | PASS (30 checks, ECO configuration 31) | not reached (functional ECO session's detailed routing stalls) |
 
 ## Release 1.1, before and after
 
@@ -225,7 +228,10 @@ Closed, in release 1.0.1 unless a line says otherwise:
   databases, and the three release runs byte-identical lanes and routed chips.
 - Chip closure in a scripted ECO stage on the routed database: decoupling cells, slew and
   capacitance, functional setup (by sizing and pin swaps) and hold, and scan-shift setup and hold
-  in two passes with delay cells at scan data pins.
+  in two passes with delay cells at scan data pins. Since 3d2a733 the stage also trims each
+  lane's port-register chain on the routed parasitics (`port_trim.tcl`, with stages ahead of
+  clock gates since e71e4aa), buffers an antenna pin that diodes leave, and moves MISO's scan
+  clock up its tree where a tree buffer drives it; run so far on the derivative.
 - MISO timed in scan shift from its launching falling edge, with its register in the nearest rows
   to its pad. No exception inside one clock lacks an assertion.
 - Port-register skew within 0.2 ns at slow and fast: each lane's port-register tree takes every
@@ -276,10 +282,15 @@ Closed, in release 1.0.1 unless a line says otherwise:
 
 Open:
 
-- Release 1.2's chip: its clean run of b463eb9 was in the routed chip's ECO stage when the
-  session ended (the functional session, started at 13:54, was still in detailed routing after
-  antenna repair at 16:05), so it has no GDS, sign-off, own checks or hand-off yet. Release 1.1's chip,
-  signed off, carries the three faults above.
+- Release 1.2's chip: its clean run of b463eb9, and a second pass from that run's decap database,
+  both stalled in the functional ECO session's detailed routing after antenna repair (5 to 7
+  violations, then router iterations of 15 minutes each), so it has no GDS, sign-off, own checks
+  or hand-off yet (`runs/release_1_2.rst`, "Release chip: second pass"). The markers lie in one
+  spot at the crossing crowded with antenna diodes, tie cells and clock buffers; keeping the
+  session's diodes out of it is the next attempt. The release's decap database also fails the
+  port-register skew bound (-0.940 to +0.391 ns at slow), which the ports session of e71e4aa
+  would bring to 0.220 ns by its dry run; that session has not run on the release. Release 1.1's
+  chip, signed off, carries the three faults above.
 - The lane's sign-off in the clean runs marks the lock check not applicable, because their clones
   lay outside the workspace that holds the locked limits. `signoff lock` (CI's first step) passed
   at cd03a59, and the derivative's sign-off at 5166911, run in the workspace, passed lock.
