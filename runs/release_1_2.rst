@@ -294,13 +294,20 @@ to 21:04) wrote the router's markers after the twelfth iteration: 93 violations 
 Metal spacing), all inside a box of 43 x 31 um at x 1,305 to 1,348 um, y 1,288 to 1,319 um, at
 the crossing where lane 1's and lane 2's store buses meet port groups 1 and 2. The nets are lane
 2's ``st_rdata``, lane 1's ``st_wdata`` and ``st_addr``, ``s0_data``, ``test_mode_buffered``,
-``clknet_port_1_middle_0`` and ``clknet_port_2_free_leaf_2``, with 16 shorts to VDD. Within 60 x 45
-um of that spot stand 41 antenna diodes (23 placed beside the lanes' inputs before global
-routing, 18 of the 103 that the functional session put in), 19 tie cells and seven clock buffers.
-The functional session's diodes crowd a spot that was full already; the derivative's same session
-put 120 diodes in and routed clean in eight iterations. Not yet tried: keeping the session's
-diodes out of that spot (the buffer that the sessions now put ahead of an antenna pin that diodes
-leave is one way), or routing the spot's nets again from scratch after a capped run.
+``clknet_port_1_middle_0`` and ``clknet_port_2_free_leaf_2``; 16 markers involve VDD. Within
+60 x 45 um of that spot the decap database already held 41 antenna diodes (23 placed beside the
+lanes' inputs before global routing, 18 from the flow's antenna repair), 19 tie cells, seven
+clock buffers and four sg13g2_buf_1; the functional session's slew, capacitance and fanout repair
+added five more sg13g2_buf_1 there (``fanout3066`` to ``fanout3072``), and none of its 103
+diodes. The derivative's same session routed clean in eight iterations.
+
+A second diagnostic took the capped run's database, destroyed the wires of the 50 signal nets
+named in its markers, routed them globally and in detail again (twelve threads, 20 iterations):
+1,081 violations at the first iteration and 29 after the twentieth, all still in the same spot
+(x 1,332 to 1,349 um, y 1,293 to 1,312 um), so routing the spot's nets from scratch does not clear
+it either. Not yet tried: keeping the sessions' new cells out of such a
+crowded spot (a placement blockage over it before their legalization), or moving the tie cells
+and diodes that fill it.
 
 Port trim on the release. The flat check on the release's decap database (flow of b463eb9) gives
 492 pairs at -0.940 to +0.391 ns at slow and -0.446 to +0.101 ns at fast: every group is late at

@@ -40,9 +40,10 @@ later, gave:
 - the release chip, `kariba_chip`: **not signed off.** Its clean run and a second pass from that
   run's decap database both stalled in the routed chip's functional ECO session, in detailed
   routing after antenna repair, at 5 to 7 violations. The router's markers lie in one 43 x 31 um
-  spot at the crossing of lane 1's and lane 2's store buses, where 41 antenna diodes (18 of them
-  the session's), 19 tie cells and seven clock buffers stand within 60 x 45 um. The chip of
-  release 1.2 has no GDS, sign-off, own checks or hand-off yet.
+  spot at the crossing of lane 1's and lane 2's store buses. Within 60 x 45 um of it stood 41
+  antenna diodes, 19 tie cells and seven clock buffers before the session, which put five more
+  buffers of its slew and fanout repair there. The chip of release 1.2 has no GDS, sign-off, own
+  checks or hand-off yet.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 5e998e1 in about 1,100 s (cd03a59:
 1,148 s): the release's 12 steps, the derivative's bench and its early run.
@@ -286,8 +287,9 @@ Open:
   both stalled in the functional ECO session's detailed routing after antenna repair (5 to 7
   violations, then router iterations of 15 minutes each), so it has no GDS, sign-off, own checks
   or hand-off yet (`runs/release_1_2.rst`, "Release chip: second pass"). The markers lie in one
-  spot at the crossing crowded with antenna diodes, tie cells and clock buffers; keeping the
-  session's diodes out of it is the next attempt. The release's decap database also fails the
+  spot at the crossing, crowded with antenna diodes, tie cells and clock buffers before the
+  session, into which the session's repair put five more buffers; keeping the session's new cells
+  out of such a spot is the next attempt. The release's decap database also fails the
   port-register skew bound (-0.940 to +0.391 ns at slow), which the ports session of e71e4aa
   would bring to 0.220 ns by its dry run; that session has not run on the release. Release 1.1's
   chip, signed off, carries the three faults above.
