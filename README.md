@@ -16,8 +16,9 @@ top unit in the south-west square beside the crossing. Releases 1.1 and 1.2 keep
 
 **Release 1.1 (f34f9cd) is the last release signed off at every level. The sources here are
 release 1.2, whose lane is signed off from a clean run, whose 24-channel derivative is signed off
-at both levels after a routed ECO, and whose release chip is not yet signed off.** Release 1.2 builds the offset update of the LMS engine from source instead of as a
-functional ECO on release 1.0.1's routed chip, and mends three faults seen at the pins: an
+at both levels after a routed ECO, and whose release chip is not yet signed off.** Release 1.2
+builds the offset update of the LMS engine from source instead of as a functional ECO on release
+1.0.1's routed chip, and mends three faults seen at the pins: an
 INT_CFG lowered below a running channel's epoch count stopped its dumps for up to 255 epochs
 (the lane now dumps at a count that equals or exceeds the integration), a CODE_CFG written shorter
 than a running channel's chip index ran the index up to 16,383 (the chip index and the code
@@ -45,8 +46,8 @@ later, gave:
   buffers of its slew and fanout repair there. The chip of release 1.2 has no GDS, sign-off, own
   checks or hand-off yet.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 5e998e1 in about 1,100 s (cd03a59:
-1,148 s): the release's 12 steps, the derivative's bench and its early run.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 28e7349 in 1,128 s: the release's
+12 steps, the derivative's bench and its early run.
 
 | release | commit | what it is | record |
 |---|---|---|---|
