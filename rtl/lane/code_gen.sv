@@ -1,9 +1,11 @@
 // Code generator. The code NCO steps twice per cycle and gives the chips of both samples from a
-// window of six chips (m - 2 to m + 3) cut out of two code words. The window start runs through
-// the code in memory order, so at the end of the code it reads on into the padding chips that
-// the host repeats after chip L - 1, and when it passes L it restarts from a copy of word 0 of the
-// code, which we fetch in the context window. A window start that has just entered a word needs
-// at most chip 6 of it, so the following word is fetched only then and arrives long before use.
+// window of six chips (m - 2 to m + 3) cut out of two code words. The window start is m - 2
+// modulo L, worked out at the context setup for any index, so it follows the chip index however
+// far a shorter code leaves the index above L. It runs through the code in memory order, so at
+// the end of the code it reads on into the padding chips that the host repeats after chip L - 1,
+// and when it passes L it restarts at chip 0 or 1 from a copy of word 0 of the code, which we
+// fetch in the context window. A window start that has just entered a word needs at most chip 6
+// of it, so the following word is fetched only then and arrives long before use.
 module code_gen (
   input  logic        clk,
   input  logic        rst_n,
@@ -156,7 +158,6 @@ module code_gen (
   logic        window_wrap;
   logic        window_cross;
   logic [13:0] setup_start;
-  logic [14:0] setup_above;
 
   code_wrap u_window_wrap (
     .index    (window_base),
@@ -170,60 +171,82 @@ module code_gen (
 
   assign window_wrap = window_wrap_a || window_wrap_b;
 
-  // Window start at m - 2, taken back by one length where m is at or above it
-  assign setup_above = {1'b0, chip - 14'd2} - {1'b0, length};
-  assign setup_start = (chip < 14'd2) ? chip + length - 14'd2 :
-                       (setup_above[14] ? chip - 14'd2 : setup_above[13:0]);
+  // Window start at m - 2, before it is taken modulo L
+  assign setup_start = (chip < 14'd2) ? chip + length - 14'd2 : chip - 14'd2;
 
   // The start moves by at most two chips, so bit 6 toggles exactly when it enters the next word
   assign window_cross = !window_wrap && (window_next[6] != window_base[6]);
 
-  // Context setup: window start, then fetches of word 0 and the first two window words
-  logic [2:0] setup_step;
-  logic [9:0] code_base;
-  logic [9:0] prefetch_word;
-  logic [7:0] start_word;
-  logic [7:0] setup_offset;
-  logic       setup_fetch;
+  // Context setup. Step 1 takes m - 2, steps 2 to 8 reduce it modulo L by restoring division, two
+  // dividend bits a step, with the window start as the remainder. Steps 9 to 11 fetch word 0 and
+  // the first two window words. The last fill lands 15 cycles after CODE_STATE is loaded, and
+  // the sequencer loads 23 more context words after it before the first sample pair.
+  logic [3:0]  setup_step;
+  logic [9:0]  code_base;
+  logic [9:0]  prefetch_word;
+  logic [7:0]  start_word;
+  logic [7:0]  setup_offset;
+  logic        setup_fetch;
+  logic        setup_divide;
+  logic [13:0] dividend;
+  logic [13:0] remainder_one;
+  logic [13:0] remainder_two;
 
-  assign start_word  = window_base[13:6];
-  assign setup_fetch = setup_step >= 3'd2;
+  // One step of restoring division: the remainder so far, below L, takes the next dividend bit
+  function automatic logic [13:0] reduce(logic [13:0] remainder, logic next_bit, logic [13:0] divisor);
+    logic [14:0] shifted;
+    logic [15:0] difference;
+    shifted    = {remainder, next_bit};
+    difference = {1'b0, shifted} - {2'b00, divisor};
+    return difference[15] ? shifted[13:0] : difference[13:0];
+  endfunction
+
+  assign remainder_one = reduce(window_base, dividend[13], length);
+  assign remainder_two = reduce(remainder_one, dividend[12], length);
+
+  assign start_word   = window_base[13:6];
+  assign setup_divide = setup_step >= 4'd2 && setup_step <= 4'd8;
+  assign setup_fetch  = setup_step >= 4'd9;
 
   always_comb begin
     case (setup_step)
-      3'd2:    setup_offset = 8'd0;
-      3'd3:    setup_offset = start_word;
+      4'd9:    setup_offset = 8'd0;
+      4'd10:   setup_offset = start_word;
       default: setup_offset = start_word + 8'd1;
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_step <= 3'd0;
+      setup_step <= 4'd0;
       fetch_req  <= 1'b0;
     end else begin
       if (load_valid && load_word == 5'd6) begin
-        setup_step <= 3'd1;
-      end else if (setup_step == 3'd4) begin
-        setup_step <= 3'd0;
-      end else if (setup_step != 3'd0) begin
-        setup_step <= setup_step + 3'd1;
+        setup_step <= 4'd1;
+      end else if (setup_step == 4'd11) begin
+        setup_step <= 4'd0;
+      end else if (setup_step != 4'd0) begin
+        setup_step <= setup_step + 4'd1;
       end
       fetch_req <= setup_fetch || (pair_valid && (window_wrap || window_cross));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (setup_step == 3'd1) begin
-      window_base <= setup_start;
+    if (setup_step == 4'd1) begin
+      window_base <= 14'd0;
+      dividend    <= setup_start;
       code_base   <= {code_slot, 7'd0} + {2'd0, code_slot, 5'd0};
+    end else if (setup_divide) begin
+      window_base <= remainder_two;
+      dividend    <= {dividend[11:0], 2'b00};
     end else if (pair_valid) begin
       window_base <= window_next;
     end
 
     if (setup_fetch) begin
       fetch_addr <= code_base + {2'd0, setup_offset};
-      fetch_tag  <= setup_step - 3'd2;
+      fetch_tag  <= 3'(setup_step - 4'd9);
     end else if (window_wrap) begin
       fetch_addr <= code_base + 10'd1;
       fetch_tag  <= TAG_HIGH;
@@ -232,7 +255,7 @@ module code_gen (
       fetch_tag  <= TAG_HIGH;
     end
 
-    if (setup_step == 3'd4) begin
+    if (setup_step == 4'd11) begin
       prefetch_word <= code_base + {2'd0, start_word} + 10'd2;
     end else if (pair_valid && window_wrap) begin
       prefetch_word <= code_base + 10'd2;

@@ -33,58 +33,58 @@
   end\
 \
   // Cycles since the lane took word 6 of a context, which starts the code setup\
-  logic [3:0] setup_age;\
+  logic [4:0] setup_age;\
 \
   always_ff @(posedge clk or negedge rst_n) begin\
     if (!rst_n) begin\
-      setup_age <= 4'd0;\
+      setup_age <= 5'd0;\
     end else if (lane_grant && !lane_write && lane_word == 5'd6) begin\
-      setup_age <= 4'd1;\
-    end else if (setup_age != 4'd0 && setup_age != 4'd12) begin\
-      setup_age <= setup_age + 4'd1;\
+      setup_age <= 5'd1;\
+    end else if (setup_age != 5'd0 && setup_age != 5'd19) begin\
+      setup_age <= setup_age + 5'd1;\
     end else begin\
-      setup_age <= 4'd0;\
+      setup_age <= 5'd0;\
     end\
   end\
 \
   // Setup invariants, from the load of word 6 to the high fill. The tags are not reset, so their\
   // bounds are checked in reset as well.\
-  assert property (@(posedge clk) u_code_gen.setup_step <= 3'd4);\
+  assert property (@(posedge clk) u_code_gen.setup_step <= 4'd11);\
   assert property (@(posedge clk) u_code_gen.fetch_tag <= 3'd2);\
 \
   for (genvar k = 0; k < 3; k++) begin : g_stage\
     assert property (@(posedge clk) u_store_port.fill_tags[k] <= 3'd2);\
 \
     assert property (@(posedge clk) disable iff (!rst_n)\
-      (u_store_port.lane_load[k] && u_store_port.load_tag[k] == 5'd6) == (setup_age == 4'(k + 1)));\
+      (u_store_port.lane_load[k] && u_store_port.load_tag[k] == 5'd6) == (setup_age == 5'(k + 1)));\
 \
     assert property (@(posedge clk) disable iff (!rst_n)\
       (u_store_port.code_fill[k] && u_store_port.fill_tags[k] != 3'd2)\
-        == (setup_age == 4'(7 + k) || setup_age == 4'(8 + k)));\
+        == (setup_age == 5'(14 + k) || setup_age == 5'(15 + k)));\
 \
     assert property (@(posedge clk) disable iff (!rst_n)\
-      !(setup_age == 4'(7 + k) || setup_age == 4'(8 + k))\
-        || u_store_port.fill_tags[k] == 3'(setup_age - 4'(7 + k)));\
+      !(setup_age == 5'(14 + k) || setup_age == 5'(15 + k))\
+        || u_store_port.fill_tags[k] == 3'(setup_age - 5'(14 + k)));\
 \
     assert property (@(posedge clk) disable iff (!rst_n)\
-      setup_age != 4'(9 + k) || (u_store_port.code_fill[k] && u_store_port.fill_tags[k] == 3'd2));\
+      setup_age != 5'(16 + k) || (u_store_port.code_fill[k] && u_store_port.fill_tags[k] == 3'd2));\
   end\
 \
   assert property (@(posedge clk) disable iff (!rst_n)\
-    u_code_gen.setup_step == ((setup_age >= 4'd4 && setup_age <= 4'd7) ? 3'(setup_age - 4'd3) : 3'd0));\
+    u_code_gen.setup_step == ((setup_age >= 5'd4 && setup_age <= 5'd14) ? 4'(setup_age - 5'd3) : 4'd0));\
 \
   assert property (@(posedge clk) disable iff (!rst_n)\
-    (u_code_gen.fetch_req && u_code_gen.fetch_tag != 3'd2) == (setup_age == 4'd6 || setup_age == 4'd7));\
+    (u_code_gen.fetch_req && u_code_gen.fetch_tag != 3'd2) == (setup_age == 5'd13 || setup_age == 5'd14));\
 \
   assert property (@(posedge clk) disable iff (!rst_n)\
-    !(setup_age == 4'd6 || setup_age == 4'd7) || u_code_gen.fetch_tag == 3'(setup_age - 4'd6));\
+    !(setup_age == 5'd13 || setup_age == 5'd14) || u_code_gen.fetch_tag == 3'(setup_age - 5'd13));\
 \
   assert property (@(posedge clk) disable iff (!rst_n)\
-    setup_age != 4'd8 || (u_code_gen.fetch_req && u_code_gen.fetch_tag == 3'd2));\
+    setup_age != 5'd15 || (u_code_gen.fetch_req && u_code_gen.fetch_tag == 3'd2));\
 \
   assert property (@(posedge clk) disable iff (!rst_n)\
-    setup_age == 4'd0 || (u_sequencer.loading && u_sequencer.load_count >= 5'd2\
-                          && u_sequencer.load_count <= 5'(setup_age) + 5'd1));\
+    setup_age == 5'd0 || (u_sequencer.loading && u_sequencer.load_count >= 5'd2\
+                          && u_sequencer.load_count <= setup_age + 5'd1));\
 \
   // Sequencer invariants: a context loads only after the previous one has left the pipeline\
   assert property (@(posedge clk) disable iff (!rst_n) !u_sequencer.loading || u_sequencer.context_running);\
@@ -108,7 +108,7 @@
   // A stale high word is replaced before the context's first sample pair\
   assert property (@(posedge clk) disable iff (!rst_n)\
     !high_stale || !u_sequencer.context_running\
-      || (u_sequencer.loading && (u_sequencer.load_count <= 5'd1 || (setup_age >= 4'd1 && setup_age <= 4'd11))));\
+      || (u_sequencer.loading && (u_sequencer.load_count <= 5'd1 || (setup_age >= 5'd1 && setup_age <= 5'd18))));\
 \
   // Compared in place of the high word and the chips, each only where the design uses it\
   (* keep *) logic [63:0] high_word_settled;\
