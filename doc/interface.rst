@@ -167,11 +167,9 @@ Advance
    An index at or above ``L`` arises when the host writes a shorter code length to CODE_CFG of an
    active channel. The new length takes effect at the next block, and the index then loses ``L``
    once a sample, with an epoch each time, until it is below ``L``. The taps and the replica take
-   the chips of the rule above (bit ``j mod L``) while the index at the start of the block is below
-   ``2L + 2``. From ``2L + 2`` up, the chips of that channel's taps and replica are not defined
-   until the next block. Epochs at consecutive samples make integrations far shorter than 1,024
-   samples (see Integration length), and the lane takes at most one dump per pair of samples
-   (``2k`` and ``2k + 1``).
+   the chips of the rule above (bit ``j mod L``) at every index. Epochs at consecutive samples
+   make integrations far shorter than 1,024 samples (see Integration length), and the lane takes
+   at most one dump per pair of samples (``2k`` and ``2k + 1``).
 
 Epoch and dump
    At a code epoch, ``epoch_count`` counts up. If it then equals or exceeds

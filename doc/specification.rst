@@ -88,6 +88,12 @@ window moves at most two chips per cycle and ``code_gen`` needs a new 64-chip wo
 every 32 cycles. The rest of the code memory's cycles are free for host accesses, which wait for
 the code generator.
 
+At the context setup the window start is ``m - 2`` taken modulo ``L``, by restoring division over
+seven cycles, before the generator reads word 0 and the first two window words. A chip index that
+a shorter code leaves above ``L`` therefore costs no extra code memory reads, and the window only
+wraps where the code does. The last of the three reads lands 15 cycles after CODE_STATE is loaded,
+and 23 more context words follow it before the first sample.
+
 Context window
 ~~~~~~~~~~~~~~
 

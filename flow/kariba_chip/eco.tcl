@@ -724,6 +724,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Crowded spots
+# The first release 1.2 run's functional session put five buffers into a spot at the crossing of
+# two lanes' store buses that already held 41 antenna diodes, tie cells and clock buffers, and its
+# detailed routing stalled there at five violations. With new cells kept out of that spot, its
+# first routing ended clean in 20 iterations rather than 33. So every 20 um bin whose cells at the
+# session's start cover 80% of it and include eight diodes or more is blocked while the new and
+# resized cells are legalized, and opened again before the placement check.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {20 * $dbu}]
+set bin_area [dict create]
+set bin_diodes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $masters [$inst getName]] || [$master isBlock] || [$master isPad]
+      || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+  dict incr bin_area $key [expr {[$box getDX] * [$box getDY]}]
+  if {[string match *antenna* [$master getName]]} {
+    dict incr bin_diodes $key
+  }
+}
+set crowded {}
+dict for {key diodes} $bin_diodes {
+  if {$diodes >= 8 && [dict get $bin_area $key] >= 0.8 * $bin * $bin} {
+    lassign $key column row
+    lappend crowded [odb::dbBlockage_create $block [expr {$column * $bin}] [expr {$row * $bin}] \
+      [expr {($column + 1) * $bin}] [expr {($row + 1) * $bin}]]
+    utl::report "ECO: crowded bin at ([expr {$column * 20}], [expr {$row * 20}]) um, $diodes diodes,\
+      [format %.0f [expr {100.0 * [dict get $bin_area $key] / $bin / $bin}]]% covered, kept free of moved cells"
+  }
+}
+
 # Only the new and resized cells may move
 set held {}
 foreach inst [$block getInsts] {
@@ -735,6 +770,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $crowded {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement
 
