@@ -982,6 +982,8 @@ def build_limits(table, lanes):
 NEAR_CHIP_RATE = 0xFD70A3D7
 # 24 chips a block exactly
 SLOW_RATE = 0x06000000
+# 64 chips a block exactly
+SIXTEENTH_RATE = 0x10000000
 
 
 def epoch_sample(phase, code_rate, length, epoch, previous):
@@ -1005,41 +1007,63 @@ def build_epoch_rules(table, lanes):
     Channel 0 runs the 128-chip code at 0.99 chip a sample with 20 epochs a dump and has INT_CFG
     lowered to 7 at an epoch count of 18. Channels 6 and 12 run a 1,023-chip code at 24 chips a
     block and are cut to 707 and to 668 chips when the next block starts at chip 707, channel 6
-    without a carry on the block's first sample and channel 12 with one. Channel 1 is cut from
-    1,023 to 128 chips at chip 596, which takes four samples to bring back into range. The host
-    reads CODE_STATE of every channel after each block, RO_TIME after each dump and DUMP_READY.
+    without a carry on the block's first sample and channel 12 with one. The host reads CODE_STATE
+    of these four channels and of channel 1 after each of the first eight blocks, RO_TIME after
+    each dump and DUMP_READY.
+
+    Channels 7, 1 and 13 are then cut to less than half their chip index, one block after the
+    other: channel 7 from 1,023 to 172 chips at chip 466 at 1/16 chip a sample, channel 1 from
+    1,023 to 128 chips at chip 596 and channel 13 from 4,092 to 601 chips at chip 1,357, both at
+    0.99 chip a sample. The host reads CODE_STATE and the live sums of each after its cut block,
+    which holds no dump, and the readout of the next dump of channels 7 and 13. These long reads
+    leave no time for others, so each of those blocks has one of them and at most one write.
     """
     scenario = Scenario("epoch_rules", table, lanes)
     generator = random.Random(10)
-    lengths = [(128, 1023), (1023, 707), (1023, 668)]
-    for lane, pair in enumerate(lengths):
-        for slot, length in enumerate(pair):
+    codes = [(128, 1023), (1023, 707, 172), (1023, 668, 4092, 601)]
+    for lane, lengths in enumerate(codes):
+        for slot, length in enumerate(lengths):
             scenario.load_code(lane, slot, random_code(length, 10000 + 10 * lane + slot))
 
     # channel: (blocks after the start block at which the change applies, new CODE_CFG length
     # and slot, new INT_CFG)
-    cases = {0: (1, None, 7), 1: (3, (128, 0), None), 6: (5, (707, 1), None),
-             12: (4, (668, 1), None)}
+    cases = {0: (1, None, 7), 12: (4, (668, 1), None), 6: (5, (707, 1), None),
+             7: (9, (172, 2), None), 1: (10, (128, 0), None), 13: (11, (601, 3), None)}
+    watched = (0, 1, 6, 12)
+    watch_blocks = 8
+
+    # Channels cut below half their index, with the epoch count at the cut, and the blocks whose
+    # steps read the readout of the dump after the cut
+    deep_cuts = {7: 0, 1: 3, 13: 0}
+    readouts = {13: 13, 7: 14}
+
     blocks = km.BLOCK_SAMPLES * SLOW_RATE
     states = {
         0: dict(length=128, code_slot=0, code_rate=NEAR_CHIP_RATE, integration=19,
                 epoch_count=10, phase=120 << 32 | generator.getrandbits(32)),
-        1: dict(length=1023, code_slot=1, code_rate=NEAR_CHIP_RATE, integration=7,
+        1: dict(length=1023, code_slot=1, code_rate=NEAR_CHIP_RATE, integration=15,
                 phase=596 << 32 | generator.getrandbits(32)),
         6: dict(length=1023, code_slot=0, code_rate=SLOW_RATE, integration=0, epoch_count=0,
                 phase=(707 << 32 | generator.randrange(2 ** 32 - SLOW_RATE)) - 5 * blocks),
         12: dict(length=1023, code_slot=0, code_rate=SLOW_RATE, integration=0, epoch_count=0,
                  phase=(707 << 32 | generator.randrange(2 ** 32 - SLOW_RATE, 2 ** 32)) - 4 * blocks),
+        7: dict(length=1023, code_slot=0, code_rate=SIXTEENTH_RATE, integration=3,
+                phase=466 << 32 | generator.randrange(2 ** 32 - 2 * SIXTEENTH_RATE)),
+        13: dict(length=4092, code_slot=2, code_rate=NEAR_CHIP_RATE, integration=3,
+                 phase=1357 << 32 | generator.getrandbits(32)),
     }
 
-    # Channel 1 starts three blocks before its cut, and its count must be 3 or below when the
-    # cut comes, so that the four catch-up epochs bring no dump
-    item = states[1]
-    span = 3 * km.BLOCK_SAMPLES * NEAR_CHIP_RATE
-    item["phase"] = (item["phase"] - span) % (1023 << 32)
-    crossings = (item["phase"] + span) // (1023 << 32)
-    item["epoch_count"] = max(0, 3 - crossings)
-    assert item["epoch_count"] + crossings <= 3
+    # Their phases above are those at the cut. Each starts as many blocks earlier as its case
+    # gives, with the epoch count that its crossings of the long code bring to the count at the cut.
+    cut_phases = {}
+    for channel, count in deep_cuts.items():
+        item = states[channel]
+        period = item["length"] << 32
+        span = cases[channel][0] * km.BLOCK_SAMPLES * item["code_rate"]
+        cut_phases[channel] = item["phase"]
+        item["phase"] = (item["phase"] - span) % period
+        crossings = (item["phase"] + span) // period
+        item["epoch_count"] = (count - crossings) % (item["integration"] + 1)
 
     bands = {}
     for channel, item in states.items():
@@ -1055,15 +1079,16 @@ def build_epoch_rules(table, lanes):
     cases = {channel: (start + offset, cut, integration)
              for channel, (offset, cut, integration) in cases.items()}
 
-    # Host steps of each block: CODE_STATE and RO_TIME of the slot 0 channels once their context
-    # is written back, then their changes, then the same for the slot 1 channel and DUMP_READY
-    last_step = start + 8
+    # Host steps of each block: the reads of the slot 0 channels once their context is written
+    # back, then their changes, then the same for the slot 1 channels and DUMP_READY
+    last_step = start + max(readouts.values())
     stop = last_step + 2
     enable = sum(1 << channel for channel in states)
     start_channels(scenario, enable, start, control(0, 0, 0))
     scenario.run(0, start)
     before = {}
     for block in range(start + 1, last_step + 1):
+        offset = block - start
         sample = km.BLOCK_SAMPLES * block
         dumped = {dump.channel for dump in scenario.chip.dumps if dump.block == block - 1}
         elapsed = 0.0
@@ -1073,12 +1098,21 @@ def build_epoch_rules(table, lanes):
             reads = []
             writes = []
             for channel in sorted(channel for channel in states if channel % km.SLOTS == slot):
-                scenario.expect(km.store_address(channel, km.CODE_STATE), 1, BLOCK_CHECKS)
-                reads.append(1)
-                if channel in dumped:
-                    scenario.expect(km.store_address(channel, km.RO_TIME), 1, BLOCK_CHECKS)
-                    reads.append(1)
                 change, cut, integration = cases[channel]
+                words = []
+                if channel in watched and offset <= watch_blocks:
+                    words.append((km.CODE_STATE, 1))
+                    if channel in dumped:
+                        words.append((km.RO_TIME, 1))
+                if channel in deep_cuts and offset == watch_blocks + 1:
+                    words.append((km.CODE_STATE, 1))
+                if channel in deep_cuts and block == change + 1:
+                    words.append((km.CODE_STATE, km.WEIGHT - km.CODE_STATE))
+                if readouts.get(channel) == offset:
+                    words.append((km.RO_TIME, km.READOUT_WORDS))
+                for word, count in words:
+                    scenario.expect(km.store_address(channel, word), count, BLOCK_CHECKS)
+                    reads.append(count)
                 if block == change:
                     before[channel] = scenario.chip.region(channel)
                     if cut:
@@ -1091,7 +1125,7 @@ def build_epoch_rules(table, lanes):
                         scenario.write(km.store_address(channel, km.INT_CFG), [integration],
                                        RUN_WRITES)
                         writes.append(1)
-            if slot == 1:
+            if slot == 1 and offset <= watch_blocks:
                 scenario.expect(km.DUMP_READY, 1, BLOCK_CHECKS)
                 reads.append(1)
                 ready = scenario.chip.registers[km.DUMP_READY]
@@ -1143,23 +1177,30 @@ def build_epoch_rules(table, lanes):
                  and address == km.store_address(channel, km.CODE_STATE)]
         assert state[change - start] == index, (channel, state)
 
-    # Channel 1 takes an epoch on each of the cut block's first four samples and dumps at the
-    # eighth epoch of its count. Its readouts from then on hold chips of the cut block only in
-    # the first two dumps, and the store is compared after both.
-    change = cases[1][0]
-    region = before[1]
-    count = region[km.CODE_STATE] >> 16
-    assert region[km.CODE_STATE] & 0x3FFF == 596 and count <= 3
-    phase = block_phase(region)
-    previous = -1
-    samples = []
-    for epoch in range(1, 9 - count):
-        previous = epoch_sample(phase, NEAR_CHIP_RATE, 128, epoch, previous)
-        samples.append(previous)
-    assert samples[:4] == [0, 1, 2, 3], samples
-    assert dumps_of(1)[0].words[0] == km.BLOCK_SAMPLES * change + samples[-1] + 1
-    assert all(dump.block >= change for dump in dumps_of(1))
-    assert dumps_of(1)[-2].block > change
+    # Channels 7, 1 and 13 take an epoch on each of the cut block's first samples until the index
+    # is below the new length (two, four and two), and none dumps in that block. The first dump
+    # after the cut comes before the readout read, and the next one after it.
+    for channel, count in deep_cuts.items():
+        change, (length, _), _ = cases[channel]
+        region = before[channel]
+        index = cut_phases[channel] >> 32
+        assert region[km.CODE_STATE] == index | count << 16, hex(region[km.CODE_STATE])
+        assert block_phase(region) == cut_phases[channel]
+        assert index >= 2 * length + 2
+        phase = block_phase(region)
+        catch_up = index // length
+        previous = -1
+        samples = []
+        for epoch in range(1, catch_up + 1):
+            previous = epoch_sample(phase, states[channel]["code_rate"], length, epoch, previous)
+            samples.append(previous)
+        assert samples == list(range(catch_up)), (channel, samples)
+        later = [dump.block for dump in dumps_of(channel) if dump.block >= change]
+        assert later[0] > change, (channel, later)
+        if channel in readouts:
+            block = start + readouts[channel]
+            assert later[0] < block, (channel, later)
+            assert len(later) == 1 or later[1] >= block, (channel, later)
     return scenario
 
 

@@ -1951,10 +1951,20 @@ module kariba_tb;
     check_expects(FINAL, "limits store");
   endtask
 
+  // Live sums and their readout copies, from word 7 or 28
+  function automatic string sum_name(input int index);
+    if (index == 12)
+      return "disc_i";
+    if (index == 13)
+      return "disc_q";
+    return $sformatf("tap_%s[%0d]", index % 2 == 0 ? "i" : "q", index / 2);
+  endfunction
+
   // Names of the words that host steps read, for the messages
   function automatic string word_name(input logic [15:0] address);
     int offset;
     int channel;
+    int word;
     string name;
     if (address == DUMP_READY)
       return "DUMP_READY";
@@ -1962,15 +1972,22 @@ module kariba_tb;
       return $sformatf("register 0x%02x", address);
     offset = int'(address[11:0]);
     channel = 6 * (int'(address[15:12]) - 1) + offset / REGION_WORDS;
-    case (offset % REGION_WORDS)
+    word = offset % REGION_WORDS;
+    case (word)
       2: name = "CODE_CFG";
       3: name = "INT_CFG";
       4: name = "CARR_PHASE";
       5: name = "CODE_FRAC";
       6: name = "CODE_STATE";
       RO_TIME: name = "RO_TIME";
-      default: name = $sformatf("word %0d", offset % REGION_WORDS);
+      26: name = "RO_CARR";
+      27: name = "RO_CODE";
+      default: name = $sformatf("word %0d", word);
     endcase
+    if (word >= 7 && word <= 20)
+      name = sum_name(word - 7);
+    else if (word >= 28 && word <= 41)
+      name = {"readout ", sum_name(word - 28)};
     return $sformatf("channel %0d %s", channel, name);
   endfunction
 

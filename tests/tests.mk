@@ -91,14 +91,14 @@ endef
 .PHONY: bench-cases bench-case-frame_open_reset bench-case-sclk_high bench-case-cs_n_late \
   bench-case-scan_en bench-case-epoch_count_equal bench-case-code_length_equal \
   bench-case-pps_reset_low bench-case-lms_no_write bench-case-write_done_early \
-  bench-case-window_start_bit9
+  bench-case-window_start_bit9 bench-case-window_start_unreduced
 # Each case builds a testbench of its own, and most of a build is one compiler process, so the
 # cases build side by side.
 bench-cases:
 	$(MAKE) --no-print-directory -j10 bench-case-frame_open_reset bench-case-sclk_high \
 	  bench-case-cs_n_late bench-case-scan_en bench-case-epoch_count_equal \
 	  bench-case-code_length_equal bench-case-pps_reset_low bench-case-lms_no_write \
-	  bench-case-write_done_early bench-case-window_start_bit9
+	  bench-case-write_done_early bench-case-window_start_bit9 bench-case-window_start_unreduced
 
 bench-case-frame_open_reset:
 	mkdir -p $(BUILD)/bench_cases
@@ -134,6 +134,12 @@ bench-case-pps_reset_low:
 # must fail the compare of its region at the end of epoch_rules
 bench-case-window_start_bit9:
 	$(call bench_rtl_case,window_start_bit9,epoch_rules,BENCH FAIL .*epoch_rules store word 0x30)
+
+# A window start taken back by at most one code length stays at or above L in a block that starts
+# at chip 2L + 2 or more, and must fail the sums of channel 7 after its cut from 1,023 to 172 chips
+# at chip 466
+bench-case-window_start_unreduced:
+	$(call bench_rtl_case,window_start_unreduced,epoch_rules,BENCH FAIL .*channel 7 tap_i\[0\] after block [0-9]*: got 0x00000651)
 
 # An LMS engine that never writes WEIGHT word 21 must fail lms_limits and lms_slope, and one whose
 # lane 2 weight write ends before the lane accepts it must fail the LMS_CYCLES check of lms_limits
