@@ -1,0 +1,1 @@
+/^      code_enable  <= 1'b0;$/d
