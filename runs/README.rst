@@ -416,6 +416,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
      - 93 markers at iteration 12 after antenna repair (diagnostic copy)
      - -
+   * - release 1.2 with the code window mend, third pass: lane at twelve threads, then release chip and derivative side by side at seven
+     - 3a56792 (flow of effab91; sign-off at d49fb8a)
+     - lane SIGNOFF PASS (28); derivative GDS with seal ring and fill, SIGNOFF PASS (30, DRC and LVS among them), every own check passing (port skew -0.153 to +0.174 ns slow), hand-off MANIFEST PASS; release chip's functional ECO session stalled after antenna repair (12 to 15 violations, iterations 12 to 26), stopped
+     - lane +0.245, derivative +0.192 (sign-off)
+     - 0
+     - lane +0.063, derivative +0.065 (sign-off)
+     - 0
+     - 0 (lane, derivative)
+     - 277,075 (derivative)
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's
@@ -432,9 +441,9 @@ release 1.0.1 beside the third, and release 1.1's clean run are in ``release_1_1
 24-channel derivative's function at four lanes is in ``kariba_chip24_function.rst``, and its first
 pass from synthesis to sign-off, with the RTL freeze, in ``kariba_chip24_first_pass.rst``, and its
 clean run from a clean clone, signed off at both levels, in ``kariba_chip24_clean_run.rst``.
-Release 1.2, the offset update built from source with the lane's epoch and chip-index rules and
-the PPS reset level mended, and its clean runs of the release and the derivative, are in
-``release_1_2.rst``.
+Release 1.2, the offset update built from source with the lane's epoch and chip-index rules, the
+code window and the PPS reset level mended, its clean runs of the release and the derivative, and
+the third pass after the code window mend, are in ``release_1_2.rst``.
 
 Chip placements 8 and 9
 -----------------------

@@ -318,19 +318,101 @@ off groups 0 to 2 and puts 4, 4 and 2 stages ahead of group 2's three other gate
 offset of 0.123, 0.129 and 0.220 ns expected (0.402, 0.305 and 0.941 before). The trim was not
 run on the release's routed chip.
 
+Code window mend: a third pass at every level
+---------------------------------------------
+
+A code cut to less than half a running channel's chip index (an index of ``2L + 2`` or more at the
+start of a block) left the window start at or above ``L`` after the setup's single subtraction.
+Each wrap then restarted the window at chip 0 or 1 of the code, so the taps and the replica of
+that block read the wrong code words, while CODE_STATE, CODE_FRAC and CARR_PHASE came out right.
+
+- ``3a56792``: ``code_gen.sv`` reduces ``m - 2`` modulo ``L`` at the context setup by restoring
+  division (steps 2 to 8, two bits a cycle) before its three setup fetches. The window start is
+  then below ``L`` from the first sample and wraps only where the code does, and the catch-up
+  that read the code memory in every cycle is gone. The last setup fill lands 15 cycles after
+  CODE_STATE is loaded, and 23 more context words follow before the first sample pair.
+- ``effab91``: the interface states the chip rule at every index; the ECO sessions keep their new
+  cells out of crowded bins (below).
+- ``d49fb8a``: epoch_rules cuts channel 7 from 1,023 to 172 chips at chip 466 (1/16 chip a
+  sample), channel 1 from 1,023 to 128 at chip 596 and channel 13 from 4,092 to 601 at chip 1,357
+  (0.99 chip a sample), and compares each cut block's live sums and the next readout with the
+  model. The bad case ``window_start_unreduced`` brings the single subtraction back.
+- ``a31953d``: proofs of the lane's new survivors 16, 28 and 109, and the proofs queued three at a
+  time.
+
+On the code generator of 1750e75 the new epoch_rules fails 74 of its 76 checks, first with::
+
+   BENCH FAIL 1278913 ns: channel 7 tap_i[0] after block 30: got 0x00000651, expected 0x000007e5
+
+and every CODE_STATE read passes. On the mended RTL the 13 runs pass, and so do the chip's 11
+sign-off entries and the derivative's 12. ``make bench-cases`` (eleven cases, each failing its run
+with the expected line) passed at d49fb8a. Sign-off's mutant check of the lane at d49fb8a lists
+survivors 16, 28, 96, 104 and 109, all proven equivalent; survivor 101 (the first division step
+of a pair never subtracting), which the check of 3a56792 listed, is caught by the new cuts. The
+chip's and the derivative's draws are unchanged (4, 14, 27, 94, 105, 107 and 3, 17, 27, 97, 109).
+
+Layout
+~~~~~~
+
+One clone in the workspace at 3a56792, its build folder empty, pulled forward as the later commits
+landed (none of them changes a file that the lane's flow reads):
+
+- the lane, ``make lane lane-views NUM_CORES=12``, 00:55 to 01:15. Its sign-off (``--record``,
+  at d49fb8a) passed;
+- the release chip and the derivative side by side at seven threads each, synthesized from
+  00:57 and laid out from 01:15 with the ECO of effab91.
+
+The derivative went through every stage and session without a stop: routed at 02:02, the last
+ECO session ended at 03:35, GDS and the routed reports at 03:43, sign-off (``--record``) 03:43
+to 04:15, own checks to 04:30 and the hand-off to 04:32.
+
+The release chip routed at 01:51. Its functional ECO session behaved as in the earlier runs: the
+route before antenna repair came clean after 21 iterations, the repair put 61 diodes on 15 nets,
+and the route after it fell to 15 violations by iteration 12 and held 12 to 15 from there to
+iteration 26, at 8 to 20 minutes an iteration. It was stopped at 04:03.
+
+Crowded bins (effab91). Every 20 um bin whose cells at a session's start cover 80% of it and
+include eight antenna diodes or more is blocked while the session's new and resized cells are
+legalized. On the first release 1.2 run's decap database the rule marks exactly the two bins at
+the crossing where that run stalled, and a trial of its functional session with such a blockage
+came clean before antenna repair in 20 iterations rather than 33. In this pass it marked two bins
+in the release's sessions, (1,280, 1,300) and (1,020, 560) um, and six in the derivative's. It
+did not prevent the stall after antenna repair.
+
+Markers cleared (f474d6d). A route now stops after 24 iterations, or 14 after an antenna repair,
+and where the router's markers remain, up to two rounds move the session's new and resized cells
+and tie cells out of a box 10 um round each marker, destroy the wires of their nets and of the
+nets that the markers name, and route again. On the first run's stalled database (93 markers
+after 12 iterations) one round moved 23 cells and routed 40 nets again; that trial was stopped in
+the sixth iteration of the route after it (164 violations), to free the machine. The release's ECO sessions
+ran again from its decap database with this flow from 04:03.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.2's chip has no GDS, sign-off, own checks or hand-off: neither the clean run nor the
-  second pass from its decap database got past the functional ECO session's detailed routing
-  after antenna repair (see above).
-- The derivative's clean run missed setup by 0.7 ps at one endpoint and one antenna ratio, and
-  so the flat timing, bus plan and hand-off manifest, and port-register skew at slow by up to
-  0.087 ns. The routed ECO above closed them; its setup margin at slow is 7 ps.
+- Release 1.2's chip has no GDS, sign-off, own checks or hand-off: neither the clean run, nor the
+  second pass from its decap database, nor the third pass after the code window mend got past the
+  functional ECO session's detailed routing after antenna repair (see above). The sessions run
+  again with the flow of f474d6d.
+- The derivative of the third pass ran the ECO of effab91, not that of f474d6d; its sessions ended
+  clean, so the marker clearing would not have acted on the routes that reached zero within 24
+  (or 14) iterations. Its functional session's first route took 27 iterations, so at f474d6d that
+  route would stop at 24 and clear its markers, and the derivative at HEAD may differ from the one
+  signed off. It was not built again.
+- The third pass's lane, release chip and derivative were built once; repeatability was not
+  checked. The diagnostic copy of the release's functional session at six threads repeated the
+  seven-thread session's violation counts iteration for iteration up to the point compared.
+- ``make mutant-proofs`` of a31953d, ``make lms-unit`` and the derivative's RTL checks
+  (``chip24-unit``, ``chip24-bench-cases``, ``chip24-mutant-proofs``) had not ended or were not run
+  when this record was written; the sign-off runs' own mutant checks passed at every level.
+- The derivative's clean run of b463eb9 missed setup by 0.7 ps at one endpoint and one antenna
+  ratio, and so the flat timing, bus plan and hand-off manifest, and port-register skew at slow by
+  up to 0.087 ns. The routed ECO above closed them with 7 ps of setup at slow. The third pass
+  replaces that layout (+0.192 ns).
 - ``port_trim.tcl`` was extended after the derivative's pass (e71e4aa: stages ahead of clock gates
   where the chain alone leaves more than 0.2 ns). A dry run of the extended script on the
   derivative's functional-session database made the same decisions as the signed-off pass (3, 1,
-  1 and 1 stages fewer, no gate stages); the derivative was not run again with it.
+  1 and 1 stages fewer, no gate stages). The third pass ran it on the derivative.
 - The derivative's own RTL checks (``chip24-bench-cases``, ``chip24-mutant-proofs``,
   ``chip24-unit``) were not run again for the ECO; its RTL is that of the clean run.
 - The lock check was not applicable in the clean clones (see above); CI's ``signoff lock`` passed.

@@ -1,18 +1,18 @@
 name,figure,value
 corr_lane,bench_block_cycles,3651
 corr_lane,bench_lms_cycles,185
-corr_lane,cell_area_um2,346307
+corr_lane,cell_area_um2,349091
 corr_lane,core_area_um2,859717
 corr_lane,die_area_um2,886403
 corr_lane,excepted_endpoints,0
 corr_lane,exceptions,2
-corr_lane,hold_slack_ns,0.066033
+corr_lane,hold_slack_ns,0.063316
 corr_lane,period_ns,9.775
-corr_lane,power_mw,11.2856
-corr_lane,setup_slack_ns,0.293801
-corr_lane,synth_cells,17029
-corr_lane,timed_endpoints,10042
-corr_lane,wire_length_um,1.01346e+06
+corr_lane,power_mw,11.8248
+corr_lane,setup_slack_ns,0.245359
+corr_lane,synth_cells,17102
+corr_lane,timed_endpoints,10104
+corr_lane,wire_length_um,1.04789e+06
 kariba_chip,bench_block_cycles,3651
 kariba_chip,bench_lms_cycles,258
 kariba_chip,cell_area_um2,254869
@@ -34,20 +34,20 @@ kariba_chip24,bench_lms_cycles,185
 kariba_chip24,bench_lms_pending_largest,4
 kariba_chip24,bench_lms_slope_highest,1.013
 kariba_chip24,bench_lms_slope_lowest,1.013
-kariba_chip24,cell_area_um2,276825
+kariba_chip24,cell_area_um2,277075
 kariba_chip24,core_area_um2,4.87314e+06
 kariba_chip24,die_area_um2,8.51426e+06
 kariba_chip24,excepted_endpoints,2344
 kariba_chip24,exceptions,17
-kariba_chip24,hold_slack_ns,0.052942
+kariba_chip24,hold_slack_ns,0.064862
 kariba_chip24,max_delays_ns,9.775
 kariba_chip24,multicycles,8
 kariba_chip24,period_ns,9.775
-kariba_chip24,power_mw,60.5849
-kariba_chip24,setup_slack_ns,0.006782
+kariba_chip24,power_mw,62.8012
+kariba_chip24,setup_slack_ns,0.191728
 kariba_chip24,synth_cells,10445
 kariba_chip24,timed_endpoints,11874
-kariba_chip24,wire_length_um,1.50445e+06
+kariba_chip24,wire_length_um,1.50465e+06
 kariba_chip_eco,bench_block_cycles,3651
 kariba_chip_eco,bench_lms_cycles,185
 kariba_chip_eco,bench_lms_slope_highest,1.013

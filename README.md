@@ -15,36 +15,35 @@ outline, lanes north-west, north-east and south-east with 52 um channels between
 top unit in the south-west square beside the crossing. Releases 1.1 and 1.2 keep this floorplan.*
 
 **Release 1.1 (f34f9cd) is the last release signed off at every level. The sources here are
-release 1.2, whose lane is signed off from a clean run, whose 24-channel derivative is signed off
-at both levels after a routed ECO, and whose release chip is not yet signed off.** Release 1.2
-builds the offset update of the LMS engine from source instead of as a functional ECO on release
-1.0.1's routed chip, and mends three faults seen at the pins: an
-INT_CFG lowered below a running channel's epoch count stopped its dumps for up to 255 epochs
-(the lane now dumps at a count that equals or exceeds the integration), a CODE_CFG written shorter
-than a running channel's chip index ran the index up to 16,383 (the chip index and the code
-window now lose the length after every sample at which they are at or above it), and a PPS still
-high at the end of a reset read as a rising edge (the PPS synchronizer now resets high). The
-testbench has a run for each fault and a bad case that brings each back (`epoch_rules`,
-`pps_reset`, `make bench-cases`), and the interface and integration notes state the mended rules.
-Clean runs of b463eb9 (`runs/release_1_2.rst`), whose flow inputs equal those of cd03a59 and
-later, gave:
+release 1.2. Its lane and its 24-channel derivative are signed off on the RTL of 3a56792 and
+later, and its release chip is not yet signed off.** Release 1.2 builds the offset update of the
+LMS engine from source instead of as a functional ECO on release 1.0.1's routed chip, and mends
+four faults seen at the pins:
 
-- the lane, `corr_lane`: SIGNOFF PASS (27 checks, DRC and LVS included), byte-identical in both
-  runs;
-- the derivative, `kariba_chip24`: sign-off FAIL on two items in the clean run, setup short by
-  0.7 ps at one endpoint of the LMS engine and one antenna ratio of 246 against 200, and
-  port-register skew at slow up to 0.387 ns against 0.3. Three additions to the routed-chip ECO
-  (3d2a733: each lane's port-register chain trimmed on the routed parasitics, a buffer ahead of an
-  antenna pin that diodes leave, MISO's scan clock taken two levels up the SPI tree) and its ECO
-  sessions run again from the functional session's database gave **SIGNOFF PASS** (30 checks,
-  DRC and LVS included, signed off at 5166911), every own check passing and the hand-off written;
-- the release chip, `kariba_chip`: **not signed off.** Its clean run and a second pass from that
-  run's decap database both stalled in the routed chip's functional ECO session, in detailed
-  routing after antenna repair, at 5 to 7 violations. The router's markers lie in one 43 x 31 um
-  spot at the crossing of lane 1's and lane 2's store buses. Within 60 x 45 um of it stood 41
-  antenna diodes, 19 tie cells and seven clock buffers before the session, which put five more
-  buffers of its slew and fanout repair there. The chip of release 1.2 has no GDS, sign-off, own
-  checks or hand-off yet.
+- an INT_CFG lowered below a running channel's epoch count stopped its dumps for up to 255 epochs
+  (the lane now dumps at a count that equals or exceeds the integration);
+- a CODE_CFG written shorter than a running channel's chip index ran the index up to 16,383 (the
+  chip index now loses the length after every sample at which it is at or above it);
+- a code cut to less than half the chip index (an index of 2L + 2 or more at a block's start)
+  gave that block's taps and replica the wrong code words (the window start is now `m - 2` taken
+  modulo L at the context setup, 3a56792);
+- a PPS still high at the end of a reset read as a rising edge (the PPS synchronizer now resets
+  high).
+
+The testbench's `epoch_rules` and `pps_reset` runs reach each fault at the pins, and a bad case
+brings each back (`make bench-cases`). The interface and the integration notes state the mended
+rules. The last mend changes the lane, so every level was laid out again from synthesis in one
+pass (`runs/release_1_2.rst`, "Code window mend"):
+
+- the lane, `corr_lane`: **SIGNOFF PASS** (28 checks, DRC and LVS included) at d49fb8a, with
+  setup +0.245 ns and hold +0.063 ns;
+- the derivative, `kariba_chip24`: **SIGNOFF PASS** (30 checks, DRC and LVS included) at d49fb8a,
+  setup +0.192 ns, hold +0.065 ns, every own check passing and the hand-off written (49 files,
+  MANIFEST PASS). Its ECO sessions are those of effab91;
+- the release chip, `kariba_chip`: **not signed off.** Its functional ECO session stalled in
+  detailed routing after antenna repair, as in the earlier runs of release 1.2, at 12 to 15
+  violations. The flow of f474d6d stops such a route and moves the session's new cells off the
+  router's markers; the release's ECO sessions run again with it.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 28e7349 in 1,128 s: the release's
 12 steps, the derivative's bench and its early run.
@@ -54,7 +53,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 28e7349 in 1,128 s:
 | 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
 | 1.0.1 | a6006c2 | flow, constraints, the lane's pin plan and the mutant proofs of 1.0; three clean runs, byte for byte | `runs/release_1_0_1.rst` |
 | 1.1 | f34f9cd | the offset update of the LMS engine as a functional ECO on 1.0.1's routed chip; signed off at every level from one clean run | `runs/release_1_1.rst` |
-| 1.2 | cd03a59 (layout of b463eb9; derivative's ECO 3d2a733, signed off at 5166911) | the offset update from source, the epoch and chip-index rules and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
+| 1.2 | d49fb8a (lane and derivative signed off there; chip's ECO flow f474d6d) | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
 
 Release 1.1's ECO files (`eco/`, `flow/kariba_chip_eco/`, `designs/kariba_chip_eco.json`,
 `signoff/kariba_chip_eco.toml`) stay in the tree, outside the build and CI. They run at f34f9cd,
@@ -87,23 +86,25 @@ gives release 1.2's.
 
 ## Release 1.2 against release 1.1
 
-Release 1.2's lane figures come from sign-off in the clean runs of b463eb9 (the two runs built the
-same lane), its bench figures from the chip's sign-off bench on the RTL, and release 1.1's from its
-clean run of f34f9cd.
+Release 1.2's lane figures come from the lane's sign-off at d49fb8a (`--record`), its bench
+figures from the chip's sign-off bench on the RTL, and release 1.1's from its clean run of
+f34f9cd.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
 | dump at an epoch count | equal to `integration_epochs + 1` | equal to or above it |
-| chip index and window start at or above the code length | never brought back | lose the length after each such sample |
+| chip index and window start at or above the code length | never brought back | the index loses the length after each such sample |
+| window start of a block at chip 2L + 2 or more | wrong code words for the taps and replica | `m - 2` modulo L from the context setup |
 | PPS high at the end of a reset | an event at sample 0 | no event until PPS has been low |
 | offset update of the LMS engine | functional ECO on 1.0.1's routed chip | in the RTL |
-| lane logic cells | 14,875 | 15,544 (two `code_wrap` instances) |
-| lane setup, slow / hold, fast | +0.333 / +0.037 ns | +0.294 / +0.066 ns |
-| lane power on the workload | 11.73 mW | 11.29 mW |
-| lane IR drop | 0.10% | 0.074% |
+| lane logic cells | 14,875 | 15,628 (two `code_wrap` instances and the setup's division) |
+| lane setup, slow / hold, fast | +0.333 / +0.037 ns | +0.245 / +0.063 ns |
+| lane power on the workload | 11.73 mW | 11.82 mW |
+| lane IR drop | 0.10% | 0.064% |
 | BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
 | slope after adaptation, of the set slope | 1.013 lowest and highest | 1.013 lowest and highest |
 | testbench runs, sign-off entries | 11, 11 (ECO's design file) | 13, 11 (`+test=A,B` pairs two) |
+| lane sign-off | PASS (29 checks) | PASS (28 checks, at d49fb8a) |
 | chip sign-off | PASS (30 checks, ECO configuration 31) | not reached (functional ECO session's detailed routing stalls) |
 
 ## Release 1.1, before and after
@@ -141,48 +142,45 @@ derivative file.
 
 <img src="runs/kariba_chip24_routed.png" width="360" alt="kariba_chip24 routed">
 
-*kariba_chip24 of the clean run (62ae5f6), with seal ring and fill, drawn by `make -f
+*kariba_chip24 of release 1.2's third pass (signed off at d49fb8a), with seal ring and fill, drawn by `make -f
 kariba_chip24.mk chip24-route-image`: a 2,917.92 um die, the four lanes in the quadrants, the two
 sample-buffer banks in the arms of the across channel, and the top's logic at the crossing and
 along the channels. The placed picture is `runs/kariba_chip24_placed.png`.*
 
 **On release 1.1's RTL, signed off at both levels from a clean checkout: commit 62ae5f6. On
-release 1.2's RTL, signed off at both levels: the clean run of b463eb9 closed by the routed ECO
-of 3d2a733, sign-off at 5166911.** One `make -f kariba_chip24.mk chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record`
-of 62ae5f6 in a clean clone with an empty build folder, on 2026-12-27 from 00:07 to 04:12
+release 1.2's RTL with the code window mend, signed off at both levels at d49fb8a.** One `make -f
+kariba_chip24.mk chip24-signoff NUM_CORES=8 CHIP24_SIGNOFF_FLAGS=--record` of 62ae5f6 in a clean
+clone with an empty build folder, on 2026-12-27 from 00:07 to 04:12
 (`runs/kariba_chip24_clean_run.rst`), gave SIGNOFF PASS at the lane (29 checks) and at
 `kariba_chip24` (30 checks, DRC and LVS included, both modes at slow and fast), every own check
 passing and the hand-off written (49 files, MANIFEST PASS). The outline that the 52% rule gives
-is the one the derivative is built at: a 2,207.52 um core on a 2,917.92 um die. The same
-invocation at seven threads on release 1.2's sources (b463eb9, `runs/release_1_2.rst`), from
-12:10 to 16:03, gave SIGNOFF PASS at the lane and SIGNOFF FAIL at the derivative on setup
-(-0.0007 ns at one endpoint, lane 0's arbiter to the LMS engine's `tap_4[0]`) and on one antenna
-ratio (246.49 against 200, at a station register's input). Port-register skew at slow came to
--0.365 to +0.387 ns against the 0.3 ns bound at five of 656 pairs. The ECO sessions from the
-functional one on, run again on that database with the flow of 3d2a733, closed all three
-(`runs/release_1_2.rst`, "Closing the derivative"): SIGNOFF PASS (30 checks), every own check
-passing, MANIFEST PASS (49 files). Both clean invocations end with status 2 also because the
-top's smoke bench and lint in `chip24-unit` fail as listed below. Figures below are from the
-three runs.
+is the one the derivative is built at: a 2,207.52 um core on a 2,917.92 um die. On release 1.2,
+the first layout (b463eb9) needed a routed ECO to close setup, one antenna and port-register skew
+(`runs/release_1_2.rst`, "Closing the derivative"). The layout of the third pass, on the mended
+lane and with the ECO of effab91 (port trim, antenna buffers and MISO's clock step included),
+went from synthesis to GDS in one run and passed sign-off at d49fb8a (30 checks), every own check
+and the hand-off (`runs/release_1_2.rst`, "Code window mend"). Both clean `chip24-signoff`
+invocations ended with status 2 also because the top's smoke bench and lint in `chip24-unit` fail
+as listed below.
 
-| figure | release 1.1 (18 channels) | `kariba_chip24`, 62ae5f6 (24 channels) | `kariba_chip24`, release 1.2 (b463eb9 and ECO of 3d2a733) |
+| figure | release 1.1 (18 channels) | `kariba_chip24`, 62ae5f6 (24 channels) | `kariba_chip24`, release 1.2 (d49fb8a) |
 |---|---|---|---|
 | top logic cells, first synthesis | 8,728 (routed) | 9,810 (plan 9,500; first pass) | 9,811 (sign-off) |
 | BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 | 3,651, 185 |
 | LMS_CYCLES with four dumps a slot (`lms_coincident`) | - | 244 (bound 376) | 244 (sign-off bench) |
 | core, die | 1,935.36 um, 2,645.76 um | 2,207.52 um, 2,917.92 um | 2,207.52 um, 2,917.92 um |
-| flat utilization | 52.8% | 51.9% (side at 52%: 2,206 um, 73 steps) | 52.2% |
-| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) | clean run -0.0007 ns (sign-off); after the ECO +0.0068 ns (sign-off, the reset's recovery path), flat +0.007 ns |
-| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) | +0.702 ns |
-| hold, fast | +0.054 ns | +0.060 ns | +0.053 ns |
-| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs | clean run -0.365 to +0.387 ns at slow; after the ECO -0.136 to +0.132 ns / -0.065 to +0.093 ns, 656 pairs |
-| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% | 70.8% (VSS Metal1), held to 80% |
-| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) | +0.007 ns (arbiters to the LMS engine) |
-| chip power on the workload | 49.35 mW | 61.93 mW | 60.58 mW |
-| scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 | 2901/2902/2897/2898 |
+| flat utilization | 52.8% | 51.9% (side at 52%: 2,206 um, 73 steps) | 52.6% |
+| setup, func, slow (routed report) | +0.184 ns | +0.435 ns (flat +0.359 ns) | +0.192 ns (sign-off, the registers' ACTIVE into the LMS engine), flat +0.192 ns |
+| setup, scan shift, slow | +0.404 ns | +0.254 ns (sign-off's worst) | +4.837 ns (sign-off's worst, RST_N into lane 3) |
+| hold, fast | +0.054 ns | +0.060 ns | +0.065 ns (scan shift; func +0.071 ns) |
+| port-register skew, slow / fast | -0.195 to +0.205 ns | -0.284 to +0.226 ns / -0.107 to +0.108 ns, 656 pairs | -0.153 to +0.174 ns / -0.118 to +0.107 ns, 656 pairs |
+| grid electromigration, worst | 98.8% (VSS Metal1) | 59.8% (VSS Metal1), held to 80% | 73.4% (VSS Metal1), held to 80% |
+| bus plan, tightest setup | +1.735 ns | +0.647 ns (arbiters to the LMS engine) | +0.230 ns (arbiters to the LMS engine) |
+| chip power on the workload | 49.35 mW | 61.93 mW | 62.80 mW |
+| scan chains | 2839/2781/2841/485 | 2901/2902/2897/2898 | 2916/2917/2912/2913 |
 | lane latency, routed netlist | +5 in every lane and slot | +5 in every lane and slot | +5 in every lane and slot |
 | bonding | 52 wires | 52 wires, longest 2,587 um (ADC_D[2]), widest 47.2 degrees (ADC_D[3]) | 52 wires, every length and angle within bounds |
-| clean build at eight threads | 5 h 34 min (`make signoff`, with the ECO) | 4 h 05 min (`chip24-signoff`) | 3 h 53 min at seven threads (`chip24-signoff`, beside the release's run) |
+| clean build at eight threads | 5 h 34 min (`make signoff`, with the ECO) | 4 h 05 min (`chip24-signoff`) | lane 20 min at twelve threads, then 2 h 28 min to GDS at seven beside the release chip, sign-off 32 min |
 
 Open on the derivative:
 
@@ -191,13 +189,13 @@ Open on the derivative:
   predates the one-word offset write, and the lint reports three bits that the offset update
   drops. The release's sources fail both in the same way, and neither run is part of either
   sign-off.
-- On release 1.2's RTL the derivative's setup is met by 7 ps at slow, on the reset's recovery
-  path (through eight sg13g2_buf_1) and on the arbiters' path into the LMS engine; a small change
-  of the routed wires could take it back below zero.
+- The derivative's layout of the third pass used the ECO of effab91. The ECO of f474d6d, which
+  stops a stalled route and moves the session's cells off the router's markers, was not run on
+  the derivative. Its sessions ended clean without it.
 - `lane_clock.tcl` still balances the port-register groups on placement parasitics, which put the
   lane branches' long wires 0.25 to 0.32 ns later than routing does and take 1.54 ns for the
   lane's port registers where the flat netlist has 1.37. The routed ECO's ports session trims
-  the chains afterwards (3 stages off group 0, 1 off each other group in this run); the tree
+  the chains afterwards (in the third pass one stage off group 0, one on group 2); the tree
   stage itself is not mended.
 - The derivative forks four release files (scan stitching with a lane on chain 3, the grid's
   pitch, the floorplan's two procedures, the mutants' make rules) rather than parameterizing
@@ -220,9 +218,10 @@ Closed, in release 1.0.1 unless a line says otherwise:
   update holds the slope at the tracking point on L1/E1 (`lms_slope` passes, 1.013 of the set
   slope).
 - Top-level testbench with thirteen runs that pass on the RTL (`tb/`), including `cs_n`,
-  `lms_slope`, `epoch_rules` and `pps_reset`. Its assertions check the SPI mode-0 host and the test pins that the constraints'
-  exceptions rest on, and a bad case each shows them failing (`make bench-cases`). Unit benches of
-  the lane, the LMS engine and the top (`tests/`).
+  `lms_slope`, `epoch_rules` and `pps_reset`. Its assertions check the SPI mode-0 host and the
+  test pins that the constraints' exceptions rest on, and a bad case each shows them failing
+  (`make bench-cases`, eleven cases, passed at d49fb8a). Unit benches of the lane, the LMS engine
+  and the top (`tests/`).
 - Both levels routed to GDS and signed off: the lane with its read side beside its port corner on
   the south edge, the chip at the specification's outline with every top unit in the fourth
   quadrant and every core supply pad joined to the core ring.
@@ -233,7 +232,10 @@ Closed, in release 1.0.1 unless a line says otherwise:
   in two passes with delay cells at scan data pins. Since 3d2a733 the stage also trims each
   lane's port-register chain on the routed parasitics (`port_trim.tcl`, with stages ahead of
   clock gates since e71e4aa), buffers an antenna pin that diodes leave, and moves MISO's scan
-  clock up its tree where a tree buffer drives it; run so far on the derivative.
+  clock up its tree where a tree buffer drives it. Since effab91 the sessions keep their new cells
+  out of bins crowded with antenna diodes, and since f474d6d a route that ends with markers moves
+  the session's cells off them and routes again. The derivative's third pass ran every session of
+  effab91 clean.
 - MISO timed in scan shift from its launching falling edge, with its register in the nearest rows
   to its pad. No exception inside one clock lacks an assertion.
 - Port-register skew within 0.2 ns at slow and fast: each lane's port-register tree takes every
@@ -253,16 +255,16 @@ Closed, in release 1.0.1 unless a line says otherwise:
   lanes), bench cases and mutant proofs. The RTL takes the engine's new sum of `w[0..3]` and its
   limit in steps of their own, because in one step they missed setup by 3.3 ns on the routed
   chip.
-- Release 1.2's three mends: the lane dumps at an epoch count that equals or exceeds the
-  integration, the chip index and the window start lose the code length after every sample at
-  which they are at or above it (`rtl/lane/code_wrap.sv`), and the PPS detector resets high. Each
-  has a testbench run at the pins that failed on the unmended RTL (`epoch_rules`, `pps_reset`) and
-  a bad case in `make bench-cases`. The interface, the integration notes and the specification
-  state the mended rules, the readout order that clears DUMP_READY first, the mask width of
-  6 LANES bits, the reset release on the second or third CLK edge, and the rules that were left
-  open. The lane of release 1.2 is signed off (SIGNOFF PASS, 27 checks) in two clean runs that
-  gave byte-identical lanes, and `make mutant-proofs` and `make bench-cases` passed in the
-  release's run.
+- Release 1.2's four mends: the lane dumps at an epoch count that equals or exceeds the
+  integration, the chip index loses the code length after every sample at which it is at or
+  above it (`rtl/lane/code_wrap.sv`), the window start of a block is `m - 2` modulo L from the
+  context setup for any chip index, and the PPS detector resets high. Each has a testbench run at
+  the pins that failed on the unmended RTL (`epoch_rules`, `pps_reset`) and a bad case in `make
+  bench-cases`. The interface, the integration notes and the specification state the mended
+  rules, the readout order that clears DUMP_READY first, the mask width of 6 LANES bits, the reset
+  release on the second or third CLK edge, and the rules that were left open. The lane of release
+  1.2 is signed off at d49fb8a (SIGNOFF PASS, 28 checks, lock included), and its new mutant
+  survivors 16, 28 and 109 are proven equivalent (a31953d).
 - Release 1.1's clean run (`runs/release_1_1.rst`) gave SIGNOFF PASS on the ECO's configuration (31
   checks, DRC and LVS included), and every own check passed on its database: change list (6,889
   names), flat timing, port skew, grid EM, bus plan, exceptions, scan shift, four-state reset, lane
@@ -277,32 +279,21 @@ Closed, in release 1.0.1 unless a line says otherwise:
   outline arithmetic and review in `doc/`, bench at 24 channels, and, on release 1.1's RTL, signed
   off at both levels with every own check and its hand-off, from one clean `make -f
   kariba_chip24.mk chip24-signoff` of 62ae5f6 (`runs/kariba_chip24_clean_run.rst`). On release
-  1.2's RTL, signed off at both levels too: the clean run of b463eb9, its routed ECO sessions run
-  again with the flow of 3d2a733 (port-register chains trimmed, an antenna pin buffered, MISO's
-  scan clock moved up its tree), SIGNOFF PASS (30 checks) at 5166911, every own check and the
-  hand-off passing. Its open items are listed in its section above.
+  1.2's RTL with the code window mend, signed off at both levels at d49fb8a (SIGNOFF PASS, 30
+  checks), every own check and the hand-off passing. Its open items are listed in its section
+  above.
 
 Open:
 
-- Release 1.2's chip: its clean run of b463eb9, and a second pass from that run's decap database,
-  both stalled in the functional ECO session's detailed routing after antenna repair (5 to 7
-  violations, then router iterations of 15 minutes each), so it has no GDS, sign-off, own checks
-  or hand-off yet (`runs/release_1_2.rst`, "Release chip: second pass"). The markers lie in one
-  spot at the crossing, crowded with antenna diodes, tie cells and clock buffers before the
-  session, into which the session's repair put five more buffers; keeping the session's new cells
-  out of such a spot is the next attempt. The release's decap database also fails the
-  port-register skew bound (-0.940 to +0.391 ns at slow), which the ports session of e71e4aa
-  would bring to 0.220 ns by its dry run; that session has not run on the release. Release 1.1's
-  chip, signed off, carries the three faults above.
-- The lane's sign-off in the clean runs marks the lock check not applicable, because their clones
-  lay outside the workspace that holds the locked limits. `signoff lock` (CI's first step) passed
-  at cd03a59, and the derivative's sign-off at 5166911, run in the workspace, passed lock.
-- A chip index of 2L + 2 or more at the start of a block (a code cut to less than half of the
-  index) brings the window start back one length a sample, each time from a fresh code word. As
-  read from the RTL (not simulated), the lane then reads its code memory in every cycle of that
-  catch-up, up to about 40 cycles, and a host access to that lane's code memory waits behind it.
-  The interface leaves the chips of that block undefined. Dumps during such a catch-up are not tested. The bound of 24 CLK cycles for a
-  written word rests on an analysis of the path and a simulation without competing traffic.
+- Release 1.2's chip: in the third pass, as in the clean run of b463eb9 and the second pass from
+  that run's decap database, the functional ECO session's detailed routing after antenna repair
+  stalled (12 to 15 violations from iteration 12 to 26 in this pass, 5 to 7 before) at the
+  crossing of lane 1's and lane 2's store buses, so the chip has no GDS, sign-off, own checks or
+  hand-off of release 1.2 yet (`runs/release_1_2.rst`). The sessions run again with the flow of
+  f474d6d. Release 1.1's chip, signed off, carries the faults above.
+- The bound of 24 CLK cycles for a written word rests on an analysis of the path and a simulation
+  without competing traffic. The code window mend leaves the code memory's reads as they were at
+  the setup (three) and removes the reads of the catch-up.
 - Lane 2's store replies still leave wires round lane 2 (span 1,128 x 982 um, 1.970 ns worst
   transition against the kit's 2.5 ns). Lane 1's fell from 1,228 x 1,168 um and 1.864 ns to
   214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`. Its first global
@@ -351,7 +342,7 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make ci` | the release's CI steps |
 | `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope`, `cs_n`, `epoch_rules` and `pps_reset` included); `tb/run.sh limits,epoch_rules` runs two tests in one simulation, as sign-off's entries do |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | simulation checks on the netlists and the RTL |
-| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run alone, the bench's bad cases (ten, each seen to fail its run), the LMS unit bench at 3, 4 and 5 lanes, and the survivors' equivalence proofs |
+| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run alone, the bench's bad cases (eleven, each seen to fail its run), the LMS unit bench at 3, 4 and 5 lanes, and the survivors' equivalence proofs |
 | `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan, exceptions |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
