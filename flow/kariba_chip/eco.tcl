@@ -150,118 +150,15 @@ proc repair_slew_on_wires {} {
   utl::report "ECO: [dict size $worst] drivers over the slew limit on the extracted wires"
 }
 
-# Cells of this session near the router's markers
-# In the release 1.2 runs the functional session's routing after antenna repair stalled at 5 to
-# 15 violations for tens of iterations of up to 20 minutes, all at the crossing, where lane 1's
-# and lane 2's store buses meet the lanes' corner pins. Routing the marked nets from scratch did not
-# clear them. So a route that ends with markers moves this session's new and resized cells, and tie
-# cells, out of a box 10 um round each marker, and the nets of those cells and the nets that the
-# markers name are routed again. It returns the number of cells moved.
-proc clear_markers {report} {
-  set block $::block
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {10 * $dbu}]
-  set boxes {}
-  set names {}
-  if {[file exists $report]} {
-    set stream [open $report]
-    while {[gets $stream line] >= 0} {
-      if {[regexp {srcs:(.*)} $line - sources]} {
-        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-          lappend names [string map {\\ {}} $name]
-        }
-      }
-      if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
-          $line - x1 y1 x2 y2]} {
-        lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-          [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-      }
-    }
-    close $stream
-  }
-  if {![llength $boxes]} {
-    return 0
-  }
-
-  set movable {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    set ours [expr {![dict exists $::masters $name] || [dict get $::masters $name] ne $master}]
-    if {[$inst getPlacementStatus] ne "PLACED" || (!$ours && ![string match sg13g2_tie* $master])} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach marker $boxes {
-      lassign $marker x1 y1 x2 y2
-      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-        lappend movable $inst
-        break
-      }
-    }
-  }
-  utl::report "ECO: [llength $boxes] markers, [llength $movable] cells of the session or tie cells beside them"
-  if {![llength $movable]} {
-    return 0
-  }
-
-  global_route -start_incremental
-  set blockages [lmap marker $boxes {odb::dbBlockage_create $block {*}$marker}]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  check_placement
-
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  foreach inst $movable {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  utl::report "ECO: [llength $movable] cells moved off the markers, [llength $nets] nets to route again"
-  return [llength $movable]
-}
-
 # Detailed routing, again after a broken net
 # On the release 1.1 edit the detailed router of the timing session stopped on two of the edit's
 # nets whose pin stubs it had left apart from the rest (DRT-0206, checkConnectivity). In the
 # functional ECO such nets, named in the router's messages in this session's log, lose their wires
-# and are routed again, up to two times. The incremental route stops after the given number of
-# iterations, and where markers are left, up to two rounds clear them (clear_markers) and route
-# again. Once the filler cells are in, no cell can move, and the route runs to 64 iterations.
-proc route_detailed {iterations {clear 1}} {
+# and are routed again, up to two times.
+proc route_detailed {} {
   set report $::env(REPORTS_DIR)/6_eco_drc.rpt
   if {!$::plain_route} {
-    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
-    for {set round 0} {$clear && $round < 2 && [clear_markers $report]} {incr round} {
-      detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
-    }
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     return
   }
   for {set attempt 0} {1} {incr attempt} {
@@ -923,11 +820,8 @@ if {$plain_route} {
 } else {
   global_route -end_incremental
 }
-# The first route stops after 24 iterations and a route after antenna repair after 14. In the
-# release's functional session the router had reached its floor by then, and went on tile by tile
-# at up to 20 minutes an iteration without clearing the last markers.
 if {$mode ne "decap"} {
-  route_detailed 24
+  route_detailed
 
   # Antennas on the new wires
   set rounds 0
@@ -936,7 +830,7 @@ if {$mode ne "decap"} {
     if {$plain_route} {
       unmark_congested_guides $block
     }
-    route_detailed 14
+    route_detailed
     incr rounds
   }
 }
@@ -955,7 +849,7 @@ utl::report "ECO: $decaps decoupling cells"
 if {$plain_route} {
   unmark_congested_guides $block
 }
-route_detailed 64 0
+route_detailed
 check_antennas
 global_connect
 check_placement
