@@ -418,7 +418,7 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - -
    * - release 1.2 with the code window mend, third pass: lane at twelve threads, then release chip and derivative side by side at seven
      - 3a56792 (flow of effab91; sign-off at d49fb8a)
-     - lane SIGNOFF PASS (28); derivative GDS with seal ring and fill, SIGNOFF PASS (30, DRC and LVS among them), every own check passing (port skew -0.153 to +0.174 ns slow), hand-off MANIFEST PASS; release chip's functional ECO session stalled after antenna repair (12 to 15 violations, iterations 12 to 26), stopped
+     - lane SIGNOFF PASS (28); derivative GDS with seal ring and fill, SIGNOFF PASS (30, DRC and LVS among them), every own check passing (port skew -0.153 to +0.174 ns slow), hand-off MANIFEST PASS; release chip's functional ECO session stalled after antenna repair (12 to 15 violations, iterations 12 to 26), stopped; a rerun with the marker clearing of f474d6d stopped too (417 violations after ten iterations on its diagnostic copy)
      - lane +0.245, derivative +0.192 (sign-off)
      - 0
      - lane +0.063, derivative +0.065 (sign-off)

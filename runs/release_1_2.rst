@@ -379,32 +379,47 @@ came clean before antenna repair in 20 iterations rather than 33. In this pass i
 in the release's sessions, (1,280, 1,300) and (1,020, 560) um, and six in the derivative's. It
 did not prevent the stall after antenna repair.
 
-Markers cleared (f474d6d). A route now stops after 24 iterations, or 14 after an antenna repair,
-and where the router's markers remain, up to two rounds move the session's new and resized cells
-and tie cells out of a box 10 um round each marker, destroy the wires of their nets and of the
-nets that the markers name, and route again. On the first run's stalled database (93 markers
-after 12 iterations) one round moved 23 cells and routed 40 nets again; that trial was stopped in
-the sixth iteration of the route after it (164 violations), to free the machine. The release's ECO sessions
-ran again from its decap database with this flow from 04:03.
+Markers cleared (f474d6d, taken out in 5791246). A route stopped after 24 iterations, or 14 after
+an antenna repair, and where the router's markers remained, up to two rounds moved the session's
+new and resized cells and tie cells out of a box 10 um round each marker, destroyed the wires of
+their nets and of the nets that the markers name, and routed again. A diagnostic copy of the
+release's functional session at six threads, capped at 24 and 14 iterations, repeated the
+session's violation counts iteration for iteration and wrote its database and markers after the
+route that followed antenna repair: 15 markers, all at x = 1,303 to 1,335 um, y = 1,296 to 1,325
+um, shorts of ``s0_data``, ``lane_read_data`` and the lanes' store-bus nets with each other and
+with VDD on Metal2 to Metal5, three of them on the nets of two of the session's capacitance
+buffers. None of the session's 61 diodes lies within about 50 um of them, and two of its fanout buffers
+(``fanout3065``, ``fanout3066``) lie in the spot. On that database one round of the clearing
+moved 16 cells and routed 23 nets again, and the route after it went 4,716, 1,236, 931, 612, 599,
+539, 539, 539, 448 and 417 violations in ten iterations, where the session's own route stood at 66
+after ten. The release's ECO sessions, started again with this flow at 04:03, were stopped at
+05:20 in the route after antenna repair (15 violations at iteration 13), and the change was taken
+out, so the flow is again that of effab91, which laid out the signed-off derivative.
+
+What limits the release chip is the routing room at the crossing once the repair's nets are
+routed again: the route before antenna repair comes clean, and the spot that stalls holds none
+of the repair's diodes. Three different attempts have missed it (the marked nets routed from scratch, the
+crowded-bin keep-out, the marker clearing). The next step is in the chip's own floorplan: a
+keep-out or a wider channel at the crossing before the first route, which means a new chip run.
 
 What failed or went unchecked
 -----------------------------
 
 - Release 1.2's chip has no GDS, sign-off, own checks or hand-off: neither the clean run, nor the
   second pass from its decap database, nor the third pass after the code window mend got past the
-  functional ECO session's detailed routing after antenna repair (see above). The sessions run
-  again with the flow of f474d6d.
-- The derivative of the third pass ran the ECO of effab91, not that of f474d6d; its sessions ended
-  clean, so the marker clearing would not have acted on the routes that reached zero within 24
-  (or 14) iterations. Its functional session's first route took 27 iterations, so at f474d6d that
-  route would stop at 24 and clear its markers, and the derivative at HEAD may differ from the one
-  signed off. It was not built again.
+  functional ECO session's detailed routing after antenna repair (see above). Three attempts on
+  the stalled spot missed, and it stays open with its best figure, 5 violations (second pass).
 - The third pass's lane, release chip and derivative were built once; repeatability was not
   checked. The diagnostic copy of the release's functional session at six threads repeated the
   seven-thread session's violation counts iteration for iteration up to the point compared.
-- ``make mutant-proofs`` of a31953d, ``make lms-unit`` and the derivative's RTL checks
-  (``chip24-unit``, ``chip24-bench-cases``, ``chip24-mutant-proofs``) had not ended or were not run
-  when this record was written; the sign-off runs' own mutant checks passed at every level.
+- RTL checks of this pass. ``make mutant-proofs MUTANT_JOBS=2`` at a31953d: all twelve proofs
+  passed (lane 16, 109 and 96 with base cases of 422, 439 and 409 s and inductions of 1,861,
+  1,752 and 1,643 s), and eight of the ten cases failed as they must. ``mutant_read_enable_low``
+  and ``mutant_code_enable_held`` reached the default limit of 900 s of processor time before
+  their proofs failed, which counts as a miss; with a limit of 2,400 s in their settings each
+  failed with its expected line, run alone. ``make lms-unit`` passed. The derivative's
+  ``chip24-bench-cases`` and ``chip24-mutant-proofs`` passed, and ``chip24-unit`` failed on the
+  smoke bench and lint only, as ``signoff/pending`` lists.
 - The derivative's clean run of b463eb9 missed setup by 0.7 ps at one endpoint and one antenna
   ratio, and so the flat timing, bus plan and hand-off manifest, and port-register skew at slow by
   up to 0.087 ns. The routed ECO above closed them with 7 ps of setup at slow. The third pass

@@ -42,8 +42,10 @@ pass (`runs/release_1_2.rst`, "Code window mend"):
   MANIFEST PASS). Its ECO sessions are those of effab91;
 - the release chip, `kariba_chip`: **not signed off.** Its functional ECO session stalled in
   detailed routing after antenna repair, as in the earlier runs of release 1.2, at 12 to 15
-  violations. The flow of f474d6d stops such a route and moves the session's new cells off the
-  router's markers; the release's ECO sessions run again with it.
+  violations at the crossing of lane 1's and lane 2's store buses. Three attempts have not cleared
+  that spot: routing the marked nets from scratch, keeping the sessions' new cells out of bins
+  crowded with diodes (effab91, kept), and moving the session's cells off the router's markers
+  (f474d6d, taken out again in 5791246).
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 28e7349 in 1,128 s: the release's
 12 steps, the derivative's bench and its early run.
@@ -53,7 +55,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 28e7349 in 1,128 s:
 | 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
 | 1.0.1 | a6006c2 | flow, constraints, the lane's pin plan and the mutant proofs of 1.0; three clean runs, byte for byte | `runs/release_1_0_1.rst` |
 | 1.1 | f34f9cd | the offset update of the LMS engine as a functional ECO on 1.0.1's routed chip; signed off at every level from one clean run | `runs/release_1_1.rst` |
-| 1.2 | d49fb8a (lane and derivative signed off there; chip's ECO flow f474d6d) | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
+| 1.2 | d49fb8a (lane and derivative signed off there; flow of effab91) | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
 
 Release 1.1's ECO files (`eco/`, `flow/kariba_chip_eco/`, `designs/kariba_chip_eco.json`,
 `signoff/kariba_chip_eco.toml`) stay in the tree, outside the build and CI. They run at f34f9cd,
@@ -189,9 +191,6 @@ Open on the derivative:
   predates the one-word offset write, and the lint reports three bits that the offset update
   drops. The release's sources fail both in the same way, and neither run is part of either
   sign-off.
-- The derivative's layout of the third pass used the ECO of effab91. The ECO of f474d6d, which
-  stops a stalled route and moves the session's cells off the router's markers, was not run on
-  the derivative. Its sessions ended clean without it.
 - `lane_clock.tcl` still balances the port-register groups on placement parasitics, which put the
   lane branches' long wires 0.25 to 0.32 ns later than routing does and take 1.54 ns for the
   lane's port registers where the flat netlist has 1.37. The routed ECO's ports session trims
@@ -233,9 +232,7 @@ Closed, in release 1.0.1 unless a line says otherwise:
   lane's port-register chain on the routed parasitics (`port_trim.tcl`, with stages ahead of
   clock gates since e71e4aa), buffers an antenna pin that diodes leave, and moves MISO's scan
   clock up its tree where a tree buffer drives it. Since effab91 the sessions keep their new cells
-  out of bins crowded with antenna diodes, and since f474d6d a route that ends with markers moves
-  the session's cells off them and routes again. The derivative's third pass ran every session of
-  effab91 clean.
+  out of bins crowded with antenna diodes. The derivative's third pass ran every session clean.
 - MISO timed in scan shift from its launching falling edge, with its register in the nearest rows
   to its pad. No exception inside one clock lacks an assertion.
 - Port-register skew within 0.2 ns at slow and fast: each lane's port-register tree takes every
@@ -289,8 +286,16 @@ Open:
   that run's decap database, the functional ECO session's detailed routing after antenna repair
   stalled (12 to 15 violations from iteration 12 to 26 in this pass, 5 to 7 before) at the
   crossing of lane 1's and lane 2's store buses, so the chip has no GDS, sign-off, own checks or
-  hand-off of release 1.2 yet (`runs/release_1_2.rst`). The sessions run again with the flow of
-  f474d6d. Release 1.1's chip, signed off, carries the faults above.
+  hand-off of release 1.2 yet (`runs/release_1_2.rst`). Three attempts missed: routing the marked
+  nets from scratch (29 violations left), a keep-out for the sessions' new cells in bins crowded
+  with diodes (effab91, kept in the flow; the stall moved from 5 to 15 violations), and moving the
+  session's cells off the markers before routing again (417 violations after ten iterations,
+  taken out). The markers short long buses (`s0_data`, `lane_read_data`, the lanes' store buses)
+  to each other and to VDD on Metal2 to Metal5 at x = 1,303 to 1,335 um, y = 1,296 to 1,325 um,
+  the mouth of the channels, and none of the session's 61 diodes lies there. What limits it is the
+  routing room at the crossing once the repair's nets are routed again; a keep-out or a wider
+  channel at the crossing in the chip's floorplan, before the first route, is the next step.
+  Release 1.1's chip, signed off, carries the faults above.
 - The bound of 24 CLK cycles for a written word rests on an analysis of the path and a simulation
   without competing traffic. The code window mend leaves the code memory's reads as they were at
   the setup (three) and removes the reads of the catch-up.
