@@ -47,7 +47,12 @@ pass (`runs/release_1_2.rst`, "Code window mend"):
   crowded with diodes (effab91, kept), and moving the session's cells off the router's markers
   (f474d6d, taken out again in 5791246).
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 28e7349 in 1,128 s: the release's
+No file that the flow reads has changed since effab91, so `make` at the head of the tree builds
+the layouts above. The mutant proofs of the lane's new survivors and the RTL checks of this pass
+(`make mutant-proofs`, `make lms-unit`, the derivative's bench cases and proofs) passed, with the
+two cases of 1635b9f run alone.
+
+CI (`.ci/run` in a clean clone with an empty HOME) passed at ad9acf7 in 1,279 s: the release's
 12 steps, the derivative's bench and its early run.
 
 | release | commit | what it is | record |
