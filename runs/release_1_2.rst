@@ -399,8 +399,13 @@ out, so the flow is again that of effab91, which laid out the signed-off derivat
 What limits the release chip is the routing room at the crossing once the repair's nets are
 routed again: the route before antenna repair comes clean, and the spot that stalls holds none
 of the repair's diodes. Three different attempts have missed it (the marked nets routed from scratch, the
-crowded-bin keep-out, the marker clearing). The next step is in the chip's own floorplan: a
-keep-out or a wider channel at the crossing before the first route, which means a new chip run.
+crowded-bin keep-out, the marker clearing). At placement the crossing square between the
+channels (51.84 x 52.92 um) holds 52 cells of 1,520 um2, none of them in a fence: 20 scan flops,
+17 tie cells, nine sg13g2_buf_1 and six gates. The next step is in the chip's own floorplan: a
+keep-out or a wider channel at the crossing before the first route, which means a new chip run. A
+first try of such a keep-out (a placement blockage over the square, with the crossing fence cut
+to an L round it) stopped the global placer (GPL-0305, diverged); the L-shaped fence alone left
+the same 52 cells in the square. Neither is in the tree.
 
 What failed or went unchecked
 -----------------------------

@@ -52,7 +52,7 @@ the layouts above. The mutant proofs of the lane's new survivors and the RTL che
 (`make mutant-proofs`, `make lms-unit`, the derivative's bench cases and proofs) passed, with the
 two cases of 1635b9f run alone.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at ad9acf7 in 1,279 s: the release's
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 56230c5 in 1,242 s: the release's
 12 steps, the derivative's bench and its early run.
 
 | release | commit | what it is | record |
