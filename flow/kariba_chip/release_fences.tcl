@@ -23,3 +23,16 @@ foreach group [$block getGroups] {
   }
 }
 utl::report "Fences released before legalization: [join $released {, }]"
+
+# The crossing square between the channels, where the three lanes' port corners meet, is kept free
+# of cells from legalization on, since every bus of the three lanes turns through it.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set lane [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "corr_lane" ? $inst : [continue]}}] 0]
+set lane_box [$lane getBBox]
+set lane_width [$lane_box getDX]
+set lane_height [$lane_box getDY]
+set square [list [expr {[$core xMin] + $lane_width}] [expr {[$core yMin] + $lane_height}] \
+  [expr {[$core xMax] - $lane_width}] [expr {[$core yMax] - $lane_height}]]
+odb::dbBlockage_create $block {*}$square
+utl::report "Crossing square kept free: [lmap v $square {expr {$v / double($dbu)}}] um"
