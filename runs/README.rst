@@ -425,6 +425,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0 (lane, derivative)
      - 277,075 (derivative)
+   * - release 1.2 chip with the crossing square kept free, from the third pass's synthesis, twelve threads
+     - ba2b3a6
+     - every ECO session without a stop (functional session clean before and after both antenna repairs); GDS with seal ring and fill; sign-off FAIL on ``electrical`` only (six station D pins, slew up to 3.085 ns against 2.507); own checks: port skew one pair at 0.352 ns, bus plan transition; others passing
+     - +0.154 (routed report)
+     - 0
+     - +0.050 (routed report)
+     - 0
+     - 0
+     - -
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

@@ -407,13 +407,58 @@ first try of such a keep-out (a placement blockage over the square, with the cro
 to an L round it) stopped the global placer (GPL-0305, diverged); the L-shaped fence alone left
 the same 52 cells in the square. Neither is in the tree.
 
+Release chip: the crossing square kept free (ba2b3a6)
+-----------------------------------------------------
+
+The place where every release 1.2 run stalled is the square where the channels cross and the
+three lanes' port corners meet (51.84 x 52.92 um, x = 1,296.96 to 1,348.80 um, y = 1,296.54 to
+1,349.46 um). At placement it held 52 cells that belong to no fence. ``release_fences.tcl``, which
+runs before detailed placement, now puts a placement blockage over it, so the legalizer moves
+those cells out and no later repair puts a cell there. Placed, the chip is otherwise as before
+(average displacement 3.9 um against 3.6, placed setup +0.469 ns against +0.480).
+
+The chip went on from the synthesis of this pass in a clone of ba2b3a6's flow (the lane of this
+pass, twelve threads): floorplan and placement 06:10 to 06:12, routed at 06:30, and every ECO
+session without a stop, at 8 minutes or less each (decap 06:33, functional 06:41, ports 06:46,
+timing 06:53, scan 06:58, scan_again 07:01). The functional session's routes came clean before
+antenna repair, after the repair's 56 diodes and after its second round's two: 3,686, 568, 542,
+31 and 0 violations; 2,089, 148, 118, 23 and 0; 249, 14, 2 and 0. GDS with seal ring and fill at
+07:06. Routed reports: func setup +0.154 ns at slow, scan shift +0.099 ns, hold +0.050 ns at fast.
+The ports session took one lead stage off groups 0 and 1 and three off group 2, and put three,
+three and two stages ahead of group 2's gates, for 0.135, 0.176 and 0.184 ns expected.
+
+Sign-off at ba2b3a6 with ``--record`` (twelve threads, from 07:07) failed one check,
+``electrical``: six station D pins over the kit's slew limit at slow in both modes, lane 1's and
+lane 2's ``bc_data[14]`` at 3.085 ns, ``bc_data[12]`` at 2.726 ns and ``bc_data[16]`` at 2.674 ns,
+against 2.507 ns. They are the far ends of ``s0_data[12]``, ``[14]`` and ``[16]``, which the
+functional session buffered (``capbuf_func_3`` for bit 14) and which run from the spine into the
+stations' fences 60 um into the east channel. Every other check that had ended passed: lock,
+design, size, placement, structure, crossings, antenna, equiv, parasitics, slack (39 items),
+corners, constrained, clocks, sdc, exceptions, rtl, bench (15), grid, coverage, routing, power,
+macros, gatesim, ir and mutants. DRC and LVS had not ended at 07:59, when this record was
+written, so the run has no verdict yet and ``runs/signoff.csv`` keeps release 1.1's chip rows.
+
+Own checks on the same database: flat utilization, flat timing (func slow setup +0.154 ns, fast
+hold +0.050 ns), grid electromigration, exceptions, the scan shift simulation (chains of 2,840,
+2,841, 2,838 and 472), the four-state reset (4,051 checks on the RTL and the netlist), lane latency,
+bonding (52 wires), the lane's checks and the checks' bad cases passed. Port-register skew failed at
+one of 492 pairs at slow, into lane 2 at ``bc_data[59]``, 0.352 ns against 0.3 (range -0.171 to
++0.352 ns; fast -0.200 to +0.257 ns, passing), and the bus plan failed on the broadcast from S0 to
+S1 for the same transition of 3.085 ns (tightest setup +2.209 ns, SPI bridge to arbiters).
+
+So the stall is gone, and the release chip of release 1.2 is three repairs short of sign-off: the
+three broadcast bits' slew (a stronger or a second buffer on each far branch), one port pair of
+lane 2 (a stage of the ports session), and the hand-off that follows them (``make handoff`` failed
+on them), with DRC and LVS still to be seen. They were found at the
+end of this stop and are not yet repaired.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.2's chip has no GDS, sign-off, own checks or hand-off: neither the clean run, nor the
-  second pass from its decap database, nor the third pass after the code window mend got past the
-  functional ECO session's detailed routing after antenna repair (see above). Three attempts on
-  the stalled spot missed, and it stays open with its best figure, 5 violations (second pass).
+- Release 1.2's chip is not signed off. With the crossing square kept free (ba2b3a6) its layout
+  ran through every session, but sign-off failed on six station pins' slew, and the own checks on
+  one port pair and the bus plan's transition (see above). Those repairs, the release chip's
+  hand-off and a clean ``make signoff`` of the release at one commit remain.
 - The third pass's lane, release chip and derivative were built once; repeatability was not
   checked. The diagnostic copy of the release's functional session at six threads repeated the
   seven-thread session's violation counts iteration for iteration up to the point compared.

@@ -40,15 +40,18 @@ pass (`runs/release_1_2.rst`, "Code window mend"):
 - the derivative, `kariba_chip24`: **SIGNOFF PASS** (30 checks, DRC and LVS included) at d49fb8a,
   setup +0.192 ns, hold +0.065 ns, every own check passing and the hand-off written (49 files,
   MANIFEST PASS). Its ECO sessions are those of effab91;
-- the release chip, `kariba_chip`: **not signed off.** Its functional ECO session stalled in
-  detailed routing after antenna repair, as in the earlier runs of release 1.2, at 12 to 15
-  violations at the crossing of lane 1's and lane 2's store buses. Three attempts have not cleared
-  that spot: routing the marked nets from scratch, keeping the sessions' new cells out of bins
-  crowded with diodes (effab91, kept), and moving the session's cells off the router's markers
-  (f474d6d, taken out again in 5791246).
+- the release chip, `kariba_chip`: **not signed off.** In every earlier layout of release 1.2
+  the functional ECO session's detailed routing after antenna repair stalled in the square where
+  the channels cross. Since ba2b3a6 that square is kept free of cells from legalization on, and
+  the chip then went through every ECO session without a stop. Its sign-off at ba2b3a6 failed one
+  check, `electrical`: six station D pins of lanes 1 and 2 (the far ends of `s0_data[12]`, `[14]`
+  and `[16]`) at up to 3.085 ns of slew against 2.507 ns at slow. Among the own checks, port skew
+  failed at one of 492 pairs (0.352 ns against 0.3, into lane 2) and the bus plan on the same
+  transition. These repairs and the hand-off remain, and that run's DRC and LVS had not ended
+  when this was written.
 
-No file that the flow reads has changed since effab91, so `make` at the head of the tree builds
-the layouts above. The mutant proofs of the lane's new survivors and the RTL checks of this pass
+The derivative's flow has not changed since effab91 and the lane's since 3a56792, so `make` at
+the head of the tree builds those layouts. The release chip's flow is that of ba2b3a6. The mutant proofs of the lane's new survivors and the RTL checks of this pass
 (`make mutant-proofs`, `make lms-unit`, the derivative's bench cases and proofs) passed, with the
 two cases of 1635b9f run alone.
 
@@ -60,7 +63,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 56230c5 in 1,242 s:
 | 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
 | 1.0.1 | a6006c2 | flow, constraints, the lane's pin plan and the mutant proofs of 1.0; three clean runs, byte for byte | `runs/release_1_0_1.rst` |
 | 1.1 | f34f9cd | the offset update of the LMS engine as a functional ECO on 1.0.1's routed chip; signed off at every level from one clean run | `runs/release_1_1.rst` |
-| 1.2 | d49fb8a (lane and derivative signed off there; flow of effab91) | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
+| 1.2 | d49fb8a (lane and derivative signed off there, flow of effab91); chip at ba2b3a6 | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
 
 Release 1.1's ECO files (`eco/`, `flow/kariba_chip_eco/`, `designs/kariba_chip_eco.json`,
 `signoff/kariba_chip_eco.toml`) stay in the tree, outside the build and CI. They run at f34f9cd,
@@ -287,20 +290,14 @@ Closed, in release 1.0.1 unless a line says otherwise:
 
 Open:
 
-- Release 1.2's chip: in the third pass, as in the clean run of b463eb9 and the second pass from
-  that run's decap database, the functional ECO session's detailed routing after antenna repair
-  stalled (12 to 15 violations from iteration 12 to 26 in this pass, 5 to 7 before) at the
-  crossing of lane 1's and lane 2's store buses, so the chip has no GDS, sign-off, own checks or
-  hand-off of release 1.2 yet (`runs/release_1_2.rst`). Three attempts missed: routing the marked
-  nets from scratch (29 violations left), a keep-out for the sessions' new cells in bins crowded
-  with diodes (effab91, kept in the flow; the stall moved from 5 to 15 violations), and moving the
-  session's cells off the markers before routing again (417 violations after ten iterations,
-  taken out). The markers short long buses (`s0_data`, `lane_read_data`, the lanes' store buses)
-  to each other and to VDD on Metal2 to Metal5 at x = 1,303 to 1,335 um, y = 1,296 to 1,325 um,
-  the mouth of the channels, and none of the session's 61 diodes lies there. What limits it is the
-  routing room at the crossing once the repair's nets are routed again; a keep-out or a wider
-  channel at the crossing in the chip's floorplan, before the first route, is the next step.
-  Release 1.1's chip, signed off, carries the faults above.
+- Release 1.2's chip (`runs/release_1_2.rst`, "Release chip: the crossing square kept free"):
+  sign-off at ba2b3a6 fails `electrical` on six station D pins (slew up to 3.085 ns against
+  2.507 ns at slow, the far branches of three broadcast bits into the east channel), and the own
+  checks fail on one port-register pair at slow (0.352 ns against 0.3, lane 2's `bc_data[59]`) and
+  on the bus plan's broadcast transition. The fixes (a stronger buffer on those branches, a port
+  trim stage) and the hand-off are not done. The three earlier attempts at the stall (marked nets
+  routed from scratch, the crowded-bin keep-out, the marker clearing) missed; keeping the crossing
+  square free of cells cleared it. Release 1.1's chip, signed off, carries the faults above.
 - The bound of 24 CLK cycles for a written word rests on an analysis of the path and a simulation
   without competing traffic. The code window mend leaves the code memory's reads as they were at
   the setup (three) and removes the reads of the catch-up.
