@@ -49,12 +49,13 @@ chip-grt: chip-cts
 chip-route: chip-grt
 	$(call orfs,kariba_chip) route
 
-# Routed-chip ECO in six sessions (flow/kariba_chip/eco.tcl), each against the extraction of
+# Routed-chip ECO in eight sessions (flow/kariba_chip/eco.tcl), each against the extraction of
 # the database before it: decoupling cells in the empty rows, then clock fanout, slew and
 # capacitance with the functional constraints, then the port-register groups' chains against the
-# lanes, then functional setup and hold, then scan-shift hold with the scan constraints alone,
-# twice. Its result stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the
-# final database, netlist and GDS from it.
+# lanes, twice, then functional setup and hold, then scan-shift hold with the scan constraints
+# alone, twice, and last the far branches of long nets that come near the slew limit. Its result
+# stands in for the flow's 6_1_fill.odb, so the flow's finish stage writes the final database,
+# netlist and GDS from it.
 .PHONY: chip-eco
 chip-eco: chip-route
 	$(MAKE) --no-print-directory $(CHIP)/6_1_fill.odb
@@ -76,26 +77,35 @@ $(CHIP)/6_0_eco.odb: $(CHIP)/6_0_decap.odb
 	$(call chip_eco_session,$<,func,$@)
 
 # Port-register groups trimmed to the lanes on the routed parasitics (port_trim.tcl), from the
-# flat port-register skew of the functional ECO's database at each corner. The flat check's exit
-# status is not read here, since the skew that it fails on is what the session mends; a func log
-# without its PORT_SKEW line stops the stage.
-CHIP_PORTS := $(CHIP)/ports
-$(CHIP)/6_0_ports.odb: $(CHIP)/6_0_eco.odb
+# flat port-register skew of the database before at each corner. The flat check's exit status is
+# not read here, since the skew that it fails on is what the session mends; a func log without
+# its PORT_SKEW line stops the stage. The second session measures the first one's result on its
+# routed wires and trims again, since what a trim moves on the routed wires can differ from the
+# stage delays that the first session counts with.
+# $(1) database, $(2) ECO_MODE, $(3) result, $(4) folder of the flat timing
+chip_ports_session = \
 	for corner in slow fast; do \
-	  ROUTED_ODB=$< CORNER=$$corner $(call orfs,kariba_chip) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_ports_extract_$$corner; \
-	done
-	rm -rf $(CHIP_PORTS)
-	$(MAKE) --no-print-directory flat-timing CHECK_CHIP_ODB=$< CHECKS=$(CHIP_PORTS) || true
+	  ROUTED_ODB=$(1) CORNER=$$corner $(call orfs,kariba_chip) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/extract.tcl RUN_LOG_NAME_STEM=eco_$(2)_extract_$$corner; \
+	done; \
+	rm -rf $(4); \
+	$(MAKE) --no-print-directory flat-timing CHECK_CHIP_ODB=$(1) CHECKS=$(4) || true; \
 	for corner in slow fast; do \
-	  grep "^PORT_SKEW" $(CHIP_PORTS)/flat_timing_func_$$corner.log || exit 1; \
-	done
-	ECO_MODE=ports ROUTED_ODB=$< ECO_SPEF=$(basename $<)_slow.spef ECO_SPEF_FAST=$(basename $<)_fast.spef \
-	  PORT_SKEW_SLOW=$(CHIP_PORTS)/port_skew_slow.rpt PORT_SKEW_FAST=$(CHIP_PORTS)/port_skew_fast.rpt \
-	  ECO_ODB=$@ $(call orfs,kariba_chip) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_ports
+	  grep "^PORT_SKEW" $(4)/flat_timing_func_$$corner.log || exit 1; \
+	done; \
+	ECO_MODE=$(2) ROUTED_ODB=$(1) ECO_SPEF=$(basename $(1))_slow.spef \
+	  ECO_SPEF_FAST=$(basename $(1))_fast.spef \
+	  PORT_SKEW_SLOW=$(4)/port_skew_slow.rpt PORT_SKEW_FAST=$(4)/port_skew_fast.rpt \
+	  ECO_ODB=$(3) $(call orfs,kariba_chip) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/kariba_chip/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(2)
 
-$(CHIP)/6_0_timing.odb: $(CHIP)/6_0_ports.odb
+$(CHIP)/6_0_ports.odb: $(CHIP)/6_0_eco.odb
+	$(call chip_ports_session,$<,ports,$@,$(CHIP)/ports)
+
+$(CHIP)/6_0_ports_again.odb: $(CHIP)/6_0_ports.odb
+	$(call chip_ports_session,$<,ports_again,$@,$(CHIP)/ports_again)
+
+$(CHIP)/6_0_timing.odb: $(CHIP)/6_0_ports_again.odb
 	$(call chip_eco_session,$<,timing,$@)
 
 $(CHIP)/6_0_scan.odb: $(CHIP)/6_0_timing.odb
@@ -103,8 +113,13 @@ $(CHIP)/6_0_scan.odb: $(CHIP)/6_0_timing.odb
 
 # Scan-shift hold once more, on the routed wires of the first pass: a scan input's path met the
 # first pass's margin of 0.05 ns on its estimate and missed by 0.047 ns once routed.
-$(CHIP)/6_1_fill.odb: $(CHIP)/6_0_scan.odb
+$(CHIP)/6_0_scan_again.odb: $(CHIP)/6_0_scan.odb
 	$(call chip_eco_session,$<,scan_again,$@)
+
+# Far branches near the slew limit, each with a buffer half-way along its route
+# (slew_branches.tcl)
+$(CHIP)/6_1_fill.odb: $(CHIP)/6_0_scan_again.odb
+	$(call chip_eco_session,$<,slew,$@)
 
 chip-final: chip-eco
 	$(call orfs,kariba_chip) finish

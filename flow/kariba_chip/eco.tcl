@@ -1,11 +1,15 @@
-# ECO on the routed chip, in four sessions, each on the last one's database and its fresh
+# ECO on the routed chip, in sessions, each on the last one's database and its fresh
 # extraction:
 #   ECO_MODE=decap   the rows' empty sites take decoupling cells, and the router runs over them;
 #   ECO_MODE=func    clock fanout, slew and capacitance, with the functional constraints
 #                    (func_again: the same on the first pass's routed wires);
+#   ECO_MODE=ports   the port-register groups' clock chains against the lanes (port_trim.tcl;
+#                    ports_again: the same on the first pass's routed wires);
 #   ECO_MODE=timing  functional setup and hold (timing_again: a second pass, with buffering);
 #   ECO_MODE=scan    scan-shift hold, with the scan constraints alone (scan_again: the same on
-#                    the first pass's routed wires).
+#                    the first pass's routed wires);
+#   ECO_MODE=slew    a buffer half-way along each long net's far branch that comes near the slew
+#                    limit (slew_branches.tcl).
 # The first routed chip met setup and hold at every corner but broke electrical limits that
 # sign-off reads from Liberty: five clock-tree roots drove 16 leaf buffers each (the stations'
 # gated trees), where the kit allows 8; the TEST_MODE pad's output reached 1.28 ns of transition
@@ -448,10 +452,14 @@ if {$mode eq "decap"} {
   repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
   upsize_over_capacitance
-} elseif {$mode eq "ports"} {
+} elseif {$mode in {ports ports_again}} {
   # Port-register groups trimmed to the lanes on the routed parasitics (port_trim.tcl)
   read_sdc $::env(CHIP_SDC)
   source $::env(CHIP_FLOW)/port_trim.tcl
+} elseif {$mode eq "slew"} {
+  # Far branches of long nets near the slew limit (slew_branches.tcl)
+  read_sdc $::env(CHIP_SDC)
+  source $::env(CHIP_FLOW)/slew_branches.tcl
 } elseif {$mode in {timing timing_again}} {
   # Functional setup and hold on the routed parasitics. On the chip at the fixed outline the
   # repair at global route left +0.06 ns, and the routed wires took the arbiters' chains of
@@ -867,3 +875,6 @@ read_spef $spef
 file delete $spef
 utl::report "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
   capacitance violations after repair, output pads at the board's load included"
+if {$mode eq "slew"} {
+  report_check_types -max_slew -violators
+}

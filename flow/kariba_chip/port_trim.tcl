@@ -1,4 +1,5 @@
-# Port-register groups trimmed to the lanes on the routed chip (sourced by eco.tcl, mode ports)
+# Port-register groups trimmed to the lanes on the routed chip (sourced by eco.tcl, modes ports
+# and ports_again)
 #
 # lane_clock.tcl balances each lane's port-register group against the lane's port registers on
 # placement parasitics, and takes the lane's clk pin plus a fixed 1.54 ns for the lane side. The
@@ -185,8 +186,10 @@ proc port_trim_cost {items k a step} {
   return $worst
 }
 
-# Stages ahead of a gate's CLK pin, at the gate
+# Stages ahead of a gate's CLK pin, at the gate. The second session (mode ports_again) names its
+# stages apart from the first one's, which it finds in place.
 proc port_trim_gate_stages {group index gate count} {
+  set tag [expr {$::mode eq "ports" ? "trim" : "trim_again"}]
   set block [ord::get_db_block]
   set inst [$block findInst $gate]
   set pin [$inst findITerm CLK]
@@ -194,8 +197,8 @@ proc port_trim_gate_stages {group index gate count} {
   set touched [list $net]
   lassign [$inst getLocation] x y
   for {set stage 0} {$stage < $count} {incr stage} {
-    set out [port_trim_net clknet_port_${group}_trim_${index}_$stage]
-    port_trim_stage clkbuf_port_${group}_trim_${index}_$stage $x $y $net $out
+    set out [port_trim_net clknet_port_${group}_${tag}_${index}_$stage]
+    port_trim_stage clkbuf_port_${group}_${tag}_${index}_$stage $x $y $net $out
     set net $out
     lappend touched $net
   }
