@@ -47,7 +47,7 @@ set listed 0
 foreach item [slew_branch_violators] {
   lassign $item pin_name limit slew
   incr listed
-  if {[string match pad_* $pin_name]} {
+  if {[string match pad_* $pin_name] || [get_ports -quiet $pin_name] ne ""} {
     continue
   }
   set pin [get_pins -quiet $pin_name]
