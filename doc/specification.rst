@@ -663,7 +663,9 @@ of its own (``port_trim.tcl``, after the functional session) reads the flat port
 of the routed chip at both corners and takes whole sg13g2_buf_8 stages off each group's chain,
 or adds them, to make the largest offset of any pair of the group as small as it can be. Where
 the chain alone leaves a pair more than 0.2 ns from its lane, stages go ahead of the group's
-clock gates as well, as many for each gate as suit it best. The ADC_CLK
+clock gates as well, as many for each gate as suit it best. A second such session reads the
+first one's routed result and trims again, since a trim can move a group by more or less than
+the stage delays that it counts with. The ADC_CLK
 divider sits in the spine beside its pad. SCLK has a small local tree in the SPI front end.
 
 Clock gates use the ``clock_gate`` wrapper (sg13g2_slgcp_1), with the test enable on SCAN_EN.
