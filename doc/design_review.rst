@@ -383,7 +383,9 @@ review. Each was taken up for release 1.0.1, and the last column names the check
      - serious
      - Fixed for lane 1. The read-side pins take the 50 um next to the port corner, and the S1
        banks start 60 um into the channel. Lane 1's replies now span 214 x 446 um (0.359 ns), but
-       some of lane 2's still run round lane 2 (1,128 x 982 um, 1.970 ns), which stays open.
+       in release 1.1 some of lane 2's still ran round lane 2 (1,128 x 982 um, 1.970 ns). In release
+       1.2's layout (276ce05) lane 2's replies span 274 x 421 um (0.443 ns), though nothing in
+       the flow holds them to that route.
      - bus plan of the routed chip
    * - R2
      - The top's arbiter counters that capture st_accept and st_rvalid stayed on the top's tree,

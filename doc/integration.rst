@@ -311,8 +311,8 @@ pad-order check, the bus plan of *Kariba-COR specification* with its picture, an
 simulation. The corners are the kit's slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast
 (1.32 V, -40 C).
 
-In release 1.0.1 (run A of ``runs/release_1_0_1.rst``) these came out as follows, from
-``make handoff`` at the end of ``make signoff``.
+In release 1.2 (the clean run of ``runs/release_1_2.rst``, signed off at 276ce05) these came
+out as follows, from ``make handoff`` at the end of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -320,18 +320,18 @@ In release 1.0.1 (run A of ``runs/release_1_0_1.rst``) these came out as follows
    * - report
      - result
    * - timing, func
-     - setup +0.157 ns slow, +3.989 ns typ, +6.021 ns fast; hold +0.051 ns fast, equal to sign-off
+     - setup +0.073 ns slow, +3.965 ns typ, +6.109 ns fast; hold +0.050 ns fast, equal to sign-off
    * - timing, scan_shift
-     - setup +0.610 ns slow, MISO included; hold +0.051 ns fast, equal to sign-off
+     - setup +0.101 ns slow, MISO included; hold +0.050 ns fast, equal to sign-off
    * - static IR drop
-     - chip 7.47 mV (0.62%) on VDD and 12.67 mV (1.06%) on VSS against 24 mV, lane 1.16 mV
+     - chip 7.54 mV (0.63%) on VDD and 12.79 mV (1.07%) on VSS against 24 mV, lane 0.77 mV
        against 12 mV
    * - grid electromigration
      - passed at both levels on the sign-off run's currents
    * - bonding and pad order
      - all 52 bonded leads in the routed pad order with matching signals, every wire within the rules
    * - bus plan
-     - every bus met at slow and fast, tightest setup +1.735 ns (SPI bridge to arbiters)
+     - every bus met at slow and fast, tightest setup +2.220 ns (SPI bridge to arbiters)
    * - lane latency
      - 5 cycles in every lane and slot, LATENCY PASS
 

@@ -434,6 +434,15 @@ stage did not produce the figure. Each record below gives the tool's lines, the 
      - 0
      - 0
      - -
+   * - release 1.2 clean run, ``make signoff`` with the second port trim and the slew session, ten threads
+     - 8bec86c, signed off at 276ce05
+     - lane SIGNOFF PASS (28); chip GDS with seal ring and fill, SIGNOFF PASS (30, DRC and LVS among them); every own check passing (port skew -0.176 to +0.112 ns slow, bus plan worst transition 1.999 ns); hand-off MANIFEST PASS (49 files)
+     - lane +0.245, chip +0.073 (sign-off)
+     - 0
+     - lane +0.063, chip +0.050 (sign-off)
+     - 0
+     - 0
+     - 238,160 (chip)
 
 The lane and chip syntheses are recorded in ``first_synthesis.rst``, the lane placements in
 ``corr_lane_place.rst``, chip placements 1 to 7 in ``kariba_chip_place.rst``, and the lane's

@@ -452,13 +452,153 @@ lane 2 (a stage of the ports session), and the hand-off that follows them (``mak
 on them), with DRC and LVS still to be seen. They were found at the
 end of this stop and are not yet repaired.
 
+Release chip: far branches and a second port trim (8bec86c, signed off at 276ce05)
+---------------------------------------------------------------------------------
+
+The three slow pins of ba2b3a6 were not a weak driver. Their nets' global-route guides show the
+cause: the functional session's buffer for each broadcast bit (``capbuf_func_3`` for bit 14)
+stands beside the spine at (1,089, 1,178) um, and the incremental router of that session took
+its net west to the core's edge and south from there (guides at x = 353 um and y = 440 um),
+well over a millimetre of wire for stations 600 um east of the buffer. Two sessions were added at the end of the chip's ECO stage
+(``flow/kariba_chip/chip.mk``):
+
+- ``ports_again`` reads the flat port-register skew of the first trim's routed database and
+  trims again with the same script (``port_trim.tcl``, its new stages named apart);
+- ``slew`` (``slew_branches.tcl``) sets a design limit of 80% of the kit's 2.507 ns on the
+  session's extraction, and gives each net with a core or lane driver and a pin over it an
+  sg13g2_buf_8 for the loads nearer to those pins than to the driver. The new buffer goes to the
+  point of the net's guides nearest half-way, and both nets are routed again.
+
+The first run of the slew session stopped on the ADC_CLK port, which the report lists by its
+port name (``FLW-0940``); 8bec86c leaves ports out with the pads. The session then put nine
+buffers on nine nets (the worst at 3.090 ns), and its closing extraction left eight slew misses,
+all output pads at the board's load, which sign-off judges by their tables::
+
+   ECO: slew branches: 37 pins over 2.006 ns at the design limit, on 9 nets that a core cell or a lane drives
+   ECO: slewbuf_1 on capbuf_func_3_net3083 at (1184.4, 1292.4) um, 2 of 3 loads, ... worst 3.090 ns
+   ECO: 8 slew and 4 capacitance violations after repair, output pads at the board's load included
+
+The second trim found lane 2's station data 0.359 ns ahead of the lane at slow and put three
+stages ahead of the station's data gate, one ahead of the issue gate and one ahead of the read
+gate (0.173 ns expected)::
+
+   ECO: port group 2: 2 lead stages, 4 gates, stage 0.140 ns slow and 0.049 ns fast, largest
+   offset 0.359 ns, 0 stages fewer, gate stages ...u_issue_gate.u_cell:1,
+   ...u_station/u_data_gate.u_cell:3, ...u_read_gate.u_cell:1, 0.173 ns expected
+
+The layout was built first in a working tree (eight threads) and then by the clean run below,
+and the two gave byte-identical databases from ``5_route.odb`` to ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ba2b3a6
+     - 8bec86c
+   * - station D pins of ``bc_data[12]``, ``[14]``, ``[16]``, lanes 1 and 2, slow
+     - 2.674 to 3.085 ns
+     - 0.149 to 0.221 ns
+   * - worst slew of a core pin, slow
+     - 3.085 ns
+     - 2.00 ns (lane 1's ``st_addr[3]``)
+   * - port-register skew, slow / fast
+     - -0.171 to +0.352 ns / -0.200 to +0.257 ns
+     - -0.176 to +0.112 ns / -0.175 to +0.161 ns
+   * - bus plan, broadcast S0 to S1 transition
+     - 3.085 ns
+     - 1.728 ns
+   * - setup, func, slow (sign-off)
+     - +0.154 ns (routed report)
+     - +0.073 ns
+   * - setup, scan shift, slow (sign-off)
+     - +0.099 ns (routed report)
+     - +0.101 ns
+   * - hold, fast (sign-off)
+     - +0.050 ns (routed report)
+     - +0.050 ns
+
+The worst func path at slow is lane 2's ``lms_read_valid`` into the LMS engine's ``tap_4[0]``,
+launched behind the first trim's three stages ahead of ``clkgate_port_2_0``, which the second
+trim leaves as they are. Why it has 0.08 ns less than ba2b3a6's routed report was not traced, since
+that database was not kept.
+
+Clean run
+~~~~~~~~~
+
+``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` in a clean clone of 8bec86c with an empty
+build folder, from 00:35 on 2026-12-29. The checkout moved to 276ce05 at 01:30, before the chip's
+sign-off began. 276ce05 changes only ``signoff/pending`` (the four rows of this chip taken out)
+and a paragraph of the specification, so every file that the flow read is the same at both
+commits, and the chip's sign-off read the pending file of 276ce05.
+
+The run ended at 03:06 with exit status 0 (2 h 30 min, ten threads), with the working tree's
+sign-off and CI beside it for part of that time. Its lane and chip databases are
+byte-identical to the working tree's (``5_route.odb`` md5 5558ba39, ``6_final.odb`` 9784c435),
+and its lane has the figures of d49fb8a's pass (setup +0.245 ns, hold +0.063 ns), so
+``--record`` left the lane's rows of ``runs/signoff.csv`` as they were and renewed the chip's::
+
+   SIGNOFF PASS corr_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   PASS  electrical   19 of 19 items passed, 51 s
+   PASS  slack        39 of 39 items passed, 52 s
+   PASS  lvs          25 of 25 items passed, 757 s
+   PASS  drc          3 of 3 items passed, 1466 s
+   SIGNOFF PASS kariba_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The RTL checks beside the flow passed (``bench-cases``, ``lms-unit``, ``mutant-proofs``), and so
+did every own check on the run's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lane checks
+     - 0 failed in each mode, floorplan targets met
+   * - bonding
+     - 52 wires within 3,000 um and 50 degrees, in order
+   * - scan shift simulation
+     - chains of 2,840, 2,841, 2,838 and 472, no errors
+   * - four-state reset, RTL and netlist
+     - 4,051 checks each
+   * - lane latency, routed netlist
+     - +5 in every lane and slot
+   * - flat utilization
+     - 53.4% (target 52%, outline fixed)
+   * - flat timing
+     - func setup +0.073 ns slow, hold +0.050 ns fast; scan shift setup +0.101 ns slow
+   * - port-register skew, 492 pairs
+     - -0.176 to +0.112 ns slow, -0.175 to +0.161 ns fast
+   * - grid electromigration
+     - chip worst VSS Metal1 87.0%, lane 10.3%
+   * - bus plan
+     - every bus met, tightest setup +2.220 ns (SPI bridge to arbiters), worst transition
+       1.999 ns (store bus to lane 1)
+   * - exceptions, bad cases of the layout checks
+     - passed, every case failing as it must
+   * - hand-off
+     - MANIFEST PASS, 49 files
+
+Sign-off figures of the chip: cell area 238,160 um2, top logic cells 8,729 and 1,902 registers,
+wire 1,108 mm, power 49.75 mW on the workload, IR drop 1.066% (12.8 mV), DRC 0. The manifest and
+the bus plan's table name the commit as ``276ce05-dirty``, because ``--record`` had renewed
+``runs/signoff.csv`` in the checkout by then; that file, the bus plan's table and its picture are
+the run's own outputs and land with this record.
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.2's chip is not signed off. With the crossing square kept free (ba2b3a6) its layout
-  ran through every session, but sign-off failed on six station pins' slew, and the own checks on
-  one port pair and the bus plan's transition (see above). Those repairs, the release chip's
-  hand-off and a clean ``make signoff`` of the release at one commit remain.
+- The clean run of 276ce05 started at 8bec86c and its checkout moved to 276ce05 before the
+  chip's sign-off (see "Clean run"). No run started at 276ce05 itself.
+- The derivative runs neither of the two new sessions, and the commands of the sessions that it runs
+  are unchanged, so its layout and sign-off of d49fb8a were not repeated on the new scripts.
+- The slew session places each buffer at the guide point nearest half-way. Because the guides
+  of the three broadcast nets run west first, their buffers stood 190 to 270 um from the
+  drivers, not half-way to the stations. The stations' pins then saw 0.15 to 0.22 ns, and the
+  detours themselves remain (README, "Open").
+- The drop of func setup at slow from ba2b3a6's routed report (+0.154 ns) to +0.073 ns was not
+  traced.
+- Repeatability: the working tree at eight threads and the clean run at ten gave byte-identical
+  chip databases; other thread counts were not tried.
 - The third pass's lane, release chip and derivative were built once; repeatability was not
   checked. The diagnostic copy of the release's functional session at six threads repeated the
   seven-thread session's violation counts iteration for iteration up to the point compared.

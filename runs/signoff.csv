@@ -14,21 +14,23 @@ corr_lane,synth_cells,17102
 corr_lane,timed_endpoints,10104
 corr_lane,wire_length_um,1.04789e+06
 kariba_chip,bench_block_cycles,3651
-kariba_chip,bench_lms_cycles,258
-kariba_chip,cell_area_um2,254869
+kariba_chip,bench_lms_cycles,185
+kariba_chip,bench_lms_slope_highest,1.013
+kariba_chip,bench_lms_slope_lowest,1.013
+kariba_chip,cell_area_um2,238160
 kariba_chip,core_area_um2,3.74562e+06
 kariba_chip,die_area_um2,7.00005e+06
 kariba_chip,excepted_endpoints,2212
 kariba_chip,exceptions,17
-kariba_chip,hold_slack_ns,0.05073
+kariba_chip,hold_slack_ns,0.050305
 kariba_chip,max_delays_ns,9.775
 kariba_chip,multicycles,8
 kariba_chip,period_ns,9.775
-kariba_chip,power_mw,49.3978
-kariba_chip,setup_slack_ns,0.15696
-kariba_chip,synth_cells,10718
-kariba_chip,timed_endpoints,10475
-kariba_chip,wire_length_um,1.01794e+06
+kariba_chip,power_mw,49.7514
+kariba_chip,setup_slack_ns,0.072717
+kariba_chip,synth_cells,9291
+kariba_chip,timed_endpoints,10257
+kariba_chip,wire_length_um,1.10792e+06
 kariba_chip24,bench_block_cycles,3651
 kariba_chip24,bench_lms_cycles,185
 kariba_chip24,bench_lms_pending_largest,4

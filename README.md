@@ -10,15 +10,14 @@ the padded top `kariba_chip` with 52 pads, two sample-buffer SRAMs and the share
 
 <img src="runs/kariba_chip_routed.png" width="360" alt="kariba_chip routed">
 
-*kariba_chip of release 1.0.1, with seal ring and fill: a 2,645.76 um die at the specification's
-outline, lanes north-west, north-east and south-east with 52 um channels between them, and every
-top unit in the south-west square beside the crossing. Releases 1.1 and 1.2 keep this floorplan.*
+*kariba_chip of release 1.2 (276ce05), with seal ring and fill, drawn by `make chip-route-image`:
+a 2,645.76 um die at the specification's outline, lanes north-west, north-east and south-east
+with 52 um channels between them, and every top unit in the south-west square beside the
+crossing. Every release keeps this floorplan.*
 
-**Release 1.1 (f34f9cd) is the last release signed off at every level. The sources here are
-release 1.2. Its lane and its 24-channel derivative are signed off on the RTL of 3a56792 and
-later, and its release chip is not yet signed off.** Release 1.2 builds the offset update of the
-LMS engine from source instead of as a functional ECO on release 1.0.1's routed chip, and mends
-four faults seen at the pins:
+**Release 1.2 is signed off at every level from one clean `make signoff` at 276ce05.** It
+builds the offset update of the LMS engine from source instead of as a functional ECO on release
+1.0.1's routed chip, and mends four faults seen at the pins of release 1.1 (f34f9cd):
 
 - an INT_CFG lowered below a running channel's epoch count stopped its dumps for up to 255 epochs
   (the lane now dumps at a count that equals or exceeds the integration);
@@ -32,30 +31,28 @@ four faults seen at the pins:
 
 The testbench's `epoch_rules` and `pps_reset` runs reach each fault at the pins, and a bad case
 brings each back (`make bench-cases`). The interface and the integration notes state the mended
-rules. The last mend changes the lane, so every level was laid out again from synthesis in one
-pass (`runs/release_1_2.rst`, "Code window mend"):
+rules. Every level was laid out from synthesis on the mended RTL (`runs/release_1_2.rst`):
 
-- the lane, `corr_lane`: **SIGNOFF PASS** (28 checks, DRC and LVS included) at d49fb8a, with
-  setup +0.245 ns and hold +0.063 ns;
+- the lane, `corr_lane`: **SIGNOFF PASS** (28 checks, DRC and LVS included), setup +0.245 ns and
+  hold +0.063 ns, at d49fb8a and again, with the same figures, in the clean run of 276ce05;
+- the release chip, `kariba_chip`: **SIGNOFF PASS** (30 checks, DRC and LVS included) in
+  the clean run of 276ce05, setup +0.073 ns (func) and +0.101 ns (scan shift) at slow, hold
+  +0.050 ns at fast, every own check passing and the hand-off written (49 files, MANIFEST PASS);
 - the derivative, `kariba_chip24`: **SIGNOFF PASS** (30 checks, DRC and LVS included) at d49fb8a,
   setup +0.192 ns, hold +0.065 ns, every own check passing and the hand-off written (49 files,
-  MANIFEST PASS). Its ECO sessions are those of effab91;
-- the release chip, `kariba_chip`: **not signed off.** In every earlier layout of release 1.2
-  the functional ECO session's detailed routing after antenna repair stalled in the square where
-  the channels cross. Since ba2b3a6 that square is kept free of cells from legalization on, and
-  the chip then went through every ECO session without a stop. Its sign-off at ba2b3a6 failed one
-  check, `electrical`: six station D pins of lanes 1 and 2 (the far ends of `s0_data[12]`, `[14]`
-  and `[16]`) at up to 3.085 ns of slew against 2.507 ns at slow. Among the own checks, port skew
-  failed at one of 492 pairs (0.352 ns against 0.3, into lane 2) and the bus plan on the same
-  transition. These repairs and the hand-off remain, and that run's DRC and LVS had not ended
-  when this was written.
+  MANIFEST PASS).
 
-The derivative's flow has not changed since effab91 and the lane's since 3a56792, so `make` at
-the head of the tree builds those layouts. The release chip's flow is that of ba2b3a6. The mutant proofs of the lane's new survivors and the RTL checks of this pass
-(`make mutant-proofs`, `make lms-unit`, the derivative's bench cases and proofs) passed, with the
-two cases of 1635b9f run alone.
+The clean run (`make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`, record "Release chip: far
+branches and a second port trim") started from 8bec86c, and its checkout moved to 276ce05 before
+the chip's sign-off. The two commits differ only in `signoff/pending` and a paragraph of the
+specification, so every file that the flow read is the same at both. The release chip's ECO
+stage has two sessions more than the derivative's: a second port-register trim on the first
+one's routed wires, and a last session that buffers each long net's far branch that comes within
+80% of the slew limit (`flow/kariba_chip/slew_branches.tcl`). The derivative runs neither
+session, and the sessions that it does run are unchanged, so its layout of d49fb8a was not built
+again.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 56230c5 in 1,242 s: the release's
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 276ce05 in 1,265 s: the release's
 12 steps, the derivative's bench and its early run.
 
 | release | commit | what it is | record |
@@ -63,7 +60,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 56230c5 in 1,242 s:
 | 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
 | 1.0.1 | a6006c2 | flow, constraints, the lane's pin plan and the mutant proofs of 1.0; three clean runs, byte for byte | `runs/release_1_0_1.rst` |
 | 1.1 | f34f9cd | the offset update of the LMS engine as a functional ECO on 1.0.1's routed chip; signed off at every level from one clean run | `runs/release_1_1.rst` |
-| 1.2 | d49fb8a (lane and derivative signed off there, flow of effab91); chip at ba2b3a6 | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended; lane and derivative signed off, chip open | `runs/release_1_2.rst` |
+| 1.2 | 276ce05 (every level, one clean run; lane and derivative also at d49fb8a) | the offset update from source, the epoch and chip-index rules, the code window and the PPS reset level mended | `runs/release_1_2.rst` |
 
 Release 1.1's ECO files (`eco/`, `flow/kariba_chip_eco/`, `designs/kariba_chip_eco.json`,
 `signoff/kariba_chip_eco.toml`) stay in the tree, outside the build and CI. They run at f34f9cd,
@@ -71,34 +68,33 @@ where `make signoff` builds release 1.1.
 
 ## Targets and results
 
-The chip's figures below are release 1.0.1's and 1.1's, the last signed off; the next section
-gives release 1.2's.
+Every figure below comes from release 1.2's clean run of 276ce05 (`make signoff`, the sign-off
+runs at both levels and the own checks on the same databases).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) in the releases; 24 (LANES = 4) in `kariba_chip24`, signed off at both levels on release 1.1's RTL | first synthesis; derivative clean run of 62ae5f6 |
-| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench, release 1.0.1 |
-| LMS update after a dump | within one block | 258 cycles (FIGURE lms_cycles) | sign-off bench, release 1.0.1 |
-| cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 14,875 (sign-off size check passes), top 10,048 logic cells | sign-off size, release 1.0 (RTL unchanged since) |
-| setup, slow corner with OCV | WNS >= 0 | lane +0.333 ns, chip +0.157 ns, flat +0.157 ns; scan shift +0.610 ns with MISO timed | sign-off slack, make flat-timing |
-| hold, every corner | WNS >= 0 | lane +0.037 ns, chip +0.051 ns, flat +0.051 ns (fast) | sign-off slack, make flat-timing |
-| slew, capacitance, fanout | Liberty's limits | met at both levels | sign-off electrical |
+| channels in real time | 24 planned, 18 to 30 allowed | 18 (LANES = 3) in the releases; 24 (LANES = 4) in `kariba_chip24`, signed off at both levels | first synthesis; derivative at d49fb8a |
+| block correlated for all channels | within 4,096 cycles | 3,651 cycles (FIGURE block_cycles) | sign-off bench |
+| LMS update after a dump | within one block | 185 cycles (FIGURE lms_cycles) | sign-off bench |
+| cell count | estimate of the first synthesis: lane 14,875, top 9,154 | lane 15,628 logic cells (sign-off size check passes), top 8,729 logic cells, 1,902 registers | sign-off size and figures |
+| setup, slow corner with OCV | WNS >= 0 | lane +0.245 ns, chip +0.073 ns, flat +0.073 ns; scan shift +0.101 ns with MISO timed | sign-off slack, make flat-timing |
+| hold, every corner | WNS >= 0 | lane +0.063 ns, chip +0.050 ns, flat +0.050 ns (fast) | sign-off slack, make flat-timing |
+| slew, capacitance, fanout | Liberty's limits | met at both levels; worst core pin of the chip 2.00 ns of slew against 2.507 ns at slow | sign-off electrical |
 | core at 52% utilization | square, fixed at RTL freeze | 1,935.36 um square (die 7.000 mm2), 53.4% flat on the routed levels | make flat-utilization |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, ports on the bond pads' Metal5 | sign-off routing |
-| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.10%, chip 1.06% from all eight core supply pads | sign-off ir |
-| power | - | lane 11.7 mW, chip 49.4 mW on the bench's workload | sign-off power |
+| static IR drop | 3% per rail (1% lane, 2% top) | lane 0.064%, chip 1.07% from all eight core supply pads | sign-off ir |
+| power | - | lane 11.82 mW, chip 49.75 mW on the bench's workload | sign-off power |
 | DRC, LVS | clean | clean at both levels, density rules included | sign-off drc, lvs |
 | seal ring and fill | in place | seal ring, Metal and TopMetal fill with a Metal2 top-up, own Activ and GatPoly fill, decoupling cells | make chip-gds |
-| port-register skew | 0.3 ns (project bound) | -0.194 to +0.122 ns slow, -0.167 to +0.187 ns fast at 492 pairs | make flat-timing |
-| grid electromigration | technology LEF's DC limits | met: chip worst VSS Metal1 98.8% on the workload's currents (likely an upper bound, see below) | make grid-em |
-| bus plan | from the routed database | every bus met, tightest setup +1.735 ns (SPI bridge to arbiters); lane 2's replies still loop round lane 2 (1.970 ns transition) | make bus-plan |
+| port-register skew | 0.3 ns (project bound) | -0.176 to +0.112 ns slow, -0.175 to +0.161 ns fast at 492 pairs | make flat-timing |
+| grid electromigration | technology LEF's DC limits | met: chip worst VSS Metal1 87.0%, lane 10.3%, on the workload's currents (likely an upper bound, see below) | make grid-em |
+| bus plan | from the routed database | every bus met, tightest setup +2.220 ns (SPI bridge to arbiters), worst transition 1.999 ns (store bus to lane 1) | make bus-plan |
 | lane latency | every lane in the same cycle, at most 6 | 5 cycles in every lane and slot, routed netlist, zero-delay | make latency-sim |
 
 ## Release 1.2 against release 1.1
 
-Release 1.2's lane figures come from the lane's sign-off at d49fb8a (`--record`), its bench
-figures from the chip's sign-off bench on the RTL, and release 1.1's from its clean run of
-f34f9cd.
+Release 1.2's figures come from its clean run of 276ce05 (`--record`, the lane's database the
+same as at d49fb8a), and release 1.1's from its clean run of f34f9cd.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
@@ -114,8 +110,13 @@ f34f9cd.
 | BLOCK_CYCLES, LMS_CYCLES (workload) | 3,651, 185 | 3,651, 185 |
 | slope after adaptation, of the set slope | 1.013 lowest and highest | 1.013 lowest and highest |
 | testbench runs, sign-off entries | 11, 11 (ECO's design file) | 13, 11 (`+test=A,B` pairs two) |
-| lane sign-off | PASS (29 checks) | PASS (28 checks, at d49fb8a) |
-| chip sign-off | PASS (30 checks, ECO configuration 31) | not reached (functional ECO session's detailed routing stalls) |
+| chip setup, func / scan shift, slow | +0.184 / +0.404 ns | +0.073 / +0.101 ns |
+| chip hold, fast | +0.054 ns | +0.050 ns |
+| chip cell area, top logic cells, registers | 239,748 um2, 8,728, 1,902 | 238,160 um2, 8,729, 1,902 |
+| chip power on the workload | 49.35 mW | 49.75 mW |
+| chip wire | 1,166 mm | 1,108 mm |
+| lane sign-off | PASS (29 checks) | PASS (28 checks) |
+| chip sign-off | PASS (30 checks, ECO configuration 31) | PASS (30 checks) |
 
 ## Release 1.1, before and after
 
@@ -241,6 +242,9 @@ Closed, in release 1.0.1 unless a line says otherwise:
   clock gates since e71e4aa), buffers an antenna pin that diodes leave, and moves MISO's scan
   clock up its tree where a tree buffer drives it. Since effab91 the sessions keep their new cells
   out of bins crowded with antenna diodes. The derivative's third pass ran every session clean.
+  Since 8bec86c the release chip's stage trims the port-register chains a second time on the
+  first trim's routed wires, and ends with a session that buffers each long net's far branch
+  that comes within 80% of the slew limit.
 - MISO timed in scan shift from its launching falling edge, with its register in the nearest rows
   to its pad. No exception inside one clock lacks an assertion.
 - Port-register skew within 0.2 ns at slow and fast: each lane's port-register tree takes every
@@ -267,9 +271,10 @@ Closed, in release 1.0.1 unless a line says otherwise:
   the pins that failed on the unmended RTL (`epoch_rules`, `pps_reset`) and a bad case in `make
   bench-cases`. The interface, the integration notes and the specification state the mended
   rules, the readout order that clears DUMP_READY first, the mask width of 6 LANES bits, the reset
-  release on the second or third CLK edge, and the rules that were left open. The lane of release
-  1.2 is signed off at d49fb8a (SIGNOFF PASS, 28 checks, lock included), and its new mutant
-  survivors 16, 28 and 109 are proven equivalent (a31953d).
+  release on the second or third CLK edge, and the rules that were left open. Release
+  1.2 is signed off at every level from one clean run of 276ce05 (lane 28 checks and chip 30,
+  lock included, every own check and the hand-off passing), and the lane's new mutant survivors
+  16, 28 and 109 are proven equivalent (a31953d).
 - Release 1.1's clean run (`runs/release_1_1.rst`) gave SIGNOFF PASS on the ECO's configuration (31
   checks, DRC and LVS included), and every own check passed on its database: change list (6,889
   names), flat timing, port skew, grid EM, bus plan, exceptions, scan shift, four-state reset, lane
@@ -290,22 +295,21 @@ Closed, in release 1.0.1 unless a line says otherwise:
 
 Open:
 
-- Release 1.2's chip (`runs/release_1_2.rst`, "Release chip: the crossing square kept free"):
-  sign-off at ba2b3a6 fails `electrical` on six station D pins (slew up to 3.085 ns against
-  2.507 ns at slow, the far branches of three broadcast bits into the east channel), and the own
-  checks fail on one port-register pair at slow (0.352 ns against 0.3, lane 2's `bc_data[59]`) and
-  on the bus plan's broadcast transition. The fixes (a stronger buffer on those branches, a port
-  trim stage) and the hand-off are not done. The three earlier attempts at the stall (marked nets
-  routed from scratch, the crowded-bin keep-out, the marker clearing) missed; keeping the crossing
-  square free of cells cleared it. Release 1.1's chip, signed off, carries the faults above.
 - The bound of 24 CLK cycles for a written word rests on an analysis of the path and a simulation
   without competing traffic. The code window mend leaves the code memory's reads as they were at
   the setup (three) and removes the reads of the catch-up.
-- Lane 2's store replies still leave wires round lane 2 (span 1,128 x 982 um, 1.970 ns worst
-  transition against the kit's 2.5 ns). Lane 1's fell from 1,228 x 1,168 um and 1.864 ns to
-  214 x 446 um and 0.359 ns. The one slow reply is lane 2's `st_rdata[12]`. Its first global
-  route was direct, and the incremental routing after the global-route stage's setup and
-  antenna repair sent it round the lane, where the free tracks were (`runs/release_1_0_1.rst`).
+- The ECO sessions' incremental global route takes some new nets far round the crowded crossing.
+  In release 1.2 the functional session's buffers for three broadcast bits drove routes that ran
+  west to the core's edge (2.7 to 3.1 ns of slew at the stations, 600 um east of the buffers).
+  The slew session now buffers every far branch that comes within 80% of the limit, which mends
+  the slew but not the detour. Among the buses, lane 0's broadcast from its S1 spans 170 x 881 um
+  (1.418 ns worst transition) and the store bus to lane 2 95 x 1,148 um. Lane 2's store replies, which looped round lane 2 in release 1.1 (1.970 ns), now
+  span 274 x 421 um (0.443 ns).
+- Release 1.2's func setup margin at slow is +0.073 ns, against +0.184 ns in release 1.1 and
+  +0.154 ns in the routed report of ba2b3a6. The worst path is lane 2's `lms_read_valid` into the
+  LMS engine's `tap_4[0]`, launched behind the first port trim's three stages ahead of
+  `clkgate_port_2_0`. Why it lost 0.08 ns against ba2b3a6 was not traced, and the port trim
+  weighs port skew only, not the setup of the paths that its groups launch.
 - LMS update of release 1.0.1 (`doc/design_review.rst`): with a random code error and noise the
   L5/E5a slope falls below half after long adaptation (P1), the update does not null off-peak
   energy on L5/E5a (P2), and the slope can rise to twice the set slope (P3). With the host's code
@@ -332,8 +336,8 @@ Open:
   second time at eight threads gave byte-identical databases and the same change list; other
   thread counts were not tried.
 - The workload's grid currents come from sign-off's IR run, whose model joins neighbouring rails
-  through the cells, so the 98.8% on a VSS Metal1 rail at the channel's east end is likely an
-  upper bound rather than an exact figure.
+  through the cells, so the chip's 87.0% on a VSS Metal1 rail at the channel's east end is likely
+  an upper bound rather than an exact figure.
 - The lane-latency simulation runs without delays on the routed netlist. Static timing covers
   the delays.
 
