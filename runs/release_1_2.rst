@@ -584,6 +584,12 @@ the bus plan's table name the commit as ``276ce05-dirty``, because ``--record`` 
 ``runs/signoff.csv`` in the checkout by then; that file, the bus plan's table and its picture are
 the run's own outputs and land with this record.
 
+``make release-check`` on the run's build, with the checkout at 9f93ab3 (the commit of those
+outputs), passed at both levels::
+
+   SIGNOFF PASS corr_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS kariba_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
 What failed or went unchecked
 -----------------------------
 

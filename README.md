@@ -52,8 +52,10 @@ one's routed wires, and a last session that buffers each long net's far branch t
 session, and the sessions that it does run are unchanged, so its layout of d49fb8a was not built
 again.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 276ce05 in 1,265 s: the release's
-12 steps, the derivative's bench and its early run.
+`make release-check` (`signoff run --release` at each level) on that run's build passed at
+9f93ab3, which adds the run's records: SIGNOFF PASS at the lane (29 checks) and at the chip (31),
+record included. CI (`.ci/run` in a clean clone with an empty HOME) passed at 276ce05 in
+1,265 s: the release's 12 steps, the derivative's bench and its early run.
 
 | release | commit | what it is | record |
 |---|---|---|---|
