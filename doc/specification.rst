@@ -50,7 +50,11 @@ happen before block ``b + 2`` starts to overwrite the bank, 4,096 cycles after t
 the same 448 cycles guarantee.
 
 BLOCK_CYCLES records the longest time from a block's last sample to the end of its correlation,
-and the workload run prints it as ``FIGURE block_cycles``. It must stay at or below 4,096.
+and the workload run prints it as ``FIGURE block_cycles``. It must stay at or below 4,096. The
+schedule also sets its least value: slot 0's context window opens no earlier than the block's last
+sample, and the last word of slot 5 reaches the lanes 5 x 608 + 96 + 2 x 255 = 3,646 cycles after
+it, so a BLOCK_CYCLES below 3,646 is wrong. The testbench's workload and spi runs hold it to 3,646
+to 4,096.
 
 Lane pipeline
 ~~~~~~~~~~~~~

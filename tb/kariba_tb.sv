@@ -23,6 +23,10 @@ module kariba_tb;
   localparam logic [23:0] ID_BASE = 24'h4B_4301;
   localparam logic [31:0] CHANNEL_FIELD = 32'h00FF_FFFF;
   localparam int EPOCH_PERIOD_RESET = 25575;
+  // Least BLOCK_CYCLES that the slot schedule allows: slot 0's context window opens no earlier than
+  // the block's last sample, and the last word of slot 5 reaches the lanes 5 x 608 + 96 + 2 x 255
+  // cycles after it
+  localparam int BLOCK_CYCLES_LEAST = 5 * 608 + 96 + 2 * 255;
 
   // Store words of a region
   localparam int REGION_WORDS = 42;
@@ -735,10 +739,10 @@ module kariba_tb;
     stop_scenario();
     reg_read(BLOCK_CYCLES, value);
     $display("FIGURE block_cycles %0d", value);
-    if (value == 0 || value > 4096)
-      fail($sformatf("BLOCK_CYCLES %0d outside 1 to 4,096", value));
+    if (value < BLOCK_CYCLES_LEAST || value > 4096)
+      fail($sformatf("BLOCK_CYCLES %0d outside %0d to 4,096", value, BLOCK_CYCLES_LEAST));
     else
-      pass($sformatf("BLOCK_CYCLES %0d within 4,096", value));
+      pass($sformatf("BLOCK_CYCLES %0d within %0d to 4,096", value, BLOCK_CYCLES_LEAST));
     reg_read(LMS_CYCLES, value);
     $display("FIGURE lms_cycles %0d", value);
     if (value == 0 || value > 4096)
@@ -1070,10 +1074,12 @@ module kariba_tb;
 
     // BLOCK_CYCLES counts every block, with or without active channels
     reg_read(BLOCK_CYCLES, value);
-    if (value == 0 || value > 4096)
-      fail($sformatf("BLOCK_CYCLES %0d with no channel active, outside 1 to 4,096", value));
+    if (value < BLOCK_CYCLES_LEAST || value > 4096)
+      fail($sformatf("BLOCK_CYCLES %0d with no channel active, outside %0d to 4,096", value,
+                     BLOCK_CYCLES_LEAST));
     else
-      pass($sformatf("BLOCK_CYCLES %0d with no channel active", value));
+      pass($sformatf("BLOCK_CYCLES %0d with no channel active, within %0d to 4,096", value,
+                     BLOCK_CYCLES_LEAST));
 
     // read-only registers keep their values
     foreach (read_only[i]) begin

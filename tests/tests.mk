@@ -91,14 +91,15 @@ endef
 .PHONY: bench-cases bench-case-frame_open_reset bench-case-sclk_high bench-case-cs_n_late \
   bench-case-scan_en bench-case-epoch_count_equal bench-case-code_length_equal \
   bench-case-pps_reset_low bench-case-lms_no_write bench-case-write_done_early \
-  bench-case-window_start_bit9 bench-case-window_start_unreduced
+  bench-case-window_start_bit9 bench-case-window_start_unreduced bench-case-block_cycles_count_idle
 # Each case builds a testbench of its own, and most of a build is one compiler process, so the
 # cases build side by side.
 bench-cases:
 	$(MAKE) --no-print-directory -j10 bench-case-frame_open_reset bench-case-sclk_high \
 	  bench-case-cs_n_late bench-case-scan_en bench-case-epoch_count_equal \
 	  bench-case-code_length_equal bench-case-pps_reset_low bench-case-lms_no_write \
-	  bench-case-write_done_early bench-case-window_start_bit9 bench-case-window_start_unreduced
+	  bench-case-write_done_early bench-case-window_start_bit9 bench-case-window_start_unreduced \
+	  bench-case-block_cycles_count_idle
 
 bench-case-frame_open_reset:
 	mkdir -p $(BUILD)/bench_cases
@@ -140,6 +141,12 @@ bench-case-window_start_bit9:
 # at chip 466
 bench-case-window_start_unreduced:
 	$(call bench_rtl_case,window_start_unreduced,epoch_rules,BENCH FAIL .*channel 7 tap_i\[0\] after block [0-9]*: got 0x00000651)
+
+# A sequencer whose block-cycle count runs only between blocks holds BLOCK_CYCLES at the broadcast
+# latency, and the spi run's read of it must fall below the least figure that the slot schedule
+# allows
+bench-case-block_cycles_count_idle:
+	$(call bench_rtl_case,block_cycles_count_idle,spi,BENCH FAIL .*BLOCK_CYCLES 5 with no channel active, outside 3646 to 4,096)
 
 # An LMS engine that never writes WEIGHT word 21 must fail lms_limits and lms_slope, and one whose
 # lane 2 weight write ends before the lane accepts it must fail the LMS_CYCLES check of lms_limits
