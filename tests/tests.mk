@@ -144,9 +144,9 @@ bench-case-window_start_unreduced:
 
 # A sequencer whose block-cycle count runs only between blocks holds BLOCK_CYCLES at the broadcast
 # latency, and the spi run's read of it must fall below the least figure that the slot schedule
-# allows
+# allows (dots stand for the message's commas, which $(call) would take as argument breaks)
 bench-case-block_cycles_count_idle:
-	$(call bench_rtl_case,block_cycles_count_idle,spi,BENCH FAIL .*BLOCK_CYCLES 5 with no channel active, outside 3646 to 4,096)
+	$(call bench_rtl_case,block_cycles_count_idle,spi,BENCH FAIL .*BLOCK_CYCLES 5 with no channel active. outside 3646 to 4.096)
 
 # An LMS engine that never writes WEIGHT word 21 must fail lms_limits and lms_slope, and one whose
 # lane 2 weight write ends before the lane accepts it must fail the LMS_CYCLES check of lms_limits
