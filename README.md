@@ -57,6 +57,13 @@ again.
 record included. CI (`.ci/run` in a clean clone with an empty HOME) passed at 276ce05 in
 1,265 s: the release's 12 steps, the derivative's bench and its early run.
 
+Since that run the testbench holds BLOCK_CYCLES to at least 3,646 cycles, the least figure that
+the slot schedule allows, in its workload and spi runs (c348514), and `make bench-cases` has a
+twelfth case that shows the check failing. The RTL and the layouts are unchanged, so the
+sign-off figures above stand; the sign-off runs above used the earlier testbench. CI passed at
+c348514 in 1,729 s, where the chip's and the derivative's benches read 3,651, and `make
+bench-cases` passed at 65bb65d.
+
 | release | commit | what it is | record |
 |---|---|---|---|
 | 1.0 | 26fa2da | first release, both levels signed off | `runs/release_1_0.rst` |
@@ -230,8 +237,10 @@ Closed, in release 1.0.1 unless a line says otherwise:
 - Top-level testbench with thirteen runs that pass on the RTL (`tb/`), including `cs_n`,
   `lms_slope`, `epoch_rules` and `pps_reset`. Its assertions check the SPI mode-0 host and the
   test pins that the constraints' exceptions rest on, and a bad case each shows them failing
-  (`make bench-cases`, eleven cases, passed at d49fb8a). Unit benches of the lane, the LMS engine
-  and the top (`tests/`).
+  (`make bench-cases`, twelve cases, passed at 65bb65d). The workload and spi runs hold
+  BLOCK_CYCLES between the slot schedule's least figure, 3,646 cycles, and 4,096; the bad case
+  `block_cycles_count_idle` (the sequencer's block-cycle count running only between blocks) reads
+  5 and fails the spi run. Unit benches of the lane, the LMS engine and the top (`tests/`).
 - Both levels routed to GDS and signed off: the lane with its read side beside its port corner on
   the south edge, the chip at the specification's outline with every top unit in the fourth
   quadrant and every core supply pad joined to the core ring.
@@ -342,6 +351,8 @@ Open:
   an upper bound rather than an exact figure.
 - The lane-latency simulation runs without delays on the routed netlist. Static timing covers
   the delays.
+- The testbench checks BLOCK_CYCLES against bounds (3,646 to 4,096), not against the RTL's
+  figure of 3,651, so a fault that moves it within those bounds passes every run.
 
 ## Building and testing
 
@@ -355,7 +366,7 @@ KLayout, Python 3 with PyYAML, the IHP SG13G2 PDK with its SRAM and I/O librarie
 | `make ci` | the release's CI steps |
 | `tb/run.sh` | the top-level bench on the RTL, every run (`lms_slope`, `cs_n`, `epoch_rules` and `pps_reset` included); `tb/run.sh limits,epoch_rules` runs two tests in one simulation, as sign-off's entries do |
 | `make scan-sim`, `make reset-sim`, `make latency-sim` | simulation checks on the netlists and the RTL |
-| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run alone, the bench's bad cases (eleven, each seen to fail its run), the LMS unit bench at 3, 4 and 5 lanes, and the survivors' equivalence proofs |
+| `make bench-slope`, `make bench-cases`, `make lms-unit`, `make mutant-proofs` | the slope run alone, the bench's bad cases (twelve, each seen to fail its run), the LMS unit bench at 3, 4 and 5 lanes, and the survivors' equivalence proofs |
 | `make layout-checks` | flat utilization and timing, port skew, grid electromigration, bus plan, exceptions |
 | `make lane-place`, `make chip-place` | each level through placement, with its checks |
 | `make lane`, `make chip` | each level to GDS |
