@@ -62,7 +62,7 @@ the slot schedule allows, in its workload and spi runs (c348514), and `make benc
 twelfth case that shows the check failing. The RTL and the layouts are unchanged, so the
 sign-off figures above stand; the sign-off runs above used the earlier testbench. CI passed at
 c348514 in 1,729 s, where the chip's and the derivative's benches read 3,651, and `make
-bench-cases` passed at 65bb65d.
+bench-cases` passed at 65bb65d. CI passed again at 8505616 in 1,313 s.
 
 | release | commit | what it is | record |
 |---|---|---|---|
